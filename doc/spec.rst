@@ -1,0 +1,751 @@
+Pilcomayo-TMU specification
+===========================
+
+Pilcomayo-TMU finds defects in one 1,024-pixel band of an inner-layer PCB line-scan image. Every
+8x8 window on a fixed lattice, at full scale and at 2x2-binned half scale, is correlated with the
+templates of the selected layer recipe. A window whose best normalized correlation stays below the
+threshold is reported as a 64-bit defect record. The block is hardened flat in sky130hd as one level
+(``tmu``, top module ``pilcomayo_tmu``) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros: four
+full-scale line-buffer macros, two half-scale line-buffer macros and four template banks. Ports and
+registers are specified in the document "Interface". The cycle-by-cycle placement of windows in the
+array and the latency derivation are in the document "Array schedule".
+
+Normal operation
+----------------
+
+Software loads the templates of up to eight recipes over AHB while the block is idle, selects a
+recipe, a threshold and a minimum contrast, and sets the mode to inspect. From the next start of
+frame on, the camera interface sends one pixel per ``pix_clk`` cycle on ``s_axis_pix``. Each band
+line is written into the full-scale line buffer and binned 2x2 into the half-scale buffer. Once a
+row completes a window, the window streams through the four template banks, where 32 lanes
+correlate it with six full-scale or eight half-scale templates. The normalizer tests every pair of
+window and template, and the reporter writes one record for every window that matches no template.
+Every frame in inspect mode ends with an end-of-frame record. The sustained rate is 32
+window-template pairs per 64 pixel clocks, which is one pixel per clock.
+
+In learn mode the correlation array is stopped and the learn unit captures golden windows at
+positions set over AHB, removes their mean and writes them as templates with their energies.
+
+The parameter ``LANES`` (24, 28 or 32, default 32) sets the number of lanes. There are
+F = (LANES - 8) / 4 full-scale templates per window (6 at 32) and always eight half-scale templates.
+
+Pixel input and frames
+----------------------
+
+A beat is a clock with ``tvalid`` high. ``tuser`` marks the first pixel of a frame (start of frame,
+SOF) and ``tlast`` marks the last pixel of a line. ``tvalid`` may be low in any clock, inside lines
+too, and the array then stalls.
+
+A line has 1024 + 2 OV pixels, with OV = 4 when ``CTRL.OVERLAP`` is 1 (the base revision's camera
+interface) and OV = 0 otherwise. Received column rc = 0 .. 1023 + 2 OV maps to band column
+c = rc - OV. Pixels with c outside 0..1023 are overlap pixels. They are used by full-scale windows
+only. Rows are counted from 0 at each SOF.
+
+The frame number is an 8-bit counter. It is 0 for the first frame after a pixel reset and increases
+by one at every later SOF, wrapping at 256. After a pixel reset, after a flush and after idle is
+entered, pixels are ignored until the next SOF.
+
+A line of the wrong length is not supported. It sets the sticky status bit ``LINE_ERROR``, and the
+windows it touches are undefined.
+
+Windows
+-------
+
+Full scale
+~~~~~~~~~~
+
+On row y >= 7 there are 64 full-scale windows, at positions
+
+    p = 16 i + 4 (y mod 4) + 2,   i = 0..63.
+
+The window at (y, p) covers band columns p-4 .. p+3 and rows y-7 .. y. Its pixel (j, m), j and
+m = 0..7, is band pixel (y-7+j, p-4+m), and its byte index is 8j + m. The four row phases
+(y mod 4) shift the lattice by 4 columns, so every band pixel is covered by four windows.
+
+The outermost windows (p = 2 and p = 1022) reach two columns across the band edge.
+
+* Base revision, OV = 4: those columns are the overlap pixels.
+* Base revision, OV = 0: those columns are unspecified. The records of windows with p = 2 or
+  p = 1022 are not judged by verification in this setting.
+* ECO revision, either OV: a column c < 0 reads column 0 and c > 1023 reads column 1023 (edge
+  replication). The ECO changes only ``tmu_window_select``.
+
+Half scale
+~~~~~~~~~~
+
+The band is split into 32 blocks of 32 columns (block B = c div 32). Block B bins the raw rows
+2k + (B mod 2) and 2k + (B mod 2) + 1 into its binned row k, so alternate blocks complete their
+binned rows on alternate raw rows. Binned column j = c div 2 (0..511) of binned row k is
+
+    h(k, j) = (a + b + d + e + 2) >> 2
+
+over the four raw pixels in rows 2k + (B mod 2) + {0, 1} and band columns 2j and 2j + 1. Binning
+never uses overlap pixels.
+
+A half-scale window (B, k) exists for k >= 7. It covers binned columns 16B + 8 (k mod 2) .. +7 and
+binned rows k-7 .. k of block B, and never crosses a band edge. Its pixel (j, m) is binned pixel
+(k-7+j, 16B + 8 (k mod 2) + m), with byte index 8j + m. It is
+completed by raw row r = 2k + (B mod 2) + 1. Each raw row r >= 15 completes 16 half windows,
+n = 0..15, with
+
+    B = 2n + ((r + 1) mod 2),   k = (r - 1 - (B mod 2)) / 2.
+
+Order of judgement
+~~~~~~~~~~~~~~~~~~
+
+Every window completed by raw row r is judged before any window completed by row r + 1, so records
+come in the order of the rows that complete their windows. Within one completing row the order
+follows the array schedule and is free for verification. The end-of-frame record follows every
+window record of the frames it covers.
+
+Line buffer and binning
+-----------------------
+
+The full-scale line buffer uses port 0 of the four macros ``u_lbf0`` .. ``u_lbf3``. It holds seven
+raw rows. Row y is kept in row slot y mod 7, with four received pixels a word (word w = rc div 4
+holds columns 4w .. 4w + 3 in byte lanes 0..3), and the words of a slot are interleaved over the
+four macros. The arriving row overwrites the oldest slot. A window's rows y-7 .. y-1 are all in the
+buffer when row y begins, and the array reads row y-7 of a window (its bank 0 visit) well before
+the arriving row y overwrites those columns. Row y is read after its pixels are written, and a step
+that needs a word not yet written stalls the array.
+
+The half-scale line buffer uses port 0 of ``u_lbh0`` and ``u_lbh1``. It holds eight binned rows in
+slots k mod 8, 512 binned pixels a row, four a word. Binning combines the arriving raw row with the
+previous raw row read back from the full-scale buffer. Eight slots are needed because the binned
+row k of a block is written during the raw row that completes window (B, k), and that window still
+needs binned row k-7. The newest binned row is either read back after it is written or taken from
+the binning logic, as the front chooses.
+
+The placement of words in the macros is given in "Array schedule". It is not visible at the
+ports.
+
+Array schedule
+--------------
+
+The array has one time base, array time, that advances in every clock in which each active stream
+can take its next step. All full-scale streams, the half-scale stream, the template read
+sequencers, the lanes and the energy lanes move only on these advances, in lockstep.
+
+* A full window enters bank 0 every 16 array clocks and visits banks 0, 1, 2 and 3 for 16 array
+  clocks each. At bank b, step k = 0..15 streams window byte 16b + k (rows 2b and 2b + 1) to the
+  eight lanes of bank b.
+* A half window enters every 64 array clocks. Its step s = 0..63 streams window byte s. During steps
+  16r .. 16r + 15 the half stream carries row pair r to all four banks, and the half lanes of bank
+  b work on template pair (b - r) mod 4.
+* The half-window steps are offset from the full-window steps by an odd amount modulo 16. Port 0 of
+  every bank then reads word B (T4 and T5) and word H (a half-scale pair) in alternate array clocks,
+  and the full-scale and half-scale bursts reach the normalizer in different clocks.
+* Windows are issued in order. The array may run at most one line ahead of the pixels, that is, it
+  may start windows of row y + 1 once row y has begun. Such a window is speculative until its row
+  begins. A SOF, a flush or a change to idle cancels the speculative windows. They keep streaming
+  without stalling, but are marked dead and give no result and no count.
+* The advance is withheld (a stall) while a step needs a line-buffer word that has not been
+  written yet. Only the rows not yet complete can stall, in practice the row-7 steps.
+
+The latency from the clock in which a window's last pixel is on ``s_axis_pix`` (``tvalid`` high)
+to the clock in which its record is on ``m_axis_def`` with ``tvalid`` high is at most 73 clocks when
+``tready`` is high and the output FIFO is empty. This leaves 4 clocks of the specification's 77.
+The derivation is in "Array schedule".
+
+Template memory
+---------------
+
+Each template bank TB0 .. TB3 holds 512 words of 32 bits. Byte lane m of a word is bits
+[8m+7:8m]. A template is 64 signed bytes with byte index 8 (row) + (column). Bank b holds template
+bytes 16b .. 16b + 15 (rows 2b and 2b + 1) of every full-scale template. Below, k = 0..15 is the byte
+within the bank's part (template byte 16b + k).
+
+Recipe R (0..7) occupies words 56R .. 56R + 55 of every bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - word
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - 56R + k, k = 0..15 (word A)
+     - T0[k]
+     - T1[k]
+     - T2[k]
+     - T3[k]
+   * - 56R + 16 + k/2, k even (word B)
+     - T4[k]
+     - T4[k+1]
+     - T5[k]
+     - T5[k+1]
+   * - 56R + 24 + 8i + k/2, i = 0..3, k even (word H(i))
+     - H2i[q+k]
+     - H2i[q+k+1]
+     - H2i+1[q+k]
+     - H2i+1[q+k+1]
+
+with q = 16 ((b - i) mod 4). Half-scale pair i (templates H2i and H2i+1) so keeps its row pair r
+(bytes 16r .. 16r + 15) in bank (r + i) mod 4, and the four pairs always read four different banks.
+With ``LANES`` below 32 the unused full-scale template bytes are still stored, and the array gives
+them no weight.
+
+The energy words hold, for template slot s of recipe R, its energy Et and its sum St. Slots 0..5
+are T0 .. T5 and slots 6..13 are H0 .. H7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bank
+     - word
+     - contents
+   * - R mod 4
+     - 448 + 28 (R div 4) + 2s
+     - Et, unsigned, bits [20:0], upper bits 0
+   * - R mod 4
+     - 448 + 28 (R div 4) + 2s + 1
+     - St, signed, bits [13:0], sign-extended to 32 bits
+   * - every bank
+     - 504 .. 511
+     - unused
+
+Et must be the sum of t\ :sup:`2` and St the sum of t over the stored template for the results to
+be meaningful. The hardware uses what is stored, and only the bits named above.
+
+Template memory is read and written over AHB only while the active mode is idle. Any other access
+gets an ERROR response.
+
+Arithmetic
+----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every quantity is an exact integer. The model and the RTL must agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - name
+     - definition
+     - format
+     - range used
+   * - p
+     - pixel
+     - unsigned 8
+     - 0 .. 255
+   * - t
+     - template byte
+     - signed 8
+     - -128 .. 127
+   * - Q
+     - sum over the 64 bytes of p t (lane accumulator)
+     - signed 22
+     - abs(Q) <= 2,088,960
+   * - S1
+     - sum of p
+     - unsigned 14
+     - <= 16,320
+   * - S2
+     - sum of p\ :sup:`2`
+     - unsigned 22
+     - <= 4,161,600
+   * - E64
+     - 64 S2 - S1\ :sup:`2`
+     - unsigned 28
+     - <= 66,585,600
+   * - St
+     - energy word bits [13:0]
+     - signed 14
+     - -8,192 .. 8,191
+   * - Et
+     - energy word bits [20:0]
+     - unsigned 21
+     - <= 2,097,151
+   * - Ep
+     - 64 Et - St\ :sup:`2`, 0 if negative
+     - unsigned 27
+     - <= 134,217,664
+   * - thr
+     - ``THRESHOLD[7:0]``
+     - unsigned 8
+     - 0 .. 255
+   * - K
+     - thr\ :sup:`2` Ep
+     - unsigned 43
+     -
+   * - C
+     - 64 Q - S1 St
+     - signed 30
+     - abs(C) <= 267,386,880
+   * - C\ :sup:`2` 2\ :sup:`16`
+     - left side of the match test
+     - unsigned 74
+     -
+   * - K E64
+     - right side of the match test
+     - unsigned 71
+     -
+
+A template is flagged when Ep = 0, which includes the case where 64 Et - St\ :sup:`2` is negative
+(an inconsistent pair of energy words). St, Ep, K and the flags of all 14 slots are formed once per
+frame from the active recipe and threshold.
+
+Match test
+~~~~~~~~~~
+
+C is the correlation of the window with the template after both means are removed, scaled by 64.
+E64 and Ep are the two energies, scaled the same way, so C\ :sup:`2` / (E64 Ep) is the squared
+normalized correlation. A pair matches when
+
+    not flagged, and C > 0, and C\ :sup:`2` 2\ :sup:`16` >= K E64,
+
+which is a normalized correlation of at least thr / 256 with no divider or square root.
+
+Score
+~~~~~
+
+The score of a pair is a 16-bit estimate of 65535 C\ :sup:`2` / (E64 Ep). It is 0 when the template
+is flagged, when C <= 0 or when E64 = 0. Otherwise it is formed from a logarithm in units of 1/16
+octave. For x >= 1, let n = floor(log2 x) and f = floor(16 x / 2\ :sup:`n`) - 16, the four bits below
+the leading one, zero-filled. Then
+
+    lam(x) = 16 n + LOG16[f]
+
+    D = 2 lam(C) - lam(E64) - lam(Ep).
+
+If D >= 0 the score is 65535. Otherwise, with m = -D, q = m >> 4 and r = m & 15, the score is 0 when
+q >= 16 and EXP16[r] >> q otherwise. Both tables are normative. LOG16 is close to
+16 log2(1 + f/16), and EXP16[r] is round(65536 2\ :sup:`-r/16`), held at 65535 for r = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - LOG16
+     - 0
+     - 1
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 15
+     - 16
+   * - EXP16
+     - 65535
+     - 62757
+     - 60097
+     - 57549
+     - 55109
+     - 52773
+     - 50535
+     - 48393
+     - 46341
+     - 44376
+     - 42495
+     - 40693
+     - 38968
+     - 37316
+     - 35734
+     - 34219
+
+The estimate stays within a factor of 2\ :sup:`0.35` of 65535 C\ :sup:`2` / (E64 Ep), because each
+of the four logarithms is off by less than 1.4 units.
+
+Window judgement
+~~~~~~~~~~~~~~~~
+
+A window is low contrast when E64 = 0 or E64 < ``CONTRAST[27:0]``. It gives no record and is
+counted in ``LOW_CONTRAST``. Otherwise, if any template of its scale matches, it gives no record.
+Otherwise it gives one record for its best template: the highest score, and the lower index on a
+tie (index 0 .. F-1 at full scale, 0..7 at half scale). Only the F full-scale templates take part at
+full scale.
+
+Records
+-------
+
+Records leave on ``m_axis_def`` as 64-bit words. ``tdata``, ``tvalid`` and ``tlast`` come from flops,
+and a record stays on the bus until ``tready`` is high. ``tvalid`` is low while the pixel domain is in
+reset.
+
+Window record
+~~~~~~~~~~~~~
+
+A window record has ``tlast`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 63:48
+     - row: y at full scale, k at half scale
+   * - 47:38
+     - column: p at full scale, 32B + 16 (k mod 2) + 8 at half scale (the window covers band
+       columns column-8 .. column+7)
+   * - 37
+     - scale: 0 full, 1 half
+   * - 36:34
+     - best template, index within its scale
+   * - 33:18
+     - score of the best template
+   * - 17:15
+     - recipe
+   * - 14:7
+     - frame number
+   * - 6:2
+     - 0
+   * - 1
+     - 1 when a template of this scale is flagged
+   * - 0
+     - 0
+
+End-of-frame record
+~~~~~~~~~~~~~~~~~~~
+
+An end-of-frame record has ``tlast`` high. It normally covers one frame. It covers several when it
+was merged (see Output FIFO below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 63:56
+     - first frame number covered
+   * - 55:40
+     - window records written to the FIFO for the covered frames, saturating at 65535
+   * - 39:24
+     - window records dropped for the covered frames, saturating at 65535
+   * - 23:15
+     - 0
+   * - 14:7
+     - last frame number covered
+   * - 6:3
+     - 0
+   * - 2
+     - 1 when a covered frame was closed by a flush or by idle
+   * - 1
+     - 1 when the record is merged and covers more than one frame
+   * - 0
+     - 1
+
+A frame in inspect mode closes at the next SOF, on ``COMMAND.FLUSH`` or when idle is taken. Its
+end-of-frame record is written once every window of the frame has been judged. A frame that
+completes no window still gets its end-of-frame record, with both counts 0. Frames in learn or idle
+mode give no records at all.
+
+Output FIFO
+~~~~~~~~~~~
+
+The output FIFO has 16 entries. The rules are these:
+
+* A window record is written only while at least two entries are free. Otherwise it is dropped,
+  counted in ``DROPS`` and in the end-of-frame record, sets the sticky status bit ``OVERFLOW`` and
+  raises the overflow interrupt event.
+* The last entry is so always free for an end-of-frame record.
+* When a frame closes and no entry is free, the newest entry is necessarily an unsent end-of-frame
+  record. The new one is merged into it: the first frame is kept, the last frame is updated, the
+  counts are added (saturating), bit 2 is the OR of both, and the merged bit is set.
+
+When ``tready`` stays high the FIFO never fills, because a window gives at most one record, at most
+five windows are judged in 64 array clocks, and the FIFO drains one record a clock.
+
+Modes and settings
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``CTRL.MODE``
+     - behaviour
+   * - 0 idle
+     - No window is issued. Template memory is accessible over AHB.
+   * - 1 inspect
+     - Windows are judged, and records and counts are produced.
+   * - 2 learn
+     - The lanes are stopped and the learn unit captures windows.
+   * - 3
+     - Acts as idle.
+
+The fabric side keeps the register values (the shadow). Every change of a setting sends the whole
+setting set (mode, recipe, overlap, threshold, contrast, learn arm and learn positions) to the pixel
+side through a four-phase handshake, with the data held in a holding register until it is
+acknowledged. The pixel side keeps the latest set it received (the taken set). ``STATUS.PENDING``
+is high while a written setting is not yet taken.
+
+At each SOF, once every window of the previous frame has been judged (the drain), the taken set
+becomes the active set. The energy loader then reads the active recipe's 28 energy words and forms
+St, Ep, K and the flag of all 14 slots. This ends long before row 7 of the new frame, the first row
+with a window. Recipe, overlap, threshold and contrast so apply to whole frames. A setting taken
+before a SOF applies to the frame that SOF starts.
+
+Idle is the exception. When the taken set has mode idle, no new window is issued, speculative
+windows are cancelled, and once the array and the normalizer are empty the active mode becomes
+idle. An open inspect frame is then closed with bit 2 of its end-of-frame record set. Only the
+active mode changes at that point, and the other active settings keep their values until the next
+SOF.
+
+``COMMAND.FLUSH`` closes an open inspect frame in the same way (bit 2 set). After it, pixels are
+ignored until the next SOF, in every mode. ``COMMAND.CLEAR`` clears the counters, ``OVERFLOW`` and
+``LINE_ERROR``. Command bits are one-shot actions carried by the same handshake.
+
+Learn
+-----
+
+Learn works in frames whose active mode is 2. The lanes are stopped. For each armed slot
+(``LEARN_ARM`` bit s) not yet captured, the learn unit captures the window of the slot's scale
+whose record row and column equal ``LEARN_POS[s]``, in the active recipe. Slots 0..5 are full-scale
+templates T0 .. T5 and slots 6..13 are half-scale templates H0 .. H7.
+
+* Only one scale is captured in a frame. The frame captures full scale while any armed full-scale
+  slot is uncaptured at its SOF, and half scale after that.
+* A window is captured into at most one slot per frame, the lowest armed uncaptured slot whose
+  position equals it. Another slot naming the same window is captured in a later frame.
+* The raw pixels g are written in place, unsigned, into the slot's own template bytes (the layout
+  above), through port 0 of each bank, one write per step per bank at most. The sum S of each slot
+  is accumulated during the capture.
+
+When every armed slot has been captured, each slot is finished:
+
+    mean = (S + 32) >> 6
+
+    t = (g - mean) >>> 1   (arithmetic shift, always within -128 .. 127)
+
+Et (the sum of t\ :sup:`2`) and St (the sum of t) are computed from the new bytes and written to
+the slot's energy words. Then ``LEARN_DONE`` takes the armed slots and the learn-done interrupt
+event is raised.
+
+A write to ``LEARN_ARM`` starts a new learn and clears ``LEARN_DONE``. Leaving learn mode before
+every armed slot is captured abandons the learn. The slots already captured keep their raw pixels,
+and a later learn frame starts again from no captured slot. A learn with no armed slot captures
+nothing and never finishes. A position that names no window of an existing row is never captured.
+
+Counters
+--------
+
+The counters are 32 bits wide and wrap. They are cleared by a pixel reset and by
+``COMMAND.CLEAR``. Their addresses are in "Interface".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - counter
+     - counts
+   * - ``PAIRS``
+     - window-template pairs judged: F per full-scale window and 8 per half-scale window judged,
+       low-contrast windows included
+   * - ``BAND_PIXELS``
+     - band pixels received (not overlap pixels, not ignored pixels), in every mode
+   * - ``WINDOWS``
+     - windows judged, low-contrast windows included
+   * - ``RECORDS``
+     - window records written to the FIFO
+   * - ``LOW_CONTRAST``
+     - windows below the minimum contrast
+   * - ``DROPS``
+     - window records dropped
+   * - ``FRAMES``
+     - SOF beats received, in every mode
+
+All but ``BAND_PIXELS`` and ``FRAMES`` count only in inspect mode. Over whole lines of rows 15 and
+later, ``PAIRS`` grows by 512 for each 1,024 band pixels (32 pairs per 64 pixels).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``pix_rst_n`` alone
+     - Clears the pixel domain. The taken and active settings return to the registers' reset
+       values. Line-buffer contents are kept but not used, and template memory is kept. Pixels are dropped until the next SOF, ``m_axis_def_tvalid`` is held low, and an
+       outstanding handshake is abandoned on both sides. AHB transfers that need the pixel domain
+       get ERROR while it is in reset. When the reset ends, the fabric side sends the whole shadow
+       again, so the active settings come to equal what the registers read.
+   * - ``fab_rst_n`` alone
+     - Clears the AHB side. Inspection goes on with the active settings, and the holding register
+       of the handshake is not cleared. ``ahb_hreadyout`` is low during the reset and until the
+       fabric side has read the taken set back into the shadow registers.
+   * - both
+     - Both of the above. The registers return to their reset values.
+
+Both resets are asserted asynchronously and released through ``tmu_reset_sync`` in their own
+domain. Each reset must be held for at least 8 ``fab_clk`` cycles (160 ns, 12 ``pix_clk`` cycles)
+in functional mode. This covers the two-flop release of the reset's own domain and lets the other
+domain's handshake synchronizers (two flops each, at most 3 cycles of the slower clock, 60 ns) see
+every handshake signal return to rest. The first transfer after a reset is allowed in the first
+cycle after the synchronizer releases it. On AHB that is the first cycle with ``ahb_hreadyout``
+high, and on ``s_axis_pix`` the first clock after the release, where pixels are ignored until a
+SOF. SRAM pins change only at clock edges, because ``tmu_sram`` registers every macro input with a
+synchronous reset of the enables. In test mode both resets bypass their synchronizers.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of 2:1 aspect ratio, sized at the first synthesis so that the
+standard-cell area is 46% of the core less the macros and their 10 um halos. The ten macros
+(683.1 x 416.5 um each) take about four-fifths of the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - west half
+     - ``u_lbf0`` .. ``u_lbf3``, ``u_lbh0`` and ``u_lbh1`` in two columns by three rows, each port 0
+       facing a channel. The channels hold the line-buffer control, binning, the window select and
+       the window streams. The pixel pins sit on the west edge at a channel.
+   * - east half
+     - the template banks in ring order, TB0 north-west, TB1 north-east, TB2 south-east and TB3
+       south-west. TB0 and TB1 are R0, TB2 and TB3 are MX, so every port 0 faces the middle channel.
+       Lanes 0..3 of TB0 and TB1 sit in the north channel (about 60 um), lanes 4..7 of all banks, the
+       template write bus and the half-scale stream in the middle channel (about 120 um), and lanes
+       0..3 of TB2 and TB3 in the south channel (about 60 um).
+   * - south-east
+     - normalizer, reporter (defect pins on the east edge), learn unit, AHB slave, registers and
+       crossings (AHB pins on the south edge)
+
+Macros stand at least 20 um apart so that their pins can escape. Only the four full-scale streams,
+the half-scale stream and the template write bus cross between the halves, all registered. Spare
+cells for the ECO sit beside ``tmu_window_select``.
+
+The pixel clock enters at the south-west corner. A pre-placed trunk on clock routing rules runs to
+the die centre and branches there to the line-buffer channels, the four bank channels and the
+south-east region. The fabric clock stays in the south region. Clock gates (``tmu_clock_gate``)
+stop each bank's lanes, the learn unit and the energy loader when they are not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - value
+   * - pixel clock
+     - 13.333 ns (75 MHz) at ss, 1.60 V, 100 C
+   * - fabric clock
+     - 20 ns (50 MHz), asynchronous to the pixel clock
+   * - scan shift
+     - 40 ns on both clocks, 16 chains balanced within 10%, one domain each
+   * - pixel-clock insertion delay
+     - at most 3.5 ns, SRAM clock pins included
+   * - pixel-clock skew
+     - at most 0.6 ns
+   * - port registers
+     - within 0.25 ns of their clock's mean arrival
+   * - routing
+     - signals on met1 to met4, power on met4 straps and met5
+   * - static IR drop
+     - at most 3% per rail, each SRAM at 5 mW
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - item
+     - derivation
+     - result
+   * - full-scale line buffer
+     - 7 rows of 1,032 pixels at 4 a word (258 words)
+     - 1,806 of 2,048 words
+   * - half-scale line buffer
+     - 8 binned rows of 512 pixels at 4 a word (128 words)
+     - 1,024 of 1,024 words
+   * - template words a bank
+     - 8 recipes of 56 words
+     - 448 words
+   * - energy words a bank
+     - 2 recipes (R and R + 4) of 14 slots, 2 words each
+     - 56 words, 504 of 512 in use
+   * - lane accumulator
+     - 64 x 255 x 128 = 2,088,960 < 2\ :sup:`21`
+     - 22 bits signed
+   * - Et
+     - 64 x 128\ :sup:`2` = 2\ :sup:`20` for a learned template
+     - 21 bits
+   * - St
+     - 64 x (-128) = -8,192
+     - 14 bits signed
+   * - C
+     - 64 x 2,088,960 + 16,320 x 8,192 = 267,386,880 < 2\ :sup:`28`
+     - 30 bits signed, one spare
+   * - pairs per 64 pixels
+     - 4 full windows x 6 templates + 1 half window x 8 templates
+     - 32
+   * - lane use
+     - 32 pairs x 64 products on 32 lanes in 64 clocks
+     - 100% at one pixel a clock
+   * - line margin
+     - 1,032 clocks a line for 1,024 band pixels with OV = 4
+     - 8 clocks a line
+   * - template read
+     - 8 ports x 32 bits every clock
+     - 256 bits a clock
+   * - normalizer
+     - 32 pairs per 64 clocks at one pair a clock
+     - 50% busy
+   * - window record
+     - 16 + 10 + 1 + 3 + 16 + 3 + 8 + 7 bits
+     - 64 bits
+   * - record latency
+     - the specification's 77 clocks less 4 spare
+     - at most 73 clocks
+
+The line-buffer figure holds for OV = 0 as well (7 x 256 = 1,792 words). A raw row 1,024 pixels
+wide bins into 512 pixels, so the half-scale buffer is exactly full with eight rows.
+
+Design decisions
+----------------
+
+Five decisions set the design apart from the first arrangement considered for it. Each is given with its reason.
+
+1. The array runs on an elastic array time, with one line of run-ahead, instead of fixed slots
+   counted from each line's first pixel. With fixed slots the ECO revision's worst window (full
+   scale, row phase 0, OV = 0) reaches its last step 62 clocks after its last pixel, which leaves
+   about 11 clocks for the lanes, the normalizer and the reporter. Running ahead and stalling on
+   missing data makes the wait for the row phase the only slot wait (at most 12 clocks at full
+   scale and 48 at half scale). It also removes the port-0 conflict after odd line gaps, because
+   port 0 alternates in array time, and it removes the row-0 holding register, because row 0 of a
+   window is read well before the arriving row overwrites it.
+2. The half-scale line buffer holds eight binned rows instead of seven, so that binned row k never
+   overwrites row k-7 while a window still needs it.
+3. The lane accumulator is 22 bits wide instead of 20, so that any template written over AHB is
+   summed exactly.
+4. The learn unit captures one scale per frame and one slot per window per frame, so that capture
+   writes never meet at a bank port.
+5. ``tmu_sram`` registers every macro input, so that SRAM pins change only at clock edges whatever
+   the reset does.

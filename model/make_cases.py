@@ -1,0 +1,768 @@
+#!/usr/bin/env python3
+"""Write the testbench cases (pixels.hex, control.txt, records.hex) from the model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from tmu_model import (ADDR_COMMAND, ADDR_CONTRAST, ADDR_CTRL, ADDR_FLAGGED, ADDR_ID, ADDR_IRQ_ENABLE,
+                       ADDR_IRQ_STATUS, ADDR_LEARN_ARM, ADDR_LEARN_DONE, ADDR_LEARN_POS, ADDR_STATUS,
+                       ADDR_TEMPLATE, ADDR_THRESHOLD, BAND, COUNTER_ADDR, COUNTERS, INSPECT, LEARN, MASK32,
+                       Model, energy_location, full_positions, half_record_column, learned_template,
+                       recipe_words, template_byte_location)
+
+MARGIN = 2000
+LIMIT = 60000
+
+COPPER = 186
+SUBSTRATE = 48
+
+
+def ctrl(mode, recipe=0, overlap=1):
+    return mode | recipe << 4 | overlap << 8
+
+
+def position(row, column):
+    return row | column << 16
+
+
+class Case:
+    def __init__(self, name, revision, lanes=32):
+        self.name = name
+        self.model = Model(revision, lanes)
+        self.revision = revision
+        self.beats = []
+        self.control = []
+        self.started = False
+
+    # control file
+
+    def note(self, text):
+        self.control.append("# " + text)
+
+    def command(self, text):
+        self.control.append(text)
+
+    def write(self, address, value):
+        self.model.ahb_write(address, value)
+        self.control.append("write %04X %08X" % (address, value & MASK32))
+
+    def read(self, address, mask=MASK32):
+        value = self.model.ahb_read(address, mask) & mask
+        self.control.append("read %04X %08X %08X" % (address, value, mask))
+        return value
+
+    def error_write(self, address, value):
+        assert self.model.ahb_error(address, True), "%04X" % address
+        self.control.append("error_write %04X %08X" % (address, value))
+
+    def error_read(self, address):
+        assert self.model.ahb_error(address, False), "%04X" % address
+        self.control.append("error_read %04X" % address)
+
+    def poll(self, address, value, mask, cycles=20000):
+        self.control.append("poll %04X %08X %08X %d" % (address, value, mask, cycles))
+
+    def settle(self):
+        # settings taken by the pixel side
+        self.poll(ADDR_STATUS, 0, 1 << 3, 2000)
+
+    def wait_idle(self):
+        self.poll(ADDR_STATUS, 0, 3, 20000)
+
+    def start(self):
+        self.control.append("start_pixels")
+        self.started = True
+
+    def here(self):
+        self.control.append("wait_pixels %d" % (len(self.beats) - 1))
+
+    # pixel stream
+
+    def emit(self, tvalid, tuser=0, tlast=0, data=0):
+        self.beats.append(tvalid << 10 | tuser << 9 | tlast << 8 | data)
+        self.model.beat(tvalid, tuser, tlast, data)
+
+    def idle(self, clocks):
+        for _ in range(clocks):
+            self.emit(0)
+
+    def line(self, pixels, sof=False, stalls=None):
+        last = len(pixels) - 1
+        for column, value in enumerate(pixels):
+            if stalls is not None:
+                self.idle(stalls.get(column, 0))
+            self.emit(1, int(sof and column == 0), int(column == last), int(value))
+
+    def frame(self, image, line_gaps=None, hooks=None, stall_rate=0.0, rng=None):
+        for row in range(image.shape[0]):
+            if hooks and row in hooks:
+                self.here()
+                hooks[row]()
+            stalls = None
+            if stall_rate:
+                stalls = {}
+                for column in np.nonzero(rng.random(image.shape[1]) < stall_rate)[0]:
+                    if column:
+                        stalls[int(column)] = int(rng.integers(1, 6))
+            self.line(image[row], sof=row == 0, stalls=stalls)
+            if line_gaps is not None and row < image.shape[0] - 1:
+                self.idle(line_gaps[row % len(line_gaps)])
+
+    def gap(self, before, after, action=None):
+        self.idle(before)
+        if action is not None:
+            self.here()
+            action()
+        self.idle(after)
+
+    # memory
+
+    def load_recipe(self, recipe, words):
+        self.note("recipe %d templates and energies" % recipe)
+        for bank, word, value in words:
+            self.write(ADDR_TEMPLATE + bank * 0x800 + word * 4, value)
+
+    def read_counters(self, names=COUNTERS):
+        for name in names:
+            self.read(COUNTER_ADDR[name])
+
+    # output
+
+    def save(self, root):
+        if len(self.beats) > LIMIT:
+            raise ValueError("%s has %d pixel clocks" % (self.name, len(self.beats)))
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "pixels.hex"), "w") as f:
+            f.write("".join("%03X\n" % beat for beat in self.beats))
+        with open(os.path.join(folder, "control.txt"), "w") as f:
+            f.write("\n".join(self.control + ["end"]) + "\n")
+        with open(os.path.join(folder, "records.hex"), "w") as f:
+            f.write("".join("%d %016X %d\n" % record for record in self.model.records))
+        return len(self.beats), sum(1 for r in self.model.records if not r[2])
+
+
+# images
+
+def world(rng, rows, tracks=True):
+    """Band columns -8..1031 of a clean inner-layer image (column c at index c + 8)."""
+    columns = np.arange(-8, BAND + 8)
+    image = np.full((rows, BAND + 16), SUBSTRATE, dtype=np.float64)
+    if tracks:
+        copper = (columns % 16) < 8
+        image[:, copper] = COPPER
+        # one soft column on each track edge
+        image[:, (columns % 16) == 8] = (COPPER + SUBSTRATE) / 2
+    return image
+
+
+def rectangle(image, row, column, height, width, value):
+    image[max(row, 0):max(row + height, 0), column + 8:column + 8 + width] = value
+
+
+def add_pads(image, rng, count, first=1):
+    rows = image.shape[0]
+    for _ in range(count):
+        row = int(rng.integers(-4, rows - 4))
+        column = 16 * int(rng.integers(first, 62)) - 2
+        rectangle(image, row, column, 12, 12, COPPER)
+
+
+def add_defects(image, rng, count):
+    rows = image.shape[0]
+    kinds = []
+    for n in range(count):
+        kind = n % 7
+        row = int(rng.integers(2, rows - 3))
+        column = 16 * int(rng.integers(2, 62))
+        if kind == 0:
+            rectangle(image, row, column + 8, 2, 8, COPPER)
+        elif kind == 1:
+            rectangle(image, row, column, 3, 8, SUBSTRATE)
+        elif kind == 2:
+            rectangle(image, row, column + 3, 2, 2, SUBSTRATE)
+        elif kind == 3:
+            rectangle(image, row, column + 8, 3, 3, COPPER)
+        elif kind == 4:
+            rectangle(image, row, column + 6, 4, 4, (COPPER + SUBSTRATE) / 2)
+        elif kind == 5:
+            rectangle(image, row - 2, column + 4, 6, 16, COPPER)
+        else:
+            rectangle(image, row - 2, column - 2, 6, 12, SUBSTRATE)
+        kinds.append((kind, row, column))
+    return kinds
+
+
+def finish(image, rng, overlap, noise=4.0):
+    noisy = image + rng.normal(0.0, noise, image.shape)
+    pixels = np.clip(np.rint(noisy), 0, 255).astype(np.int64)
+    lo = 8 - (4 if overlap else 0)
+    return pixels[:, lo:lo + BAND + (8 if overlap else 0)]
+
+
+def random_image(rng, rows, overlap):
+    width = BAND + (8 if overlap else 0)
+    return rng.integers(0, 256, (rows, width)).astype(np.int64)
+
+
+def pcb_frame(rng, rows, overlap=1, pads=6, defects=6, noise=4.0):
+    image = world(rng, rows)
+    add_pads(image, rng, pads)
+    add_defects(image, rng, defects)
+    return finish(image, rng, overlap, noise)
+
+
+# templates
+
+def learned_recipe(image, positions, recipe, overlap=1):
+    """Recipe words learned by the model from `image` at the 14 (row, column) positions."""
+    model = Model()
+    for slot, (row, column) in enumerate(positions):
+        model.ahb_write(ADDR_LEARN_POS + 4 * slot, position(row, column))
+    model.ahb_write(ADDR_LEARN_ARM, 0x3FFF)
+    model.ahb_write(ADDR_CTRL, ctrl(LEARN, recipe, overlap))
+    for _ in range(2):
+        for row in range(image.shape[0]):
+            for column, value in enumerate(image[row]):
+                model.beat(1, int(row == 0 and column == 0), int(column == image.shape[1] - 1), int(value))
+    assert model.learn.done == 0x3FFF
+    words = []
+    for bank in range(4):
+        for word in range(56 * recipe, 56 * recipe + 56):
+            words.append((bank, word, model.memory.read(bank, word)))
+    for slot in range(14):
+        bank, word = energy_location(recipe, slot)
+        words.append((bank, word, model.memory.read(bank, word)))
+        words.append((bank, word + 1, model.memory.read(bank, word + 1)))
+    return words
+
+
+def pcb_positions(rng):
+    """Learn positions: one full window per row phase, two more, and eight half windows."""
+    full = []
+    for phase in range(4):
+        row = 7 + (phase + 1) % 4
+        full.append((row, full_positions(row)[20 + 3 * phase]))
+    for row, index in zip((8, 10), rng.choice(np.arange(4, 60), 2, replace=False)):
+        full.append((row, full_positions(row)[int(index)]))
+    half = [(7, half_record_column(2 * int(n), 7)) for n in rng.choice(16, 8, replace=False)]
+    return full + half
+
+
+def golden_recipe(rng, recipe, pads=10, overlap=1):
+    # pads stay clear of the row-phase windows, so T0..T3 are clean tracks
+    image = world(rng, 18)
+    add_pads(image, rng, pads, first=32)
+    pixels = finish(image, rng, overlap)
+    return learned_recipe(pixels, pcb_positions(rng), recipe, overlap)
+
+
+def explicit_recipe(recipe, templates):
+    """Recipe words for 14 explicit templates with consistent energies."""
+    energies = []
+    for t in templates:
+        t = np.asarray(t, dtype=np.int64)
+        energies.append((int((t * t).sum()), int(t.sum())))
+    return recipe_words(recipe, templates, energies)
+
+
+def replace_energy(words, recipe, slot, et, st):
+    bank, word = energy_location(recipe, slot)
+    table = {(b, w): v for b, w, v in words}
+    table[(bank, word)] = et & MASK32
+    table[(bank, word + 1)] = st & MASK32
+    return sorted((b, w, v) for (b, w), v in table.items())
+
+
+def template_from_words(words, recipe, scale, index):
+    table = {(b, w): v for b, w, v in words}
+    out = np.zeros(64, dtype=np.int64)
+    for byte in range(64):
+        bank, word, lane = template_byte_location(recipe, scale, index, byte)
+        value = table[(bank, word)] >> 8 * lane & 0xFF
+        out[byte] = value - 256 if value > 127 else value
+    return out
+
+
+def set_template(words, recipe, scale, index, values, slot):
+    table = {(b, w): v for b, w, v in words}
+    for byte in range(64):
+        bank, word, lane = template_byte_location(recipe, scale, index, byte)
+        old = table[(bank, word)]
+        table[(bank, word)] = (old & ~(0xFF << 8 * lane)) | ((int(values[byte]) & 0xFF) << 8 * lane)
+    values = np.asarray(values, dtype=np.int64)
+    bank, word = energy_location(recipe, slot)
+    table[(bank, word)] = int((values * values).sum()) & MASK32
+    table[(bank, word + 1)] = int(values.sum()) & MASK32
+    return sorted((b, w, v) for (b, w), v in table.items())
+
+
+# common sequences
+
+def setup(case, records="exact"):
+    case.command("records %s" % records)
+    case.command("tready high")
+
+
+def configure(case, mode, recipe, threshold, contrast, overlap=1):
+    case.write(ADDR_THRESHOLD, threshold)
+    case.write(ADDR_CONTRAST, contrast)
+    case.write(ADDR_CTRL, ctrl(mode, recipe, overlap))
+
+
+def close_and_check(case, idle_first=False, counters=COUNTERS, before=None):
+    def action():
+        if before is not None:
+            before()
+        if idle_first:
+            case.write(ADDR_CTRL, ctrl(0, case.model.shadow.recipe, case.model.shadow.overlap))
+        else:
+            case.write(ADDR_COMMAND, 1)
+    case.gap(300, 700, action)
+    case.command("wait_drain")
+    case.read_counters(counters)
+
+
+# cases
+
+def case_workload(revision):
+    rng = np.random.default_rng(101)
+    case = Case("workload", revision)
+    setup(case)
+    case.load_recipe(0, golden_recipe(rng, 0))
+    configure(case, INSPECT, 0, 180, 200000)
+    case.write(ADDR_IRQ_ENABLE, 4)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.frame(pcb_frame(rng, 18, pads=8, defects=8))
+    case.note("steady lines between the two marks")
+    image = pcb_frame(rng, 20, pads=8, defects=10)
+    case.frame(image[:15])
+    case.gap(400, 600, lambda: case.command("mark_counters"))
+    for row in range(15, 20):
+        case.line(image[row])
+    case.gap(400, 600, lambda: case.command("figure_throughput"))
+    close_and_check(case)
+    case.read(ADDR_IRQ_STATUS, 4)
+    return case
+
+
+def case_resets(revision):
+    rng = np.random.default_rng(202)
+    case = Case("resets", revision)
+    setup(case)
+    case.load_recipe(0, golden_recipe(rng, 0))
+    configure(case, INSPECT, 0, 180, 200000)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.frame(pcb_frame(rng, 18, pads=6, defects=8))
+    case.idle(100)
+    case.frame(pcb_frame(rng, 18, pads=6, defects=8))
+    close_and_check(case)
+    return case
+
+
+def case_learn_save_restore(revision):
+    rng = np.random.default_rng(303)
+    case = Case("learn_save_restore", revision)
+    setup(case)
+    learned, restored = 2, 5
+    golden = world(rng, 16)
+    add_pads(golden, rng, 12)
+    golden = finish(golden, rng, 1)
+    positions = pcb_positions(rng)
+    positions = [(r, c) for r, c in positions]
+    case.note("learn positions, all slots armed")
+    for slot, (row, column) in enumerate(positions):
+        case.write(ADDR_LEARN_POS + 4 * slot, position(row, column))
+    case.write(ADDR_LEARN_ARM, 0x3FFF)
+    case.write(ADDR_IRQ_ENABLE, 1)
+    configure(case, LEARN, learned, 0, 1)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.frame(golden[:11])
+    case.idle(200)
+    case.frame(golden)
+    assert case.model.learn.done == 0x3FFF
+
+    def save_and_restore():
+        case.poll(ADDR_LEARN_DONE, 0x3FFF, 0x3FFF, 50000)
+        case.read(ADDR_IRQ_STATUS, 1)
+        case.write(ADDR_IRQ_STATUS, 1)
+        case.write(ADDR_CTRL, ctrl(0, learned))
+        case.wait_idle()
+        case.note("read back the learned recipe")
+        saved = []
+        for bank in range(4):
+            for word in range(56 * learned, 56 * learned + 56):
+                saved.append((bank, word, case.read(ADDR_TEMPLATE + bank * 0x800 + word * 4)))
+        for slot in range(14):
+            bank, word = energy_location(learned, slot)
+            for w in (word, word + 1):
+                saved.append((bank, w, case.read(ADDR_TEMPLATE + bank * 0x800 + w * 4)))
+        case.note("restore it as another recipe")
+        for bank, word, value in saved:
+            if word < 448:
+                word = word - 56 * learned + 56 * restored
+            else:
+                slot2 = (word - 448 - 28 * (learned // 4))
+                bank, base = energy_location(restored, 0)
+                word = base + slot2
+            case.write(ADDR_TEMPLATE + bank * 0x800 + word * 4, value)
+        configure(case, INSPECT, restored, 176, 200000)
+        case.settle()
+    # about 510 accesses must finish inside this gap, before the inspect frame starts
+    case.gap(300, 14000, save_and_restore)
+    image = world(rng, 16)
+    add_pads(image, rng, 12)
+    add_defects(image, rng, 8)
+    case.frame(finish(image, rng, 1))
+    close_and_check(case)
+    case.read(ADDR_LEARN_DONE)
+    return case
+
+
+def case_backpressure(revision):
+    rng = np.random.default_rng(404)
+    case = Case("backpressure", revision)
+    setup(case, "subset")
+    case.load_recipe(0, golden_recipe(rng, 0))
+    configure(case, INSPECT, 0, 200, 1)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.note("many records, then the output stops mid-frame")
+    case.frame(random_image(rng, 18, 1), hooks={9: lambda: case.command("tready low")})
+    case.frame(random_image(rng, 9, 1))
+    case.frame(random_image(rng, 9, 1))
+    case.note("flush with a full FIFO, then drain")
+
+    def flush_and_release():
+        case.write(ADDR_COMMAND, 1)
+        case.command("wait_fab 200")
+        case.command("tready high")
+    case.gap(300, 1700, flush_and_release)
+    case.command("tready random 950 7")
+    case.frame(random_image(rng, 11, 1))
+    case.gap(300, 700, lambda: case.write(ADDR_COMMAND, 1))
+    case.command("tready high")
+    case.command("wait_drain")
+    case.read_counters(("PAIRS", "BAND_PIXELS", "WINDOWS", "LOW_CONTRAST", "FRAMES"))
+    case.note("records were dropped, so OVERFLOW and its interrupt are set")
+    case.command("read %04X %08X %08X" % (ADDR_STATUS, 1 << 6, 1 << 6))
+    case.command("read %04X %08X %08X" % (ADDR_IRQ_STATUS, 2, 2))
+    return case
+
+
+def edge_noise(image, rng, columns=24):
+    rows = image.shape[0]
+    image[:, :columns] = rng.integers(0, 256, (rows, columns))
+    image[:, -columns:] = rng.integers(0, 256, (rows, columns))
+    return image
+
+
+def case_edges(revision):
+    rng = np.random.default_rng(505)
+    case = Case("edges", revision)
+    setup(case)
+    case.load_recipe(0, golden_recipe(rng, 0))
+    configure(case, INSPECT, 0, 180, 200000)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.note("back-to-back lines and frames, band edges")
+    case.frame(edge_noise(pcb_frame(rng, 20, pads=4, defects=4), rng))
+    case.frame(edge_noise(pcb_frame(rng, 10, pads=2, defects=2), rng, 40))
+    close_and_check(case)
+    return case
+
+
+def case_edges_overlap0(revision):
+    rng = np.random.default_rng(515)
+    case = Case("edges_overlap0", revision)
+    setup(case)
+    case.load_recipe(0, golden_recipe(rng, 0, overlap=0))
+    configure(case, INSPECT, 0, 180, 200000, overlap=0)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.note("edge replication without overlap, back-to-back lines")
+    case.frame(edge_noise(pcb_frame(rng, 20, overlap=0, pads=4, defects=4), rng))
+    close_and_check(case)
+    return case
+
+
+def case_settings(revision):
+    rng = np.random.default_rng(606)
+    case = Case("settings", revision)
+    setup(case)
+    case.load_recipe(0, golden_recipe(rng, 0))
+    case.load_recipe(1, golden_recipe(rng, 1, pads=4))
+    configure(case, INSPECT, 0, 180, 200000)
+    case.write(ADDR_IRQ_ENABLE, 7)
+    case.settle()
+    case.start()
+    case.idle(64)
+
+    def to_learn():
+        case.write(ADDR_LEARN_POS, position(8, full_positions(8)[33]))
+        case.write(ADDR_LEARN_ARM, 1)
+        case.write(ADDR_CTRL, ctrl(LEARN, 3))
+
+    def to_inspect():
+        case.write(ADDR_THRESHOLD, 210)
+        case.write(ADDR_CONTRAST, 400000)
+        case.write(ADDR_CTRL, ctrl(INSPECT, 1))
+
+    case.note("inspect, learn and inspect in back-to-back frames")
+    case.frame(pcb_frame(rng, 20, pads=6, defects=8), hooks={10: to_learn})
+    case.frame(pcb_frame(rng, 12, pads=2, defects=0), hooks={10: to_inspect})
+    case.frame(pcb_frame(rng, 20, pads=6, defects=8))
+    case.note("idle after the last frame closes it")
+    case.gap(300, 1700, lambda: (case.write(ADDR_CTRL, ctrl(0, 1)), case.wait_idle()))
+    case.command("wait_drain")
+    case.read_counters()
+    case.read(ADDR_LEARN_DONE)
+    case.read(ADDR_IRQ_STATUS, 5)
+    case.read(ADDR_STATUS, 0xFFF & ~(1 << 4))
+    case.note("learned template of recipe 3")
+    for bank in range(4):
+        for k in range(16):
+            case.read(ADDR_TEMPLATE + bank * 0x800 + (56 * 3 + k) * 4, 0xFF)
+    bank, word = energy_location(3, 0)
+    case.read(ADDR_TEMPLATE + bank * 0x800 + word * 4)
+    case.read(ADDR_TEMPLATE + bank * 0x800 + word * 4 + 4)
+    return case
+
+
+def flat_templates(rng):
+    base = world(rng, 18)
+    add_pads(base, rng, 6)
+    pixels = finish(base, rng, 1)
+    window = pixels[9:17, 100:108].reshape(64)
+    odd, _, st = learned_template(window)
+    if st % 2 == 0:
+        odd = odd.copy()
+        odd[5] += 1 if odd[5] < 127 else -1
+    odd = np.clip(odd, -127, 127)
+    inverse = -odd
+    other, _, _ = learned_template(pixels[3:11, 202:210].reshape(64))
+    shifted, _, _ = learned_template(pixels[5:13, 306:314].reshape(64))
+    full = [np.full(64, 5), np.zeros(64, dtype=np.int64), odd, inverse, other, shifted]
+    half = [np.full(64, -3), odd, inverse, other, shifted, np.clip(odd + 3, -128, 127),
+            np.clip(other - 9, -128, 127), np.roll(shifted, 8)]
+    return full + half
+
+
+def flat_frame(rng, rows):
+    image = world(rng, rows)
+    add_pads(image, rng, 4)
+    add_defects(image, rng, 4)
+    pixels = finish(image, rng, 1)
+    pixels[:, 100:260] = 0
+    pixels[:, 400:560] = 255
+    pixels[:, 700:720] = 255 - pixels[:, 700:720]
+    pixels[:, 820:900] = rng.integers(0, 256, (rows, 80))
+    return pixels
+
+
+def case_flat(revision):
+    rng = np.random.default_rng(707)
+    case = Case("flat", revision)
+    setup(case)
+    templates = flat_templates(rng)
+    words = explicit_recipe(0, templates)
+    case.load_recipe(0, words)
+    all_flat = [np.full(64, 7 - n) for n in range(6)] + templates[6:]
+    words = explicit_recipe(1, all_flat)
+    words = replace_energy(words, 1, 8, 0, 5)
+    case.load_recipe(1, words)
+    configure(case, INSPECT, 0, 0, 1)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.note("threshold 0, then 255")
+    case.frame(flat_frame(rng, 18), hooks={10: lambda: case.write(ADDR_THRESHOLD, 255)})
+    case.idle(40)
+    case.frame(flat_frame(rng, 18), hooks={10: lambda: configure(case, INSPECT, 1, 128, 0x100000)})
+    case.idle(40)
+    case.note("every full-scale template flagged, a negative template energy, high contrast limit")
+    case.frame(flat_frame(rng, 16))
+    close_and_check(case, before=lambda: case.read(ADDR_FLAGGED))
+    return case
+
+
+def case_ahb(revision):
+    rng = np.random.default_rng(808)
+    case = Case("ahb", revision)
+    setup(case)
+    case.note("reset values")
+    for address in (ADDR_ID, ADDR_CTRL, ADDR_THRESHOLD, ADDR_CONTRAST, ADDR_COMMAND, ADDR_IRQ_STATUS,
+                    ADDR_IRQ_ENABLE, ADDR_LEARN_ARM, ADDR_LEARN_DONE):
+        case.read(address)
+    case.read(ADDR_STATUS, 0xFE7)
+    for slot in range(14):
+        case.read(ADDR_LEARN_POS + 4 * slot)
+    for name in COUNTERS:
+        case.read(COUNTER_ADDR[name])
+    case.note("unmapped and unaligned addresses")
+    for address in (0x002C, 0x0030, 0x003C, 0x0078, 0x007C, 0x009C, 0x00A0, 0x0100, 0x1000, 0x3FFC,
+                    0x6000, 0x8000, 0xFFFC):
+        case.error_read(address)
+        case.error_write(address, 0x12345678)
+    for address in (0x0002, 0x0005, 0x4003):
+        case.error_read(address)
+    case.error_write(0x0006, 1)
+    case.note("writes to read-only registers")
+    for address in [ADDR_ID, ADDR_STATUS, ADDR_LEARN_DONE, ADDR_FLAGGED] + list(COUNTER_ADDR.values()):
+        case.error_write(address, 0)
+    case.note("register write and read back")
+    for address, value in ((ADDR_THRESHOLD, 0xFFFFFFFF), (ADDR_CONTRAST, 0xFFFFFFFF),
+                           (ADDR_IRQ_ENABLE, 0xFFFFFFFF), (ADDR_LEARN_ARM, 0xFFFFFFFF)):
+        case.write(address, value)
+        case.read(address)
+    for slot in range(14):
+        case.write(ADDR_LEARN_POS + 4 * slot, 0xFFFFFFFF if slot % 2 else 0x0155AAAA + slot)
+        case.read(ADDR_LEARN_POS + 4 * slot)
+    case.write(ADDR_CTRL, 0xFFFFFFFF & ~3)
+    case.read(ADDR_CTRL)
+    case.write(ADDR_COMMAND, 2)
+    case.read(ADDR_COMMAND)
+    case.note("template memory in idle")
+    for bank in range(4):
+        for word in (0, 1, 255, 447, 448, 503, 504, 511):
+            value = int(rng.integers(0, 1 << 32))
+            case.write(ADDR_TEMPLATE + bank * 0x800 + word * 4, value)
+            case.read(ADDR_TEMPLATE + bank * 0x800 + word * 4)
+    case.load_recipe(0, golden_recipe(rng, 0))
+    case.write(ADDR_LEARN_ARM, 0)
+    case.write(ADDR_IRQ_ENABLE, 0)
+    configure(case, INSPECT, 0, 180, 200000)
+    case.settle()
+    case.start()
+    case.idle(64)
+
+    def inspect_checks():
+        case.read(ADDR_STATUS, 0xF03)
+        case.error_read(ADDR_TEMPLATE)
+        case.error_write(ADDR_TEMPLATE + 0x800 + 4 * 17, 0)
+        case.error_read(ADDR_TEMPLATE + 0x1800 + 4 * 511)
+        case.read(ADDR_CTRL)
+        case.read(ADDR_ID)
+        case.read(ADDR_FLAGGED)
+        case.write(ADDR_LEARN_POS, position(8, full_positions(8)[7]))
+        case.write(ADDR_LEARN_ARM, 1)
+        case.write(ADDR_CTRL, ctrl(LEARN, 7))
+        case.read(ADDR_CTRL)
+
+    case.frame(pcb_frame(rng, 18, pads=6, defects=6), hooks={9: inspect_checks})
+    case.idle(100)
+
+    def learn_checks():
+        case.read(ADDR_STATUS, 0xF03)
+        case.error_read(ADDR_TEMPLATE + 4 * 3)
+        case.error_write(ADDR_TEMPLATE + 0x1000, 0x55)
+        case.read(ADDR_LEARN_ARM)
+    case.frame(pcb_frame(rng, 10, pads=2, defects=0), hooks={5: learn_checks})
+
+    def idle_checks():
+        case.write(ADDR_CTRL, ctrl(0, 7))
+        case.wait_idle()
+        case.read(ADDR_STATUS, 0xF03)
+        case.read(ADDR_LEARN_DONE)
+        bank, word = energy_location(7, 0)
+        case.read(ADDR_TEMPLATE + bank * 0x800 + word * 4)
+        case.read(ADDR_TEMPLATE + bank * 0x800 + word * 4 + 4)
+        for k in range(0, 16, 5):
+            case.read(ADDR_TEMPLATE + 0x800 * 2 + (56 * 7 + k) * 4, 0xFF)
+        case.write(ADDR_TEMPLATE + 4 * 100, 0xA5A5A5A5)
+        case.read(ADDR_TEMPLATE + 4 * 100)
+    case.gap(300, 1700, idle_checks)
+    case.command("wait_drain")
+    case.read_counters()
+    case.write(ADDR_COMMAND, 2)
+    # the clear travels with the settings, and the reads take the other handshake
+    case.command("wait_fab 100")
+    case.read_counters()
+    return case
+
+
+def edge_safe_frame(rng, rows):
+    """OVERLAP 0 frame whose outermost windows match the edge template whatever the hidden columns hold."""
+    image = world(rng, rows)
+    add_pads(image, rng, 4)
+    add_defects(image, rng, 6)
+    for first in (0, 1020):
+        rectangle(image, 0, first, rows, 2, 200)
+        rectangle(image, 0, first + 2, rows, 2, 40)
+    return finish(image, rng, 0, noise=2.0)
+
+
+def edge_template():
+    t = np.zeros(64, dtype=np.int64)
+    for j in range(8):
+        t[8 * j + 2:8 * j + 4] = 40
+        t[8 * j + 4:8 * j + 6] = -40
+    return t
+
+
+def case_gaps(revision):
+    rng = np.random.default_rng(909)
+    case = Case("gaps", revision)
+    setup(case)
+    words = golden_recipe(rng, 0)
+    case.load_recipe(0, words)
+    words = set_template(golden_recipe(rng, 1), 1, 0, 5, edge_template(), 5)
+    case.load_recipe(1, words)
+    configure(case, INSPECT, 0, 180, 200000)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.note("odd and even line gaps, stalls inside lines")
+    case.frame(pcb_frame(rng, 18, pads=6, defects=8), line_gaps=[1, 2, 3, 0, 5, 8, 13, 16, 17, 31, 64, 1, 4, 7],
+               hooks={12: lambda: configure(case, INSPECT, 1, 150, 200000, overlap=0)},
+               stall_rate=0.01, rng=rng)
+    case.idle(MARGIN)
+    case.note("OVERLAP 0, gaps and stalls")
+    case.frame(edge_safe_frame(rng, 18), line_gaps=[2, 1, 0, 9, 6, 33, 0, 12],
+               stall_rate=0.02, rng=rng)
+    close_and_check(case)
+    return case
+
+
+CASES = [case_workload, case_learn_save_restore, case_backpressure, case_edges, case_settings,
+         case_flat, case_ahb, case_gaps, case_resets]
+
+# the base revision leaves the outermost windows unspecified without overlap
+ECO_CASES = [case_edges_overlap0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--revision", choices=("base", "eco"), default="base")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    total = 0
+    for make in CASES + (ECO_CASES if args.revision == "eco" else []):
+        name = make.__name__[len("case_"):]
+        if args.cases and name not in args.cases:
+            continue
+        case = make(args.revision)
+        clocks, records = case.save(args.out)
+        total += clocks
+        print("%-20s %6d pixel clocks %5d window records" % (name, clocks, records))
+    print("%-20s %6d pixel clocks" % ("total", total))
+
+
+if __name__ == "__main__":
+    main()
