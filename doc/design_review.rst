@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work, and the plan as changed by that review was reviewed once
+more. Each finding below was shown with a concrete case that fails, and the plan was
+changed for each. Findings 1 to 10 come from the first review and 11 to 15 from the second. The last column
+names the bench runs and the layout runs that cover the finding. A run marked "not run yet" has no script or result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With one start offset per scale, the last full-scale window of a row with y mod 4 = 3 and the first
+       window of the next row are ready 12 clocks apart (6 without overlap), but a bank visit lasts 16.
+       Half-scale windows come 24 clocks apart (16 without overlap) against 64 clocks in the lanes, and the
+       bursts of 6 and 8 pairs reach the normalizer in the same clocks.
+     - high
+     - Windows enter the array in order, one full-scale window per bank and one half-scale window at a time,
+       and wait for their turn (up to 12 and 48 clocks). Full-scale and half-scale steps keep a fixed odd
+       phase modulo 16, so their bursts never meet. The worst latency is derived in the specification. The
+       fixed slots first chosen for this gave way to elastic array time (finding 11).
+     - workload (all four row phases, record_latency_clocks), edges (back-to-back lines and frames), gaps
+   * - 2
+     - Back-to-back frames with a recipe change. When TUSER comes, window i = 63 of a row with y mod 4 = 3
+       still has about 50 clocks to go at banks 1 to 3, so it would read the new recipe, threshold and
+       energies. A change to idle after the last frame would never take effect.
+     - high
+     - The taken settings become active only once every window of the previous frame has been judged,
+       before row 7 of the new frame. Every window carries its frame number, and the energies load after
+       that drain. Idle takes effect as soon as the array is empty.
+     - settings
+   * - 3
+     - A pixel reset after a threshold write but before the pixel side takes it clears the setting, which is
+       never sent again, so the registers read a value that is not in use. A fabric reset within two pixel
+       clocks of a take lets the pixel side capture a holding register that is being cleared.
+     - high
+     - The whole shadow is sent again when a pixel reset ends. The holding register has no reset, and after
+       a fabric reset the taken set is read back into the registers.
+     - resets (pix_reset, fab_reset, min_resets)
+   * - 4
+     - A rounded template does not sum to zero (St of -48 or +16, by rounding). A saturated copper window
+       (E64 = 0) then correlates as 255 St and flips between defect and match, and an all-zero window gives
+       a score of 0/0.
+     - medium
+     - The test uses the zero-mean correlation C = 64 sum(pt) - sum(p) St and the template energy
+       E't = 64 Et - St^2. Windows below a minimum contrast give no record and are counted. A template with
+       E't = 0 is flagged and never matches.
+     - flat (flat windows at 0 and 255, flat and odd-sum templates), and the reference model
+   * - 5
+     - TLAST on the last record of a frame cannot be sent within 77 clocks. A frame whose last defect lies in
+       row 100 of 2,000 must send that record long before the frame ends, and a frame without defects has no
+       record at all.
+     - medium
+     - Every inspect frame ends with an end-of-frame record that carries TLAST, its frame number and its
+       counts. It goes into a FIFO entry kept free for it, once the frame's last window is judged after the
+       next SOF or a flush.
+     - backpressure (full FIFO and flush), settings (defect-free frames, a frame closed by idle)
+   * - 6
+     - The score keeps no sign. With a template T0 and its inverse T3, a window at -0.9 against T0 and +0.6
+       against T3 reports T0 with a score above the threshold.
+     - medium
+     - The score is 0 whenever C <= 0.
+     - flat (inverse templates), and the reference model
+   * - 7
+     - With port 0 of TB2 and TB3 facing south, about 280 bits of hand-offs and results cross the south bank
+       row. Its three gaps of about 20 um offer about 188 vertical tracks on met2 and met4 before the pin
+       escapes.
+     - high
+     - TB2 and TB3 are mirrored (MX), so lanes 4 to 7 of all banks sit in the middle channel. The crossings
+       that remain are serialized, and the specification keeps a track budget for each gap.
+     - global-route congestion map with overflow per gap, at placement and first routing (not run yet)
+   * - 8
+     - The macros with their 10 um halos block 3.069 mm2. At 0.38 to 0.39 mm2 of cells a 46% core is only
+       2,791 to 2,799 um wide, which leaves 59 to 67 um for the gaps against 80 um needed.
+     - medium
+     - The outline follows from the trial synthesis. Four columns meet 46% from 0.407 mm2 of cells, and
+       below that the gaps narrow toward 10 um where the pin escapes allow. If the macros still do not fit,
+       the outline is the smallest 2:1 rectangle that holds them, and the utilization is listed as a miss.
+       The design is never padded.
+     - the floorplan script's outline report and the CI floorplan check (not run yet)
+   * - 9
+     - The 256 spare words of a bank, less 112 for energies, leave 144 words, but staging 14 windows needs 224.
+     - medium
+     - Each window is staged in place, in the words of its own target template. The spare words hold only
+       the energies and sums.
+     - learn_save_restore (all 14 positions, then save, restore and inspect)
+   * - 10
+     - The pixel input registers beside the south-west clock entry are the earliest sinks. With the other
+       sinks at the late end of a 0.6 ns spread, they sit 0.55 ns before the mean, beyond sign-off's 0.5 ns
+       limit for a block with macros.
+     - medium
+     - Registers on port paths are held within 0.25 ns of their clock's mean arrival.
+     - the clock-tree report of the flow (not run yet), and sign-off's clocks check
+   * - 11
+     - Fixed slots counted from each line's first pixel leave too little of the latency budget. With the
+       offsets at 0 or more, a full-scale window of row phase 0 in the ECO revision with OVERLAP 0 takes its
+       last step 62 clocks after its last pixel. About 11 clocks are then left for the lanes, the normalizer
+       and the reporter, which a normalizer of one pair a clock cannot meet.
+     - high
+     - Elastic array time with one line of run-ahead. The array advances in every clock in which each active
+       stream has its data, may start the windows of the next row once the current row has begun, and stalls
+       only on a line-buffer word not yet written. The only slot wait is then the row phase (up to 12 clocks
+       at full scale and 48 at half scale).
+     - workload (record_latency_clocks at most 77), edges and edges_overlap0 (ECO revision, OVERLAP 0)
+   * - 12
+     - Port 0 of a bank alternates between word B and word H. Counted in clocks from the line's start, an
+       odd idle gap between lines shifts the parity, and two windows then need port 0 in the same clock.
+     - high
+     - Port 0 alternates in array time, which does not advance during line gaps, so gaps cannot move the
+       parity.
+     - gaps (odd and even line gaps, stalls inside lines)
+   * - 13
+     - ``pix_rst_n`` is asserted asynchronously. A reset that falls between clock edges while an SRAM write is
+       under way clears the address and enable registers, so the macro can see its address move during the
+       write.
+     - high
+     - The SRAM wrapper registers every macro input in flops without asynchronous reset. Only the enables are
+       reset, synchronously, from the synchronous copy of the reset, so SRAM pins change only at clock edges.
+     - min_resets, and a structural check that every SRAM input comes from such a flop (not written yet)
+   * - 14
+     - A setting written just before a fabric reset and taken meanwhile. After the reset the registers would
+       read their reset values while the next frame uses the taken set.
+     - medium
+     - After a fabric reset the fabric side reads the taken set back into the registers before it accepts a
+       transfer, so the registers show the set that the next frame uses.
+     - fab_reset
+   * - 15
+     - ``m_axis_def_tready`` held low across two frame ends with a full FIFO. The second end-of-frame record
+       finds no free entry and is lost.
+     - medium
+     - A window record is written only while two entries are free, which keeps one for an end-of-frame
+       record. A closing record that still finds no free entry merges into the unsent end-of-frame record at
+       the FIFO's end, which then covers both frames.
+     - backpressure
+
+The first review also found sound the line-buffer capacity (1,806 of 2,048 words at full scale, and 896 of
+1,024 at half scale, which later grew to eight binned rows and all 1,024 words) and its port load, the template layout (448 of 512 words a bank) and the port-0 alternation, the accumulator
+width, the 2^16 scaling of the threshold test, the 64-bit record, the half-cycle template read (about 4.5 ns
+of slack on the typical-only SRAM view, an estimate), the two-stage lane, the port budgets against their pin
+sides, the SRAM address slew and the size of the ECO.
