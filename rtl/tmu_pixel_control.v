@@ -1,0 +1,179 @@
+module tmu_pixel_control (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // front and array
+    input  wire        sof,
+    input  wire [7:0]  frame,
+    input  wire        in_flight,
+    input  wire        array_busy,
+    input  wire        pair_valid,
+    input  wire        normalizer_busy,
+    output wire        issue_enable,
+    output reg         close_frame,
+    output wire        lanes_enable,
+
+    // taken set and commands
+    input  wire        taken_update,
+    input  wire [1:0]  taken_mode,
+    input  wire [2:0]  taken_recipe,
+    input  wire        taken_overlap,
+    input  wire [7:0]  taken_threshold,
+    input  wire [27:0] taken_contrast,
+    input  wire [13:0] taken_arm,
+    input  wire        cmd_flush,
+
+    // active set
+    output reg  [1:0]  active_mode,
+    output reg  [2:0]  active_recipe,
+    output reg         active_overlap,
+    output reg  [7:0]  active_threshold,
+    output reg  [27:0] active_contrast,
+    output reg  [13:0] active_arm,
+    output reg         frame_start,
+
+    // energy loader and reporter
+    output reg         loader_start,
+    input  wire        loader_busy,
+    output reg         close_request,
+    output reg  [7:0]  close_number,
+    output reg         close_flushed,
+    output reg         array_empty
+);
+
+    localparam MODE_IDLE    = 2'd0;
+    localparam MODE_INSPECT = 2'd1;
+    localparam MODE_LEARN   = 2'd2;
+
+    wire taken_idle = (taken_mode != MODE_INSPECT) & (taken_mode != MODE_LEARN);
+    wire active_idle = (active_mode != MODE_INSPECT) & (active_mode != MODE_LEARN);
+
+    // drain: no live window left anywhere before the pair bus, on it or
+    // behind it
+    // The condition must hold for four clocks in a row, which covers the
+    // register stages where a window passes from the streams to the lanes
+    // and from the lanes to the pair bus.
+    wire       quiet = ~in_flight & ~array_busy & ~pair_valid & ~normalizer_busy;
+    reg  [2:0] quiet_count_q;
+    wire       drained = quiet & (quiet_count_q == 3'd4);
+
+    // events waiting for the drain, in the order they came
+    reg  sof_pending_q;
+    reg  close_pending_q;
+    reg  idle_pending_q;
+    reg  close_first_q;
+    reg  taken_idle_q;
+    reg  frame_open_q;
+    reg  [7:0] frame_number_q;
+
+    wire idle_request = taken_update & taken_idle & (~taken_idle_q | ~active_idle);
+    wire close_event = cmd_flush | idle_request;
+    wire do_close = drained & close_pending_q & (~sof_pending_q | close_first_q);
+    wire do_frame = drained & sof_pending_q & ~do_close;
+    wire action = do_close | do_frame;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quiet_count_q <= 3'd0;
+            array_empty <= 1'b1;
+        end else begin
+            array_empty <= quiet;
+            if (~quiet | action) begin
+                quiet_count_q <= 3'd0;
+            end else if (quiet_count_q != 3'd4) begin
+                quiet_count_q <= quiet_count_q + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sof_pending_q <= 1'b0;
+            close_pending_q <= 1'b0;
+            idle_pending_q <= 1'b0;
+            close_first_q <= 1'b0;
+            taken_idle_q <= 1'b1;
+            close_frame <= 1'b0;
+        end else begin
+            close_frame <= close_event;
+            if (taken_update) begin
+                taken_idle_q <= taken_idle;
+            end
+
+            if (do_close) begin
+                close_pending_q <= 1'b0;
+                idle_pending_q <= 1'b0;
+            end
+            if (do_frame) begin
+                sof_pending_q <= 1'b0;
+            end
+
+            if (sof) begin
+                sof_pending_q <= 1'b1;
+            end
+            if (close_event) begin
+                close_pending_q <= 1'b1;
+                if (~close_pending_q | do_close) begin
+                    close_first_q <= ~sof_pending_q | do_frame;
+                end
+            end
+            if (idle_request) begin
+                idle_pending_q <= 1'b1;
+            end
+        end
+    end
+
+    // active set, frames and end-of-frame requests
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_mode <= MODE_IDLE;
+            active_recipe <= 3'd0;
+            active_overlap <= 1'b1;
+            active_threshold <= 8'd0;
+            active_contrast <= 28'd1;
+            active_arm <= 14'd0;
+            frame_start <= 1'b0;
+            loader_start <= 1'b0;
+            close_request <= 1'b0;
+            close_number <= 8'd0;
+            close_flushed <= 1'b0;
+            frame_open_q <= 1'b0;
+            frame_number_q <= 8'd0;
+        end else begin
+            frame_start <= 1'b0;
+            loader_start <= 1'b0;
+            close_request <= 1'b0;
+
+            if (do_close) begin
+                close_request <= frame_open_q;
+                close_number <= frame_number_q;
+                close_flushed <= 1'b1;
+                frame_open_q <= 1'b0;
+                if (idle_pending_q) begin
+                    active_mode <= MODE_IDLE;
+                end
+            end
+
+            if (do_frame) begin
+                close_request <= frame_open_q;
+                close_number <= frame_number_q;
+                close_flushed <= 1'b0;
+                active_mode <= taken_idle ? MODE_IDLE : taken_mode;
+                active_recipe <= taken_recipe;
+                active_overlap <= taken_overlap;
+                active_threshold <= taken_threshold;
+                active_contrast <= taken_contrast;
+                active_arm <= taken_arm;
+                frame_start <= 1'b1;
+                frame_open_q <= (taken_mode == MODE_INSPECT);
+                frame_number_q <= frame;
+                loader_start <= (taken_mode == MODE_INSPECT);
+            end
+        end
+    end
+
+    // an idle request stops issue at once, the lanes wait for the loader
+    assign issue_enable = ~active_idle & ~idle_pending_q;
+    assign lanes_enable = (active_mode == MODE_INSPECT) & ~loader_busy & ~loader_start;
+
+endmodule
