@@ -1,0 +1,118 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr
+LEC ?= eqcheck
+OPENROAD ?= openroad
+SHELL := /bin/bash
+
+# kit
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+export TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export SRAM_LEF := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SRAM_LIB := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# design
+export DESIGN_TOP := pilcomayo_tmu
+RTL ?= $(wildcard rtl/*.v)
+export RTL_FILES = $(abspath $(RTL))
+export SDC_FUNC ?= $(abspath constraints/func.sdc)
+export SYNTH_SDC ?= $(SDC_FUNC)
+export SDC_INCLUDE_DIR ?= /opt/signoff
+export SYNTH_THREADS ?= 8
+export FLOW_THREADS ?= 8
+
+# results
+TMU_BUILD ?= build/tmu
+export BUILD_DIR = $(abspath $(TMU_BUILD))
+export SYNTH_DIR = $(BUILD_DIR)/synth
+export NETLIST = $(SYNTH_DIR)/tmu.v
+export SRAM_LIB_FLOW = $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+LOG_DIR = $(BUILD_DIR)/logs
+FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl
+
+# runs a command into a log, prints its time, and shows the log's end if it fails
+define logged
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); \
+	if $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(LOG_DIR)/$(1).log"; \
+	else \
+	    status=$$?; tail -40 $(LOG_DIR)/$(1).log; \
+	    echo "$(1): FAILED with exit $$status after $$(( $$(date +%s) - start )) s, log $(LOG_DIR)/$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+.PHONY: synth floorplan macros pins pdn place global_place check_floorplan picture lec flow
+
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/floorplan.odb
+macros: $(BUILD_DIR)/macros.odb
+pins: $(BUILD_DIR)/pins.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place global_place: $(BUILD_DIR)/place.odb
+flow: place check_floorplan picture lec
+
+# synthesis
+$(NETLIST): $(RTL) tools/synth.tcl $(SYNTH_SDC)
+	@mkdir -p $(SYNTH_DIR)
+	$(call logged,synth,$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl)
+
+# the SRAM view for the layout: its 0.04 ns slew limit on the address and mask
+# pins, which no cell meets, would stop the repairs
+$(SRAM_LIB_FLOW): $(SRAM_LIB)
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# layout stages, each from the one before
+$(BUILD_DIR)/floorplan.odb: $(NETLIST) $(SRAM_LIB_FLOW) $(SDC_FUNC) flow/floorplan.tcl $(FLOW_SCRIPTS)
+	$(call logged,floorplan,$(PNR) -exit flow/floorplan.tcl)
+$(BUILD_DIR)/macros.odb: $(BUILD_DIR)/floorplan.odb flow/macros.tcl $(FLOW_SCRIPTS)
+	$(call logged,macros,$(PNR) -exit flow/macros.tcl)
+$(BUILD_DIR)/pins.odb: $(BUILD_DIR)/macros.odb flow/pins.tcl $(FLOW_SCRIPTS)
+	$(call logged,pins,$(PNR) -exit flow/pins.tcl)
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pins.odb flow/pdn.tcl $(FLOW_SCRIPTS)
+	$(call logged,pdn,$(PNR) -exit flow/pdn.tcl)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl $(FLOW_SCRIPTS)
+	$(call logged,place,$(PNR) -exit flow/place.tcl)
+
+# floorplan and scan targets held against the placed design
+check_floorplan: $(BUILD_DIR)/place.odb flow/check_floorplan.tcl
+	$(call logged,check_floorplan,$(PNR) -exit flow/check_floorplan.tcl)
+
+# picture of the placement, drawn from the DEF
+picture: $(BUILD_DIR)/place.odb flow/picture.tcl
+	$(call logged,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init flow/picture.tcl)
+
+# equivalence of the placed netlist to the RTL, in scan's functional state; the
+# scan outputs exist only in the netlist, so both sides go without them
+LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/lec
+lec: $(BUILD_DIR)/place.odb
+	@rm -rf $(LEC_DIR) && mkdir -p $(LEC_DIR)/in
+	$(call logged,lec_reference,$(SYNTH) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	    --remove-port scan_out -o $(LEC_DIR)/in/reference.v $(RTL_FILES))
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m' \
+	    $(BUILD_DIR)/place.v > $(LEC_DIR)/in/place.v
+	cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/place.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(DESIGN_TOP)'" \
+	    "verilog_design2_top: '$(DESIGN_TOP)'" \
+	    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['pix_clk', 'fab_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "reset: {pix_rst_n: 0, fab_rst_n: 0}" \
+	    "reset_cycles: 4" \
+	    "hints: ['in/stages']" \
+	    "threads: $(FLOW_THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: 'report.json'" > $(LEC_DIR)/job.yaml
+	$(call logged,lec,cd $(LEC_DIR) && $(LEC) --config job.yaml)
