@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def [file join $build_dir place.def]
+
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+# the window has no size before it is first shown, so the area is given
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+save_image -area $area -width 2000 [file join $build_dir placed.png]

@@ -1,0 +1,389 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+open_stage pdn
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use $dont_use_cells
+file mkdir [file join $build_dir reports]
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops: every flop becomes its scan twin under its own name, with the
+# scan enable joined and the scan data left for stitching
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__)(df[a-z]+_[0-9]+)$} $name -> prefix flop]} {
+        continue
+    }
+    set twin [$db findMaster ${prefix}s$flop]
+    if {$twin eq "NULL"} {
+        fail "flop $name has no scan twin"
+    }
+    set inst_name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    foreach {pin net} $pins {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "place: $swapped flops swapped for scan flops"
+connect_supplies
+
+# soft blockages keep the global placer out of macro gaps wider than the halos,
+# so that the wires between the channels have room
+set macros [macro_instances]
+set halo [to_dbu $macro_halo]
+set blockages 0
+foreach left $macros {
+    set a [$left getBBox]
+    set nearest ""
+    foreach right $macros {
+        set b [$right getBBox]
+        if {[$b xMin] <= [$a xMax] || min([$a yMax], [$b yMax]) <= max([$a yMin], [$b yMin])} {
+            continue
+        }
+        if {$nearest eq "" || [$b xMin] < [$nearest xMin]} {
+            set nearest $b
+        }
+    }
+    if {$nearest eq ""} {
+        continue
+    }
+    set x1 [expr {[$a xMax] + $halo}]
+    set x2 [expr {[$nearest xMin] - $halo}]
+    if {$x2 - $x1 < [to_dbu $tap_distance]} {
+        continue
+    }
+    set low [expr {max([$a yMin], [$nearest yMin])}]
+    set high [expr {min([$a yMax], [$nearest yMax])}]
+    create_blockage -region [list [um $x1] [um $low] [um $x2] [um $high]] -soft
+    incr blockages
+}
+puts "place: $blockages soft blockages in macro gaps"
+
+# global placement
+set_placement_padding -masters $tie_master -left 1 -right 1
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# scan stitching: flops of one clock domain (source port and edge) follow a
+# serpentine through the die and are cut into chains of equal length
+proc clock_domain {inst} {
+    set edge rise
+    if {[regexp {_(df|sdf)[a-z]*n_[0-9]+$} [[$inst getMaster] getName]]} {
+        set edge fall
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            return "[[lindex $bterms 0] getName] $edge"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK" || $input eq ""} {
+                    set input $iterm
+                }
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        if {[regexp {__(inv|clkinv)} [[$driver getMaster] getName]]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        set net [$input getNet]
+    }
+    fail "the clock of [$inst getName] comes from no port"
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / [to_dbu $scan_band_height])}]
+    set key [expr {$band % 2 ? -$x : $x}]
+    dict lappend domains [clock_domain $inst] [list $band $key $inst]
+}
+
+# chains per domain: the split that keeps the longest and shortest chain closest
+set names [dict keys $domains]
+set sizes {}
+foreach domain $names {
+    lappend sizes [llength [dict get $domains $domain]]
+}
+proc splits {total parts} {
+    if {$parts == 1} {
+        return [list [list $total]]
+    }
+    set result {}
+    for {set first 1} {$first <= $total - $parts + 1} {incr first} {
+        foreach rest [splits [expr {$total - $first}] [expr {$parts - 1}]] {
+            lappend result [concat $first $rest]
+        }
+    }
+    return $result
+}
+if {[llength $names] > $scan_chain_count} {
+    fail "[llength $names] clock domains for $scan_chain_count chains"
+}
+set best_spread 1e9
+foreach split [splits $scan_chain_count [llength $names]] {
+    set longest 0
+    set shortest 1e9
+    foreach size $sizes count $split {
+        if {$count > $size} {
+            set shortest 0
+            continue
+        }
+        set longest [expr {max($longest, ceil(double($size) / $count))}]
+        set shortest [expr {min($shortest, floor(double($size) / $count))}]
+    }
+    if {$shortest == 0} {
+        continue
+    }
+    set spread [expr {($longest - $shortest) / $longest}]
+    if {$spread < $best_spread} {
+        set best_spread $spread
+        set best_split $split
+    }
+}
+
+set chains {}
+foreach domain $names count $best_split {
+    set flops [lsort -integer -index 1 [dict get $domains $domain]]
+    set flops [lsort -integer -index 0 $flops]
+    set size [llength $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $size / $count}]
+        set last [expr {($chain + 1) * $size / $count - 1}]
+        set members {}
+        foreach entry [lrange $flops $first $last] {
+            lappend members [lindex $entry 2]
+        }
+        lappend chains [list $domain $members]
+    }
+}
+
+# chains take the scan ports domain by domain in the order of the domains' names,
+# and within a domain in the order of their place from west to east
+proc center_x {inst} {
+    return [lindex [$inst getLocation] 0]
+}
+set ordered {}
+foreach domain [lsort $names] {
+    set group {}
+    foreach chain $chains {
+        lassign $chain chain_domain members
+        if {$chain_domain ne $domain} {
+            continue
+        }
+        set sum 0
+        foreach inst $members {
+            incr sum [center_x $inst]
+        }
+        lappend group [list [expr {$sum / [llength $members]}] $domain $members]
+    }
+    set ordered [concat $ordered [lsort -integer -index 0 $group]]
+}
+set ports {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    lappend ports [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $index]
+}
+
+proc q_net {inst name} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set chain_file [open [file join $build_dir scan_chains.txt] w]
+set lengths {}
+foreach chain $ordered port $ports {
+    lassign $chain center domain members
+    set index [lindex $port 1]
+    set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+
+    # start at the end nearer the scan input
+    set pin_x [lindex $port 0]
+    if {abs([center_x [lindex $members end]] - $pin_x) < abs([center_x [lindex $members 0]] - $pin_x)} {
+        set members [lreverse $members]
+    }
+
+    # no chain ends on the first stage of a synchronizer
+    if {[string match $sync_first_stage_pattern [[lindex $members end] getName]]} {
+        for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
+            if {![string match $sync_first_stage_pattern [[lindex $members $k] getName]]} {
+                set moved [lindex $members $k]
+                set members [concat [lreplace $members $k $k] [list $moved]]
+                break
+            }
+        }
+    }
+
+    set previous $scan_in
+    foreach inst $members {
+        [$inst findITerm SCD] connect $previous
+        set previous [q_net $inst "scan_link_[$inst getId]"]
+    }
+
+    # the scan output's driver takes the chain end in place of its tie
+    set driver ""
+    foreach iterm [$scan_out getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$index"]
+        [$buffer findITerm X] connect $scan_out
+        [$buffer findITerm A] connect $previous
+    } elseif {[[[$driver getInst] getMaster] findMTerm A] ne "NULL"} {
+        [[$driver getInst] findITerm A] connect $previous
+    } else {
+        $driver disconnect
+        set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] "scan_out_buffer_$index"]
+        [$buffer findITerm X] connect $scan_out
+        [$buffer findITerm A] connect $previous
+    }
+
+    lappend lengths [llength $members]
+    puts $chain_file "chain $index [lindex $domain 0] [lindex $domain 1] [llength $members] scan_in\[$index\] scan_out\[$index\]"
+    foreach inst $members {
+        puts $chain_file "  [$inst getName]"
+    }
+}
+close $chain_file
+
+# ties left without loads go
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} {
+        continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            set used 1
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        odb::dbInst_destroy $inst
+    }
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts [format "place: %d scan chains over %d clock domains, %d to %d flops, spread %.1f%%" \
+    [llength $lengths] [llength $names] $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+
+connect_supplies
+save_stage global_place
+
+# ports and limits
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer_master
+repair_design
+
+# spare cells beside the window load select, inputs tied low
+set anchors {}
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} {
+        lappend anchors [$inst getLocation]
+    }
+}
+if {[llength $anchors] > 0} {
+    set spare_x 0
+    set spare_y 0
+    foreach anchor $anchors {
+        incr spare_x [lindex $anchor 0]
+        incr spare_y [lindex $anchor 1]
+    }
+    set spare_x [expr {$spare_x / [llength $anchors]}]
+    set spare_y [expr {$spare_y / [llength $anchors]}]
+    puts "place: spares beside [llength $anchors] cells of the window load select"
+} else {
+    set upper [[find_macro *u_lbf0.u_macro] getBBox]
+    set lower [[find_macro *u_lbf2.u_macro] getBBox]
+    set spare_x [[find_macro *u_lbf1.u_macro] getBBox]
+    set spare_x [$spare_x xMin]
+    set spare_y [expr {([$upper yMin] + [$lower yMax]) / 2}]
+    puts "place: WARNING no cell matches $spare_pattern, spares go to the full-scale channel"
+}
+set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_tie]
+set tie_net [odb::dbNet_create $block spare_tie_low]
+[$tie findITerm LO] connect $tie_net
+$tie setLocation $spare_x $spare_y
+$tie setPlacementStatus PLACED
+$tie setDoNotTouch 1
+set spares 0
+foreach {master count} $spare_cells {
+    for {set k 0} {$k < $count} {incr k} {
+        set spare [odb::dbInst_create $block [$db findMaster $master] "spare_${spares}"]
+        foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tie_net
+            }
+        }
+        $spare setLocation $spare_x $spare_y
+        $spare setPlacementStatus PLACED
+        $spare setDoNotTouch 1
+        incr spares
+    }
+}
+puts "place: $spares spare cells"
+connect_supplies
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [file join $build_dir reports place_check.rpt]
+check_supply_pins
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+estimate_parasitics -placement
+check_constraints
+report_worst_slack -max
+report_tns
+report_design_area
+save_stage place
+write_verilog -remove_cells [list $tap_master] [file join $build_dir place.v]
+
+# congestion estimate of the placement; the routes are not kept
+global_route -allow_congestion -congestion_report_file [file join $build_dir reports congestion.rpt]

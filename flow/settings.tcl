@@ -1,0 +1,89 @@
+# design and files
+set design_top pilcomayo_tmu
+set build_dir $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set sdc_file $::env(SDC_FUNC)
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set sram_lef $::env(SRAM_LEF)
+set slow_lib $::env(SLOW_LIB)
+set sram_lib $::env(SRAM_LIB_FLOW)
+set thread_count $::env(FLOW_THREADS)
+
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set manufacturing_grid 0.005
+
+# floorplan
+set target_utilization 0.46
+set aspect_ratio 2.0
+set core_margin 5.44
+set macro_halo 10.0
+set macro_edge_margin 10.0
+set macro_gap_min 20.0
+set west_channel_min 60.0
+set west_channel_low_share 0.45
+set north_channel 60.0
+set middle_channel 120.0
+set south_channel 60.0
+# macro top edges sit this far above a routing cell boundary for pin access
+set gcell_pitch 6.9
+set macro_top_offset {0.8 1.5}
+
+# pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pin_spacing_tracks 3
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 54.28
+set met4_strap_offset 13.57
+set met4_pair_spacing 2.0
+set sram_grid_halo 1.0
+set met5_strap_width 3.2
+set met5_strap_pitch 27.2
+set met5_strap_offset 13.6
+set supply_pin_length 10.0
+
+# placement
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set place_density 0.60
+set tie_master sky130_fd_sc_hd__conb_1
+set port_buffer_master sky130_fd_sc_hd__buf_4
+set scan_chain_count 16
+set scan_balance_limit 0.10
+set scan_band_height 54.4
+set scan_enable_port scan_en
+set sync_first_stage_pattern *stage1_q*
+set spare_pattern *u_window_select*
+set spare_cells {
+    sky130_fd_sc_hd__nand2_2 8
+    sky130_fd_sc_hd__nor2_2 8
+    sky130_fd_sc_hd__inv_2 8
+    sky130_fd_sc_hd__a21oi_2 6
+    sky130_fd_sc_hd__o21ai_2 6
+    sky130_fd_sc_hd__mux2_2 8
+    sky130_fd_sc_hd__xor2_2 4
+    sky130_fd_sc_hd__and2_2 4
+    sky130_fd_sc_hd__buf_2 4
+}
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__probec_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dl*
+    sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__sedf*
+}
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set power_layer met5
