@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 RTL := $(sort $(wildcard rtl/*.v))
 CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets
 
-.PHONY: all cases cases-check bench mutants early ci signoff clean
+.PHONY: all cases cases-check bench mutants early ci clean
 
 all: cases bench
 
@@ -27,5 +27,22 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/tmu.toml --only mutants --out $(BUILD)/signoff/mutants
+
+# constraints and taps on the placed design
+early: $(BUILD)/tmu/place.odb
+	$(SIGNOFF) run signoff/tmu.toml --early $(BUILD)/tmu/place.def --out $(BUILD)/signoff/early
+
+# what every landing must pass: bench, the flow through placement with its
+# checks, equivalence of the placed netlist, and the early sign-off
+ci: cases-check bench place check_floorplan lec early
+
+# the README's picture, drawn by flow/picture.tcl
+doc/placed.png: $(BUILD)/tmu/placed_small.png
+	cp $< $@
+
+$(BUILD)/tmu/placed_small.png: picture
+
+clean:
+	rm -rf $(BUILD)/tmu $(BUILD)/signoff $(BUILD)/cases
 
 include tools/flow.mk

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work, and the plan as changed by that review was reviewed once
 more. Each finding below was shown with a concrete case that fails, and the plan was
-changed for each. Findings 1 to 10 come from the first review and 11 to 15 from the second. The last column
+changed for each. Findings 1 to 10 come from the first review, 11 to 15 from the second, and 16 to 30 from the review of the plan with elastic array time, made by a reviewer who saw only the requirements and the specification. The last column
 names the bench runs and the layout runs that cover the finding. A run marked "not run yet" has no script or result so far.
 
 .. list-table::
@@ -138,6 +138,81 @@ names the bench runs and the layout runs that cover the finding. A run marked "n
        record. A closing record that still finds no free entry merges into the unsent end-of-frame record at
        the FIFO's end, which then covers both frames.
      - backpressure
+   * - 16
+     - A flush or a change to idle in the middle of a line. The rest of the line is ignored, so a window waiting for one of its last pixels would stall for good, the frame would never close and no later setting would apply.
+     - high
+     - The close cancels every window of a row that is only partly received as well as the speculative ones. A cancelled window streams without stalling and gives no result.
+     - settings (idle after the last frame); a mid-line flush is not in any run yet
+   * - 17
+     - OVERLAP 0 and window p = 1022: columns 1024 and 1025 lie in word 256, which a 1,024-pixel line never writes, so a stall on that word would wait for the next line.
+     - high
+     - The stall test counts only words inside the received line; columns beyond it never stall. Their bytes are unspecified in the base revision and replicated from the edge column in the ECO revision.
+     - gaps (frame with OVERLAP 0); the ECO revision's edge run is not built yet
+   * - 18
+     - tvalid low for 100 clocks right after a window's last pixel. All streams move in lockstep, so a window behind a later-needed pixel waits for it, and the latency bound of 77 clocks is broken.
+     - high
+     - None in the design. The latency limit holds for lines delivered one pixel a clock, as the camera interface sends them; the specification states that gaps inside a line stretch the latency of the windows around them.
+     - workload (latency figure on gap-free lines); gaps shows the rule without a latency check
+   * - 19
+     - The last pixel of every full-scale window is byte 1 of its line-buffer word, so the word is written two pixels later.
+     - medium
+     - Accepted: the two clocks are part of the latency derivation in the array schedule.
+     - the array schedule's derivation, workload
+   * - 20
+     - Four macro widths and three 20 um gaps need a core of at least 2,792 um, so the macros take at most 73% of the outline, not four-fifths.
+     - medium
+     - The outline comes from the arrangement and the 46% rule on the synthesized cell area (0.509 mm2 gives a 2,910 x 1,455 um die with 49 um gaps).
+     - floorplan stage report, floorplan check (r01)
+   * - 21
+     - The last armed learn slot lies in a frame's last row and the next frame starts at once: the energy loader would read the energy words before post-processing has written them.
+     - medium
+     - The drain waits for the learn unit as well, so the energies load only after post-processing has finished.
+     - learn_save_restore
+   * - 22
+     - AHB-Lite asks a subordinate to hold HREADYOUT high during reset.
+     - medium
+     - None: the specification requires that no port accepts a transfer while the logic behind it is in reset, so ahb_hreadyout stays low during the fabric reset and the read-back. The interface document states it for the bus integrator.
+     - fab_reset
+   * - 23
+     - Every setting change sends the whole set again, LEARN_ARM included, so a threshold write during a learn would look like a new learn.
+     - medium
+     - A write to LEARN_ARM sets a one-shot learn-start command that travels with the set; only that command starts a learn.
+     - learn_save_restore
+   * - 24
+     - A pixel reset during the read-back after a fabric reset, and a SOF within the few clocks after a pixel reset before the resent set is taken.
+     - low
+     - A pixel reset during the read-back gives the registers their reset values, which are then sent. After a pixel reset no SOF is accepted until the first set has been taken.
+     - min_resets, pix_reset
+   * - 25
+     - After a long gap and SOF the drain ends at once while cancelled windows still read both bank ports; the energy loader would share port 0 with them.
+     - low
+     - The lanes are stopped and the access port takes port 0 only while the loader runs after the drain; cancelled windows give no result, so their reads are harmless.
+     - settings, workload
+   * - 26
+     - OVERLAP changes between back-to-back frames: the drain ends up to 73 clocks after SOF, so the first pixels of row 0 would be judged with the old overlap.
+     - low
+     - The set taken at the SOF beat is the frame's own: the front uses its overlap from the SOF beat on, and the active set is loaded from that snapshot at the drain.
+     - gaps (OVERLAP 4 then 0 in back-to-back frames)
+   * - 27
+     - A speculative learn window writes raw pixels into an armed slot and is then cancelled by the SOF.
+     - low
+     - Accepted: the bytes of an armed slot are undefined until the learn finishes, and the slot is captured in full in a later frame.
+     - learn_save_restore
+   * - 28
+     - The partial sums of lanes 0 to 3 go from bank 1 in the north channel to bank 2 in the south channel, across both bank rows.
+     - low
+     - The hand-off is serialized, four wires a lane for six clocks of the visit.
+     - global-route congestion map (not run yet at routing)
+   * - 29
+     - The die centre falls inside a macro halo, so a clock branch point there cannot be placed.
+     - low
+     - The pixel-clock trunk branches at the west end of the middle channel.
+     - clock-tree report (not run yet)
+   * - 30
+     - The score estimate's error reaches 2^0.38, and PAIRS grows by 64F + 128 a line, which is 512 only at 32 lanes.
+     - low
+     - The specification states both figures.
+     - flat, workload
 
 The first review also found sound the line-buffer capacity (1,806 of 2,048 words at full scale, and 896 of
 1,024 at half scale, which later grew to eight binned rows and all 1,024 words) and its port load, the template layout (448 of 512 words a bank) and the port-0 alternation, the accumulator

@@ -144,8 +144,11 @@ sequencers, the lanes and the energy lanes move only on these advances, in locks
 
 The latency from the clock in which a window's last pixel is on ``s_axis_pix`` (``tvalid`` high)
 to the clock in which its record is on ``m_axis_def`` with ``tvalid`` high is at most 73 clocks when
-``tready`` is high and the output FIFO is empty. This leaves 4 clocks of the specification's 77.
-The derivation is in "Array schedule".
+``tready`` is high, the output FIFO is empty and the lines arrive one pixel a clock, as the camera
+interface sends them. This leaves 4 clocks of the specification's 77. The derivation is in "Array
+schedule". Because all streams move in lockstep, a clock with ``tvalid`` low inside a line delays
+every window that waits for a pixel after it, so gaps inside a line stretch the latency of the
+windows around them by up to the length of the gap.
 
 Template memory
 ---------------
@@ -372,8 +375,8 @@ q >= 16 and EXP16[r] >> q otherwise. Both tables are normative. LOG16 is close t
      - 35734
      - 34219
 
-The estimate stays within a factor of 2\ :sup:`0.35` of 65535 C\ :sup:`2` / (E64 Ep), because each
-of the four logarithms is off by less than 1.4 units.
+The estimate stays within a factor of about 2\ :sup:`0.38` of 65535 C\ :sup:`2` / (E64 Ep); the
+table LOG16 is off by at most +1.72 and -1.27 sixteenths against 16 log2(1 + f/16).
 
 Window judgement
 ~~~~~~~~~~~~~~~~
@@ -500,11 +503,13 @@ side through a four-phase handshake, with the data held in a holding register un
 acknowledged. The pixel side keeps the latest set it received (the taken set). ``STATUS.PENDING``
 is high while a written setting is not yet taken.
 
-At each SOF, once every window of the previous frame has been judged (the drain), the taken set
-becomes the active set. The energy loader then reads the active recipe's 28 energy words and forms
+The taken set at the SOF beat belongs to the new frame. The front uses its overlap from the SOF
+beat on, and once every window of the previous frame has been judged (the drain), that set becomes
+the active set. A set taken during the drain waits for the next frame. The energy loader then reads the active recipe's 28 energy words and forms
 St, Ep, K and the flag of all 14 slots. This ends long before row 7 of the new frame, the first row
 with a window. Recipe, overlap, threshold and contrast so apply to whole frames. A setting taken
-before a SOF applies to the frame that SOF starts.
+before a SOF applies to the frame that SOF starts. The drain also waits for learn post-processing,
+so the energies of a recipe that was just learned load only once they are written.
 
 Idle is the exception. When the taken set has mode idle, no new window is issued, speculative
 windows are cancelled, and once the array and the normalizer are empty the active mode becomes
@@ -530,7 +535,9 @@ templates T0 .. T5 and slots 6..13 are half-scale templates H0 .. H7.
   position equals it. Another slot naming the same window is captured in a later frame.
 * The raw pixels g are written in place, unsigned, into the slot's own template bytes (the layout
   above), through port 0 of each bank, one write per step per bank at most. The sum S of each slot
-  is accumulated during the capture.
+  is formed by reading the captured bytes back once every armed slot is captured.
+* The bytes of an armed slot are undefined until the learn finishes: a speculative window that is
+  cancelled can leave raw pixels in them, and the slot is then captured in full in a later frame.
 
 When every armed slot has been captured, each slot is finished:
 
@@ -576,7 +583,7 @@ The counters are 32 bits wide and wrap. They are cleared by a pixel reset and by
      - SOF beats received, in every mode
 
 All but ``BAND_PIXELS`` and ``FRAMES`` count only in inspect mode. Over whole lines of rows 15 and
-later, ``PAIRS`` grows by 512 for each 1,024 band pixels (32 pairs per 64 pixels).
+later, ``PAIRS`` grows by 64F + 128 for each 1,024 band pixels, which is 512 (32 pairs per 64 pixels) at 32 lanes.
 
 Resets
 ------
@@ -607,7 +614,10 @@ domain's handshake synchronizers (two flops each, at most 3 cycles of the slower
 every handshake signal return to rest. The first transfer after a reset is allowed in the first
 cycle after the synchronizer releases it. On AHB that is the first cycle with ``ahb_hreadyout``
 high, and on ``s_axis_pix`` the first clock after the release, where pixels are ignored until a
-SOF. SRAM pins change only at clock edges, because ``tmu_sram`` registers every macro input with a
+SOF. After a pixel reset no SOF is accepted before the settings that the fabric side sends again have
+been taken. ``ahb_hreadyout`` is held low during the fabric reset and the read-back that follows it,
+so that no transfer is accepted while the logic behind the port is in reset; this differs from the
+usual AHB-Lite rule of a high HREADYOUT in reset, and the bus must not address the block then. SRAM pins change only at clock edges, because ``tmu_sram`` registers every macro input with a
 synchronous reset of the enables. In test mode both resets bypass their synchronizers.
 
 Floorplan and clocking

@@ -12,3 +12,6 @@ gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
 save_image -area $area -width 2000 [file join $build_dir placed.png]
+
+# small copy for the README
+save_image -area $area -width 800 [file join $build_dir placed_small.png]

@@ -93,6 +93,9 @@ module pilcomayo_tmu #(
     wire         issue_enable;
     wire         close_frame;
     wire         lanes_enable;
+    wire         sof_beat;
+    wire         accept_sof;
+    wire         frame_overlap;
     wire [1:0]   active_mode;
     wire [2:0]   active_recipe;
     wire         active_overlap;
@@ -190,9 +193,11 @@ module pilcomayo_tmu #(
         .s_axis_pix_tvalid (s_axis_pix_tvalid),
         .s_axis_pix_tuser  (s_axis_pix_tuser),
         .s_axis_pix_tlast  (s_axis_pix_tlast),
-        .overlap           (active_overlap),
+        .overlap           (frame_overlap),
         .issue_enable      (issue_enable),
         .close_frame       (close_frame),
+        .accept_sof        (accept_sof),
+        .sof_beat          (sof_beat),
         .sof               (sof),
         .frame             (frame),
         .band_pixel        (band_pixel),
@@ -273,6 +278,7 @@ module pilcomayo_tmu #(
         .win_s1             (win_s1),
         .win_e64            (win_e64),
         .array_busy         (array_busy),
+        .sof_beat           (sof_beat),
         .sof                (sof),
         .frame              (frame),
         .band_pixel         (band_pixel),
@@ -281,6 +287,8 @@ module pilcomayo_tmu #(
         .issue_enable       (issue_enable),
         .close_frame        (close_frame),
         .lanes_enable       (lanes_enable),
+        .accept_sof         (accept_sof),
+        .frame_overlap      (frame_overlap),
         .taken_update       (taken_update),
         .taken_mode         (taken_mode),
         .taken_recipe       (taken_recipe),

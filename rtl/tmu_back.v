@@ -18,6 +18,7 @@ module tmu_back #(
     input  wire        array_busy,
 
     // front
+    input  wire        sof_beat,
     input  wire        sof,
     input  wire [7:0]  frame,
     input  wire        band_pixel,
@@ -26,6 +27,8 @@ module tmu_back #(
     output wire        issue_enable,
     output wire        close_frame,
     output wire        lanes_enable,
+    output wire        accept_sof,
+    output wire        frame_overlap,
 
     // taken set and commands
     input  wire        taken_update,
@@ -193,6 +196,7 @@ module tmu_back #(
     tmu_pixel_control u_pixel_control (
         .clk              (clk),
         .rst_n            (rst_n),
+        .sof_beat         (sof_beat),
         .sof              (sof),
         .frame            (frame),
         .in_flight        (in_flight),
@@ -202,6 +206,8 @@ module tmu_back #(
         .issue_enable     (issue_enable),
         .close_frame      (close_frame),
         .lanes_enable     (lanes_enable),
+        .accept_sof       (accept_sof),
+        .frame_overlap    (frame_overlap),
         .taken_update     (taken_update),
         .taken_mode       (taken_mode),
         .taken_recipe     (taken_recipe),

@@ -9,6 +9,8 @@ module tmu_front (
     input  wire        overlap,
     input  wire        issue_enable,
     input  wire        close_frame,
+    input  wire        accept_sof,
+    output wire        sof_beat,
     output wire        sof,
     output wire [7:0]  frame,
     output wire        band_pixel,
@@ -31,6 +33,8 @@ module tmu_front (
     // pixel input
     wire        beat_valid;
     wire        beat_sof;
+
+    assign sof_beat = beat_sof;
     wire        beat_first;
     wire [7:0]  beat_data;
     wire [10:0] beat_column;
@@ -53,6 +57,7 @@ module tmu_front (
         .s_axis_pix_tlast  (s_axis_pix_tlast),
         .overlap           (overlap),
         .close_frame       (close_frame),
+        .accept_sof        (accept_sof),
         .beat_valid        (beat_valid),
         .beat_sof          (beat_sof),
         .beat_first        (beat_first),

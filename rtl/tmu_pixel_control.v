@@ -3,6 +3,7 @@ module tmu_pixel_control (
     input  wire        rst_n,
 
     // front and array
+    input  wire        sof_beat,
     input  wire        sof,
     input  wire [7:0]  frame,
     input  wire        in_flight,
@@ -12,6 +13,8 @@ module tmu_pixel_control (
     output wire        issue_enable,
     output reg         close_frame,
     output wire        lanes_enable,
+    output wire        accept_sof,
+    output wire        frame_overlap,
 
     // taken set and commands
     input  wire        taken_update,
@@ -123,6 +126,50 @@ module tmu_pixel_control (
         end
     end
 
+    // the set taken at the SOF beat is the frame's own
+    // A set taken during the drain waits for the next frame, so every pixel of
+    // a frame is judged with one overlap and the registers never name a set
+    // that a frame only partly used.
+    reg  [1:0]  next_mode_q;
+    reg  [2:0]  next_recipe_q;
+    reg         next_overlap_q;
+    reg  [7:0]  next_threshold_q;
+    reg  [27:0] next_contrast_q;
+    reg  [13:0] next_arm_q;
+    reg         settings_valid_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_mode_q <= MODE_IDLE;
+            next_recipe_q <= 3'd0;
+            next_overlap_q <= 1'b1;
+            next_threshold_q <= 8'd0;
+            next_contrast_q <= 28'd1;
+            next_arm_q <= 14'd0;
+        end else if (sof_beat) begin
+            next_mode_q <= taken_mode;
+            next_recipe_q <= taken_recipe;
+            next_overlap_q <= taken_overlap;
+            next_threshold_q <= taken_threshold;
+            next_contrast_q <= taken_contrast;
+            next_arm_q <= taken_arm;
+        end
+    end
+
+    // after a pixel reset no frame starts before the resent set is taken
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settings_valid_q <= 1'b0;
+        end else if (taken_update) begin
+            settings_valid_q <= 1'b1;
+        end
+    end
+
+    assign accept_sof = settings_valid_q;
+    assign frame_overlap = sof_beat ? taken_overlap : next_overlap_q;
+
+    wire next_idle = (next_mode_q != MODE_INSPECT) & (next_mode_q != MODE_LEARN);
+
     // active set, frames and end-of-frame requests
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -158,16 +205,16 @@ module tmu_pixel_control (
                 close_request <= frame_open_q;
                 close_number <= frame_number_q;
                 close_flushed <= 1'b0;
-                active_mode <= taken_idle ? MODE_IDLE : taken_mode;
-                active_recipe <= taken_recipe;
-                active_overlap <= taken_overlap;
-                active_threshold <= taken_threshold;
-                active_contrast <= taken_contrast;
-                active_arm <= taken_arm;
+                active_mode <= next_idle ? MODE_IDLE : next_mode_q;
+                active_recipe <= next_recipe_q;
+                active_overlap <= next_overlap_q;
+                active_threshold <= next_threshold_q;
+                active_contrast <= next_contrast_q;
+                active_arm <= next_arm_q;
                 frame_start <= 1'b1;
-                frame_open_q <= (taken_mode == MODE_INSPECT);
+                frame_open_q <= (next_mode_q == MODE_INSPECT);
                 frame_number_q <= frame;
-                loader_start <= (taken_mode == MODE_INSPECT);
+                loader_start <= (next_mode_q == MODE_INSPECT);
             end
         end
     end

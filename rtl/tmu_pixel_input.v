@@ -7,6 +7,7 @@ module tmu_pixel_input (
     input  wire        s_axis_pix_tlast,
     input  wire        overlap,
     input  wire        close_frame,
+    input  wire        accept_sof,
     output wire        beat_valid,
     output wire        beat_sof,
     output wire        beat_first,
@@ -54,7 +55,7 @@ module tmu_pixel_input (
     reg [10:0] next_column;
     reg [23:0] word_bytes;
 
-    assign beat_sof = valid_q & user_q;
+    assign beat_sof = valid_q & user_q & accept_sof;
     assign beat_valid = beat_sof | (valid_q & frame_open & ~close_frame);
     assign beat_first = beat_sof | (beat_valid & line_done);
     assign beat_column = beat_sof ? 11'd0 : next_column;

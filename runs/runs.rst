@@ -1,0 +1,33 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Timing is at the slow corner
+(ss, 1.60 V, 100 C) in the functional mode, from the layout tool's own report at that
+stage (ideal clocks before the clock tree). Hold is not judged before the clock tree.
+Overflow is the global-route estimate made inside the placement stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS pix_clk (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - r01
+     - 98ccad2
+     - detailed placement
+     - +0.96
+     - 0.00
+     - not judged
+     - 7% of the die over capacity, peak 251%
+     - not routed
+     - 47,002 synthesized
+     - 45.5% at the floorplan
+     - r01_first_placement.rst
