@@ -38,6 +38,7 @@ class Case:
         self.beats = []
         self.control = []
         self.started = False
+        self.hold_next = False
 
     # control file
 
@@ -81,10 +82,19 @@ class Case:
     def here(self):
         self.control.append("wait_pixels %d" % (len(self.beats) - 1))
 
+    def hold(self):
+        # the driver stops before the next line until the control script releases it
+        self.hold_next = True
+
+    def release(self):
+        self.control.append("release_pixels")
+
     # pixel stream
 
     def emit(self, tvalid, tuser=0, tlast=0, data=0):
-        self.beats.append(tvalid << 10 | tuser << 9 | tlast << 8 | data)
+        held = self.hold_next << 11
+        self.hold_next = False
+        self.beats.append(held | tvalid << 10 | tuser << 9 | tlast << 8 | data)
         self.model.beat(tvalid, tuser, tlast, data)
 
     def idle(self, clocks):
@@ -419,8 +429,10 @@ def case_learn_save_restore(revision):
             case.write(ADDR_TEMPLATE + bank * 0x800 + word * 4, value)
         configure(case, INSPECT, restored, 176, 200000)
         case.settle()
-    # about 510 accesses must finish inside this gap, before the inspect frame starts
-    case.gap(300, 14000, save_and_restore)
+        case.release()
+    # the inspect frame waits until the save and restore are done
+    case.gap(300, 2000, save_and_restore)
+    case.hold()
     image = world(rng, 16)
     add_pads(image, rng, 12)
     add_defects(image, rng, 8)
