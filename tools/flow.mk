@@ -45,7 +45,7 @@ define logged
 	fi
 endef
 
-.PHONY: synth floorplan macros pins pdn place global_place check_floorplan picture lec flow
+.PHONY: synth floorplan macros pins pdn place global_place check_floorplan check_sram_pins picture lec flow
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -116,3 +116,7 @@ lec: $(BUILD_DIR)/place.odb
 	    "budget_wall_s: 3600" \
 	    "report_json: 'report.json'" > $(LEC_DIR)/job.yaml
 	$(call logged,lec,cd $(LEC_DIR) && $(LEC) --config job.yaml)
+
+# SRAM input pins driven only from flops without asynchronous reset
+check_sram_pins: $(BUILD_DIR)/place.odb flow/check_sram_pins.tcl
+	$(call logged,check_sram_pins,$(PNR) -exit flow/check_sram_pins.tcl)
