@@ -129,7 +129,8 @@ names the bench runs and the layout runs that cover the finding. A run marked "n
      - medium
      - After a fabric reset the fabric side reads the taken set back into the registers before it accepts a
        transfer, so the registers show the set that the next frame uses.
-     - fab_reset
+     - settings (a fabric reset while a taken set waits for the next frame, then that frame's
+       records), fab_reset
    * - 15
      - ``m_axis_def_tready`` held low across two frame ends with a full FIFO. The second end-of-frame record
        finds no free entry and is lost.

@@ -89,6 +89,10 @@ class Case:
     def release(self):
         self.control.append("release_pixels")
 
+    def fab_reset(self, cycles):
+        self.control.append("fab_reset %d" % cycles)
+        self.model.fabric_reset()
+
     # pixel stream
 
     def emit(self, tvalid, tuser=0, tlast=0, data=0):
@@ -533,6 +537,14 @@ def case_settings(revision):
         case.write(ADDR_THRESHOLD, 210)
         case.write(ADDR_CONTRAST, 400000)
         case.write(ADDR_CTRL, ctrl(INSPECT, 1))
+        case.note("a fabric reset while the taken set waits for the next frame")
+        case.settle()
+        case.poll(ADDR_LEARN_DONE, 1, 1, 20000)
+        case.fab_reset(8)
+        case.read(ADDR_CTRL)
+        case.read(ADDR_THRESHOLD)
+        case.read(ADDR_CONTRAST)
+        case.write(ADDR_IRQ_ENABLE, 7)
 
     case.note("inspect, learn and inspect in back-to-back frames")
     case.frame(pcb_frame(rng, 20, pads=6, defects=8), hooks={10: to_learn})

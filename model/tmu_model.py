@@ -420,6 +420,12 @@ class Model:
             return False
         return address not in COUNTER_ADDR.values()
 
+    def fabric_reset(self):
+        # a fabric reset alone clears the interrupt registers; the settings are read
+        # back from the taken set, which equals what was written once it was taken
+        self.irq_enable = 0
+        self.irq_status = 0
+
     def ahb_write(self, address, value):
         if self.ahb_error(address, True):
             raise ValueError("write to %04X gets ERROR" % address)
