@@ -26,7 +26,7 @@ bench:
 	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/tmu.toml --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run signoff/tmu.toml --only mutants -j 6 --out $(BUILD)/signoff/mutants
 
 # constraints and taps on the placed design
 early: $(BUILD)/tmu/place.odb
@@ -34,7 +34,7 @@ early: $(BUILD)/tmu/place.odb
 
 # what every landing must pass: bench, the flow through placement with its
 # checks, equivalence of the placed netlist, and the early sign-off
-ci: cases-check bench place check_floorplan check_sram_pins lec early
+ci: cases-check bench mutants place check_floorplan check_sram_pins lec early
 
 # the README's picture, drawn by flow/picture.tcl
 doc/placed.png: $(BUILD)/tmu/placed_small.png

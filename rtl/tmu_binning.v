@@ -82,10 +82,23 @@ module tmu_binning (
         if (bin_valid & (bin_column[1:0] == 2'd2)) begin
             bin_bytes[23:16] <= bin_data;
         end
-        if (bin_valid & (bin_column[3] == bin_parity)) begin
-            hold[{bin_column[2:0], 3'b000} +: 8] <= bin_data;
-        end
     end
+
+    // newest binned row of the half window, one byte a column
+    // Each byte has its own enable rather than a part-select with a variable
+    // base, which one simulation path of the sign-off flow widens wrongly.
+    wire hold_write = bin_valid & (bin_column[3] == bin_parity);
+
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_hold
+            always @(posedge clk) begin
+                if (hold_write & (bin_column[2:0] == byte_index)) begin
+                    hold[8 * byte_index +: 8] <= bin_data;
+                end
+            end
+        end
+    endgenerate
 
     // half buffer write
     assign half_write_enable = bin_valid & (bin_column[1:0] == 2'd3);
