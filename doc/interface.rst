@@ -403,9 +403,11 @@ side through a four-phase handshake. STATUS.PENDING is high from the write until
 that set. The pixel side keeps the latest set that it has taken (the taken set), and COMMAND bits act once,
 when their set is taken.
 
-At SOF, once every window of the previous frame has been judged (the drain), the taken set becomes the
-active set (mode, recipe, overlap, threshold, contrast, learn arm and learn positions). So a whole frame is
-judged under one set. In an inspect frame the energy loader then reads the active recipe's energy words,
+The set taken at the SOF beat belongs to the frame that the SOF starts: its overlap applies from that beat
+on, and once every window of the previous frame has been judged (the drain), it becomes the active set
+(mode, recipe, overlap, threshold, contrast, learn arm and learn positions). A set taken during the drain
+waits for the next SOF. So a whole frame is judged under one set. After a pixel reset no SOF is accepted
+until the set that the fabric side sends again has been taken. In an inspect frame the energy loader then reads the active recipe's energy words,
 which finishes before row 7 of the frame. STATUS shows the active mode, recipe and overlap.
 
 A taken set with mode idle acts without waiting for SOF. No new window is issued, windows started ahead of
