@@ -86,37 +86,53 @@ check_floorplan: $(BUILD_DIR)/place.odb flow/check_floorplan.tcl
 picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 	$(call logged,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init flow/picture.tcl)
 
-# equivalence of the placed netlist to the RTL, in scan's functional state; the
-# scan outputs exist only in the netlist, so both sides go without them
+# equivalence of the placed netlist to the RTL in scan's functional state, in
+# two proofs: the RTL against the synthesized netlist from reset, then that
+# netlist against the placed one register by register. The scan outputs exist
+# only in the netlists, so every side goes without them.
 LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/lec
+LEC_BUDGET ?= 600
+LEC_STRIP = perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m'
+LEC_COMMON = \
+    "verilog_design1_top: '$(DESIGN_TOP)'" \
+    "verilog_design2_top: '$(DESIGN_TOP)'" \
+    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+    "golden_x: free" \
+    "clock: ['pix_clk', 'fab_clk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "threads: $(FLOW_THREADS)" \
+    "budget_wall_s: $(LEC_BUDGET)"
 lec: $(BUILD_DIR)/place.odb
 	@rm -rf $(LEC_DIR) && mkdir -p $(LEC_DIR)/in
 	$(call logged,lec_reference,$(SYNTH) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	    --remove-port scan_out -o $(LEC_DIR)/in/reference.v $(RTL_FILES))
-	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m' \
-	    $(BUILD_DIR)/place.v > $(LEC_DIR)/in/place.v
+	$(LEC_STRIP) $(NETLIST) > $(LEC_DIR)/in/synth.v
+	$(LEC_STRIP) $(BUILD_DIR)/place.v > $(LEC_DIR)/in/place.v
 	cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages
+	cp tools/lec_hints.lec $(LEC_DIR)/in/hints.lec
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
-	    "  - ['in/place.v', 'in/reference.v.boxes']" \
-	    "verilog_design1_top: '$(DESIGN_TOP)'" \
-	    "verilog_design2_top: '$(DESIGN_TOP)'" \
-	    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+	    "  - ['in/synth.v', 'in/reference.v.boxes']" \
+	    $(LEC_COMMON) \
 	    "mode: replace" \
-	    "golden_x: free" \
 	    "coarse_cells: true" \
-	    "clock: ['pix_clk', 'fab_clk']" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
 	    "reset: {pix_rst_n: 0, fab_rst_n: 0}" \
 	    "reset_cycles: 4" \
-	    "hints: ['in/stages']" \
-	    "threads: $(FLOW_THREADS)" \
-	    "budget_wall_s: 3600" \
-	    "report_json: 'report.json'" > $(LEC_DIR)/job.yaml
-	$(call logged,lec,cd $(LEC_DIR) && $(LEC) --config job.yaml)
+	    "hints: ['in/stages', 'in/hints.lec']" \
+	    "report_json: 'synth.json'" > $(LEC_DIR)/synth.yaml
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/synth.v', 'in/reference.v.boxes']" \
+	    "  - ['in/place.v', 'in/reference.v.boxes']" \
+	    $(LEC_COMMON) \
+	    "registers: paired" \
+	    "report_json: 'place.json'" > $(LEC_DIR)/place.yaml
+	$(call logged,lec_synth,cd $(LEC_DIR) && $(LEC) --config synth.yaml)
+	$(call logged,lec_place,cd $(LEC_DIR) && $(LEC) --config place.yaml)
 
 # SRAM input pins driven only from flops without asynchronous reset
 check_sram_pins: $(BUILD_DIR)/place.odb flow/check_sram_pins.tcl
 	$(call logged,check_sram_pins,$(PNR) -exit flow/check_sram_pins.tcl)
+
