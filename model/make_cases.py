@@ -13,7 +13,7 @@ from tmu_model import (ADDR_COMMAND, ADDR_CONTRAST, ADDR_CTRL, ADDR_FLAGGED, ADD
                        ADDR_IRQ_STATUS, ADDR_LEARN_ARM, ADDR_LEARN_DONE, ADDR_LEARN_POS, ADDR_STATUS,
                        ADDR_TEMPLATE, ADDR_THRESHOLD, BAND, COUNTER_ADDR, COUNTERS, INSPECT, LEARN, MASK32,
                        Model, energy_location, full_positions, half_record_column, learned_template,
-                       recipe_words, template_byte_location)
+                       recipe_words, template_byte_location, template_constants, window_sums)
 
 MARGIN = 2000
 LIMIT = 60000
@@ -64,6 +64,15 @@ class Case:
     def error_read(self, address):
         assert self.model.ahb_error(address, False), "%04X" % address
         self.control.append("error_read %04X" % address)
+
+    def race_write(self, address, value):
+        # a template write that may be served before or after idle is taken; the model keeps the old word
+        self.control.append("race_write %04X %08X" % (address, value & MASK32))
+
+    def race_check(self, address):
+        old = self.model.ahb_read(address)
+        self.control.append("race_check %04X %08X" % (address, old))
+        self.write(address, old)
 
     def poll(self, address, value, mask, cycles=20000):
         self.control.append("poll %04X %08X %08X %d" % (address, value, mask, cycles))
@@ -329,6 +338,16 @@ def configure(case, mode, recipe, threshold, contrast, overlap=1):
     case.write(ADDR_CTRL, ctrl(mode, recipe, overlap))
 
 
+def idle_race(case, recipe, words):
+    """Idle right after the last line, then template writes until the memory opens."""
+    case.write(ADDR_CTRL, ctrl(0, recipe, case.model.shadow.overlap))
+    for n, word in enumerate(words):
+        case.race_write(word, 0x5A00C300 + 0x10001 * n)
+    case.wait_idle()
+    for word in words:
+        case.race_check(word)
+
+
 def close_and_check(case, idle_first=False, counters=COUNTERS, before=None):
     def action():
         if before is not None:
@@ -550,8 +569,9 @@ def case_settings(revision):
     case.frame(pcb_frame(rng, 20, pads=6, defects=8), hooks={10: to_learn})
     case.frame(pcb_frame(rng, 12, pads=2, defects=0), hooks={10: to_inspect})
     case.frame(pcb_frame(rng, 20, pads=6, defects=8))
-    case.note("idle after the last frame closes it")
-    case.gap(300, 1700, lambda: (case.write(ADDR_CTRL, ctrl(0, 1)), case.wait_idle()))
+    case.note("idle right after the last line closes the frame")
+    case.gap(0, 2000, lambda: idle_race(case, 1, [ADDR_TEMPLATE + bank * 0x800 + word * 4
+                                                 for word in (1, 2) for bank in range(4)]))
     case.command("wait_drain")
     case.read_counters()
     case.read(ADDR_LEARN_DONE)
@@ -598,6 +618,42 @@ def flat_frame(rng, rows):
     return pixels
 
 
+def sparse_template():
+    """Eleven bytes of -1, so that a window's correlation with it is often small and positive."""
+    t = np.zeros(64, dtype=np.int64)
+    t[::6] = -1
+    return t
+
+
+def contrast_at_window(image, words, recipe, threshold, floor):
+    """The smallest E64 of at least `floor` among the full windows of `image` that give a record.
+
+    With CONTRAST at that value one window has E64 equal to the limit, the case where every
+    bit of the comparison has to propagate.
+    """
+    templates = [template_from_words(words, recipe, 0, i) for i in range(6)]
+    table = {(b, w): v for b, w, v in words}
+    constants = []
+    for slot in range(6):
+        bank, word = energy_location(recipe, slot)
+        constants.append(template_constants(table[(bank, word)], table[(bank, word + 1)], threshold))
+    best = None
+    for y in range(7, image.shape[0]):
+        for p in full_positions(y):
+            pixels = image[y - 7:y + 1, p:p + 8].reshape(64)
+            s1, _, e64 = window_sums(pixels)
+            if e64 < floor or (best is not None and e64 >= best):
+                continue
+            matched = False
+            for t, const in zip(templates, constants):
+                c = 64 * int((t * pixels).sum()) - s1 * const["St"]
+                if not const["flagged"] and c > 0 and (c * c << 16) >= const["K"] * e64:
+                    matched = True
+            if not matched:
+                best = e64
+    return best
+
+
 def case_flat(revision):
     rng = np.random.default_rng(707)
     case = Case("flat", revision)
@@ -608,6 +664,9 @@ def case_flat(revision):
     all_flat = [np.full(64, 7 - n) for n in range(6)] + templates[6:]
     words = explicit_recipe(1, all_flat)
     words = replace_energy(words, 1, 8, 0, 5)
+    # Et = 2 with St = -11 gives Ep = 7, an energy below 16 that only inconsistent words reach
+    words = set_template(words, 1, 0, 5, sparse_template(), 5)
+    words = replace_energy(words, 1, 5, 2, -11)
     case.load_recipe(1, words)
     configure(case, INSPECT, 0, 0, 1)
     case.settle()
@@ -616,10 +675,14 @@ def case_flat(revision):
     case.note("threshold 0, then 255")
     case.frame(flat_frame(rng, 18), hooks={10: lambda: case.write(ADDR_THRESHOLD, 255)})
     case.idle(40)
-    case.frame(flat_frame(rng, 18), hooks={10: lambda: configure(case, INSPECT, 1, 128, 0x100000)})
+    second = flat_frame(rng, 18)
+    third = flat_frame(rng, 16)
+    contrast = contrast_at_window(third, words, 1, 128, 0x100000)
+    case.frame(second, hooks={10: lambda: configure(case, INSPECT, 1, 128, contrast)})
     case.idle(40)
-    case.note("every full-scale template flagged, a negative template energy, high contrast limit")
-    case.frame(flat_frame(rng, 16))
+    case.note("five full-scale templates flagged, one with Ep = 7, a negative template energy, and a high")
+    case.note("contrast limit that one window meets exactly")
+    case.frame(third)
     close_and_check(case, before=lambda: case.read(ADDR_FLAGGED))
     return case
 
@@ -698,8 +761,8 @@ def case_ahb(revision):
     case.frame(pcb_frame(rng, 10, pads=2, defects=0), hooks={5: learn_checks})
 
     def idle_checks():
-        case.write(ADDR_CTRL, ctrl(0, 7))
-        case.wait_idle()
+        case.note("idle while the last windows of the learn frame drain")
+        idle_race(case, 7, [ADDR_TEMPLATE + bank * 0x800 + word * 4 for word in (0, 504) for bank in range(4)])
         case.read(ADDR_STATUS, 0xF03)
         case.read(ADDR_LEARN_DONE)
         bank, word = energy_location(7, 0)
@@ -709,7 +772,7 @@ def case_ahb(revision):
             case.read(ADDR_TEMPLATE + 0x800 * 2 + (56 * 7 + k) * 4, 0xFF)
         case.write(ADDR_TEMPLATE + 4 * 100, 0xA5A5A5A5)
         case.read(ADDR_TEMPLATE + 4 * 100)
-    case.gap(300, 1700, idle_checks)
+    case.gap(0, 2000, idle_checks)
     case.command("wait_drain")
     case.read_counters()
     case.write(ADDR_COMMAND, 2)
@@ -756,8 +819,14 @@ def case_gaps(revision):
                stall_rate=0.01, rng=rng)
     case.idle(MARGIN)
     case.note("OVERLAP 0, gaps and stalls")
-    case.frame(edge_safe_frame(rng, 18), line_gaps=[2, 1, 0, 9, 6, 33, 0, 12],
-               stall_rate=0.02, rng=rng)
+    image = edge_safe_frame(rng, 18)
+    # The last half window of the last row waits for the array until after the row ends, so it is
+    # still streaming at the next SOF. The row comes without gap or stall to keep it so.
+    image[2:18, 960:976] = rng.integers(0, 256, (16, 16))
+    case.frame(image[:17], line_gaps=[2, 1, 0, 9, 6, 33, 0, 12], stall_rate=0.02, rng=rng)
+    case.line(image[17])
+    case.note("a short frame right after the last line")
+    case.frame(finish(world(rng, 2), rng, 0))
     close_and_check(case)
     return case
 

@@ -15,6 +15,12 @@
   logic [31:0] marked_band_pixels;
   bit marked = 1'b0;
 
+  // template writes that race a change of the active mode to idle
+  logic [15:0] race_addr [$];
+  logic [31:0] race_data [$];
+  bit race_okay [$];
+  bit race_opened = 1'b0;
+
   function automatic bit load_control(string path);
     int handle;
     int number;
@@ -138,6 +144,38 @@
           ahb_transfer(OWNER_CONTROL, 1'b0, addr[15:0], 32'h0, error, rdata);
           if (!error)
             fail($sformatf("%s: the read got OKAY (%08h), expected ERROR", text, rdata));
+        end
+      end
+      "race_write": begin
+        // OKAY or ERROR, whichever mode serves it, but the memory is open only once
+        if ($sscanf(text, "%s %h %h", command, addr, data) != 3) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          ahb_transfer(OWNER_CONTROL, 1'b1, addr[15:0], data, error, rdata);
+          if (error && race_opened)
+            fail($sformatf("%s: ERROR after an earlier template write got OKAY", text));
+          race_opened = race_opened || !error;
+          race_addr.push_back(addr[15:0]);
+          race_data.push_back(data);
+          race_okay.push_back(!error);
+          note($sformatf("%s: %s", text, error ? "ERROR" : "OKAY"));
+        end
+      end
+      "race_check": begin
+        // a write that got ERROR must have left the word as it was
+        if ($sscanf(text, "%s %h %h", command, addr, data) != 3) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          other = -1;
+          for (int i = 0; i < race_addr.size(); i++)
+            if (race_addr[i] == addr[15:0])
+              other = i;
+          if (other < 0)
+            fail($sformatf("%s: no race_write to 0x%04h before it", text, addr[15:0]));
+          else
+            bus_expect(OWNER_CONTROL, addr[15:0], race_okay[other] ? race_data[other] : data, 32'hffff_ffff,
+                       race_okay[other] ? {text, " after OKAY"} : {text, " after ERROR"});
+          race_opened = 1'b0;
         end
       end
       "poll": begin
