@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 RTL := $(sort $(wildcard rtl/*.v))
 CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets
 
-.PHONY: all cases cases-check bench mutants early ci clean
+.PHONY: all cases cases-check bench coverage mutants early ci clean
 
 all: cases bench
 
@@ -25,6 +25,9 @@ cases-check:
 bench:
 	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+coverage:
+	$(SIGNOFF) run signoff/tmu.toml --only coverage -j 4 --out $(BUILD)/signoff/coverage
+
 mutants:
 	$(SIGNOFF) run signoff/tmu.toml --only mutants -j 6 --out $(BUILD)/signoff/mutants
 
@@ -34,7 +37,7 @@ early: $(BUILD)/tmu/place.odb
 
 # what every landing must pass: bench, the flow through placement with its
 # checks, equivalence of the placed netlist, and the early sign-off
-ci: cases-check bench mutants place check_floorplan check_sram_pins lec early
+ci: cases-check bench coverage mutants place check_floorplan check_sram_pins lec early
 
 # the README's picture, drawn by flow/picture.tcl
 doc/placed.png: $(BUILD)/tmu/placed_small.png
