@@ -535,7 +535,7 @@ templates T0 .. T5 and slots 6..13 are half-scale templates H0 .. H7.
   position equals it. Another slot naming the same window is captured in a later frame.
 * The raw pixels g are written in place, unsigned, into the slot's own template bytes (the layout
   above), through port 0 of each bank, one write per step per bank at most. The sum S of each slot
-  is formed by reading the captured bytes back once every armed slot is captured.
+  is accumulated during capture.
 * The bytes of an armed slot are undefined until the learn finishes: a speculative window that is
   cancelled can leave raw pixels in them, and the slot is then captured in full in a later frame.
 
@@ -547,7 +547,8 @@ When every armed slot has been captured, each slot is finished:
 
 Et (the sum of t\ :sup:`2`) and St (the sum of t) are computed from the new bytes and written to
 the slot's energy words. Then ``LEARN_DONE`` takes the armed slots and the learn-done interrupt
-event is raised.
+event is raised. The post-processing of all 14 slots takes 1,293 pixel clocks, so a drain
+that waits for it still ends well before row 7 of the next frame.
 
 A write to ``LEARN_ARM`` starts a new learn and clears ``LEARN_DONE``. Leaving learn mode before
 every armed slot is captured abandons the learn. The slots already captured keep their raw pixels,

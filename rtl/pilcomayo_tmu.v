@@ -133,6 +133,7 @@ module pilcomayo_tmu #(
 
     // learn
     wire         learn_busy;
+    wire         learn_post_busy;
     wire [13:0]  learn_done;
     wire         ev_learn_done;
     wire [3:0]   learn_we;
@@ -299,6 +300,7 @@ module pilcomayo_tmu #(
         .cmd_flush          (cmd_flush),
         .cmd_clear          (cmd_clear),
         .learn_busy         (learn_busy),
+        .learn_post_busy    (learn_post_busy),
         .active_mode        (active_mode),
         .active_recipe      (active_recipe),
         .active_overlap     (active_overlap),
@@ -366,6 +368,7 @@ module pilcomayo_tmu #(
         .acc_rdata     (acc_rdata),
         .acc_rvalid    (acc_rvalid),
         .learn_busy    (learn_busy),
+        .post_busy     (learn_post_busy),
         .learn_done    (learn_done),
         .ev_learn_done (ev_learn_done)
     );

@@ -41,6 +41,7 @@ module tmu_back #(
     input  wire        cmd_flush,
     input  wire        cmd_clear,
     input  wire        learn_busy,
+    input  wire        learn_post_busy,
 
     // active set
     output wire [1:0]  active_mode,
@@ -203,6 +204,7 @@ module tmu_back #(
         .array_busy       (array_busy),
         .pair_valid       (pair_valid),
         .normalizer_busy  (normalizer_busy),
+        .learn_post_busy  (learn_post_busy),
         .issue_enable     (issue_enable),
         .close_frame      (close_frame),
         .lanes_enable     (lanes_enable),

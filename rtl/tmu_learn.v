@@ -38,6 +38,7 @@ module tmu_learn (
     input  wire [31:0]  acc_rdata,
     input  wire         acc_rvalid,
 
+    output reg          post_busy,
     output reg          learn_busy,
     output wire [13:0]  learn_done,
     output reg          ev_learn_done
@@ -200,6 +201,9 @@ module tmu_learn (
     end
 
     reg [31:0] wr_pixel_q;
+    reg        wr_first_q;
+    reg        complete_q;
+    reg [3:0]  complete_slot_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,40 +211,100 @@ module tmu_learn (
             learn_addr <= 36'd0;
             learn_mask <= 16'd0;
             wr_pixel_q <= 32'd0;
+            wr_first_q <= 1'b0;
+            complete_q <= 1'b0;
+            complete_slot_q <= 4'd0;
         end else begin
             learn_we <= wr_enable;
             learn_addr <= wr_addr;
             learn_mask <= wr_mask;
             wr_pixel_q <= wr_pixel;
+            wr_first_q <= frame_half_q ? half_first : full_first;
+            complete_q <= complete;
+            complete_slot_q <= complete_slot;
         end
     end
 
     assign learn_wdata = {{4{wr_pixel_q[31:24]}}, {4{wr_pixel_q[23:16]}},
                           {4{wr_pixel_q[15:8]}}, {4{wr_pixel_q[7:0]}}};
 
-    // post-processing states
-    localparam P_SELECT = 4'd0;
-    localparam P_SCAN   = 4'd1;
-    localparam P_MEAN   = 4'd2;
-    localparam P_READ   = 4'd3;
-    localparam P_WAIT   = 4'd4;
-    localparam P_BYTE   = 4'd5;
-    localparam P_SQUARE = 4'd6;
-    localparam P_WRITE  = 4'd7;
-    localparam P_ENERGY = 4'd8;
-    localparam P_SUM    = 4'd9;
+    // sums of the captured pixels, one clock behind the writes
+    // A full-scale sum moves to the next bank with its window, like the
+    // capture state. The sum of a completed window is final one clock after
+    // complete_q and is kept as the slot's mean.
+    reg [55:0]  bank_sum_q;
+    reg [13:0]  half_sum_q;
+    reg         mean_valid_q;
+    reg [3:0]   mean_slot_q;
+    reg [111:0] slot_mean_q;
+    integer     bank;
+    integer     slot_number;
 
-    reg [3:0]  post_q;
+    wire [55:0] entering_sum = {bank_sum_q[41:0], 14'd0};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_sum_q <= 56'd0;
+            half_sum_q <= 14'd0;
+        end else if (frame_half_q) begin
+            if (|learn_we) begin
+                half_sum_q <= (wr_first_q ? 14'd0 : half_sum_q) + {6'd0, wr_pixel_q[7:0]};
+            end
+        end else begin
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                if (learn_we[bank]) begin
+                    bank_sum_q[14*bank +: 14] <= (wr_first_q ? entering_sum[14*bank +: 14] : bank_sum_q[14*bank +: 14]) +
+                                                 {6'd0, wr_pixel_q[8*bank +: 8]};
+                end
+            end
+        end
+    end
+
+    wire [13:0] final_sum = frame_half_q ? half_sum_q : bank_sum_q[55:42];
+    wire [13:0] rounded = final_sum + 14'd32;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mean_valid_q <= 1'b0;
+            mean_slot_q <= 4'd0;
+        end else begin
+            mean_valid_q <= complete_q;
+            mean_slot_q <= complete_slot_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (slot_number = 0; slot_number < 14; slot_number = slot_number + 1) begin
+            if (mean_valid_q & (mean_slot_q == slot_number[3:0])) begin
+                slot_mean_q[8*slot_number +: 8] <= rounded[13:6];
+            end
+        end
+    end
+
+    // post-processing
+    // One slot at a time on a fixed beat: a word is read on every even count
+    // and written back on the odd count five clocks later, so reads and
+    // writes never meet on the port. The loader cannot start meanwhile
+    // because it waits for learn_busy, so the beat only has to wait for a
+    // free port before a slot begins.
+    localparam P_SELECT = 1'b0;
+    localparam P_RUN    = 1'b1;
+
+    reg        post_q;
     reg [3:0]  pslot_q;
+    reg [7:0]  count_q;
+    reg [5:0]  write_index_q;
     reg [7:0]  mean_q;
-    reg [1:0]  pbank_q;
-    reg [3:0]  pword_q;
-    reg        second_q;
-    reg [7:0]  byte0_q;
-    reg [7:0]  byte1_q;
-    reg [14:0] square_add_q;
-    reg [7:0]  square_bits_q;
     reg [2:0]  read_pipe_q;
+    reg        raw_valid_q;
+    reg [7:0]  raw0_q;
+    reg [7:0]  raw1_q;
+    reg        square_first_q;
+    reg        square_second_q;
+    reg [7:0]  t0_q;
+    reg [7:0]  t1_q;
+    reg        square_valid_q;
+    reg [15:0] square_q;
     reg [20:0] energy_q;
     reg [13:0] total_q;
 
@@ -262,187 +326,158 @@ module tmu_learn (
     wire [3:0]  half_index = pslot_q - 4'd6;
     wire [8:0]  slot_offset = (pslot_q < 4'd4) ? 9'd0 :
                               (pslot_q < 4'd6) ? 9'd16 : (9'd24 + {4'd0, half_index[2:1], 3'd0});
-    wire [3:0]  last_word = two_bytes ? 4'd7 : 4'd15;
-    wire        last_of_slot = (pword_q == last_word) & (pbank_q == 2'd3);
     wire [1:0]  lane0 = two_bytes ? {pslot_q[0], 1'b0} : pslot_q[1:0];
     wire [1:0]  lane1 = {pslot_q[0], 1'b1};
-    wire [8:0]  word_addr = recipe_base_q + slot_offset + {5'd0, pword_q};
+    wire [7:0]  energy_count = two_bytes ? 8'd71 : 8'd135;
     wire [8:0]  energy_addr = 9'd448 + (recipe_q[2] ? 9'd28 : 9'd0) + {4'd0, pslot_q, 1'b0};
-    wire [7:0]  word_byte0 = acc_rdata[8*lane0 +: 8];
-    wire [7:0]  word_byte1 = two_bytes ? acc_rdata[8*lane1 +: 8] : 8'd0;
-
-    // template byte (g - mean) >>> 1
-    wire [7:0]  raw = second_q ? byte1_q : byte0_q;
-    wire [8:0]  centred = {1'b0, raw} - {1'b0, mean_q};
-    wire [7:0]  t = centred[8:1];
-    wire [7:0]  magnitude = t[7] ? (8'd0 - t) : t;
-    wire [14:0] rounded = {1'b0, total_q} + 15'd32;
 
     // The loader owns the access port while loader_busy is high and around
     // frame_start. Requests leave from flops, so loader_busy must rise at least
     // one clock before the loader's first request.
     wire in_post = (phase_q == POST);
+    wire running = in_post & (post_q == P_RUN) & ~abort;
     wire port_free = ~loader_busy & ~frame_start & ~frame_start_q;
-    wire issue_read = in_post & port_free & ((post_q == P_SCAN) | (post_q == P_READ));
-    wire issue_write = in_post & port_free &
-                       ((post_q == P_WRITE) | (post_q == P_ENERGY) | (post_q == P_SUM));
+    wire [6:0] read_index = count_q[7:1];
+    wire issue_read = running & ~count_q[0] & (read_index < (two_bytes ? 7'd32 : 7'd64));
+    wire issue_template = running & raw_valid_q;
+    wire issue_energy = running & (count_q == energy_count);
+    wire issue_sum = running & (count_q == energy_count + 8'd1);
+    wire issue_write = issue_template | issue_energy | issue_sum;
     wire all_captured = learn_mode & (active_arm != 14'd0) & (wanted == 14'd0) &
                         ~(|cap_valid_q) & ~hcap_valid_q;
-    wire square_last = (square_bits_q[7:1] == 7'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             post_q <= P_SELECT;
-            second_q <= 1'b0;
         end else if (abort | ~in_post) begin
             post_q <= P_SELECT;
-        end else begin
-            case (post_q)
-                P_SELECT: begin
-                    if (todo != 14'd0) begin
-                        post_q <= P_SCAN;
-                    end
-                end
-                P_SCAN: begin
-                    if (issue_read & last_of_slot) begin
-                        post_q <= P_MEAN;
-                    end
-                end
-                P_MEAN: begin
-                    if (read_pipe_q == 3'd0) begin
-                        post_q <= P_READ;
-                    end
-                end
-                P_READ: begin
-                    if (issue_read) begin
-                        post_q <= P_WAIT;
-                    end
-                end
-                P_WAIT: begin
-                    second_q <= 1'b0;
-                    if (read_pipe_q[2]) begin
-                        post_q <= P_BYTE;
-                    end
-                end
-                P_BYTE: begin
-                    post_q <= P_SQUARE;
-                end
-                P_SQUARE: begin
-                    // shift-and-add square, one bit a clock
-                    if (square_last) begin
-                        second_q <= 1'b1;
-                        post_q <= (two_bytes & ~second_q) ? P_BYTE : P_WRITE;
-                    end
-                end
-                P_WRITE: begin
-                    if (issue_write) begin
-                        post_q <= last_of_slot ? P_ENERGY : P_READ;
-                    end
-                end
-                P_ENERGY: begin
-                    if (issue_write) begin
-                        post_q <= P_SUM;
-                    end
-                end
-                default: begin
-                    if (issue_write) begin
-                        post_q <= P_SELECT;
-                    end
-                end
-            endcase
+        end else if (post_q == P_SELECT) begin
+            if ((todo != 14'd0) & port_free) begin
+                post_q <= P_RUN;
+            end
+        end else if (issue_sum) begin
+            post_q <= P_SELECT;
         end
     end
 
-    // word pointer, shared by the scan and the rewrite
-    wire pointer_step = ((post_q == P_SCAN) & issue_read) | ((post_q == P_WRITE) & issue_write);
+    reg [7:0] selected_mean;
+
+    always @(*) begin
+        selected_mean = 8'd0;
+        for (s = 0; s < 14; s = s + 1) begin
+            if (pslot_q == s[3:0]) begin
+                selected_mean = slot_mean_q[8*s +: 8];
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (post_q == P_SELECT) begin
             pslot_q <= next_slot;
-            pbank_q <= 2'd0;
-            pword_q <= 4'd0;
-        end else if (pointer_step) begin
-            if (pword_q == last_word) begin
-                pword_q <= 4'd0;
-                pbank_q <= pbank_q + 2'd1;
-            end else begin
-                pword_q <= pword_q + 4'd1;
+            count_q <= 8'd0;
+            write_index_q <= 6'd0;
+        end else begin
+            count_q <= count_q + 8'd1;
+            if (issue_template) begin
+                write_index_q <= write_index_q + 6'd1;
             end
         end
-        if ((post_q == P_MEAN) & (read_pipe_q == 3'd0)) begin
-            mean_q <= rounded[13:6];
-        end
-        if ((post_q == P_WAIT) & read_pipe_q[2]) begin
-            byte0_q <= word_byte0;
-            byte1_q <= word_byte1;
-        end
-        if ((post_q == P_BYTE) & ~second_q) begin
-            byte0_q <= t;
-        end
-        if ((post_q == P_BYTE) & second_q) begin
-            byte1_q <= t;
-        end
-        if (post_q == P_BYTE) begin
-            square_add_q <= {7'd0, magnitude};
-            square_bits_q <= magnitude;
-        end else begin
-            square_add_q <= {square_add_q[13:0], 1'b0};
-            square_bits_q <= {1'b0, square_bits_q[7:1]};
+        if ((post_q == P_RUN) & (count_q == 8'd0)) begin
+            mean_q <= selected_mean;
         end
     end
 
-    // raw sum during the scan, then energy and sum of the new template bytes
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            energy_q <= 21'd0;
-            total_q <= 14'd0;
-        end else if ((post_q == P_SELECT) | ((post_q == P_MEAN) & (read_pipe_q == 3'd0))) begin
-            energy_q <= 21'd0;
-            total_q <= 14'd0;
-        end else begin
-            if (((post_q == P_SCAN) | (post_q == P_MEAN)) & read_pipe_q[2]) begin
-                total_q <= total_q + {6'd0, word_byte0} + {6'd0, word_byte1};
-            end
-            if (post_q == P_BYTE) begin
-                total_q <= total_q + {{6{t[7]}}, t};
-            end
-            if ((post_q == P_SQUARE) & square_bits_q[0]) begin
-                energy_q <= energy_q + {6'd0, square_add_q};
-            end
-        end
-    end
+    // read data, then the new template bytes (g - mean) >>> 1
+    wire [8:0] centred0 = {1'b0, raw0_q} - {1'b0, mean_q};
+    wire [8:0] centred1 = {1'b0, raw1_q} - {1'b0, mean_q};
+    wire [7:0] t0 = centred0[8:1];
+    wire [7:0] t1 = centred1[8:1];
 
-    // read data returns three clocks after the request
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pipe_q <= 3'd0;
+            raw_valid_q <= 1'b0;
+            square_first_q <= 1'b0;
+            square_second_q <= 1'b0;
+            square_valid_q <= 1'b0;
         end else begin
             read_pipe_q <= abort ? 3'd0 : {read_pipe_q[1:0], acc_req & ~acc_write};
+            raw_valid_q <= read_pipe_q[2] & ~abort;
+            square_first_q <= raw_valid_q & ~abort;
+            square_second_q <= square_first_q & two_bytes & ~abort;
+            square_valid_q <= square_first_q | square_second_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_pipe_q[2]) begin
+            raw0_q <= acc_rdata[8*lane0 +: 8];
+            raw1_q <= acc_rdata[8*lane1 +: 8];
+        end
+        if (raw_valid_q) begin
+            t0_q <= t0;
+            t1_q <= t1;
+        end
+    end
+
+    // energy and sum of the new bytes, one square a clock
+    wire signed [7:0]  square_in = square_first_q ? t0_q : t1_q;
+    wire signed [15:0] square = square_in * square_in;
+
+    always @(posedge clk) begin
+        square_q <= square;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_q <= 21'd0;
+            total_q <= 14'd0;
+        end else if (post_q == P_SELECT) begin
+            energy_q <= 21'd0;
+            total_q <= 14'd0;
+        end else begin
+            if (square_valid_q) begin
+                energy_q <= energy_q + {5'd0, square_q};
+            end
+            if (square_first_q) begin
+                total_q <= total_q + {{6{t0_q[7]}}, t0_q} + (two_bytes ? {{6{t1_q[7]}}, t1_q} : 14'd0);
+            end
         end
     end
 
     // access port, zero between requests because the top ORs it with the loader
-    reg [1:0] next_bank;
-    reg [8:0] next_addr;
-    reg [3:0] next_mask;
-    reg [1:0] wdata_kind_q;
+    wire [5:0] word_index = issue_template ? write_index_q : read_index[5:0];
+    reg  [1:0] next_bank;
+    reg  [8:0] next_addr;
+    reg  [3:0] next_mask;
+    reg  [31:0] next_wdata;
 
     always @(*) begin
-        next_bank = pbank_q;
-        next_addr = word_addr;
-        next_mask = two_bytes ? (4'b0011 << {lane0[1], 1'b0}) : (4'b0001 << lane0);
-        if (post_q == P_ENERGY) begin
+        if (two_bytes) begin
+            next_bank = word_index[4:3];
+            next_addr = recipe_base_q + slot_offset + {6'd0, word_index[2:0]};
+            next_mask = 4'b0011 << {lane0[1], 1'b0};
+            next_wdata = {t1, t0, t1, t0};
+        end else begin
+            next_bank = word_index[5:4];
+            next_addr = recipe_base_q + slot_offset + {5'd0, word_index[3:0]};
+            next_mask = 4'b0001 << lane0;
+            next_wdata = {4{t0}};
+        end
+        if (issue_energy) begin
             next_bank = recipe_q[1:0];
             next_addr = energy_addr;
             next_mask = 4'hF;
-        end else if (post_q == P_SUM) begin
+            next_wdata = {11'd0, energy_q};
+        end else if (issue_sum) begin
             next_bank = recipe_q[1:0];
             next_addr = energy_addr + 9'd1;
             next_mask = 4'hF;
+            next_wdata = {{18{total_q[13]}}, total_q};
         end
     end
 
-    wire issue = (issue_read | issue_write) & ~abort;
+    wire issue = issue_read | issue_write;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -451,28 +486,19 @@ module tmu_learn (
             acc_bank <= 2'd0;
             acc_addr <= 9'd0;
             acc_mask <= 4'd0;
-            wdata_kind_q <= 2'd0;
+            acc_wdata <= 32'd0;
         end else begin
             acc_req <= issue;
-            acc_write <= issue & issue_write;
+            acc_write <= issue_write;
             acc_bank <= issue ? next_bank : 2'd0;
             acc_addr <= issue ? next_addr : 9'd0;
-            acc_mask <= (issue & issue_write) ? next_mask : 4'd0;
-            wdata_kind_q <= (post_q == P_ENERGY) ? 2'd1 : (post_q == P_SUM) ? 2'd2 : 2'd0;
+            acc_mask <= issue_write ? next_mask : 4'd0;
+            acc_wdata <= issue_write ? next_wdata : 32'd0;
         end
     end
 
-    // write data comes from registers that hold still during the write
-    wire [31:0] template_word = two_bytes ? {byte1_q, byte0_q, byte1_q, byte0_q} : {4{byte0_q}};
-    wire [31:0] write_word = (wdata_kind_q == 2'd1) ? {11'd0, energy_q} :
-                             (wdata_kind_q == 2'd2) ? {{18{total_q[13]}}, total_q} : template_word;
-
-    always @(*) begin
-        acc_wdata = acc_write ? write_word : 32'd0;
-    end
-
     // learn progress
-    wire slot_finished = in_post & (post_q == P_SUM) & issue_write & ~abort;
+    wire slot_finished = issue_sum;
     wire post_empty = in_post & (post_q == P_SELECT) & (todo == 14'd0);
 
     always @(posedge clk or negedge rst_n) begin
@@ -485,6 +511,7 @@ module tmu_learn (
             recipe_q <= 3'd0;
             recipe_base_q <= 9'd0;
             learn_busy <= 1'b0;
+            post_busy <= 1'b0;
             ev_learn_done <= 1'b0;
         end else begin
             ev_learn_done <= 1'b0;
@@ -520,6 +547,10 @@ module tmu_learn (
                 end
             end
             learn_busy <= learn_mode & (active_arm != 14'd0) & (phase_q != FINISHED);
+
+            // the drain waits for this from the last capture to the last energy word
+            post_busy <= learn_mode & ~abort & ((in_post & ~post_empty) |
+                         ((phase_q == CAPTURE) & (all_captured | complete)));
         end
     end
 

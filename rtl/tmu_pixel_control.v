@@ -10,6 +10,7 @@ module tmu_pixel_control (
     input  wire        array_busy,
     input  wire        pair_valid,
     input  wire        normalizer_busy,
+    input  wire        learn_post_busy,
     output wire        issue_enable,
     output reg         close_frame,
     output wire        lanes_enable,
@@ -52,13 +53,13 @@ module tmu_pixel_control (
     wire active_idle = (active_mode != MODE_INSPECT) & (active_mode != MODE_LEARN);
 
     // drain: no live window left anywhere before the pair bus, on it or
-    // behind it
+    // behind it, and no learn post-processing under way
     // The condition must hold for four clocks in a row, which covers the
     // register stages where a window passes from the streams to the lanes
     // and from the lanes to the pair bus.
     wire       quiet = ~in_flight & ~array_busy & ~pair_valid & ~normalizer_busy;
     reg  [2:0] quiet_count_q;
-    wire       drained = quiet & (quiet_count_q == 3'd4);
+    wire       drained = quiet & ~learn_post_busy & (quiet_count_q == 3'd4);
 
     // events waiting for the drain, in the order they came
     reg  sof_pending_q;
