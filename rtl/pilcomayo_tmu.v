@@ -104,6 +104,7 @@ module pilcomayo_tmu #(
     wire [13:0]  active_arm;
     wire         frame_start;
     wire         loader_busy;
+    wire         loader_port_busy;
     wire [13:0]  flagged;
     wire         overflow_sticky;
     wire         line_error_sticky;
@@ -332,6 +333,7 @@ module pilcomayo_tmu #(
         .line_error_sticky  (line_error_sticky),
         .array_empty        (array_empty),
         .loader_busy        (loader_busy),
+        .loader_port_busy   (loader_port_busy),
         .ev_overflow        (ev_overflow),
         .ev_eof             (ev_eof)
     );
@@ -354,7 +356,7 @@ module pilcomayo_tmu #(
         .taken_pos     (taken_pos),
         .frame_start   (frame_start),
         .cmd_learn     (cmd_learn),
-        .loader_busy   (loader_busy),
+        .loader_busy   (loader_port_busy),
         .learn_we      (learn_we),
         .learn_addr    (learn_addr),
         .learn_wdata   (learn_wdata),

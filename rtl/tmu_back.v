@@ -81,6 +81,7 @@ module tmu_back #(
     output wire        line_error_sticky,
     output wire        array_empty,
     output wire        loader_busy,
+    output wire        loader_port_busy,
     output wire        ev_overflow,
     output wire        ev_eof
 );
@@ -152,6 +153,7 @@ module tmu_back #(
         .threshold        (active_threshold),
         .learn_busy       (learn_busy),
         .busy             (loader_busy),
+        .port_busy        (loader_port_busy),
         .acc_req          (acc_req),
         .acc_write        (acc_write),
         .acc_bank         (acc_bank),

@@ -9,6 +9,7 @@ module tmu_energy_loader #(
     input  wire [7:0]  threshold,
     input  wire        learn_busy,
     output wire        busy,
+    output wire        port_busy,
 
     // bank access port
     output reg         acc_req,
@@ -248,6 +249,10 @@ module tmu_energy_loader #(
     end
 
     assign busy = (state_q != STATE_IDLE) | constant_shift;
+
+    // while it only waits for the learn unit, the loader leaves the access port
+    // to it, so a learn that starts meanwhile can finish
+    assign port_busy = busy & (state_q != STATE_WAIT);
     assign acc_write = 1'b0;
     assign acc_bank = acc_req ? bank_q : 2'd0;
     assign acc_wdata = 32'd0;
