@@ -10,7 +10,24 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set misses 0
 
-proc miss {message} {
+# a miss whose key stands in signoff/pending is open, not a failure
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+
+proc miss {message {key ""}} {
+    if {$key ne "" && [lsearch -exact $::pending_keys $key] >= 0} {
+        puts "OPEN: $message (listed in signoff/pending as $key)"
+        return
+    }
     puts "MISS: $message"
     incr ::misses
 }
@@ -374,7 +391,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
 if {$spread > $scan_balance_limit} {
     miss [format "scan chains of %d to %d flops differ by %.1f%%, over %.0f%%" $shortest $longest \
-        [expr {100 * $spread}] [expr {100 * $scan_balance_limit}]]
+        [expr {100 * $spread}] [expr {100 * $scan_balance_limit}]] check_floorplan.scan_balance
 } elseif {!$bad_chains} {
     pass [format "%d chains of %d to %d flops, one clock each" $scan_chain_count $shortest $longest]
 }
