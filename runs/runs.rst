@@ -31,3 +31,14 @@ Overflow is the global-route estimate made inside the placement stage.
      - 47,002 synthesized
      - 45.5% at the floorplan
      - r01_first_placement.rst
+   * - r03
+     - d3acc05
+     - detailed placement (CI)
+     - +0.75
+     - 0.00
+     - not judged
+     - 6% of the die over capacity, peak 406%
+     - not routed
+     - 48,552 synthesized
+     - 45.4% at the floorplan
+     - r03_learn_and_scan.rst
