@@ -136,3 +136,4 @@ lec: $(BUILD_DIR)/place.odb
 check_sram_pins: $(BUILD_DIR)/place.odb flow/check_sram_pins.tcl
 	$(call logged,check_sram_pins,$(PNR) -exit flow/check_sram_pins.tcl)
 
+include tools/route.mk

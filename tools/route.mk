@@ -1,0 +1,42 @@
+# clock tree, routing and GDS stages, each from the one before
+
+export FAST_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS := $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+FLOW_HOME ?= /opt/orfs/flow
+export GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# The SRAM LEF has no antenna values, so nets into the macros would pass the
+# antenna check unrepaired. Synthesis and the layout read a copy with a gate
+# area on every input pin.
+SRAM_LEF_KIT := $(SRAM_LEF)
+export SRAM_LEF := $(BUILD_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+$(SRAM_LEF): $(SRAM_LEF_KIT)
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+$(NETLIST) $(BUILD_DIR)/floorplan.odb: $(SRAM_LEF)
+
+FINAL_DIR = $(BUILD_DIR)/final
+
+.PHONY: cts clock_report route gds
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(FINAL_DIR)/tmu.odb
+gds: $(FINAL_DIR)/tmu.gds
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+	$(call logged,cts,$(PNR) -exit flow/cts.tcl)
+
+# insertion delay, skew and port-register offsets of the trees, at every corner
+clock_report: $(BUILD_DIR)/cts.odb flow/clock_report.tcl
+	$(call logged,clock_report,$(PNR) -exit flow/clock_report.tcl)
+
+$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_SCRIPTS)
+	$(call logged,route,$(PNR) -exit flow/route.tcl)
+
+# cell and SRAM layouts merged, then pin shapes copied onto the drawing datatype
+$(FINAL_DIR)/tmu.gds: $(FINAL_DIR)/tmu.odb flow/gds.tcl flow/gds_pins.py
+	$(call logged,gds,$(PNR) -exit flow/gds.tcl)
+	$(call logged,gds_pins,$(PYTHON_EXE) flow/gds_pins.py $@)
