@@ -75,6 +75,28 @@ set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set layout [macro_arrangement [um [$core dx]] [um [$core dy]] $macro_width $macro_height]
 lassign [dict get $layout columns] column0 column1 column2 column3
+
+# column gaps
+# Every wire across a bank row must use the two gaps beside the template banks,
+# while the gap between the west columns carries only the line buffers' side
+# pins. That gap is kept narrow, and the west column stands flush with the core
+# edge, where its halo leaves no row anyway, so that the bank gaps take the rest.
+set west_column_gap 21.0
+set column0 0.0
+set spare_width [expr {[um [$core dx]] - $macro_edge_margin - 4 * $macro_width}]
+set bank_column_gap [expr {($spare_width - $west_column_gap) / 2.0}]
+set column1 [expr {$column0 + $macro_width + $west_column_gap}]
+set column2 [expr {$column1 + $macro_width + $bank_column_gap}]
+set column3 [expr {$column2 + $macro_width + $bank_column_gap}]
+puts [format "macros: column gaps %.2f um in the west, %.2f um beside the banks" \
+    $west_column_gap $bank_column_gap]
+
+# The middle channel holds lanes 4 to 7 of all four banks, about 100,000 um2 of
+# cells. At 120 um it cannot take them at the placement density, and the
+# half-scale lanes spill below the south banks, so that every bank's port-0
+# word crosses that bank row. The south-east region gives up the height.
+set middle_channel 170.0
+
 # rows from the core's edges inward, so that no channel falls under its width
 set west_bottom [macro_y $macro_edge_margin 1]
 set west_middle [macro_y [expr {$west_bottom + $macro_height + [dict get $layout west_low]}] 1]

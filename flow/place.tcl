@@ -74,9 +74,142 @@ foreach left $macros {
 }
 puts "place: $blockages soft blockages in macro gaps"
 
+# fences for global placement
+# A fence holds a set of registers and the logic that feeds them alone, taken
+# level by level back from the registers, in a box sized for them at the fence
+# density. Every other cell stays out of the box, and repair buffers join no
+# fence, so the fences go once global placement is done.
+set fence_density 0.60
+set fence_depth 12
+set fence_stop_pins {CLK GATE SCD SCE RESET_B SET_B}
+
+proc driving_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# the registers named by the patterns and their own fan-in logic
+proc fence_members {patterns} {
+    set members [dict create]
+    set frontier {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set members [$inst getId] $inst
+                lappend frontier $inst
+                break
+            }
+        }
+    }
+    for {set level 0} {$level < $::fence_depth} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+                    || [[$iterm getMTerm] getName] in $::fence_stop_pins} {
+                    continue
+                }
+                set driver [driving_cell [$iterm getNet]]
+                if {$driver eq "" || [dict exists $members [$driver getId]]
+                    || [[$driver getMaster] isBlock] || [$driver isFixed]
+                    || [[$driver getMaster] findMTerm CLK] ne "NULL"} {
+                    continue
+                }
+                set sinks 0
+                set inside 0
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach sink [[$output getNet] getITerms] {
+                        if {[$sink isInputSignal]} {
+                            incr sinks
+                            if {[dict exists $members [[$sink getInst] getId]]} {
+                                incr inside
+                            }
+                        }
+                    }
+                }
+                if {2 * $inside >= $sinks} {
+                    dict set members [$driver getId] $driver
+                    lappend next $driver
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $members
+}
+
+# width in dbu of a box of the given height in microns that holds the members
+proc fence_width {members height} {
+    set area 0.0
+    dict for {id inst} $members {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return [to_dbu [expr {$area / $::fence_density / $height}]]
+}
+
+proc make_fence {name members x1 y1 x2 y2} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    dict for {id inst} $members {
+        $region addInst $inst
+    }
+    puts [format "place: fence %s of %d cells in %.1f x %.1f um at %.1f %.1f" $name [dict size $members] \
+        [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] [um $x1] [um $y1]]
+}
+
+set core [$block getCoreArea]
+set south_west_bank [[find_macro *u_tb3.u_sram.u_macro] getBBox]
+set south_east_bank [[find_macro *u_tb2.u_sram.u_macro] getBBox]
+set north_west_bank [[find_macro *u_tb0.u_sram.u_macro] getBBox]
+
+# settings path in the south-east region
+# The fabric registers, the settings crossing, the learn unit and the pixel-side
+# access hold the 364-bit learn-position buses between them. Left free, the learn
+# unit drifts toward the streams at the west end of the middle channel and drags
+# both buses through the gap beside the south-west bank. The fence keeps them in
+# the south-east corner below that bank, clear of the gap's mouth.
+set settings_offset 30.0
+set settings_height 300.0
+set members [fence_members {u_control.* u_settings_cdc.* u_learn.* u_pixel_access.*}]
+set x1 [expr {[$south_west_bank xMin] + [to_dbu $settings_offset]}]
+set y1 [$core yMin]
+make_fence settings $members $x1 $y1 [expr {$x1 + [fence_width $members $settings_height]}] \
+    [expr {$y1 + [to_dbu $settings_height]}]
+
+# half-scale lanes in the middle channel
+# The half-scale lanes of the four banks pass their sums around a ring and into
+# the result serializer, so they gather in one place. Drawn below the south banks
+# by the serializer, they take every bank's 32-bit port-0 word across that bank
+# row. The fence keeps them in the middle channel, centred on the gap between
+# the south banks, where their words arrive.
+set members [fence_members {u_array.u_lanes?.g_half*}]
+set y1 [expr {[$south_west_bank yMax] + $halo}]
+set y2 [expr {[$north_west_bank yMin] - $halo}]
+set half_width [expr {[fence_width $members [um [expr {$y2 - $y1}]]] / 2}]
+set middle_x [expr {([$south_west_bank xMax] + [$south_east_bank xMin]) / 2}]
+make_fence half_lanes $members [expr {$middle_x - $half_width}] $y1 [expr {$middle_x + $half_width}] $y2
+
 # global placement
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density
+
+# the fences have placed their cells
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+        $region removeInst $inst
+    }
+    odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
