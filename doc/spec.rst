@@ -626,7 +626,8 @@ Floorplan and clocking
 
 The die is a rectangle of 2:1 aspect ratio, sized at the first synthesis so that the
 standard-cell area is 46% of the core less the macros and their 10 um halos. The ten macros
-(683.1 x 416.5 um each) take about four-fifths of the outline.
+(683.1 x 416.5 um each) take about 70% of the outline: four macro widths side by side already need
+2,732 um, so the arrangement, not the four-fifths of the requirements, sets the least outline.
 
 .. list-table::
    :header-rows: 1
@@ -641,20 +642,24 @@ standard-cell area is 46% of the core less the macros and their 10 um halos. The
    * - east half
      - the template banks in ring order, TB0 north-west, TB1 north-east, TB2 south-east and TB3
        south-west. TB0 and TB1 are R0, TB2 and TB3 are MX, so every port 0 faces the middle channel.
-       Lanes 0..3 of TB0 and TB1 sit in the north channel (about 60 um), lanes 4..7 of all banks, the
-       template write bus and the half-scale stream in the middle channel (about 120 um), and lanes
-       0..3 of TB2 and TB3 in the south channel (about 60 um).
+       Lanes 0..3 of TB0 and TB1 sit in the north channel (about 60 um), lanes 4 and 5 of all banks,
+       the template write bus and the half-scale stream in the middle channel (170 um, because lanes
+       4..7 of four banks need about 100,000 um2 of rows), the half-scale lanes 6 and 7 over the gap
+       between the south banks, and lanes 0..3 of TB2 and TB3 below them.
    * - south-east
      - normalizer, reporter (defect pins on the east edge), learn unit, AHB slave, registers and
        crossings (AHB pins on the south edge)
 
-Macros stand at least 20 um apart so that their pins can escape. Only the four full-scale streams,
+Macros stand at least 20 um apart so that their pins can escape. The gap between the two west
+columns carries only the line buffers' side pins and is 21 um; the two gaps beside the banks are
+68 um, because about 400 nets cross the south bank row there. Only the four full-scale streams,
 the half-scale stream and the template write bus cross between the halves, all registered. Spare
 cells for the ECO sit beside ``tmu_window_select``.
 
-The pixel clock enters at the south-west corner. A pre-placed trunk on clock routing rules runs to
-the die centre and branches there to the line-buffer channels, the four bank channels and the
-south-east region. The fabric clock stays in the south region. Clock gates (``tmu_clock_gate``)
+The pixel clock enters at the south-west corner. A pre-placed trunk runs up the west edge, along
+the lower west channel and up the gap between the halves to the west end of the middle channel (the
+die centre falls inside a macro halo), and branches there to the line-buffer channels, the four bank
+channels and the south-east region. The fabric clock stays in the south region. Clock gates (``tmu_clock_gate``)
 stop each bank's lanes, the learn unit and the energy loader when they are not used.
 
 .. list-table::
