@@ -42,3 +42,14 @@ Overflow is the global-route estimate made inside the placement stage.
      - 48,552 synthesized
      - 45.4% at the floorplan
      - r03_learn_and_scan.rst
+   * - r04 (q08)
+     - 2adec12 netlist
+     - global route after the clock tree
+     - +1.28
+     - 0.00
+     - +0.10
+     - 2,372 gcell edges
+     - not routed
+     - 48,542 synthesized
+     - 45.4% at the floorplan
+     - r04_congestion_and_clock.rst
