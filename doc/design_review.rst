@@ -142,8 +142,8 @@ names the bench runs and the layout runs that cover the finding. A run marked "n
    * - 16
      - A flush or a change to idle in the middle of a line. The rest of the line is ignored, so a window waiting for one of its last pixels would stall for good, the frame would never close and no later setting would apply.
      - high
-     - The close cancels every window of a row that is only partly received as well as the speculative ones. A cancelled window streams without stalling and gives no result.
-     - settings (idle after the last frame); a mid-line flush is not in any run yet
+     - The close cancels every window of the cut row that is not yet judged, as well as the speculative ones. A cancelled window streams without stalling and gives no result; windows of the cut row that were already judged keep their records.
+     - backpressure (a flush 400 pixels into a row, then a normal frame); settings (idle after the last frame); idle in mid-line is not in any run
    * - 17
      - OVERLAP 0 and window p = 1022: columns 1024 and 1025 lie in word 256, which a 1,024-pixel line never writes, so a stall on that word would wait for the next line.
      - high

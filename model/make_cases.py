@@ -12,11 +12,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tmu_model import (ADDR_COMMAND, ADDR_CONTRAST, ADDR_CTRL, ADDR_FLAGGED, ADDR_ID, ADDR_IRQ_ENABLE,
                        ADDR_IRQ_STATUS, ADDR_LEARN_ARM, ADDR_LEARN_DONE, ADDR_LEARN_POS, ADDR_STATUS,
                        ADDR_TEMPLATE, ADDR_THRESHOLD, BAND, COUNTER_ADDR, COUNTERS, INSPECT, LEARN, MASK32,
-                       Model, energy_location, full_positions, half_record_column, learned_template,
+                       TAKE_CLOCKS, Model, energy_location, full_positions, half_record_column, learned_template,
                        recipe_words, template_byte_location, template_constants, window_sums)
 
 MARGIN = 2000
 LIMIT = 60000
+FLUSH_COLUMN = 400
 
 COPPER = 186
 SUBSTRATE = 48
@@ -54,7 +55,11 @@ class Case:
 
     def read(self, address, mask=MASK32):
         value = self.model.ahb_read(address, mask) & mask
-        self.control.append("read %04X %08X %08X" % (address, value, mask))
+        span = self.model.counter_range(address)
+        if span is not None and span[0] != span[1]:
+            self.control.append("read_range %04X %08X %08X" % (address, span[0], span[1]))
+        else:
+            self.control.append("read %04X %08X %08X" % (address, value, mask))
         return value
 
     def error_write(self, address, value):
@@ -486,9 +491,21 @@ def case_backpressure(revision):
         case.command("tready high")
     case.gap(300, 1700, flush_and_release)
     case.command("tready random 950 7")
-    case.frame(random_image(rng, 11, 1))
-    case.gap(300, 700, lambda: case.write(ADDR_COMMAND, 1))
+    case.note("flush in the middle of row 8, then a frame inspected normally")
+    image = random_image(rng, 9, 1)
+    # the windows of row 8 that may be judged before the flush is taken are flat, so they give no record
+    image[1:9, :FLUSH_COLUMN + TAKE_CLOCKS + 16] = 128
+    case.frame(image[:8])
+    last = image.shape[1] - 1
+    for column, value in enumerate(image[8]):
+        case.emit(1, 0, int(column == last), int(value))
+        if column == FLUSH_COLUMN:
+            case.here()
+            case.write(ADDR_COMMAND, 1)
+    case.idle(600)
     case.command("tready high")
+    case.frame(random_image(rng, 9, 1))
+    case.gap(300, 700, lambda: case.write(ADDR_COMMAND, 1))
     case.command("wait_drain")
     case.read_counters(("PAIRS", "BAND_PIXELS", "WINDOWS", "LOW_CONTRAST", "FRAMES"))
     case.note("records were dropped, so OVERFLOW and its interrupt are set")

@@ -1,5 +1,7 @@
 """Bit-exact functional model of the Pilcomayo-TMU pixel path."""
 
+import copy
+
 import numpy as np
 
 BAND = 1024
@@ -32,6 +34,9 @@ COUNTERS = ("PAIRS", "BAND_PIXELS", "WINDOWS", "RECORDS", "LOW_CONTRAST", "DROPS
 COUNTER_ADDR = {name: 0x0080 + 4 * n for n, name in enumerate(COUNTERS)}
 
 MASK32 = 0xFFFFFFFF
+
+# pixel clocks after a command's place in the stream within which the pixel side takes it
+TAKE_CLOCKS = 200
 
 
 # arithmetic
@@ -373,6 +378,19 @@ class Learn:
         return [s for s in slots if self.arm >> s & 1 and s not in self.captured]
 
 
+class LateClose:
+    """A frame closed in the middle of a row, while the command may still be on its way."""
+
+    def __init__(self, frame, line_buffer):
+        self.frame = frame
+        self.line_buffer = copy.deepcopy(line_buffer)
+        self.upper_rows = frame.upper_rows
+        self.row = frame.row
+        self.column = frame.column
+        self.clocks = 0
+        self.band_pixels = 0
+
+
 # the model
 
 class Model:
@@ -397,6 +415,8 @@ class Model:
         self.constants = [template_constants(0, 0, 0)] * 14
         self.flagged = 0
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.counter_span = dict.fromkeys(COUNTERS, 0)
+        self.late_close = None
         self.overflow = False
         self.records = []
         self.group = 0
@@ -466,6 +486,8 @@ class Model:
             return self.memory.read(address >> 11 & 3, address >> 2 & 0x1FF, lanes)
         for name, counter_address in COUNTER_ADDR.items():
             if address == counter_address:
+                if self.late_close is not None:
+                    raise ValueError("counter read before a mid-line close is settled")
                 return self.counters[name] & MASK32
         s = self.shadow
         if address == ADDR_ID:
@@ -492,6 +514,14 @@ class Model:
             return self.flagged
         return self.shadow_pos[(address - ADDR_LEARN_POS) // 4]
 
+    def counter_range(self, address):
+        """(lowest, highest) value of a counter whose count depends on when a mid-line close was taken."""
+        for name, counter_address in COUNTER_ADDR.items():
+            if address == counter_address:
+                low = self.counters[name]
+                return low & MASK32, (low + self.counter_span[name]) & MASK32
+        return None
+
     def status(self):
         """STATUS as it reads once settings are taken and the array has drained."""
         a = self.active
@@ -500,7 +530,10 @@ class Model:
     # commands and modes
 
     def clear(self):
+        if self.late_close is not None:
+            raise ValueError("clear before a mid-line close is settled")
         self.counters = dict.fromkeys(COUNTERS, 0)
+        self.counter_span = dict.fromkeys(COUNTERS, 0)
         self.overflow = False
 
     def flush(self):
@@ -519,6 +552,10 @@ class Model:
         if frame is None or frame.closed:
             return
         frame.closed = True
+        if closed and frame.column and frame.mode != IDLE:
+            if self.late_close is not None:
+                raise ValueError("a second mid-line close before the first is settled")
+            self.late_close = LateClose(frame, self.line_buffer)
         if frame.mode == INSPECT:
             self.group += 1
             data = end_record(frame.number, frame.number, frame.records_written, 0, False, closed)
@@ -565,6 +602,8 @@ class Model:
 
     def beat(self, tvalid, tuser, tlast, data):
         self.clock += 1
+        if self.late_close is not None:
+            self.late_beat(tvalid, tuser, tlast, data)
         if not tvalid:
             return
         if tuser:
@@ -595,12 +634,10 @@ class Model:
         if y >= 7:
             frame.upper_rows = [self.line_buffer.raw_row(y - 7 + j).copy() for j in range(7)]
 
-    def end_of_row(self, frame):
-        y = frame.row
-        if frame.mode == IDLE:
-            return
+    def row_windows(self, frame, y, line_buffer, upper_rows):
+        """(scale, row, column, pixels, known, last received column) of every window that row y completes."""
         if y >= 7:
-            rows = frame.upper_rows + [self.line_buffer.raw_row(y)]
+            rows = upper_rows + [line_buffer.raw_row(y)]
             for p in full_positions(y):
                 pixels = np.zeros(64, dtype=np.int64)
                 known = np.ones(64, dtype=bool)
@@ -613,18 +650,67 @@ class Model:
                             pixels[8 * j + m] = rows[j][edge + frame.overlap_columns]
                         else:
                             pixels[8 * j + m] = rows[j][rc]
-                self.judge(frame, 0, y, p, pixels, known)
+                last = min(p + 3 + frame.overlap_columns, frame.line_length - 1)
+                yield 0, y, p, pixels, known, last
         if y >= 1:
-            for block, k in self.line_buffer.bin_blocks(y, frame.overlap_columns):
+            for block, k in line_buffer.bin_blocks(y, frame.overlap_columns):
                 if k < 7:
                     continue
                 first = 16 * block + 8 * (k % 2)
                 pixels = np.zeros(64, dtype=np.int64)
                 for j in range(8):
-                    pixels[8 * j:8 * j + 8] = self.line_buffer.binned_row(block, k - 7 + j)[first:first + 8]
-                self.judge(frame, 1, k, half_record_column(block, k), pixels, None)
+                    pixels[8 * j:8 * j + 8] = line_buffer.binned_row(block, k - 7 + j)[first:first + 8]
+                last = 2 * first + 15 + frame.overlap_columns
+                yield 1, k, half_record_column(block, k), pixels, None, last
+
+    def end_of_row(self, frame):
+        if frame.mode == IDLE:
+            return
+        for scale, row, column, pixels, known, _ in self.row_windows(frame, frame.row, self.line_buffer,
+                                                                     frame.upper_rows):
+            record = self.judge(frame, scale, row, column, pixels, known, self.counters)
+            if record is not None:
+                frame.row_records.append(record)
         if frame.mode == INSPECT:
             self.flush_row_records(frame)
+
+    def late_beat(self, tvalid, tuser, tlast, data):
+        # beats that may still reach the closed row before the command is taken
+        late = self.late_close
+        late.clocks += 1
+        if tvalid:
+            if tuser or tlast:
+                raise ValueError("mid-line close of row %d is too near the end of the line (pixel clock %d)"
+                                 % (late.row, self.clock))
+            late.line_buffer.write_pixel(late.row, late.column, data)
+            if 0 <= late.column - late.frame.overlap_columns < BAND:
+                late.band_pixels += 1
+            late.column += 1
+        if late.clocks == TAKE_CLOCKS:
+            self.settle_late_close()
+
+    def settle_late_close(self):
+        """Windows of the closed row whose pixels came before the command may be judged or cancelled.
+
+        Their count is carried as the span of the counters, and none of them may give a record or
+        be captured, since that would depend on the clock in which the command is taken.
+        """
+        late = self.late_close
+        self.late_close = None
+        frame = late.frame
+        self.counter_span["BAND_PIXELS"] += late.band_pixels
+        for scale, row, column, pixels, known, last in self.row_windows(frame, late.row, late.line_buffer,
+                                                                        late.upper_rows):
+            if last >= late.column:
+                continue
+            if frame.mode == LEARN:
+                if frame.learn_scale == scale and not self.learn.finished and any(
+                        (self.shadow_pos[s] & 0xFFFF, self.shadow_pos[s] >> 16 & 0x3FF) == (row, column)
+                        for s in self.learn.pending(scale)):
+                    raise ValueError("learn window row %d column %d is cut by a mid-line close" % (row, column))
+                continue
+            if self.judge(frame, scale, row, column, pixels, known, self.counter_span) is not None:
+                raise ValueError("window row %d column %d of a row cut by a close gives a record" % (row, column))
 
     def flush_row_records(self, frame):
         pending = frame.row_records
@@ -636,37 +722,37 @@ class Model:
             self.counters["RECORDS"] += len(pending)
         frame.row_records = []
 
-    def judge(self, frame, scale, row, column, pixels, known):
+    def judge(self, frame, scale, row, column, pixels, known, counters):
+        """Count one window into `counters` and return its record, or None."""
         if frame.mode == LEARN:
             self.offer_learn(frame, scale, row, column, pixels)
-            return
+            return None
         settings = frame.settings
         templates = frame.templates[scale]
         first_slot = 0 if scale == 0 else 6
         constants = self.constants[first_slot:first_slot + len(templates)]
-        self.counters["WINDOWS"] += 1
-        self.counters["PAIRS"] += len(templates)
+        counters["WINDOWS"] += 1
+        counters["PAIRS"] += len(templates)
         if known is not None and not known.all():
             self.undetermined_windows += 1
             if not undetermined_outcome_fixed(pixels, known, templates, constants, settings.contrast):
                 raise ValueError("window row %d column %d depends on unspecified overlap pixels" % (row, column))
-            return
+            return None
         s1, s2, e64 = window_sums(pixels)
         if e64 == 0 or e64 < settings.contrast:
-            self.counters["LOW_CONTRAST"] += 1
-            return
+            counters["LOW_CONTRAST"] += 1
+            return None
         q_values = templates @ pixels
         best_index, best_score = 0, -1
         for index, const in enumerate(constants):
             c = 64 * int(q_values[index]) - s1 * const["St"]
             if not const["flagged"] and c > 0 and (c * c << 16) >= const["K"] * e64:
-                return
+                return None
             score = pair_score(c, e64, const["Ep"], const["flagged"])
             if score > best_score:
                 best_index, best_score = index, score
         flagged = any(const["flagged"] for const in constants)
-        record = window_record(row, column, scale, best_index, best_score, settings.recipe, frame.number, flagged)
-        frame.row_records.append(record)
+        return window_record(row, column, scale, best_index, best_score, settings.recipe, frame.number, flagged)
 
     def offer_learn(self, frame, scale, row, column, pixels):
         learn = self.learn

@@ -128,6 +128,22 @@
           relaxed_reads++;
         end
       end
+      "read_range": begin
+        // a count that depends on the clock in which a command was taken
+        if ($sscanf(text, "%s %h %h %h", command, addr, data, mask) != 4) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          bus_read(OWNER_CONTROL, addr[15:0], rdata, error);
+          if (!read_is_judged(addr[15:0]))
+            relaxed_reads++;
+          else if (error)
+            fail($sformatf("%s: read of 0x%04h got ERROR", text, addr[15:0]));
+          else if (rdata < data || rdata > mask)
+            fail($sformatf("%s: 0x%04h reads %08h, expected %08h to %08h", text, addr[15:0], rdata, data, mask));
+          else
+            note($sformatf("%s: reads %08h", text, rdata));
+        end
+      end
       "error_write": begin
         if ($sscanf(text, "%s %h %h", command, addr, data) != 3) begin
           fail($sformatf("cannot read '%s'", text));
