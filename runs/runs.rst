@@ -53,3 +53,14 @@ Overflow is the global-route estimate made inside the placement stage.
      - 48,542 synthesized
      - 45.4% at the floorplan
      - r04_congestion_and_clock.rst
+   * - r05
+     - 0343976
+     - detailed placement (CI)
+     - +0.91
+     - 0.00
+     - not judged
+     - placement estimate 8% of the die, peak 327%
+     - not routed
+     - 48,542 synthesized
+     - 45.4% at the floorplan
+     - r04_congestion_and_clock.rst (the fences and channels of q08)
