@@ -90,7 +90,9 @@ picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 # two proofs: the RTL against the synthesized netlist from reset, then that
 # netlist against the placed one register by register. The scan outputs exist
 # only in the netlists, so every side goes without them.
-LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/lec
+LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/$(LEC_NAME)
+LEC_NAME ?= lec
+LEC_LAYOUT ?= $(BUILD_DIR)/place.v
 LEC_BUDGET ?= 600
 LEC_STRIP = perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m'
 LEC_COMMON = \
@@ -105,10 +107,10 @@ LEC_COMMON = \
     "budget_wall_s: $(LEC_BUDGET)"
 lec: $(BUILD_DIR)/place.odb
 	@rm -rf $(LEC_DIR) && mkdir -p $(LEC_DIR)/in
-	$(call logged,lec_reference,$(SYNTH) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	$(call logged,$(LEC_NAME)_reference,$(SYNTH) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	    --remove-port scan_out -o $(LEC_DIR)/in/reference.v $(RTL_FILES))
 	$(LEC_STRIP) $(NETLIST) > $(LEC_DIR)/in/synth.v
-	$(LEC_STRIP) $(BUILD_DIR)/place.v > $(LEC_DIR)/in/place.v
+	$(LEC_STRIP) $(LEC_LAYOUT) > $(LEC_DIR)/in/place.v
 	cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages
 	cp tools/lec_hints.lec $(LEC_DIR)/in/hints.lec
 	printf '%s\n' \
@@ -129,11 +131,12 @@ lec: $(BUILD_DIR)/place.odb
 	    $(LEC_COMMON) \
 	    "registers: paired" \
 	    "report_json: 'place.json'" > $(LEC_DIR)/place.yaml
-	$(call logged,lec_synth,cd $(LEC_DIR) && $(LEC) --config synth.yaml)
-	$(call logged,lec_place,cd $(LEC_DIR) && $(LEC) --config place.yaml)
+	$(call logged,$(LEC_NAME)_synth,cd $(LEC_DIR) && $(LEC) --config synth.yaml)
+	$(call logged,$(LEC_NAME)_place,cd $(LEC_DIR) && $(LEC) --config place.yaml)
 
 # SRAM input pins driven only from flops without asynchronous reset
 check_sram_pins: $(BUILD_DIR)/place.odb flow/check_sram_pins.tcl
 	$(call logged,check_sram_pins,$(PNR) -exit flow/check_sram_pins.tcl)
 
 include tools/route.mk
+include tools/gatesim.mk

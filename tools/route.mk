@@ -20,9 +20,10 @@ $(NETLIST) $(BUILD_DIR)/floorplan.odb: $(SRAM_LEF)
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: cts clock_report route gds
+.PHONY: cts clock_report route_clock_report global_route route gds lec_final
 
 cts: $(BUILD_DIR)/cts.odb
+global_route: $(BUILD_DIR)/global_route.odb
 route: $(FINAL_DIR)/tmu.odb
 gds: $(FINAL_DIR)/tmu.gds
 
@@ -33,7 +34,21 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_SCRIPTS)
 clock_report: $(BUILD_DIR)/cts.odb flow/clock_report.tcl
 	$(call logged,clock_report,$(PNR) -exit flow/clock_report.tcl)
 
-$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/cts.odb flow/route.tcl $(FLOW_SCRIPTS)
+# global routing with repair, antennas and the guards for detailed routing
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(FLOW_SCRIPTS)
+	$(call logged,global_route,$(PNR) -exit flow/global_route.tcl)
+
+# detailed routing, fill and the final views
+# the same report on the routed trees, with extracted wires
+route_clock_report: $(FINAL_DIR)/tmu.odb flow/clock_report.tcl
+	$(call logged,route_clock_report,env CLOCK_DATABASE=$(FINAL_DIR)/tmu.odb $(PNR) -exit flow/clock_report.tcl)
+
+# equivalence of the final netlist, in the same two proofs as that of the
+# placed one
+lec_final: $(FINAL_DIR)/tmu.odb
+	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v
+
+$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS)
 	$(call logged,route,$(PNR) -exit flow/route.tcl)
 
 # cell and SRAM layouts merged, then pin shapes copied onto the drawing datatype
