@@ -656,7 +656,8 @@ columns carries only the line buffers' side pins and is 21 um; the two gaps besi
 the half-scale stream and the template write bus cross between the halves, all registered. Spare
 cells for the ECO sit beside ``tmu_window_select``.
 
-The pixel clock enters at the south-west corner. A pre-placed trunk runs up the west edge, along
+The pixel clock enters at the south-west corner. A pre-placed trunk on clock routing rules (double
+width and spacing, as for the tree's nets above its leaves) runs up the west edge, along
 the lower west channel and up the gap between the halves to the west end of the middle channel (the
 die centre falls inside a macro halo), and branches there to the line-buffer channels, the four bank
 channels and the south-east region. The fabric clock stays in the south region. Clock gates (``tmu_clock_gate``)

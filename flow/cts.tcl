@@ -13,6 +13,8 @@ read_db [file join $build_dir place.odb]
 read_constraints
 set_layers
 set_dont_use $dont_use_cells
+# a tie cell beside some cells breaks the n-well contact rule: keep a site free
+set_placement_padding -masters $tie_master -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir [file join $build_dir reports]
@@ -36,18 +38,21 @@ set channel_y [um [expr {([$lower_west yMax] + [$row_above yMin]) / 2}]]
 set gap_x [um [expr {([$lower_east xMax] + [$bank_south xMin]) / 2}]]
 set branch_y [um [expr {([$bank_south yMax] + [$bank_north yMin]) / 2}]]
 set start_x [expr {[um [[$block getCoreArea] xMin]] + 2 * $site_width}]
+# The rows under the line buffer and in its halo are cut, so the first buffer
+# stands at the west end of the lower channel, and the port's driver takes the
+# climb from the pin.
 set corners [list [list $start_x $channel_y] [list $gap_x $channel_y] [list $gap_x $branch_y]]
 
 # buffers at even steps along the path, the last one at the branch point
 set path_length 0.0
-set previous [list $start_x $channel_y]
+set previous [lindex $corners 0]
 foreach corner [lrange $corners 1 end] {
     set path_length [expr {$path_length + abs([lindex $corner 0] - [lindex $previous 0]) \
         + abs([lindex $corner 1] - [lindex $previous 1])}]
     set previous $corner
 }
 set steps [expr {int(ceil($path_length / $trunk_spacing))}]
-set points [list [list $start_x $channel_y]]
+set points [list [lindex $corners 0]]
 for {set step 1} {$step <= $steps} {incr step} {
     set distance [expr {$path_length * $step / $steps}]
     set previous [lindex $corners 0]
@@ -136,8 +141,10 @@ detailed_placement
 foreach buffer $trunk_cells {
     $buffer setPlacementStatus FIRM
 }
+# The net from the port is held as well: otherwise the builder buffers it
+# again, and a buffer there added half a nanosecond of insertion delay.
 set_dont_touch [concat [lmap cell $trunk_cells {get_cells [$cell getName]}] \
-    [lmap net [lrange $trunk_nets 1 end-1] {get_nets [$net getName]}]]
+    [lmap net [lrange $trunk_nets 0 end-1] {get_nets [$net getName]}]]
 
 # trees: the builder takes the trunk as it stands and balances the gated
 # branches against the rest
@@ -146,10 +153,43 @@ set_dont_touch [concat [lmap cell $trunk_cells {get_cells [$cell getName]}] \
 # that drive larger clusters, take a level out of every branch.
 # The tree's own skew is held to half the target, leaving the rest to routing.
 set leaf_cluster_size 40
+# Of the cluster spans tried at placement (the default, 100, 150, 200 and
+# 300 um; run r06 of the run record), 100 um gave the shortest insertion delay.
+set leaf_cluster_diameter 100
 clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -root_buf $trunk_master -sink_clustering_size $leaf_cluster_size -clone_clock_gates \
+    -root_buf $trunk_master -sink_clustering_size $leaf_cluster_size \
+    -sink_clustering_max_diameter $leaf_cluster_diameter -clone_clock_gates \
     -max_skew 0.30 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# clock routing rules: double width and spacing on the trunk and on every net
+# of the trees above the leaves, which carry the long wires. The nets into the
+# registers keep the default rule, as they are many and short.
+create_ndr -name clock_double -width *2 -spacing *2
+set ruled 0
+foreach net [$block getNets] {
+    set trunk [expr {[lsearch -exact $trunk_nets $net] >= 0}]
+    if {!$trunk && [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set inner 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
+            set inner 0
+        }
+    }
+    if {$trunk || ($inner && $loads > 0)} {
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr ruled
+    }
+}
+puts "cts: $ruled clock nets on the double-width rule"
 estimate_parasitics -placement
 report_clock_skew
 
