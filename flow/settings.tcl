@@ -83,6 +83,15 @@ set dont_use_cells {
     sky130_fd_sc_hd__sedf*
 }
 
+# fill
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# wire estimates: "lef" takes the technology LEF's values, "fitted" the
+# values fitted to an extraction in layer_rc.tcl. The LEF's values read a
+# routed clock tree some 2 ns faster than extraction (run r06), but the
+# fitted ones do not yet give a global route that detailed routing can take.
+set wire_estimate lef
+
 # routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4

@@ -1,3 +1,5 @@
+set ::flow_dir [file dirname [file normalize [info script]]]
+
 proc fail {message} {
     puts "ERROR: $message"
     exit 1
@@ -49,8 +51,12 @@ proc read_constraints {} {
     if {[regexp {WARNING|Warning} $log]} {
         fail "constraints $::sdc_file: $log"
     }
-    set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met3
+    if {$::wire_estimate eq "fitted"} {
+        source [file join $::flow_dir layer_rc.tcl]
+    } else {
+        set_wire_rc -signal -layer met2
+        set_wire_rc -clock -layer met3
+    }
 }
 
 proc set_layers {} {
@@ -142,4 +148,38 @@ proc macro_arrangement {core_width core_height macro_width macro_height} {
     set south_region [expr {$east_south - $::south_channel}]
     return [dict create gap $gap west_low $west_low west_high $west_high columns $columns \
         west_rows $west_rows east_rows [list $east_south $east_north] south_region $south_region]
+}
+
+# routing violations in a report of the detailed router
+proc count_violations {drc_file} {
+    if {![file exists $drc_file]} {
+        fail "the router wrote no violation report $drc_file"
+    }
+    set channel [open $drc_file r]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Antennas on the routed wires. The router's own antenna cure (diodes and
+# layer jumps) leaves most nets clean, and a repair estimates the wires again
+# and over-repairs, so it runs only where the check finds a violation.
+proc route_antennas {drc_file reports} {
+    set diode_master sky130_fd_sc_hd__diode_2
+    set round 0
+    set violations [count_violations $drc_file]
+    while {[check_antennas -report_file [file join $reports antenna_route_$round.rpt]] > 0} {
+        if {$round >= 3} {
+            puts "antenna violations left after $round repair rounds"
+            break
+        }
+        incr round
+        puts "antenna repair round $round"
+        repair_antennas $diode_master -ratio_margin 30
+        connect_supplies
+        detailed_route -output_drc $drc_file -verbose 1
+        set violations [count_violations $drc_file]
+        puts "$violations routing violations after antenna round $round"
+    }
+    return $violations
 }

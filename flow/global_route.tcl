@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+set fast_lib $::env(FAST_LIB)
+set_thread_count $thread_count
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db [file join $build_dir cts.odb]
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_dont_use $dont_use_cells
+# a tie cell beside some cells breaks the n-well contact rule: keep a site free
+set_placement_padding -masters $tie_master -left 1 -right 1
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# the SRAM masters must carry the antenna gate area of the run-time LEF copy,
+# or the repair below cannot see the nets into them
+set unprotected 0
+foreach inst [macro_instances] {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![$mterm hasDefaultAntennaModel]} {
+            incr unprotected
+        }
+    }
+}
+if {$unprotected > 0} {
+    fail "$unprotected SRAM input pins have no antenna gate area: the layout was not made with the LEF copy"
+}
+
+# overflow of a congestion report, summed over the gaps between macros, the
+# channels between macro rows, the macros themselves and the rest
+proc gap_regions {} {
+    set regions {}
+    set macros [macro_instances]
+    foreach first $macros {
+        set a [$first getBBox]
+        foreach second $macros {
+            set b [$second getBBox]
+            if {$first eq $second} {
+                continue
+            }
+            set low [expr {max([$a yMin], [$b yMin])}]
+            set high [expr {min([$a yMax], [$b yMax])}]
+            if {[$b xMin] >= [$a xMax] && $high > $low} {
+                set nearer 1
+                foreach other $macros {
+                    set c [$other getBBox]
+                    if {[$c xMin] >= [$a xMax] && [$c xMin] < [$b xMin] && min([$a yMax], [$c yMax]) > max([$a yMin], [$c yMin])} {
+                        set nearer 0
+                    }
+                }
+                if {$nearer} {
+                    lappend regions [list "gap [$first getName] | [$second getName]" [$a xMax] $low [$b xMin] $high]
+                }
+            }
+            set left [expr {max([$a xMin], [$b xMin])}]
+            set right [expr {min([$a xMax], [$b xMax])}]
+            if {[$b yMin] >= [$a yMax] && $right > $left} {
+                set nearer 1
+                foreach other $macros {
+                    set c [$other getBBox]
+                    if {[$c yMin] >= [$a yMax] && [$c yMin] < [$b yMin] && min([$a xMax], [$c xMax]) > max([$a xMin], [$c xMin])} {
+                        set nearer 0
+                    }
+                }
+                if {$nearer} {
+                    lappend regions [list "channel [$first getName] / [$second getName]" $left [$a yMax] $right [$b yMin]]
+                }
+            }
+        }
+        lappend regions [list "over [$first getName]" [$a xMin] [$a yMin] [$a xMax] [$a yMax]]
+    }
+    return $regions
+}
+
+proc report_gap_overflow {report_file summary_file} {
+    set regions [gap_regions]
+    set overflow [dict create]
+    set total 0
+    if {[file exists $report_file]} {
+        set channel [open $report_file r]
+        set text [read $channel]
+        close $channel
+        foreach {match capacity usage x1 y1 x2 y2} [regexp -all -inline \
+            {capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+            set excess [expr {$usage - $capacity}]
+            if {$excess <= 0} {
+                continue
+            }
+            set x [to_dbu [expr {($x1 + $x2) / 2.0}]]
+            set y [to_dbu [expr {($y1 + $y2) / 2.0}]]
+            set name "elsewhere"
+            foreach region $regions {
+                lassign $region region_name rx1 ry1 rx2 ry2
+                if {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2} {
+                    set name $region_name
+                    break
+                }
+            }
+            dict incr overflow $name $excess
+            incr total $excess
+        }
+    }
+    set channel [open $summary_file w]
+    puts $channel "overflow (tracks over capacity, summed over gcell edges) by gap and channel"
+    foreach region $regions {
+        set name [lindex $region 0]
+        set value [expr {[dict exists $overflow $name] ? [dict get $overflow $name] : 0}]
+        puts $channel [format "%8d  %s" $value $name]
+    }
+    set value [expr {[dict exists $overflow elsewhere] ? [dict get $overflow elsewhere] : 0}]
+    puts $channel [format "%8d  %s" $value elsewhere]
+    puts $channel [format "%8d  total" $total]
+    close $channel
+    puts "route: global-route overflow $total, by gap in $summary_file"
+    return $total
+}
+
+proc report_corners {label} {
+    puts "route: timing on $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    foreach corner {slow fast} {
+        report_checks -scenes $corner -path_delay min_max -group_path_count 1 -format end
+    }
+}
+
+# global routing
+set congestion_file [file join $reports global_route_congestion.rpt]
+file delete $congestion_file
+global_route -allow_congestion -congestion_report_file $congestion_file
+set overflow [report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]]
+
+# repair at both corners on the global routes, and the routes again
+set hold_margin 0.10
+proc repair_on_routes {} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -setup -hold -hold_margin $::hold_margin
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_file
+    return [report_gap_overflow $::congestion_file [file join $::reports global_route_overflow.rpt]]
+}
+estimate_parasitics -global_routing
+report_corners "global routes"
+repair_design
+set overflow [repair_on_routes]
+
+# antennas on the global routes; the SRAM inputs count through the LEF copy
+set diode_master sky130_fd_sc_hd__diode_2
+repair_antennas $diode_master -ratio_margin 30
+check_placement -verbose -report_file_name [file join $reports global_route_check.rpt]
+connect_supplies
+
+# the repeaters of the antenna repair sit on long nets, some of them late
+set overflow [repair_on_routes]
+connect_supplies
+estimate_parasitics -global_routing
+report_corners "global routes after repair"
+
+# detailed routing starts only from a global route that it can finish, with
+# timing nearly met. The ceiling on overflow is not zero: the global router
+# counts wires on the upper layers that run off their tracks, at the least
+# pitch their rules allow, as over capacity, and a global route of this
+# floorplan with an overflow of 2,372 routed with no violation (run r06 of
+# the run record). A larger overflow than the ceiling is a new floorplan
+# problem and stops the flow.
+set overflow_ceiling 3000
+set setup_floor -0.10
+set hold_floor -0.02
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+set problems {}
+if {$overflow > $overflow_ceiling} {
+    lappend problems "global routing leaves an overflow of $overflow, over the ceiling of $overflow_ceiling; see [file join $reports global_route_overflow.rpt]"
+}
+if {$worst_setup < $setup_floor * 1e-9 || $worst_hold < $hold_floor * 1e-9} {
+    lappend problems [format "timing on the global routes is not near met: setup %.3f ns, hold %.3f ns" \
+        [expr {$worst_setup * 1e9}] [expr {$worst_hold * 1e9}]]
+}
+if {[llength $problems] > 0} {
+    # kept under another name, so that the next stage cannot start from it
+    write_db [file join $build_dir global_route_unfit.odb]
+    fail [join $problems "; "]
+}
+puts [format "global route: overflow %d (ceiling %d), setup %.3f ns, hold %.3f ns" \
+    $overflow $overflow_ceiling [expr {$worst_setup * 1e9}] [expr {$worst_hold * 1e9}]]
+save_stage global_route
+
