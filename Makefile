@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 RTL := $(sort $(wildcard rtl/*.v))
 CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets
 
-.PHONY: all cases cases-check bench coverage mutants early ci clean
+.PHONY: all cases cases-check bench coverage mutants early ci power_sources power_sources_check signoff signoff_checks clean
 
 all: cases bench
 
@@ -35,15 +35,44 @@ mutants:
 early: $(BUILD)/tmu/place.odb
 	$(SIGNOFF) run signoff/tmu.toml --early $(BUILD)/tmu/place.def --out $(BUILD)/signoff/early
 
-# what every landing must pass: bench, the flow through placement with its
-# checks, equivalence of the placed netlist, and the early sign-off
-ci: cases-check bench coverage mutants place check_floorplan check_sram_pins lec early
+# the supply feed points of the sign-off, from the grid's pins
+power_sources: $(BUILD)/tmu/place.odb
+	$(PYTHON) flow/power_sources.py $(BUILD)/tmu/place.def signoff/tmu.power.toml
+power_sources_check: $(BUILD)/tmu/place.odb
+	$(PYTHON) flow/power_sources.py $(BUILD)/tmu/place.def signoff/tmu.power.toml --check
+
+# what every landing must pass: bench, coverage and mutants, the flow through
+# placement with its checks, equivalence of the placed netlist, the scan shift
+# and reset simulations of the placed netlist, and the early sign-off
+ci: cases-check bench coverage mutants place check_floorplan check_sram_pins power_sources_check lec
+	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v
+	$(MAKE) early
+
+# the sign-off from a clean checkout: the layout to GDS, the project's own
+# checks and reports on the routed design (timing on the extracted wires in
+# both modes, clock trees at every corner, floorplan and scan,
+# SRAM pins, feed points, scan shift and reset simulations of the final
+# netlist, equivalence of the final netlist), then the sign-off command, whole.
+# The command runs even where an own check fails, and the target then fails.
+signoff:
+	$(MAKE) gds
+	$(MAKE) -k signoff_checks; status=$$?; \
+	$(SIGNOFF) run signoff/tmu.toml --out $(BUILD)/signoff/tmu || status=1; \
+	exit $$status
+
+signoff_checks: timing route_clock_report check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final
 
 # the README's picture, drawn by flow/picture.tcl
 doc/placed.png: $(BUILD)/tmu/placed_small.png
 	cp $< $@
 
 $(BUILD)/tmu/placed_small.png: picture
+
+# the README's picture of the routed layout
+doc/routed.png: $(BUILD)/tmu/routed_small.png
+	cp $< $@
+
+$(BUILD)/tmu/routed_small.png: route_picture
 
 clean:
 	rm -rf $(BUILD)/tmu $(BUILD)/signoff $(BUILD)/cases

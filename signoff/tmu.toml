@@ -1,4 +1,6 @@
-include = "signoff/tmu.limits.toml"
+# the specification's limits, and the supply feed points written by
+# flow/power_sources.py from the layout
+include = ["signoff/tmu.limits.toml", "signoff/tmu.power.toml"]
 design = "design.json"
 
 [vars]
@@ -9,8 +11,15 @@ synth = "build/tmu/synth/tmu.v"
 def = "$layout"
 gds = "build/tmu/final/tmu.gds"
 
+# the layout's copy of the SRAM LEF, with a gate area on every input pin, so
+# that the antenna check sees the nets into the macros
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tmu/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# power on the bench's workload run, in functional mode
+[power]
+workload = "case=workload"
 
 [[mode]]
 name = "func"
