@@ -30,7 +30,7 @@ export SYNTH_DIR = $(BUILD_DIR)/synth
 export NETLIST = $(SYNTH_DIR)/tmu.v
 export SRAM_LIB_FLOW = $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 LOG_DIR = $(BUILD_DIR)/logs
-FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl
+FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl
 
 # runs a command into a log, prints its time, and shows the log's end if it fails
 define logged

@@ -20,7 +20,7 @@ $(NETLIST) $(BUILD_DIR)/floorplan.odb: $(SRAM_LEF)
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: cts clock_report route_clock_report global_route route gds lec_final
+.PHONY: cts clock_report route_clock_report route_picture global_route route timing gds lec_final
 
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
@@ -38,20 +38,36 @@ clock_report: $(BUILD_DIR)/cts.odb flow/clock_report.tcl
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(FLOW_SCRIPTS)
 	$(call logged,global_route,$(PNR) -exit flow/global_route.tcl)
 
-# detailed routing, fill and the final views
 # the same report on the routed trees, with extracted wires
 route_clock_report: $(FINAL_DIR)/tmu.odb flow/clock_report.tcl
 	$(call logged,route_clock_report,env CLOCK_DATABASE=$(FINAL_DIR)/tmu.odb $(PNR) -exit flow/clock_report.tcl)
+
+# picture of the routed layout, drawn from the final DEF
+route_picture: $(FINAL_DIR)/tmu.odb flow/picture.tcl
+	$(call logged,route_picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/tmu.def PICTURE_NAME=routed \
+	    $(OPENROAD) -gui -exit -no_init flow/picture.tcl)
 
 # equivalence of the final netlist, in the same two proofs as that of the
 # placed one
 lec_final: $(FINAL_DIR)/tmu.odb
 	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v
 
+# detailed routing, antennas, fill and the final views
 $(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS)
 	$(call logged,route,$(PNR) -exit flow/route.tcl)
 
-# cell and SRAM layouts merged, then pin shapes copied onto the drawing datatype
-$(FINAL_DIR)/tmu.gds: $(FINAL_DIR)/tmu.odb flow/gds.tcl flow/gds_pins.py
-	$(call logged,gds,$(PNR) -exit flow/gds.tcl)
-	$(call logged,gds_pins,$(PYTHON_EXE) flow/gds_pins.py $@)
+# parasitics at both corners, extracted in a session of its own, as extraction
+# drops the router's patches from the database it works on
+$(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb flow/extract.tcl
+	$(call logged,extract,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(FINAL_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+
+# timing of the final layout in both modes
+timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
+	$(call logged,timing_func,env TIMING_MODE=func $(PNR) -exit flow/timing.tcl)
+	$(call logged,timing_shift,env TIMING_MODE=shift $(PNR) -exit flow/timing.tcl)
+
+# final DEF streamed out with the cell and SRAM layouts merged in, and the pin
+# shapes copied onto the drawing datatype
+$(FINAL_DIR)/tmu.gds: $(FINAL_DIR)/tmu.odb flow/gds.py
+	$(call logged,gds,$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/tmu.def --tech $(GDS_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --output $@)
