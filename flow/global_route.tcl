@@ -162,6 +162,10 @@ connect_supplies
 # the repeaters of the antenna repair sit on long nets, some of them late
 set overflow [repair_on_routes]
 connect_supplies
+
+# the nets that this repair made or moved, held to the antenna rules too
+repair_antennas $diode_master -ratio_margin 30
+connect_supplies
 estimate_parasitics -global_routing
 report_corners "global routes after repair"
 

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 
-# detailed routing from the saved global route, which passed its guards
+# detailed routing from the saved global route, which passed its guards.
+# The ECO stage takes the result on to the final views.
 set fast_lib $::env(FAST_LIB)
 set_thread_count $thread_count
 define_corners slow fast
@@ -38,14 +39,6 @@ check_power_grid -net $power_net
 check_power_grid -net $ground_net
 set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
 save_stage route
-
-# final views, written before any extraction, which drops the router's patches
-set final_dir [file join $build_dir final]
-file mkdir $final_dir
-write_db [file join $final_dir tmu.odb]
-write_def [file join $final_dir tmu.def]
-write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]
-report_design_area
 
 puts "route: $violations routing violations left, $antenna_nets nets with antenna violations"
 if {$violations > 0} {

@@ -86,11 +86,15 @@ set dont_use_cells {
 # fill
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# wire estimates: "lef" takes the technology LEF's values, "fitted" the
-# values fitted to an extraction in layer_rc.tcl. The LEF's values read a
-# routed clock tree some 2 ns faster than extraction (run r06), but the
-# fitted ones do not yet give a global route that detailed routing can take.
-set wire_estimate lef
+# wire estimates
+# "lef" takes the technology LEF's values, "fitted" those fitted to an
+# extraction in layer_rc.tcl. The LEF's values read a routed clock tree some
+# 2 ns faster than extraction, so the clocks take the fitted values. Signals
+# keep the LEF's: with the fitted values the repairs before routing added
+# some 4,000 buffers and the global route overflowed by 7,350 (run r06), so
+# the ECO stage mends what extraction finds.
+set signal_wire_estimate lef
+set clock_wire_estimate fitted
 
 # routing layers
 set signal_layers met1-met4

@@ -51,10 +51,21 @@ proc read_constraints {} {
     if {[regexp {WARNING|Warning} $log]} {
         fail "constraints $::sdc_file: $log"
     }
-    if {$::wire_estimate eq "fitted"} {
-        source [file join $::flow_dir layer_rc.tcl]
+    source [file join $::flow_dir layer_rc.tcl]
+    if {$::signal_wire_estimate eq "fitted"} {
+        dict for {layer values} $::fitted_layer_rc {
+            set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+        }
+        dict for {via resistance} $::fitted_via_resistance {
+            set_layer_rc -via $via -resistance $resistance
+        }
+        set_wire_rc -signal -resistance [lindex $::fitted_signal_rc 0] -capacitance [lindex $::fitted_signal_rc 1]
     } else {
         set_wire_rc -signal -layer met2
+    }
+    if {$::clock_wire_estimate eq "fitted"} {
+        set_wire_rc -clock -resistance [lindex $::fitted_clock_rc 0] -capacitance [lindex $::fitted_clock_rc 1]
+    } else {
         set_wire_rc -clock -layer met3
     }
 }
