@@ -32,7 +32,7 @@ scan_shift: $(SRAM_MODEL)
 	@test -f $(CHAINS) || { echo "scan_shift: no chain list $(CHAINS)"; exit 1; }
 	@mkdir -p $(GATESIM_DIR)/scan_shift
 	$(PYTHON) tb/scan_chains.py $(CHAINS) --out $(GATESIM_DIR)/scan_shift/scan_chains.svh
-	$(call logged,scan_shift,cd $(GATESIM_DIR)/scan_shift && $(POPPY) sim $(GATESIM_FLAGS) +incdir+. \
+	$(call logged,scan_shift,cd $(GATESIM_DIR)/scan_shift && echo 'netlist $(abspath $(NETLIST_SIM))' && $(POPPY) sim $(GATESIM_FLAGS) +incdir+. \
 	    $(CELL_MODELS) $(SRAM_MODEL) $(abspath $(NETLIST_SIM)) $(abspath tb/scan_shift_tb.sv) --top scan_shift_tb)
 	@grep -q '^SCAN SHIFT PASS' $(LOG_DIR)/scan_shift.log || { echo "scan_shift: no pass line in $(LOG_DIR)/scan_shift.log"; exit 1; }
 
@@ -40,6 +40,6 @@ scan_shift: $(SRAM_MODEL)
 netlist_reset: $(SRAM_MODEL)
 	@test -f $(NETLIST_SIM) || { echo "netlist_reset: no netlist $(NETLIST_SIM)"; exit 1; }
 	@mkdir -p $(GATESIM_DIR)/netlist_reset
-	$(call logged,netlist_reset,cd $(GATESIM_DIR)/netlist_reset && $(POPPY) sim $(GATESIM_FLAGS) \
+	$(call logged,netlist_reset,cd $(GATESIM_DIR)/netlist_reset && echo 'netlist $(abspath $(NETLIST_SIM))' && $(POPPY) sim $(GATESIM_FLAGS) \
 	    $(CELL_MODELS) $(SRAM_MODEL) $(abspath $(NETLIST_SIM)) $(abspath tb/netlist_reset_tb.sv) --top netlist_reset_tb)
 	@grep -q '^NETLIST RESET PASS' $(LOG_DIR)/netlist_reset.log || { echo "netlist_reset: no pass line in $(LOG_DIR)/netlist_reset.log"; exit 1; }

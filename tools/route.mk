@@ -20,11 +20,12 @@ $(NETLIST) $(BUILD_DIR)/floorplan.odb: $(SRAM_LEF)
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: cts clock_report route_clock_report route_picture global_route route timing gds lec_final
+.PHONY: cts clock_report route_clock_report route_picture global_route route eco timing gds lec_final
 
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
-route: $(FINAL_DIR)/tmu.odb
+route: $(BUILD_DIR)/route.odb
+eco: $(FINAL_DIR)/tmu.odb
 gds: $(FINAL_DIR)/tmu.gds
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_SCRIPTS)
@@ -52,14 +53,22 @@ route_picture: $(FINAL_DIR)/tmu.odb flow/picture.tcl
 lec_final: $(FINAL_DIR)/tmu.odb
 	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v
 
-# detailed routing, antennas, fill and the final views
-$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS)
+# detailed routing, antennas and fill
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS)
 	$(call logged,route,$(PNR) -exit flow/route.tcl)
 
-# parasitics at both corners, extracted in a session of its own, as extraction
+# parasitics at both corners, each extraction in a session of its own, as it
 # drops the router's patches from the database it works on
+PARASITICS_DIR = $(BUILD_DIR)/parasitics
+$(PARASITICS_DIR)/route_slow.spef: $(BUILD_DIR)/route.odb flow/extract.tcl
+	$(call logged,extract_route,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(PARASITICS_DIR)/route $(PNR) -exit flow/extract.tcl)
 $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb flow/extract.tcl
-	$(call logged,extract,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(FINAL_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+	$(call logged,extract_final,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(FINAL_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+
+# timing repair on the extracted wires, the changed nets routed again, and the
+# final views
+$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef flow/eco.tcl $(FLOW_SCRIPTS)
+	$(call logged,eco,$(PNR) -exit flow/eco.tcl)
 
 # timing of the final layout in both modes
 timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
