@@ -48,5 +48,7 @@ have the same ports, pins and outline.
 Hand-off views
 --------------
 
-GDS, LEF abstract, Liberty timing views per corner, the netlist, SPEF and SDC are built by ``make`` from
-the routed database. They are not built yet; see the README for the state of the layout.
+``make gds timing`` builds the GDS with the SRAM layouts merged, the final netlist, the DEF and the SPEF
+of the slow and fast corners from the routed database; the SDC is the committed one of each mode. The
+LEF abstract and the Liberty timing views per corner are not built yet. See the README for the state
+of the layout.

@@ -78,6 +78,11 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the interface ignores burst type and protection: every transfer is taken alone"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on htrans[1] alone, so SEQ is taken as NONSEQ and BUSY as IDLE, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
