@@ -6,6 +6,7 @@ read_physical_libraries
 read_libraries
 read_verilog $netlist
 link_design $design_top
+set ::before_tree 1
 read_constraints
 check_constraints
 set_dont_use $dont_use_cells

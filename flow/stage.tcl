@@ -16,7 +16,9 @@ proc read_physical_libraries {} {
     read_lef $::sram_lef
 }
 
+# the stages up to placement, which open the one before them
 proc open_stage {name} {
+    set ::before_tree 1
     set_thread_count $::thread_count
     read_libraries
     read_db [file join $::build_dir $name.odb]
@@ -63,7 +65,7 @@ proc read_constraints {} {
     } else {
         set_wire_rc -signal -layer met2
     }
-    if {$::clock_wire_estimate eq "fitted"} {
+    if {$::clock_wire_estimate eq "fitted" && ![info exists ::before_tree]} {
         set_wire_rc -clock -resistance [lindex $::fitted_clock_rc 0] -capacitance [lindex $::fitted_clock_rc 1]
     } else {
         set_wire_rc -clock -layer met3
