@@ -3,8 +3,9 @@ Runs
 
 One row per run that reached a stage worth recording. Timing is at the slow corner
 (ss, 1.60 V, 100 C) in the functional mode, from the layout tool's own report at that
-stage (ideal clocks before the clock tree). Hold is not judged before the clock tree.
-Overflow is the global-route estimate made inside the placement stage.
+stage (ideal clocks before the clock tree), or from the sign-off command where a row says so.
+Hold is not judged before the clock tree. Overflow is the global-route estimate made inside the
+placement stage up to r05, and that of the global-route stage from r06 on.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +65,25 @@ Overflow is the global-route estimate made inside the placement stage.
      - 48,542 synthesized
      - 45.4% at the floorplan
      - r04_congestion_and_clock.rst (the fences and channels of q08)
+   * - r06
+     - 0563c9e
+     - detailed routing, GDS, sign-off
+     - -0.558 (sign-off)
+     - -5.70
+     - +0.039 (sign-off, ff)
+     - 2,290 gcell edges, routed clean
+     - 15 npc.2 markers, LVS clean
+     - 48,542 synthesized
+     - 45.4% at the floorplan, 84% with macros after routing
+     - r06_first_routed_pass.rst
+   * - r07
+     - 76a54d3 flow, cc78899
+     - timing ECO, GDS, sign-off
+     - met (sign-off)
+     - 0.00
+     - see r07
+     - 2,041 gcell edges, routed clean
+     - see r07
+     - 48,542 synthesized
+     - 45.4% at the floorplan, 84% with macros after routing
+     - r07_timing_eco.rst
