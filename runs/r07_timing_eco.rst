@@ -47,8 +47,9 @@ step is a tree of our own from the branch point (few, long, wide spines), which 
 no room to try.
 
 A placement with the fitted clock values (the stages before the tree had read them too) gave a
-different placement whose global route overflowed by 3,648, so those stages keep the LEF's values;
-a clean build now places exactly as r07 did. A padding of one site beside every and2_0, against the
+different placement whose global route overflowed by 3,648, so those stages keep the LEF's values.
+With that, a rebuild from the floorplan on, with the flow of cc78899 and the same netlist, gave the placement, the routed DEF and
+the final DEF of r07 byte for byte (global route 2,041, ECO of 7 cells and 64 nets). A padding of one site beside every and2_0, against the
 npc.2 markers of r06, changed the placement too: its ECO had 970 cells to add and 714 to resize, and
 the router left between 68 and 659 violations after 20 minutes, so it was stopped and the padding
 dropped. The npc.2 markers stay open.
