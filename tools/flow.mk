@@ -93,6 +93,7 @@ picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/$(LEC_NAME)
 LEC_NAME ?= lec
 LEC_LAYOUT ?= $(BUILD_DIR)/place.v
+LEC_LAYOUT_CLAIM ?= registers: paired
 LEC_BUDGET ?= 600
 LEC_STRIP = perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m'
 LEC_COMMON = \
@@ -129,7 +130,7 @@ lec: $(BUILD_DIR)/place.odb
 	    "  - ['in/synth.v', 'in/reference.v.boxes']" \
 	    "  - ['in/place.v', 'in/reference.v.boxes']" \
 	    $(LEC_COMMON) \
-	    "registers: paired" \
+	    "$(LEC_LAYOUT_CLAIM)" \
 	    "report_json: 'place.json'" > $(LEC_DIR)/place.yaml
 	$(call logged,$(LEC_NAME)_synth,cd $(LEC_DIR) && $(LEC) --config synth.yaml)
 	$(call logged,$(LEC_NAME)_place,cd $(LEC_DIR) && $(LEC) --config place.yaml)
