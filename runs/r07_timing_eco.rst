@@ -86,3 +86,11 @@ failed item has a row in ``signoff/pending``.
 The project's own checks on the same layout: the clock report misses only the insertion delay
 (7.25 ns at ss); the scan shift through all 16 chains and the four-state reset simulation of the
 final netlist pass.
+
+``make signoff`` from a clean checkout (commit 5425310 and the notes after it) rebuilt the same layout
+from synthesis in 1,732 s with the sign-off run included; the sign-off's verdict, with the pending
+list, was SIGNOFF OPEN (26 passed; open: antenna, drc, clocks, electrical). Of the project's own
+checks the clock report failed on the insertion delay, as listed, and the equivalence proof of the
+final netlist ended inconclusive under one-to-one register pairing, because the tree builder's
+copies of clock gates have no partner in the synthesized netlist; run with copies allowed, it
+passes.
