@@ -68,3 +68,9 @@ min = 32.0
 [[goal]]
 figure = "bench_record_latency_clocks"
 max = 77
+
+# outline at RTL freeze: 2:1, 46% starting utilization of the synthesized
+# cells (die 2,921.28 x 1,460.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4266939
