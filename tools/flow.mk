@@ -32,6 +32,30 @@ export SRAM_LIB_FLOW = $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 LOG_DIR = $(BUILD_DIR)/logs
 FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl
 
+# Every stage depends on a stamp of its sources, which is rewritten only when
+# their content or the tool's version changes, so the new dates of a fresh
+# checkout redo nothing that the build folder holds. The stamps are made while
+# make reads its files, so that make -n sees them too. Where a source or the
+# tool cannot be read, the stage depends on a failing target instead, and the
+# old stamp is kept.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamp = $(STAMP_DIR)/$(1)$(shell \
+    mkdir -p $(STAMP_DIR) && cd $(CURDIR) && \
+    if { $(or $(3),true) && sha256sum $(sort $(patsubst $(CURDIR)/%,%,$(abspath $(2)))); } \
+        > $(STAMP_DIR)/$(1).new.$$$$ 2> $(STAMP_DIR)/$(1).err; then \
+        cmp -s $(STAMP_DIR)/$(1).new.$$$$ $(STAMP_DIR)/$(1).sha || mv $(STAMP_DIR)/$(1).new.$$$$ $(STAMP_DIR)/$(1).sha; \
+        rm -f $(STAMP_DIR)/$(1).new.$$$$ $(STAMP_DIR)/$(1).err; \
+        echo .sha; \
+    else \
+        rm -f $(STAMP_DIR)/$(1).new.$$$$; \
+        echo .failed; \
+    fi)
+$(STAMP_DIR)/%.failed:
+	@cat $(STAMP_DIR)/$*.err; echo "$*: no stamp of its sources, as one of them or its tool cannot be read"; exit 1
+
+SDC_SOURCES = $(SDC_FUNC) $(SDC_INCLUDE_DIR)/sdc.tcl
+layout_stamp = $(call stamp,$(1),flow/$(1).tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+
 # runs a command into a log, prints its time, and shows the log's end if it fails
 define logged
 	@mkdir -p $(LOG_DIR)
@@ -56,7 +80,7 @@ place global_place: $(BUILD_DIR)/place.odb
 flow: place check_floorplan picture lec
 
 # synthesis
-$(NETLIST): $(RTL) tools/synth.tcl $(SYNTH_SDC)
+$(NETLIST): $(call stamp,synth,$(RTL) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDE_DIR)/sdc.tcl,$(SYNTH) --version)
 	@mkdir -p $(SYNTH_DIR)
 	$(call logged,synth,$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl)
 
@@ -67,15 +91,15 @@ $(SRAM_LIB_FLOW): $(SRAM_LIB)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # layout stages, each from the one before
-$(BUILD_DIR)/floorplan.odb: $(NETLIST) $(SRAM_LIB_FLOW) $(SDC_FUNC) flow/floorplan.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/floorplan.odb: $(NETLIST) $(SRAM_LIB_FLOW) $(call layout_stamp,floorplan)
 	$(call logged,floorplan,$(PNR) -exit flow/floorplan.tcl)
-$(BUILD_DIR)/macros.odb: $(BUILD_DIR)/floorplan.odb flow/macros.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/macros.odb: $(BUILD_DIR)/floorplan.odb $(call layout_stamp,macros)
 	$(call logged,macros,$(PNR) -exit flow/macros.tcl)
-$(BUILD_DIR)/pins.odb: $(BUILD_DIR)/macros.odb flow/pins.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/pins.odb: $(BUILD_DIR)/macros.odb $(call layout_stamp,pins)
 	$(call logged,pins,$(PNR) -exit flow/pins.tcl)
-$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pins.odb flow/pdn.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pins.odb $(call layout_stamp,pdn)
 	$(call logged,pdn,$(PNR) -exit flow/pdn.tcl)
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb flow/place.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(call layout_stamp,place)
 	$(call logged,place,$(PNR) -exit flow/place.tcl)
 
 # floorplan and scan targets held against the placed design

@@ -28,7 +28,7 @@ route: $(BUILD_DIR)/route.odb
 eco: $(FINAL_DIR)/tmu.odb
 gds: $(FINAL_DIR)/tmu.gds
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call layout_stamp,cts)
 	$(call logged,cts,$(PNR) -exit flow/cts.tcl)
 
 # insertion delay, skew and port-register offsets of the trees, at every corner
@@ -36,7 +36,7 @@ clock_report: $(BUILD_DIR)/cts.odb flow/clock_report.tcl
 	$(call logged,clock_report,$(PNR) -exit flow/clock_report.tcl)
 
 # global routing with repair, antennas and the guards for detailed routing
-$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(call layout_stamp,global_route)
 	$(call logged,global_route,$(PNR) -exit flow/global_route.tcl)
 
 # the same report on the routed trees, with extracted wires
@@ -56,20 +56,20 @@ lec_final: $(FINAL_DIR)/tmu.odb
 	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v 'LEC_LAYOUT_CLAIM=mode: settled' 
 
 # detailed routing, antennas and fill
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS)
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call layout_stamp,route)
 	$(call logged,route,$(PNR) -exit flow/route.tcl)
 
 # parasitics at both corners, each extraction in a session of its own, as it
 # drops the router's patches from the database it works on
 PARASITICS_DIR = $(BUILD_DIR)/parasitics
-$(PARASITICS_DIR)/route_slow.spef: $(BUILD_DIR)/route.odb flow/extract.tcl
+$(PARASITICS_DIR)/route_slow.spef: $(BUILD_DIR)/route.odb $(call stamp,extract_route,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	$(call logged,extract_route,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(PARASITICS_DIR)/route $(PNR) -exit flow/extract.tcl)
-$(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb flow/extract.tcl
+$(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	$(call logged,extract_final,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(FINAL_DIR)/tmu $(PNR) -exit flow/extract.tcl)
 
 # timing repair on the extracted wires, the changed nets routed again, and the
 # final views
-$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef flow/eco.tcl $(FLOW_SCRIPTS)
+$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco)
 	$(call logged,eco,$(PNR) -exit flow/eco.tcl)
 
 # timing of the final layout in both modes
@@ -79,6 +79,6 @@ timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
 
 # final DEF streamed out with the cell and SRAM layouts merged in, and the pin
 # shapes copied onto the drawing datatype
-$(FINAL_DIR)/tmu.gds: $(FINAL_DIR)/tmu.odb flow/gds.py
+$(FINAL_DIR)/tmu.gds: $(FINAL_DIR)/tmu.odb $(call stamp,gds,flow/gds.py $(GDS_TECH),$(PYTHON_EXE) -c 'import klayout.db; print("klayout " + klayout.db.__version__)')
 	$(call logged,gds,$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/tmu.def --tech $(GDS_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --output $@)
