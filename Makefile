@@ -78,3 +78,4 @@ clean:
 	rm -rf $(BUILD)/tmu $(BUILD)/signoff $(BUILD)/cases
 
 include tools/flow.mk
+include tools/handoff.mk

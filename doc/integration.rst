@@ -1,41 +1,233 @@
 Integration notes
 =================
 
-Pilcomayo-TMU is delivered as one flat sky130hd block, ``tmu`` (top module ``pilcomayo_tmu``). The
-processor carries four instances, one for each 1,024-pixel band of the camera. This note lists what the
-chip top must provide and what it can rely on. Ports, registers and record formats are in "Interface".
+Pilcomayo-TMU is delivered as one flat sky130hd block, ``tmu`` (top module ``pilcomayo_tmu``), with ten
+SRAM macros inside. The processor carries four instances, one for each 1,024-pixel band of the camera.
+This note states what the chip top receives, what it must provide and what it can rely on. Ports,
+registers and record formats are in "Interface".
+
+The block is not signed off (see the README). Every figure below that comes from a layout is from the
+base revision's layout of run r07 and its sign-off, and will change with the next layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base revision into ``build/handoff/base/``, and
+``make handoff HANDOFF_REVISION=eco`` those of the ECO revision into ``build/handoff/eco/``. The target
+reads a finished layout (the final database, DEF, netlist and GDS, and the SPEF of the slow and fast
+corners) and never starts a layout run. ``HANDOFF_LAYOUT`` and ``HANDOFF_PARASITICS`` name other folders
+for these files. Every call writes all views again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - file
+     - view
+     - how it is made
+   * - ``tmu.gds``
+     - layout
+     - the GDS of the layout, with the cell and SRAM layouts merged and the pin shapes on the drawing
+       datatype, copied
+   * - ``tmu.v``
+     - netlist
+     - the final netlist of the ECO stage, the one that the equivalence check proves, copied
+   * - ``tmu.lef``
+     - LEF abstract
+     - written from the final database. It has the die's outline and every pin, and obstructs every
+       layer up to met5 over the whole die
+   * - ``tmu_ss.lib``, ``tmu_tt.lib``, ``tmu_ff.lib``
+     - Liberty timing model, one cell ``pilcomayo_tmu``
+     - written from the final database, one corner in each session, in functional mode
+   * - ``tmu_ss.spef``, ``tmu_tt.spef``, ``tmu_ff.spef``
+     - parasitics
+     - the slow and fast extractions of the layout, copied, and a typical extraction made by the
+       hand-off
+   * - ``tmu_func.sdc``, ``tmu_shift.sdc``
+     - constraints of each mode
+     - the committed constraints, evaluated on the extracted layout and written out
+
+Each corner pairs a cell library with an extraction. The SRAM macros have a typical view only, which
+every corner reads with the 10% delay derate of the constraints, so the SRAM delays in every view are
+estimates.
+
+======  ====================================  ========================  ========================
+view    cell library                          parasitics                library name
+======  ====================================  ========================  ========================
+ss      ``sky130_fd_sc_hd__ss_100C_1v60``     maximum RC                ``pilcomayo_tmu_ss_100C_1v60``
+tt      ``sky130_fd_sc_hd__tt_025C_1v80``     nominal RC                ``pilcomayo_tmu_tt_025C_1v80``
+ff      ``sky130_fd_sc_hd__ff_n40C_1v95``     minimum RC                ``pilcomayo_tmu_ff_n40C_1v95``
+======  ====================================  ========================  ========================
+
+The layout flow extracts only the slow and fast corners. The typical SPEF is extracted from the final
+database with the kit's nominal rules, in a session of its own, and the tt view reads it.
+
+Each timing view is written in a session that holds only its own corner, because with several corners
+loaded the fast view took the slow corner's minimum period. The views are written from the functional
+constraints without ``set_driving_cell``, which a model writer can count into every arc, and without
+the clock uncertainty, which the top adds to its own clocks. They keep the 5% on-chip variation derate
+and the SRAM derate, which the top cannot apply inside the model. The model writer leaves out the
+bounds on the crossings between the two clocks, which can only make a view stricter.
+
+The constraints are written so that the top can read them without the sign-off's procedures. Each port
+budget names its reference register in place of the mean-arrival lookup, chosen with both extracted
+corners loaded, and ``set_driving_cell`` names no library, as in the source.
+
+``make handoff`` ends with these checks, and fails on any miss:
+
+- each Liberty view reads back alone, with exactly the one cell ``pilcomayo_tmu``,
+- each SDC reads back on the final database without a warning, and calls no procedure,
+- the abstract has the die's size and the DEF's pins with their directions, and each Liberty view has
+  every signal pin with its direction and a clock-to-output arc on every output,
+- every clock-to-output delay, clock tree path and minimum period of the tt view is at most 90% of the
+  ss view's, and those of the ff view at most 90% of the tt view's.
+
+On run r07 the ratios were 0.49 to 0.56 (tt against ss) and 0.60 to 0.67 (ff against tt). An ff view
+written from the slow cell library failed on all 246 tables, and an ff view written with both corners
+loaded failed on its minimum periods (12.99 ns for ``pix_clk`` against 6.67 ns at tt).
+
+Pins
+----
+
+The die is 2,921.28 x 1,460.64 um, with its origin at the lower left. Signal pins are placed on met2 on
+the south edge (0.14 x 0.485 um) and on met3 on the west and east edges (0.8 x 0.3 um). Positions are
+pin centres along the edge, from the DEF of run r07.
+
+=====  =====  ===============================================================  ====================
+edge   layer  ports                                                            position (um)
+=====  =====  ===============================================================  ====================
+west   met3   ``s_axis_pix_tdata``, ``tvalid``, ``tuser``, ``tlast``           y 961.18 to 981.58
+east   met3   ``m_axis_def_tdata``, ``tvalid``, ``tlast``, ``tready``          y 134.98 to 343.06
+south  met2   ``pix_clk``                                                      x 20.01
+south  met2   ``scan_out``                                                     x 1,466.25 to 1,486.95
+south  met2   ``test_mode``                                                    x 1,666.35
+south  met2   ``scan_en``, ``scan_in``                                         x 1,836.09 to 1,889.91
+south  met2   AHB ports, ``fab_clk``, ``fab_rst_n``, ``pix_rst_n``             x 1,891.29 to 2,018.25
+south  met2   ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` (not read)      x 2,865.57 to 2,880.75
+west   met5   ``VPWR``, ``VGND`` strap ends                                    x 0 to 10
+east   met5   ``VPWR``, ``VGND`` strap ends                                    x 2,911.28 to 2,921.28
+=====  =====  ===============================================================  ====================
+
+Signals are routed on met1 to met4. met5 carries the supply straps, 3.2 um wide every 13.6 um, and
+the abstract obstructs it over the whole die, so the top routes around the block.
+
+Power
+-----
+
+The supplies are ``VPWR`` and ``VGND``. The SRAM supplies ``vccd1`` and ``vssd1`` join them inside the
+block. The grid's met5 straps run east to west across the die, and their ends are the block's supply
+pins, 53 of each net on the west edge and 53 on the east edge. Each pin is 10 um long and 3.2 um wide,
+centred 5 um in from the edge. The ``VPWR`` ends lie at y = 19.04 + 27.2 k um and the ``VGND`` ends at
+y = 32.64 + 27.2 k um, for k = 0 to 52. The top must join every strap end on both edges, with met5
+straps that abut them or cross them.
+
+These 212 strap ends are the feed points of the block's static drop analysis (``signoff/tmu.power.toml``,
+written from the DEF by ``flow/power_sources.py``). The 3% limit of each rail covers the drop from the
+chip's supply pads to the block's cells, and the block's and the top's drops add. The block's own drop
+is measured from ideal sources at the strap ends, and the rest of the 3% is left for the top's grid up
+to those ends, at the same power.
+
+======  ==========================  =====================  ==========================
+rail    limit (3% of 1.80 V)        block, run r07         left for the top
+======  ==========================  =====================  ==========================
+VPWR    54 mV                       4.06 mV (0.23%)        49.9 mV (2.77%)
+VGND    54 mV                       3.93 mV (0.22%)        50.1 mV (2.78%)
+======  ==========================  =====================  ==========================
+
+The block's figures come from the sign-off's drop analysis of run r07 (``make signoff``) on the workload
+run of the testbench (149.4 mW in all), with each SRAM taken at the specification's 5 mW. The top's share must be
+checked again against the block's figure of each new layout, the ECO revision included.
 
 Clocks and resets
 -----------------
 
 ``pix_clk`` (75 MHz) enters at the south-west corner of the block, beside the chip's clock buffer and the
-camera receivers; the port budgets of the pixel and defect interfaces count from the mean arrival of
-``pix_clk`` at the block's registers, and the clock tree keeps the registers on port paths within 0.25 ns
-of that mean. ``fab_clk`` (50 MHz) enters on the south edge. The clocks are asynchronous to each other,
-and every path between them goes through the block's own handshakes. In scan shift both clocks run at
-25 MHz.
+camera receivers. ``fab_clk`` (50 MHz) enters on the south edge. The clocks are asynchronous to each
+other, and every path between them goes through the block's own handshakes. In scan shift both clocks
+run at 25 MHz.
+
+The camera interface's launch timing assumes that ``pix_clk`` reaches the block's registers at most
+3.5 ns after the pin, with at most 0.6 ns of skew. The routed tree of run r07 misses the arrival, an open
+item of ``signoff/pending``, because the tree builder balances every branch to the deepest one, eight to
+ten levels of ``clkbuf_16`` from the die centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``pix_clk`` mean arrival at the registers
+     - ``pix_clk`` insertion to the last register
+     - ``pix_clk`` skew
+     - ``fab_clk`` mean arrival
+   * - ss
+     - 6.80 ns
+     - 7.25 ns
+     - 0.599 ns
+     - 1.79 ns
+   * - tt
+     - 3.76 ns
+     -
+     -
+     - 1.00 ns
+   * - ff
+     - 2.45 ns
+     - 2.91 ns
+     - 0.279 ns
+     - 0.67 ns
+
+The mean arrivals are those of the sign-off of run r07 (``make signoff``), and the insertion delay and
+skew are those of the project's clock report on the routed trees of the same layout. The timing views
+carry the same tree, as clock tree paths of 5.63 to 7.02 ns at ss and 2.04 to 2.49 ns at ff on
+``pix_clk``.
+
+Because the port budgets count from the register clock arrival, a late tree lets the pixel data arrive
+later at the block's pin and asks the top to hold it longer. With the r07 tree the pixel inputs must be
+held up to 5.05 ns after the ``pix_clk`` edge at the pin at ss (1.75 ns at ff). The top must time the
+camera interface against the timing views, not against the 3.5 ns arrival, and meet that hold, for
+example by launching the pixel data from a clock of matching latency.
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own
 domain. Each must be held for at least 8 cycles of ``fab_clk`` (160 ns). A fabric reset alone leaves
-inspection running on the active settings; a pixel reset alone clears the pixel domain and the fabric side
+inspection running on the active settings. A pixel reset alone clears the pixel domain and the fabric side
 sends the settings again. ``ahb_hreadyout`` stays low during a fabric reset and the read-back after it,
 so the bus must not address the block then.
 
-Pins and power
---------------
+Port budgets
+------------
 
-The pixel stream is on the west edge, the defect stream on the east edge, and AHB, ``fab_clk``, the resets
-and the scan ports on the south edge, with ``pix_clk`` at the south-west corner. The supplies are ``VPWR``
-and ``VGND``; the SRAM supplies ``vccd1`` and ``vssd1`` join them inside the block. The block's supply pins
-are the ends of its met5 straps on the west and east edges. Signals use met1 to met4 only, so the top may
-route over the block on met5 alone.
+The budgets of "Interface" are external delays against the mean arrival of the port's clock at the
+block's registers, and the minimum delay of every port is 0. Once the tree is built, the constraints
+give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
+written SDC of run r07 these are ``u_back.u_reporter.m_axis_def_tdata[40]`` for ``pix_clk`` and
+``u_control.xfer_wdata_q[6]`` for ``fab_clk``. The block was closed with a ``sky130_fd_sc_hd__buf_4``
+driving every input and 10 fF on every output, and with a 0.4 ns setup and 0.05 ns hold uncertainty on
+both clocks.
+
+At the top the budgets are met by timing the paths to and from the block against the timing views,
+whose checks and arcs refer to the block's clock pins. The views of run r07 give these figures at the
+smallest table entries (no input slew, least load), without clock uncertainty.
+
+======================  ===========  ==============  ==============  ==============
+ports                   setup (ss)   hold (ss)       hold (ff)       clock to output
+======================  ===========  ==============  ==============  ==============
+pixel inputs            -2.29 ns     5.05 ns         1.75 ns
+``m_axis_def_tready``   -0.73 ns     4.95 ns         1.81 ns
+AHB inputs              1.03 ns      1.03 ns         0.43 ns
+defect outputs                                                       2.69 (ff) to 8.85 ns (ss)
+AHB outputs                                                          0.91 (ff) to 3.57 ns (ss)
+======================  ===========  ==============  ==============  ==============
+
+A negative setup lets the data arrive after the capturing edge at the pin. The resets have a recovery
+arc only, from the bound of one period on their path to the synchronizer. ``scan_en`` and
+``test_mode`` are held low in functional mode and have no arcs.
 
 Test
 ----
 
 Scan has 16 chains, each in one clock domain. ``test_mode`` drives the test enable of every clock gate
-and bypasses the reset synchronizers; ``scan_en`` selects the shift path. In functional mode both are
-held low.
+and bypasses the reset synchronizers, and ``scan_en`` selects the shift path. In functional mode both are
+held low. The timing views cover the functional mode only. Shift timing at the top uses
+``tmu_shift.sdc`` with the netlist and SPEF.
 
 Revisions
 ---------
@@ -43,12 +235,5 @@ Revisions
 Two revisions are delivered. The base revision expects each band with four overlap columns on each side
 (1,032 pixels a line, ``CTRL.OVERLAP`` = 1). The ECO revision also accepts bands without overlap
 (``CTRL.OVERLAP`` = 0), replicating the edge column for windows within three columns of a band edge. Both
-have the same ports, pins and outline.
-
-Hand-off views
---------------
-
-``make gds timing`` builds the GDS with the SRAM layouts merged, the final netlist, the DEF and the SPEF
-of the slow and fast corners from the routed database; the SDC is the committed one of each mode. The
-LEF abstract and the Liberty timing views per corner are not built yet. See the README for the state
-of the layout.
+have the same ports, pins and outline. The ECO revision's views are built from its own layout in
+``build/eco/final`` and its SPEF in ``build/eco/parasitics`` (``tmu_slow.spef`` and ``tmu_fast.spef``).
