@@ -79,3 +79,4 @@ clean:
 
 include tools/flow.mk
 include tools/handoff.mk
+include eco/eco.mk
