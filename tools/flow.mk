@@ -112,12 +112,14 @@ picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 
 # equivalence of the placed netlist to the RTL in scan's functional state, in
 # two proofs: the RTL against the synthesized netlist from reset, then that
-# netlist against the placed one register by register. The scan outputs exist
-# only in the netlists, so every side goes without them.
+# netlist against the placed one. The scan outputs exist only in the netlists,
+# so every side goes without them. The lockup latch of a scan chain has no
+# partner in the synthesized netlist, so the second proof leaves the registers
+# free (mode settled) instead of pairing them one to one.
 LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/$(LEC_NAME)
 LEC_NAME ?= lec
 LEC_LAYOUT ?= $(BUILD_DIR)/place.v
-LEC_LAYOUT_CLAIM ?= registers: paired
+LEC_LAYOUT_CLAIM ?= mode: settled
 LEC_BUDGET ?= 600
 LEC_STRIP = perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m'
 LEC_COMMON = \

@@ -49,9 +49,8 @@ route_picture: $(FINAL_DIR)/tmu.odb flow/picture.tcl
 	    $(OPENROAD) -gui -exit -no_init flow/picture.tcl)
 
 # equivalence of the final netlist, in the same two proofs as that of the
-# placed one; the tree builder's copies of clock gates have no partner in the
-# synthesized netlist, so the second proof lets registers be copied (mode
-# settled) where that of the placed netlist pairs them one to one
+# placed one, whose registers are free (mode settled) for the tree builder's
+# copies of clock gates too
 lec_final: $(FINAL_DIR)/tmu.odb
 	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v 'LEC_LAYOUT_CLAIM=mode: settled' 
 
