@@ -269,7 +269,8 @@ if {$met4_straps == 0} {
     miss "the grid has no met4 straps"
 }
 
-# scan chains: traced from each scan input through the scan data pins
+# scan chains: traced from each scan input through the scan data pins and
+# lockup latches
 proc loads_of {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -279,12 +280,15 @@ proc loads_of {net} {
     }
     return $found
 }
+proc is_lockup {inst} {
+    return [regexp {__dlxt[np]_[0-9]+$} [[$inst getMaster] getName]]
+}
 proc next_scan_pin {net depth} {
     set found {}
     foreach iterm [loads_of $net] {
         set pin [[$iterm getMTerm] getName]
         set master [[$iterm getInst] getMaster]
-        if {$pin eq "SCD"} {
+        if {$pin eq "SCD" || ($pin eq "D" && [is_lockup [$iterm getInst]])} {
             lappend found $iterm
         } elseif {$depth < 8 && [regexp {__(buf|clkbuf)_} [$master getName]]} {
             set output [[$iterm getInst] findITerm X]
@@ -314,15 +318,29 @@ proc reaches_port {net port depth} {
     }
     return 0
 }
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
+
+# clock port and the edge of it on which a flop launches or a latch closes
+proc clock_source {inst} {
+    set master [[$inst getMaster] getName]
+    set edge rise
+    if {[regexp {_(df|sdf)[a-z]*n_[0-9]+$} $master] || [regexp {__dlxtp_} $master]} {
+        set edge fall
+    }
+    set pin CLK
+    if {[is_lockup $inst]} {
+        set pin [expr {[regexp {__dlxtn_} $master] ? "GATE_N" : "GATE"}]
+    }
+    set net [[$inst findITerm $pin] getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
-            return [[lindex [$net getBTerms] 0] getName]
+            return "[[lindex [$net getBTerms] 0] getName] $edge"
         }
         set next "NULL"
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
+                if {[regexp {__(inv|clkinv)} [[[$iterm getInst] getMaster] getName]]} {
+                    set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+                }
                 foreach input [[$iterm getInst] getITerms] {
                     if {[$input isInputSignal] && [$input getNet] ne "NULL"
                         && ([[$input getMTerm] getName] eq "CLK" || $next eq "NULL")} {
@@ -333,7 +351,7 @@ proc clock_port {inst} {
         }
         set net $next
     }
-    return none
+    return "none $edge"
 }
 
 set scan_flops 0
@@ -345,10 +363,13 @@ foreach inst [$block getInsts] {
 set lengths {}
 set chained 0
 set bad_chains 0
+set mixed {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
-    set clocks {}
+    set segments {}
+    set lockup ""
+    set previous ""
     set visited [dict create]
     while {1} {
         set next [next_scan_pin $net 0]
@@ -360,12 +381,42 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
             break
         }
         dict set visited [$inst getId] 1
-        incr length
-        set clock [clock_port $inst]
-        if {$clock ni $clocks} {
-            lappend clocks $clock
-        }
         set net [[$inst findITerm Q] getNet]
+
+        # a lockup latch closes on the edge on which the flop before it launches
+        if {[is_lockup $inst]} {
+            if {$previous eq "" || $lockup ne ""} {
+                miss "chain $index has lockup latch [$inst getName] at its start or behind another"
+                incr bad_chains
+            } elseif {[clock_source $inst] ne [clock_source $previous]} {
+                miss "lockup latch [$inst getName] closes on [clock_source $inst], its flop [$previous getName] launches on [clock_source $previous]"
+                incr bad_chains
+            }
+            if {$previous ne "" && [string match $sync_first_stage_pattern [$previous getName]]} {
+                miss "lockup latch [$inst getName] follows the first stage of a synchronizer, [$previous getName]"
+                incr bad_chains
+            }
+            set lockup $inst
+        } else {
+            incr length
+            set clock [clock_source $inst]
+            if {[llength $segments] == 0} {
+                lappend segments [list $clock 1]
+            } elseif {$lockup ne "" && [llength $segments] == 1} {
+                if {$clock eq [lindex $segments end 0]} {
+                    miss "lockup latch [$lockup getName] lies between flops of one clock, $clock"
+                    incr bad_chains
+                }
+                lappend segments [list $clock 1]
+            } elseif {$clock ne [lindex $segments end 0]} {
+                miss "chain $index changes from [lindex $segments end 0] to $clock at [$inst getName] without a lockup latch"
+                incr bad_chains
+                lappend segments [list $clock 1]
+            } else {
+                lset segments end 1 [expr {[lindex $segments end 1] + 1}]
+            }
+            set previous $inst
+        }
         if {$net eq "NULL"} {
             break
         }
@@ -375,13 +426,29 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         miss "chain $index from scan_in\[$index\] does not reach scan_out\[$index\] ($length flops)"
         incr bad_chains
     }
-    if {[llength $clocks] != 1} {
-        miss "chain $index mixes clocks $clocks"
+    if {$lockup ne "" && [llength $segments] < 2} {
+        miss "chain $index ends on lockup latch [$lockup getName]"
         incr bad_chains
+    }
+    if {$previous ne "" && [string match $sync_first_stage_pattern [$previous getName]]} {
+        miss "chain $index ends on the first stage of a synchronizer, [$previous getName]"
+        incr bad_chains
+    }
+    set shares {}
+    foreach segment $segments {
+        lappend shares "[lindex $segment 1] on [lindex $segment 0]"
+    }
+    if {$lockup ne ""} {
+        lappend mixed $index
+        set shares [linsert $shares 1 "lockup [$lockup getName]"]
     }
     lappend lengths $length
     incr chained $length
-    puts "chain $index: $length flops on $clocks"
+    if {[llength $shares] == 1} {
+        puts "chain $index: $length flops on [lindex $segments 0 0]"
+    } else {
+        puts "chain $index: $length flops, [join $shares {, }]"
+    }
 }
 if {$chained != $scan_flops} {
     miss "$chained of $scan_flops scan flops lie on the chains"
@@ -393,7 +460,14 @@ if {$spread > $scan_balance_limit} {
     miss [format "scan chains of %d to %d flops differ by %.1f%%, over %.0f%%" $shortest $longest \
         [expr {100 * $spread}] [expr {100 * $scan_balance_limit}]] check_floorplan.scan_balance
 } elseif {!$bad_chains} {
-    pass [format "%d chains of %d to %d flops, one clock each" $scan_chain_count $shortest $longest]
+    set clocks "one clock each"
+    if {[llength $mixed] == 1} {
+        set clocks "one clock each but chain $mixed, which changes clock behind a lockup latch"
+    } elseif {[llength $mixed] > 1} {
+        set clocks "one clock each but chains [join $mixed {, }], which change clock behind lockup latches"
+    }
+    pass [format "%d chains of %d to %d flops (%.1f%% apart), %s" $scan_chain_count $shortest $longest \
+        [expr {100 * $spread}] $clocks]
 }
 
 if {$misses > 0} {

@@ -310,27 +310,150 @@ foreach split [splits $scan_chain_count [llength $names]] {
     }
 }
 
-set chains {}
-foreach domain $names count $best_split {
+# flops of each domain in serpentine order
+set serpentine [dict create]
+foreach domain $names {
     set flops [lsort -integer -index 1 [dict get $domains $domain]]
     set flops [lsort -integer -index 0 $flops]
+    set members {}
+    foreach entry $flops {
+        lappend members [lindex $entry 2]
+    }
+    dict set serpentine $domain $members
+}
+
+proc center_x {inst} {
+    return [lindex [$inst getLocation] 0]
+}
+
+proc flop_distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# no chain or segment ends on the first stage of a synchronizer
+proc end_off_synchronizer {members} {
+    if {![string match $::sync_first_stage_pattern [[lindex $members end] getName]]} {
+        return $members
+    }
+    for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
+        if {![string match $::sync_first_stage_pattern [[lindex $members $k] getName]]} {
+            set moved [lindex $members $k]
+            return [concat [lreplace $members $k $k] [list $moved]]
+        }
+    }
+    fail "a scan segment holds only first stages of synchronizers"
+}
+
+# start at the end nearer the scan input
+proc arrange {members pin_x} {
+    if {abs([center_x [lindex $members end]] - $pin_x) < abs([center_x [lindex $members 0]] - $pin_x)} {
+        set members [lreverse $members]
+    }
+    return [end_off_synchronizer $members]
+}
+
+set ports {}
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    lappend ports [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $index]
+}
+
+# lockup latch
+# Where the best split still leaves the chains too far apart, the lone chain
+# of the domain with the shortest chains takes flops of the domain with the
+# longest, those nearest its end, behind a lockup latch. The latch shares the
+# clock net of the flop before it and is open while that clock is low, so a
+# shifted bit reaches the flop behind it half a period after its launch, and
+# the shift holds with the two clocks up to half a period apart.
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+set lockup_domain ""
+set donor_domain ""
+set tail {}
+if {$best_spread > $scan_balance_limit} {
+    set shortest 1e9
+    set longest 0
+    foreach domain $names size $sizes count $best_split {
+        set length [expr {double($size) / $count}]
+        if {$length < $shortest} {
+            set shortest $length
+            set lockup_domain $domain
+            set lockup_count $count
+        }
+        if {$length > $longest} {
+            set longest $length
+            set donor_domain $domain
+            set donor_count $count
+        }
+    }
+    if {$lockup_count != 1 || [lindex $lockup_domain 1] ne "rise" || [lindex $donor_domain 1] ne "rise"} {
+        fail "chains of $lockup_domain and $donor_domain are too far apart for one lockup latch"
+    }
+
+    # the borrowing chain's port, as the domains take the ports in the order of their names
+    set index 0
+    foreach domain [lsort $names] {
+        if {$domain eq $lockup_domain} {
+            break
+        }
+        incr index [lindex $best_split [lsearch -exact $names $domain]]
+    }
+    set head [arrange [dict get $serpentine $lockup_domain] [lindex $ports $index 0]]
+
+    # as many donor flops as make the borrowing chain as long as the donor's chains
+    set donors [dict get $serpentine $donor_domain]
+    set borrowed [expr {round(double([llength $donors] - $donor_count * [llength $head]) / ($donor_count + 1))}]
+    set nearest {}
+    foreach inst $donors {
+        lappend nearest [list [flop_distance $inst [lindex $head end]] $inst]
+    }
+    set pool {}
+    foreach entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$borrowed - 1}]] {
+        lappend pool [lindex $entry 1]
+    }
+
+    # nearest-neighbour walk from the chain's end
+    set from [lindex $head end]
+    while {[llength $pool] > 0} {
+        set best 0
+        for {set k 1} {$k < [llength $pool]} {incr k} {
+            if {[flop_distance $from [lindex $pool $k]] < [flop_distance $from [lindex $pool $best]]} {
+                set best $k
+            }
+        }
+        set from [lindex $pool $best]
+        lappend tail $from
+        set pool [lreplace $pool $best $best]
+    }
+    set tail [end_off_synchronizer $tail]
+
+    set taken [dict create]
+    foreach inst $tail {
+        dict set taken $inst 1
+    }
+    set kept {}
+    foreach inst $donors {
+        if {![dict exists $taken $inst]} {
+            lappend kept $inst
+        }
+    }
+    dict set serpentine $donor_domain $kept
+}
+
+set chains {}
+foreach domain $names count $best_split {
+    set flops [dict get $serpentine $domain]
     set size [llength $flops]
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $size / $count}]
         set last [expr {($chain + 1) * $size / $count - 1}]
-        set members {}
-        foreach entry [lrange $flops $first $last] {
-            lappend members [lindex $entry 2]
-        }
-        lappend chains [list $domain $members]
+        lappend chains [list $domain [lrange $flops $first $last]]
     }
 }
 
 # chains take the scan ports domain by domain in the order of the domains' names,
 # and within a domain in the order of their place from west to east
-proc center_x {inst} {
-    return [lindex [$inst getLocation] 0]
-}
 set ordered {}
 foreach domain [lsort $names] {
     set group {}
@@ -347,11 +470,6 @@ foreach domain [lsort $names] {
     }
     set ordered [concat $ordered [lsort -integer -index 0 $group]]
 }
-set ports {}
-for {set index 0} {$index < $scan_chain_count} {incr index} {
-    set bterm [$block findBTerm "scan_in\[$index\]"]
-    lappend ports [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] $index]
-}
 
 proc q_net {inst name} {
     set iterm [$inst findITerm Q]
@@ -364,34 +482,41 @@ proc q_net {inst name} {
 }
 
 set chain_file [open [file join $build_dir scan_chains.txt] w]
+puts $chain_file "# scan chains written by flow/place.tcl"
 set lengths {}
 foreach chain $ordered port $ports {
     lassign $chain center domain members
     set index [lindex $port 1]
     set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
     set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
-
-    # start at the end nearer the scan input
-    set pin_x [lindex $port 0]
-    if {abs([center_x [lindex $members end]] - $pin_x) < abs([center_x [lindex $members 0]] - $pin_x)} {
-        set members [lreverse $members]
-    }
-
-    # no chain ends on the first stage of a synchronizer
-    if {[string match $sync_first_stage_pattern [[lindex $members end] getName]]} {
-        for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
-            if {![string match $sync_first_stage_pattern [[lindex $members $k] getName]]} {
-                set moved [lindex $members $k]
-                set members [concat [lreplace $members $k $k] [list $moved]]
-                break
-            }
-        }
-    }
+    set members [arrange $members [lindex $port 0]]
 
     set previous $scan_in
     foreach inst $members {
         [$inst findITerm SCD] connect $previous
         set previous [q_net $inst "scan_link_[$inst getId]"]
+    }
+
+    set segment {}
+    if {$domain eq $lockup_domain} {
+        set last [lindex $members end]
+        set lockup [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$index"]
+        [$lockup findITerm D] connect $previous
+        [$lockup findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+        set previous [odb::dbNet_create $block "scan_lockup_q_$index"]
+        [$lockup findITerm Q] connect $previous
+        lassign [$last getLocation] x1 y1
+        lassign [[lindex $tail 0] getLocation] x2 y2
+        $lockup setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+        $lockup setPlacementStatus PLACED
+        foreach inst $tail {
+            [$inst findITerm SCD] connect $previous
+            set previous [q_net $inst "scan_link_[$inst getId]"]
+        }
+        set segment $tail
+        puts [format "place: chain %d ends with %d %s flops behind %s, %.1f um from its last %s flop" \
+            $index [llength $tail] [lindex $donor_domain 0] [$lockup getName] \
+            [um [flop_distance $last [lindex $tail 0]]] [lindex $domain 0]]
     }
 
     # the scan output's driver takes the chain end in place of its tie
@@ -414,10 +539,19 @@ foreach chain $ordered port $ports {
         [$buffer findITerm A] connect $previous
     }
 
-    lappend lengths [llength $members]
-    puts $chain_file "chain $index [lindex $domain 0] [lindex $domain 1] [llength $members] scan_in\[$index\] scan_out\[$index\]"
+    # a chain with a lockup lists it and the segment behind it after its own flops
+    set length [expr {[llength $members] + [llength $segment]}]
+    lappend lengths $length
+    puts $chain_file "chain $index [lindex $domain 0] [lindex $domain 1] $length scan_in\[$index\] scan_out\[$index\]"
     foreach inst $members {
         puts $chain_file "  [$inst getName]"
+    }
+    if {[llength $segment] > 0} {
+        puts $chain_file "lockup scan_lockup_$index [lindex $domain 0]"
+        puts $chain_file "segment [lindex $donor_domain 0] [lindex $donor_domain 1] [llength $segment]"
+        foreach inst $segment {
+            puts $chain_file "  [$inst getName]"
+        }
     }
 }
 close $chain_file

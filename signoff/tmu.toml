@@ -83,6 +83,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer starts on htrans[1] alone, so SEQ is taken as NONSEQ and BUSY as IDLE, as the interface specifies"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from fab_clk to pix_clk; open while fab_clk is low, it feeds only the scan data pin of the next flop"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
