@@ -66,9 +66,11 @@ set_output_delay {*}$fab_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
 
 # scan ports
-# Each chain lies in one clock domain, and the flow gives the chains their
-# ports by place. So each port takes the clock of the chain that it starts or
-# ends, traced in the netlist, and pix_clk until the chains are stitched.
+# Each chain starts and ends in one clock domain (chain 0 changes from the
+# fabric to the pixel clock behind a lockup latch), and the flow gives the
+# chains their ports by place. So each port takes the clock of the chain end
+# that it drives or reads, traced in the netlist, and pix_clk until the
+# chains are stitched.
 set stitched [expr {[llength [get_pins -quiet -hierarchical */SCD]] > 0}]
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set inward [expr {[get_property $port direction] eq "input"}]

@@ -224,7 +224,9 @@ arc only, from the bound of one period on their path to the synchronizer. ``scan
 Test
 ----
 
-Scan has 16 chains, each in one clock domain. ``test_mode`` drives the test enable of every clock gate
+Scan has 16 chains, each in one clock domain but chain 0, whose last 67 flops are in the pixel domain
+behind a lockup latch on ``fab_clk``. The tester must drive both shift clocks in phase (within about
+14 ns at the ports), or that chain loses a bit at the latch. ``test_mode`` drives the test enable of every clock gate
 and bypasses the reset synchronizers, and ``scan_en`` selects the shift path. In functional mode both are
 held low. The timing views cover the functional mode only. Shift timing at the top uses
 ``tmu_shift.sdc`` with the netlist and SPEF.

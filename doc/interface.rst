@@ -1108,6 +1108,7 @@ Scan and test
 
 ``scan_en`` and ``test_mode`` are held at 0 in functional operation. In scan shift both are 1 and both clocks
 run at 25 MHz. ``test_mode`` opens every clock gate and takes every reset straight from its pin. There are 16
-scan chains, each within one clock domain and with the SRAMs outside them. The layout assigns the chains to
+scan chains, each within one clock domain but chain 0, which ends with pixel-domain flops behind a
+lockup latch, and with the SRAMs outside them. The layout assigns the chains to
 the ports by place and lists each chain's clock and length in its chain file. Each scan port is timed against
 its chain's clock.

@@ -656,12 +656,60 @@ columns carries only the line buffers' side pins and is 21 um; the two gaps besi
 the half-scale stream and the template write bus cross between the halves, all registered. Spare
 cells for the ECO sit beside ``tmu_window_select``.
 
-The pixel clock enters at the south-west corner. A pre-placed trunk on clock routing rules (double
-width and spacing, as for the tree's nets above its leaves) runs up the west edge, along
-the lower west channel and up the gap between the halves to the west end of the middle channel (the
-die centre falls inside a macro halo), and branches there to the line-buffer channels, the four bank
-channels and the south-east region. The fabric clock stays in the south region. Clock gates (``tmu_clock_gate``)
-stop each bank's lanes, the learn unit and the energy loader when they are not used.
+The pixel clock enters at the south-west corner, where a strip of rows under the lower west macros
+holds its root inverter beside the pin. The strip takes no other cell, so the root drives the wire
+along it alone, to the gap between the halves. Two repeaters carry the trunk up that gap to the hub,
+which stands at the middle of the sink clusters. Below the hub the distribution is built by the
+layout script, not by the tree builder: node levels of clock inverters split the drivers below
+them by halves of their bounding boxes, and the leaf drivers are clock buffers for free registers
+and SRAM pins and copies of the clock gates for gated registers, each beside its cluster. Every
+register is the same number of levels from the pin. The trunk and node nets use the clock routing
+rule (double width and spacing); the leaf nets keep the default rule. The fabric clock stays in the
+south region and keeps the tree builder. Clock gates (``tmu_clock_gate``) stop each bank's lanes,
+the learn unit and the energy loader when they are not used.
+
+Pixel clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level budget comes from the slow Liberty (ss, 1.60 V, 100 C) at 0.22 ns of input slew. A clock
+inverter of size 16 drives 0.23 pF in 0.29 ns and a clock buffer of size 16 drives 0.18 pF in
+0.48 ns, so the node levels are inverters, an even number of them from pin to leaf. A level's
+groups are cut until their load, pins and wire on the wire values fitted to extraction, is within
+its limit, and each driver is then sized by its own load to the delay of the level's heaviest
+group. The limits follow from slew: a node inverter reaches the design's 0.5 ns at about 0.5 pF,
+a leaf buffer 150 ps at tt near 0.10 pF and a gate copy near 0.035 pF, less the slope of the
+wire behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - level
+     - drivers
+     - load limit
+     - delay at ss (each)
+   * - root and trunk
+     - 3
+     - about 1.1 mm each
+     - 0.35 to 0.45 ns
+   * - node levels (6)
+     - 1 to about 90
+     - 0.45 pF
+     - about 0.45 ns, by the level's heaviest group
+   * - leaf buffers
+     - about 560
+     - 0.08 pF
+     - about 0.47 ns, sized to the gate copies
+   * - gate copies
+     - about 1,370
+     - 0.035 pF
+     - about 0.47 ns
+
+That is ten cell levels from the pin to a register, about 4.5 ns at ss on the estimated wires,
+against the 3.5 ns target: with this many sinks over this die every level is near 0.45 ns, and
+3.5 ns would allow about eight. Drivers whose leaves come more than 0.28 ns before the latest take a
+clock buffer at their input, first on the lowest node level and then on the leaves, which holds the
+skew near 0.3 ns on the estimated wires. The insertion delay stays an open item.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +722,8 @@ stop each bank's lanes, the learn unit and the energy loader when they are not u
    * - fabric clock
      - 20 ns (50 MHz), asynchronous to the pixel clock
    * - scan shift
-     - 40 ns on both clocks, 16 chains balanced within 10%, one domain each
+     - 40 ns on both clocks, 16 chains balanced within 10%, one domain each but chain 0, which
+       ends with pixel-domain flops behind a lockup latch
    * - pixel-clock insertion delay
      - at most 3.5 ns, SRAM clock pins included
    * - pixel-clock skew

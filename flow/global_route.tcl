@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 set_dont_use $dont_use_cells
-# a tie cell beside some cells breaks the n-well contact rule: keep a site free
+# a tie cell beside some cells breaks the nitride poly cut spacing (npc.2): keep a site free
 set_placement_padding -masters $tie_master -left 1 -right 1
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]

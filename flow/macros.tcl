@@ -98,7 +98,7 @@ puts [format "macros: column gaps %.2f um in the west, %.2f um beside the banks"
 set middle_channel 170.0
 
 # rows from the core's edges inward, so that no channel falls under its width
-set west_bottom [macro_y $macro_edge_margin 1]
+set west_bottom [macro_y $west_bottom_margin 1]
 set west_middle [macro_y [expr {$west_bottom + $macro_height + [dict get $layout west_low]}] 1]
 set west_top [macro_y [expr {[um [$core dy]] - $macro_edge_margin - $macro_height}] -1]
 set east_north [macro_y [expr {[um [$core dy]] - $north_channel - $macro_height}] -1]
@@ -182,5 +182,32 @@ puts [format "macros: least gap between macros %.2f um" $least_gap]
 # cell with its buffer go
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance \
     -row_min_height $tap_distance
+
+# The rows under the lower west macros are for the pixel clock's root beside
+# its pin. Past the root's corner they take no cells, whose wires would cross
+# the macros above them.
+set strip_top [[[find_macro *u_lbh0.u_macro] getBBox] yMin]
+set strip_end [expr {[[[find_macro *u_lbh1.u_macro] getBBox] xMax] + $halo}]
+set strip_start [expr {[$core xMin] + [to_dbu $root_corner_width]}]
+set site_dbu [to_dbu $site_width]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $strip_top || [$box xMax] <= $strip_start || [$box xMin] >= $strip_end} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    lassign [list [$box xMin] [$box xMax] [$box yMin]] x0 x1 y
+    odb::dbRow_destroy $row
+    # the piece east of the strip starts on the row's own site grid
+    set east [expr {$x0 + int(ceil(double(max(0, $strip_end - $x0)) / $site_dbu)) * $site_dbu}]
+    foreach {start end suffix} [list $x0 [expr {min($x1, $strip_start)}] a $east $x1 b] {
+        set sites [expr {($end - $start) / $site_dbu}]
+        if {$sites * $site_dbu >= [to_dbu $tap_distance]} {
+            odb::dbRow_create $block ${name}_$suffix $site $start $y $orient HORIZONTAL $sites $site_dbu
+        }
+    }
+}
 
 save_stage macros

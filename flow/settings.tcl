@@ -23,6 +23,10 @@ set core_margin 5.44
 set macro_halo 10.0
 set macro_edge_margin 10.0
 set macro_gap_min 20.0
+# rows under the lower west macros, for the pixel clock's root beside its pin
+# and its trunk east: 14 um of rows below the halo
+set west_bottom_margin 25.0
+set root_corner_width 60.0
 set west_channel_min 60.0
 set west_channel_low_share 0.45
 set north_channel 60.0
@@ -74,6 +78,8 @@ set spare_cells {
     sky130_fd_sc_hd__and2_2 4
     sky130_fd_sc_hd__buf_2 4
 }
+# and2_0 beside some cells breaks the nitride poly cut spacing npc.2 (13 markers
+# in run r07, each beside one); repairs use the other AND sizes
 set dont_use_cells {
     sky130_fd_sc_hd__probe_*
     sky130_fd_sc_hd__probec_*
@@ -81,6 +87,7 @@ set dont_use_cells {
     sky130_fd_sc_hd__dl*
     sky130_fd_sc_hd__edf*
     sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__and2_0
 }
 
 # fill
