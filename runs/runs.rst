@@ -87,3 +87,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,542 synthesized
      - 45.4% at the floorplan, 84% with macros after routing
      - r07_timing_eco.rst
+   * - r08 (s11)
+     - 440a628 and the fitted repair
+     - global route, over the ceiling
+     - -0.09 (global routes)
+     - -0.09
+     - +0.10
+     - 8,029 gcell edges
+     - not routed
+     - 48,542 synthesized
+     - 45.4% at the floorplan
+     - r08_fitted_wire_repair.rst
