@@ -220,3 +220,127 @@ The first review also found sound the line-buffer capacity (1,806 of 2,048 words
 width, the 2^16 scaling of the threshold test, the 64-bit record, the half-cycle template read (about 4.5 ns
 of slack on the typical-only SRAM view, an estimate), the two-stage lane, the port budgets against their pin
 sides, the SRAM address slew and the size of the ECO.
+
+Review of the pixel-clock distribution
+--------------------------------------
+
+The changed plan for the pixel clock (the specification's "Pixel clock distribution") was reviewed by
+a reviewer who saw only the requirements and the plan, with figures from the Liberty tables at ss, tt
+and ff and nothing placed or routed. The findings below are those of that review. The last column
+gives what the layout did about each and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - suggested fix
+     - status
+   * - 31
+     - The plan's own estimate, 4.5 ns at ss, misses the 3.5 ns insertion target. With each level's
+       input slew taken from the level above, the ten levels come to about 5.1 ns at ss.
+     - high
+     - Four node levels of fanout 4 to 6 at 0.25 to 0.35 pF, about 3.4 ns at ss before wire RC.
+     - open: the target is missed (clock report of run r09)
+   * - 32
+     - The level budget takes 0.22 ns of input slew at every level. Below the root the input slew is
+       0.47 to 0.50 ns, where a clkinv_16 at 0.45 pF takes 0.58 ns and a gate copy 0.55 ns.
+     - high
+     - Derive each level at the slew of the level above.
+     - open: the budget in the specification is at 0.22 ns
+   * - 33
+     - At the real input slew a clkinv_16 reaches 0.5 ns of slew at 0.45 pF, so the node limit leaves
+       no room for extraction or the wire's own slope.
+     - high
+     - Node loads of about 0.35 pF.
+     - open: judged by the sign-off's electrical check on run r09
+   * - 34
+     - The gate copies' CLK pins are Liberty clock pins. Driven by a node level at up to 0.45 pF
+       they see about 0.30 ns of slew at tt, twice the sign-off's 150 ps if that check covers them.
+     - high
+     - Keep the node level that drives the copies under about 0.17 pF.
+     - open: judged by the sign-off's clock check on run r09
+   * - 35
+     - A root inverter, two inverting repeaters and six inverting levels give an odd count, and every
+       register would clock on the falling edge.
+     - high
+     - Name each stage's cell and state the count.
+     - done: the script makes the root a clock buffer where the count would be odd, and fails no
+       stage on it; run r09 has a clkinv_16 root and an even count
+   * - 36
+     - A leaf buffer slowed to match a gate copy reaches 150 ps at tt; gate copies sized down by
+       load (sdlclkp_2 at 0.035 pF) reach 188 ps.
+     - medium
+     - Fixed leaf cells, with the difference taken at the last node level.
+     - open
+   * - 37
+     - The smallest balance buffer adds 0.34 ns at a leaf and 0.55 ns at a node, more than the
+       0.28 ns trigger, so balanced groups overshoot and raise the latest arrival.
+     - medium
+     - Balance by driver size first, buffers only for offsets over 0.5 ns.
+     - open
+   * - 38
+     - Balancing works against the latest arrival, so a light group of port registers can sit near
+       0.25 ns from the mean.
+     - medium
+     - Own leaf drivers for the port registers, balanced to the mean.
+     - checked by the clock report at every corner of run r09
+   * - 39
+     - Delays are matched at ss only; a branch matched by size is 0.12 ns early at ff, and a scan
+       stitch between such groups can miss hold.
+     - medium
+     - Estimate skew at tt and ff; equalize by load rather than by size.
+     - open: hold is repaired at both corners and judged by the sign-off
+   * - 40
+     - With the two shift clocks asynchronous in the constraints, the lockup latch's crossing is
+       untimed, and a latch on the pixel clock would lose a bit.
+     - medium
+     - dlxtn on fab_clk, last in the fabric part of chain 0.
+     - done: the latch is on fab_clk; the scan shift bench with the clocks a quarter period apart
+       covers it, the crossing is not timed
+   * - 41
+     - About 1,370 gate copies each hold a latch, which a proof that pairs state elements cannot
+       match.
+     - medium
+     - Name each copy after its original, or prove the copies apart.
+     - done: the copies carry their original's name; the final netlist is proved with registers free
+   * - 42
+     - The load limits leave no margin over the fitted wire values; each 10% of load adds about
+       0.43 ns of insertion.
+     - medium
+     - Limits at about 80% of each slew point.
+     - open
+   * - 43
+     - SCE of every copy is test_mode, so the enable logic is not observed in capture.
+     - low
+     - SCE from scan_en.
+     - open, as in the RTL's clock gate
+   * - 44
+     - The copies and leaf buffers add about 11% of cell area outside the floorplan's sizing, and CI
+       sees none of it.
+     - low
+     - Report area after the tree.
+     - run r09 record
+   * - 45
+     - The root strip run is 1.4 mm, and its layer is not named.
+     - low
+     - met3 and met4 for the trunk.
+     - done: clocks route on met3 and met4 only; the trunk climbs the west edge, not the gap
+   * - 46
+     - The tree switches up to about 160 pF, about 30 to 39 mW at 75 MHz.
+     - low
+     - State the clock power.
+     - sign-off power of run r09
+   * - 47
+     - Two new ECO flops on a leaf already at its limit push it over 150 ps at tt.
+     - low
+     - Leave load margin on the leaves beside the window select.
+     - open, judged by the ECO's sign-off
+
+The review found sound the choice of inverters for the node levels, the SRAM clock pins (6.9 fF, no
+slew concern, 0.05 to 0.08 ns early at ss), the half-cycle SRAM read on the typical-only view, the duty
+cycle through ten levels (about 0.04 ns), the trunk's own RC on met3 and met4 at double width, the
+isolated root strip, the clock rule on the trunk and node nets, sdlclkp_4 at 0.035 pF (120 ps at tt),
+gate copies at the leaf level, the enables' setup time, and a lockup latch on the fabric clock.
