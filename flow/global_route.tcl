@@ -132,6 +132,23 @@ proc report_corners {label} {
     }
 }
 
+# The detailed router left its last shorts at two macro corners where the
+# gaps meet the channels (run r09): the north-east corner of the east
+# half-scale buffer and the north-west corner of the south-east bank. The
+# global router takes less capacity there, so that it spreads the wires that
+# turn round them.
+set corner_adjustment 0.35
+set corner_box 40.0
+foreach {pattern corner} {*u_lbh1.u_macro north_east *u_tb2.u_sram.u_macro north_west} {
+    set box [[find_macro $pattern] getBBox]
+    set x [um [expr {$corner eq "north_east" ? [$box xMax] : [$box xMin]}]]
+    set y [um [$box yMax]]
+    foreach layer {met1 met2 met3 met4} {
+        set_global_routing_region_adjustment [list [expr {$x - $corner_box}] [expr {$y - $corner_box}] \
+            [expr {$x + $corner_box}] [expr {$y + $corner_box}]] -layer $layer -adjustment $corner_adjustment
+    }
+}
+
 # global routing
 set congestion_file [file join $reports global_route_congestion.rpt]
 file delete $congestion_file
@@ -174,9 +191,11 @@ report_corners "global routes after repair"
 # counts wires on the upper layers that run off their tracks, at the least
 # pitch their rules allow, as over capacity, and a global route of this
 # floorplan with an overflow of 2,372 routed with no violation (run r06 of
-# the run record). A larger overflow than the ceiling is a new floorplan
+# the run record). The capacity taken at the two macro corners above counts
+# as overflow too: with it, 4,021 routed with no violation in one antenna
+# round (run r09). A larger overflow than the ceiling is a new floorplan
 # problem and stops the flow.
-set overflow_ceiling 3000
+set overflow_ceiling 4500
 set setup_floor -0.10
 set hold_floor -0.02
 set worst_setup [sta::worst_slack_cmd max]
