@@ -28,3 +28,4 @@ eco_coverage: eco_rtl
 
 eco_mutants: eco_rtl
 	$(SIGNOFF) run signoff/tmu_eco.toml --only mutants -j 4 --out $(BUILD)/signoff/eco_mutants
+include tools/eco_layout.mk

@@ -1,0 +1,71 @@
+# the functional ECO: the patched RTL synthesized again by gatesyn, then
+# made by laypnr on the routed base database
+
+ECO_DIR = $(abspath $(ECO_BUILD))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/tmu.v
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_PARASITICS_DIR = $(ECO_DIR)/parasitics
+ECO_CHAINS = $(ECO_DIR)/scan_chains.txt
+ECO_LOG_DIR = $(ECO_DIR)/logs
+ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains.txt
+
+.PHONY: eco_synth eco_patch eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
+    eco_netlist_reset eco_clock_report eco_signoff
+
+eco_synth: $(ECO_NETLIST)
+eco_patch: $(ECO_FINAL_DIR)/tmu.odb
+eco_extract: $(ECO_PARASITICS_DIR)/tmu_slow.spef
+eco_gds: $(ECO_FINAL_DIR)/tmu.gds
+
+# synthesis of the patched RTL with the base's script and settings
+$(ECO_NETLIST): LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_NETLIST): $(RTL) $(ECO_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SRAM_LEF)
+	$(MAKE) eco_rtl
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call logged,eco_synth,env RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.v)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$@ \
+	    $(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl)
+
+# the change on the routed base: new logic, placement of the new cells, routing
+$(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt flow/eco_patch.tcl $(FLOW_SCRIPTS)
+	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit flow/eco_patch.tcl)
+
+# parasitics at both corners, in a session of their own
+$(ECO_PARASITICS_DIR)/tmu_slow.spef: LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_PARASITICS_DIR)/tmu_slow.spef: $(ECO_FINAL_DIR)/tmu.odb flow/extract.tcl
+	$(call logged,eco_extract,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(ECO_PARASITICS_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+	cp $(ECO_PARASITICS_DIR)/tmu_slow.spef $(ECO_PARASITICS_DIR)/tmu_fast.spef $(ECO_FINAL_DIR)/
+
+$(ECO_FINAL_DIR)/tmu.gds: LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_FINAL_DIR)/tmu.gds: $(ECO_FINAL_DIR)/tmu.odb flow/gds.py
+	$(call logged,eco_gds,$(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL_DIR)/tmu.def --tech $(GDS_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --output $@)
+
+# the project's own checks on the ECO netlist: equivalence with the patched
+# RTL, scan shift through every chain, reset, and the clock trees
+ECO_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb
+eco_lec: $(ECO_FINAL_DIR)/tmu.odb $(ECO_NETLIST)
+	$(ECO_SUBMAKE) lec LEC_NAME=lec_eco LOG_DIR=$(ECO_LOG_DIR) RTL="$(wildcard $(ECO_DIR)/rtl/*.v)" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) LEC_LAYOUT=$(ECO_FINAL_DIR)/tmu.v
+
+eco_scan_shift: $(ECO_FINAL_DIR)/tmu.odb
+	$(ECO_SUBMAKE) scan_shift LOG_DIR=$(ECO_LOG_DIR) GATESIM_DIR=$(ECO_DIR)/gatesim \
+	    NETLIST_SIM=$(ECO_FINAL_DIR)/tmu.v CHAINS=$(ECO_CHAINS)
+
+eco_netlist_reset: $(ECO_FINAL_DIR)/tmu.odb
+	$(ECO_SUBMAKE) netlist_reset LOG_DIR=$(ECO_LOG_DIR) GATESIM_DIR=$(ECO_DIR)/gatesim NETLIST_SIM=$(ECO_FINAL_DIR)/tmu.v
+
+eco_clock_report: LOG_DIR = $(ECO_LOG_DIR)
+eco_clock_report: $(ECO_FINAL_DIR)/tmu.odb flow/clock_report.tcl
+	$(call logged,eco_clock_report,env CLOCK_DATABASE=$< $(PNR) -exit flow/clock_report.tcl)
+
+eco_checks:
+	$(MAKE) -k eco_lec eco_scan_shift eco_netlist_reset eco_clock_report
+
+# the ECO from the base's final database to its own checks
+eco_layout: eco_gds eco_extract
+	$(MAKE) eco_checks
+
+eco_signoff: eco_layout
+	$(SIGNOFF) run signoff/tmu_eco.toml --out $(BUILD)/signoff/eco
