@@ -8,26 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# The SRAM LEF has no antenna values, so nets into the macros would pass the
-# antenna check unrepaired. Synthesis and the layout read a copy with the gate
-# area that each input drives inside the macro, less an allowance for the
-# macro's own wire to it (README.rst, antenna values).
-SRAM_LEF_KIT := $(SRAM_LEF)
-export SRAM_LEF := $(BUILD_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-$(SRAM_LEF): $(SRAM_LEF_KIT) $(call stamp,lef,tools/route.mk)
-	@mkdir -p $(dir $@)
-	awk '/^ *PIN / { pin = $$2 } { print } /DIRECTION INPUT ;/ { \
-	    print "      ANTENNAGATEAREA " (pin ~ /^clk/ ? "0.09" : "0.3") " ;" }' $< > $@
-
-# The kit's cell LEF gives the diode's pin a gate area equal to its diffusion
-# area, so the antenna check and repair count each diode as a gate and pass
-# nets that break the rule. The layout reads a copy without it.
-CELL_LEF_KIT := $(CELL_LEF)
-export CELL_LEF := $(BUILD_DIR)/lef/sky130_fd_sc_hd.lef
-$(CELL_LEF): $(CELL_LEF_KIT) $(call stamp,lef,tools/route.mk)
-	@mkdir -p $(dir $@)
-	awk '/^MACRO / { macro = $$2 } !(macro == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/) { print }' $< > $@
-$(NETLIST) $(BUILD_DIR)/floorplan.odb: $(SRAM_LEF) $(CELL_LEF)
+include tools/lef.mk
 
 FINAL_DIR = $(BUILD_DIR)/final
 
@@ -78,9 +59,15 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 	$(call logged,extract_final,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(FINAL_DIR)/tmu $(PNR) -exit flow/extract.tcl)
 
 # timing repair on the extracted wires, the changed nets routed again, and the
-# final views
-$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco)
-	$(call logged,eco,$(PNR) -exit flow/eco.tcl)
+# final views, in two rounds, the second on the first's own extraction
+ECO1_DIR = $(BUILD_DIR)/eco1
+$(ECO1_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco)
+	$(call logged,eco,env ECO_OUTPUT_DIR=$(ECO1_DIR) $(PNR) -exit flow/eco.tcl)
+$(ECO1_DIR)/tmu_slow.spef: $(ECO1_DIR)/tmu.odb $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
+	$(call logged,extract_eco,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(ECO1_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+$(FINAL_DIR)/tmu.odb: $(ECO1_DIR)/tmu.odb $(ECO1_DIR)/tmu_slow.spef $(call layout_stamp,eco)
+	$(call logged,eco2,env ECO_INPUT_DB=$(ECO1_DIR)/tmu.odb ECO_INPUT_SPEF=$(ECO1_DIR)/tmu ECO_STAGE=eco2 \
+	    $(PNR) -exit flow/eco.tcl)
 
 # timing of the final layout in both modes
 timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
