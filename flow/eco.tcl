@@ -8,7 +8,19 @@ read_liberty -corner slow $slow_lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $sram_lib
-read_db [file join $build_dir route.odb]
+# The stage runs in two rounds: the first from the routed database, the second
+# from the first's result on its own extraction, since the first round's new
+# wires are only estimated when it repairs.
+set input_db [file join $build_dir route.odb]
+set input_spef [file join $build_dir parasitics route]
+set output_dir [file join $build_dir final]
+set stage_name eco
+foreach {variable name} {ECO_INPUT_DB input_db ECO_INPUT_SPEF input_spef ECO_OUTPUT_DIR output_dir ECO_STAGE stage_name} {
+    if {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+    }
+}
+read_db $input_db
 set ::clock_tree_built 1
 # The wires that the repair adds are estimated with the values fitted to an
 # extraction, since the LEF's values read long wires far too fast.
@@ -33,7 +45,7 @@ proc report_corners {label} {
 # parasitics of the routed wires, extracted in a session of its own, since
 # extraction drops the router's patches from the database
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir parasitics route_$corner.spef]
+    read_spef -corner $corner ${input_spef}_$corner.spef
 }
 report_corners "extracted wires before the ECO"
 
@@ -113,7 +125,7 @@ puts "eco: $added cells added, $resized resized, $changed nets routed again"
 global_route -end_incremental
 connect_supplies
 
-set drc_file [file join $reports eco_drc.rpt]
+set drc_file [file join $reports ${stage_name}_drc.rpt]
 detailed_route -output_drc $drc_file -verbose 1
 set violations [route_antennas $drc_file $reports]
 
@@ -131,15 +143,15 @@ set violations [count_violations $drc_file]
 # fill, and the supplies of every cell
 filler_placement $fill_masters
 connect_supplies
-check_placement -verbose -report_file_name [file join $reports eco_check.rpt]
+check_placement -verbose -report_file_name [file join $reports ${stage_name}_check.rpt]
 check_supply_pins
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
-save_stage eco
+save_stage $stage_name
 
 # final views
-set final_dir [file join $build_dir final]
+set final_dir $output_dir
 file mkdir $final_dir
 write_db [file join $final_dir tmu.odb]
 write_def [file join $final_dir tmu.def]
