@@ -8,13 +8,18 @@ ECO_FINAL_DIR = $(ECO_DIR)/final
 ECO_PARASITICS_DIR = $(ECO_DIR)/parasitics
 ECO_CHAINS = $(ECO_DIR)/scan_chains.txt
 ECO_LOG_DIR = $(ECO_DIR)/logs
+# the hand-mapped change in flow/eco_direct.tcl, or flow/eco_patch.tcl, which
+# copies the resynthesized cones
+ECO_SCRIPT ?= flow/eco_direct.tcl
 ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains.txt
 
-.PHONY: eco_synth eco_patch eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
+.PHONY: eco_synth eco_patch eco_direct eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
     eco_netlist_reset eco_clock_report eco_signoff
 
 eco_synth: $(ECO_NETLIST)
 eco_patch: $(ECO_FINAL_DIR)/tmu.odb
+eco_direct:
+	$(MAKE) eco_patch ECO_SCRIPT=flow/eco_direct.tcl
 eco_extract: $(ECO_PARASITICS_DIR)/tmu_slow.spef
 eco_gds: $(ECO_FINAL_DIR)/tmu.gds
 
@@ -28,8 +33,8 @@ $(ECO_NETLIST): $(RTL) $(ECO_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SRAM_LEF)
 
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt flow/eco_patch.tcl $(FLOW_SCRIPTS)
-	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit flow/eco_patch.tcl)
+$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt $(ECO_SCRIPT) $(FLOW_SCRIPTS)
+	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
 
 # parasitics at both corners, in a session of their own
 $(ECO_PARASITICS_DIR)/tmu_slow.spef: LOG_DIR = $(ECO_LOG_DIR)
