@@ -1,0 +1,501 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+set eco_dir $::env(ECO_DIR)
+set base_chains $::env(BASE_CHAINS)
+set fast_lib $::env(FAST_LIB)
+set_thread_count $thread_count
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db [file join $build_dir final tmu.odb]
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports [file join $eco_dir reports]
+file mkdir $reports [file join $eco_dir final]
+
+# The change is mapped by hand onto nets of the routed base. Base nets were
+# found by their values under random patterns on the register outputs, in the
+# base and in a synthesis of the patched RTL. A net of the base named here
+# that is gone after another base run makes the script stop.
+
+# column_stage1[10:3] inputs, from the bank index and row registers and the
+# grant terms of the base
+set column_gates {
+    eco_column_g0 o22ai_1 {A1 {net7007} A2 {net15366} B1 {_003251_} B2 {_011755_} Y eco_column_n0}
+    eco_column_g1 a21oi_1 {A1 {_003274_} A2 {_003299_} B1 eco_column_n0 Y eco_column_n1}
+    eco_column_g2 o21ai_1 {A1 {_003125_} A2 {_011744_} B1 eco_column_n1 Y eco_column_n2}
+    eco_column_g3 a22o_1 {A1 {net16771} A2 {u_front.u_window_streams.bank_row[0]} B1 {_003109_} B2 {u_front.u_window_streams.pending_row[0]} X eco_column_n3}
+    eco_column_g4 nand2_1 {A {_003272_} B {u_front.u_window_streams.bank_row[0]} Y eco_column_n4}
+    eco_column_g5 o21ai_1 {A1 {_003272_} A2 {_000706_} B1 eco_column_n4 Y eco_column_n5}
+    eco_column_g6 a22oi_1 {A1 {_003296_} A2 eco_column_n3 B1 eco_column_n5 B2 {_003299_} Y eco_column_n6}
+    eco_column_g7 nor2_1 {A {_000706_} B {_003107_} Y eco_column_n7}
+    eco_column_g8 a21oi_1 {A1 {u_front.u_window_streams.bank_row[32]} A2 {_003107_} B1 eco_column_n7 Y eco_column_n8}
+    eco_column_g9 o2bb2a_1 {A1_N {_003189_} A2_N {_003302_} B1 eco_column_n8 B2 {_011755_} X eco_column_n9}
+    eco_column_g10 nand2_1 {A eco_column_n6 B eco_column_n9 Y eco_column_n10}
+    eco_column_g11 nor2_1 {A eco_column_n10 B eco_column_n2 Y eco_column_n11}
+    eco_column_g12 a21o_1 {A1 eco_column_n2 A2 eco_column_n10 B1 eco_column_n11 X eco_column_n12}
+    eco_column_g13 inv_1 {A {_003184_} Y eco_column_n13}
+    eco_column_g14 o22ai_1 {A1 eco_column_n13 A2 {net15366} B1 {_011746_} B2 {_011755_} Y eco_column_n14}
+    eco_column_g15 a21oi_1 {A1 {_011696_} A2 {_003296_} B1 eco_column_n14 Y eco_column_n15}
+    eco_column_g16 a21boi_1 {A1 {_011663_} A2 {_003299_} B1_N eco_column_n15 Y eco_column_n16}
+    eco_column_g17 nand2_1 {A eco_column_n16 B eco_column_n11 Y eco_column_n17}
+    eco_column_g18 o21ai_0 {A1 eco_column_n16 A2 eco_column_n11 B1 eco_column_n17 Y eco_column_n18}
+    eco_column_g19 a22o_1 {A1 {net15615} A2 {u_front.u_window_streams.bank_index[7]} B1 {u_front.u_window_streams.bank_index[13]} B2 {_003107_} X eco_column_n19}
+    eco_column_g20 a22o_1 {A1 eco_column_n19 A2 {_003304_} B1 {_003179_} B2 {_003302_} X eco_column_n20}
+    eco_column_g21 a221o_1 {A1 {_011853_} A2 {_003299_} B1 {_011889_} B2 {_003296_} C1 eco_column_n20 X eco_column_n21}
+    eco_column_g22 nor2_1 {A eco_column_n17 B eco_column_n21 Y eco_column_n22}
+    eco_column_g23 a21o_1 {A1 eco_column_n21 A2 eco_column_n17 B1 eco_column_n22 X eco_column_n23}
+    eco_column_g24 a22o_1 {A1 {net15615} A2 {u_front.u_window_streams.bank_index[8]} B1 {u_front.u_window_streams.bank_index[14]} B2 {_003107_} X eco_column_n24}
+    eco_column_g25 a22o_1 {A1 {net15619} A2 {u_front.u_window_streams.bank_index[14]} B1 {_003171_} B2 {u_front.u_window_streams.bank_index[20]} X eco_column_n25}
+    eco_column_g26 a22oi_1 {A1 eco_column_n24 A2 {_003304_} B1 eco_column_n25 B2 {_003302_} Y eco_column_n26}
+    eco_column_g27 nand2b_1 {A_N {_011856_} B {_003299_} Y eco_column_n27}
+    eco_column_g28 o211a_1 {A1 {_011890_} A2 {_011744_} B1 eco_column_n26 C1 eco_column_n27 X eco_column_n28}
+    eco_column_g29 nand2_1 {A eco_column_n22 B eco_column_n28 Y eco_column_n29}
+    eco_column_g30 o21ai_0 {A1 eco_column_n28 A2 eco_column_n22 B1 eco_column_n29 Y eco_column_n30}
+    eco_column_g31 a22o_1 {A1 {_003175_} A2 {_003302_} B1 {_011813_} B2 {_003304_} X eco_column_n31}
+    eco_column_g32 a221o_1 {A1 {_011851_} A2 {_003299_} B1 {_011888_} B2 {_003296_} C1 eco_column_n31 X eco_column_n32}
+    eco_column_g33 nor2_1 {A eco_column_n29 B eco_column_n32 Y eco_column_n33}
+    eco_column_g34 a21o_1 {A1 eco_column_n32 A2 eco_column_n29 B1 eco_column_n33 X eco_column_n34}
+    eco_column_g35 a2bb2oi_1 {A1_N {_011814_} A2_N {_011755_} B1 {_003173_} B2 {_003302_} Y eco_column_n35}
+    eco_column_g36 o21ai_0 {A1 {_011744_} A2 {_011886_} B1 eco_column_n35 Y eco_column_n36}
+    eco_column_g37 a21oi_1 {A1 {_003299_} A2 {_011850_} B1 eco_column_n36 Y eco_column_n37}
+    eco_column_g38 nand2_1 {A eco_column_n33 B eco_column_n37 Y eco_column_n38}
+    eco_column_g39 o21ai_0 {A1 eco_column_n37 A2 eco_column_n33 B1 eco_column_n38 Y eco_column_n39}
+    eco_column_g40 o22a_1 {A1 {_003203_} A2 {net15366} B1 {_011811_} B2 {_011755_} X eco_column_n40}
+    eco_column_g41 o22a_1 {A1 {net14893} A2 {_003298_} B1 {_011882_} B2 {_011744_} X eco_column_n41}
+    eco_column_g42 nand2_1 {A eco_column_n40 B eco_column_n41 Y eco_column_n42}
+    eco_column_g43 nor2_1 {A eco_column_n42 B eco_column_n38 Y eco_column_n43}
+    eco_column_g44 a21o_1 {A1 eco_column_n38 A2 eco_column_n42 B1 eco_column_n43 X eco_column_n44}
+}
+set column_inputs {
+    3 eco_column_n12 4 eco_column_n18 5 eco_column_n23 6 eco_column_n30 7 eco_column_n34 8 eco_column_n39 9 eco_column_n44 10 eco_column_n43
+}
+
+# word1 bits of the window select, as (true, inverted) nets
+set word1_nets {
+    0 {_009218_ -}
+    1 {_009228_ -}
+    2 {_009235_ -}
+    3 {- _009245_}
+    4 {_009255_ -}
+    5 {_008164_ -}
+    6 {- _009272_}
+    7 {_009280_ -}
+    24 {_009477_ _008799_}
+    25 {_009395_ -}
+    26 {_009494_ -}
+    27 {_009413_ _009412_}
+    28 {- _009514_}
+    29 {_009523_ -}
+    30 {_007924_ _007923_}
+    31 {- _007890_}
+}
+
+# The nets that carry row[15:0] and row[63:48] to their loads, with their
+# polarity. Row bit 5 is built twice in the base, so both copies get a mux.
+set row_roots {
+    0 0 {net16125} neg
+    1 1 {_008015_} pos
+    2 2 {_008048_} pos
+    3 3 {_008083_} neg
+    4 4 {_008114_} neg
+    5 5 {_008145_} neg
+    5 5 {_008371_} neg
+    6 6 {_008176_} neg
+    7 7 {_008203_} neg
+    8 0 {_009220_} pos
+    9 1 {_009230_} neg
+    10 2 {_009238_} pos
+    11 3 {_009248_} pos
+    12 4 {_009259_} neg
+    13 5 {_009264_} neg
+    14 6 {_009274_} neg
+    15 7 {_009284_} neg
+    48 24 {_009631_} pos
+    49 25 {_009638_} neg
+    50 26 {_009646_} pos
+    51 27 {_009655_} neg
+    52 28 {_009615_} neg
+    53 29 {_009534_} pos
+    54 30 {_009671_} neg
+    55 31 {_009675_} pos
+    56 24 {_009681_} pos
+    57 25 {_009686_} neg
+    58 26 {_009693_} pos
+    59 27 {_009707_} pos
+    60 28 {_009716_} pos
+    61 29 {_009725_} pos
+    62 30 {_009734_} pos
+    63 31 {_009742_} pos
+}
+
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc base_net {name} {
+    set net [$::block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        fail "base net $name is not in the database"
+    }
+    return $net
+}
+proc new_net {name} {
+    if {[set net [$::block findNet [db_name $name]]] ne "NULL"} {
+        return $net
+    }
+    return [odb::dbNet_create $::block [db_name $name]]
+}
+proc new_cell {master name} {
+    set db_master [$::db findMaster sky130_fd_sc_hd__$master]
+    if {$db_master eq "NULL"} {
+        fail "no master $master"
+    }
+    set inst [odb::dbInst_create $::block $db_master [db_name $name]]
+    lappend ::new_cells $inst
+    return $inst
+}
+proc net_of {name} {
+    if {[string match eco_* $name] || [string match *column_stage* $name]} {
+        return [new_net $name]
+    }
+    return [base_net $name]
+}
+
+# cells and connections before the change
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+remove_fillers
+global_route -start_incremental
+set new_cells {}
+
+# column inputs
+foreach {name master pins} $column_gates {
+    set inst [new_cell $master $name]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect [net_of $net]
+    }
+}
+
+# column pipeline bits 10..3, as scan flops
+set stem u_front.u_line_buffer.column_stage
+set flops {}
+foreach {bit input} $column_inputs {
+    foreach stage {1 2 3} {
+        set inst [new_cell sdfxtp_1 "$stem$stage\[$bit\]\$_DFF_P_"]
+        set data [expr {$stage == 1 ? $input : "$stem[expr {$stage - 1}]\[$bit\]"}]
+        [$inst findITerm D] connect [net_of $data]
+        [$inst findITerm Q] connect [new_net "$stem$stage\[$bit\]"]
+        lappend flops $inst
+    }
+}
+
+# edge selects from column_stage3
+proc column {bit} {
+    return [new_net "${::stem}3\[$bit\]"]
+}
+set inst [new_cell buf_4 eco_left_edge_buffer]
+[$inst findITerm A] connect [column 10]
+[$inst findITerm X] connect [new_net eco_left_edge]
+set inst [new_cell nand4_1 eco_right_edge_low_nand]
+foreach pin {A B C D} bit {3 4 5 6} {
+    [$inst findITerm $pin] connect [column $bit]
+}
+[$inst findITerm Y] connect [new_net eco_right_edge_low_n]
+set inst [new_cell and4bb_1 eco_right_edge_high_and]
+[$inst findITerm A_N] connect [column 10]
+[$inst findITerm B_N] connect [new_net eco_right_edge_low_n]
+[$inst findITerm C] connect [column 9]
+[$inst findITerm D] connect [column 8]
+[$inst findITerm X] connect [new_net eco_right_edge_high]
+set inst [new_cell and2_4 eco_right_edge_and]
+[$inst findITerm A] connect [new_net eco_right_edge_high]
+[$inst findITerm B] connect [column 7]
+[$inst findITerm X] connect [new_net eco_right_edge]
+
+# word1 bits in the polarity that a row net needs, with an inverter where
+# the base has only the other one
+proc word1_net {bit polarity} {
+    lassign [dict get $::word1_nets $bit] true inverted
+    set wanted [expr {$polarity eq "pos" ? $true : $inverted}]
+    if {$wanted ne "-"} {
+        return [base_net $wanted]
+    }
+    set name eco_word1_${bit}_$polarity
+    if {[$::block findNet $name] ne "NULL"} {
+        return [$::block findNet $name]
+    }
+    set inst [new_cell inv_1 eco_word1_inv_${bit}_$polarity]
+    [$inst findITerm A] connect [base_net [expr {$polarity eq "pos" ? $inverted : $true}]]
+    [$inst findITerm Y] connect [new_net $name]
+    return [$::block findNet $name]
+}
+
+# row muxes: the mux takes every load of the row net
+set index 0
+foreach {row word root polarity} $row_roots {
+    set net [base_net $root]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set output [new_net eco_row_${row}_$index]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        $iterm disconnect
+        [$inst findITerm $pin] connect $output
+    }
+    set inst [new_cell mux2_1 eco_row_mux_${row}_$index]
+    [$inst findITerm A0] connect $net
+    [$inst findITerm A1] connect [word1_net $word $polarity]
+    [$inst findITerm S] connect [new_net [expr {$row < 16 ? "eco_left_edge" : "eco_right_edge"}]]
+    [$inst findITerm X] connect $output
+    incr index
+}
+
+# New cells start at the mean place of the placed cells they connect to, and
+# only they move. Every other cell is locked while they are placed.
+proc target {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [$cell getPlacementStatus] in {PLACED LOCKED FIRM}} {
+                lassign [$cell getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        return ""
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $new_cells {
+        if {[set spot [target $inst]] ne ""} {
+            $inst setLocation {*}$spot
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+connect_supplies
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Clock and scan enable of the nearest base scan flop on a pix_clk leaf net,
+# as the column_stage flops are. With all 24 on the leaf of the nearest
+# column_stage flop, that leaf was slowed by 0.44 ns.
+set column_flops {}
+foreach inst [$block getInsts] {
+    if {[string match "${stem}*" [$inst getName]] && [lsearch -exact $flops $inst] < 0} {
+        lappend column_flops $inst
+    }
+}
+set leaf_stem [regsub {_[0-9]+$} [[[[lindex $column_flops 0] findITerm CLK] getNet] getName] ""]
+set leaf_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [lsearch -exact $flops $inst] < 0 && [[$inst findITerm CLK] getNet] ne "NULL"
+        && [string match ${leaf_stem}_* [[[$inst findITerm CLK] getNet] getName]]} {
+        lappend leaf_flops $inst
+    }
+}
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set clock_of [dict create]
+foreach flop $flops {
+    set nearest [lindex [lsort -integer -index 0 [lmap inst $leaf_flops {list [distance $inst $flop] $inst}]] 0 1]
+    foreach pin {CLK SCE} {
+        set net [[$nearest findITerm $pin] getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$flop findITerm $pin] connect $net
+        $net setDoNotTouch $kept
+    }
+    dict set clock_of [$flop getName] "[[[$nearest findITerm CLK] getNet] getName] beside [$nearest getName]"
+}
+
+# scan: the new flops go into the chain just ahead of column_stage1[0]
+set head [$block findInst [db_name "${stem}1\[0\]\$_DFF_P_"]]
+set previous [[$head findITerm SCD] getNet]
+[$head findITerm SCD] disconnect
+foreach flop $flops {
+    [$flop findITerm SCD] connect $previous
+    set previous [[$flop findITerm Q] getNet]
+}
+[$head findITerm SCD] connect $previous
+set chain_lines {}
+set channel [open $base_chains r]
+while {[gets $channel line] >= 0} {
+    lappend chain_lines $line
+}
+close $channel
+set at [lsearch -exact $chain_lines "  [$head getName]"]
+if {$at < 0} {
+    fail "[$head getName] is in no scan chain"
+}
+for {set k $at} {$k >= 0} {incr k -1} {
+    if {[regexp {^(chain\s+\d+\s+\S+\s+\S+\s+)(\d+)(\s.*)$} [lindex $chain_lines $k] -> start length rest]} {
+        lset chain_lines $k "$start[expr {$length + [llength $flops]}]$rest"
+        break
+    }
+    if {[string match segment* [lindex $chain_lines $k]]} {
+        fail "[$head getName] sits in a segment"
+    }
+}
+set chain_lines [linsert $chain_lines $at {*}[lmap flop $flops {string cat "  " [$flop getName]}]]
+set channel [open [file join $eco_dir scan_chains.txt] w]
+puts $channel "# scan chains written by flow/eco_direct.tcl from $base_chains"
+foreach line $chain_lines {
+    if {![string match "#*" $line]} {
+        puts $channel $line
+    }
+}
+close $channel
+
+# wires of every net whose pins changed or whose cells moved, routed again
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$redo} {
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getName]
+            if {[dict exists $before_cells $cell] && [lindex [dict get $before_cells $cell] 1] ne [[$iterm getInst] getLocation]} {
+                set redo 1
+                break
+            }
+        }
+    }
+    if {$redo} {
+        lappend rerouted $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+connect_supplies
+
+set drc_file [file join $reports eco_drc.rpt]
+detailed_route -output_drc $drc_file -verbose 1
+set violations [route_antennas $drc_file $reports]
+set round 0
+while {$violations > 0 && $round < 2} {
+    incr round
+    detailed_route -output_drc $drc_file -verbose 1
+    set violations [count_violations $drc_file]
+    puts "eco_direct: $violations routing violations after extra round $round"
+}
+detailed_route -check_only -output_drc $drc_file
+set violations [count_violations $drc_file]
+
+# fill, and the supplies of every cell
+filler_placement $fill_masters
+connect_supplies
+check_placement -verbose -report_file_name [file join $reports eco_check.rpt]
+check_supply_pins
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
+
+# final views
+set final_dir [file join $eco_dir final]
+write_db [file join $final_dir tmu.odb]
+write_def [file join $final_dir tmu.def]
+write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]
+
+# what changed
+set added {}
+set removed {}
+set moved {}
+dict for {name entry} $before_cells {
+    lassign $entry master location
+    if {$master in $fill_masters} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend removed "$name $master"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+        lappend removed "$name $master"
+    } elseif {[$inst getLocation] ne $location} {
+        lappend moved "$name $master"
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before_cells [$inst getName]] && $master ni $fill_masters} {
+        lappend added "[$inst getName] $master"
+    }
+}
+set report [open [file join $reports eco_changes.rpt] w]
+puts $report "cells_added [llength $added]"
+puts $report "cells_removed [llength $removed]"
+puts $report "cells_moved [llength $moved]"
+puts $report "nets_rerouted [llength $rerouted]"
+puts $report ""
+foreach {title items} [list added $added removed $removed moved $moved] {
+    foreach item $items {
+        puts $report "$title $item"
+    }
+}
+dict for {flop clock} $clock_of {
+    puts $report "clock $flop $clock"
+}
+foreach name $rerouted {
+    puts $report "rerouted $name"
+}
+close $report
+puts "eco_direct: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $rerouted] nets routed again"
+puts "eco_direct: $violations routing violations left, $antenna_nets nets with antenna violations"
+if {[llength $moved] > 0} {
+    fail "[llength $moved] base cells moved"
+}
+if {$violations > 0} {
+    fail "$violations routing violations are left; see $drc_file"
+}
+if {$antenna_nets > 0} {
+    fail "$antenna_nets nets break the antenna rules; see [file join $reports antenna.rpt]"
+}
