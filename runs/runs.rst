@@ -98,3 +98,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,542 synthesized
      - 45.4% at the floorplan
      - r08_fitted_wire_repair.rst
+   * - r09
+     - 534bbbf
+     - sign-off, whole, recorded
+     - +0.105 (sign-off)
+     - 0.00
+     - +0.087 (sign-off)
+     - 4,021 gcell edges, corner capacity included
+     - clean
+     - 48,542 synthesized
+     - 45.4% at the floorplan, 85% with macros after routing
+     - r09_own_clock_tree.rst
