@@ -12,10 +12,13 @@ if {[info exists ::env(CLOCK_DATABASE)]} {
     set database $::env(CLOCK_DATABASE)
 }
 set fast_lib $::env(FAST_LIB)
+set typical_lib $::env(TYPICAL_LIB)
 set_thread_count $thread_count
-define_corners slow fast
+define_corners slow typical fast
 read_liberty -corner slow $slow_lib
 read_liberty -corner slow $sram_lib
+read_liberty -corner typical $typical_lib
+read_liberty -corner typical $sram_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $sram_lib
 read_db $database
@@ -109,8 +112,8 @@ proc miss {message} {
     incr ::misses
 }
 
-puts [format "%-6s %-8s %6s %6s %9s %7s %6s %11s" corner clock sinks sram insertion skew ports "port offset"]
-foreach corner {slow fast} {
+puts [format "%-7s %-8s %6s %6s %9s %7s %6s %11s" corner clock sinks sram insertion skew ports "port offset"]
+foreach corner {slow typical fast} {
     dict for {clock pins} $registers {
         set times {}
         foreach pin $pins {
@@ -158,7 +161,7 @@ foreach corner {slow fast} {
                     $clock $corner $name $offset $mean]
             }
         }
-        puts [format "%-6s %-8s %6d %6d %9.3f %7.3f %6d %+11.3f  %s" $corner $clock [dict size $times] \
+        puts [format "%-7s %-8s %6d %6d %9.3f %7.3f %6d %+11.3f  %s" $corner $clock [dict size $times] \
             $sram_count $insertion $skew $port_count $worst_offset $worst_pin]
         if {$clock eq $limited_clock} {
             if {$insertion > $insertion_limit} {
