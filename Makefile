@@ -53,11 +53,15 @@ ci: cases-check bench coverage mutants place check_floorplan check_sram_pins pow
 # both modes, clock trees at every corner, floorplan and scan,
 # SRAM pins, feed points, scan shift and reset simulations of the final
 # netlist, equivalence of the final netlist), then the sign-off command, whole.
-# The command runs even where an own check fails, and the target then fails.
+# The ECO revision follows on the base's final database, with its own checks
+# and its own sign-off. Each command runs even where an own check fails, and
+# the target then fails.
 signoff:
 	$(MAKE) gds
 	$(MAKE) -k signoff_checks; status=$$?; \
 	$(SIGNOFF) run signoff/tmu.toml --out $(BUILD)/signoff/tmu || status=1; \
+	$(MAKE) -k eco_layout || status=1; \
+	$(SIGNOFF) run signoff/tmu_eco.toml --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
 
 signoff_checks: timing route_clock_report check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final

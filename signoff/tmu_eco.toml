@@ -19,50 +19,16 @@ value = "cells_added + cells_moved"
 max = 250
 
 # The ECO puts the edge-replication muxes in front of the loads of the base
-# nets that carried bytes 0, 1, 6 and 7 of the full-scale row, and copies the
-# rest of the changed logic from the resynthesized netlist. The base netlist
-# keeps only bits 1..0 of the fetch column's three stages, so the ECO also
-# brings back bits 10..3 of each stage (24 flops on the leaf clock nets of
-# their neighbours) and the column logic that feeds them. The gates listed
-# by name are the base gates that the change leaves without loads, which
-# flow/eco_patch.tcl removes. Their names are those of the base run, and the
-# list must be written again when the base is rebuilt.
+# nets that carried bytes 0, 1, 6 and 7 of the full-scale row. The base
+# netlist keeps only bits 1..0 of the fetch column's three stages, so the ECO
+# also brings back bits 10..3 of each stage (24 flops on the leaf clock nets
+# of their neighbours) and the column logic that feeds them. Only new cells
+# are placed; no base cell is moved or removed.
 [frozen]
 start = "build/tmu/final/tmu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "u_front.u_line_buffer.column_stage*",
-    "_048968_", "_048969_", "_049038_", "_049041_", "_049042_", "_049043_", "_049044_", "_049045_",
-    "_049046_", "_049047_", "_049050_", "_049086_", "_049091_", "_049104_", "_049109_", "_049110_",
-    "_049111_", "_049112_", "_049113_", "_049142_", "_049143_", "_049145_", "_049146_", "_049167_",
-    "_049168_", "_049175_", "_049179_", "_049180_", "_049181_", "_049186_", "_049187_", "_049188_",
-    "_049195_", "_049196_", "_049206_", "_049207_", "_049208_", "_049209_", "_049211_", "_049212_",
-    "_049232_", "_049235_", "_049237_", "_049239_", "_049240_", "_049241_", "_049270_", "_049271_",
-    "_049272_", "_049283_", "_049299_", "_049300_", "_049301_", "_049302_", "_049322_", "_049323_",
-    "_049346_", "_049351_", "_049352_", "_049353_", "_049354_", "_049355_", "_049356_", "_049373_",
-    "_049374_", "_049375_", "_049376_", "_049377_", "_049378_", "_049379_", "_049409_", "_049422_",
-    "_049429_", "_049453_", "_049454_", "_049455_", "_049456_", "_049457_", "_049458_", "_049459_",
-    "_049467_", "_049468_", "_049469_", "_049471_", "_049472_", "_049473_", "_049474_", "_049475_",
-    "_049527_", "_049528_", "_049538_", "_050248_", "_050249_", "_050267_", "_050277_", "_050285_",
-    "_050295_", "_050304_", "_050305_", "_050306_", "_050321_", "_050330_", "_050331_", "_050369_",
-    "_050370_", "_050371_", "_050372_", "_050373_", "_050518_", "_050521_", "_050598_", "_050602_",
-    "_050603_", "_050604_", "_050661_", "_050662_", "_050677_", "_050678_", "_050683_", "_050684_",
-    "_050685_", "_050700_", "_050702_", "_050717_", "_050718_", "_050728_", "_050733_", "_050736_",
-    "_050737_", "_050738_", "_050739_", "_050740_", "_050745_", "_050746_", "_050747_", "_050753_",
-    "_050754_", "_050759_", "_050760_", "_050761_", "_050762_", "_050763_", "_050768_", "_050769_",
-    "_050770_", "_050771_", "_050772_", "_050777_", "_050778_", "_050779_", "_050780_", "_050781_",
-    "_050786_", "_050787_", "_050788_", "_050789_", "_050793_", "_050795_", "_050816_", "_050817_",
-    "_050827_", "_050828_", "_050962_", "_050963_", "_051019_", "_051020_", "_051025_", "_051026_",
-    "_051229_", "_051230_", "_051235_", "_051236_", "_052152_", "_052215_", "_052220_", "_052224_",
-    "_052269_", "_052289_", "_052291_", "_052360_", "_052362_", "rebuffer7780", "rebuffer8248",
-    "rebuffer8432", "rebuffer8600", "rebuffer8725", "rebuffer8728", "rebuffer8734", "rebuffer8740",
-    "rebuffer10801", "rebuffer12354", "rebuffer12356", "rebuffer12385", "rebuffer12386",
-    "rebuffer12480", "rebuffer12493", "rebuffer15194", "remap15829", "remap15859", "remap15945",
-    "remap15946", "remap16036", "remap16072", "remap16166", "remap16169", "remap16170",
-    "remap16236", "remap16238", "remap16239", "remap16240", "remap16241", "remap16242",
-    "remap16301", "rebuffer17506", "rebuffer17715"
-]
-reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks on existing leaf nets; placement: the base gates named here drove only logic that the ECO replaces and were left without loads, so they were removed; no other base cell is moved or removed"
+except = ["u_front.u_line_buffer.column_stage*"]
+reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks on existing leaf nets"
 
 # the layout's copy of the SRAM LEF, with a gate area on every input pin, so
 # that the antenna check sees the nets into the macros
