@@ -49,7 +49,9 @@ $(ECO_FINAL_DIR)/tmu.gds: $(ECO_FINAL_DIR)/tmu.odb flow/gds.py
 
 # the project's own checks on the ECO netlist: equivalence with the patched
 # RTL, scan shift through every chain, reset, and the clock trees
-ECO_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb
+# The checks' own stamps stay under the ECO's folder: a stamp of the patched
+# RTL in the base's folder would make the next make redo the whole base.
+ECO_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb -o $(ECO_NETLIST) STAMP_DIR=$(ECO_DIR)/stamps
 eco_lec: $(ECO_FINAL_DIR)/tmu.odb $(ECO_NETLIST)
 	$(ECO_SUBMAKE) lec LEC_NAME=lec_eco LOG_DIR=$(ECO_LOG_DIR) RTL="$(wildcard $(ECO_DIR)/rtl/*.v)" \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) LEC_LAYOUT=$(ECO_FINAL_DIR)/tmu.v

@@ -14,15 +14,20 @@ HANDOFF_PARASITICS ?= $(HANDOFF_PARASITICS_$(HANDOFF_REVISION))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,tmu.odb tmu.def tmu.v tmu.gds) \
     $(addprefix $(HANDOFF_PARASITICS)/,tmu_slow.spef tmu_fast.spef)
 
-TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 HANDOFF_ENV = env HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR)
 
-.PHONY: handoff handoff_check
+.PHONY: handoff handoff_revision handoff_check
+
+# both revisions, the base first
+handoff:
+	$(MAKE) handoff_revision HANDOFF_REVISION=base
+	$(MAKE) handoff_revision HANDOFF_REVISION=eco
 
 # The views are written anew on every call, and the layout is never made
 # here, so that a hand-off cannot start a layout run.
-handoff: LOG_DIR = $(HANDOFF_DIR)/logs
-handoff: $(SRAM_LIB_FLOW)
+handoff_revision: LOG_DIR = $(HANDOFF_DIR)/logs
+handoff_revision: $(SRAM_LIB_FLOW)
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	    test -f $$file || { echo "handoff $(HANDOFF_REVISION): no $$file"; missing=1; }; done; \
 	exit $$missing
