@@ -6,17 +6,20 @@ SRAM macros inside. The processor carries four instances, one for each 1,024-pix
 This note states what the chip top receives, what it must provide and what it can rely on. Ports,
 registers and record formats are in "Interface".
 
-The block is not signed off (see the README). Every figure below that comes from a layout is from the
-base revision's layout of run r07 and its sign-off, and will change with the next layout.
+The block is not signed off (see the README). Every figure below that comes from a layout is from run
+r10 (``make signoff`` from a clean checkout), and will change with the next layout. The base layout of
+r10 is that of run r09. The ECO revision is a direct change on the base's final database, which adds
+115 cells and moves or removes none. Where the two revisions differ, both figures are given.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision into ``build/handoff/base/``, and
-``make handoff HANDOFF_REVISION=eco`` those of the ECO revision into ``build/handoff/eco/``. The target
-reads a finished layout (the final database, DEF, netlist and GDS, and the SPEF of the slow and fast
-corners) and never starts a layout run. ``HANDOFF_LAYOUT`` and ``HANDOFF_PARASITICS`` name other folders
-for these files. Every call writes all views again.
+``make handoff`` writes the views of both revisions, those of the base into ``build/handoff/base/``
+and those of the ECO revision into ``build/handoff/eco/``. ``make handoff_revision
+HANDOFF_REVISION=eco`` (or ``base``) writes the views of one revision. The targets read a finished
+layout (the final database, DEF, netlist and GDS, and the SPEF of the slow and fast corners) and never
+start a layout run. With ``handoff_revision``, ``HANDOFF_LAYOUT`` and ``HANDOFF_PARASITICS`` name other
+folders for these files. Each call writes every view of its revision again.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +76,7 @@ The constraints are written so that the top can read them without the sign-off's
 budget names its reference register in place of the mean-arrival lookup, chosen with both extracted
 corners loaded, and ``set_driving_cell`` names no library, as in the source.
 
-``make handoff`` ends with these checks, and fails on any miss:
+The hand-off of each revision ends with these checks, and fails on any miss:
 
 - each Liberty view reads back alone, with exactly the one cell ``pilcomayo_tmu``,
 - each SDC reads back on the final database without a warning, and calls no procedure,
@@ -82,22 +85,23 @@ corners loaded, and ``set_driving_cell`` names no library, as in the source.
 - every clock-to-output delay, clock tree path and minimum period of the tt view is at most 90% of the
   ss view's, and those of the ff view at most 90% of the tt view's.
 
-On run r07 the ratios were 0.49 to 0.56 (tt against ss) and 0.60 to 0.67 (ff against tt). An ff view
-written from the slow cell library failed on all 246 tables, and an ff view written with both corners
-loaded failed on its minimum periods (12.99 ns for ``pix_clk`` against 6.67 ns at tt).
+On run r10 the ratios are 0.49 to 0.57 (tt against ss) and 0.59 to 0.68 (ff against tt), the same for
+both revisions. An ff view written from the slow cell library failed on every table, and an ff view
+written with both corners loaded failed on its minimum periods.
 
 Pins
 ----
 
 The die is 2,921.28 x 1,460.64 um, with its origin at the lower left. Signal pins are placed on met2 on
-the south edge (0.14 x 0.485 um) and on met3 on the west and east edges (0.8 x 0.3 um). Positions are
-pin centres along the edge, from the DEF of run r07.
+the south edge (0.14 x 0.485 um, ``pix_clk`` 0.14 x 0.49 um) and on met3 on the west and east edges
+(0.8 x 0.3 um). Positions are pin centres along the edge, from the DEF of run r10, and are the same in
+both revisions.
 
 =====  =====  ===============================================================  ====================
 edge   layer  ports                                                            position (um)
 =====  =====  ===============================================================  ====================
-west   met3   ``s_axis_pix_tdata``, ``tvalid``, ``tuser``, ``tlast``           y 961.18 to 981.58
-east   met3   ``m_axis_def_tdata``, ``tvalid``, ``tlast``, ``tready``          y 134.98 to 343.06
+west   met3   ``s_axis_pix_tdata``, ``tvalid``, ``tuser``, ``tlast``           y 967.30 to 987.70
+east   met3   ``m_axis_def_tdata``, ``tvalid``, ``tlast``, ``tready``          y 124.78 to 341.02
 south  met2   ``pix_clk``                                                      x 20.01
 south  met2   ``scan_out``                                                     x 1,466.25 to 1,486.95
 south  met2   ``test_mode``                                                    x 1,666.35
@@ -128,15 +132,17 @@ is measured from ideal sources at the strap ends, and the rest of the 3% is left
 to those ends, at the same power.
 
 ======  ==========================  =====================  ==========================
-rail    limit (3% of 1.80 V)        block, run r07         left for the top
+rail    limit (3% of 1.80 V)        block, run r10         left for the top
 ======  ==========================  =====================  ==========================
-VPWR    54 mV                       4.06 mV (0.23%)        49.9 mV (2.77%)
-VGND    54 mV                       3.93 mV (0.22%)        50.1 mV (2.78%)
+VPWR    54 mV                       4.40 mV (0.24%)        49.6 mV (2.76%)
+VGND    54 mV                       4.32 mV (0.24%)        49.7 mV (2.76%)
 ======  ==========================  =====================  ==========================
 
-The block's figures come from the sign-off's drop analysis of run r07 (``make signoff``) on the workload
-run of the testbench (149.4 mW in all), with each SRAM taken at the specification's 5 mW. The top's share must be
-checked again against the block's figure of each new layout, the ECO revision included.
+The block's figures come from the drop analysis of the sign-off of run r10 (``make signoff``) on the
+workload run of the testbench, with each SRAM taken at the specification's 5 mW. The workload draws
+155.7 mW in all on the base revision and 155.9 mW on the ECO revision, and the drop is the same in both
+at the precision above. The top's share must be checked again against the block's figures of each new
+layout.
 
 Clocks and resets
 -----------------
@@ -147,44 +153,66 @@ other, and every path between them goes through the block's own handshakes. In s
 run at 25 MHz.
 
 The camera interface's launch timing assumes that ``pix_clk`` reaches the block's registers at most
-3.5 ns after the pin, with at most 0.6 ns of skew. The routed tree of run r07 misses the arrival, an open
-item of ``signoff/pending``, because the tree builder balances every branch to the deepest one, eight to
-ten levels of ``clkbuf_16`` from the die centre.
+3.5 ns after the pin, with at most 0.6 ns of skew. The pixel clock has the block's own distribution. Its
+root inverter is placed beside the pin, on a strip of rows at the south-west corner, and a trunk of
+inverters leads to a hub near the die centre. Six levels of clock inverters follow, then leaf buffers
+and copies of the clock gates beside their registers, 11 cell levels from the pin to a register. The
+routed tree of run r10 misses the 3.5 ns insertion at ss (4.64 ns on the base revision, 4.65 ns on the
+ECO revision), an open item of ``signoff/pending``, because with this many sinks over this die every
+level takes near 0.45 ns at ss.
 
-.. list-table::
+.. list-table:: ``pix_clk``, run r10
    :header-rows: 1
 
    * - corner
-     - ``pix_clk`` mean arrival at the registers
-     - ``pix_clk`` insertion to the last register
-     - ``pix_clk`` skew
-     - ``fab_clk`` mean arrival
+     - revision
+     - mean arrival at the registers
+     - insertion to the last register
+     - skew
    * - ss
-     - 6.80 ns
-     - 7.25 ns
-     - 0.599 ns
-     - 1.79 ns
+     - base
+     - 4.29 ns
+     - 4.64 ns
+     - 0.576 ns
+   * - ss
+     - ECO
+     - 4.30 ns
+     - 4.65 ns
+     - 0.554 ns
    * - tt
-     - 3.76 ns
-     -
-     -
-     - 1.00 ns
+     - base
+     - 2.47 ns
+     - 2.78 ns
+     - 0.318 ns
+   * - tt
+     - ECO
+     - 2.47 ns
+     - 2.80 ns
+     - 0.334 ns
    * - ff
-     - 2.45 ns
-     - 2.91 ns
-     - 0.279 ns
-     - 0.67 ns
+     - base
+     - 1.66 ns
+     - 2.03 ns
+     - 0.268 ns
+   * - ff
+     - ECO
+     - 1.66 ns
+     - 2.04 ns
+     - 0.280 ns
 
-The mean arrivals are those of the sign-off of run r07 (``make signoff``), and the insertion delay and
-skew are those of the project's clock report on the routed trees of the same layout. The timing views
-carry the same tree, as clock tree paths of 5.63 to 7.02 ns at ss and 2.04 to 2.49 ns at ff on
-``pix_clk``.
+The mean arrivals are those of the sign-off of run r10 (``make signoff``) of each revision, and the
+insertion delay and skew are those of the project's clock report on the routed trees of the same
+layouts. ``fab_clk`` reaches its registers at a mean of 1.73 ns at ss, 0.96 ns at tt and 0.65 ns at ff
+in both revisions. The timing views carry the same trees, as clock tree paths on ``pix_clk`` of 3.80
+to 4.41 ns at ss, 2.16 to 2.46 ns at tt and 1.44 to 1.65 ns at ff in the base views, and of 3.83 to
+4.41 ns, 2.16 to 2.48 ns and 1.44 to 1.66 ns in the ECO views.
 
 Because the port budgets count from the register clock arrival, a late tree lets the pixel data arrive
-later at the block's pin and asks the top to hold it longer. With the r07 tree the pixel inputs must be
-held up to 5.05 ns after the ``pix_clk`` edge at the pin at ss (1.75 ns at ff). The top must time the
-camera interface against the timing views, not against the 3.5 ns arrival, and meet that hold, for
-example by launching the pixel data from a clock of matching latency.
+later at the block's pin and asks the top to hold it longer. With the r10 trees the pixel inputs must be
+held up to 3.17 ns after the ``pix_clk`` edge at the pin at ss (1.24 ns at ff) on the base revision, and
+up to 3.19 ns (1.25 ns at ff) on the ECO revision. The top must time the camera interface against the
+timing views, not against the 3.5 ns arrival, and meet that hold, for example by launching the pixel
+data from a clock of matching latency.
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own
 domain. Each must be held for at least 8 cycles of ``fab_clk`` (160 ns). A fabric reset alone leaves
@@ -198,28 +226,33 @@ Port budgets
 The budgets of "Interface" are external delays against the mean arrival of the port's clock at the
 block's registers, and the minimum delay of every port is 0. Once the tree is built, the constraints
 give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
-written SDC of run r07 these are ``u_back.u_reporter.m_axis_def_tdata[40]`` for ``pix_clk`` and
-``u_control.xfer_wdata_q[6]`` for ``fab_clk``. The block was closed with a ``sky130_fd_sc_hd__buf_4``
-driving every input and 10 fF on every output, and with a 0.4 ns setup and 0.05 ns hold uncertainty on
-both clocks.
+written SDC of run r10 these are ``u_back.u_normalizer.product_sum3_q[45]`` (base) and
+``u_back.u_normalizer.product_carry3_q[38]`` (ECO) for ``pix_clk``, and
+``u_control.u_registers.pos_q[296]`` for ``fab_clk`` in both revisions. The block was closed with a
+``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every output, and with a 0.4 ns setup and
+0.05 ns hold uncertainty on both clocks.
 
 At the top the budgets are met by timing the paths to and from the block against the timing views,
-whose checks and arcs refer to the block's clock pins. The views of run r07 give these figures at the
-smallest table entries (no input slew, least load), without clock uncertainty.
+whose checks and arcs refer to the block's clock pins. The views of run r10 give these figures at the
+smallest table entries (no input slew, least load), without clock uncertainty. Setup and hold are those
+of the group's most demanding port.
 
-======================  ===========  ==============  ==============  ==============
-ports                   setup (ss)   hold (ss)       hold (ff)       clock to output
-======================  ===========  ==============  ==============  ==============
-pixel inputs            -2.29 ns     5.05 ns         1.75 ns
-``m_axis_def_tready``   -0.73 ns     4.95 ns         1.81 ns
-AHB inputs              1.03 ns      1.03 ns         0.43 ns
-defect outputs                                                       2.69 (ff) to 8.85 ns (ss)
-AHB outputs                                                          0.91 (ff) to 3.57 ns (ss)
-======================  ===========  ==============  ==============  ==============
+======================  ========  ===========  ===========  ===========  ==========================
+ports                   revision  setup (ss)   hold (ss)    hold (ff)    clock to output
+======================  ========  ===========  ===========  ===========  ==========================
+pixel inputs            base      -0.62 ns     3.17 ns      1.24 ns
+pixel inputs            ECO       -0.63 ns     3.19 ns      1.25 ns
+``m_axis_def_tready``   base      0.74 ns      2.96 ns      1.20 ns
+``m_axis_def_tready``   ECO       0.74 ns      2.97 ns      1.20 ns
+AHB inputs              both      1.01 ns      1.00 ns      0.42 ns
+defect outputs          base                                             1.80 (ff) to 6.27 ns (ss)
+defect outputs          ECO                                              1.80 (ff) to 6.28 ns (ss)
+AHB outputs             both                                             0.90 (ff) to 3.67 ns (ss)
+======================  ========  ===========  ===========  ===========  ==========================
 
-A negative setup lets the data arrive after the capturing edge at the pin. The resets have a recovery
-arc only, from the bound of one period on their path to the synchronizer. ``scan_en`` and
-``test_mode`` are held low in functional mode and have no arcs.
+A negative setup lets the data arrive after the capturing edge at the pin. The resets have one arc
+only, a setup check against the rising clock edge, from the bound of one period on their path to the
+synchronizer. ``scan_en`` and ``test_mode`` are held low in functional mode and have no arcs.
 
 Test
 ----
