@@ -12,8 +12,15 @@ read_liberty -corner fast $fast_lib
 read_liberty -corner fast $sram_lib
 read_db [file join $build_dir final tmu.odb]
 set ::clock_tree_built 1
+# the repair estimates the nets it changes with the values fitted to an
+# extraction, and times the rest on the base's own extraction
+set ::signal_wire_estimate fitted
 read_constraints
 set_layers
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build_dir final tmu_$corner.spef]
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports [file join $eco_dir reports]
@@ -318,9 +325,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Clock and scan enable of the nearest base scan flop on a pix_clk leaf net,
-# as the column_stage flops are. With all 24 on the leaf of the nearest
-# column_stage flop, that leaf was slowed by 0.44 ns.
+# Scan enable of the nearest base scan flop on a pix_clk leaf net, as the
+# column_stage flops are.
 set column_flops {}
 foreach inst [$block getInsts] {
     if {[string match "${stem}*" [$inst getName]] && [lsearch -exact $flops $inst] < 0} {
@@ -340,17 +346,67 @@ proc distance {first second} {
     lassign [$second getLocation] x2 y2
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
-set clock_of [dict create]
 foreach flop $flops {
     set nearest [lindex [lsort -integer -index 0 [lmap inst $leaf_flops {list [distance $inst $flop] $inst}]] 0 1]
-    foreach pin {CLK SCE} {
-        set net [[$nearest findITerm $pin] getNet]
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$flop findITerm $pin] connect $net
-        $net setDoNotTouch $kept
+    set net [[$nearest findITerm SCE] getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$flop findITerm SCE] connect $net
+    $net setDoNotTouch $kept
+}
+
+# Clock: leaf buffers of their own, each for a third of the new flops by
+# position, on the node net of the nearest base leaf buffer and of its size.
+# Added to the nearest base leaves, two or more flops a leaf put their clock
+# pins over 150 ps of slew at tt, up to 210 ps, as the new flops stand up to
+# 130 um from those leaves' drivers.
+set leaf_groups 3
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match pix_clk_leaf_* [$inst getName]] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        lappend leaf_buffers $inst
     }
-    dict set clock_of [$flop getName] "[[[$nearest findITerm CLK] getNet] getName] beside [$nearest getName]"
+}
+set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
+set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
+set clock_of [dict create]
+set new_leaves {}
+for {set group 0} {$group < $leaf_groups} {incr group} {
+    set members [lmap entry [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {lindex $entry 1}]
+    set xs [lmap flop $members {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set sibling ""
+    set best 1e18
+    foreach inst $leaf_buffers {
+        lassign [$inst getLocation] bx by
+        set d [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$d < $best} {
+            set best $d
+            set sibling $inst
+        }
+    }
+    set node_net [[$sibling findITerm A] getNet]
+    set buffer [new_cell [regsub {^sky130_fd_sc_hd__} [[$sibling getMaster] getName] ""] pix_clk_leaf_eco_$group]
+    set leaf_net [new_net pix_clk_leaf_eco_net_$group]
+    $leaf_net setSigType CLOCK
+    set kept [$node_net isDoNotTouch]
+    $node_net setDoNotTouch 0
+    [$buffer findITerm A] connect $node_net
+    $node_net setDoNotTouch $kept
+    [$buffer findITerm X] connect $leaf_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach flop $members {
+        [$flop findITerm CLK] connect $leaf_net
+        dict set clock_of [$flop getName] "[$leaf_net getName] from [$node_net getName] beside [$sibling getName]"
+    }
+    lappend new_leaves $buffer $leaf_net
+}
+foreach {buffer net} $new_leaves {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
 }
 
 # scan: the new flops go into the chain just ahead of column_stage1[0]
@@ -390,6 +446,60 @@ foreach line $chain_lines {
     }
 }
 close $channel
+
+# timing of the new logic
+# The column logic follows a long base path and missed setup by 1.6 ns at ss
+# as mapped. Base cells and every net that no new cell touches are held, so
+# that only the new logic and the nets into it change.
+set new_names [dict create]
+set touched [dict create]
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set eco_setup_margin 0.1
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
+report_worst_slack -max
+report_checks -scenes slow -path_delay max -through [get_pins eco_column_g44/X] -format end
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# cells that the repair added or resized are placed with the rest locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # wires of every net whose pins changed or whose cells moved, routed again
 set rerouted {}

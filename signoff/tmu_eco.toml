@@ -21,14 +21,14 @@ max = 250
 # The ECO puts the edge-replication muxes in front of the loads of the base
 # nets that carried bytes 0, 1, 6 and 7 of the full-scale row. The base
 # netlist keeps only bits 1..0 of the fetch column's three stages, so the ECO
-# also brings back bits 10..3 of each stage (24 flops on the leaf clock nets
-# of their neighbours) and the column logic that feeds them. Only new cells
-# are placed; no base cell is moved or removed.
+# also brings back bits 10..3 of each stage (24 flops on three leaf buffers
+# of their own) and the column logic that feeds them. Only new cells are
+# placed; no base cell is moved or removed.
 [frozen]
 start = "build/tmu/final/tmu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_front.u_line_buffer.column_stage*"]
-reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks on existing leaf nets"
+except = ["u_front.u_line_buffer.column_stage*", "pix_clk_leaf_eco_*"]
+reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks, on three new leaf buffers pix_clk_leaf_eco_0..2 that hang on the node nets of the nearest base leaves"
 
 # the layout's copy of the SRAM LEF, with a gate area on every input pin, so
 # that the antenna check sees the nets into the macros
@@ -101,6 +101,11 @@ reason = "the interface ignores burst type and protection: every transfer is tak
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer starts on htrans[1] alone, so SEQ is taken as NONSEQ and BUSY as IDLE, as the interface specifies"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from fab_clk to pix_clk; open while fab_clk is low, it feeds only the scan data pin of the next flop"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
