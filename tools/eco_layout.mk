@@ -33,7 +33,7 @@ $(ECO_NETLIST): $(RTL) $(ECO_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SRAM_LEF)
 
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt $(ECO_SCRIPT) $(FLOW_SCRIPTS)
+$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt $(ECO_SCRIPT) $(FLOW_SCRIPTS)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
 
 # parasitics at both corners, in a session of their own
