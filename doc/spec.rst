@@ -689,7 +689,7 @@ wire behind them.
      - load limit
      - delay at ss (each)
    * - root and trunk
-     - 3
+     - 4 (root beside the pin, three repeaters)
      - about 1.1 mm each
      - 0.35 to 0.45 ns
    * - node levels (6)
@@ -705,7 +705,7 @@ wire behind them.
      - 0.035 pF
      - about 0.47 ns
 
-That is ten cell levels from the pin to a register, about 4.5 ns at ss on the estimated wires,
+That is eleven cell levels from the pin to a register, about 4.5 ns at ss on the estimated wires,
 against the 3.5 ns target: with this many sinks over this die every level is near 0.45 ns, and
 3.5 ns would allow about eight. Drivers whose leaves come more than 0.28 ns before the latest take a
 clock buffer at their input, first on the lowest node level and then on the leaves, which holds the
