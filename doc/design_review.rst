@@ -255,7 +255,9 @@ gives what the layout did about each and the run that shows it.
        no room for extraction or the wire's own slope.
      - high
      - Node loads of about 0.35 pF.
-     - open: judged by the sign-off's electrical check on run r09
+     - tried at the tree stage in run r10: 4.72 ns at ss against 4.49 ns with 0.45 pF, as the upper
+       groups exceed the limit anyway; the limit stays at 0.45 pF. Of the clock nets only one leaf
+       output (``pix_clk_leaf_81``, 0.69 ns at ss) is among the electrical check's misses
    * - 34
      - The gate copies' CLK pins are Liberty clock pins. Driven by a node level at up to 0.45 pF
        they see about 0.30 ns of slew at tt, twice the sign-off's 150 ps if that check covers them.
@@ -337,7 +339,8 @@ gives what the layout did about each and the run that shows it.
      - Two new ECO flops on a leaf already at its limit push it over 150 ps at tt.
      - low
      - Leave load margin on the leaves beside the window select.
-     - open, judged by the ECO's sign-off
+     - done: on the base's leaves the new flops reached 190 ps; they now have three leaf buffers of
+       their own, and the ECO's clock checks pass (run r10)
 
 The review found sound the choice of inverters for the node levels, the SRAM clock pins (6.9 fF, no
 slew concern, 0.05 to 0.08 ns early at ss), the half-cycle SRAM read on the typical-only view, the duty

@@ -109,3 +109,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,542 synthesized
      - 45.4% at the floorplan, 85% with macros after routing
      - r09_own_clock_tree.rst
+   * - r10
+     - d1f9cbd
+     - make signoff from a clean checkout, both revisions
+     - +0.105 base, +0.100 ECO (sign-off)
+     - 0.00
+     - +0.087 base, +0.083 ECO (sign-off)
+     - 4,021 gcell edges, corner capacity included
+     - clean
+     - 48,542 synthesized (47,770 ECO)
+     - 45.4% at the floorplan, 85% with macros after routing
+     - r10_clean_rebuild_and_eco.rst
