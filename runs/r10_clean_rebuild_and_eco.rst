@@ -135,7 +135,26 @@ a spare would add 250 to 500 um of wire on paths that needed a repair to meet se
 ECO cell is new. The spares' placement is a fault of the base flow, left as it is because the
 base is frozen.
 
-@ECO_RESULTS@
+In the run of this record the ECO stage of ``make signoff`` gave the same change (201 cells added,
+none moved or removed, 306 nets routed again), and its own checks passed but the clock report:
+the equivalence of the ECO netlist with the patched RTL in both proofs, the scan shift through all
+16 chains (chain 2 with 729 flops) and the reset simulation. Its sign-off:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 19 items passed
+         fail slew/func/ss_100C_1v60: 10125 pins over; worst antbuf19225/A 9.332 ns (at most 0.5)
+         fail capacitance/func/ss_100C_1v60: 98 pins over; worst _073893_/X 1258 fF (at most 339.7)
+   figures: synth_cells=47770 cell_area_um2=7.0614e+05 wire_length_um=3.8375e+06 power_mw=155.96
+            setup_slack_ns=0.10048 hold_slack_ns=0.082519 eco_cells_changed=200
+   SIGNOFF OPEN tmu_eco (not signed off): 30 passed; open: electrical; not applicable: rebuilt,
+            levels, faults
+
+Its figures were recorded in ``runs/signoff.csv`` from the same change made on the same base in the
+build folder before this run, so that the record check compares them here. ``signoff run
+--release`` on the ECO gave SIGNOFF FAIL, with the same 30 groups passed and electrical failed.
+The ECO report counts 201 cells added; the sign-off's ``eco_cells_changed`` (cells added plus
+moved) reads 200, within the goal of 250.
 
 Attempts that were not kept
 ---------------------------
