@@ -9,7 +9,7 @@ registers and record formats are in "Interface".
 The block is not signed off (see the README). Every figure below that comes from a layout is from run
 r10 (``make signoff`` from a clean checkout), and will change with the next layout. The base layout of
 r10 is that of run r09. The ECO revision is a direct change on the base's final database, which adds
-115 cells and moves or removes none. Where the two revisions differ, both figures are given.
+201 cells and moves or removes none. Where the two revisions differ, both figures are given.
 
 Hand-off views
 --------------
@@ -140,7 +140,7 @@ VGND    54 mV                       4.32 mV (0.24%)        49.7 mV (2.76%)
 
 The block's figures come from the drop analysis of the sign-off of run r10 (``make signoff``) on the
 workload run of the testbench, with each SRAM taken at the specification's 5 mW. The workload draws
-155.7 mW in all on the base revision and 155.9 mW on the ECO revision, and the drop is the same in both
+155.7 mW in all on the base revision and 156.0 mW on the ECO revision, and the drop is the same in both
 at the precision above. The top's share must be checked again against the block's figures of each new
 layout.
 
@@ -157,9 +157,11 @@ The camera interface's launch timing assumes that ``pix_clk`` reaches the block'
 root inverter is placed beside the pin, on a strip of rows at the south-west corner, and a trunk of
 inverters leads to a hub near the die centre. Six levels of clock inverters follow, then leaf buffers
 and copies of the clock gates beside their registers, 11 cell levels from the pin to a register. The
-routed tree of run r10 misses the 3.5 ns insertion at ss (4.64 ns on the base revision, 4.65 ns on the
-ECO revision), an open item of ``signoff/pending``, because with this many sinks over this die every
-level takes near 0.45 ns at ss.
+24 registers added by the ECO revision hang on three leaf buffers of their own (``pix_clk_leaf_eco_0``
+to ``pix_clk_leaf_eco_2``, eight registers each), which are driven from the node net of the nearest base
+leaves, at the same level as those. The routed tree of run r10 misses the 3.5 ns insertion at ss
+(4.64 ns on the base revision, 4.65 ns on the ECO revision), an open item of ``signoff/pending``,
+because with this many sinks over this die every level takes near 0.45 ns at ss.
 
 .. list-table:: ``pix_clk``, run r10
    :header-rows: 1
@@ -178,7 +180,7 @@ level takes near 0.45 ns at ss.
      - ECO
      - 4.30 ns
      - 4.65 ns
-     - 0.554 ns
+     - 0.553 ns
    * - tt
      - base
      - 2.47 ns
@@ -210,7 +212,7 @@ to 4.41 ns at ss, 2.16 to 2.46 ns at tt and 1.44 to 1.65 ns at ff in the base vi
 Because the port budgets count from the register clock arrival, a late tree lets the pixel data arrive
 later at the block's pin and asks the top to hold it longer. With the r10 trees the pixel inputs must be
 held up to 3.17 ns after the ``pix_clk`` edge at the pin at ss (1.24 ns at ff) on the base revision, and
-up to 3.19 ns (1.25 ns at ff) on the ECO revision. The top must time the camera interface against the
+up to 3.20 ns (1.25 ns at ff) on the ECO revision. The top must time the camera interface against the
 timing views, not against the 3.5 ns arrival, and meet that hold, for example by launching the pixel
 data from a clock of matching latency.
 
@@ -227,7 +229,7 @@ The budgets of "Interface" are external delays against the mean arrival of the p
 block's registers, and the minimum delay of every port is 0. Once the tree is built, the constraints
 give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
 written SDC of run r10 these are ``u_back.u_normalizer.product_sum3_q[45]`` (base) and
-``u_back.u_normalizer.product_carry3_q[38]`` (ECO) for ``pix_clk``, and
+``u_back.u_normalizer.correlation_carry1_q[25]`` (ECO) for ``pix_clk``, and
 ``u_control.u_registers.pos_q[296]`` for ``fab_clk`` in both revisions. The block was closed with a
 ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every output, and with a 0.4 ns setup and
 0.05 ns hold uncertainty on both clocks.
@@ -241,7 +243,7 @@ of the group's most demanding port.
 ports                   revision  setup (ss)   hold (ss)    hold (ff)    clock to output
 ======================  ========  ===========  ===========  ===========  ==========================
 pixel inputs            base      -0.62 ns     3.17 ns      1.24 ns
-pixel inputs            ECO       -0.63 ns     3.19 ns      1.25 ns
+pixel inputs            ECO       -0.61 ns     3.20 ns      1.25 ns
 ``m_axis_def_tready``   base      0.74 ns      2.96 ns      1.20 ns
 ``m_axis_def_tready``   ECO       0.74 ns      2.97 ns      1.20 ns
 AHB inputs              both      1.01 ns      1.00 ns      0.42 ns
