@@ -1,5 +1,5 @@
 r10: make signoff from a clean checkout, both revisions
-======================================================
+=======================================================
 
 Run r10 is ``make signoff`` on a clean checkout with an empty build folder, on a newly installed
 machine, for the base revision and then the ECO revision. The base's sources equal those of run
