@@ -1,5 +1,6 @@
 # the functional ECO: the patched RTL synthesized again by gatesyn, then
-# made by laypnr on the routed base database
+# made by laypnr on the routed base database. Like the base's stages, each
+# depends on a stamp of its sources' content.
 
 ECO_DIR = $(abspath $(ECO_BUILD))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -25,7 +26,7 @@ eco_gds: $(ECO_FINAL_DIR)/tmu.gds
 
 # synthesis of the patched RTL with the base's script and settings
 $(ECO_NETLIST): LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_NETLIST): $(RTL) $(ECO_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SRAM_LEF)
+$(ECO_NETLIST): $(SRAM_LEF) $(call stamp,eco_synth,$(RTL) $(ECO_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDE_DIR)/sdc.tcl,$(SYNTH) --version)
 	$(MAKE) eco_rtl
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(call logged,eco_synth,env RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.v)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$@ \
@@ -33,17 +34,19 @@ $(ECO_NETLIST): $(RTL) $(ECO_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SRAM_LEF)
 
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt $(ECO_SCRIPT) $(FLOW_SCRIPTS)
+$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt \
+    $(call stamp,eco_patch,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
 
 # parasitics at both corners, in a session of their own
 $(ECO_PARASITICS_DIR)/tmu_slow.spef: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_PARASITICS_DIR)/tmu_slow.spef: $(ECO_FINAL_DIR)/tmu.odb flow/extract.tcl
+$(ECO_PARASITICS_DIR)/tmu_slow.spef: $(ECO_FINAL_DIR)/tmu.odb $(call stamp,eco_extract,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	$(call logged,eco_extract,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(ECO_PARASITICS_DIR)/tmu $(PNR) -exit flow/extract.tcl)
 	cp $(ECO_PARASITICS_DIR)/tmu_slow.spef $(ECO_PARASITICS_DIR)/tmu_fast.spef $(ECO_FINAL_DIR)/
 
 $(ECO_FINAL_DIR)/tmu.gds: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_FINAL_DIR)/tmu.gds: $(ECO_FINAL_DIR)/tmu.odb flow/gds.py
+$(ECO_FINAL_DIR)/tmu.gds: $(ECO_FINAL_DIR)/tmu.odb \
+    $(call stamp,eco_gds,flow/gds.py $(GDS_TECH),$(PYTHON_EXE) -c 'import klayout.db; print("klayout " + klayout.db.__version__)')
 	$(call logged,eco_gds,$(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL_DIR)/tmu.def --tech $(GDS_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --output $@)
 
