@@ -64,7 +64,10 @@ The project's clock report now covers tt as well as ss and ff:
 That run also found a fault of the build: the ECO's equivalence check ran a sub-make with the
 patched RTL, which wrote the patched RTL's content stamp into the base's stamp folder, so that the
 next ``make`` would have redone the whole base. The ECO's checks now keep their stamps under
-``build/eco``.
+``build/eco``. The ECO's own stages compared the dates of committed files, so a fresh checkout
+with the build folder restored redid them; they now depend on content stamps too, and ``make -n gds
+eco_gds eco_extract`` on a fresh clone of the landed commit with the r10 build folder finds nothing
+to do.
 
 ECO revision
 ------------
