@@ -169,12 +169,44 @@ groups came out over the limit anyway (0.57 and 0.60 ns at the top), and the lat
 register at the far corner is about 4.4 mm away along the wires, and with clkinv_16 as the
 strongest clock cell every node level that both spans distance and fans out costs about 0.45 ns
 at ss within the 0.5 ns slew limit; the binary node levels above the leaves carry the distance at
-about half the rate of the trunk's repeaters. A structure of repeated spines from the hub to sixteen regional hubs, estimated from the
-same Liberty figures and the routed path of r10 (the trunk's last repeater at 1.26 ns at ss in
-place of the hub, two local fan-out stages of about 0.3 ns to the spine starters, up to three spine stages of about 0.3 ns to
-the far regions, then a regional driver, a node level and a leaf at about 0.5, 0.45 and 0.47 ns),
-comes to about 4.2 ns: the fan-out at the centre and the spine starters add the levels that the
-faster spines save. It was not built, as it would not reach 3.5 ns either.
+about half the rate of the trunk's repeaters.
+
+Clock tree, spines in place of the upper node levels, built in a copy of the tree script and judged
+at the tree stage: the node levels stop at the level of eight drivers, a hub inverter stands at the
+centre of their box, and each of the eight gets a spine of two clkinv_16, a starter beside the hub
+and a repeater part of the way, so that the hub drives only short wires and each spine carries one
+load. The trunk then has three repeaters to the hub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (tree stage, ss, estimated wires)
+     - latest leaf
+     - spread after balancing
+   * - committed tree, six binary node levels
+     - 4.49 ns
+     - 0.31 ns
+   * - spines to the 23 drivers of the second level
+     - 4.30 ns
+     - 0.38 ns
+   * - spines to the 4 drivers of the fourth level
+     - 4.08 ns
+     - 0.31 ns
+   * - spines to the 8 drivers of the third level, starter a fifth of the way
+     - 4.10 ns
+     - 0.31 ns
+   * - the same, starter beside the hub, repeater at 45% of the way
+     - 3.92 ns
+     - 0.31 ns (1.70 ns at ff)
+
+The best of these took 0.57 ns off the latest leaf at the tree stage, still 0.4 ns over 3.5 ns
+before routing. Its global route overflowed 5,455 gcell edges against the ceiling of 4,500
+(4,021 with the committed tree), with the increase over the south-east bank (1,601 against 918)
+and in the gap between the two southern banks (1,444 against 992): the spines run straight from
+the hub and their repeaters land in the most crowded part of the die. It was not routed further
+and is not committed. Spines that follow the channels, as the trunk does, are the next attempt;
+they would change the nets that the clock-tree stage's repair creates, which the ECO script names,
+so the ECO would have to be mapped again on that base.
 
 Slew limit per kind of net: the 0.5 ns limit comes from the SRAM view's inputs, and a limit of the
 cell library's own (1.5 ns at ss) on the other nets was examined. The constraints cannot express
