@@ -243,7 +243,9 @@ gives what the layout did about each and the run that shows it.
        input slew taken from the level above, the ten levels come to about 5.1 ns at ss.
      - high
      - Four node levels of fanout 4 to 6 at 0.25 to 0.35 pF, about 3.4 ns at ss before wire RC.
-     - open: the target is missed (clock report of run r09)
+     - open: the target is missed (4.64 ns, clock report of runs r09 and r10); spines from a hub to
+       the third node level reached 3.92 ns at the tree stage and overflowed global routing (run
+       r10)
    * - 32
      - The level budget takes 0.22 ns of input slew at every level. Below the root the input slew is
        0.47 to 0.50 ns, where a clkinv_16 at 0.45 pF takes 0.58 ns and a gate copy 0.55 ns.
