@@ -200,13 +200,16 @@ load. The trunk then has three repeaters to the hub.
      - 0.31 ns (1.70 ns at ff)
 
 The best of these took 0.57 ns off the latest leaf at the tree stage, still 0.4 ns over 3.5 ns
-before routing. Its global route overflowed 5,455 gcell edges against the ceiling of 4,500
-(4,021 with the committed tree), with the increase over the south-east bank (1,601 against 918)
-and in the gap between the two southern banks (1,444 against 992): the spines run straight from
-the hub and their repeaters land in the most crowded part of the die. It was not routed further
-and is not committed. Spines that follow the channels, as the trunk does, are the next attempt;
-they would change the nets that the clock-tree stage's repair creates, which the ECO script names,
-so the ECO would have to be mapped again on that base.
+before routing. Its global route overflowed 5,455 gcell edges against the ceiling of 4,500 (4,021
+with the committed tree), with the increase over the south-east bank (1,601 against 918) and in the
+gap between the two southern banks (1,444 against 992): the spines run straight from the hub and
+their repeaters land in the most crowded part of the die. With the hub at the committed tree's hub
+spot (1864, 889) um the latest leaf read 4.13 ns and the overflow 4,710, still over the ceiling,
+with 1,450 over the south-east bank; without the clock rule on the spines the overflow rose to 6,465
+and 6,446 for the two hub spots. None was routed further, and the spines are not committed. Spines
+that follow the channels, as the trunk does, are the next attempt; they would change the nets that
+the clock-tree stage's repair creates, which the ECO script names, so the ECO would have to be
+mapped again on that base.
 
 Slew limit per kind of net: the 0.5 ns limit comes from the SRAM view's inputs, and a limit of the
 cell library's own (1.5 ns at ss) on the other nets was examined. The constraints cannot express
