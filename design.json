@@ -36,6 +36,7 @@
     "rtl/tmu_status_cdc.v",
     "rtl/tmu_sync.v",
     "rtl/tmu_template_bank.v",
+    "rtl/tmu_template_port.v",
     "rtl/tmu_window_select.v",
     "rtl/tmu_window_streams.v",
     "rtl/pilcomayo_tmu.v"

@@ -36,6 +36,7 @@
     "build/eco/rtl/tmu_status_cdc.v",
     "build/eco/rtl/tmu_sync.v",
     "build/eco/rtl/tmu_template_bank.v",
+    "build/eco/rtl/tmu_template_port.v",
     "build/eco/rtl/tmu_window_select.v",
     "build/eco/rtl/tmu_window_streams.v",
     "build/eco/rtl/pilcomayo_tmu.v"

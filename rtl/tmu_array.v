@@ -88,6 +88,7 @@ module tmu_array #(
     wire       half_done;
     wire [3:0] gate_enable;
     wire [1:0] acc_rbank;
+    wire       read_load;
     wire [3:0] access_read;
 
     tmu_array_control u_control (
@@ -128,7 +129,37 @@ module tmu_array #(
         .gate_enable        (gate_enable),
         .acc_rvalid         (acc_rvalid),
         .acc_rbank          (acc_rbank),
+        .read_load          (read_load),
         .busy               (busy)
+    );
+
+    // shared template write port
+    wire [3:0]  template_select;
+    wire        template_write;
+    wire        template_learn;
+    wire [35:0] template_addr;
+    wire [15:0] template_mask;
+    wire [31:0] template_wdata;
+
+    tmu_template_port u_template_port (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .learn_we        (learn_we),
+        .learn_addr      (learn_addr),
+        .learn_wdata     (learn_wdata),
+        .learn_mask      (learn_mask),
+        .acc_req         (acc_req),
+        .acc_write       (acc_write),
+        .acc_bank        (acc_bank),
+        .acc_addr        (acc_addr),
+        .acc_wdata       (acc_wdata),
+        .acc_mask        (acc_mask),
+        .template_select (template_select),
+        .template_write  (template_write),
+        .template_learn  (template_learn),
+        .template_addr   (template_addr),
+        .template_mask   (template_mask),
+        .template_wdata  (template_wdata)
     );
 
     // template banks
@@ -145,104 +176,92 @@ module tmu_array #(
         .BANK (0),
         .FULL (FULL)
     ) u_tb0 (
-        .clk          (clk),
-        .rst_sync_n   (rst_sync_n),
-        .lanes_enable (lanes_enable),
-        .recipe_row   (recipe_row),
-        .full_step    (full_step),
-        .full_live    (full_live[0]),
-        .half_step    (half_step),
-        .half_live    (half_live),
-        .learn_we     (learn_we[0]),
-        .learn_addr   (learn_addr[8:0]),
-        .learn_wdata  (learn_wdata[31:0]),
-        .learn_mask   (learn_mask[3:0]),
-        .acc_select   (acc_req & (acc_bank == 2'd0)),
-        .acc_write    (acc_write),
-        .acc_addr     (acc_addr),
-        .acc_wdata    (acc_wdata),
-        .acc_mask     (acc_mask),
-        .acc_read     (access_read[0]),
-        .word_a       (word_a0),
-        .word_port0   (word_port0_0)
+        .clk             (clk),
+        .rst_sync_n      (rst_sync_n),
+        .lanes_enable    (lanes_enable),
+        .recipe_row      (recipe_row),
+        .full_step       (full_step),
+        .full_live       (full_live[0]),
+        .half_step       (half_step),
+        .half_live       (half_live),
+        .template_select (template_select[0]),
+        .template_write  (template_write),
+        .template_learn  (template_learn),
+        .template_addr   (template_addr[8:0]),
+        .template_mask   (template_mask[3:0]),
+        .template_wdata  (template_wdata),
+        .acc_read        (access_read[0]),
+        .word_a          (word_a0),
+        .word_port0      (word_port0_0)
     );
 
     tmu_template_bank #(
         .BANK (1),
         .FULL (FULL)
     ) u_tb1 (
-        .clk          (clk),
-        .rst_sync_n   (rst_sync_n),
-        .lanes_enable (lanes_enable),
-        .recipe_row   (recipe_row),
-        .full_step    (full_step),
-        .full_live    (full_live[1]),
-        .half_step    (half_step),
-        .half_live    (half_live),
-        .learn_we     (learn_we[1]),
-        .learn_addr   (learn_addr[17:9]),
-        .learn_wdata  (learn_wdata[63:32]),
-        .learn_mask   (learn_mask[7:4]),
-        .acc_select   (acc_req & (acc_bank == 2'd1)),
-        .acc_write    (acc_write),
-        .acc_addr     (acc_addr),
-        .acc_wdata    (acc_wdata),
-        .acc_mask     (acc_mask),
-        .acc_read     (access_read[1]),
-        .word_a       (word_a1),
-        .word_port0   (word_port0_1)
+        .clk             (clk),
+        .rst_sync_n      (rst_sync_n),
+        .lanes_enable    (lanes_enable),
+        .recipe_row      (recipe_row),
+        .full_step       (full_step),
+        .full_live       (full_live[1]),
+        .half_step       (half_step),
+        .half_live       (half_live),
+        .template_select (template_select[1]),
+        .template_write  (template_write),
+        .template_learn  (template_learn),
+        .template_addr   (template_addr[17:9]),
+        .template_mask   (template_mask[7:4]),
+        .template_wdata  (template_wdata),
+        .acc_read        (access_read[1]),
+        .word_a          (word_a1),
+        .word_port0      (word_port0_1)
     );
 
     tmu_template_bank #(
         .BANK (2),
         .FULL (FULL)
     ) u_tb2 (
-        .clk          (clk),
-        .rst_sync_n   (rst_sync_n),
-        .lanes_enable (lanes_enable),
-        .recipe_row   (recipe_row),
-        .full_step    (full_step),
-        .full_live    (full_live[2]),
-        .half_step    (half_step),
-        .half_live    (half_live),
-        .learn_we     (learn_we[2]),
-        .learn_addr   (learn_addr[26:18]),
-        .learn_wdata  (learn_wdata[95:64]),
-        .learn_mask   (learn_mask[11:8]),
-        .acc_select   (acc_req & (acc_bank == 2'd2)),
-        .acc_write    (acc_write),
-        .acc_addr     (acc_addr),
-        .acc_wdata    (acc_wdata),
-        .acc_mask     (acc_mask),
-        .acc_read     (access_read[2]),
-        .word_a       (word_a2),
-        .word_port0   (word_port0_2)
+        .clk             (clk),
+        .rst_sync_n      (rst_sync_n),
+        .lanes_enable    (lanes_enable),
+        .recipe_row      (recipe_row),
+        .full_step       (full_step),
+        .full_live       (full_live[2]),
+        .half_step       (half_step),
+        .half_live       (half_live),
+        .template_select (template_select[2]),
+        .template_write  (template_write),
+        .template_learn  (template_learn),
+        .template_addr   (template_addr[26:18]),
+        .template_mask   (template_mask[11:8]),
+        .template_wdata  (template_wdata),
+        .acc_read        (access_read[2]),
+        .word_a          (word_a2),
+        .word_port0      (word_port0_2)
     );
 
     tmu_template_bank #(
         .BANK (3),
         .FULL (FULL)
     ) u_tb3 (
-        .clk          (clk),
-        .rst_sync_n   (rst_sync_n),
-        .lanes_enable (lanes_enable),
-        .recipe_row   (recipe_row),
-        .full_step    (full_step),
-        .full_live    (full_live[3]),
-        .half_step    (half_step),
-        .half_live    (half_live),
-        .learn_we     (learn_we[3]),
-        .learn_addr   (learn_addr[35:27]),
-        .learn_wdata  (learn_wdata[127:96]),
-        .learn_mask   (learn_mask[15:12]),
-        .acc_select   (acc_req & (acc_bank == 2'd3)),
-        .acc_write    (acc_write),
-        .acc_addr     (acc_addr),
-        .acc_wdata    (acc_wdata),
-        .acc_mask     (acc_mask),
-        .acc_read     (access_read[3]),
-        .word_a       (word_a3),
-        .word_port0   (word_port0_3)
+        .clk             (clk),
+        .rst_sync_n      (rst_sync_n),
+        .lanes_enable    (lanes_enable),
+        .recipe_row      (recipe_row),
+        .full_step       (full_step),
+        .full_live       (full_live[3]),
+        .half_step       (half_step),
+        .half_live       (half_live),
+        .template_select (template_select[3]),
+        .template_write  (template_write),
+        .template_learn  (template_learn),
+        .template_addr   (template_addr[35:27]),
+        .template_mask   (template_mask[15:12]),
+        .template_wdata  (template_wdata),
+        .acc_read        (access_read[3]),
+        .word_a          (word_a3),
+        .word_port0      (word_port0_3)
     );
 
     // lane clocks
@@ -516,10 +535,20 @@ module tmu_array #(
         .win_e64        (win_e64)
     );
 
-    // access read data, three clocks after the request
-    assign acc_rdata = (acc_rbank == 2'd0) ? word_h0
-                     : (acc_rbank == 2'd1) ? word_h1
-                     : (acc_rbank == 2'd2) ? word_h2
-                     : word_h3;
+    // read word register
+    // The bank choice is registered beside the banks, so that one word and not
+    // four crosses the south bank row to the access users.
+    reg [31:0] read_word_q;
+
+    always @(posedge clk) begin
+        if (read_load) begin
+            read_word_q <= (acc_rbank == 2'd0) ? word_h0
+                         : (acc_rbank == 2'd1) ? word_h1
+                         : (acc_rbank == 2'd2) ? word_h2
+                         : word_h3;
+        end
+    end
+
+    assign acc_rdata = read_word_q;
 
 endmodule

@@ -36,6 +36,7 @@ module tmu_array_control (
     output wire [3:0] gate_enable,
     output wire       acc_rvalid,
     output wire [1:0] acc_rbank,
+    output wire       read_load,
     output wire       busy
 );
 
@@ -217,20 +218,23 @@ module tmu_array_control (
         end
     endgenerate
 
-    // access reads through port 0
+    // access reads through port 0, then the read word register
     reg [3:0] access_stage1;
     reg [3:0] access_stage2;
     reg [3:0] access_stage3;
+    reg       access_stage4;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_stage1 <= 4'd0;
             access_stage2 <= 4'd0;
             access_stage3 <= 4'd0;
+            access_stage4 <= 1'b0;
         end else begin
             access_stage1 <= access_read;
             access_stage2 <= access_stage1;
             access_stage3 <= access_stage2;
+            access_stage4 <= |access_stage3;
         end
     end
 
@@ -245,7 +249,8 @@ module tmu_array_control (
     end
 
     assign load_h = load_h_q;
-    assign acc_rvalid = |access_stage3;
+    assign read_load = |access_stage3;
+    assign acc_rvalid = access_stage4;
     assign acc_rbank = {access_stage3[3] | access_stage3[2], access_stage3[3] | access_stage3[1]};
 
     // lane clock gates

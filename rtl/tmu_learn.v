@@ -283,7 +283,7 @@ module tmu_learn (
 
     // post-processing
     // One slot at a time on a fixed beat: a word is read on every even count
-    // and written back on the odd count five clocks later, so reads and
+    // and written back on the odd count seven clocks later, so reads and
     // writes never meet on the port. The loader cannot start meanwhile
     // because it waits for learn_busy, so the beat only has to wait for a
     // free port before a slot begins.
@@ -295,7 +295,7 @@ module tmu_learn (
     reg [7:0]  count_q;
     reg [5:0]  write_index_q;
     reg [7:0]  mean_q;
-    reg [2:0]  read_pipe_q;
+    reg [4:0]  read_pipe_q;
     reg        raw_valid_q;
     reg [7:0]  raw0_q;
     reg [7:0]  raw1_q;
@@ -328,7 +328,7 @@ module tmu_learn (
                               (pslot_q < 4'd6) ? 9'd16 : (9'd24 + {4'd0, half_index[2:1], 3'd0});
     wire [1:0]  lane0 = two_bytes ? {pslot_q[0], 1'b0} : pslot_q[1:0];
     wire [1:0]  lane1 = {pslot_q[0], 1'b1};
-    wire [7:0]  energy_count = two_bytes ? 8'd71 : 8'd135;
+    wire [7:0]  energy_count = two_bytes ? 8'd73 : 8'd137;
     wire [8:0]  energy_addr = 9'd448 + (recipe_q[2] ? 9'd28 : 9'd0) + {4'd0, pslot_q, 1'b0};
 
     // The loader owns the access port while loader_busy is high and around
@@ -395,14 +395,14 @@ module tmu_learn (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pipe_q <= 3'd0;
+            read_pipe_q <= 5'd0;
             raw_valid_q <= 1'b0;
             square_first_q <= 1'b0;
             square_second_q <= 1'b0;
             square_valid_q <= 1'b0;
         end else begin
-            read_pipe_q <= abort ? 3'd0 : {read_pipe_q[1:0], acc_req & ~acc_write};
-            raw_valid_q <= read_pipe_q[2] & ~abort;
+            read_pipe_q <= abort ? 5'd0 : {read_pipe_q[3:0], acc_req & ~acc_write};
+            raw_valid_q <= read_pipe_q[4] & ~abort;
             square_first_q <= raw_valid_q & ~abort;
             square_second_q <= square_first_q & two_bytes & ~abort;
             square_valid_q <= square_first_q | square_second_q;
@@ -410,7 +410,7 @@ module tmu_learn (
     end
 
     always @(posedge clk) begin
-        if (read_pipe_q[2]) begin
+        if (read_pipe_q[4]) begin
             raw0_q <= acc_rdata[8*lane0 +: 8];
             raw1_q <= acc_rdata[8*lane1 +: 8];
         end

@@ -10,15 +10,12 @@ module tmu_template_bank #(
     input  wire        full_live,
     input  wire [5:0]  half_step,
     input  wire        half_live,
-    input  wire        learn_we,
-    input  wire [8:0]  learn_addr,
-    input  wire [31:0] learn_wdata,
-    input  wire [3:0]  learn_mask,
-    input  wire        acc_select,
-    input  wire        acc_write,
-    input  wire [8:0]  acc_addr,
-    input  wire [31:0] acc_wdata,
-    input  wire [3:0]  acc_mask,
+    input  wire        template_select,
+    input  wire        template_write,
+    input  wire        template_learn,
+    input  wire [8:0]  template_addr,
+    input  wire [3:0]  template_mask,
+    input  wire [31:0] template_wdata,
     output wire        acc_read,
     output wire [31:0] word_a,
     output wire [31:0] word_port0
@@ -55,23 +52,25 @@ module tmu_template_bank #(
     assign read_enable = full_step[0] ? half_live : b_enable;
 
     // port 0 owner
-    // The sequencer owns port 0 while the lanes run. Otherwise a learn write
-    // comes first and an access in the same clock is not served.
+    // The sequencer owns port 0 while the lanes run, the shared template port
+    // otherwise. A learn write carries this bank's byte in byte lane BANK.
+    // An access arrives here two clocks after its user saw the mode, but
+    // lanes_enable rises only after the energy load of several hundred clocks
+    // that follows every change to inspect and waits for its own reads, so an
+    // issued access is never dropped.
     wire        p0_enable;
     wire        p0_write;
     wire [3:0]  p0_mask;
     wire [8:0]  p0_addr;
     wire [31:0] p0_wdata;
-    wire        access_taken;
 
-    assign access_taken = ~lanes_enable & ~learn_we & acc_select;
-    assign acc_read = access_taken & ~acc_write;
+    assign acc_read = ~lanes_enable & template_select & ~template_write;
 
-    assign p0_enable = lanes_enable ? read_enable : (learn_we | acc_select);
-    assign p0_write = ~lanes_enable & (learn_we | acc_write);
-    assign p0_mask = learn_we ? learn_mask : acc_mask;
-    assign p0_addr = lanes_enable ? read_addr : (learn_we ? learn_addr : acc_addr);
-    assign p0_wdata = learn_we ? learn_wdata : acc_wdata;
+    assign p0_enable = lanes_enable ? read_enable : template_select;
+    assign p0_write = ~lanes_enable & template_write;
+    assign p0_mask = template_mask;
+    assign p0_addr = lanes_enable ? read_addr : template_addr;
+    assign p0_wdata = template_learn ? {4{template_wdata[8*BANK +: 8]}} : template_wdata;
 
     tmu_sram u_sram (
         .clk        (clk),
