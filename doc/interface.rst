@@ -480,7 +480,9 @@ standard two-cycle response.
 
 Every transfer has wait states (``ahb_hreadyout`` low in its data phase). Registers that live in the pixel
 domain (LEARN_DONE, FLAGGED, the counters and the template memory) are served through a second four-phase
-handshake, the access handshake, and take several clocks of both domains. ``ahb_hrdata`` is 0 on writes.
+handshake, the access handshake, and take several clocks of both domains. Once the pixel side has taken a
+request, it answers a template read six ``pix_clk`` cycles later, a template write one cycle later and
+every other request in the same cycle. ``ahb_hrdata`` is 0 on writes.
 ``ahb_hreadyout`` is low while ``fab_rst_n`` is asserted and during the read-back that follows it.
 
 Register map
@@ -1057,6 +1059,16 @@ Requests that meet
        idle, so the two never meet. Idle is taken only after a learn whose slots are all captured has
        written its templates and energies. After a CTRL write of idle, template accesses get ERROR until
        STATUS.MODE reads 0.
+   * - AHB template write, then AHB template read of the same word
+     - The read returns the written word. The pixel side serves one access at a time, and every access
+       reaches the bank in the order in which it was served.
+   * - learn post-processing read and write-back of one template word
+     - The raw byte is read first and its new value is written seven ``pix_clk`` cycles later. The reads
+       and writes of post-processing use alternate cycles, so none of them waits or is lost.
+   * - energy load against learn post-processing
+     - They never meet. The drain waits for post-processing, so the energy load of the next inspect
+       frame reads the energy words that the learn has written. Post-processing of a slot starts only
+       while no energy load is running.
    * - setting write against a pending take
      - The write is held with wait states until the handshake in progress has completed. It then lands in
        the shadow and the whole set is sent again. The pixel side takes each set whole, never part of two.

@@ -216,6 +216,52 @@ be meaningful. The hardware uses what is stored, and only the bits named above.
 Template memory is read and written over AHB only while the active mode is idle. Any other access
 gets an ERROR response.
 
+Port 0 of a bank belongs to the template read sequencer while the lanes run and to the shared
+template port otherwise. The template port takes one request a clock: either the learn unit's
+capture writes, one per bank with its own word and byte mask, or one access from the bus that the
+energy loader, learn post-processing and the AHB template access share. A capture write comes first,
+and an access in the same clock is not served. The port registers its choice on the south-east side
+and sends it to all four banks on one bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - field
+     - nets
+     - capture write
+     - access
+   * - select
+     - 4
+     - the banks written
+     - the bank addressed
+   * - write
+     - 1
+     - 1
+     - write or read
+   * - learn
+     - 1
+     - 1
+     - 0
+   * - address
+     - 4 x 9
+     - each bank's own word
+     - the word, in every field
+   * - mask
+     - 4 x 4
+     - each bank's byte lanes
+     - the byte mask, in every field
+   * - data
+     - 32
+     - byte b for bank b, written to every lane of its mask
+     - the whole word
+
+The bus has 90 nets. The two write buses that it replaces had 137 distinct nets (learn data 32,
+learn addresses 36, learn masks 16, learn enables 4, and 49 of the access bus). A read returns its
+word five clocks after the request leaves its user: the template port, the bank's pin registers,
+the macro, the word H register of the bank's lanes and the read word register after the 4:1 bank
+choice take one clock each. Requests reach the macros in the order in which they were made.
+
 Arithmetic
 ----------
 
@@ -547,7 +593,7 @@ When every armed slot has been captured, each slot is finished:
 
 Et (the sum of t\ :sup:`2`) and St (the sum of t) are computed from the new bytes and written to
 the slot's energy words. Then ``LEARN_DONE`` takes the armed slots and the learn-done interrupt
-event is raised. The post-processing of all 14 slots takes 1,293 pixel clocks, so a drain
+event is raised. The post-processing of all 14 slots takes 1,321 pixel clocks, so a drain
 that waits for it still ends well before row 7 of the next frame.
 
 A write to ``LEARN_ARM`` starts a new learn and clears ``LEARN_DONE``. Leaving learn mode before
@@ -643,17 +689,19 @@ standard-cell area is 46% of the core less the macros and their 10 um halos. The
      - the template banks in ring order, TB0 north-west, TB1 north-east, TB2 south-east and TB3
        south-west. TB0 and TB1 are R0, TB2 and TB3 are MX, so every port 0 faces the middle channel.
        Lanes 0..3 of TB0 and TB1 sit in the north channel (about 60 um), lanes 4 and 5 of all banks,
-       the template write bus and the half-scale stream in the middle channel (170 um, because lanes
+       the shared template bus and the half-scale stream in the middle channel (170 um, because lanes
        4..7 of four banks need about 100,000 um2 of rows), the half-scale lanes 6 and 7 over the gap
-       between the south banks, and lanes 0..3 of TB2 and TB3 below them.
+       between the south banks, and lanes 0..3 of TB2 and TB3 below them. The read word register,
+       which holds the bank choice of the port-0 words for the access users, is placed beside the
+       banks.
    * - south-east
      - normalizer, reporter (defect pins on the east edge), learn unit, AHB slave, registers and
-       crossings (AHB pins on the south edge)
+       crossings (AHB pins on the south edge), and the register of the shared template port
 
 Macros stand at least 20 um apart so that their pins can escape. The gap between the two west
 columns carries only the line buffers' side pins and is 21 um; the two gaps beside the banks are
 68 um, because about 400 nets cross the south bank row there. Only the four full-scale streams,
-the half-scale stream and the template write bus cross between the halves, all registered. Spare
+the half-scale stream and the shared template bus cross between the halves, all registered. Spare
 cells for the ECO sit beside ``tmu_window_select``.
 
 The pixel clock enters at the south-west corner, where a strip of rows under the lower west macros
@@ -797,7 +845,7 @@ wide bins into 512 pixels, so the half-scale buffer is exactly full with eight r
 Design decisions
 ----------------
 
-Five decisions set the design apart from the first arrangement considered for it. Each is given with its reason.
+Six decisions set the design apart from the first arrangement considered for it. Each is given with its reason.
 
 1. The array runs on an elastic array time, with one line of run-ahead, instead of fixed slots
    counted from each line's first pixel. With fixed slots the ECO revision's worst window (full
@@ -815,3 +863,12 @@ Five decisions set the design apart from the first arrangement considered for it
    writes never meet at a bank port.
 5. ``tmu_sram`` registers every macro input, so that SRAM pins change only at clock edges whatever
    the reset does.
+6. The access users get one registered word after the bank choice, and the learn capture writes and
+   the accesses share one registered template port, in place of four port-0 words and two write
+   buses that each crossed the south bank row. On the global routes of run r08, 612 nets crossed
+   that row east of the line buffers against about 500 tracks, which left no room for slew repair
+   buffers. By the counts of that run the two registers bring the crossing down to about 450 nets
+   (32 read word nets in place of 136, and the 90-net template bus in place of 152 write bus and
+   bank register nets), an estimate until the layout is routed again. Access reads take two clocks
+   more and learn post-processing 28 clocks more, which neither the pixel path nor the sustained
+   rate sees.
