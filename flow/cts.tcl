@@ -22,10 +22,10 @@ file mkdir [file join $build_dir reports]
 # pixel-clock distribution
 # The tree is built here rather than by the tree builder, which balanced every
 # branch to the deepest and gave 16 levels of buffers (7.25 ns at ss after
-# routing). Every register and SRAM clock pin sits at the same depth: a root
-# beside the pin, trunk repeaters to the hub, inverting node levels that split
-# the drivers below them by halves of their bounding boxes, and leaf drivers,
-# which are clkbuf_16 for free registers and copies of the clock gate for
+# routing). From the pin, express spines of repeaters follow the channels to
+# each channel's entry, and ribs along the channels carry the clock to
+# drivers that each serve a stretch of taps. Below the taps come the leaf
+# drivers, clkbuf_16 for free registers and copies of the clock gate for
 # gated ones. A clkinv_16 drives a long wire in about 60% of the time of a
 # clkbuf_16. Groups are cut by their load on the wire values fitted to
 # extraction, and within a level each driver is sized by its own load, so
@@ -34,13 +34,13 @@ set clock_port pix_clk
 set buffer_master sky130_fd_sc_hd__clkbuf_16
 set gate_pattern sky130_fd_sc_hd__sdlclkp_*
 # loads in pF: a clkbuf_16 reaches 150 ps of slew at tt near 0.10 pF and a
-# sdlclkp_4 near 0.035 pF, less the slope of the wire behind them; a
-# clkinv_16 reaches the design's 0.5 ns slew at ss near 0.5 pF
+# sdlclkp_4 near 0.035 pF, less the slope of the wire behind them. A
+# clkinv_16 reaches the design's 0.5 ns slew at ss near 0.5 pF, and taps are
+# held to 0.3 pF, where one takes about 0.34 ns in place of 0.45.
 set leaf_load_limit 0.080
 set gate_load_limit 0.035
-set node_load_limit 0.450
+set node_load_limit 0.300
 set wire_capacitance [expr {[lindex $::fitted_clock_rc 1] * 1.1}]
-set trunk_spacing 1100.0
 
 # sizes of each kind with their delay at ss against load, fitted to the
 # Liberty tables at 0.22 ns input slew for the largest size: intercept in ns,
@@ -320,12 +320,11 @@ foreach entry $gate_groups {
 puts [format "cts: %d leaf drivers, %d buffers and %d gates with their copies, each about %.3f ns at ss" \
     [llength $leaf_cells] [llength $free_groups] [llength $gate_groups] $leaf_target]
 
-# inverting node levels up to a single node, the hub
+# taps: inverters over groups of leaf drivers
+set local_levels 1
 set levels {}
 set points [input_points $leaf_cells]
-set level 0
-while {[llength $points] > 1} {
-    incr level
+for {set level 1} {$level <= $local_levels} {incr level} {
     set groups [split_groups $points $node_load_limit 2]
     set loads [lmap group $groups {lindex [group_load $group] 0}]
     set target [level_target [lrepeat [llength $groups] inverter] $loads]
@@ -334,81 +333,386 @@ while {[llength $points] > 1} {
     puts [format "cts: node level %d of %d drivers, each about %.3f ns at ss" $level [llength $cells] $target]
     set points [input_points $cells]
 }
-set hub_input [lindex $points 0 3]
-set hub [$hub_input getInst]
+set taps [lindex $levels end]
 
-# trunk: root beside the pin, repeaters along the path to the hub
-# The root's wire climbs the west edge into the lower west channel, where the
-# first repeater stands; the trunk runs east along that channel to the gap
-# beside the template banks and along the gap to the hub. The gap below the
-# channel is the die's most crowded spot and takes no trunk.
+# channels, from the macros
+# Binary node levels from a hub (runs r09 and r10) both spanned distance and
+# fanned out by two at every level, at about 0.45 ns each. Spines that follow
+# the channels give the farthest registers the fewest levels.
+proc box_um {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+lassign [box_um [find_macro *u_lbh0.u_macro]] lbh0_x0 lbh0_y0 lbh0_x1 lbh0_y1
+lassign [box_um [find_macro *u_lbh1.u_macro]] lbh1_x0 lbh1_y0 lbh1_x1 lbh1_y1
+lassign [box_um [find_macro *u_lbf2.u_macro]] lbf2_x0 lbf2_y0 lbf2_x1 lbf2_y1
+lassign [box_um [find_macro *u_lbf0.u_macro]] lbf0_x0 lbf0_y0 lbf0_x1 lbf0_y1
+lassign [box_um [find_macro *u_tb3.u_sram.u_macro]] tb3_x0 tb3_y0 tb3_x1 tb3_y1
+lassign [box_um [find_macro *u_tb0.u_sram.u_macro]] tb0_x0 tb0_y0 tb0_x1 tb0_y1
+lassign $core_box core_x0 core_y0 core_x1 core_y1
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set lower_west [[find_macro *u_lbh0.u_macro] getBBox]
-set row_above [[find_macro *u_lbf2.u_macro] getBBox]
-set strip_y [expr {([lindex $core_box 1] + [um [$lower_west yMin]] - $macro_halo) / 2}]
-set channel_y [um [expr {([$lower_west yMax] + [$row_above yMin]) / 2}]]
-set start_x [expr {[lindex $core_box 0] + 2 * $site_width}]
-lassign [$hub getLocation] hub_x hub_y
-set hub_x [um $hub_x]
-set hub_y [um $hub_y]
-set lower_east [[find_macro *u_lbh1.u_macro] getBBox]
-set bank_south [[find_macro *u_tb3.u_sram.u_macro] getBBox]
-set gap_x [um [expr {([$lower_east xMax] + [$bank_south xMin]) / 2}]]
-set corners [list [list $start_x $channel_y] [list $gap_x $channel_y] [list $gap_x $hub_y] [list $hub_x $hub_y]]
-set path_length 0.0
-set previous [lindex $corners 0]
-foreach corner [lrange $corners 1 end] {
-    set path_length [expr {$path_length + abs([lindex $corner 0] - [lindex $previous 0]) \
-        + abs([lindex $corner 1] - [lindex $previous 1])}]
-    set previous $corner
+
+set strip_y [expr {($core_y0 + $lbh0_y0 - $macro_halo) / 2}]
+set west_gap_x [expr {($lbh0_x1 + $lbh1_x0) / 2}]
+set half_gap_x [expr {($lbh1_x1 + $tb3_x0) / 2}]
+set lower_west_y [expr {($lbh0_y1 + $lbf2_y0) / 2}]
+set upper_west_y [expr {($lbf2_y1 + $lbf0_y0) / 2}]
+set south_east_y [expr {($core_y0 + $tb3_y0) / 2}]
+set middle_y [expr {($tb3_y1 + $tb0_y0) / 2}]
+set north_y [expr {($tb0_y1 + $core_y1) / 2}]
+set west_end [expr {$core_x0 + 20.0}]
+set east_end [expr {$core_x1 - 20.0}]
+
+# Express spines run from the pin along the strip under the lower west
+# macros, up the gap between the west columns to both west channels, and up
+# the gap between the halves to the south-east region and the middle and
+# north channels, and carry no taps. At each channel's entry, feeders run
+# along the channel (a rib) to rib drivers, each of which drives the taps of
+# its own stretch, so that a crowded channel is served in parallel rather
+# than by a chain of repeaters.
+set spine_points [dict create \
+    root [list $pin_x $strip_y] \
+    west_foot [list $west_gap_x $strip_y] \
+    lower_west [list $west_gap_x $lower_west_y] \
+    upper_west [list $west_gap_x $upper_west_y] \
+    half_foot [list $half_gap_x $strip_y] \
+    south_east [list $half_gap_x $south_east_y] \
+    middle [list $half_gap_x $middle_y] \
+    north [list $half_gap_x $north_y]]
+# far branches first: a later branch at a junction starts with a repeater
+set spine_edges {
+    root west_foot
+    west_foot half_foot
+    half_foot south_east
+    south_east middle
+    middle north
+    west_foot lower_west
+    lower_west upper_west
 }
-set steps [expr {max(1, int(ceil($path_length / $trunk_spacing)))}]
-set trunk_points [list [list $pin_x $strip_y]]
-for {set step 0} {$step < $steps} {incr step} {
-    set distance [expr {$path_length * $step / $steps}]
-    set previous [lindex $corners 0]
-    foreach corner [lrange $corners 1 end] {
-        set leg [expr {abs([lindex $corner 0] - [lindex $previous 0]) + abs([lindex $corner 1] - [lindex $previous 1])}]
-        if {$distance <= $leg + 1e-6} {
-            set share [expr {$leg > 0 ? $distance / $leg : 0.0}]
-            lappend trunk_points [list [expr {[lindex $previous 0] + $share * ([lindex $corner 0] - [lindex $previous 0])}] \
-                [expr {[lindex $previous 1] + $share * ([lindex $corner 1] - [lindex $previous 1])}]]
-            break
+set ribs [list \
+    lower_west_w lower_west [list $west_end $lower_west_y] \
+    lower_west_e lower_west [list [expr {$half_gap_x - 30.0}] $lower_west_y] \
+    upper_west_w upper_west [list $west_end $upper_west_y] \
+    upper_west_e upper_west [list [expr {$half_gap_x - 30.0}] $upper_west_y] \
+    south_east_e south_east [list $east_end $south_east_y] \
+    middle_e middle [list $east_end $middle_y] \
+    north_e north [list $east_end $north_y]]
+
+proc edge_length {from to} {
+    lassign [dict get $::spine_points $from] x0 y0
+    lassign [dict get $::spine_points $to] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+proc new_driver {master name x y} {
+    set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    place_driver $cell $x $y
+    return $cell
+}
+proc connect_loads {driver iterms} {
+    set net [odb::dbNet_create $::block "[$driver getName]_net"]
+    [$driver findITerm [output_pin $driver]] connect $net
+    foreach iterm $iterms {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
         }
-        set distance [expr {$distance - $leg}]
-        set previous $corner
+        $iterm connect $net
+    }
+    return $net
+}
+set repeater_master sky130_fd_sc_hd__clkinv_16
+set repeater_input [get_property [lindex [get_lib_pins */$repeater_master/A] 0] capacitance]
+set rib_limit 0.30
+set feeder_limit 0.35
+
+# each tap joins the nearest rib
+set rib_taps [dict create]
+foreach {rib entry end} $ribs {
+    dict set rib_taps $rib {}
+}
+foreach cell $taps {
+    lassign [pin_point [input_pin $cell]] x y capacitance iterm
+    set best ""
+    foreach {rib entry end} $ribs {
+        lassign [dict get $spine_points $entry] x0 y0
+        lassign $end x1 y1
+        set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+        set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+        set stub [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $stub < [lindex $best 0]} {
+            set best [list $stub $rib [expr {abs($px - $x0) + abs($py - $y0)}]]
+        }
+    }
+    lassign $best stub rib offset
+    dict lappend rib_taps $rib [list $offset [expr {$capacitance + $wire_capacitance * $stub}] $iterm $cell]
+}
+
+# rib drivers over stretches of taps, feeders from the entry to the drivers
+set rib_drivers {}
+set rib_groups [dict create]
+set rib_nets {}
+set ribbed_nets {}
+foreach {rib entry end} $ribs {
+    set members [lsort -real -index 0 [dict get $rib_taps $rib]]
+    if {[llength $members] == 0} {
+        continue
+    }
+    lassign [dict get $spine_points $entry] x0 y0
+    lassign $end x1 y1
+    set rib_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stretches {}
+    set stretch {}
+    foreach member $members {
+        set trial [concat $stretch [list $member]]
+        set span [expr {[lindex $trial end 0] - [lindex $trial 0 0]}]
+        set load [expr {$wire_capacitance * $span}]
+        foreach entry_member $trial {
+            set load [expr {$load + [lindex $entry_member 1]}]
+        }
+        if {[llength $stretch] > 0 && $load > $rib_limit} {
+            lappend stretches $stretch
+            set stretch [list $member]
+        } else {
+            set stretch $trial
+        }
+    }
+    lappend stretches $stretch
+    set drivers {}
+    foreach stretch $stretches {
+        set middle_offset [expr {([lindex $stretch 0 0] + [lindex $stretch end 0]) / 2.0}]
+        set share [expr {$rib_length > 0 ? $middle_offset / $rib_length : 0.0}]
+        set driver [new_driver $repeater_master "pix_clk_rib_[llength $rib_drivers]" \
+            [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        lappend rib_nets [connect_loads $driver [lmap member $stretch {lindex $member 2}]]
+        lappend rib_drivers $driver
+        lappend drivers [list $middle_offset $driver]
+    }
+    set group {}
+    set groups {}
+    foreach driver $drivers {
+        set trial [concat $group [list $driver]]
+        set load [expr {$wire_capacitance * [lindex $trial end 0] + $repeater_input * [llength $trial]}]
+        if {[llength $group] > 0 && $load > $feeder_limit} {
+            lappend groups $group
+            set group [list $driver]
+        } else {
+            set group $trial
+        }
+    }
+    lappend groups $group
+    dict set rib_groups $rib [list $entry $x0 $y0 $groups]
+    puts [format "cts: rib %s, %d taps, %d rib drivers, %d feeder groups, %.0f um" $rib [llength $members] \
+        [llength $stretches] [llength $groups] $rib_length]
+}
+
+# Every path from the pin has an even count of inverters. A rib takes its
+# drivers straight from the express spine (two inverting levels to the
+# register), through feeders (three) or through a head and feeders (four),
+# whichever has the right parity at the depth of its entry, the straight
+# way only where one feeder would do. The depths follow from the loads, so
+# the spine is planned again until the choices hold.
+proc feeder_load {group} {
+    return [expr {$::wire_capacitance * [lindex $group end 0] + $::repeater_input * [llength $group]}]
+}
+proc rib_loads {rib mode} {
+    lassign [dict get $::rib_groups $rib] entry x0 y0 groups
+    switch $mode {
+        direct { return [list [list $rib:direct [feeder_load [lindex $groups 0]]]] }
+        feeder {
+            set loads {}
+            set index 0
+            foreach group $groups {
+                lappend loads [list $rib:feeder:$index $::repeater_input]
+                incr index
+            }
+            return $loads
+        }
+        head { return [list [list $rib:head $::repeater_input]] }
     }
 }
-set path_length [expr {$path_length + $channel_y - $strip_y}]
-# an even count of inverters from pin to leaf: the root is a buffer where the
-# node levels and repeaters alone would invert
-set inverters [expr {[llength $levels] + [llength $trunk_points]}]
-set trunk_cells {}
-set trunk_nets [list $clock_net]
-set input_net $clock_net
+
+# repeaters along the express spines, walked from the pin: a segment ends
+# where its wire and loads reach the limit or the length, at the next spot
+# free of the macros and their halos
+set segment_limit 0.35
+set segment_length 1000.0
+set walk_step 10.0
+proc free_spot {x y} {
+    foreach box $::keep_outs {
+        if {[inside $x $y $box]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc new_segment {driver depth} {
+    set id [llength $::plan_segments]
+    lappend ::plan_segments [dict create driver $driver depth $depth load 0.0 wire 0.0 sinks {}]
+    return $id
+}
+proc segment_add {id key value} {
+    set segment [lindex $::plan_segments $id]
+    if {$key eq "sinks"} {
+        dict lappend segment sinks $value
+    } else {
+        dict set segment $key [expr {[dict get $segment $key] + $value}]
+    }
+    lset ::plan_segments $id $segment
+}
+proc segment_get {id key} {
+    return [dict get [lindex $::plan_segments $id] $key]
+}
+proc add_repeater {segment x y} {
+    set index [llength $::plan_repeaters]
+    lappend ::plan_repeaters [list $x $y]
+    segment_add $segment load $::repeater_input
+    segment_add $segment sinks repeater:$index
+    return [new_segment repeater:$index [expr {[segment_get $segment depth] + 1}]]
+}
+proc walk_edge {from to segment} {
+    lassign [dict get $::spine_points $from] x0 y0
+    lassign [dict get $::spine_points $to] x1 y1
+    set length [edge_length $from $to]
+    set offset 0.0
+    while {$offset < $length - 1e-6} {
+        set step [expr {min($::walk_step, $length - $offset)}]
+        set offset [expr {$offset + $step}]
+        segment_add $segment load [expr {$::wire_capacitance * $step}]
+        segment_add $segment wire $step
+        set share [expr {$offset / $length}]
+        set x [expr {$x0 + $share * ($x1 - $x0)}]
+        set y [expr {$y0 + $share * ($y1 - $y0)}]
+        if {$offset < $length - 1e-6 && [free_spot $x $y] && \
+            ([segment_get $segment load] + $::repeater_input >= $::segment_limit || [segment_get $segment wire] >= $::segment_length)} {
+            set segment [add_repeater $segment $x $y]
+        }
+    }
+    foreach {rib entry end} $::ribs {
+        if {$entry eq $to && [dict exists $::rib_groups $rib]} {
+            foreach load [rib_loads $rib [dict get $::rib_modes $rib]] {
+                lassign $load key capacitance
+                segment_add $segment load $capacitance
+                segment_add $segment sinks $key
+            }
+            dict set ::rib_depths $rib [segment_get $segment depth]
+        }
+    }
+    return $segment
+}
+proc walk {vertex segment} {
+    set first 1
+    foreach {from to} $::spine_edges {
+        if {$from ne $vertex} {
+            continue
+        }
+        set branch $segment
+        if {!$first} {
+            set branch [add_repeater $segment {*}[dict get $::spine_points $vertex]]
+        }
+        set first 0
+        walk $to [walk_edge $from $to $branch]
+    }
+}
+proc plan_spines {} {
+    set ::plan_segments {}
+    set ::plan_repeaters {}
+    set ::rib_depths [dict create]
+    walk root [new_segment root 0]
+}
+
+set rib_modes [dict create]
+dict for {rib entry} $rib_groups {
+    dict set rib_modes $rib feeder
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    plan_spines
+    set changed 0
+    dict for {rib depth} $rib_depths {
+        set groups [lindex [dict get $rib_groups $rib] 3]
+        set straight [expr {[llength $groups] == 1 && [feeder_load [lindex $groups 0]] <= $feeder_limit}]
+        if {(1 + $depth) % 2 == 0} {
+            set mode [expr {$straight ? "direct" : "head"}]
+        } else {
+            set mode feeder
+        }
+        if {$mode ne [dict get $rib_modes $rib]} {
+            dict set rib_modes $rib $mode
+            set changed 1
+        }
+    }
+    puts "cts: spine plan $pass: [llength $plan_repeaters] repeaters, ribs $rib_modes"
+    if {!$changed} {
+        break
+    }
+}
+if {$changed} {
+    fail "the spine plan did not settle: $rib_modes"
+}
+
+# cells of the plan
+set root [new_driver $repeater_master pix_clk_root $pin_x $strip_y]
+[$root findITerm A] connect $clock_net
+set repeaters {}
+foreach point $plan_repeaters {
+    lappend repeaters [new_driver $repeater_master "pix_clk_spine_[llength $repeaters]" {*}$point]
+}
+set feeders {}
+set heads {}
+set sink_pins [dict create]
+dict for {rib entry} $rib_groups {
+    lassign [dict get $rib_groups $rib] entry x0 y0 groups
+    set mode [dict get $rib_modes $rib]
+    if {$mode eq "direct"} {
+        dict set sink_pins $rib:direct [lmap driver [lindex $groups 0] {[lindex $driver 1] findITerm A}]
+        continue
+    }
+    set feeder_pins {}
+    set index 0
+    foreach group $groups {
+        set feeder [new_driver $repeater_master "pix_clk_feeder_[llength $feeders]" $x0 $y0]
+        lappend ribbed_nets [connect_loads $feeder [lmap driver $group {[lindex $driver 1] findITerm A}]]
+        lappend feeders [list $feeder $rib]
+        dict set sink_pins $rib:feeder:$index [list [$feeder findITerm A]]
+        lappend feeder_pins [$feeder findITerm A]
+        incr index
+    }
+    if {$mode eq "head"} {
+        set head [new_driver $repeater_master "pix_clk_head_[llength $heads]" $x0 $y0]
+        lappend ribbed_nets [connect_loads $head $feeder_pins]
+        lappend heads $head
+        dict set sink_pins $rib:head [list [$head findITerm A]]
+    }
+}
+set spine_nets [list $clock_net]
 set index 0
-foreach point $trunk_points {
-    set name [expr {$index == 0 ? "pix_clk_root" : "pix_clk_trunk_$index"}]
-    set master [expr {$index > 0 || $inverters % 2 == 0 ? "sky130_fd_sc_hd__clkinv_16" : $buffer_master}]
-    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
-    [$buffer findITerm A] connect $input_net
-    set input_net [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm [output_pin $buffer]] connect $input_net
-    place_driver $buffer {*}$point
-    lappend trunk_cells $buffer
-    lappend trunk_nets $input_net
+foreach segment $plan_segments {
+    set driver [dict get $segment driver]
+    set cell [expr {$driver eq "root" ? $root : [lindex $repeaters [lindex [split $driver :] 1]]}]
+    set pins {}
+    foreach sink [dict get $segment sinks] {
+        if {[string match repeater:* $sink]} {
+            lappend pins [[lindex $repeaters [lindex [split $sink :] 1]] findITerm A]
+        } else {
+            lappend pins {*}[dict get $sink_pins $sink]
+        }
+    }
+    lappend spine_nets [connect_loads $cell $pins]
+    puts [format "cts: segment %d %s depth %d, %.0f um, %.3f pF, %d loads" $index [$cell getName] \
+        [dict get $segment depth] [dict get $segment wire] [dict get $segment load] [llength $pins]]
     incr index
 }
-$hub_input connect $input_net
-puts [format "cts: trunk of %d buffers over %.0f um to the hub at %.1f %.1f, %d levels from pin to register" \
-    [llength $trunk_cells] $path_length $hub_x $hub_y [expr {[llength $trunk_cells] + [llength $levels] + 1}]]
+set spine_nets [concat $spine_nets $ribbed_nets]
+set ruled_nets $spine_nets
+set spine_nets [concat $spine_nets $rib_nets]
+set spine_cells [concat [list $root] $repeaters $heads [lmap entry $feeders {lindex $entry 0}] $rib_drivers]
+puts [format "cts: spines of %d repeaters, %d heads, %d feeders, %d rib drivers" \
+    [llength $repeaters] [llength $heads] [llength $feeders] [llength $rib_drivers]]
 connect_supplies
 
 # drivers held where they were put; legalizing moves them to the nearest site
 detailed_placement
-set clock_cells [concat $trunk_cells {*}$levels $leaf_cells]
-set clock_nets $trunk_nets
+set clock_cells [concat $spine_cells {*}$levels $leaf_cells]
+set clock_nets $spine_nets
 foreach cell [concat {*}$levels $leaf_cells] {
     lappend clock_nets [[$cell findITerm [output_pin $cell]] getNet]
 }
@@ -430,18 +734,11 @@ clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbu
     -max_skew 0.30 -apply_ndr none -clk_nets [[[$block findBTerm fab_clk] getNet] getName]
 set_propagated_clock [all_clocks]
 
-# clock routing rules: double width and spacing on the trunk and the top node
-# levels, which carry the long wires, and on the fabric tree above its leaves.
-# The nets into the registers keep the default rule, as they are many and short.
+# clock routing rules: double width and spacing on the spines and feeders,
+# which carry the long wires, and on the fabric tree above its leaves. The
+# nets from the rib drivers down keep the default rule, as they are many and
+# short.
 create_ndr -name clock_double -width *2 -spacing *2
-# Only the node levels whose groups span more than a channel's width take it.
-set ruled_levels 3
-set ruled_nets $trunk_nets
-foreach cells [lrange [lreverse $levels] 0 [expr {$ruled_levels - 1}]] {
-    foreach cell $cells {
-        lappend ruled_nets [[$cell findITerm [output_pin $cell]] getNet]
-    }
-}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [lsearch -exact $clock_nets $net] >= 0} {
         continue
@@ -493,7 +790,9 @@ proc level_arrivals {name cells corner} {
 
 proc report_levels {} {
     foreach corner {slow fast} {
-        level_arrivals trunk $::trunk_cells $corner
+        level_arrivals spine [concat [list $::root] $::repeaters $::heads] $corner
+        level_arrivals feeder [lmap entry $::feeders {lindex $entry 0}] $corner
+        level_arrivals rib $::rib_drivers $corner
         set level 0
         foreach cells [lreverse $::levels] {
             incr level
@@ -532,6 +831,13 @@ proc latest_leaf {cell} {
     return $latest
 }
 
+# the ribs before balancing: feeder and latest leaf at ss
+foreach entry $feeders {
+    lassign $entry feeder rib
+    puts [format "cts: rib %-13s feeder %-20s %s arrival %.3f ns, latest leaf %.3f ns" $rib [$feeder getName] \
+        [[$feeder getMaster] getName] [arrival $feeder] [latest_leaf $feeder]]
+}
+
 proc insert_delay {cell master} {
     set input [input_pin $cell]
     set parent [$input getNet]
@@ -550,10 +856,12 @@ proc insert_delay {cell master} {
     lappend ::clock_nets $net
 }
 
-set delay_gap 0.28
-foreach {name cells master} [list node [lindex $levels 0] sky130_fd_sc_hd__clkbuf_4 \
-    leaf $leaf_cells sky130_fd_sc_hd__clkbuf_2] {
-    foreach round {1 2} {
+# A step is about 0.35 ns at ss, so only gaps of 0.3 ns or more take one, and
+# the taps near the pin, about 1 ns early, take up to six rounds.
+set delay_gap 0.30
+foreach {name cells master rounds} [list node [lindex $levels 0] sky130_fd_sc_hd__clkbuf_8 6 \
+    leaf $leaf_cells sky130_fd_sc_hd__clkbuf_2 2] {
+    for {set round 1} {$round <= $rounds} {incr round} {
         set times [lmap cell $cells {latest_leaf $cell}]
         set latest [tcl::mathfunc::max {*}$times]
         set added 0

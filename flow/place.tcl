@@ -176,10 +176,12 @@ set north_west_bank [[find_macro *u_tb0.u_sram.u_macro] getBBox]
 # access hold the 364-bit learn-position buses between them. Left free, the learn
 # unit drifts toward the streams at the west end of the middle channel and drags
 # both buses through the gap beside the south-west bank. The fence keeps them in
-# the south-east corner below that bank, clear of the gap's mouth.
+# the south-east corner below that bank, clear of the gap's mouth. The shared
+# template port's register joins them, so that its one bus to the banks is
+# the only write path across the south bank row (run r08).
 set settings_offset 30.0
 set settings_height 300.0
-set members [fence_members {u_control.* u_settings_cdc.* u_learn.* u_pixel_access.*}]
+set members [fence_members {u_control.* u_settings_cdc.* u_learn.* u_pixel_access.* u_array.u_template_port.*}]
 set x1 [expr {[$south_west_bank xMin] + [to_dbu $settings_offset]}]
 set y1 [$core yMin]
 make_fence settings $members $x1 $y1 [expr {$x1 + [fence_width $members $settings_height]}] \
