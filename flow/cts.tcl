@@ -317,6 +317,28 @@ foreach entry $gate_groups {
     place_driver $cell $x $y
     lappend leaf_cells $cell
 }
+# A leaf whose group lies inside a macro's outline (an SRAM clock pin on the
+# far edge) stands at the macro's edge, so it is sized again for the wire from
+# where it stands.
+set resized_leaves 0
+foreach cell $leaf_cells {
+    set output [[$cell findITerm [output_pin $cell]] getNet]
+    lassign [$cell getLocation] x y
+    set points [list [list [um $x] [um $y] 0.0 ""]]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [pin_point $iterm]
+        }
+    }
+    set family [expr {[string match $gate_pattern [[$cell getMaster] getName]] ? "gate" : "buffer"}]
+    set master [sized_master $family [lindex [group_load [lrange $points 1 end]] 0] $leaf_target]
+    set placed [sized_master $family [lindex [group_load $points] 0] $leaf_target]
+    if {$placed ne $master && $placed ne [[$cell getMaster] getName]} {
+        $cell swapMaster [$db findMaster $placed]
+        incr resized_leaves
+    }
+}
+puts "cts: $resized_leaves leaf drivers sized again for the wire from their place"
 puts [format "cts: %d leaf drivers, %d buffers and %d gates with their copies, each about %.3f ns at ss" \
     [llength $leaf_cells] [llength $free_groups] [llength $gate_groups] $leaf_target]
 
@@ -595,6 +617,7 @@ proc walk_edge {from to segment} {
                 segment_add $segment sinks $key
             }
             dict set ::rib_depths $rib [segment_get $segment depth]
+            dict set ::rib_segments $rib $segment
         }
     }
     return $segment
@@ -617,6 +640,7 @@ proc plan_spines {} {
     set ::plan_segments {}
     set ::plan_repeaters {}
     set ::rib_depths [dict create]
+    set ::rib_segments [dict create]
     walk root [new_segment root 0]
 }
 
@@ -629,7 +653,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set changed 0
     dict for {rib depth} $rib_depths {
         set groups [lindex [dict get $rib_groups $rib] 3]
-        set straight [expr {[llength $groups] == 1 && [feeder_load [lindex $groups 0]] <= $feeder_limit}]
+        # straight only where the spine's segment keeps within its limit
+        set others [segment_get [dict get $rib_segments $rib] load]
+        foreach load [rib_loads $rib [dict get $rib_modes $rib]] {
+            set others [expr {$others - [lindex $load 1]}]
+        }
+        set straight [expr {[llength $groups] == 1 && [feeder_load [lindex $groups 0]] <= $feeder_limit \
+            && $others + [feeder_load [lindex $groups 0]] <= $segment_limit + 0.05}]
         if {(1 + $depth) % 2 == 0} {
             set mode [expr {$straight ? "direct" : "head"}]
         } else {
