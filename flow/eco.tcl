@@ -65,10 +65,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Setup and hold only: the slew and load repair on the extracted wires added
-# 2,470 buffers, and the router did not converge on them (run r06).
+# Slew and load first, then setup and hold, all on the extracted wires. The
+# detailed router takes a few nets round crowded places (2 to 3 mm of wire on
+# a bounding box of a few hundred microns), which only extraction shows. In
+# run r06 this repair did not converge, before the south bank row was
+# relieved.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -hold -hold_margin 0.0
 
 # Only new and resized cells move: the rest is locked while they are placed.

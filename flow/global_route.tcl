@@ -79,47 +79,56 @@ proc gap_regions {} {
     return $regions
 }
 
+# Overflow by gap and channel, from the router's congestion report: usage
+# over capacity, summed over the gcell edges of each region. This is the
+# router's own overflow on its real capacity.
 proc report_gap_overflow {report_file summary_file} {
     set regions [gap_regions]
     set overflow [dict create]
+    set edges [dict create]
     set total 0
+    set total_edges 0
+    # The router writes the report only where some gcell is congested; the
+    # caller deletes it before each route, so a missing file means none.
+    set text ""
     if {[file exists $report_file]} {
         set channel [open $report_file r]
         set text [read $channel]
         close $channel
-        foreach {match capacity usage x1 y1 x2 y2} [regexp -all -inline \
-            {capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-            set excess [expr {$usage - $capacity}]
-            if {$excess <= 0} {
-                continue
-            }
-            set x [to_dbu [expr {($x1 + $x2) / 2.0}]]
-            set y [to_dbu [expr {($y1 + $y2) / 2.0}]]
-            set name "elsewhere"
-            foreach region $regions {
-                lassign $region region_name rx1 ry1 rx2 ry2
-                if {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2} {
-                    set name $region_name
-                    break
-                }
-            }
-            dict incr overflow $name $excess
-            incr total $excess
+    }
+    foreach {match capacity usage x1 y1 x2 y2} [regexp -all -inline \
+        {capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set excess [expr {$usage - $capacity}]
+        if {$excess <= 0} {
+            continue
         }
+        set x [to_dbu [expr {($x1 + $x2) / 2.0}]]
+        set y [to_dbu [expr {($y1 + $y2) / 2.0}]]
+        set name "elsewhere"
+        foreach region $regions {
+            lassign $region region_name rx1 ry1 rx2 ry2
+            if {$x >= $rx1 && $x <= $rx2 && $y >= $ry1 && $y <= $ry2} {
+                set name $region_name
+                break
+            }
+        }
+        dict incr overflow $name $excess
+        dict incr edges $name
+        incr total $excess
+        incr total_edges
     }
     set channel [open $summary_file w]
     puts $channel "overflow (tracks over capacity, summed over gcell edges) by gap and channel"
-    foreach region $regions {
-        set name [lindex $region 0]
+    puts $channel [format "%8s %6s  %s" overflow edges region]
+    foreach name [concat [lmap region $regions {lindex $region 0}] elsewhere] {
         set value [expr {[dict exists $overflow $name] ? [dict get $overflow $name] : 0}]
-        puts $channel [format "%8d  %s" $value $name]
+        set count [expr {[dict exists $edges $name] ? [dict get $edges $name] : 0}]
+        puts $channel [format "%8d %6d  %s" $value $count $name]
     }
-    set value [expr {[dict exists $overflow elsewhere] ? [dict get $overflow elsewhere] : 0}]
-    puts $channel [format "%8d  %s" $value elsewhere]
-    puts $channel [format "%8d  total" $total]
+    puts $channel [format "%8d %6d  total" $total $total_edges]
     close $channel
-    puts "route: global-route overflow $total, by gap in $summary_file"
-    return $total
+    puts "route: global-route overflow $total on $total_edges gcell edges, by gap in $summary_file"
+    return [list $total $total_edges]
 }
 
 proc report_corners {label} {
@@ -132,22 +141,10 @@ proc report_corners {label} {
     }
 }
 
-# The detailed router left its last shorts at two macro corners where the
-# gaps meet the channels (run r09): the north-east corner of the east
-# half-scale buffer and the north-west corner of the south-east bank. The
-# global router takes less capacity there, so that it spreads the wires that
-# turn round them.
-set corner_adjustment 0.35
-set corner_box 40.0
-foreach {pattern corner} {*u_lbh1.u_macro north_east *u_tb2.u_sram.u_macro north_west} {
-    set box [[find_macro $pattern] getBBox]
-    set x [um [expr {$corner eq "north_east" ? [$box xMax] : [$box xMin]}]]
-    set y [um [$box yMax]]
-    foreach layer {met1 met2 met3 met4} {
-        set_global_routing_region_adjustment [list [expr {$x - $corner_box}] [expr {$y - $corner_box}] \
-            [expr {$x + $corner_box}] [expr {$y + $corner_box}]] -layer $layer -adjustment $corner_adjustment
-    }
-}
+# Run r09 lowered the global router's capacity at two macro corners, where
+# the detailed router had left shorts. With the fewer nets across the south
+# bank row the lowered capacity itself made all of the overflow there (833 of
+# 895), and the detailed router routes those corners clean without it.
 
 # global routing
 set congestion_file [file join $reports global_route_congestion.rpt]
@@ -155,54 +152,53 @@ file delete $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
 set overflow [report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]]
 
-# repair at both corners on the global routes, and the routes again
+# repair at both corners on the global routes, and the routes again: slew
+# and load first, then setup and hold
 set hold_margin 0.10
 proc repair_on_routes {} {
     estimate_parasitics -global_routing
     global_route -start_incremental
+    repair_design
     repair_timing -setup -hold -hold_margin $::hold_margin
     detailed_placement
+    file delete $::congestion_file
     global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_file
     return [report_gap_overflow $::congestion_file [file join $::reports global_route_overflow.rpt]]
 }
 estimate_parasitics -global_routing
 report_corners "global routes"
-repair_design
 set overflow [repair_on_routes]
 
-# antennas on the global routes; the SRAM inputs count through the LEF copy
+# antennas on the global routes; the SRAM inputs count through the LEF copy.
+# Every antenna repair is followed by the design's own repair, since its
+# repeaters sit on long nets (the worst slew of r10 was at one of them).
 set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -ratio_margin 30
+foreach round {1 2} {
+    repair_antennas $diode_master -ratio_margin 30
+    connect_supplies
+    # the nets that the antenna repair changed, routed before the design repair
+    global_route -start_incremental
+    file delete $congestion_file
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+    report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]
+    set overflow [repair_on_routes]
+    connect_supplies
+}
 check_placement -verbose -report_file_name [file join $reports global_route_check.rpt]
-connect_supplies
-
-# the repeaters of the antenna repair sit on long nets, some of them late
-set overflow [repair_on_routes]
-connect_supplies
-
-# the nets that this repair made or moved, held to the antenna rules too
-repair_antennas $diode_master -ratio_margin 30
-connect_supplies
 estimate_parasitics -global_routing
 report_corners "global routes after repair"
 
-# detailed routing starts only from a global route that it can finish, with
-# timing nearly met. The ceiling on overflow is not zero: the global router
-# counts wires on the upper layers that run off their tracks, at the least
-# pitch their rules allow, as over capacity, and a global route of this
-# floorplan with an overflow of 2,372 routed with no violation (run r06 of
-# the run record). The capacity taken at the two macro corners above counts
-# as overflow too: with it, 4,021 routed with no violation in one antenna
-# round (run r09). A larger overflow than the ceiling is a new floorplan
-# problem and stops the flow.
-set overflow_ceiling 4500
+# Detailed routing starts only from a global route that it can finish, with
+# timing nearly met: a handful of gcell edges over their real capacity at most.
+lassign $overflow overflow_tracks overflow_edges
+set overflow_edge_limit 10
 set setup_floor -0.10
 set hold_floor -0.02
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set problems {}
-if {$overflow > $overflow_ceiling} {
-    lappend problems "global routing leaves an overflow of $overflow, over the ceiling of $overflow_ceiling; see [file join $reports global_route_overflow.rpt]"
+if {$overflow_edges > $overflow_edge_limit} {
+    lappend problems "global routing leaves $overflow_tracks tracks of overflow on $overflow_edges gcell edges, over the limit of $overflow_edge_limit edges; see [file join $reports global_route_overflow.rpt]"
 }
 if {$worst_setup < $setup_floor * 1e-9 || $worst_hold < $hold_floor * 1e-9} {
     lappend problems [format "timing on the global routes is not near met: setup %.3f ns, hold %.3f ns" \
@@ -213,7 +209,7 @@ if {[llength $problems] > 0} {
     write_db [file join $build_dir global_route_unfit.odb]
     fail [join $problems "; "]
 }
-puts [format "global route: overflow %d (ceiling %d), setup %.3f ns, hold %.3f ns" \
-    $overflow $overflow_ceiling [expr {$worst_setup * 1e9}] [expr {$worst_hold * 1e9}]]
+puts [format "global route: overflow %d tracks on %d gcell edges (limit %d edges), setup %.3f ns, hold %.3f ns" \
+    $overflow_tracks $overflow_edges $overflow_edge_limit [expr {$worst_setup * 1e9}] [expr {$worst_hold * 1e9}]]
 save_stage global_route
 

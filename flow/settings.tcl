@@ -96,13 +96,11 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 # wire estimates
 # "lef" takes the technology LEF's values, "fitted" those fitted to an
 # extraction in layer_rc.tcl. The LEF's values read a routed clock tree some
-# 2 ns faster than extraction, so from the clock tree on the clocks take the
-# fitted values. The stages before it keep the LEF's for their ideal clocks:
-# placement with the fitted values overflowed by 3,648 at global route (run
-# r07). Signals keep the LEF's values: with the fitted ones the repairs before
-# routing added some 4,000 buffers and the global route overflowed by 7,350
-# (run r06), so the ECO stage mends what extraction finds.
-set signal_wire_estimate lef
+# 2 ns faster than extraction, and long signal nets far too fast, so every
+# stage repairs on the fitted values. Runs r06 to r08 could not: the repair
+# buffers overflowed the south bank row, which the template port and read
+# word register have since relieved.
+set signal_wire_estimate fitted
 set clock_wire_estimate fitted
 
 # routing layers
