@@ -290,7 +290,7 @@ proc next_scan_pin {net depth} {
         set master [[$iterm getInst] getMaster]
         if {$pin eq "SCD" || ($pin eq "D" && [is_lockup [$iterm getInst]])} {
             lappend found $iterm
-        } elseif {$depth < 8 && [regexp {__(buf|clkbuf)_} [$master getName]]} {
+        } elseif {$depth < 32 && [regexp {__(buf|clkbuf)_} [$master getName]]} {
             set output [[$iterm getInst] findITerm X]
             if {[$output getNet] ne "NULL"} {
                 set found [concat $found [next_scan_pin [$output getNet] [expr {$depth + 1}]]]
@@ -305,7 +305,7 @@ proc reaches_port {net port depth} {
             return 1
         }
     }
-    if {$depth >= 8} {
+    if {$depth >= 32} {
         return 0
     }
     foreach iterm [loads_of $net] {
