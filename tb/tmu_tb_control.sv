@@ -15,11 +15,12 @@
   logic [31:0] marked_band_pixels;
   bit marked = 1'b0;
 
-  // template writes that race a change of the active mode to idle
+  // template accesses that race a change of the active mode to or from idle
   logic [15:0] race_addr [$];
   logic [31:0] race_data [$];
   bit race_okay [$];
   bit race_opened = 1'b0;
+  bit race_closed = 1'b0;
 
   function automatic bit load_control(string path);
     int handle;
@@ -109,6 +110,7 @@
     int number;
     int other;
     int fields;
+    longint start_cycle;
     bit error;
     fields = $sscanf(text, "%s", command);
     case (command)
@@ -177,6 +179,57 @@
           note($sformatf("%s: %s", text, error ? "ERROR" : "OKAY"));
         end
       end
+      "race_write_closing": begin
+        // the same while the active mode leaves idle, so the memory is closed only once
+        if ($sscanf(text, "%s %h %h", command, addr, data) != 3) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          ahb_transfer(OWNER_CONTROL, 1'b1, addr[15:0], data, error, rdata);
+          if (!error && race_closed)
+            fail($sformatf("%s: OKAY after an earlier template write got ERROR", text));
+          race_closed = race_closed || error;
+          race_addr.push_back(addr[15:0]);
+          race_data.push_back(data);
+          race_okay.push_back(!error);
+          note($sformatf("%s: %s", text, error ? "ERROR" : "OKAY"));
+        end
+      end
+      "race_read": begin
+        // a template read while idle is being taken: ERROR, or OKAY with the word as it is
+        if ($sscanf(text, "%s %h %h %h", command, addr, data, mask) != 4) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          ahb_transfer(OWNER_CONTROL, 1'b0, addr[15:0], 32'h0, error, rdata);
+          if (error && race_opened)
+            fail($sformatf("%s: ERROR after an earlier template access got OKAY", text));
+          else if (!error && (rdata & mask) !== (data & mask))
+            fail($sformatf("%s: 0x%04h reads %08h, expected %08h under mask %08h", text, addr[15:0], rdata, data,
+                           mask));
+          race_opened = race_opened || !error;
+          note($sformatf("%s: %s", text, error ? "ERROR" : "OKAY"));
+        end
+      end
+      "read_first": begin
+        // read until the first OKAY, which must already hold the word
+        if ($sscanf(text, "%s %h %h %h %d", command, addr, data, mask, number) != 5) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          other = 0;
+          start_cycle = fab_cycle;
+          do begin
+            bus_read(OWNER_CONTROL, addr[15:0], rdata, error);
+            other++;
+          end while (error && fab_cycle - start_cycle <= number);
+          if (error)
+            fail($sformatf("%s: still ERROR after %0d fabric cycles", text, number));
+          else if ((rdata & mask) !== (data & mask))
+            fail($sformatf("%s: first OKAY (after %0d ERROR) reads %08h, expected %08h under mask %08h", text,
+                           other - 1, rdata, data, mask));
+          else
+            note($sformatf("%s: OKAY after %0d ERROR", text, other - 1));
+          race_opened = race_opened || !error;
+        end
+      end
       "race_check": begin
         // a write that got ERROR must have left the word as it was
         if ($sscanf(text, "%s %h %h", command, addr, data) != 3) begin
@@ -192,6 +245,7 @@
             bus_expect(OWNER_CONTROL, addr[15:0], race_okay[other] ? race_data[other] : data, 32'hffff_ffff,
                        race_okay[other] ? {text, " after OKAY"} : {text, " after ERROR"});
           race_opened = 1'b0;
+          race_closed = 1'b0;
         end
       end
       "poll": begin
