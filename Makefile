@@ -6,7 +6,7 @@ BUILD ?= build
 SIGNOFF ?= signoff
 
 RTL := $(sort $(wildcard rtl/*.v))
-CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets
+CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets template_access
 
 .PHONY: all cases cases-check bench coverage mutants early ci power_sources power_sources_check signoff signoff_checks clean
 

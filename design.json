@@ -87,6 +87,7 @@
       "+case=flat",
       "+case=ahb",
       "+case=gaps",
+      "+case=template_access",
       "+case=resets +test=pix_reset",
       "+case=resets +test=fab_reset",
       "+case=resets +test=min_resets +seed=1"
