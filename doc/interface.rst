@@ -408,12 +408,15 @@ on, and once every window of the previous frame has been judged (the drain), it 
 (mode, recipe, overlap, threshold, contrast, learn arm and learn positions). A set taken during the drain
 waits for the next SOF. So a whole frame is judged under one set. After a pixel reset no SOF is accepted
 until the set that the fabric side sends again has been taken. In an inspect frame the energy loader then reads the active recipe's energy words,
-which finishes before row 7 of the frame. STATUS shows the active mode, recipe and overlap.
+which finishes before row 7 of the frame. The drain also waits until the energy load and learn post-processing
+have finished, so the active mode never changes while either of them uses the template memory. STATUS shows
+the active mode, recipe and overlap.
 
 A taken set with mode idle acts without waiting for SOF. No new window is issued, windows started ahead of
-their row are cancelled, and once the array and the normalizer are empty the active mode becomes idle. An
-open inspect frame is then closed with bit 2 of its end-of-frame record set, an unfinished learn is
-abandoned, and beats are ignored up to the next SOF.
+their row are cancelled, and once the array and the normalizer are empty and no energy load or learn
+post-processing is running, the active mode becomes idle. An energy load ends at most 660 ``pix_clk`` cycles
+after the drain that starts it. An open inspect frame is then closed with bit 2 of its end-of-frame record
+set, an unfinished learn is abandoned, and beats are ignored up to the next SOF.
 
 Learn
 ~~~~~
@@ -1055,10 +1058,11 @@ Requests that meet
      - outcome
    * - AHB template access against learn writes or inspection
      - The template memory is open to AHB only while the active mode is idle, and learn writes, template
-       reads and the energy loader run only in learn or inspect mode. A template access gets ERROR outside
-       idle, so the two never meet. Idle is taken only after a learn whose slots are all captured has
-       written its templates and energies. After a CTRL write of idle, template accesses get ERROR until
-       STATUS.MODE reads 0.
+       reads, learn post-processing and the energy loader run only in learn or inspect mode. A template
+       access gets ERROR outside idle, so the two never meet. Idle is taken only once the energy load and
+       post-processing have no read or write in flight or waiting, and after a learn whose slots are all
+       captured has written its templates and energies. After a CTRL write of idle, template accesses get
+       ERROR until STATUS.MODE reads 0, which can be up to the end of an energy load that is running.
    * - AHB template write, then AHB template read of the same word
      - The read returns the written word. The pixel side serves one access at a time, and every access
        reaches the bank in the order in which it was served.
@@ -1083,7 +1087,8 @@ Requests that meet
      - No record. Beats are ignored up to the next SOF, which also ends capture for the rest of a learn frame.
    * - mode change in mid-frame
      - The current frame finishes under its own settings. The new mode takes effect at the drain of the
-       next frame. A change to idle takes effect as soon as the array is empty, without waiting for SOF.
+       next frame. A change to idle takes effect as soon as the array is empty and no energy load or
+       post-processing is running, without waiting for SOF.
    * - recipe, threshold, contrast or overlap change in mid-frame
      - Takes effect at the drain of the next frame, like the mode.
    * - counter read against counting

@@ -555,13 +555,17 @@ the active set. A set taken during the drain waits for the next frame. The energ
 St, Ep, K and the flag of all 14 slots. This ends long before row 7 of the new frame, the first row
 with a window. Recipe, overlap, threshold and contrast so apply to whole frames. A setting taken
 before a SOF applies to the frame that SOF starts. The drain also waits for learn post-processing,
-so the energies of a recipe that was just learned load only once they are written.
+so the energies of a recipe that was just learned load only once they are written, and for the
+energy load of the previous frame.
 
 Idle is the exception. When the taken set has mode idle, no new window is issued, speculative
-windows are cancelled, and once the array and the normalizer are empty the active mode becomes
-idle. An open inspect frame is then closed with bit 2 of its end-of-frame record set. Only the
-active mode changes at that point, and the other active settings keep their values until the next
-SOF.
+windows are cancelled, and once the array and the normalizer are empty and neither the energy
+loader nor learn post-processing is busy, the active mode becomes idle. The AHB template access
+shares the access bus with those two and is served as soon as the mode is idle, so the change waits
+until their last access has been made. The energy load takes 657 pixel clocks, which can hold back
+idle written just after a SOF in inspect mode by as much. An open inspect frame is then closed with
+bit 2 of its end-of-frame record set. Only the active mode changes at that point, and the other
+active settings keep their values until the next SOF.
 
 ``COMMAND.FLUSH`` closes an open inspect frame in the same way (bit 2 set). After it, pixels are
 ignored until the next SOF, in every mode. ``COMMAND.CLEAR`` clears the counters, ``OVERFLOW`` and

@@ -53,13 +53,17 @@ module tmu_pixel_control (
     wire active_idle = (active_mode != MODE_INSPECT) & (active_mode != MODE_LEARN);
 
     // drain: no live window left anywhere before the pair bus, on it or
-    // behind it, and no learn post-processing under way
+    // behind it, and no learn post-processing or energy load under way
     // The condition must hold for four clocks in a row, which covers the
     // register stages where a window passes from the streams to the lanes
     // and from the lanes to the pair bus.
+    // The loader and post-processing share the access bus with the AHB
+    // template access, which opens as soon as the mode is idle, so no mode
+    // change may happen while either of them is busy. The loader is busy
+    // within two clocks of a frame start, well inside the four quiet clocks.
     wire       quiet = ~in_flight & ~array_busy & ~pair_valid & ~normalizer_busy;
     reg  [2:0] quiet_count_q;
-    wire       drained = quiet & ~learn_post_busy & (quiet_count_q == 3'd4);
+    wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
 
     // events waiting for the drain, in the order they came
     reg  sof_pending_q;
