@@ -25,57 +25,59 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set reports [file join $eco_dir reports]
 file mkdir $reports [file join $eco_dir final]
+source [file join $flow_dir eco_common.tcl]
+source [file join $flow_dir eco_functions.tcl]
 
-# The change is mapped by hand onto nets of the routed base. Base nets were
-# found by their values under random patterns on the register outputs, in the
-# base and in a synthesis of the patched RTL. A net of the base named here
-# that is gone after another base run makes the script stop.
+# The change is mapped by hand onto functions of the base. An input written
+# @name takes a base net that carries the function name of
+# flow/eco_functions.tcl, found by its signature under random patterns, so
+# that the script names no net of the base and runs on a base built again.
 
 # column_stage1[10:3] inputs, from the bank index and row registers and the
 # grant terms of the base
 set column_gates {
-    eco_column_g0 o22ai_1 {A1 {net7007} A2 {net15366} B1 {_003251_} B2 {_011755_} Y eco_column_n0}
-    eco_column_g1 a21oi_1 {A1 {_003274_} A2 {_003299_} B1 eco_column_n0 Y eco_column_n1}
-    eco_column_g2 o21ai_1 {A1 {_003125_} A2 {_011744_} B1 eco_column_n1 Y eco_column_n2}
-    eco_column_g3 a22o_1 {A1 {net16771} A2 {u_front.u_window_streams.bank_row[0]} B1 {_003109_} B2 {u_front.u_window_streams.pending_row[0]} X eco_column_n3}
-    eco_column_g4 nand2_1 {A {_003272_} B {u_front.u_window_streams.bank_row[0]} Y eco_column_n4}
-    eco_column_g5 o21ai_1 {A1 {_003272_} A2 {_000706_} B1 eco_column_n4 Y eco_column_n5}
-    eco_column_g6 a22oi_1 {A1 {_003296_} A2 eco_column_n3 B1 eco_column_n5 B2 {_003299_} Y eco_column_n6}
-    eco_column_g7 nor2_1 {A {_000706_} B {_003107_} Y eco_column_n7}
-    eco_column_g8 a21oi_1 {A1 {u_front.u_window_streams.bank_row[32]} A2 {_003107_} B1 eco_column_n7 Y eco_column_n8}
-    eco_column_g9 o2bb2a_1 {A1_N {_003189_} A2_N {_003302_} B1 eco_column_n8 B2 {_011755_} X eco_column_n9}
+    eco_column_g0 o22ai_1 {A1 @column_term_0 A2 @column_term_1 B1 @column_term_2 B2 @column_term_3 Y eco_column_n0}
+    eco_column_g1 a21oi_1 {A1 @column_term_4 A2 @column_term_5 B1 eco_column_n0 Y eco_column_n1}
+    eco_column_g2 o21ai_1 {A1 @column_term_6 A2 @column_term_7 B1 eco_column_n1 Y eco_column_n2}
+    eco_column_g3 a22o_1 {A1 @column_term_8 A2 {@u_front.u_window_streams.bank_row[0]} B1 @column_term_9 B2 {@u_front.u_window_streams.pending_row[0]} X eco_column_n3}
+    eco_column_g4 nand2_1 {A @column_term_10 B {@u_front.u_window_streams.bank_row[0]} Y eco_column_n4}
+    eco_column_g5 o21ai_1 {A1 @column_term_10 A2 @column_term_11 B1 eco_column_n4 Y eco_column_n5}
+    eco_column_g6 a22oi_1 {A1 @column_term_12 A2 eco_column_n3 B1 eco_column_n5 B2 @column_term_5 Y eco_column_n6}
+    eco_column_g7 nor2_1 {A @column_term_11 B @column_term_13 Y eco_column_n7}
+    eco_column_g8 a21oi_1 {A1 {@u_front.u_window_streams.bank_row[32]} A2 @column_term_13 B1 eco_column_n7 Y eco_column_n8}
+    eco_column_g9 o2bb2a_1 {A1_N @column_term_14 A2_N @column_term_15 B1 eco_column_n8 B2 @column_term_3 X eco_column_n9}
     eco_column_g10 nand2_1 {A eco_column_n6 B eco_column_n9 Y eco_column_n10}
     eco_column_g11 nor2_1 {A eco_column_n10 B eco_column_n2 Y eco_column_n11}
     eco_column_g12 a21o_1 {A1 eco_column_n2 A2 eco_column_n10 B1 eco_column_n11 X eco_column_n12}
-    eco_column_g13 inv_1 {A {_003184_} Y eco_column_n13}
-    eco_column_g14 o22ai_1 {A1 eco_column_n13 A2 {net15366} B1 {_011746_} B2 {_011755_} Y eco_column_n14}
-    eco_column_g15 a21oi_1 {A1 {_011696_} A2 {_003296_} B1 eco_column_n14 Y eco_column_n15}
-    eco_column_g16 a21boi_1 {A1 {_011663_} A2 {_003299_} B1_N eco_column_n15 Y eco_column_n16}
+    eco_column_g13 inv_1 {A @column_term_16 Y eco_column_n13}
+    eco_column_g14 o22ai_1 {A1 eco_column_n13 A2 @column_term_1 B1 @column_term_17 B2 @column_term_3 Y eco_column_n14}
+    eco_column_g15 a21oi_1 {A1 @column_term_18 A2 @column_term_12 B1 eco_column_n14 Y eco_column_n15}
+    eco_column_g16 a21boi_1 {A1 @column_term_19 A2 @column_term_5 B1_N eco_column_n15 Y eco_column_n16}
     eco_column_g17 nand2_1 {A eco_column_n16 B eco_column_n11 Y eco_column_n17}
     eco_column_g18 o21ai_0 {A1 eco_column_n16 A2 eco_column_n11 B1 eco_column_n17 Y eco_column_n18}
-    eco_column_g19 a22o_1 {A1 {net15615} A2 {u_front.u_window_streams.bank_index[7]} B1 {u_front.u_window_streams.bank_index[13]} B2 {_003107_} X eco_column_n19}
-    eco_column_g20 a22o_1 {A1 eco_column_n19 A2 {_003304_} B1 {_003179_} B2 {_003302_} X eco_column_n20}
-    eco_column_g21 a221o_1 {A1 {_011853_} A2 {_003299_} B1 {_011889_} B2 {_003296_} C1 eco_column_n20 X eco_column_n21}
+    eco_column_g19 a22o_1 {A1 @column_term_20 A2 {@u_front.u_window_streams.bank_index[7]} B1 {@u_front.u_window_streams.bank_index[13]} B2 @column_term_13 X eco_column_n19}
+    eco_column_g20 a22o_1 {A1 eco_column_n19 A2 @column_term_21 B1 @column_term_22 B2 @column_term_15 X eco_column_n20}
+    eco_column_g21 a221o_1 {A1 @column_term_23 A2 @column_term_5 B1 @column_term_24 B2 @column_term_12 C1 eco_column_n20 X eco_column_n21}
     eco_column_g22 nor2_1 {A eco_column_n17 B eco_column_n21 Y eco_column_n22}
     eco_column_g23 a21o_1 {A1 eco_column_n21 A2 eco_column_n17 B1 eco_column_n22 X eco_column_n23}
-    eco_column_g24 a22o_1 {A1 {net15615} A2 {u_front.u_window_streams.bank_index[8]} B1 {u_front.u_window_streams.bank_index[14]} B2 {_003107_} X eco_column_n24}
-    eco_column_g25 a22o_1 {A1 {net15619} A2 {u_front.u_window_streams.bank_index[14]} B1 {_003171_} B2 {u_front.u_window_streams.bank_index[20]} X eco_column_n25}
-    eco_column_g26 a22oi_1 {A1 eco_column_n24 A2 {_003304_} B1 eco_column_n25 B2 {_003302_} Y eco_column_n26}
-    eco_column_g27 nand2b_1 {A_N {_011856_} B {_003299_} Y eco_column_n27}
-    eco_column_g28 o211a_1 {A1 {_011890_} A2 {_011744_} B1 eco_column_n26 C1 eco_column_n27 X eco_column_n28}
+    eco_column_g24 a22o_1 {A1 @column_term_20 A2 {@u_front.u_window_streams.bank_index[8]} B1 {@u_front.u_window_streams.bank_index[14]} B2 @column_term_13 X eco_column_n24}
+    eco_column_g25 a22o_1 {A1 @column_term_25 A2 {@u_front.u_window_streams.bank_index[14]} B1 @column_term_26 B2 {@u_front.u_window_streams.bank_index[20]} X eco_column_n25}
+    eco_column_g26 a22oi_1 {A1 eco_column_n24 A2 @column_term_21 B1 eco_column_n25 B2 @column_term_15 Y eco_column_n26}
+    eco_column_g27 nand2b_1 {A_N @column_term_27 B @column_term_5 Y eco_column_n27}
+    eco_column_g28 o211a_1 {A1 @column_term_28 A2 @column_term_7 B1 eco_column_n26 C1 eco_column_n27 X eco_column_n28}
     eco_column_g29 nand2_1 {A eco_column_n22 B eco_column_n28 Y eco_column_n29}
     eco_column_g30 o21ai_0 {A1 eco_column_n28 A2 eco_column_n22 B1 eco_column_n29 Y eco_column_n30}
-    eco_column_g31 a22o_1 {A1 {_003175_} A2 {_003302_} B1 {_011813_} B2 {_003304_} X eco_column_n31}
-    eco_column_g32 a221o_1 {A1 {_011851_} A2 {_003299_} B1 {_011888_} B2 {_003296_} C1 eco_column_n31 X eco_column_n32}
+    eco_column_g31 a22o_1 {A1 @column_term_29 A2 @column_term_15 B1 @column_term_30 B2 @column_term_21 X eco_column_n31}
+    eco_column_g32 a221o_1 {A1 @column_term_31 A2 @column_term_5 B1 @column_term_32 B2 @column_term_12 C1 eco_column_n31 X eco_column_n32}
     eco_column_g33 nor2_1 {A eco_column_n29 B eco_column_n32 Y eco_column_n33}
     eco_column_g34 a21o_1 {A1 eco_column_n32 A2 eco_column_n29 B1 eco_column_n33 X eco_column_n34}
-    eco_column_g35 a2bb2oi_1 {A1_N {_011814_} A2_N {_011755_} B1 {_003173_} B2 {_003302_} Y eco_column_n35}
-    eco_column_g36 o21ai_0 {A1 {_011744_} A2 {_011886_} B1 eco_column_n35 Y eco_column_n36}
-    eco_column_g37 a21oi_1 {A1 {_003299_} A2 {_011850_} B1 eco_column_n36 Y eco_column_n37}
+    eco_column_g35 a2bb2oi_1 {A1_N @column_term_33 A2_N @column_term_3 B1 @column_term_34 B2 @column_term_15 Y eco_column_n35}
+    eco_column_g36 o21ai_0 {A1 @column_term_7 A2 @column_term_35 B1 eco_column_n35 Y eco_column_n36}
+    eco_column_g37 a21oi_1 {A1 @column_term_5 A2 @column_term_36 B1 eco_column_n36 Y eco_column_n37}
     eco_column_g38 nand2_1 {A eco_column_n33 B eco_column_n37 Y eco_column_n38}
     eco_column_g39 o21ai_0 {A1 eco_column_n37 A2 eco_column_n33 B1 eco_column_n38 Y eco_column_n39}
-    eco_column_g40 o22a_1 {A1 {_003203_} A2 {net15366} B1 {_011811_} B2 {_011755_} X eco_column_n40}
-    eco_column_g41 o22a_1 {A1 {net14893} A2 {_003298_} B1 {_011882_} B2 {_011744_} X eco_column_n41}
+    eco_column_g40 o22a_1 {A1 @column_term_37 A2 @column_term_1 B1 @column_term_38 B2 @column_term_3 X eco_column_n40}
+    eco_column_g41 o22a_1 {A1 @column_term_39 A2 @column_term_40 B1 @column_term_41 B2 @column_term_7 X eco_column_n41}
     eco_column_g42 nand2_1 {A eco_column_n40 B eco_column_n41 Y eco_column_n42}
     eco_column_g43 nor2_1 {A eco_column_n42 B eco_column_n38 Y eco_column_n43}
     eco_column_g44 a21o_1 {A1 eco_column_n38 A2 eco_column_n42 B1 eco_column_n43 X eco_column_n44}
@@ -84,94 +86,99 @@ set column_inputs {
     3 eco_column_n12 4 eco_column_n18 5 eco_column_n23 6 eco_column_n30 7 eco_column_n34 8 eco_column_n39 9 eco_column_n44 10 eco_column_n43
 }
 
-# word1 bits of the window select, as (true, inverted) nets
-set word1_nets {
-    0 {_009218_ -}
-    1 {_009228_ -}
-    2 {_009235_ -}
-    3 {- _009245_}
-    4 {_009255_ -}
-    5 {_008164_ -}
-    6 {- _009272_}
-    7 {_009280_ -}
-    24 {_009477_ _008799_}
-    25 {_009395_ -}
-    26 {_009494_ -}
-    27 {_009413_ _009412_}
-    28 {- _009514_}
-    29 {_009523_ -}
-    30 {_007924_ _007923_}
-    31 {- _007890_}
+# rows of the window select that take a word1 byte at a band edge
+set edge_rows {}
+for {set row 0} {$row < 16} {incr row} {
+    lappend edge_rows $row [expr {$row % 8}] eco_left_edge
+}
+for {set row 48} {$row < 64} {incr row} {
+    lappend edge_rows $row [expr {24 + $row % 8}] eco_right_edge
 }
 
-# The nets that carry row[15:0] and row[63:48] to their loads, with their
-# polarity. Row bit 5 is built twice in the base, so both copies get a mux.
-set row_roots {
-    0 0 {net16125} neg
-    1 1 {_008015_} pos
-    2 2 {_008048_} pos
-    3 3 {_008083_} neg
-    4 4 {_008114_} neg
-    5 5 {_008145_} neg
-    5 5 {_008371_} neg
-    6 6 {_008176_} neg
-    7 7 {_008203_} neg
-    8 0 {_009220_} pos
-    9 1 {_009230_} neg
-    10 2 {_009238_} pos
-    11 3 {_009248_} pos
-    12 4 {_009259_} neg
-    13 5 {_009264_} neg
-    14 6 {_009274_} neg
-    15 7 {_009284_} neg
-    48 24 {_009631_} pos
-    49 25 {_009638_} neg
-    50 26 {_009646_} pos
-    51 27 {_009655_} neg
-    52 28 {_009615_} neg
-    53 29 {_009534_} pos
-    54 30 {_009671_} neg
-    55 31 {_009675_} pos
-    56 24 {_009681_} pos
-    57 25 {_009686_} neg
-    58 26 {_009693_} pos
-    59 27 {_009707_} pos
-    60 28 {_009716_} pos
-    61 29 {_009725_} pos
-    62 30 {_009734_} pos
-    63 31 {_009742_} pos
-}
-
-proc db_name {name} {
+proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 proc base_net {name} {
-    set net [$::block findNet [db_name $name]]
+    set net [$::block findNet $name]
     if {$net eq "NULL"} {
         fail "base net $name is not in the database"
     }
     return $net
 }
 proc new_net {name} {
-    if {[set net [$::block findNet [db_name $name]]] ne "NULL"} {
+    if {[set net [$::block findNet [escaped $name]]] ne "NULL"} {
         return $net
     }
-    return [odb::dbNet_create $::block [db_name $name]]
+    return [odb::dbNet_create $::block [escaped $name]]
 }
 proc new_cell {master name} {
     set db_master [$::db findMaster sky130_fd_sc_hd__$master]
     if {$db_master eq "NULL"} {
         fail "no master $master"
     }
-    set inst [odb::dbInst_create $::block $db_master [db_name $name]]
+    set inst [odb::dbInst_create $::block $db_master [escaped $name]]
     lappend ::new_cells $inst
     return $inst
 }
-proc net_of {name} {
-    if {[string match eco_* $name] || [string match *column_stage* $name]} {
-        return [new_net $name]
+
+# base functions, every copy of each found before the change
+read_base_database
+proc copies {name polarity} {
+    set nets {}
+    foreach copy [function_copies $name] {
+        if {[lindex $copy 1] eq $polarity} {
+            lappend nets [lindex $copy 0]
+        }
     }
-    return [base_net $name]
+    return $nets
+}
+proc driver_place {net} {
+    lassign $::b_driver($net) inst pin
+    if {$inst eq ""} {
+        set box [[$::block findBTerm $pin] getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return [[$::block findInst $inst] getLocation]
+}
+
+# Roots of a row function are its copies whose driver reads no other copy. A
+# mux in front of a root's loads also covers the buffered and inverted
+# copies behind it. The base may build a row bit more than once.
+proc roots {name} {
+    set copies [function_copies $name]
+    set nets [lmap copy $copies {lindex $copy 0}]
+    set found {}
+    foreach copy $copies {
+        set net [lindex $copy 0]
+        set inst [lindex $::b_driver($net) 0]
+        set derived 0
+        if {$inst ne ""} {
+            foreach {pin input} $::b_pins($inst) {
+                if {$input ne $net && $input in $nets} {
+                    set derived 1
+                }
+            }
+        }
+        if {!$derived && [info exists ::b_loads($net)]} {
+            lappend found $copy
+        }
+    }
+    return $found
+}
+
+# every function before any change, so that a missing one stops the script
+# with the base untouched
+foreach {name master pins} $column_gates {
+    foreach {pin net} $pins {
+        if {[string index $net 0] eq "@"} {
+            function_copies [string range $net 1 end]
+        }
+    }
+}
+set row_roots [dict create]
+foreach {row word edge} $edge_rows {
+    function_copies word1\[$word\]
+    dict set row_roots $row [roots row\[$row\]]
 }
 
 # cells and connections before the change
@@ -192,11 +199,40 @@ remove_fillers
 global_route -start_incremental
 set new_cells {}
 
+# A base input first takes the copy of its function nearest the sources,
+# until the new gates have places. A polarity that the base lacks comes from
+# an inverter.
+set function_inputs {}
+set inverters [dict create]
+proc connect_function {inst pin name polarity} {
+    set iterm [$inst findITerm $pin]
+    set nets [copies $name $polarity]
+    if {[llength $nets] == 0} {
+        set key [list $name $polarity]
+        if {![dict exists $::inverters $key]} {
+            set index [dict size $::inverters]
+            set inverter [new_cell inv_1 eco_inverter_$index]
+            connect_function $inverter A $name [expr {$polarity eq "pos" ? "neg" : "pos"}]
+            [$inverter findITerm Y] connect [new_net eco_inverted_$index]
+            dict set ::inverters $key [new_net eco_inverted_$index]
+        }
+        $iterm connect [dict get $::inverters $key]
+        return
+    }
+    set nearest [lsort -integer -index 0 [lmap net $nets {list $::b_depth($net) $net}]]
+    $iterm connect [base_net [lindex $nearest 0 1]]
+    lappend ::function_inputs [list $inst $pin $name $polarity]
+}
+
 # column inputs
 foreach {name master pins} $column_gates {
     set inst [new_cell $master $name]
     foreach {pin net} $pins {
-        [$inst findITerm $pin] connect [net_of $net]
+        if {[string index $net 0] eq "@"} {
+            connect_function $inst $pin [string range $net 1 end] pos
+        } else {
+            [$inst findITerm $pin] connect [new_net $net]
+        }
     }
 }
 
@@ -207,7 +243,7 @@ foreach {bit input} $column_inputs {
     foreach stage {1 2 3} {
         set inst [new_cell sdfxtp_1 "$stem$stage\[$bit\]\$_DFF_P_"]
         set data [expr {$stage == 1 ? $input : "$stem[expr {$stage - 1}]\[$bit\]"}]
-        [$inst findITerm D] connect [net_of $data]
+        [$inst findITerm D] connect [new_net $data]
         [$inst findITerm Q] connect [new_net "$stem$stage\[$bit\]"]
         lappend flops $inst
     }
@@ -236,47 +272,33 @@ set inst [new_cell and2_4 eco_right_edge_and]
 [$inst findITerm B] connect [column 7]
 [$inst findITerm X] connect [new_net eco_right_edge]
 
-# word1 bits in the polarity that a row net needs, with an inverter where
-# the base has only the other one
-proc word1_net {bit polarity} {
-    lassign [dict get $::word1_nets $bit] true inverted
-    set wanted [expr {$polarity eq "pos" ? $true : $inverted}]
-    if {$wanted ne "-"} {
-        return [base_net $wanted]
-    }
-    set name eco_word1_${bit}_$polarity
-    if {[$::block findNet $name] ne "NULL"} {
-        return [$::block findNet $name]
-    }
-    set inst [new_cell inv_1 eco_word1_inv_${bit}_$polarity]
-    [$inst findITerm A] connect [base_net [expr {$polarity eq "pos" ? $inverted : $true}]]
-    [$inst findITerm Y] connect [new_net $name]
-    return [$::block findNet $name]
-}
-
-# row muxes: the mux takes every load of the row net
+# row muxes: the mux takes every load of a root of the row, and word1 in
+# the root's polarity
 set index 0
-foreach {row word root polarity} $row_roots {
-    set net [base_net $root]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+foreach {row word edge} $edge_rows {
+    foreach root [dict get $row_roots $row] {
+        lassign $root name polarity
+        set net [base_net $name]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
         }
+        set output [new_net eco_row_${row}_$index]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$inst findITerm $pin] connect $output
+        }
+        set inst [new_cell mux2_1 eco_row_mux_${row}_$index]
+        [$inst findITerm A0] connect $net
+        connect_function $inst A1 word1\[$word\] $polarity
+        [$inst findITerm S] connect [new_net $edge]
+        [$inst findITerm X] connect $output
+        incr index
     }
-    set output [new_net eco_row_${row}_$index]
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        $iterm disconnect
-        [$inst findITerm $pin] connect $output
-    }
-    set inst [new_cell mux2_1 eco_row_mux_${row}_$index]
-    [$inst findITerm A0] connect $net
-    [$inst findITerm A1] connect [word1_net $word $polarity]
-    [$inst findITerm S] connect [new_net [expr {$row < 16 ? "eco_left_edge" : "eco_right_edge"}]]
-    [$inst findITerm X] connect $output
-    incr index
 }
 
 # New cells start at the mean place of the placed cells they connect to, and
@@ -304,14 +326,43 @@ proc target {inst} {
     return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-    foreach inst $new_cells {
-        if {[set spot [target $inst]] ne ""} {
-            $inst setLocation {*}$spot
-            $inst setPlacementStatus PLACED
+proc place_at_targets {} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        foreach inst $::new_cells {
+            if {[set spot [target $inst]] ne ""} {
+                $inst setLocation {*}$spot
+                $inst setPlacementStatus PLACED
+            }
         }
     }
 }
+place_at_targets
+
+# of several copies of a function, an input takes the one whose driver is nearest its gate
+set chosen {}
+foreach input $function_inputs {
+    lassign $input inst pin name polarity
+    lassign [$inst getLocation] x y
+    set ranked [lsort -integer -index 0 [lmap net [copies $name $polarity] {
+        lassign [driver_place $net] driver_x driver_y
+        list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net
+    }]]
+    set net [lindex $ranked 0 1]
+    set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne $net} {
+        $iterm disconnect
+        $iterm connect [base_net $net]
+    }
+    lappend chosen [list [$inst getName]/$pin $name $polarity $net [llength $ranked]]
+}
+
+# The new cells are placed again from the start: more passes would draw the
+# column flops along the chain of new cells toward the row muxes.
+foreach inst $new_cells {
+    $inst setPlacementStatus NONE
+}
+place_at_targets
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
@@ -325,22 +376,33 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Scan enable of the nearest base scan flop on a pix_clk leaf net, as the
-# column_stage flops are.
-set column_flops {}
+# Scan enable of the nearest base scan flop on the clock of the base's
+# column_stage flops, each clock traced through buffers and inverters to
+# its source.
+proc flop_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    return [list {*}[clock_source b [$net getName]] [falling [[$inst getMaster] getName]]]
+}
+set domain ""
 foreach inst [$block getInsts] {
-    if {[string match "${stem}*" [$inst getName]] && [lsearch -exact $flops $inst] < 0} {
-        lappend column_flops $inst
+    if {[string match "${stem}*" [register_name [$inst getName]]] && [lsearch -exact $flops $inst] < 0} {
+        set domain [flop_clock $inst]
+        break
     }
 }
-set leaf_stem [regsub {_[0-9]+$} [[[[lindex $column_flops 0] findITerm CLK] getNet] getName] ""]
+if {$domain eq ""} {
+    fail "no base flop of $stem to take the clock from"
+}
 set leaf_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && [lsearch -exact $flops $inst] < 0 && [[$inst findITerm CLK] getNet] ne "NULL"
-        && [string match ${leaf_stem}_* [[[$inst findITerm CLK] getNet] getName]]} {
+    if {[$inst findITerm SCD] ne "NULL" && [lsearch -exact $flops $inst] < 0 && [flop_clock $inst] eq $domain} {
         lappend leaf_flops $inst
     }
 }
+puts "eco_direct: [llength $leaf_flops] base scan flops on clock [lindex $domain 0]"
 proc distance {first second} {
     lassign [$first getLocation] x1 y1
     lassign [$second getLocation] x2 y2
@@ -357,16 +419,19 @@ foreach flop $flops {
 
 # Clock: leaf buffers of their own, each for a third of the new flops by
 # position, on the node net of the nearest base leaf buffer and of its size.
+# The base leaf buffers are the one-input drivers of those flops' clock nets.
 # Added to the nearest base leaves, two or more flops a leaf put their clock
 # pins over 150 ps of slew at tt, up to 210 ps, as the new flops stand up to
 # 130 um from those leaves' drivers.
-set leaf_groups 3
 set leaf_buffers {}
-foreach inst [$block getInsts] {
-    if {[string match pix_clk_leaf_* [$inst getName]] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-        lappend leaf_buffers $inst
+foreach inst $leaf_flops {
+    set driver [lindex $b_driver([[[$inst findITerm CLK] getNet] getName]) 0]
+    if {$driver ne "" && [llength [lindex [cell_model $b_master($driver)] 1]] == 1} {
+        lappend leaf_buffers [$block findInst $driver]
     }
 }
+set leaf_buffers [lsort -unique $leaf_buffers]
+set leaf_groups 3
 set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
 set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
 set clock_of [dict create]
@@ -387,15 +452,16 @@ for {set group 0} {$group < $leaf_groups} {incr group} {
             set sibling $inst
         }
     }
-    set node_net [[$sibling findITerm A] getNet]
+    lassign [cell_model [[$sibling getMaster] getName]] sequential inputs outputs
+    set node_net [[$sibling findITerm [lindex $inputs 0]] getNet]
     set buffer [new_cell [regsub {^sky130_fd_sc_hd__} [[$sibling getMaster] getName] ""] pix_clk_leaf_eco_$group]
     set leaf_net [new_net pix_clk_leaf_eco_net_$group]
     $leaf_net setSigType CLOCK
     set kept [$node_net isDoNotTouch]
     $node_net setDoNotTouch 0
-    [$buffer findITerm A] connect $node_net
+    [$buffer findITerm [lindex $inputs 0]] connect $node_net
     $node_net setDoNotTouch $kept
-    [$buffer findITerm X] connect $leaf_net
+    [$buffer findITerm [lindex $outputs 0]] connect $leaf_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach flop $members {
@@ -410,7 +476,7 @@ foreach {buffer net} $new_leaves {
 }
 
 # scan: the new flops go into the chain just ahead of column_stage1[0]
-set head [$block findInst [db_name "${stem}1\[0\]\$_DFF_P_"]]
+set head [$block findInst [register_instance "${stem}1\[0\]"]]
 set previous [[$head findITerm SCD] getNet]
 [$head findITerm SCD] disconnect
 foreach flop $flops {
@@ -446,6 +512,7 @@ foreach line $chain_lines {
     }
 }
 close $channel
+
 
 # timing of the new logic
 # The column logic follows a long base path and missed setup by 1.6 ns at ss
@@ -589,6 +656,15 @@ puts $report ""
 foreach {title items} [list added $added removed $removed moved $moved] {
     foreach item $items {
         puts $report "$title $item"
+    }
+}
+foreach entry $chosen {
+    lassign $entry input name polarity net count
+    puts $report "input $input $name $polarity $net of $count"
+}
+dict for {row roots} $row_roots {
+    foreach root $roots {
+        puts $report "row $row [join $root]"
     }
 }
 dict for {flop clock} $clock_of {

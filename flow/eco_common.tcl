@@ -1,0 +1,326 @@
+# Every net gets a signature: its value under the same random patterns on
+# ports, register and macro outputs. Patterns are wide, so that a rare
+# function such as a 7-input AND is told from a constant.
+set pattern_bits 16384
+set mask [expr {(1 << $pattern_bits) - 1}]
+expr {srand(20261223)}
+set held_low {scan_en test_mode}
+set clock_pins {CLK CLK_N GATE_N clk0 clk1}
+interp recursionlimit {} 20000
+
+# cell models: pins from the LEF, functions from the slow Liberty
+proc cell_model {master} {
+    if {[info exists ::models($master)]} {
+        return $::models($master)
+    }
+    set db_master [[ord::get_db] findMaster $master]
+    if {$db_master eq "NULL"} {
+        fail "cell $master is in no LEF"
+    }
+    set inputs {}
+    set outputs {}
+    foreach mterm [$db_master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            lappend outputs [$mterm getName]
+        } else {
+            lappend inputs [$mterm getName]
+        }
+    }
+    set sequential [$db_master isBlock]
+    set functions [dict create]
+    if {!$sequential} {
+        set cell [lindex [get_lib_cells */$master] 0]
+        foreach name $outputs {
+            set function [get_property [get_lib_pins -of_objects $cell -filter "name == $name"] function]
+            if {$function eq "" || [regexp {IQ|M0} $function]} {
+                set sequential 1
+            }
+            dict set functions $name $function
+        }
+    }
+    set compiled {}
+    foreach name $outputs {
+        if {$sequential} {
+            lappend compiled $name ""
+            continue
+        }
+        lappend compiled $name [compile_function [dict get $functions $name]]
+    }
+    set ::models($master) [list $sequential $inputs $compiled]
+    return $::models($master)
+}
+
+# a Liberty function as a Tcl expression over the array value(PIN)
+proc compile_function {function} {
+    set text [string map {! ~ * & + |} $function]
+    set text [regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $text {$value(\1)}]
+    if {$text eq "1"} {
+        set text -1
+    }
+    return "($text) & \$::mask"
+}
+
+proc source_value {key} {
+    if {![info exists ::source_values($key)]} {
+        set value 0
+        for {set bits 0} {$bits < $::pattern_bits} {incr bits 30} {
+            set value [expr {($value << 30) | int(rand() * 1073741824)}]
+        }
+        set ::source_values($key) [expr {$value & $::mask}]
+    }
+    return $::source_values($key)
+}
+
+# value of a net in design d (e: ECO netlist, b: base database), with the
+# depth of its driver from the sources
+proc net_value {d net} {
+    upvar #0 ${d}_value values
+    if {[info exists values($net)]} {
+        return $values($net)
+    }
+    upvar #0 ${d}_driver drivers ${d}_master masters ${d}_pins pins ${d}_depth depths
+    if {![info exists drivers($net)]} {
+        set values($net) 0
+        set depths($net) 0
+        return 0
+    }
+    lassign $drivers($net) inst pin
+    if {$inst eq ""} {
+        set values($net) [expr {$pin in $::held_low ? 0 : [source_value $pin]}]
+        set depths($net) 0
+        return $values($net)
+    }
+    lassign [cell_model $masters($inst)] sequential inputs compiled
+    if {$sequential} {
+        if {[info exists ::source_values($d:$inst/$pin)]} {
+            set values($net) $::source_values($d:$inst/$pin)
+        } else {
+            set values($net) [source_value $inst/$pin]
+        }
+        set depths($net) 0
+        return $values($net)
+    }
+    set depth 0
+    foreach {input input_net} $pins($inst) {
+        if {$input in $inputs} {
+            set value($input) [net_value $d $input_net]
+            set depth [expr {max($depth, $depths($input_net))}]
+        }
+    }
+    foreach input $inputs {
+        if {![info exists value($input)]} {
+            set value($input) 0
+        }
+    }
+    set values($net) [expr [dict get $compiled $pin]]
+    set depths($net) [expr {$depth + 1}]
+    return $values($net)
+}
+
+# names as the database holds them: escaped brackets in escaped identifiers
+proc db_name {name} {
+    if {[string index $name 0] eq "\\"} {
+        return [string map {[ \\[ ] \\]} [string range $name 1 end]]
+    }
+    return $name
+}
+
+# A register by the name that the RTL gives it: synthesis adds a suffix of
+# the cell kind ($_DFF_P_ and the like) that a description leaves off.
+proc register_name {inst} {
+    return [regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} $inst] ""]
+}
+
+# ECO netlist, as e_port, e_master, e_pins, e_driver and e_loads
+proc read_eco_netlist {path} {
+    global e_port e_master e_pins e_driver e_loads
+    set channel [open $path r]
+    set inst ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> direction high low port]} {
+            if {$high eq ""} {
+                set e_port($port) $direction
+            } else {
+                for {set bit $low} {$bit <= $high} {incr bit} {
+                    set e_port($port\[$bit\]) $direction
+                }
+            }
+        } elseif {[regexp {^\s+(sky130\S+)\s+(\\\S+|\S+)\s+\($} $line -> master name]} {
+            set inst [db_name $name]
+            set e_master($inst) $master
+            set e_pins($inst) {}
+        } elseif {$inst ne "" && [regexp {^\s+\.(\w+)\((.*)\),?$} $line -> pin net]} {
+            set net [string trim $net]
+            if {[regexp {^\{(.*)\}$} $net -> bits]} {
+                set bits [lmap bit [split $bits ,] {string trim $bit}]
+                set index [llength $bits]
+                foreach bit $bits {
+                    incr index -1
+                    lappend e_pins($inst) $pin\[$index\] [db_name $bit]
+                }
+            } elseif {$net ne ""} {
+                lappend e_pins($inst) $pin [db_name $net]
+            }
+        } elseif {[regexp {^\s*\);} $line]} {
+            set inst ""
+        }
+    }
+    close $channel
+    foreach {port direction} [array get e_port] {
+        if {$direction eq "input"} {
+            set e_driver($port) [list "" $port]
+        }
+    }
+    foreach inst [array names e_master] {
+        set model [cell_model $e_master($inst)]
+        foreach {pin net} $e_pins($inst) {
+            if {[dict exists [lindex $model 2] $pin]} {
+                set e_driver($net) [list $inst $pin]
+            } else {
+                lappend e_loads($net) [list $inst $pin]
+            }
+        }
+    }
+}
+
+# base database, as b_master, b_pins, b_driver and b_loads
+proc read_base_database {} {
+    global b_master b_pins b_driver b_loads
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" && ![$master isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set b_master($name) [$master getName]
+        set b_pins($name) {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            lappend b_pins($name) $pin [$net getName]
+            if {[$iterm isOutputSignal]} {
+                set b_driver([$net getName]) [list $name $pin]
+            } else {
+                lappend b_loads([$net getName]) [list $name $pin]
+            }
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            set b_driver([$net getName]) [list "" [$bterm getName]]
+        }
+    }
+}
+
+# Functions of the base by description: each is a small cone over register,
+# macro and port outputs under their RTL names, in function_sources,
+# function_gates and functions (flow/eco_functions.tcl).
+proc description_value {id} {
+    if {[info exists ::description_values($id)]} {
+        return $::description_values($id)
+    }
+    if {[dict exists $::function_sources $id]} {
+        set source [dict get $::function_sources $id]
+        if {[regexp {^(.*)/([^/]+)$} $source -> cell pin]} {
+            set pins [dict create {*}$::b_pins([register_instance $cell])]
+            if {![dict exists $pins $pin]} {
+                fail "$cell has nothing on pin $pin"
+            }
+            set value [net_value b [dict get $pins $pin]]
+        } else {
+            if {[[ord::get_db_block] findBTerm $source] eq "NULL"} {
+                fail "the base has no port $source"
+            }
+            set value [expr {$source in $::held_low ? 0 : [source_value $source]}]
+        }
+    } else {
+        set expression [dict get $::function_gates $id]
+        foreach input [regexp -all -inline {\m[sn][0-9]+\M} $expression] {
+            set inputs($input) [description_value $input]
+        }
+        set value [expr "([regsub -all {\m([sn][0-9]+)\M} $expression {$inputs(\1)}]) & \$::mask"]
+    }
+    set ::description_values($id) $value
+    return $value
+}
+
+proc register_instance {name} {
+    if {![info exists ::register_instances]} {
+        foreach inst [array names ::b_master] {
+            set ::register_instances([register_name $inst]) $inst
+        }
+    }
+    if {![info exists ::register_instances($name)]} {
+        fail "the base has no register or macro $name"
+    }
+    return $::register_instances($name)
+}
+
+proc function_value {name} {
+    if {![dict exists $::functions $name]} {
+        fail "no description of the base function $name"
+    }
+    return [description_value [dict get $::functions $name]]
+}
+
+# Every signal net of the base that carries a function, as {net polarity}:
+# pos where it equals the function, neg where it is the complement.
+proc function_copies {name} {
+    if {![info exists ::b_by_signature]} {
+        foreach net [array names ::b_driver] {
+            if {[[[ord::get_db_block] findNet $net] getSigType] eq "SIGNAL"} {
+                lappend ::b_by_signature([net_value b $net]) $net
+            }
+        }
+    }
+    set value [function_value $name]
+    if {$value == 0 || $value == $::mask} {
+        fail "the description of the base function $name is constant"
+    }
+    set copies {}
+    foreach polarity {pos neg} signature [list $value [expr {~$value & $::mask}]] {
+        if {[info exists ::b_by_signature($signature)]} {
+            foreach net [lsort $::b_by_signature($signature)] {
+                lappend copies [list $net $polarity]
+            }
+        }
+    }
+    if {[llength $copies] == 0} {
+        fail "no base net carries the function $name or its complement"
+    }
+    return $copies
+}
+
+# clock source of a net, through buffers and inverters, with its polarity
+proc clock_source {d net} {
+    upvar #0 ${d}_driver drivers ${d}_master masters ${d}_pins pins
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {![info exists drivers($net)]} {
+            return ""
+        }
+        lassign $drivers($net) inst pin
+        if {$inst eq ""} {
+            return [list $pin $inverted]
+        }
+        lassign [cell_model $masters($inst)] sequential inputs
+        if {$sequential || [llength $inputs] != 1} {
+            return [list $inst $inverted]
+        }
+        if {[regexp {__(inv|clkinv)} $masters($inst)]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [dict get $pins($inst) [lindex $inputs 0]]
+    }
+    return ""
+}
+proc falling {master} {
+    return [regexp {_(df|sdf)[a-z]*n_[0-9]+$} $master]
+}
