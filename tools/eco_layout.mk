@@ -12,10 +12,13 @@ ECO_LOG_DIR = $(ECO_DIR)/logs
 # the hand-mapped change in flow/eco_direct.tcl, or flow/eco_patch.tcl, which
 # copies the resynthesized cones
 ECO_SCRIPT ?= flow/eco_direct.tcl
+# the signature engine that both scripts source, and the base functions that
+# the direct one reads
+ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl
 ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains.txt
 
 .PHONY: eco_synth eco_patch eco_direct eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
-    eco_netlist_reset eco_clock_report eco_signoff
+    eco_netlist_reset eco_clock_report eco_signoff eco_functions
 
 eco_synth: $(ECO_NETLIST)
 eco_patch: $(ECO_FINAL_DIR)/tmu.odb
@@ -35,8 +38,15 @@ $(ECO_NETLIST): $(SRAM_LEF) $(call stamp,eco_synth,$(RTL) $(ECO_PATCH) tools/syn
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt \
-    $(call stamp,eco_patch,$(ECO_SCRIPT) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+    $(call stamp,eco_patch,$(ECO_SCRIPT) $(ECO_SOURCES) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
+
+# The base functions of the direct ECO, written into flow/eco_functions.tcl.
+# The generator names the nets of the routed base of run r10, so it runs on
+# that base only.
+eco_functions: LOG_DIR = $(ECO_LOG_DIR)
+eco_functions:
+	$(call logged,eco_functions,$(PNR) -exit flow/eco_function_cones.tcl)
 
 # parasitics at both corners, in a session of their own
 $(ECO_PARASITICS_DIR)/tmu_slow.spef: LOG_DIR = $(ECO_LOG_DIR)
