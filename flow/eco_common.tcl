@@ -324,3 +324,78 @@ proc clock_source {d net} {
 proc falling {master} {
     return [regexp {_(df|sdf)[a-z]*n_[0-9]+$} $master]
 }
+
+# spares: cells whose every input hangs on a tie cell and that drive nothing
+proc tied_spares {} {
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] eq $::tie_master} {
+            continue
+        }
+        set inputs 0
+        set tied 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                incr inputs
+                if {$net eq "NULL" || ![info exists ::b_driver([$net getName])]} {
+                    set tied 0
+                    continue
+                }
+                set driver [lindex $::b_driver([$net getName]) 0]
+                if {$driver eq "" || $::b_master($driver) ne $::tie_master} {
+                    set tied 0
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                set tied 0
+            }
+        }
+        if {$tied && $inputs > 0} {
+            lappend spares $inst
+        }
+    }
+    return $spares
+}
+
+proc same_function {first second} {
+    return [expr {[lrange [cell_model $first] 1 2] eq [lrange [cell_model $second] 1 2]}]
+}
+
+# The nearest free spare of a new cell's function within reach of (x, y)
+# takes the cell's connections, and the cell goes. Gives the spare, or ""
+# where none is in reach.
+proc take_spare {inst x y reach} {
+    set master [[$inst getMaster] getName]
+    set best ""
+    foreach spare $::spares {
+        if {$spare in $::used_spares || ![same_function $master [[$spare getMaster] getName]]} {
+            continue
+        }
+        lassign [$spare getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+            set best [list $spare $distance]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    set spare [lindex $best 0]
+    lappend ::used_spares $spare
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$spare findITerm $pin] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    return $spare
+}

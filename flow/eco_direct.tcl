@@ -363,6 +363,24 @@ foreach inst $new_cells {
 }
 place_at_targets
 
+# A spare of the same function within reach takes a new gate's connections.
+# The spare keeps its place and size.
+set spares [tied_spares]
+set used_spares {}
+set spare_for [dict create]
+foreach inst $new_cells {
+    if {[lindex [cell_model [[$inst getMaster] getName]] 0]} {
+        continue
+    }
+    set name [$inst getName]
+    set spare [take_spare $inst {*}[$inst getLocation] [to_dbu $spare_reach]]
+    if {$spare ne ""} {
+        dict set spare_for $name [$spare getName]
+        set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+    }
+}
+puts "eco_direct: [llength $used_spares] of [llength $spares] spares used"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
@@ -522,6 +540,8 @@ set new_names [dict create]
 set touched [dict create]
 foreach inst $new_cells {
     dict set new_names [$inst getName] 1
+}
+foreach inst [concat $new_cells $used_spares] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -546,7 +566,7 @@ foreach net [$block getNets] {
 set eco_setup_margin 0.1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
 report_worst_slack -max
-report_checks -scenes slow -path_delay max -through [get_pins eco_column_g44/X] -format end
+report_checks -scenes slow -path_delay max -through [get_nets eco_column_n44] -format end
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
@@ -652,6 +672,7 @@ puts $report "cells_added [llength $added]"
 puts $report "cells_removed [llength $removed]"
 puts $report "cells_moved [llength $moved]"
 puts $report "nets_rerouted [llength $rerouted]"
+puts $report "spares_used [llength $used_spares]"
 puts $report ""
 foreach {title items} [list added $added removed $removed moved $moved] {
     foreach item $items {
@@ -667,6 +688,9 @@ dict for {row roots} $row_roots {
         puts $report "row $row [join $root]"
     }
 }
+dict for {gate spare} $spare_for {
+    puts $report "spare $spare for $gate"
+}
 dict for {flop clock} $clock_of {
     puts $report "clock $flop $clock"
 }
@@ -674,7 +698,7 @@ foreach name $rerouted {
     puts $report "rerouted $name"
 }
 close $report
-puts "eco_direct: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $rerouted] nets routed again"
+puts "eco_direct: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $used_spares] spares used, [llength $rerouted] nets routed again"
 puts "eco_direct: $violations routing violations left, $antenna_nets nets with antenna violations"
 if {[llength $moved] > 0} {
     fail "[llength $moved] base cells moved"

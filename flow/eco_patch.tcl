@@ -571,31 +571,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# spares: cells whose inputs all hang on the spare tie
-set spares {}
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} {
-        continue
-    }
-    set tied 1
-    set inputs 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr inputs
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [lindex $b_driver([$net getName]) 0] eq ""
-                || [[[$block findInst [lindex $b_driver([$net getName]) 0]] getMaster] getName] ne $tie_master} {
-                set tied 0
-            }
-        }
-    }
-    if {$tied && $inputs > 0} {
-        lappend spares $inst
-    }
-}
+set spares [tied_spares]
+set used_spares {}
 puts "eco_patch: [llength $spares] spare cells"
-
-set spare_reach 150.0
 
 global_route -start_incremental
 set new_cells {}
@@ -789,7 +767,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 }
                 if {[dict exists $target $cell]} {
                     lassign [dict get $target $cell] x y
-                } elseif {[lsearch -exact $new_cells $cell] < 0 && ![string match spare_* [$cell getName]]} {
+                } elseif {[lsearch -exact $new_cells $cell] < 0 && [lsearch -exact $spares $cell] < 0} {
                     lassign [$other getAvgXY] ok x y
                     if {!$ok} {
                         continue
@@ -815,49 +793,17 @@ foreach inst $new_cells {
 
 # A spare of the same function within reach takes a gate's connections in
 # place of a new cell.
-proc same_function {first second} {
-    return [expr {[lrange [cell_model $first] 1 2] eq [lrange [cell_model $second] 1 2]}]
-}
-set used_spares {}
 set spare_for [dict create]
 foreach inst $new_cells {
     if {[dict exists $registers [$inst getName]]} {
         continue
     }
-    lassign [dict get $target $inst] x y
-    set best ""
-    foreach spare $spares {
-        if {$spare in $used_spares || ![same_function [[$inst getMaster] getName] [[$spare getMaster] getName]]} {
-            continue
-        }
-        lassign [$spare getLocation] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance <= [to_dbu $spare_reach] && ($best eq "" || $distance < [lindex $best 1])} {
-            set best [list $spare $distance]
-        }
+    set name [$inst getName]
+    set spare [take_spare $inst {*}[dict get $target $inst] [to_dbu $spare_reach]]
+    if {$spare ne ""} {
+        dict set spare_for $name [$spare getName]
+        set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
     }
-    if {$best eq ""} {
-        continue
-    }
-    set spare [lindex $best 0]
-    lappend used_spares $spare
-    $spare setDoNotTouch 0
-    foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            set pin [[$iterm getMTerm] getName]
-            $iterm disconnect
-            [$spare findITerm $pin] connect $net
-        }
-    }
-    dict set spare_for [$inst getName] [$spare getName]
-    set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
-    odb::dbInst_destroy $inst
 }
 puts "eco_patch: [llength $used_spares] spares used, [llength $new_cells] new cells to place"
 

@@ -589,57 +589,104 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_master
 repair_design
 
-# spare cells beside the window load select, inputs tied low
-set anchors {}
-foreach inst [$block getInsts] {
-    if {[string match $spare_pattern [$inst getName]]} {
-        lappend anchors [$inst getLocation]
-    }
+# detailed placement
+detailed_placement
+
+# spare cells in two groups, inputs tied low
+proc is_register {inst} {
+    return [expr {[[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
-if {[llength $anchors] > 0} {
-    set spare_x 0
-    set spare_y 0
-    foreach anchor $anchors {
-        incr spare_x [lindex $anchor 0]
-        incr spare_y [lindex $anchor 1]
-    }
-    set spare_x [expr {$spare_x / [llength $anchors]}]
-    set spare_y [expr {$spare_y / [llength $anchors]}]
-    puts "place: spares beside [llength $anchors] cells of the window load select"
-} else {
-    set upper [[find_macro *u_lbf0.u_macro] getBBox]
-    set lower [[find_macro *u_lbf2.u_macro] getBBox]
-    set spare_x [[find_macro *u_lbf1.u_macro] getBBox]
-    set spare_x [$spare_x xMin]
-    set spare_y [expr {([$upper yMin] + [$lower yMax]) / 2}]
-    puts "place: WARNING no cell matches $spare_pattern, spares go to the full-scale channel"
-}
-set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_tie]
-set tie_net [odb::dbNet_create $block spare_tie_low]
-[$tie findITerm LO] connect $tie_net
-$tie setLocation $spare_x $spare_y
-$tie setPlacementStatus PLACED
-$tie setDoNotTouch 1
-set spares 0
-foreach {master count} $spare_cells {
-    for {set k 0} {$k < $count} {incr k} {
-        set spare [odb::dbInst_create $block [$db findMaster $master] "spare_${spares}"]
-        foreach iterm [$spare getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect $tie_net
+proc cone_cells {patterns direction} {
+    set cells [dict create]
+    set frontier {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend frontier $inst
+                break
             }
         }
-        $spare setLocation $spare_x $spare_y
-        $spare setPlacementStatus PLACED
-        $spare setDoNotTouch 1
-        incr spares
+    }
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set reached {}
+                if {$direction eq "in" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $::fence_stop_pins} {
+                    set reached [driving_cell [$iterm getNet]]
+                } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+                    foreach sink [[$iterm getNet] getITerms] {
+                        if {[$sink isInputSignal]} {
+                            lappend reached [$sink getInst]
+                        }
+                    }
+                }
+                foreach cell $reached {
+                    if {![dict exists $cells [$cell getId]] && ![is_register $cell]} {
+                        dict set cells [$cell getId] $cell
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $cells]
+}
+set spare_groups [list [cone_cells $spare_load_registers out] [cone_cells $spare_fan_in_registers in]]
+set spare_spots {}
+foreach group $spare_groups title {"loads of the window load select's registers" "fan-in of the fetch grant's registers"} {
+    if {[llength $group] == 0} {
+        fail "no cells in the $title, which place the spares"
+    }
+    set xs [lmap inst $group {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $group {lindex [$inst getLocation] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend spare_spots [list $x $y]
+    puts [format "place: spares at (%.0f, %.0f) um, the mean place of %d cells, the %s" [um $x] [um $y] [llength $group] $title]
+}
+# Every placed cell is locked while the spares are placed, so that they take
+# free sites beside their spot and move no cell of the logic.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set spares 0
+foreach spot $spare_spots group {0 1} {
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_tie_$group]
+    set tie_net [odb::dbNet_create $block spare_tie_low_$group]
+    [$tie findITerm LO] connect $tie_net
+    $tie setLocation {*}$spot
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    foreach {master count} $spare_cells {
+        for {set k $group} {$k < $count} {incr k 2} {
+            set spare [odb::dbInst_create $block [$db findMaster $master] "spare_${spares}"]
+            foreach iterm [$spare getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+            $spare setLocation {*}$spot
+            $spare setPlacementStatus PLACED
+            $spare setDoNotTouch 1
+            incr spares
+        }
     }
 }
 puts "place: $spares spare cells"
 connect_supplies
-
-# detailed placement
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 optimize_mirroring
 check_placement -verbose -report_file_name [file join $build_dir reports place_check.rpt]
 check_supply_pins

@@ -66,7 +66,12 @@ set scan_balance_limit 0.10
 set scan_band_height 54.4
 set scan_enable_port scan_en
 set sync_first_stage_pattern *stage1_q*
-set spare_pattern *u_window_select*
+# Spares stand in two groups, each at the mean place of the logic found from
+# its registers: the loads, up to registers, of the registers that the window
+# load select reads, and the fan-in of the registers that take the fetch
+# grant. Synthesis flattens the select, so no cell name would find it.
+set spare_load_registers {*u_line_buffer.column_stage3* *u_line_buffer.rotate_stage3*}
+set spare_fan_in_registers {*u_line_buffer.rotate_stage1* *u_line_buffer.column_stage1*}
 set spare_cells {
     sky130_fd_sc_hd__nand2_2 8
     sky130_fd_sc_hd__nor2_2 8
@@ -78,6 +83,8 @@ set spare_cells {
     sky130_fd_sc_hd__and2_2 4
     sky130_fd_sc_hd__buf_2 4
 }
+# an ECO takes a spare of a new cell's function this close to the cell's place
+set spare_reach 150.0
 # and2_0 beside some cells breaks the nitride poly cut spacing npc.2 (13 markers
 # in run r07, each beside one); repairs use the other AND sizes
 set dont_use_cells {
