@@ -913,7 +913,7 @@ report_levels
 # Hold is repaired to a margin, because the estimated wires read hold better
 # than extraction does and a few hundredths left nothing at sign-off.
 set hold_margin 0.10
-repair_design
+repair_limits
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

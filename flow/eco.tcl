@@ -72,7 +72,7 @@ foreach net [$block getNets] {
 # relieved.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -hold -hold_margin 0.0
 
 # Only new and resized cells move: the rest is locked while they are placed.

@@ -158,7 +158,7 @@ set hold_margin 0.10
 proc repair_on_routes {} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_limits
     repair_timing -setup -hold -hold_margin $::hold_margin
     detailed_placement
     file delete $::congestion_file

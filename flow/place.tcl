@@ -587,7 +587,19 @@ save_stage global_place
 # ports and limits
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_master
-repair_design
+# the port buffers stay: sign-off wants a buffer between every port and its
+# logic, and the timing repair had removed that of pix_rst_n
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match $port_buffer_master [[[$iterm getInst] getMaster] getName]]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+repair_limits
 
 # detailed placement
 detailed_placement

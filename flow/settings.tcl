@@ -114,3 +114,6 @@ set clock_wire_estimate fitted
 set signal_layers met1-met4
 set clock_layers met3-met4
 set power_layer met5
+
+# ports that the functional constraints hold by case analysis
+set held_ports {scan_en 0 test_mode 0}

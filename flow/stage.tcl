@@ -72,6 +72,19 @@ proc read_constraints {} {
     }
 }
 
+# Slew and load repair on every net. Sign-off checks the nets that case
+# analysis holds too (the scan enable and test mode trees), whose slews the
+# repair takes as zero while they are held, so they are let go for it.
+proc repair_limits {} {
+    foreach {port value} $::held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design
+    foreach {port value} $::held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 proc set_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
