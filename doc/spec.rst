@@ -709,59 +709,68 @@ the half-scale stream and the shared template bus cross between the halves, all 
 cells for the ECO sit beside ``tmu_window_select``.
 
 The pixel clock enters at the south-west corner, where a strip of rows under the lower west macros
-holds its root inverter beside the pin. The strip takes no other cell, so the root drives the wire
-along it alone, to the gap between the halves. Two repeaters carry the trunk up that gap to the hub,
-which stands at the middle of the sink clusters. Below the hub the distribution is built by the
-layout script, not by the tree builder: node levels of clock inverters split the drivers below
-them by halves of their bounding boxes, and the leaf drivers are clock buffers for free registers
-and SRAM pins and copies of the clock gates for gated registers, each beside its cluster. Every
-register is the same number of levels from the pin. The trunk and node nets use the clock routing
-rule (double width and spacing); the leaf nets keep the default rule. The fabric clock stays in the
-south region and keeps the tree builder. Clock gates (``tmu_clock_gate``) stop each bank's lanes,
-the learn unit and the energy loader when they are not used.
+holds its root inverter beside the pin. Below the root the distribution is built by the layout
+script, not by the tree builder. Express spines of clkinv_16 repeaters follow the channels as the
+signal wires do: along the strip, up the gap between the west columns to both west channels, and
+up the gap between the halves to the south-east region and the middle and north channels. They
+carry no taps. At each channel's entry a rib runs along the channel, and rib drivers along it each
+drive the taps of their own stretch, either straight from the spine or through feeders (a head
+before the feeders where the entry has many). The taps are clock inverters over groups of leaf
+drivers, which are clock buffers for free registers and SRAM pins and copies of the clock gates
+for gated registers, each beside its cluster. The spines and feeders use the clock routing rule
+(double width and spacing); the nets from the rib drivers down keep the default rule. The fabric
+clock stays in the south region and keeps the tree builder. Clock gates (``tmu_clock_gate``) stop
+each bank's lanes, the learn unit and the energy loader when they are not used.
 
 Pixel clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The level budget comes from the slow Liberty (ss, 1.60 V, 100 C) at 0.22 ns of input slew. A clock
-inverter of size 16 drives 0.23 pF in 0.29 ns and a clock buffer of size 16 drives 0.18 pF in
-0.48 ns, so the node levels are inverters, an even number of them from pin to leaf. A level's
-groups are cut until their load, pins and wire on the wire values fitted to extraction, is within
-its limit, and each driver is then sized by its own load to the delay of the level's heaviest
-group. The limits follow from slew: a node inverter reaches the design's 0.5 ns at about 0.5 pF,
-a leaf buffer 150 ps at tt near 0.10 pF and a gate copy near 0.035 pF, less the slope of the
-wire behind them.
+The farthest sinks set the insertion delay. The north channel's east end lies about 4.3 mm of
+channel from the pin (1.4 mm along the strip, 1.4 mm up the gap between the halves and 1.45 mm
+along the north channel), which is also the Manhattan distance. A clkinv_16 repeater carries a
+clock wire about 1.1 mm in 0.4 ns at ss, so four stages reach that corner in about 1.6 ns. Below
+the last repeater at least a tap and a leaf follow. Each level is taken at the input slew that the
+level above gives it (0.25 to 0.35 ns): a tap at 0.3 pF takes about 0.45 ns and a gate copy at
+0.035 pF about 0.45 ns. The lower bound is therefore about 2.5 ns at ss. The rib drivers and
+feeders that spread the clock along a channel add one or two levels of 0.3 to 0.4 ns on the far
+paths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 18 46
+   :widths: 22 18 18 42
 
    * - level
      - drivers
      - load limit
      - delay at ss (each)
-   * - root and trunk
-     - 4 (root beside the pin, three repeaters)
-     - about 1.1 mm each
-     - 0.35 to 0.45 ns
-   * - node levels (6)
-     - 1 to about 90
-     - 0.45 pF
-     - about 0.45 ns, by the level's heaviest group
-   * - leaf buffers
-     - about 560
-     - 0.08 pF
-     - about 0.47 ns, sized to the gate copies
-   * - gate copies
-     - about 1,370
-     - 0.035 pF
-     - about 0.47 ns
+   * - root and express repeaters
+     - 1 and about 5
+     - 0.35 pF or 1 mm
+     - 0.35 to 0.47 ns
+   * - heads and feeders
+     - 0 to 2 heads, about 14 feeders
+     - 0.35 pF
+     - 0.15 to 0.37 ns
+   * - rib drivers
+     - about 30
+     - 0.30 pF
+     - 0.25 to 0.40 ns
+   * - taps
+     - about 125
+     - 0.30 pF
+     - about 0.45 ns at their input slew
+   * - leaf buffers and gate copies
+     - about 550 and 1,390
+     - 0.08 and 0.035 pF
+     - about 0.46 ns
 
-That is eleven cell levels from the pin to a register, about 4.5 ns at ss on the estimated wires,
-against the 3.5 ns target: with this many sinks over this die every level is near 0.45 ns, and
-3.5 ns would allow about eight. Drivers whose leaves come more than 0.28 ns before the latest take a
-clock buffer at their input, first on the lowest node level and then on the leaves, which holds the
-skew near 0.3 ns on the estimated wires. The insertion delay stays an open item.
+Every path from the pin has an even count of inverters. A rib whose entry lies at an even depth
+takes feeders; at an odd depth it takes its rib drivers straight from the spine where one feeder's
+load would do, else a head and feeders. As the depths follow from the loads, the script plans the
+spines again until every rib's choice holds. On the far paths that gives eight or nine cell levels
+from the pin to a register. Taps whose leaves come more than 0.30 ns before the latest take clock
+buffers (clkbuf_8, about 0.35 ns each) at their input, in up to six rounds, and leaf drivers then
+take clkbuf_2 in two rounds, so a balanced group never overshoots the latest arrival.
 
 .. list-table::
    :header-rows: 1
