@@ -349,3 +349,83 @@ slew concern, 0.05 to 0.08 ns early at ss), the half-cycle SRAM read on the typi
 cycle through ten levels (about 0.04 ns), the trunk's own RC on met3 and met4 at double width, the
 isolated root strip, the clock rule on the trunk and node nets, sdlclkp_4 at 0.035 pF (120 ps at tt),
 gate copies at the leaf level, the enables' setup time, and a lockup latch on the fabric clock.
+
+The shared template port, the read word register and the channel spines of the pixel clock were
+reviewed together by a reviewer who saw only the requirements, the specification and the interface.
+Findings 48 to 59 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 48
+     - Access reads pass the lanes' word H register, which sits behind the lanes' clock gate, and
+       every access read comes while the lanes are stopped.
+     - high
+     - Open the gate for a read in flight.
+     - template_access and learn_save_restore read back every written and learned word in idle and
+       pass
+   * - 49
+     - Windows of the last row may still step and read port 0 while the energy loader issues its
+       reads after SOF, and the template port holds no access back while the sequencer owns port 0.
+     - high
+     - Start the energy load and take idle only when no window has a step left.
+     - open: the multi-frame cases (workload, edges, template_access) pass; no assertion checks that
+       every access is served
+   * - 50
+     - The 2.5 ns bound is not that of the planned tree, whose far paths have eight or nine levels
+       (3.0 to 3.4 ns at the table's middle delays).
+     - high
+     - Give the bound of the planned levels as well.
+     - run r11: 3.141 ns at ss on the routed layout
+   * - 51
+     - Balancing overshoots by up to a step, and port registers are balanced to the latest arrival,
+       not the mean.
+     - medium
+     - Finer trim steps, port registers to the mean.
+     - run r11: skew 0.443 ns, port registers within 0.091 ns of the mean at ss
+   * - 52
+     - Skew is planned at ss only; near groups carry many balance buffers, far groups long wires.
+     - medium
+     - Estimate ff skew, reserve hold rows.
+     - run r11: skew 0.259 ns tt, 0.210 ns ff; hold +0.079 ns at sign-off
+   * - 53
+     - The gaps hold about 443 vertical tracks, so 450 crossing nets fill them.
+     - medium
+     - Size the gaps from the track count.
+     - open: 428 nets cross in run r11, 243 of them in the gap between the south banks
+   * - 54
+     - A learn-arm write during post-processing is not in "Requests that meet".
+     - medium
+     - Finish post-processing before a new arm, or state the outcome.
+     - open: not checked
+   * - 55
+     - A template write answered before it reaches the macro can be lost to a pixel reset.
+     - low
+     - State the outcome.
+     - open
+   * - 56
+     - Order across a change of mode is not stated for an access still in the port registers.
+     - low
+     - Add the row.
+     - open
+   * - 57
+     - Macro clock pins balanced to the latest arrival can eat into the half-cycle SRAM read.
+     - medium
+     - One tap for a macro pin and its pin registers.
+     - run r11: setup +0.829 ns at sign-off
+   * - 58
+     - The parity rule does not name the rib driver's sense, and the replanning loop has no stop.
+     - low
+     - Name the cells, stop the loop.
+     - done: rib drivers are clkinv_16, and the script stops after four plans that do not settle
+   * - 59
+     - The plan names neither the tap cell nor a clock transition limit.
+     - low
+     - Name cells and limits.
+     - done in the specification's level table; the sign-off's clock checks pass (run r11)

@@ -120,3 +120,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,542 synthesized (47,770 ECO)
      - 45.4% at the floorplan, 85% with macros after routing
      - r10_clean_rebuild_and_eco.rst
+   * - r11
+     - bb48404
+     - template port, read word register, channel spines, repair on fitted wires; base only
+     - +0.829 (sign-off)
+     - 0.00
+     - +0.079 (sign-off)
+     - 1 on real capacity
+     - clean in one pass
+     - 47,943 synthesized
+     - 45.4% at the floorplan
+     - r11_template_port_and_spines.rst
