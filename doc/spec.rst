@@ -693,18 +693,21 @@ standard-cell area is 46% of the core less the macros and their 10 um halos. The
      - the template banks in ring order, TB0 north-west, TB1 north-east, TB2 south-east and TB3
        south-west. TB0 and TB1 are R0, TB2 and TB3 are MX, so every port 0 faces the middle channel.
        Lanes 0..3 of TB0 and TB1 sit in the north channel (about 60 um), lanes 4 and 5 of all banks,
-       the shared template bus and the half-scale stream in the middle channel (170 um, because lanes
-       4..7 of four banks need about 100,000 um2 of rows), the half-scale lanes 6 and 7 over the gap
-       between the south banks, and lanes 0..3 of TB2 and TB3 below them. The read word register,
-       which holds the bank choice of the port-0 words for the access users, is placed beside the
-       banks.
+       the shared template bus and the half-scale stream in the middle channel (230 um, because lanes
+       4..7 of four banks need about 100,000 um2 of rows, and the nets across the south bank row
+       need room: at 170 um the first global route of run r12 overflowed in the gap between the
+       south banks), the half-scale lanes 6 and 7 over the gap between the south banks, and lanes
+       0..3 of TB2 and TB3 below them. Each bank's port registers (``tmu_sram``) stand in a strip
+       two rows high along the macro edge that holds that port's pins, outside the halo, so that
+       the words and addresses into a macro cross no bank row. The read word register, which holds
+       the bank choice of the port-0 words for the access users, is placed beside the banks.
    * - south-east
      - normalizer, reporter (defect pins on the east edge), learn unit, AHB slave, registers and
        crossings (AHB pins on the south edge), and the register of the shared template port
 
 Macros stand at least 20 um apart so that their pins can escape. The gap between the two west
 columns carries only the line buffers' side pins and is 21 um; the two gaps beside the banks are
-68 um, because about 400 nets cross the south bank row there. Only the four full-scale streams,
+73 um, because about 400 nets cross the south bank row there. Only the four full-scale streams,
 the half-scale stream and the shared template bus cross between the halves, all registered. Spare
 cells for the ECO sit beside ``tmu_window_select``.
 

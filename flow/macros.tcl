@@ -92,10 +92,14 @@ puts [format "macros: column gaps %.2f um in the west, %.2f um beside the banks"
     $west_column_gap $bank_column_gap]
 
 # The middle channel holds lanes 4 to 7 of all four banks, about 100,000 um2 of
-# cells. At 120 um it cannot take them at the placement density, and the
-# half-scale lanes spill below the south banks, so that every bank's port-0
-# word crosses that bank row. The south-east region gives up the height.
-set middle_channel 170.0
+# cells, with the banks' port-0 registers along its edges. At 120 um it cannot
+# take them at the placement density, and the half-scale lanes spill below the
+# south banks, so that every bank's port-0 word crosses that bank row. At 170 um
+# the first global route overflowed 1,230 tracks, most of them in the gap
+# between the south banks, and at 210 um 778; at 230 um it had none, and at
+# 250 um the south-east region grew so crowded that the normalizer missed
+# setup by 1.5 ns (run r12). The south-east region gives up the height.
+set middle_channel 230.0
 
 # rows from the core's edges inward, so that no channel falls under its width
 set west_bottom [macro_y $west_bottom_margin 1]

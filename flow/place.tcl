@@ -187,6 +187,60 @@ set y1 [$core yMin]
 make_fence settings $members $x1 $y1 [expr {$x1 + [fence_width $members $settings_height]}] \
     [expr {$y1 + [to_dbu $settings_height]}]
 
+# bank port registers beside their macros
+# A bank's port registers drive its macro's pins. Drawn by their fan-in (the
+# shared template port and the lane sequencers), the registers of all four
+# banks sat on the far side of the south bank row and sent their words and
+# addresses across it: about 100 of the 480 nets across that row (run r12).
+# Each port's registers and their own fan-in logic are fenced in a strip along
+# the macro edge that holds the port's pins, outside the halo.
+set bank_port_registers {
+    0 {csb0_q* web0_q* wmask0_q* addr0_q* din0_q*}
+    1 {csb1_q* addr1_q*}
+}
+proc port_faces_up {inst port} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match "dout${port}\\\[*" [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        fail "no dout$port pins on [$inst getName]"
+    }
+    set box [$inst getBBox]
+    return [expr {$sum / $count > ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set strip_top 0
+set strip_bottom 0
+foreach bank {0 1 2 3} {
+    set macro [find_macro *u_tb$bank.u_sram.u_macro]
+    set box [$macro getBBox]
+    set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+    foreach {port patterns} $bank_port_registers {
+        set members [fence_members [lmap pattern $patterns {string cat $prefix $pattern}]]
+        if {[dict size $members] == 0} {
+            fail "no port $port registers found beside [$macro getName]"
+        }
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set rows [expr {int(ceil([um [fence_width $members [um $width]]] / $row_height))}]
+        set height [to_dbu [expr {max(2, $rows) * $row_height}]]
+        if {[port_faces_up $macro $port]} {
+            set y1 [expr {[$box yMax] + $halo}]
+            set y2 [expr {$y1 + $height}]
+            if {$port == 0} { set strip_bottom [expr {max($strip_bottom, $height)}] }
+        } else {
+            set y2 [expr {[$box yMin] - $halo}]
+            set y1 [expr {$y2 - $height}]
+            if {$port == 0} { set strip_top [expr {max($strip_top, $height)}] }
+        }
+        make_fence bank${bank}_port$port $members [$box xMin] $y1 [$box xMax] $y2
+    }
+}
+
 # half-scale lanes in the middle channel
 # The half-scale lanes of the four banks pass their sums around a ring and into
 # the result serializer, so they gather in one place. Drawn below the south banks
@@ -194,8 +248,8 @@ make_fence settings $members $x1 $y1 [expr {$x1 + [fence_width $members $setting
 # row. The fence keeps them in the middle channel, centred on the gap between
 # the south banks, where their words arrive.
 set members [fence_members {u_array.u_lanes?.g_half*}]
-set y1 [expr {[$south_west_bank yMax] + $halo}]
-set y2 [expr {[$north_west_bank yMin] - $halo}]
+set y1 [expr {[$south_west_bank yMax] + $halo + $strip_bottom}]
+set y2 [expr {[$north_west_bank yMin] - $halo - $strip_top}]
 set half_width [expr {[fence_width $members [um [expr {$y2 - $y1}]]] / 2}]
 set middle_x [expr {([$south_west_bank xMax] + [$south_east_bank xMin]) / 2}]
 make_fence half_lanes $members [expr {$middle_x - $half_width}] $y1 [expr {$middle_x + $half_width}] $y2
