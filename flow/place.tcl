@@ -644,7 +644,7 @@ buffer_ports -buffer_cell $port_buffer_master
 # the port buffers stay: sign-off wants a buffer between every port and its
 # logic, and the timing repair had removed that of pix_rst_n
 foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] eq "NULL"} {
+    if {[$bterm getNet] eq "NULL" || [[$bterm getNet] isSpecial]} {
         continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
