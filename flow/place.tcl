@@ -193,7 +193,10 @@ make_fence settings $members $x1 $y1 [expr {$x1 + [fence_width $members $setting
 # banks sat on the far side of the south bank row and sent their words and
 # addresses across it: about 100 of the 480 nets across that row (run r12).
 # Each port's registers and their own fan-in logic are fenced in a strip along
-# the macro edge that holds the port's pins, outside the halo.
+# the macro edge that holds the port's pins, outside the halo. The strip is
+# four rows at least: with two, the clock leaves and repair buffers that come
+# after the fences found no room beside the registers, and a leaf driver set
+# 190 um away read 179 ps of clock slew at tt (run r12).
 set bank_port_registers {
     0 {csb0_q* web0_q* wmask0_q* addr0_q* din0_q*}
     1 {csb1_q* addr1_q*}
@@ -227,7 +230,7 @@ foreach bank {0 1 2 3} {
         }
         set width [expr {[$box xMax] - [$box xMin]}]
         set rows [expr {int(ceil([um [fence_width $members [um $width]]] / $row_height))}]
-        set height [to_dbu [expr {max(2, $rows) * $row_height}]]
+        set height [to_dbu [expr {max(4, $rows) * $row_height}]]
         if {[port_faces_up $macro $port]} {
             set y1 [expr {[$box yMax] + $halo}]
             set y2 [expr {$y1 + $height}]
