@@ -536,6 +536,14 @@ foreach {rib entry end} $ribs {
 proc feeder_load {group} {
     return [expr {$::wire_capacitance * [lindex $group end 0] + $::repeater_input * [llength $group]}]
 }
+# A feeder stands on its rib within reach of its group's last driver, and the
+# rib up to it is wire of the net that feeds it. From the entry, the last
+# feeder of the south-east rib drove 1.7 mm and read 0.537 ns of slew at ss
+# (run r12).
+set feeder_reach 1000.0
+proc feeder_offset {group} {
+    return [expr {max(0.0, [lindex $group end 0] - $::feeder_reach)}]
+}
 proc rib_loads {rib mode} {
     lassign [dict get $::rib_groups $rib] entry x0 y0 groups
     switch $mode {
@@ -544,7 +552,8 @@ proc rib_loads {rib mode} {
             set loads {}
             set index 0
             foreach group $groups {
-                lappend loads [list $rib:feeder:$index $::repeater_input]
+                lappend loads [list $rib:feeder:$index \
+                    [expr {$::repeater_input + $::wire_capacitance * [feeder_offset $group]}]]
                 incr index
             }
             return $loads
@@ -696,10 +705,14 @@ dict for {rib entry} $rib_groups {
         dict set sink_pins $rib:direct [lmap driver [lindex $groups 0] {[lindex $driver 1] findITerm A}]
         continue
     }
+    set end [lindex $ribs [expr {[lsearch -exact $ribs $rib] + 2}]]
+    set rib_length [expr {abs([lindex $end 0] - $x0) + abs([lindex $end 1] - $y0)}]
     set feeder_pins {}
     set index 0
     foreach group $groups {
-        set feeder [new_driver $repeater_master "pix_clk_feeder_[llength $feeders]" $x0 $y0]
+        set share [expr {$rib_length > 0 ? [feeder_offset $group] / $rib_length : 0.0}]
+        set feeder [new_driver $repeater_master "pix_clk_feeder_[llength $feeders]" \
+            [expr {$x0 + $share * ([lindex $end 0] - $x0)}] [expr {$y0 + $share * ([lindex $end 1] - $y0)}]]
         lappend ribbed_nets [connect_loads $feeder [lmap driver $group {[lindex $driver 1] findITerm A}]]
         lappend feeders [list $feeder $rib]
         dict set sink_pins $rib:feeder:$index [list [$feeder findITerm A]]
