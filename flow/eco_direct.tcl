@@ -549,11 +549,18 @@ foreach inst [concat $new_cells $used_spares] {
         }
     }
 }
+# The repair legalizes what it sizes, and it had moved two used spares by a
+# site (run r12), so the base cells are locked in place as well.
 set held_cells {}
+set held_places {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
+    }
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_places $inst
     }
 }
 set held_nets {}
@@ -569,6 +576,9 @@ report_worst_slack -max
 report_checks -scenes slow -path_delay max -through [get_nets eco_column_n44] -format end
 foreach inst $held_cells {
     $inst setDoNotTouch 0
+}
+foreach inst $held_places {
+    $inst setPlacementStatus PLACED
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
