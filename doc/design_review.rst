@@ -375,8 +375,11 @@ Findings 48 to 59 come from that review.
        reads after SOF, and the template port holds no access back while the sequencer owns port 0.
      - high
      - Start the energy load and take idle only when no window has a step left.
-     - open: the multi-frame cases (workload, edges, template_access) pass; no assertion checks that
-       every access is served
+     - done: the sequencer owns port 0 only in inspect mode once the energy load has finished, the load
+       starts at the drain, and every access user requests only while the template port owns port 0, so
+       no access meets a window step. Every run requires each pixel-domain transfer to end within 20
+       fabric cycles and passes. template_access loads another recipe right after the last row of an
+       inspect frame, and passes
    * - 50
      - The 2.5 ns bound is not that of the planned tree, whose far paths have eight or nine levels
        (3.0 to 3.4 ns at the table's middle delays).

@@ -485,7 +485,8 @@ Every transfer has wait states (``ahb_hreadyout`` low in its data phase). Regist
 domain (LEARN_DONE, FLAGGED, the counters and the template memory) are served through a second four-phase
 handshake, the access handshake, and take several clocks of both domains. Once the pixel side has taken a
 request, it answers a template read six ``pix_clk`` cycles later, a template write one cycle later and
-every other request in the same cycle. ``ahb_hrdata`` is 0 on writes.
+every other request in the same cycle. No request waits for the array, so a transfer to the pixel domain that
+no reset meets ends within 20 ``fab_clk`` cycles of the start of its data phase. ``ahb_hrdata`` is 0 on writes.
 ``ahb_hreadyout`` is low while ``fab_rst_n`` is asserted and during the read-back that follows it.
 
 Register map

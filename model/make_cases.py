@@ -885,9 +885,11 @@ def slot_words(recipe, slot):
 
 def case_template_access(revision):
     rng = np.random.default_rng(1111)
+    extra = np.random.default_rng(1112)
     case = Case("template_access", revision)
     setup(case)
     recipe = 5
+    next_recipe = 6
     spare = [template_address(bank, word) for word in (505, 510) for bank in range(4)]
     opening = [template_address(bank, 506) for bank in range(4)]
 
@@ -915,6 +917,7 @@ def case_template_access(revision):
                 case.read(template_address(other, word))
 
     case.load_recipe(recipe, golden_recipe(rng, recipe))
+    case.load_recipe(next_recipe, replace_energy(golden_recipe(extra, next_recipe), next_recipe, 3, 0, 0))
     for address in spare + opening:
         case.write(address, value())
     t0_words, t0_energy = slot_words(recipe, 0)
@@ -1024,7 +1027,15 @@ def case_template_access(revision):
     case.hold()
     case.idle(100)
     image = pcb_frame(rng, 8, pads=4, defects=6)
-    case.frame(image, hooks={3: lambda: case.read(ADDR_FLAGGED)})
+
+    def to_next_recipe():
+        case.read(ADDR_FLAGGED)
+        configure(case, INSPECT, next_recipe, 200, 150000)
+        case.settle()
+    case.frame(image, hooks={3: to_next_recipe})
+    case.note("the next frame right after the last line, on another recipe with T3 flagged, so that its energy load")
+    case.note("follows the last windows of the frame before")
+    case.frame(pcb_frame(extra, 8, pads=4, defects=6), hooks={3: lambda: case.read(ADDR_FLAGGED)})
     close_and_check(case, idle_first=True)
     case.read(ADDR_STATUS, 0xFFF)
     return case

@@ -12,6 +12,12 @@
   bit data_phase = 1'b0;
   bit transfer_cut = 1'b0;
 
+  // pixel-domain transfers, each answered within both handshakes and the pixel side's own clocks
+  localparam int ACCESS_CYCLES = 20;
+  int resets_applied = 0;
+  int pixel_transfers = 0;
+  int longest_pixel_wait = 0;
+
   // register shadow as written over the bus
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -28,8 +34,14 @@
   localparam logic [15:0] ADDR_PAIRS = 16'h0080;
   localparam logic [15:0] ADDR_BAND_PIXELS = 16'h0084;
   localparam logic [15:0] ADDR_FRAMES = 16'h0098;
+  localparam logic [15:0] ADDR_TEMPLATE = 16'h4000;
 
   logic [31:0] shadow [0:31];
+
+  function automatic bit in_pixel_domain(logic [15:0] addr);
+    return addr == ADDR_LEARN_DONE || addr == ADDR_FLAGGED || (addr >= ADDR_PAIRS && addr <= ADDR_FRAMES) ||
+           (addr >= ADDR_TEMPLATE && addr < ADDR_TEMPLATE + 16'h2000);
+  endfunction
 
   function automatic bit is_setting(logic [15:0] addr);
     return addr == ADDR_CTRL || addr == ADDR_THRESHOLD || addr == ADDR_CONTRAST || addr == ADDR_LEARN_ARM ||
@@ -85,6 +97,7 @@
   task automatic ahb_transfer(input int owner, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                               output bit error, output logic [31:0] rdata);
     int waited;
+    int resets_before;
     bit first_error;
     bit own_lock;
     own_lock = bus_owner != owner;
@@ -116,6 +129,7 @@
 
     // data phase; a fabric reset in it ends the transfer with no response
     data_phase = 1'b1;
+    resets_before = resets_applied;
     #1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -157,6 +171,16 @@
     end
     data_phase = 1'b0;
     last_data_wait = waited;
+
+    // an access held back or lost in the pixel domain shows here, long before the time-out
+    if (in_pixel_domain(addr) && addr[1:0] == 2'b00 && !transfer_cut && resets_applied == resets_before) begin
+      pixel_transfers++;
+      if (waited > longest_pixel_wait)
+        longest_pixel_wait = waited;
+      if (waited > ACCESS_CYCLES)
+        fail($sformatf("%s 0x%04h answered after %0d cycles, more than the %0d of the two handshakes",
+                       write ? "write to" : "read of", addr, waited, ACCESS_CYCLES));
+    end
     transfers++;
     if (own_lock)
       unlock_bus(owner);

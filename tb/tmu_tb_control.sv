@@ -371,6 +371,8 @@
       else
         $display("FIGURE record_latency_clocks %0d", worst_latency);
     end
+    $display("bench: %0d pixel-domain transfers, the longest answered after %0d fabric cycles", pixel_transfers,
+             longest_pixel_wait);
     $display("FIGURE cycles %0d", pix_cycle);
     finished = 1'b1;
     if (errors == 0)

@@ -24,6 +24,7 @@
 
   // assert the resets now, release them after length_ns; injected resets renumber the expected frames
   task automatic apply_reset(input bit pix, input bit fab, input real length_ns, input bit injected);
+    resets_applied++;
     if (fab) begin
       fab_rst_n = 1'b0;
       ahb_hsel = 1'b0;
