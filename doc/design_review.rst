@@ -378,8 +378,8 @@ Findings 48 to 59 come from that review.
      - done: the sequencer owns port 0 only in inspect mode once the energy load has finished, the load
        starts at the drain, and every access user requests only while the template port owns port 0, so
        no access meets a window step. Every run requires each pixel-domain transfer to end within 20
-       fabric cycles and passes. template_access loads another recipe right after the last row of an
-       inspect frame, and passes
+       fabric cycles and passes. template_access races zero Et words into inspect against FLAGGED and
+       loads another recipe right after the last row of an inspect frame, and passes
    * - 50
      - The 2.5 ns bound is not that of the planned tree, whose far paths have eight or nine levels
        (3.0 to 3.4 ns at the table's middle delays).
@@ -416,7 +416,9 @@ Findings 48 to 59 come from that review.
      - Order across a change of mode is not stated for an access still in the port registers.
      - low
      - Add the row.
-     - open
+     - row added to "Requests that meet"; template_access checks it both ways (FLAGGED after the race
+       into inspect, the first read after idle during post-processing and during the energy load) and
+       passes
    * - 57
      - Macro clock pins balanced to the latest arrival can eat into the half-cycle SRAM read.
      - medium

@@ -1067,6 +1067,13 @@ Requests that meet
    * - AHB template write, then AHB template read of the same word
      - The read returns the written word. The pixel side serves one access at a time, and every access
        reaches the bank in the order in which it was served.
+   * - template access still on its way to the bank when the active mode changes
+     - Order is kept across the change. An AHB access served in the last clock of idle reaches the bank
+       before the energy load or any learn access of the new mode, so the energy load of an inspect frame
+       reads each energy word as the last template write served before the change left it. After a change
+       to idle, the first template access that gets OKAY already finds every word that post-processing
+       wrote. Whether a transfer that races the change is served before it (OKAY) or after it (ERROR) is
+       free.
    * - learn post-processing read and write-back of one template word
      - The raw byte is read first and its new value is written seven ``pix_clk`` cycles later. The reads
        and writes of post-processing use alternate cycles, so none of them waits or is lost.

@@ -87,6 +87,10 @@ class Case:
         value = self.model.ahb_read(address, mask) & mask
         self.control.append("read_first %04X %08X %08X %d" % (address, value, mask, cycles))
 
+    def race_flags(self, address, value, count):
+        # bit n is set exactly when the n-th of the last `count` race writes got OKAY
+        self.control.append("race_flags %04X %08X %d" % (address, value, count))
+
     def race_check(self, address):
         old = self.model.ahb_read(address)
         self.control.append("race_check %04X %08X" % (address, old))
@@ -990,6 +994,30 @@ def case_template_access(revision):
     case.frame(image[:7], hooks={2: lambda: errors(inspected[:6])})
     case.line(image[7], actions={600: lambda: errors(inspected[6:])})
     case.gap(0, 100, lambda: idle_then_check(opening[:2], inspected[7], inspected + spare + opening))
+
+    case.note("zero Et words race the change into inspect: the energy load reads those written before the change,")
+    case.note("so FLAGGED shows which writes got OKAY (H7 is flagged already)")
+    et_words = [template_address(*energy_location(recipe, slot)) for slot in range(13)]
+
+    def to_inspect_racing():
+        configure(case, INSPECT, recipe, 180, 200000)
+        case.settle()
+        case.release()
+        for address in et_words:
+            case.race_write_closing(address, 0)
+
+    def flags_then_idle():
+        assert case.model.flagged == 1 << 13
+        case.race_flags(ADDR_FLAGGED, case.model.flagged, len(et_words))
+        case.write(ADDR_CTRL, ctrl(0, recipe))
+        case.wait_idle()
+        for address in et_words:
+            case.race_check(address)
+    case.gap(0, 100, to_inspect_racing)
+    case.hold()
+    case.idle(60)
+    case.line(pcb_frame(extra, 1, defects=0)[0], sof=True)
+    case.gap(0, 100, flags_then_idle)
 
     case.note("idle during the energy load of an inspect frame")
 

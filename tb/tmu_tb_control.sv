@@ -248,6 +248,17 @@
           race_closed = 1'b0;
         end
       end
+      "race_flags": begin
+        // bit n is set exactly when the n-th of the last COUNT race writes got OKAY, the other bits are VALUE
+        if ($sscanf(text, "%s %h %h %d", command, addr, data, number) != 4 || number > race_okay.size() ||
+            number > 32) begin
+          fail($sformatf("cannot read '%s'", text));
+        end else begin
+          for (int i = 0; i < number; i++)
+            data[i] = race_okay[race_okay.size() - number + i];
+          bus_expect(OWNER_CONTROL, addr[15:0], data, 32'hffff_ffff, text);
+        end
+      end
       "poll": begin
         if ($sscanf(text, "%s %h %h %h %d", command, addr, data, mask, number) != 5)
           fail($sformatf("cannot read '%s'", text));
