@@ -406,7 +406,9 @@ Findings 48 to 59 come from that review.
      - A learn-arm write during post-processing is not in "Requests that meet".
      - medium
      - Finish post-processing before a new arm, or state the outcome.
-     - open: not checked
+     - outcome stated in "Requests that meet": the step stops and the learn is abandoned; template_access
+       arms again during post-processing, expects LEARN_DONE 0 and no learn-done event, learns the slots
+       in the next frame and passes
    * - 55
      - A template write answered before it reaches the macro can be lost to a pixel reset.
      - low

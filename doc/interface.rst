@@ -431,7 +431,9 @@ captured in a later frame.
 A captured window's raw pixels are written in place, unsigned, into the slot's own template bytes. Once every
 armed slot is captured, each slot's mean m = (S + 32) >> 6 is formed from the sum S of its 64 pixels, each
 byte g becomes t = (g - m) >>> 1 (arithmetic shift), and Et = sum(t^2) and St = sum(t) are written to the
-slot's energy words. The LEARN_DONE bits are then set and IRQ_STATUS bit 0 rises.
+slot's energy words. The LEARN_DONE bits are then set and IRQ_STATUS bit 0 rises. This post-processing starts at
+most 73 ``pix_clk`` cycles after the last pixel of the last captured window and finishes one slot at a time, in
+140 cycles for each of T0 to T3 and 76 cycles for each other slot.
 
 Access by mode
 ~~~~~~~~~~~~~~
@@ -1112,6 +1114,12 @@ Requests that meet
        far are discarded (their template bytes keep raw pixels until captured again). Nothing more is
        captured in the current frame. Capture under the new arm starts with the next frame that begins in
        learn mode.
+   * - learn-arm write during post-processing
+     - Post-processing stops when the set is taken, and no learn-done event is raised. Slots finished before
+       keep their new bytes and energy words, the slot in progress holds raw and new bytes and may hold old
+       energy words or a new Et with an old St, and the slots after it keep their raw pixels. LEARN_DONE
+       clears, and capture under the new arm starts with the next frame that begins in learn mode, as above.
+       The recipe is undefined in the slots of the stopped learn until a learn that arms them has finished.
    * - change to idle during a learn
      - A learn that still has uncaptured slots is abandoned, and LEARN_DONE stays 0. A learn whose slots are
        all captured finishes first.

@@ -928,11 +928,12 @@ def case_template_access(revision):
     t5_words, t5_energy = slot_words(recipe, 5)
     t1_energy = slot_words(recipe, 1)[1]
     learned = [0, 1, 2, 5]
-    case.note("learn of T0, T1, T2 and T5 from four neighbouring windows, which are captured in the four banks")
-    case.note("at once, while T3 and T4 keep their bytes in the same words")
+    arm = sum(1 << slot for slot in learned)
+    case.note("learn of T0, T1, T2 and T5 from the last four windows of a row, which are captured in the four")
+    case.note("banks at once, while T3 and T4 keep their bytes in the same words")
     for n, slot in enumerate(learned):
-        case.write(ADDR_LEARN_POS + 4 * slot, position(7, full_positions(7)[40 + n]))
-    case.write(ADDR_LEARN_ARM, sum(1 << slot for slot in learned))
+        case.write(ADDR_LEARN_POS + 4 * slot, position(7, full_positions(7)[60 + n]))
+    case.write(ADDR_LEARN_ARM, arm)
     case.write(ADDR_CTRL, ctrl(LEARN, recipe))
     case.settle()
     case.start()
@@ -964,9 +965,19 @@ def case_template_access(revision):
     image = pcb_frame(rng, 8, pads=4, defects=0)
     case.frame(image[:7], hooks={3: lambda: errors([t0_words[5], t5_words[9], t0_energy[0], t1_energy[1],
                                                     spare[3]])})
-    case.note("accesses while the two windows are captured")
-    case.line(image[7], actions={560: lambda: errors([t0_words[12], t0_words[50], t0_energy[1], t5_words[30],
+    case.note("accesses while the four windows are captured")
+    case.line(image[7], actions={984: lambda: errors([t0_words[12], t0_words[50], t0_energy[1], t5_words[30],
                                                       t5_energy[1]])})
+
+    case.note("a learn-arm write while the learn finishes its slots: the learn is abandoned without a learn-done")
+    case.note("event, and the same slots are captured again in the next frame")
+
+    def arm_again():
+        case.write(ADDR_LEARN_ARM, arm)
+        case.read(ADDR_LEARN_DONE)
+        case.read(ADDR_IRQ_STATUS, 1)
+    case.gap(150, 2100, arm_again)
+    case.frame(pcb_frame(extra, 8, pads=4, defects=0))
     case.note("accesses during post-processing, then idle while it runs")
 
     def after_learn():
@@ -984,7 +995,7 @@ def case_template_access(revision):
         configure(case, INSPECT, recipe, 180, 200000)
         case.settle()
         closing(0x5A000000)
-    case.gap(0, 100, after_learn)
+    case.gap(100, 100, after_learn)
     case.hold()
     case.idle(60)
 

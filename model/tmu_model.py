@@ -38,6 +38,12 @@ MASK32 = 0xFFFFFFFF
 # pixel clocks after a command's place in the stream within which the pixel side takes it
 TAKE_CLOCKS = 200
 
+# learn post-processing: from the last pixel of the last captured window to the start of the finishing step at
+# most, and the finishing step's own length for a slot of one byte lane (T0 to T3) and of two (the others)
+CAPTURE_CLOCKS = 73
+POST_CLOCKS_ONE_LANE = 140
+POST_CLOCKS_TWO_LANES = 76
+
 
 # arithmetic
 
@@ -160,6 +166,16 @@ class TemplateMemory:
         bank, word = energy_location(recipe, slot)
         self.write(bank, word, et & MASK32)
         self.write(bank, word + 1, st & MASK32)
+
+    def forget_slot(self, recipe, slot):
+        """A slot whose finishing step was cut: its template bytes and energy words are unknown."""
+        scale, index = slot_template(slot)
+        for byte in range(64):
+            bank, word, lane = template_byte_location(recipe, scale, index, byte)
+            self.defined[bank][word] &= ~(1 << lane)
+        bank, word = energy_location(recipe, slot)
+        self.defined[bank][word] = 0
+        self.defined[bank][word + 1] = 0
 
 
 def recipe_words(recipe, template_set, energies):
@@ -366,12 +382,18 @@ class Learn:
         self.captured = {}
         self.done = 0
         self.finished = False
+        self.last_pixel_clock = None
+        self.post = None
+        self.raised = False
 
     def restart(self, arm):
         self.arm = arm
         self.captured = {}
         self.done = 0
         self.finished = False
+        self.last_pixel_clock = None
+        self.post = None
+        self.raised = False
 
     def pending(self, scale):
         slots = range(0, 6) if scale == 0 else range(6, 14)
@@ -474,6 +496,7 @@ class Model:
             self.irq_enable = value & 7
         elif address == ADDR_LEARN_ARM:
             self.shadow.arm = value & 0x3FFF
+            self.cut_post_processing()
             self.learn.restart(self.shadow.arm)
         elif ADDR_LEARN_POS <= address < ADDR_LEARN_POS + 56:
             self.shadow_pos[(address - ADDR_LEARN_POS) // 4] = value & 0x3FFFFFF
@@ -528,6 +551,27 @@ class Model:
         return (a.mode | 1 << 5 | int(self.overflow) << 6 | a.recipe << 8 | a.overlap << 11)
 
     # commands and modes
+
+    def cut_post_processing(self):
+        """A learn-arm write while the finishing step may run: the step stops where it is.
+
+        The slots of the learn then hold a mix of raw and finished bytes and old or new energy words, and
+        no learn-done event is raised. The write must be taken either surely before the finishing step
+        ends or surely after it.
+        """
+        learn = self.learn
+        if not learn.finished or learn.post is None:
+            return
+        first, length = learn.post
+        if self.clock >= first + CAPTURE_CLOCKS + length:
+            return
+        if self.clock + TAKE_CLOCKS > first + length:
+            raise ValueError("learn-arm write at pixel clock %d may meet the end of the finishing step (%d to %d)"
+                             % (self.clock, first + length, first + CAPTURE_CLOCKS + length))
+        for slot, (recipe, _) in learn.captured.items():
+            self.memory.forget_slot(recipe, slot)
+        if learn.raised:
+            self.irq_status &= ~1
 
     def clear(self):
         if self.late_close is not None:
@@ -617,6 +661,7 @@ class Model:
             raise ValueError("line %d of frame %d is too long (pixel clock %d)"
                              % (frame.row, frame.number, self.clock))
         self.line_buffer.write_pixel(frame.row, frame.column, data)
+        frame.column_clocks.append(self.clock)
         if 0 <= frame.column - frame.overlap_columns < BAND:
             self.counters["BAND_PIXELS"] += 1
         frame.column += 1
@@ -630,6 +675,7 @@ class Model:
 
     def start_of_row(self, frame):
         # rows y-7..y-1 are read before row y overwrites the oldest slot
+        frame.column_clocks = []
         y = frame.row
         if y >= 7:
             frame.upper_rows = [self.line_buffer.raw_row(y - 7 + j).copy() for j in range(7)]
@@ -666,9 +712,9 @@ class Model:
     def end_of_row(self, frame):
         if frame.mode == IDLE:
             return
-        for scale, row, column, pixels, known, _ in self.row_windows(frame, frame.row, self.line_buffer,
-                                                                     frame.upper_rows):
-            record = self.judge(frame, scale, row, column, pixels, known, self.counters)
+        for scale, row, column, pixels, known, last in self.row_windows(frame, frame.row, self.line_buffer,
+                                                                        frame.upper_rows):
+            record = self.judge(frame, scale, row, column, pixels, known, self.counters, frame.column_clocks[last])
             if record is not None:
                 frame.row_records.append(record)
         if frame.mode == INSPECT:
@@ -722,10 +768,10 @@ class Model:
             self.counters["RECORDS"] += len(pending)
         frame.row_records = []
 
-    def judge(self, frame, scale, row, column, pixels, known, counters):
+    def judge(self, frame, scale, row, column, pixels, known, counters, last_clock=None):
         """Count one window into `counters` and return its record, or None."""
         if frame.mode == LEARN:
-            self.offer_learn(frame, scale, row, column, pixels)
+            self.offer_learn(frame, scale, row, column, pixels, last_clock)
             return None
         settings = frame.settings
         templates = frame.templates[scale]
@@ -754,7 +800,7 @@ class Model:
         flagged = any(const["flagged"] for const in constants)
         return window_record(row, column, scale, best_index, best_score, settings.recipe, frame.number, flagged)
 
-    def offer_learn(self, frame, scale, row, column, pixels):
+    def offer_learn(self, frame, scale, row, column, pixels, last_clock=None):
         learn = self.learn
         if frame.learn_scale != scale or learn.finished:
             return
@@ -764,6 +810,7 @@ class Model:
                 template_scale, index = slot_template(slot)
                 self.memory.write_template_bytes(frame.settings.recipe, template_scale, index, pixels)
                 learn.captured[slot] = (frame.settings.recipe, int(pixels.sum()))
+                learn.last_pixel_clock = last_clock
                 break
         if not learn.pending(0) and not learn.pending(1):
             self.finish_learn()
@@ -779,4 +826,8 @@ class Model:
             self.memory.write_energy(recipe, slot, et, st)
         learn.done = learn.arm
         learn.finished = True
+        if learn.last_pixel_clock is not None:
+            length = sum(POST_CLOCKS_ONE_LANE if slot < 4 else POST_CLOCKS_TWO_LANES for slot in learn.captured)
+            learn.post = (learn.last_pixel_clock, length)
+        learn.raised = not (self.irq_status & 1)
         self.irq_status |= 1
