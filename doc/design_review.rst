@@ -413,7 +413,9 @@ Findings 48 to 59 come from that review.
      - A template write answered before it reaches the macro can be lost to a pixel reset.
      - low
      - State the outcome.
-     - open
+     - outcome and the software rule stated in "Requests that meet"; min_resets resets the pixel domain
+       at every half pixel clock of a template write in two passes and passes, and of the 80 writes one
+       is lost after OKAY and two are made after ERROR
    * - 56
      - Order across a change of mode is not stated for an access still in the port registers.
      - low

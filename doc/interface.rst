@@ -1130,8 +1130,16 @@ Requests that meet
        the read-back returns the taken set, which is the set that the next frame uses. A setting written just
        before the reset may so be lost, and software should check it after the reset.
    * - pixel reset during a settings or access transfer
-     - The handshake is abandoned on both sides. An access gets ERROR. Settings are sent whole again once
-       the reset ends.
+     - The handshake is abandoned on both sides. An access that the pixel side has not answered gets ERROR,
+       and one that it has answered may still end with OKAY. Settings are sent whole again once the reset
+       ends.
+   * - pixel reset during a template write
+     - The word holds either its old or the new value, whatever the response. The pixel side answers a
+       write in the cycle in which it enters the template port, two ``pix_clk`` cycles before it reaches the
+       macro, so a reset asserted in the first of those cycles loses the write even though the transfer may
+       end with OKAY. A write whose transfer ended before ``pix_rst_n`` was asserted is kept. Software that
+       asserts the pixel reset while template writes may run must write the last word again once
+       STATUS.PIX_RESET reads 0, since only one transfer is in progress at a time.
    * - SOF while the previous frame drains
      - The new frame's beats are stored at once. Its windows are judged under the new set, after the last
        window of the previous frame, whose end-of-frame record comes first.

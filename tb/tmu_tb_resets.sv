@@ -282,6 +282,69 @@
     min_reset_checks(pix, fab, changed, old_value, new_value, saved, why, verify);
   endtask
 
+  // a pixel reset at a half pixel clock step into the data phase of a template write: the word then holds the
+  // old or the new value whatever the response, and a write that completed before the reset holds the new
+  localparam logic [15:0] SWEEP_WORD = 16'h47F4;
+  logic [31:0] sweep_word_value;
+  int sweep_outcomes [5] = '{0, 0, 0, 0, 0};
+
+  task automatic reset_into_template_write(input int pass, input int half);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    bit error;
+    bit read_error;
+    bit completed;
+    string why;
+    old_value = sweep_word_value;
+    new_value = {old_value[30:0], ~old_value[31]} ^ 32'h0101_0101 * (half + 1);
+    why = $sformatf("pixel reset %0d.%0d pixel clocks into a template write (pass %0d)", half / 2, 5 * (half % 2),
+                    pass);
+
+    // both handshakes at rest, so that the offset counts from the same point of the write in every step; the
+    // second pass starts one fabric cycle later, which moves the pixel clock's phase against the handshake
+    repeat (8 + pass) @(posedge fab_clk);
+    fork
+      ahb_transfer(OWNER_TEST, 1'b1, SWEEP_WORD, new_value, error, rdata);
+      begin
+        wait (data_phase);
+        repeat (half / 2) @(posedge pix_clk);
+        #((half % 2) * period_ns / 2.0 + random_below(500) * period_ns / 1000.0);
+        completed = !data_phase;
+        apply_reset(1'b1, 1'b0, MIN_RESET_NS, 1'b0);
+      end
+    join
+    after_pixel_reset(why);
+    bus_read(OWNER_TEST, SWEEP_WORD, rdata, read_error);
+    if (read_error)
+      fail($sformatf("%s: the read-back got ERROR", why));
+    else if (completed && (error || rdata != new_value))
+      fail($sformatf("%s: the write completed before the reset, but got %s and the word reads %08h, not %08h", why,
+                     error ? "ERROR" : "OKAY", rdata, new_value));
+    else if (rdata != new_value && rdata != old_value)
+      fail($sformatf("%s: the word reads %08h, neither the old %08h nor the new %08h", why, rdata, old_value,
+                     new_value));
+    if (completed)
+      sweep_outcomes[0]++;
+    else
+      sweep_outcomes[1 + 2 * int'(!error) + int'(rdata == new_value)]++;
+    if (!completed && !error && rdata == old_value)
+      note($sformatf("%s: OKAY, and the word kept its old value", why));
+    sweep_word_value = rdata;
+  endtask
+
+  task automatic sweep_template_write();
+    sweep_word_value = 32'h5A5A_0F0F;
+    bus_write(OWNER_TEST, SWEEP_WORD, sweep_word_value, "before the template write sweep");
+    for (int pass = 0; pass < 2; pass++)
+      for (int half = 0; half < 2 * SWEEP_CLOCKS; half++)
+        reset_into_template_write(pass, half);
+    note($sformatf("%0d pixel resets into a template write: %0d after it completed", 4 * SWEEP_CLOCKS,
+                   sweep_outcomes[0]));
+    note($sformatf("ERROR with the old word %0d, with the new %0d; OKAY with the old %0d, with the new %0d",
+                   sweep_outcomes[1], sweep_outcomes[2], sweep_outcomes[3], sweep_outcomes[4]));
+  endtask
+
   // the read-back of a further fabric reset follows every step of verify_step
   task automatic sweep(input bit pix, input bit fab, input bit access, input int last, input int step, input int verify_step);
     for (int offset = 0; offset <= last; offset += step) begin
@@ -301,6 +364,7 @@
     sweep(1'b1, 1'b0, 1'b1, SWEEP_CLOCKS - 1, 1, 4);
     sweep(1'b1, 1'b1, 1'b0, SWEEP_CLOCKS - 1, 4, 4);
     sweep(1'b1, 1'b1, 1'b1, SWEEP_CLOCKS - 1, 5, 5);
+    sweep_template_write();
     for (int a = 0; a < 14; a++) begin
       changed = ADDR_LEARN_POS + 16'(4 * a);
       if (shadow[changed[6:2]] != case_settings[changed[6:2]])
