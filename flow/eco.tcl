@@ -72,6 +72,85 @@ foreach net [$block getNets] {
 # relieved.
 remove_fillers
 global_route -start_incremental
+
+# Repeaters on detours. The repair buffers a net along the straight line
+# between its pins, so that it cannot mend a two-pin net whose route goes
+# round a macro or a crowded place: in run r12 a 162 um net was routed with
+# 2.3 mm of wire and read 1.26 ns of slew at ss, and a port's net read 0.82 ns
+# on 1.9 mm round a line buffer, round after round. Where such a net's load
+# sees more than 70% of the slew limit, a repeater goes at the point of the
+# route farthest from both pins, which splits the route in two.
+set detour_master sky130_fd_sc_hd__buf_8
+set detour_slew 0.35
+proc route_points {net} {
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint] 0 1]
+        }
+    }
+    return $points
+}
+set detours 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            set load $iterm
+        }
+    }
+    if {$driver eq "" || $load eq "" || [[$load getInst] isBlock]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    set length [[$net getWire] getLength]
+    if {$length < 3 * $span + [to_dbu 300]} {
+        continue
+    }
+    set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {[get_property $load_pin slew_max] < $detour_slew} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    set best ""
+    set best_distance -1
+    foreach point [route_points $net] {
+        lassign $point x y
+        set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+        if {$distance > $best_distance} {
+            set best_distance $distance
+            set best $point
+        }
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $detour_master] detour_${stage_name}_$detours]
+    set output [odb::dbNet_create $block detour_${stage_name}_net_$detours]
+    $load disconnect
+    $load connect $output
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $output
+    $repeater setLocation {*}$best
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: repeater on %s (%.0f um of wire for a %.0f um span) at %.0f %.0f um" \
+        [$net getName] [um $length] [um $span] [um [lindex $best 0]] [um [lindex $best 1]]]
+    incr detours
+}
+puts "eco: $detours repeaters on detours"
+
 repair_limits
 repair_timing -setup -hold -hold_margin 0.0
 
@@ -92,6 +171,7 @@ foreach inst $locked {
 
 # wires of every net whose pins changed or whose cells moved, routed again
 set changed 0
+set rerouted_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -110,6 +190,7 @@ foreach net [$block getNets] {
     }
     if {$redo} {
         incr changed
+        lappend rerouted_nets $name
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -129,8 +210,11 @@ puts "eco: $added cells added, $resized resized, $changed nets routed again"
 global_route -end_incremental
 connect_supplies
 
+# The nets of the round go first and give way last: routed around the
+# finished wires, a new repair net of 74 um took 2.4 mm round a line buffer
+# (run r12).
 set drc_file [file join $reports ${stage_name}_drc.rpt]
-detailed_route -output_drc $drc_file -verbose 1
+detailed_route -output_drc $drc_file -verbose 1 -first_nets $rerouted_nets
 set violations [route_antennas $drc_file $reports]
 
 # a last few violations can open up in another start of the router
@@ -161,6 +245,11 @@ write_db [file join $final_dir tmu.odb]
 write_def [file join $final_dir tmu.def]
 write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]
 report_design_area
+
+# what the round changed, which ends the rounds when nothing
+set channel [open [file join $final_dir changes] w]
+puts $channel "changes [expr {$added + $resized + $changed}]"
+close $channel
 
 puts "eco: $violations routing violations left, $antenna_nets nets with antenna violations"
 if {$violations > 0} {
