@@ -58,16 +58,29 @@ $(PARASITICS_DIR)/route_slow.spef: $(BUILD_DIR)/route.odb $(call stamp,extract_r
 $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	$(call logged,extract_final,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(FINAL_DIR)/tmu $(PNR) -exit flow/extract.tcl)
 
-# timing repair on the extracted wires, the changed nets routed again, and the
-# final views, in two rounds, the second on the first's own extraction
-ECO1_DIR = $(BUILD_DIR)/eco1
-$(ECO1_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco)
-	$(call logged,eco,env ECO_OUTPUT_DIR=$(ECO1_DIR) $(PNR) -exit flow/eco.tcl)
-$(ECO1_DIR)/tmu_slow.spef: $(ECO1_DIR)/tmu.odb $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
-	$(call logged,extract_eco,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(ECO1_DIR)/tmu $(PNR) -exit flow/extract.tcl)
-$(FINAL_DIR)/tmu.odb: $(ECO1_DIR)/tmu.odb $(ECO1_DIR)/tmu_slow.spef $(call layout_stamp,eco)
-	$(call logged,eco2,env ECO_INPUT_DB=$(ECO1_DIR)/tmu.odb ECO_INPUT_SPEF=$(ECO1_DIR)/tmu ECO_STAGE=eco2 \
-	    $(PNR) -exit flow/eco.tcl)
+# Timing and limit repair on the extracted wires, the changed nets routed
+# again, in rounds, each on the extraction of the round before, until a round
+# changes nothing or six have run. The final views are the last round's.
+ECO_ROUNDS = 6
+$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
+    $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
+	@mkdir -p $(LOG_DIR) $(FINAL_DIR)
+	@input=$(BUILD_DIR)/route.odb; parasitics=$(PARASITICS_DIR)/route; round=1; \
+	while true; do \
+	    dir=$(BUILD_DIR)/eco_round_$$round; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+	    if ! env ECO_INPUT_DB=$$input ECO_INPUT_SPEF=$$parasitics ECO_OUTPUT_DIR=$$dir ECO_STAGE=eco$$round \
+	        $(PNR) -exit flow/eco.tcl > $(LOG_DIR)/eco$$round.log 2>&1; then \
+	        tail -40 $(LOG_DIR)/eco$$round.log; echo "eco$$round: FAILED, log $(LOG_DIR)/eco$$round.log"; exit 1; \
+	    fi; \
+	    echo "eco$$round: $$(cat $$dir/changes) in $$(( $$(date +%s) - start )) s, log $(LOG_DIR)/eco$$round.log"; \
+	    if [ "$$(cat $$dir/changes)" = "changes 0" ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	    if ! env EXTRACT_DATABASE=$$dir/tmu.odb EXTRACT_PREFIX=$$dir/tmu $(PNR) -exit flow/extract.tcl \
+	        > $(LOG_DIR)/extract_eco$$round.log 2>&1; then \
+	        tail -40 $(LOG_DIR)/extract_eco$$round.log; echo "extract_eco$$round: FAILED"; exit 1; \
+	    fi; \
+	    input=$$dir/tmu.odb; parasitics=$$dir/tmu; round=$$((round + 1)); \
+	done; \
+	cp $$dir/tmu.odb $$dir/tmu.def $$dir/tmu.v $(FINAL_DIR)/
 
 # timing of the final layout in both modes
 timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
