@@ -570,6 +570,16 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+# Slew and load of the new nets first: the new flops stand up to 211 um from
+# their targets where the base leaves no room, and their nets read up to 3.6 ns
+# of slew and 243 fF on a flop's output at ss (run r12).
+foreach {port value} $held_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin 20 -cap_margin 20
+foreach {port value} $held_ports {
+    set_case_analysis $value [get_ports $port]
+}
 set eco_setup_margin 0.1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
 report_worst_slack -max
