@@ -77,11 +77,17 @@ global_route -start_incremental
 # between its pins, so that it cannot mend a two-pin net whose route goes
 # round a macro or a crowded place: in run r12 a 162 um net was routed with
 # 2.3 mm of wire and read 1.26 ns of slew at ss, and a port's net read 0.82 ns
-# on 1.9 mm round a line buffer, round after round. Where such a net's load
-# sees more than 70% of the slew limit, a repeater goes at the point of the
-# route farthest from both pins, which splits the route in two.
+# on 1.9 mm round a line buffer, round after round. From the third round, where
+# such a net's load still breaks the design's 0.5 ns slew limit, a repeater
+# goes at the point of the route farthest from both pins, which splits the
+# route in two. From the first round, 18 repeaters went on nets that the
+# repair would have mended, and a half-cycle path through two of them missed
+# setup by 1.95 ns after the rounds (run r12).
 set detour_master sky130_fd_sc_hd__buf_8
-set detour_slew 0.35
+set detour_slew 0.5
+set detour_first_round 3
+set round 1
+regexp {([0-9]+)$} $stage_name match round
 proc route_points {net} {
     set points {}
     set decoder [odb::dbWireDecoder]
@@ -98,7 +104,7 @@ proc route_points {net} {
     return $points
 }
 set detours 0
-foreach net [$block getNets] {
+foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
         || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
         continue
