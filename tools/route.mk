@@ -60,8 +60,8 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 
 # Timing and limit repair on the extracted wires, the changed nets routed
 # again, in rounds, each on the extraction of the round before, until a round
-# changes nothing or six have run. The final views are the last round's.
-ECO_ROUNDS = 6
+# changes nothing or eight have run. The final views are the last round's.
+ECO_ROUNDS = 8
 $(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
     $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	@mkdir -p $(LOG_DIR) $(FINAL_DIR)
