@@ -157,7 +157,18 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
 }
 puts "eco: $detours repeaters on detours"
 
-repair_limits
+# From the third round a twentieth of the slew and load limits is kept in
+# hand: the sign-off's extraction read 0.504 ns at a pin that the flow's read
+# at 0.498 ns, and with the margin from the first round the rounds did not
+# settle (run r12).
+set limit_margin [expr {$round >= 3 ? 5 : 0}]
+foreach {port value} $held_ports {
+    unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+foreach {port value} $held_ports {
+    set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -hold -hold_margin 0.0
 
 # Only new and resized cells move: the rest is locked while they are placed.
