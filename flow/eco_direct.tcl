@@ -435,12 +435,14 @@ foreach flop $flops {
     $net setDoNotTouch $kept
 }
 
-# Clock: leaf buffers of their own, each for a third of the new flops by
+# Clock: leaf buffers of their own, each for a sixth of the new flops by
 # position, on the node net of the nearest base leaf buffer and of its size.
 # The base leaf buffers are the one-input drivers of those flops' clock nets.
 # Added to the nearest base leaves, two or more flops a leaf put their clock
 # pins over 150 ps of slew at tt, up to 210 ps, as the new flops stand up to
-# 130 um from those leaves' drivers.
+# 130 um from those leaves' drivers. With a third of the flops a leaf, a leaf
+# net spanned up to 140 um in the crowded lower west channel and read 208 ps
+# (run r12).
 set leaf_buffers {}
 foreach inst $leaf_flops {
     set driver [lindex $b_driver([[[$inst findITerm CLK] getNet] getName]) 0]
@@ -449,7 +451,7 @@ foreach inst $leaf_flops {
     }
 }
 set leaf_buffers [lsort -unique $leaf_buffers]
-set leaf_groups 3
+set leaf_groups 6
 set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
 set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
 set clock_of [dict create]
