@@ -436,7 +436,7 @@ foreach flop $flops {
 }
 
 # Clock: leaf buffers of their own, each for a sixth of the new flops by
-# position, on the node net of the nearest base leaf buffer and of its size.
+# position, on the node net of the nearest base leaf buffer.
 # The base leaf buffers are the one-input drivers of those flops' clock nets.
 # Added to the nearest base leaves, two or more flops a leaf put their clock
 # pins over 150 ps of slew at tt, up to 210 ps, as the new flops stand up to
@@ -452,6 +452,9 @@ foreach inst $leaf_flops {
 }
 set leaf_buffers [lsort -unique $leaf_buffers]
 set leaf_groups 6
+# The leaves are clkbuf_8 whatever their sibling: copies of a clkbuf_2 or
+# clkbuf_4 sibling read up to 169 ps at tt on four flops (run r12).
+set eco_leaf_cell clkbuf_8
 set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
 set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
 set clock_of [dict create]
@@ -474,7 +477,7 @@ for {set group 0} {$group < $leaf_groups} {incr group} {
     }
     lassign [cell_model [[$sibling getMaster] getName]] sequential inputs outputs
     set node_net [[$sibling findITerm [lindex $inputs 0]] getNet]
-    set buffer [new_cell [regsub {^sky130_fd_sc_hd__} [[$sibling getMaster] getName] ""] pix_clk_leaf_eco_$group]
+    set buffer [new_cell $eco_leaf_cell pix_clk_leaf_eco_$group]
     set leaf_net [new_net pix_clk_leaf_eco_net_$group]
     $leaf_net setSigType CLOCK
     set kept [$node_net isDoNotTouch]
