@@ -401,7 +401,10 @@ Findings 48 to 59 come from that review.
      - The gaps hold about 443 vertical tracks, so 450 crossing nets fill them.
      - medium
      - Size the gaps from the track count.
-     - open: 428 nets cross in run r11, 243 of them in the gap between the south banks
+     - not met as stated: 453 nets cross on the global route of commit e259696 (run r12), 235 of
+       them in the gap between the south banks. With the middle channel at 230 um and the port
+       registers beside their macros, the global route of run r12 ends at 6 tracks on 6 gcell edges
+       and the detailed route is clean; the gaps were not widened, since the outline is fixed
    * - 54
      - A learn-arm write during post-processing is not in "Requests that meet".
      - medium

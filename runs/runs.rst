@@ -131,3 +131,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 47,943 synthesized
      - 45.4% at the floorplan
      - r11_template_port_and_spines.rst
+   * - r12
+     - 06a101b
+     - sign-off of both revisions; base SIGNOFF PASS (also --release), ECO revision failed on slack
+     - +0.285 (sign-off)
+     - 0.00
+     - +0.087 (sign-off)
+     - 6 tracks on 6 gcell edges
+     - clean in one pass
+     - 48,092 synthesized
+     - 45.5% at the floorplan
+     - r12_south_row_room.rst
