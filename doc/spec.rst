@@ -719,7 +719,8 @@ signal wires do: along the strip, up the gap between the west columns to both we
 up the gap between the halves to the south-east region and the middle and north channels. They
 carry no taps. At each channel's entry a rib runs along the channel, and rib drivers along it each
 drive the taps of their own stretch, either straight from the spine or through feeders (a head
-before the feeders where the entry has many). The taps are clock inverters over groups of leaf
+before the feeders where the entry has many). A feeder stands on its rib at most 1 mm before the
+last rib driver that it drives, so that no feeder drives more than about 1 mm of wire. The taps are clock inverters over groups of leaf
 drivers, which are clock buffers for free registers and SRAM pins and copies of the clock gates
 for gated registers, each beside its cluster. The spines and feeders use the clock routing rule
 (double width and spacing); the nets from the rib drivers down keep the default rule. The fabric
