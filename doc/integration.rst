@@ -6,10 +6,13 @@ SRAM macros inside. The processor carries four instances, one for each 1,024-pix
 This note states what the chip top receives, what it must provide and what it can rely on. Ports,
 registers and record formats are in "Interface".
 
-The block is not signed off (see the README). Every figure below that comes from a layout is from run
-r10 (``make signoff`` from a clean checkout), and will change with the next layout. The base layout of
-r10 is that of run r09. The ECO revision is a direct change on the base's final database, which adds
-201 cells and moves or removes none. Where the two revisions differ, both figures are given.
+The base revision is signed off. Its sign-off of run r12 gave SIGNOFF PASS, also as a release run.
+The ECO revision is not signed off. In its sign-off of run r12, 5 endpoints into the ECO's new flops
+miss setup at ss (worst slack -0.681 ns), and 16 pins are over the 0.5 ns slew limit at ss, an open
+item of ``signoff/pending``. Every other check that applies to it passed. Every figure below that
+comes from a layout is from run r12, and will change with the next layout. The ECO revision is a direct
+change on the base's final database, which adds 176 cells, uses 18 spare cells, moves or removes none
+and routes 304 nets again. Where the two revisions differ, both figures are given.
 
 Hand-off views
 --------------
@@ -85,29 +88,31 @@ The hand-off of each revision ends with these checks, and fails on any miss:
 - every clock-to-output delay, clock tree path and minimum period of the tt view is at most 90% of the
   ss view's, and those of the ff view at most 90% of the tt view's.
 
-On run r10 the ratios are 0.49 to 0.57 (tt against ss) and 0.59 to 0.68 (ff against tt), the same for
-both revisions. An ff view written from the slow cell library failed on every table, and an ff view
-written with both corners loaded failed on its minimum periods.
+On run r12 the ratios are 0.50 to 0.58 (tt against ss) in both revisions, and 0.61 to 0.68 (ff
+against tt) in the base revision and 0.62 to 0.68 in the ECO revision. An ff view written from the slow
+cell library failed on every table, and an ff view written with both corners loaded failed on its
+minimum periods.
 
 Pins
 ----
 
 The die is 2,921.28 x 1,460.64 um, with its origin at the lower left. Signal pins are placed on met2 on
 the south edge (0.14 x 0.485 um, ``pix_clk`` 0.14 x 0.49 um) and on met3 on the west and east edges
-(0.8 x 0.3 um). Positions are pin centres along the edge, from the DEF of run r10, and are the same in
+(0.8 x 0.3 um). Positions are pin centres along the edge, from the DEF of run r12, and are the same in
 both revisions.
 
 =====  =====  ===============================================================  ====================
 edge   layer  ports                                                            position (um)
 =====  =====  ===============================================================  ====================
-west   met3   ``s_axis_pix_tdata``, ``tvalid``, ``tuser``, ``tlast``           y 967.30 to 987.70
-east   met3   ``m_axis_def_tdata``, ``tvalid``, ``tlast``, ``tready``          y 124.78 to 341.02
+west   met3   ``s_axis_pix_tdata``, ``tvalid``, ``tuser``, ``tlast``           y 969.34 to 989.74
+east   met3   ``m_axis_def_tdata``, ``tvalid``, ``tlast``, ``tready``          y 110.50 to 265.54
 south  met2   ``pix_clk``                                                      x 20.01
 south  met2   ``scan_out``                                                     x 1,466.25 to 1,486.95
-south  met2   ``test_mode``                                                    x 1,666.35
-south  met2   ``scan_en``, ``scan_in``                                         x 1,836.09 to 1,889.91
-south  met2   AHB ports, ``fab_clk``, ``fab_rst_n``, ``pix_rst_n``             x 1,891.29 to 2,018.25
-south  met2   ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` (not read)      x 2,865.57 to 2,880.75
+south  met2   ``scan_en``, ``scan_in``                                         x 1,822.29 to 1,867.83
+south  met2   ``test_mode``                                                    x 1,889.91
+south  met2   ``ahb_hburst[1:0]`` (not read)                                   x 1,891.29 to 1,892.67
+south  met2   AHB ports, ``fab_clk``, ``fab_rst_n``, ``pix_rst_n``             x 2,080.35 to 2,502.63
+south  met2   ``ahb_hburst[2]``, ``ahb_hprot``, ``ahb_htrans[0]`` (not read)   x 2,865.57 to 2,880.75
 west   met5   ``VPWR``, ``VGND`` strap ends                                    x 0 to 10
 east   met5   ``VPWR``, ``VGND`` strap ends                                    x 2,911.28 to 2,921.28
 =====  =====  ===============================================================  ====================
@@ -132,17 +137,16 @@ is measured from ideal sources at the strap ends, and the rest of the 3% is left
 to those ends, at the same power.
 
 ======  ==========================  =====================  ==========================
-rail    limit (3% of 1.80 V)        block, run r10         left for the top
+rail    limit (3% of 1.80 V)        block, run r12         left for the top
 ======  ==========================  =====================  ==========================
-VPWR    54 mV                       4.40 mV (0.24%)        49.6 mV (2.76%)
-VGND    54 mV                       4.32 mV (0.24%)        49.7 mV (2.76%)
+VPWR    54 mV                       4.79 mV (0.27%)        49.2 mV (2.73%)
+VGND    54 mV                       4.55 mV (0.25%)        49.5 mV (2.75%)
 ======  ==========================  =====================  ==========================
 
-The block's figures come from the drop analysis of the sign-off of run r10 (``make signoff``) on the
-workload run of the testbench, with each SRAM taken at the specification's 5 mW. The workload draws
-155.7 mW in all on the base revision and 156.0 mW on the ECO revision, and the drop is the same in both
-at the precision above. The top's share must be checked again against the block's figures of each new
-layout.
+The block's figures come from the drop analysis of the sign-off of run r12 on the workload run of the
+testbench. The workload draws 161.2 mW in all on the base revision and 161.4 mW on the ECO revision,
+and the drop is the same in both at the precision above. The top's share must be checked again against
+the block's figures of each new layout.
 
 Clocks and resets
 -----------------
@@ -154,16 +158,34 @@ run at 25 MHz.
 
 The camera interface's launch timing assumes that ``pix_clk`` reaches the block's registers at most
 3.5 ns after the pin, with at most 0.6 ns of skew. The pixel clock has the block's own distribution. Its
-root inverter is placed beside the pin, on a strip of rows at the south-west corner, and a trunk of
-inverters leads to a hub near the die centre. Six levels of clock inverters follow, then leaf buffers
-and copies of the clock gates beside their registers, 11 cell levels from the pin to a register. The
-24 registers added by the ECO revision hang on three leaf buffers of their own (``pix_clk_leaf_eco_0``
-to ``pix_clk_leaf_eco_2``, eight registers each), which are driven from the node net of the nearest base
-leaves, at the same level as those. The routed tree of run r10 misses the 3.5 ns insertion at ss
-(4.64 ns on the base revision, 4.65 ns on the ECO revision), an open item of ``signoff/pending``,
-because with this many sinks over this die every level takes near 0.45 ns at ss.
+root inverter is placed beside the pin, on a strip of rows at the south-west corner. Express spines of
+clkinv_16 repeaters carry the clock from there along the channels, and carry no taps. At each
+channel's entry a rib runs along the channel, and rib drivers along it drive the taps of their own
+stretch, either straight from the spine or through feeders (with a head before the feeders where the
+entry has many). The taps are clock inverters over groups of leaf drivers, which are clock buffers for
+free registers and SRAM pins and copies of the clock gates for gated registers, each beside its
+cluster. Taps and leaf drivers that come early take clock buffers at their inputs, which bring
+their arrivals close to the latest.
 
-.. list-table:: ``pix_clk``, run r10
+============================  ========================  ==========
+level                         cell                      count
+============================  ========================  ==========
+root and spine repeaters      clkinv_16                 1 and 5
+heads and feeders             clkinv_16                 4 and 17
+rib drivers                   clkinv_16                 29
+taps                          clkinv_4 to clkinv_16     116
+leaf buffers                  clkbuf_2 to clkbuf_16     533
+balancing buffers             clkbuf_2 and clkbuf_8     639
+============================  ========================  ==========
+
+These are the counts of the base layout of run r12. A register is 8 to 13 cell levels from the pin, and
+8,104 of the 10,761 registers are 9 levels from it. The 24 registers added by the ECO revision hang on
+six leaf buffers of their own (``pix_clk_leaf_eco_0`` to ``pix_clk_leaf_eco_5``, clkbuf_8, four
+registers each), which are driven from the node net of the nearest base leaves, at the same level as
+those. The routed distribution of run r12 meets the 3.5 ns insertion and the 0.6 ns skew at every corner
+in both revisions.
+
+.. list-table:: ``pix_clk``, run r12
    :header-rows: 1
 
    * - corner
@@ -173,48 +195,48 @@ because with this many sinks over this die every level takes near 0.45 ns at ss.
      - skew
    * - ss
      - base
-     - 4.29 ns
-     - 4.64 ns
-     - 0.576 ns
+     - 2.98 ns
+     - 3.23 ns
+     - 0.374 ns
    * - ss
      - ECO
-     - 4.30 ns
-     - 4.65 ns
-     - 0.553 ns
+     - 2.98 ns
+     - 3.23 ns
+     - 0.374 ns
    * - tt
      - base
-     - 2.47 ns
-     - 2.78 ns
-     - 0.318 ns
+     - 1.70 ns
+     - 1.93 ns
+     - 0.257 ns
    * - tt
      - ECO
-     - 2.47 ns
-     - 2.80 ns
-     - 0.334 ns
+     - 1.70 ns
+     - 1.93 ns
+     - 0.254 ns
    * - ff
      - base
-     - 1.66 ns
-     - 2.03 ns
-     - 0.268 ns
+     - 1.16 ns
+     - 1.38 ns
+     - 0.214 ns
    * - ff
      - ECO
-     - 1.66 ns
-     - 2.04 ns
-     - 0.280 ns
+     - 1.16 ns
+     - 1.38 ns
+     - 0.212 ns
 
-The mean arrivals are those of the sign-off of run r10 (``make signoff``) of each revision, and the
-insertion delay and skew are those of the project's clock report on the routed trees of the same
-layouts. ``fab_clk`` reaches its registers at a mean of 1.73 ns at ss, 0.96 ns at tt and 0.65 ns at ff
-in both revisions. The timing views carry the same trees, as clock tree paths on ``pix_clk`` of 3.80
-to 4.41 ns at ss, 2.16 to 2.46 ns at tt and 1.44 to 1.65 ns at ff in the base views, and of 3.83 to
-4.41 ns, 2.16 to 2.48 ns and 1.44 to 1.66 ns in the ECO views.
+The mean arrivals are those of the sign-off of run r12 of each revision, and the insertion delay and
+skew are those of the project's clock report on the routed distribution of the same layouts.
+``fab_clk`` reaches its registers at a mean of 2.03 ns at ss, 1.13 ns at tt and 0.75 ns at ff in both
+revisions. The timing views carry the same distribution, as clock tree paths on ``pix_clk`` (at the
+smallest input slew) of 2.56 to 2.98 ns at ss, 1.44 to 1.72 ns at tt and 0.97 to 1.18 ns at ff in the
+base views, and of 2.57 to 2.98 ns, 1.44 to 1.72 ns and 0.97 to 1.18 ns in the ECO views.
 
-Because the port budgets count from the register clock arrival, a late tree lets the pixel data arrive
-later at the block's pin and asks the top to hold it longer. With the r10 trees the pixel inputs must be
-held up to 3.17 ns after the ``pix_clk`` edge at the pin at ss (1.24 ns at ff) on the base revision, and
-up to 3.20 ns (1.25 ns at ff) on the ECO revision. The top must time the camera interface against the
-timing views, not against the 3.5 ns arrival, and meet that hold, for example by launching the pixel
-data from a clock of matching latency.
+Because the port budgets count from the register clock arrival, a late distribution lets the pixel data
+arrive later at the block's pin and asks the top to hold it longer. With the distribution of run r12 the
+pixel inputs must be held up to 2.12 ns after the ``pix_clk`` edge at the pin at ss (0.85 ns at ff) in
+both revisions. The top must time the camera interface against the timing views, not against the
+3.5 ns arrival, and meet that hold, for example by launching the pixel data from a clock of matching
+latency.
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own
 domain. Each must be held for at least 8 cycles of ``fab_clk`` (160 ns). A fabric reset alone leaves
@@ -226,33 +248,32 @@ Port budgets
 ------------
 
 The budgets of "Interface" are external delays against the mean arrival of the port's clock at the
-block's registers, and the minimum delay of every port is 0. Once the tree is built, the constraints
+block's registers, and the minimum delay of every port is 0. Once the clock is built, the constraints
 give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
-written SDC of run r10 these are ``u_back.u_normalizer.product_sum3_q[45]`` (base) and
-``u_back.u_normalizer.correlation_carry1_q[25]`` (ECO) for ``pix_clk``, and
-``u_control.u_registers.pos_q[296]`` for ``fab_clk`` in both revisions. The block was closed with a
+written SDC of run r12 these are ``u_back.u_normalizer.constant_half_q[401]`` (base) and
+``u_back.u_normalizer.constant_half_q[136]`` (ECO) for ``pix_clk``, and
+``u_control.u_registers.pos_q[121]`` for ``fab_clk`` in both revisions. The block was closed with a
 ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every output, and with a 0.4 ns setup and
 0.05 ns hold uncertainty on both clocks.
 
 At the top the budgets are met by timing the paths to and from the block against the timing views,
-whose checks and arcs refer to the block's clock pins. The views of run r10 give these figures at the
+whose checks and arcs refer to the block's clock pins. The views of run r12 give these figures at the
 smallest table entries (no input slew, least load), without clock uncertainty. Setup and hold are those
 of the group's most demanding port.
 
 ======================  ========  ===========  ===========  ===========  ==========================
 ports                   revision  setup (ss)   hold (ss)    hold (ff)    clock to output
 ======================  ========  ===========  ===========  ===========  ==========================
-pixel inputs            base      -0.62 ns     3.17 ns      1.24 ns
-pixel inputs            ECO       -0.61 ns     3.20 ns      1.25 ns
-``m_axis_def_tready``   base      0.74 ns      2.96 ns      1.20 ns
-``m_axis_def_tready``   ECO       0.74 ns      2.97 ns      1.20 ns
-AHB inputs              both      1.01 ns      1.00 ns      0.42 ns
-defect outputs          base                                             1.80 (ff) to 6.27 ns (ss)
-defect outputs          ECO                                              1.80 (ff) to 6.28 ns (ss)
-AHB outputs             both                                             0.90 (ff) to 3.67 ns (ss)
+pixel inputs            base      1.56 ns      2.12 ns      0.85 ns
+pixel inputs            ECO       1.61 ns      2.12 ns      0.85 ns
+``m_axis_def_tready``   both      1.58 ns      1.95 ns      0.82 ns
+AHB inputs              both      1.02 ns      1.41 ns      0.56 ns
+defect outputs          both                                             1.35 (ff) to 4.60 ns (ss)
+AHB outputs             both                                             1.15 (ff) to 4.39 ns (ss)
 ======================  ========  ===========  ===========  ===========  ==========================
 
-A negative setup lets the data arrive after the capturing edge at the pin. The resets have one arc
+The ss view of the ECO revision gives ``pix_clk`` a minimum period of 13.84 ns, above its 13.333 ns,
+because of the setup miss at ss. That of the base revision gives 12.84 ns. The resets have one arc
 only, a setup check against the rising clock edge, from the bound of one period on their path to the
 synchronizer. ``scan_en`` and ``test_mode`` are held low in functional mode and have no arcs.
 
