@@ -152,7 +152,10 @@ locked during its timing repair. Its sign-off (``--record``, commit 26b4970) fai
 Its timing repair read +0.098 ns before routing. The new cells stand in the crowded lower west
 channel, up to 191 um from their targets, and their nets were routed round it. The base's ECO rounds,
 which mend such nets, are not run on the ECO revision, since its frozen check holds every base cell.
-On the earlier base of this run the same ECO passed slack, so the result moves with the base.
+On the earlier base of this run the same ECO passed slack, so the result moves with the base. A
+setup margin of 0.8 ns in place of 0.1 ns in the ECO's timing repair left -0.637 ns on 4 endpoints
+and 22 slew misses, and was not kept. The ECO revision's ``--release`` run failed on slack and
+electrical, with the 29 other groups passing.
 
 .. list-table::
    :header-rows: 1
