@@ -31,6 +31,9 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_master -left 1 -right 1
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
+if {[info exists ::env(ECO_REPORTS)]} {
+    set reports $::env(ECO_REPORTS)
+}
 
 proc report_corners {label} {
     puts "eco: timing on $label"
@@ -48,6 +51,35 @@ foreach corner {slow fast} {
     read_spef -corner $corner ${input_spef}_$corner.spef
 }
 report_corners "extracted wires before the ECO"
+
+# On a functional ECO the cells and nets of the base that the change left as
+# they were are held, listed by the change's script: the rounds then repair
+# only the new logic and the nets into it, and move or size no base cell.
+set held_cells {}
+set held_nets {}
+if {[info exists ::env(ECO_HOLD_LIST)]} {
+    set channel [open $::env(ECO_HOLD_LIST) r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(cell|net) (.+)$} $line -> kind name]} {
+            if {$kind eq "cell"} {
+                set object [$block findInst $name]
+            } else {
+                set object [$block findNet $name]
+            }
+            if {$object eq "NULL"} {
+                fail "held $kind $name is not in the database"
+            }
+            if {![$object isDoNotTouch]} {
+                $object setDoNotTouch 1
+                lappend held_${kind}s $object
+            }
+        } elseif {![regexp {^(#.*)?$} $line]} {
+            fail "unparsed line in $::env(ECO_HOLD_LIST): $line"
+        }
+    }
+    close $channel
+    puts "eco: [llength $held_cells] cells and [llength $held_nets] nets of the base held"
+}
 
 
 # cells and connections before the repair
@@ -106,7 +138,8 @@ proc route_points {net} {
 set detours 0
 foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
-        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
+        || ([llength $held_nets] > 0 && [$net isDoNotTouch])} {
         continue
     }
     set driver ""
@@ -252,8 +285,13 @@ check_placement -verbose -report_file_name [file join $reports ${stage_name}_che
 check_supply_pins
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
-set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
-save_stage $stage_name
+set antenna_nets [check_antennas -report_file [file join $reports ${stage_name}_antenna.rpt]]
+foreach object [concat $held_cells $held_nets] {
+    $object setDoNotTouch 0
+}
+if {![info exists ::env(ECO_HOLD_LIST)]} {
+    save_stage $stage_name
+}
 
 # final views
 set final_dir $output_dir
@@ -273,5 +311,5 @@ if {$violations > 0} {
     fail "$violations routing violations are left; see $drc_file"
 }
 if {$antenna_nets > 0} {
-    fail "$antenna_nets nets break the antenna rules; see [file join $reports antenna.rpt]"
+    fail "$antenna_nets nets break the antenna rules; see [file join $reports ${stage_name}_antenna.rpt]"
 }

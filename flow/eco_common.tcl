@@ -399,3 +399,51 @@ proc take_spare {inst x y reach} {
     odb::dbInst_destroy $inst
     return $spare
 }
+
+# The list of base cells and nets that the change left as they were, for the
+# timing ECO rounds that follow it: a cell that keeps its name and master,
+# and a net that keeps its pins and whose cells are all such cells.
+proc write_held_list {path before_cells before_nets} {
+    set block [ord::get_db_block]
+    set channel [open $path w]
+    puts $channel "# base cells and nets that the functional ECO left unchanged"
+    set kept [dict create]
+    set cells 0
+    set nets 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master in $::fill_masters} {
+            # fill is taken out and put back by every round
+            continue
+        }
+        if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq $master} {
+            dict set kept $name 1
+            puts $channel "cell $name"
+            incr cells
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || ![dict exists $before_nets $name]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        if {$pins ne [dict get $before_nets $name]} {
+            continue
+        }
+        set all_kept 1
+        foreach pin $pins {
+            if {![dict exists $kept [lindex $pin 0]]} {
+                set all_kept 0
+                break
+            }
+        }
+        if {$all_kept} {
+            puts $channel "net $name"
+            incr nets
+        }
+    }
+    close $channel
+    puts "held list: $cells base cells and $nets base nets left unchanged, in $path"
+}

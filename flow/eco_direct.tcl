@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports [file join $eco_dir reports]
-file mkdir $reports [file join $eco_dir final]
+file mkdir $reports [file join $eco_dir final] [file join $eco_dir patch]
 source [file join $flow_dir eco_common.tcl]
 source [file join $flow_dir eco_functions.tcl]
 
@@ -34,7 +34,13 @@ source [file join $flow_dir eco_functions.tcl]
 # that the script names no net of the base and runs on a base built again.
 
 # column_stage1[10:3] inputs, from the bank index and row registers and the
-# grant terms of the base
+# grant terms of the base. Bits 10..4 add the carry eco_column_n11 of bit 3 to
+# the bits' own terms (n16, n21, n28, n32, n37, n42, of which n21, n32 and
+# n42 are inverted). The carry comes last, after a long base path, so that
+# each bit takes it once, as the select of a mux between its sum without and
+# with it; the propagate terms q5..q8 come from the bits' terms alone. As a
+# carry chain through bits 4..10 the logic missed setup by 0.681 ns at ss in
+# run r12, nine gates and four repair buffers behind the carry.
 set column_gates {
     eco_column_g0 o22ai_1 {A1 @column_term_0 A2 @column_term_1 B1 @column_term_2 B2 @column_term_3 Y eco_column_n0}
     eco_column_g1 a21oi_1 {A1 @column_term_4 A2 @column_term_5 B1 eco_column_n0 Y eco_column_n1}
@@ -53,37 +59,41 @@ set column_gates {
     eco_column_g14 o22ai_1 {A1 eco_column_n13 A2 @column_term_1 B1 @column_term_17 B2 @column_term_3 Y eco_column_n14}
     eco_column_g15 a21oi_1 {A1 @column_term_18 A2 @column_term_12 B1 eco_column_n14 Y eco_column_n15}
     eco_column_g16 a21boi_1 {A1 @column_term_19 A2 @column_term_5 B1_N eco_column_n15 Y eco_column_n16}
-    eco_column_g17 nand2_1 {A eco_column_n16 B eco_column_n11 Y eco_column_n17}
-    eco_column_g18 o21ai_0 {A1 eco_column_n16 A2 eco_column_n11 B1 eco_column_n17 Y eco_column_n18}
     eco_column_g19 a22o_1 {A1 @column_term_20 A2 {@u_front.u_window_streams.bank_index[7]} B1 {@u_front.u_window_streams.bank_index[13]} B2 @column_term_13 X eco_column_n19}
     eco_column_g20 a22o_1 {A1 eco_column_n19 A2 @column_term_21 B1 @column_term_22 B2 @column_term_15 X eco_column_n20}
     eco_column_g21 a221o_1 {A1 @column_term_23 A2 @column_term_5 B1 @column_term_24 B2 @column_term_12 C1 eco_column_n20 X eco_column_n21}
-    eco_column_g22 nor2_1 {A eco_column_n17 B eco_column_n21 Y eco_column_n22}
-    eco_column_g23 a21o_1 {A1 eco_column_n21 A2 eco_column_n17 B1 eco_column_n22 X eco_column_n23}
     eco_column_g24 a22o_1 {A1 @column_term_20 A2 {@u_front.u_window_streams.bank_index[8]} B1 {@u_front.u_window_streams.bank_index[14]} B2 @column_term_13 X eco_column_n24}
     eco_column_g25 a22o_1 {A1 @column_term_25 A2 {@u_front.u_window_streams.bank_index[14]} B1 @column_term_26 B2 {@u_front.u_window_streams.bank_index[20]} X eco_column_n25}
     eco_column_g26 a22oi_1 {A1 eco_column_n24 A2 @column_term_21 B1 eco_column_n25 B2 @column_term_15 Y eco_column_n26}
     eco_column_g27 nand2b_1 {A_N @column_term_27 B @column_term_5 Y eco_column_n27}
     eco_column_g28 o211a_1 {A1 @column_term_28 A2 @column_term_7 B1 eco_column_n26 C1 eco_column_n27 X eco_column_n28}
-    eco_column_g29 nand2_1 {A eco_column_n22 B eco_column_n28 Y eco_column_n29}
-    eco_column_g30 o21ai_0 {A1 eco_column_n28 A2 eco_column_n22 B1 eco_column_n29 Y eco_column_n30}
     eco_column_g31 a22o_1 {A1 @column_term_29 A2 @column_term_15 B1 @column_term_30 B2 @column_term_21 X eco_column_n31}
     eco_column_g32 a221o_1 {A1 @column_term_31 A2 @column_term_5 B1 @column_term_32 B2 @column_term_12 C1 eco_column_n31 X eco_column_n32}
-    eco_column_g33 nor2_1 {A eco_column_n29 B eco_column_n32 Y eco_column_n33}
-    eco_column_g34 a21o_1 {A1 eco_column_n32 A2 eco_column_n29 B1 eco_column_n33 X eco_column_n34}
     eco_column_g35 a2bb2oi_1 {A1_N @column_term_33 A2_N @column_term_3 B1 @column_term_34 B2 @column_term_15 Y eco_column_n35}
     eco_column_g36 o21ai_0 {A1 @column_term_7 A2 @column_term_35 B1 eco_column_n35 Y eco_column_n36}
     eco_column_g37 a21oi_1 {A1 @column_term_5 A2 @column_term_36 B1 eco_column_n36 Y eco_column_n37}
-    eco_column_g38 nand2_1 {A eco_column_n33 B eco_column_n37 Y eco_column_n38}
-    eco_column_g39 o21ai_0 {A1 eco_column_n37 A2 eco_column_n33 B1 eco_column_n38 Y eco_column_n39}
     eco_column_g40 o22a_1 {A1 @column_term_37 A2 @column_term_1 B1 @column_term_38 B2 @column_term_3 X eco_column_n40}
     eco_column_g41 o22a_1 {A1 @column_term_39 A2 @column_term_40 B1 @column_term_41 B2 @column_term_7 X eco_column_n41}
     eco_column_g42 nand2_1 {A eco_column_n40 B eco_column_n41 Y eco_column_n42}
-    eco_column_g43 nor2_1 {A eco_column_n42 B eco_column_n38 Y eco_column_n43}
-    eco_column_g44 a21o_1 {A1 eco_column_n38 A2 eco_column_n42 B1 eco_column_n43 X eco_column_n44}
+    eco_column_q5 and2b_1 {A_N eco_column_n21 B eco_column_n16 X eco_column_q5}
+    eco_column_q6 and3b_1 {A_N eco_column_n21 B eco_column_n16 C eco_column_n28 X eco_column_q6}
+    eco_column_q7 and4bb_1 {A_N eco_column_n21 B_N eco_column_n32 C eco_column_n16 D eco_column_n28 X eco_column_q7}
+    eco_column_q8 and2_1 {A eco_column_q7 B eco_column_n37 X eco_column_q8}
+    eco_column_b4 xnor2_1 {A eco_column_n16 B eco_column_n11 Y eco_column_b4}
+    eco_column_x5 xor2_1 {A eco_column_n21 B eco_column_n16 X eco_column_x5}
+    eco_column_b5 mux2_1 {A0 eco_column_n21 A1 eco_column_x5 S eco_column_n11 X eco_column_b5}
+    eco_column_x6 xor2_1 {A eco_column_n28 B eco_column_q5 X eco_column_x6}
+    eco_column_b6 mux2i_1 {A0 eco_column_n28 A1 eco_column_x6 S eco_column_n11 Y eco_column_b6}
+    eco_column_x7 xor2_1 {A eco_column_n32 B eco_column_q6 X eco_column_x7}
+    eco_column_b7 mux2_1 {A0 eco_column_n32 A1 eco_column_x7 S eco_column_n11 X eco_column_b7}
+    eco_column_x8 xor2_1 {A eco_column_n37 B eco_column_q7 X eco_column_x8}
+    eco_column_b8 mux2i_1 {A0 eco_column_n37 A1 eco_column_x8 S eco_column_n11 Y eco_column_b8}
+    eco_column_x9 xor2_1 {A eco_column_n42 B eco_column_q8 X eco_column_x9}
+    eco_column_b9 mux2_1 {A0 eco_column_n42 A1 eco_column_x9 S eco_column_n11 X eco_column_b9}
+    eco_column_b10 and3b_1 {A_N eco_column_n42 B eco_column_n11 C eco_column_q8 X eco_column_b10}
 }
 set column_inputs {
-    3 eco_column_n12 4 eco_column_n18 5 eco_column_n23 6 eco_column_n30 7 eco_column_n34 8 eco_column_n39 9 eco_column_n44 10 eco_column_n43
+    3 eco_column_n12 4 eco_column_b4 5 eco_column_b5 6 eco_column_b6 7 eco_column_b7 8 eco_column_b8 9 eco_column_b9 10 eco_column_b10
 }
 
 # rows of the window select that take a word1 byte at a band edge
@@ -364,7 +374,11 @@ foreach inst $new_cells {
 place_at_targets
 
 # A spare of the same function within reach takes a new gate's connections.
-# The spare keeps its place and size.
+# The spare keeps its place and size. The column gates take none: they
+# follow a long base path, and with spares up to 150 um from their targets
+# the path from the late grant term to column_stage1[9] went through three
+# spares and three repair buffers and missed setup by 0.33 ns at ss on the
+# flow's extraction.
 set spares [tied_spares]
 set used_spares {}
 set spare_for [dict create]
@@ -373,6 +387,9 @@ foreach inst $new_cells {
         continue
     }
     set name [$inst getName]
+    if {[string match eco_column_* $name]} {
+        continue
+    }
     set spare [take_spare $inst {*}[$inst getLocation] [to_dbu $spare_reach]]
     if {$spare ne ""} {
         dict set spare_for $name [$spare getName]
@@ -588,7 +605,7 @@ foreach {port value} $held_ports {
 set eco_setup_margin 0.1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
 report_worst_slack -max
-report_checks -scenes slow -path_delay max -through [get_nets eco_column_n44] -format end
+report_checks -scenes slow -path_delay max -through [get_nets eco_column_b10] -format end
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
@@ -663,7 +680,11 @@ check_power_grid -net $ground_net
 set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
 
 # final views
-set final_dir [file join $eco_dir final]
+# the patched layout, ahead of the timing ECO rounds, with the list of what
+# they hold
+set final_dir [file join $eco_dir patch]
+file mkdir $final_dir
+write_held_list [file join $final_dir held.txt] $before_cells $before_nets
 write_db [file join $final_dir tmu.odb]
 write_def [file join $final_dir tmu.def]
 write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]

@@ -18,7 +18,7 @@ set_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports [file join $eco_dir reports]
-file mkdir $reports [file join $eco_dir final]
+file mkdir $reports [file join $eco_dir final] [file join $eco_dir patch]
 source [file join $flow_dir eco_common.tcl]
 
 read_eco_netlist $eco_netlist
@@ -1134,7 +1134,11 @@ check_power_grid -net $ground_net
 set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
 
 # final views
-set final_dir [file join $eco_dir final]
+# the patched layout, ahead of the timing ECO rounds, with the list of what
+# they hold
+set final_dir [file join $eco_dir patch]
+file mkdir $final_dir
+write_held_list [file join $final_dir held.txt] $before_cells $before_nets
 write_db [file join $final_dir tmu.odb]
 write_def [file join $final_dir tmu.def]
 write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]
