@@ -6,6 +6,7 @@ ECO_DIR = $(abspath $(ECO_BUILD))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/tmu.v
 ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_PATCH_DIR = $(ECO_DIR)/patch
 ECO_PARASITICS_DIR = $(ECO_DIR)/parasitics
 ECO_CHAINS = $(ECO_DIR)/scan_chains.txt
 ECO_LOG_DIR = $(ECO_DIR)/logs
@@ -17,11 +18,12 @@ ECO_SCRIPT ?= flow/eco_direct.tcl
 ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl
 ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains.txt
 
-.PHONY: eco_synth eco_patch eco_direct eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
+.PHONY: eco_synth eco_patch eco_direct eco_rounds eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
     eco_netlist_reset eco_clock_report eco_signoff eco_functions
 
 eco_synth: $(ECO_NETLIST)
-eco_patch: $(ECO_FINAL_DIR)/tmu.odb
+eco_patch: $(ECO_PATCH_DIR)/tmu.odb
+eco_rounds: $(ECO_FINAL_DIR)/tmu.odb
 eco_direct:
 	$(MAKE) eco_patch ECO_SCRIPT=flow/eco_direct.tcl
 eco_extract: $(ECO_PARASITICS_DIR)/tmu_slow.spef
@@ -36,10 +38,24 @@ $(ECO_NETLIST): $(SRAM_LEF) $(call stamp,eco_synth,$(RTL) $(ECO_PATCH) tools/syn
 	    $(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl)
 
 # the change on the routed base: new logic, placement of the new cells, routing
-$(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_FINAL_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt \
+$(ECO_PATCH_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_PATCH_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt \
     $(call stamp,eco_patch,$(ECO_SCRIPT) $(ECO_SOURCES) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
+
+# parasitics of the patched layout, in a session of their own
+$(ECO_PATCH_DIR)/tmu_slow.spef: LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_PATCH_DIR)/tmu_slow.spef: $(ECO_PATCH_DIR)/tmu.odb $(call stamp,eco_patch_extract,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
+	$(call logged,eco_patch_extract,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(ECO_PATCH_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+
+# The base's timing ECO rounds on the patched layout, with the base cells and
+# nets that the change left as they were held: the new nets are routed after
+# the repair, round the crowded lower west channel, and only their
+# extraction shows what they need (run r12).
+$(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
+$(ECO_FINAL_DIR)/tmu.odb: $(ECO_PATCH_DIR)/tmu.odb $(ECO_PATCH_DIR)/tmu_slow.spef \
+    $(call stamp,eco_rounds,flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_REPORTS=$(ECO_DIR)/reports)
 
 # The base functions of the direct ECO, written into flow/eco_functions.tcl.
 # The generator names the nets of the routed base of run r10, so it runs on

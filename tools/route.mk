@@ -61,26 +61,32 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 # Timing and limit repair on the extracted wires, the changed nets routed
 # again, in rounds, each on the extraction of the round before, until a round
 # changes nothing or eight have run. The final views are the last round's.
+# Arguments: input database, its parasitics' prefix, the rounds' folder
+# prefix, the stage name's prefix, the folder of the final views, and
+# settings for the script.
 ECO_ROUNDS = 8
-$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
-    $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
-	@mkdir -p $(LOG_DIR) $(FINAL_DIR)
-	@input=$(BUILD_DIR)/route.odb; parasitics=$(PARASITICS_DIR)/route; round=1; \
+define eco_rounds
+	@mkdir -p $(LOG_DIR) $(5)
+	@input=$(1); parasitics=$(2); round=1; \
 	while true; do \
-	    dir=$(BUILD_DIR)/eco_round_$$round; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
-	    if ! env ECO_INPUT_DB=$$input ECO_INPUT_SPEF=$$parasitics ECO_OUTPUT_DIR=$$dir ECO_STAGE=eco$$round \
-	        $(PNR) -exit flow/eco.tcl > $(LOG_DIR)/eco$$round.log 2>&1; then \
-	        tail -40 $(LOG_DIR)/eco$$round.log; echo "eco$$round: FAILED, log $(LOG_DIR)/eco$$round.log"; exit 1; \
+	    dir=$(3)_$$round; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
+	    if ! env $(6) ECO_INPUT_DB=$$input ECO_INPUT_SPEF=$$parasitics ECO_OUTPUT_DIR=$$dir ECO_STAGE=$(4)$$round \
+	        $(PNR) -exit flow/eco.tcl > $(LOG_DIR)/$(4)$$round.log 2>&1; then \
+	        tail -40 $(LOG_DIR)/$(4)$$round.log; echo "$(4)$$round: FAILED, log $(LOG_DIR)/$(4)$$round.log"; exit 1; \
 	    fi; \
-	    echo "eco$$round: $$(cat $$dir/changes) in $$(( $$(date +%s) - start )) s, log $(LOG_DIR)/eco$$round.log"; \
+	    echo "$(4)$$round: $$(cat $$dir/changes) in $$(( $$(date +%s) - start )) s, log $(LOG_DIR)/$(4)$$round.log"; \
 	    if [ "$$(cat $$dir/changes)" = "changes 0" ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
 	    if ! env EXTRACT_DATABASE=$$dir/tmu.odb EXTRACT_PREFIX=$$dir/tmu $(PNR) -exit flow/extract.tcl \
-	        > $(LOG_DIR)/extract_eco$$round.log 2>&1; then \
-	        tail -40 $(LOG_DIR)/extract_eco$$round.log; echo "extract_eco$$round: FAILED"; exit 1; \
+	        > $(LOG_DIR)/extract_$(4)$$round.log 2>&1; then \
+	        tail -40 $(LOG_DIR)/extract_$(4)$$round.log; echo "extract_$(4)$$round: FAILED"; exit 1; \
 	    fi; \
 	    input=$$dir/tmu.odb; parasitics=$$dir/tmu; round=$$((round + 1)); \
 	done; \
-	cp $$dir/tmu.odb $$dir/tmu.def $$dir/tmu.v $(FINAL_DIR)/
+	cp $$dir/tmu.odb $$dir/tmu.def $$dir/tmu.v $(5)/
+endef
+$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
+    $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
+	$(call eco_rounds,$(BUILD_DIR)/route.odb,$(PARASITICS_DIR)/route,$(BUILD_DIR)/eco_round,eco,$(FINAL_DIR),)
 
 # timing of the final layout in both modes
 timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
