@@ -80,6 +80,16 @@ if {[info exists ::env(ECO_HOLD_LIST)]} {
     close $channel
     puts "eco: [llength $held_cells] cells and [llength $held_nets] nets of the base held"
 }
+# The repair legalizes the cells that it sizes and moves their neighbours: in
+# the first round on the ECO revision it moved a base tie cell by a row and a
+# base gate by two sites. Held cells stay locked until the round is placed.
+set held_places {}
+foreach inst $held_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_places $inst
+    }
+}
 
 
 # cells and connections before the repair
@@ -195,6 +205,13 @@ puts "eco: $detours repeaters on detours"
 # at 0.498 ns, and with the margin from the first round the rounds did not
 # settle (run r12).
 set limit_margin [expr {$round >= 3 ? 5 : 0}]
+# On the ECO revision the margin is set for every round (ECO_LIMIT_MARGIN):
+# its new nets run through the crowded lower west channel, where the
+# sign-off's extraction read 0.0670 pF on a new net that the flow's read at
+# 0.0553 pF, and 0.562 ns of slew where the flow read 0.474 ns.
+if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
+    set limit_margin $::env(ECO_LIMIT_MARGIN)
+}
 foreach {port value} $held_ports {
     unset_case_analysis [get_ports $port]
 }
@@ -215,7 +232,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $held_places] {
     $inst setPlacementStatus PLACED
 }
 

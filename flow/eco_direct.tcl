@@ -36,7 +36,8 @@ source [file join $flow_dir eco_functions.tcl]
 # column_stage1[10:3] inputs, from the bank index and row registers and the
 # grant terms of the base. Bits 10..4 add the carry eco_column_n11 of bit 3 to
 # the bits' own terms (n16, n21, n28, n32, n37, n42, of which n21, n32 and
-# n42 are inverted). The carry comes last, after a long base path, so that
+# n42 are inverted). A net's name differs from every cell's, as a netlist
+# cannot give a wire and an instance one name. The carry comes last, after a long base path, so that
 # each bit takes it once, as the select of a mux between its sum without and
 # with it; the propagate terms q5..q8 come from the bits' terms alone. As a
 # carry chain through bits 4..10 the logic missed setup by 0.681 ns at ss in
@@ -75,25 +76,25 @@ set column_gates {
     eco_column_g40 o22a_1 {A1 @column_term_37 A2 @column_term_1 B1 @column_term_38 B2 @column_term_3 X eco_column_n40}
     eco_column_g41 o22a_1 {A1 @column_term_39 A2 @column_term_40 B1 @column_term_41 B2 @column_term_7 X eco_column_n41}
     eco_column_g42 nand2_1 {A eco_column_n40 B eco_column_n41 Y eco_column_n42}
-    eco_column_q5 and2b_1 {A_N eco_column_n21 B eco_column_n16 X eco_column_q5}
-    eco_column_q6 and3b_1 {A_N eco_column_n21 B eco_column_n16 C eco_column_n28 X eco_column_q6}
-    eco_column_q7 and4bb_1 {A_N eco_column_n21 B_N eco_column_n32 C eco_column_n16 D eco_column_n28 X eco_column_q7}
-    eco_column_q8 and2_1 {A eco_column_q7 B eco_column_n37 X eco_column_q8}
-    eco_column_b4 xnor2_1 {A eco_column_n16 B eco_column_n11 Y eco_column_b4}
-    eco_column_x5 xor2_1 {A eco_column_n21 B eco_column_n16 X eco_column_x5}
-    eco_column_b5 mux2_1 {A0 eco_column_n21 A1 eco_column_x5 S eco_column_n11 X eco_column_b5}
-    eco_column_x6 xor2_1 {A eco_column_n28 B eco_column_q5 X eco_column_x6}
-    eco_column_b6 mux2i_1 {A0 eco_column_n28 A1 eco_column_x6 S eco_column_n11 Y eco_column_b6}
-    eco_column_x7 xor2_1 {A eco_column_n32 B eco_column_q6 X eco_column_x7}
-    eco_column_b7 mux2_1 {A0 eco_column_n32 A1 eco_column_x7 S eco_column_n11 X eco_column_b7}
-    eco_column_x8 xor2_1 {A eco_column_n37 B eco_column_q7 X eco_column_x8}
-    eco_column_b8 mux2i_1 {A0 eco_column_n37 A1 eco_column_x8 S eco_column_n11 Y eco_column_b8}
-    eco_column_x9 xor2_1 {A eco_column_n42 B eco_column_q8 X eco_column_x9}
-    eco_column_b9 mux2_1 {A0 eco_column_n42 A1 eco_column_x9 S eco_column_n11 X eco_column_b9}
-    eco_column_b10 and3b_1 {A_N eco_column_n42 B eco_column_n11 C eco_column_q8 X eco_column_b10}
+    eco_column_q5 and2b_1 {A_N eco_column_n21 B eco_column_n16 X eco_column_nq5}
+    eco_column_q6 and3b_1 {A_N eco_column_n21 B eco_column_n16 C eco_column_n28 X eco_column_nq6}
+    eco_column_q7 and4bb_1 {A_N eco_column_n21 B_N eco_column_n32 C eco_column_n16 D eco_column_n28 X eco_column_nq7}
+    eco_column_q8 and2_1 {A eco_column_nq7 B eco_column_n37 X eco_column_nq8}
+    eco_column_b4 xnor2_1 {A eco_column_n16 B eco_column_n11 Y eco_column_nb4}
+    eco_column_x5 xor2_1 {A eco_column_n21 B eco_column_n16 X eco_column_nx5}
+    eco_column_b5 mux2_1 {A0 eco_column_n21 A1 eco_column_nx5 S eco_column_n11 X eco_column_nb5}
+    eco_column_x6 xor2_1 {A eco_column_n28 B eco_column_nq5 X eco_column_nx6}
+    eco_column_b6 mux2i_1 {A0 eco_column_n28 A1 eco_column_nx6 S eco_column_n11 Y eco_column_nb6}
+    eco_column_x7 xor2_1 {A eco_column_n32 B eco_column_nq6 X eco_column_nx7}
+    eco_column_b7 mux2_1 {A0 eco_column_n32 A1 eco_column_nx7 S eco_column_n11 X eco_column_nb7}
+    eco_column_x8 xor2_1 {A eco_column_n37 B eco_column_nq7 X eco_column_nx8}
+    eco_column_b8 mux2i_1 {A0 eco_column_n37 A1 eco_column_nx8 S eco_column_n11 Y eco_column_nb8}
+    eco_column_x9 xor2_1 {A eco_column_n42 B eco_column_nq8 X eco_column_nx9}
+    eco_column_b9 mux2_1 {A0 eco_column_n42 A1 eco_column_nx9 S eco_column_n11 X eco_column_nb9}
+    eco_column_b10 and3b_1 {A_N eco_column_n42 B eco_column_n11 C eco_column_nq8 X eco_column_nb10}
 }
 set column_inputs {
-    3 eco_column_n12 4 eco_column_b4 5 eco_column_b5 6 eco_column_b6 7 eco_column_b7 8 eco_column_b8 9 eco_column_b9 10 eco_column_b10
+    3 eco_column_n12 4 eco_column_nb4 5 eco_column_nb5 6 eco_column_nb6 7 eco_column_nb7 8 eco_column_nb8 9 eco_column_nb9 10 eco_column_nb10
 }
 
 # rows of the window select that take a word1 byte at a band edge
@@ -476,6 +477,15 @@ set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLo
 set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
 set clock_of [dict create]
 set new_leaves {}
+# At most two new leaves on one node net: all six on the node nearest the
+# new flops took its net from 0.18 to 0.24 pF and put a base flop's clock
+# pin at 154 ps of slew at tt, over the 150 ps limit. And only on a net that
+# feeds at least eight leaves: two new leaves on a delay chain's net to a
+# single leaf took the tree's insertion to 3.706 ns and its skew to 0.848 ns
+# at ss.
+set eco_leaves_per_node 2
+set eco_node_min_loads 8
+set node_leaves [dict create]
 for {set group 0} {$group < $leaf_groups} {incr group} {
     set members [lmap entry [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {lindex $entry 1}]
     set xs [lmap flop $members {lindex [$flop getLocation] 0}]
@@ -485,6 +495,12 @@ for {set group 0} {$group < $leaf_groups} {incr group} {
     set sibling ""
     set best 1e18
     foreach inst $leaf_buffers {
+        lassign [cell_model [[$inst getMaster] getName]] sequential inputs outputs
+        set node [[[$inst findITerm [lindex $inputs 0]] getNet] getName]
+        if {([dict exists $node_leaves $node] && [dict get $node_leaves $node] >= $eco_leaves_per_node)
+            || [llength [[$block findNet $node] getITerms]] < $eco_node_min_loads + 1} {
+            continue
+        }
         lassign [$inst getLocation] bx by
         set d [expr {abs($bx - $x) + abs($by - $y)}]
         if {$d < $best} {
@@ -494,6 +510,7 @@ for {set group 0} {$group < $leaf_groups} {incr group} {
     }
     lassign [cell_model [[$sibling getMaster] getName]] sequential inputs outputs
     set node_net [[$sibling findITerm [lindex $inputs 0]] getNet]
+    dict incr node_leaves [$node_net getName]
     set buffer [new_cell $eco_leaf_cell pix_clk_leaf_eco_$group]
     set leaf_net [new_net pix_clk_leaf_eco_net_$group]
     $leaf_net setSigType CLOCK
@@ -605,7 +622,7 @@ foreach {port value} $held_ports {
 set eco_setup_margin 0.1
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
 report_worst_slack -max
-report_checks -scenes slow -path_delay max -through [get_nets eco_column_b10] -format end
+report_checks -scenes slow -path_delay max -through [get_nets eco_column_nb10] -format end
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
