@@ -51,11 +51,13 @@ $(ECO_PATCH_DIR)/tmu_slow.spef: $(ECO_PATCH_DIR)/tmu.odb $(call stamp,eco_patch_
 # The base's timing ECO rounds on the patched layout, with the base cells and
 # nets that the change left as they were held: the new nets are routed after
 # the repair, round the crowded lower west channel, and only their
-# extraction shows what they need (run r12).
+# extraction shows what they need (run r12). Every round keeps a fifth of the
+# slew and load limits in hand there, as the sign-off's extraction reads up to
+# a fifth more capacitance than the flow's on the new nets in that channel.
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_FINAL_DIR)/tmu.odb: $(ECO_PATCH_DIR)/tmu.odb $(ECO_PATCH_DIR)/tmu_slow.spef \
     $(call stamp,eco_rounds,flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
-	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_REPORTS=$(ECO_DIR)/reports)
+	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_REPORTS=$(ECO_DIR)/reports ECO_LIMIT_MARGIN=20)
 
 # The base functions of the direct ECO, written into flow/eco_functions.tcl.
 # The generator names the nets of the routed base of run r10, so it runs on
