@@ -18,17 +18,17 @@ tmu,wire_length_um,3.73663e+06
 tmu_eco,bench_cycles,46534
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
-tmu_eco,cell_area_um2,802142
+tmu_eco,cell_area_um2,802452
 tmu_eco,core_area_um2,4.21874e+06
 tmu_eco,die_area_um2,4.26694e+06
-tmu_eco,eco_cells_changed,176
+tmu_eco,eco_cells_changed,221
 tmu_eco,excepted_endpoints,8294
 tmu_eco,exceptions,16
-tmu_eco,hold_slack_ns,0.087073
+tmu_eco,hold_slack_ns,0.087075
 tmu_eco,max_delays_ns,53.333
 tmu_eco,period_ns,13.333
-tmu_eco,power_mw,161.447
-tmu_eco,setup_slack_ns,-0.681139
+tmu_eco,power_mw,161.464
+tmu_eco,setup_slack_ns,0.250534
 tmu_eco,synth_cells,47996
 tmu_eco,timed_endpoints,55053
-tmu_eco,wire_length_um,3.76476e+06
+tmu_eco,wire_length_um,3.7639e+06
