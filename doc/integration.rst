@@ -6,13 +6,15 @@ SRAM macros inside. The processor carries four instances, one for each 1,024-pix
 This note states what the chip top receives, what it must provide and what it can rely on. Ports,
 registers and record formats are in "Interface".
 
-The base revision is signed off. Its sign-off of run r12 gave SIGNOFF PASS, also as a release run.
-The ECO revision is not signed off. In its sign-off of run r12, 5 endpoints into the ECO's new flops
-miss setup at ss (worst slack -0.681 ns), and 16 pins are over the 0.5 ns slew limit at ss, an open
-item of ``signoff/pending``. Every other check that applies to it passed. Every figure below that
-comes from a layout is from run r12, and will change with the next layout. The ECO revision is a direct
-change on the base's final database, which adds 176 cells, uses 18 spare cells, moves or removes none
-and routes 304 nets again. Where the two revisions differ, both figures are given.
+Both revisions are signed off. The base revision's sign-off of run r12 gave SIGNOFF PASS, also as a
+release run. The ECO revision was made again on the unchanged base in run r13, and the sign-off's whole
+run of run r13 with ``--record`` gave SIGNOFF PASS on it. The result of its release run is not yet
+recorded. Every figure below that comes from a layout is from run r12 for the base revision and from
+run r13 for the ECO revision, and will change with the next layout. The ECO revision is a direct change
+on the base's final database, which adds 191 cells, uses 3 spare cells and routes 306 nets again. The
+timing ECO rounds then repair its nets with the base's cells and nets held, and add 30 cells more. In
+all the ECO adds 221 cells and moves, resizes or removes none. Where the two revisions differ, both
+figures are given.
 
 Hand-off views
 --------------
@@ -88,18 +90,18 @@ The hand-off of each revision ends with these checks, and fails on any miss:
 - every clock-to-output delay, clock tree path and minimum period of the tt view is at most 90% of the
   ss view's, and those of the ff view at most 90% of the tt view's.
 
-On run r12 the ratios are 0.50 to 0.58 (tt against ss) in both revisions, and 0.61 to 0.68 (ff
-against tt) in the base revision and 0.62 to 0.68 in the ECO revision. An ff view written from the slow
-cell library failed on every table, and an ff view written with both corners loaded failed on its
-minimum periods.
+On the views of run r12 (base) and run r13 (ECO revision) the ratios are 0.50 to 0.58 (tt against ss)
+in both revisions, and 0.61 to 0.68 (ff against tt) in the base revision and 0.62 to 0.68 in the ECO
+revision. An ff view written from the slow cell library failed on every table, and an ff view written
+with both corners loaded failed on its minimum periods.
 
 Pins
 ----
 
 The die is 2,921.28 x 1,460.64 um, with its origin at the lower left. Signal pins are placed on met2 on
 the south edge (0.14 x 0.485 um, ``pix_clk`` 0.14 x 0.49 um) and on met3 on the west and east edges
-(0.8 x 0.3 um). Positions are pin centres along the edge, from the DEF of run r12, and are the same in
-both revisions.
+(0.8 x 0.3 um). Positions are pin centres along the edge, from the DEF of run r12. The ECO revision's
+DEF of run r13 has the same pins.
 
 =====  =====  ===============================================================  ====================
 edge   layer  ports                                                            position (um)
@@ -136,17 +138,18 @@ chip's supply pads to the block's cells, and the block's and the top's drops add
 is measured from ideal sources at the strap ends, and the rest of the 3% is left for the top's grid up
 to those ends, at the same power.
 
-======  ==========================  =====================  ==========================
-rail    limit (3% of 1.80 V)        block, run r12         left for the top
-======  ==========================  =====================  ==========================
-VPWR    54 mV                       4.79 mV (0.27%)        49.2 mV (2.73%)
-VGND    54 mV                       4.55 mV (0.25%)        49.5 mV (2.75%)
-======  ==========================  =====================  ==========================
+======  ==========================  =======================  ==========================
+rail    limit (3% of 1.80 V)        block, runs r12 and r13  left for the top
+======  ==========================  =======================  ==========================
+VPWR    54 mV                       4.79 mV (0.27%)          49.2 mV (2.73%)
+VGND    54 mV                       4.55 mV (0.25%)          49.5 mV (2.75%)
+======  ==========================  =======================  ==========================
 
-The block's figures come from the drop analysis of the sign-off of run r12 on the workload run of the
-testbench. The workload draws 161.2 mW in all on the base revision and 161.4 mW on the ECO revision,
-and the drop is the same in both at the precision above. The top's share must be checked again against
-the block's figures of each new layout.
+The block's figures come from the drop analysis of the sign-off on the workload run of the testbench,
+that of run r12 on the base revision and that of run r13 on the ECO revision. The workload draws
+161.2 mW in all on the base revision and 161.5 mW on the ECO revision, and the drop is the same in both
+at the precision above. The top's share must be checked again against the block's figures of each new
+layout.
 
 Clocks and resets
 -----------------
@@ -181,11 +184,13 @@ balancing buffers             clkbuf_2 and clkbuf_8     639
 These are the counts of the base layout of run r12. A register is 8 to 13 cell levels from the pin, and
 8,104 of the 10,761 registers are 9 levels from it. The 24 registers added by the ECO revision hang on
 six leaf buffers of their own (``pix_clk_leaf_eco_0`` to ``pix_clk_leaf_eco_5``, clkbuf_8, four
-registers each), which are driven from the node net of the nearest base leaves, at the same level as
-those. The routed distribution of run r12 meets the 3.5 ns insertion and the 0.6 ns skew at every corner
-in both revisions.
+registers each). They hang two to a node net, at the same level as the base leaves of that net and
+beside one of them: ``pix_clk_leaf_eco_0`` and ``_1`` on ``pix_clk_node_1_net_5``, ``_2`` and ``_3`` on
+``pix_clk_node_1_net_4``, and ``_4`` and ``_5`` on ``pix_clk_node_1_net_9``. The routed distribution
+meets the 3.5 ns insertion and the 0.6 ns skew at every corner in both revisions, in run r12 on the
+base revision and in run r13 on the ECO revision.
 
-.. list-table:: ``pix_clk``, run r12
+.. list-table:: ``pix_clk``, runs r12 (base) and r13 (ECO)
    :header-rows: 1
 
    * - corner
@@ -224,19 +229,20 @@ in both revisions.
      - 1.38 ns
      - 0.212 ns
 
-The mean arrivals are those of the sign-off of run r12 of each revision, and the insertion delay and
-skew are those of the project's clock report on the routed distribution of the same layouts.
-``fab_clk`` reaches its registers at a mean of 2.03 ns at ss, 1.13 ns at tt and 0.75 ns at ff in both
-revisions. The timing views carry the same distribution, as clock tree paths on ``pix_clk`` (at the
-smallest input slew) of 2.56 to 2.98 ns at ss, 1.44 to 1.72 ns at tt and 0.97 to 1.18 ns at ff in the
-base views, and of 2.57 to 2.98 ns, 1.44 to 1.72 ns and 0.97 to 1.18 ns in the ECO views.
+The mean arrivals are those of the sign-off of each revision (run r12 for the base, run r13 for the ECO
+revision), and the insertion delay and skew are those of the project's clock report on the routed
+distribution of the same layouts. ``fab_clk`` reaches its registers at a mean of 2.03 ns at ss, 1.13 ns
+at tt and 0.75 ns at ff in both revisions. The timing views carry the same distribution, as clock tree
+paths on ``pix_clk`` (at the smallest input slew) of 2.56 to 2.98 ns at ss, 1.44 to 1.72 ns at tt and
+0.97 to 1.18 ns at ff in the base views of run r12, and of 2.57 to 2.98 ns, 1.44 to 1.72 ns and 0.97 to
+1.18 ns in the ECO views of run r13.
 
 Because the port budgets count from the register clock arrival, a late distribution lets the pixel data
-arrive later at the block's pin and asks the top to hold it longer. With the distribution of run r12 the
-pixel inputs must be held up to 2.12 ns after the ``pix_clk`` edge at the pin at ss (0.85 ns at ff) in
-both revisions. The top must time the camera interface against the timing views, not against the
-3.5 ns arrival, and meet that hold, for example by launching the pixel data from a clock of matching
-latency.
+arrive later at the block's pin and asks the top to hold it longer. The pixel inputs must be held up to
+2.12 ns after the ``pix_clk`` edge at the pin at ss on the base revision (run r12) and up to 2.13 ns on
+the ECO revision (run r13), and up to 0.85 ns at ff on both. The top must time the camera interface
+against the timing views, not against the 3.5 ns arrival, and meet that hold, for example by launching
+the pixel data from a clock of matching latency.
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own
 domain. Each must be held for at least 8 cycles of ``fab_clk`` (160 ns). A fabric reset alone leaves
@@ -250,32 +256,33 @@ Port budgets
 The budgets of "Interface" are external delays against the mean arrival of the port's clock at the
 block's registers, and the minimum delay of every port is 0. Once the clock is built, the constraints
 give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
-written SDC of run r12 these are ``u_back.u_normalizer.constant_half_q[401]`` (base) and
-``u_back.u_normalizer.constant_half_q[136]`` (ECO) for ``pix_clk``, and
+written SDC these are ``u_back.u_normalizer.constant_half_q[401]`` (base, run r12) and
+``u_array.u_lanes3.g_full[1].u_lane.product_carry[2]`` (ECO, run r13) for ``pix_clk``, and
 ``u_control.u_registers.pos_q[121]`` for ``fab_clk`` in both revisions. The block was closed with a
 ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every output, and with a 0.4 ns setup and
 0.05 ns hold uncertainty on both clocks.
 
 At the top the budgets are met by timing the paths to and from the block against the timing views,
-whose checks and arcs refer to the block's clock pins. The views of run r12 give these figures at the
-smallest table entries (no input slew, least load), without clock uncertainty. Setup and hold are those
-of the group's most demanding port.
+whose checks and arcs refer to the block's clock pins. The views of run r12 (base) and run r13 (ECO)
+give these figures at the smallest table entries (no input slew, least load), without clock
+uncertainty. Setup and hold are those of the group's most demanding port.
 
 ======================  ========  ===========  ===========  ===========  ==========================
 ports                   revision  setup (ss)   hold (ss)    hold (ff)    clock to output
 ======================  ========  ===========  ===========  ===========  ==========================
 pixel inputs            base      1.56 ns      2.12 ns      0.85 ns
-pixel inputs            ECO       1.61 ns      2.12 ns      0.85 ns
-``m_axis_def_tready``   both      1.58 ns      1.95 ns      0.82 ns
+pixel inputs            ECO       1.61 ns      2.13 ns      0.85 ns
+``m_axis_def_tready``   base      1.58 ns      1.95 ns      0.82 ns
+``m_axis_def_tready``   ECO       1.57 ns      1.95 ns      0.82 ns
 AHB inputs              both      1.02 ns      1.41 ns      0.56 ns
 defect outputs          both                                             1.35 (ff) to 4.60 ns (ss)
 AHB outputs             both                                             1.15 (ff) to 4.39 ns (ss)
 ======================  ========  ===========  ===========  ===========  ==========================
 
-The ss view of the ECO revision gives ``pix_clk`` a minimum period of 13.84 ns, above its 13.333 ns,
-because of the setup miss at ss. That of the base revision gives 12.84 ns. The resets have one arc
-only, a setup check against the rising clock edge, from the bound of one period on their path to the
-synchronizer. ``scan_en`` and ``test_mode`` are held low in functional mode and have no arcs.
+The ss view gives ``pix_clk`` a minimum period of 12.84 ns in both revisions, within its 13.333 ns. The
+resets have one arc only, a setup check against the rising clock edge, from the bound of one period on
+their path to the synchronizer. ``scan_en`` and ``test_mode`` are held low in functional mode and have
+no arcs.
 
 Test
 ----
