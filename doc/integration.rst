@@ -7,10 +7,10 @@ This note states what the chip top receives, what it must provide and what it ca
 registers and record formats are in "Interface".
 
 Both revisions are signed off. The base revision's sign-off of run r12 gave SIGNOFF PASS, also as a
-release run. The ECO revision was made again on the unchanged base in run r13, and the sign-off's whole
-run of run r13 with ``--record`` gave SIGNOFF PASS on it. The result of its release run is not yet
-recorded. Every figure below that comes from a layout is from run r12 for the base revision and from
-run r13 for the ECO revision, and will change with the next layout. The ECO revision is a direct change
+release run, which run r13 repeated with the same verdict. The ECO revision was made again on the
+unchanged base in run r13, where the sign-off's whole run with ``--record`` and its release run both
+gave SIGNOFF PASS. Every figure below that comes from a layout is from run r12 for the base revision
+and from run r13 for the ECO revision, and will change with the next layout. The ECO revision is a direct change
 on the base's final database, which adds 191 cells, uses 3 spare cells and routes 306 nets again. The
 timing ECO rounds then repair its nets with the base's cells and nets held, and add 30 cells more. In
 all the ECO adds 221 cells and moves, resizes or removes none. Where the two revisions differ, both

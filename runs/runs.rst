@@ -142,3 +142,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,092 synthesized
      - 45.5% at the floorplan
      - r12_south_row_room.rst
+   * - r13
+     - c32d849
+     - ECO revision made again on the unchanged base: column carry as a mux select, the timing ECO rounds with the base held; ECO SIGNOFF PASS
+     - +0.251 ECO (sign-off)
+     - 0.00
+     - +0.087 ECO (sign-off)
+     - the base's, unchanged
+     - clean
+     - 47,996 synthesized (ECO)
+     - 45.5% at the floorplan
+     - r13_eco_revision_closed.rst
