@@ -116,7 +116,11 @@ it; its ECO stages, made with the scripts of that commit, failed as described in
 clone was brought to commit c32d849, ``make eco_layout`` made an ECO revision whose DEF is
 byte-identical to the one signed off above. ``make signoff`` there then gave SIGNOFF PASS on the base
 revision again, and on the ECO revision passed 30 groups and failed the record, whose file at that
-commit still held run r12's figures (setup -0.681 ns, 176 cells changed).
+commit still held run r12's figures (setup -0.681 ns, 176 cells changed). At commit e99953a, with
+the renewed figures, ``make signoff`` in the same clone ended::
+
+    SIGNOFF PASS tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 What went unchecked
 -------------------
@@ -124,3 +128,6 @@ What went unchecked
 - The ECO's new cells still stand up to 166 um from their targets; the room beside the window load
   select was not reserved, as the base would then have changed.
 - The rounds' 20% margin comes from one net's two extractions; it is not derived for every net.
+- The rounds lock only those held base cells that the base had not already marked to be left
+  alone; the clock tree and the port buffers are not locked against the repair's legalization.
+  The frozen check found no base cell moved.
