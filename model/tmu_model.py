@@ -417,11 +417,12 @@ class LateClose:
 
 class Model:
     def __init__(self, revision="base", lanes=32):
-        if revision not in ("base", "eco"):
+        if revision not in ("base", "eco", "metal"):
             raise ValueError(revision)
         if lanes not in (24, 28, 32):
             raise ValueError(lanes)
-        self.eco = revision == "eco"
+        self.eco = revision in ("eco", "metal")
+        self.metal = revision == "metal"
         self.full_templates = (lanes - 8) // 4
         self.memory = TemplateMemory()
         self.shadow = Settings()
@@ -496,7 +497,10 @@ class Model:
             self.irq_enable = value & 7
         elif address == ADDR_LEARN_ARM:
             self.shadow.arm = value & 0x3FFF
-            self.cut_post_processing()
+            if self.metal:
+                self.hold_learn_arm()
+            else:
+                self.cut_post_processing()
             self.learn.restart(self.shadow.arm)
         elif ADDR_LEARN_POS <= address < ADDR_LEARN_POS + 56:
             self.shadow_pos[(address - ADDR_LEARN_POS) // 4] = value & 0x3FFFFFF
@@ -572,6 +576,22 @@ class Model:
             self.memory.forget_slot(recipe, slot)
         if learn.raised:
             self.irq_status &= ~1
+
+    def hold_learn_arm(self):
+        """Metal revision: a learn-arm write taken while the finishing step runs waits for its end.
+
+        Every slot is then finished, the learn-done event is raised and LEARN_DONE shows the armed slots
+        before the new learn clears it, which is the learn as the model has already finished it. A write
+        that may be taken after the last capture but before the finishing step starts still stops the
+        learn there, so it stops the generator.
+        """
+        learn = self.learn
+        if not learn.finished or learn.post is None:
+            return
+        first, _ = learn.post
+        if self.clock < first + CAPTURE_CLOCKS:
+            raise ValueError("learn-arm write at pixel clock %d may be taken before the finishing step starts (%d)"
+                             % (self.clock, first + CAPTURE_CLOCKS))
 
     def clear(self):
         if self.late_close is not None:
