@@ -28,4 +28,35 @@ eco_coverage: eco_rtl
 
 eco_mutants: eco_rtl
 	$(SIGNOFF) run signoff/tmu_eco.toml --only mutants -j 4 --out $(BUILD)/signoff/eco_mutants
+
+METAL_BUILD := $(BUILD)/metal
+METAL_CASES := tests/cases_metal
+METAL_PATCH := $(abspath eco/tmu_learn_arm.patch)
+
+.PHONY: metal_rtl metal_cases metal_cases-check metal_bench metal_coverage metal_mutants
+
+# the ECO revision's RTL with the learn-arm patch applied, in a copy
+metal_rtl: eco_rtl
+	rm -rf $(METAL_BUILD)/rtl
+	mkdir -p $(METAL_BUILD)
+	cp -r $(ECO_BUILD)/rtl $(METAL_BUILD)/rtl
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(METAL_BUILD) -i $(METAL_PATCH)
+
+# bench cases of the metal revision
+metal_cases:
+	$(PYTHON) model/make_cases.py --revision metal --out $(METAL_CASES)
+
+metal_cases-check:
+	rm -rf $(BUILD)/cases_metal
+	$(PYTHON) model/make_cases.py --revision metal --out $(BUILD)/cases_metal
+	diff -r -q $(BUILD)/cases_metal $(METAL_CASES)
+
+metal_bench: metal_rtl
+	$(SIGNOFF) run signoff/tmu_metal.toml --only lock,design,bench --out $(BUILD)/signoff/metal_bench
+
+metal_coverage: metal_rtl
+	$(SIGNOFF) run signoff/tmu_metal.toml --only coverage -j 4 --out $(BUILD)/signoff/metal_coverage
+
+metal_mutants: metal_rtl
+	$(SIGNOFF) run signoff/tmu_metal.toml --only mutants -j 4 --out $(BUILD)/signoff/metal_mutants
 include tools/eco_layout.mk
