@@ -411,7 +411,9 @@ Findings 48 to 59 come from that review.
      - Finish post-processing before a new arm, or state the outcome.
      - outcome stated in "Requests that meet": the step stops and the learn is abandoned; template_access
        arms again during post-processing, expects LEARN_DONE 0 and no learn-done event, learns the slots
-       in the next frame and passes
+       in the next frame and passes. The metal revision holds the arm until the step ends instead;
+       learn_rearm_post expects the learn-done event and every finished slot, passes on the metal RTL and
+       fails on the ECO revision's RTL
    * - 55
      - A template write answered before it reaches the macro can be lost to a pixel reset.
      - low

@@ -1115,11 +1115,18 @@ Requests that meet
        captured in the current frame. Capture under the new arm starts with the next frame that begins in
        learn mode.
    * - learn-arm write during post-processing
-     - Post-processing stops when the set is taken, and no learn-done event is raised. Slots finished before
-       keep their new bytes and energy words, the slot in progress holds raw and new bytes and may hold old
-       energy words or a new Et with an old St, and the slots after it keep their raw pixels. LEARN_DONE
-       clears, and capture under the new arm starts with the next frame that begins in learn mode, as above.
-       The recipe is undefined in the slots of the stopped learn until a learn that arms them has finished.
+     - Base and ECO revisions: post-processing stops when the set is taken, and no learn-done event is raised.
+       Slots finished before keep their new bytes and energy words, the slot in progress holds raw and new
+       bytes and may hold old energy words or a new Et with an old St, and the slots after it keep their raw
+       pixels. LEARN_DONE clears, and capture under the new arm starts with the next frame that begins in
+       learn mode, as above. The recipe is undefined in the slots of the stopped learn until a learn that
+       arms them has finished.
+
+       Metal revision: the arm is held until post-processing has finished. Every armed slot then holds its
+       new bytes and energy words, IRQ_STATUS bit 0 rises and LEARN_DONE shows the armed slots. In the next
+       ``pix_clk`` cycle the arm acts as during a learn: LEARN_DONE clears, and capture under the new arm
+       starts with the next frame that begins in learn mode. An arm taken after the last capture but before
+       post-processing starts still abandons the learn, as during a learn.
    * - change to idle during a learn
      - A learn that still has uncaptured slots is abandoned, and LEARN_DONE stays 0. A learn whose slots are
        all captured finishes first.

@@ -600,8 +600,13 @@ the slot's energy words. Then ``LEARN_DONE`` takes the armed slots and the learn
 event is raised. The post-processing of all 14 slots takes 1,321 pixel clocks, so a drain
 that waits for it still ends well before row 7 of the next frame.
 
-A write to ``LEARN_ARM`` starts a new learn and clears ``LEARN_DONE``. Taken during the finishing
-step, it stops the step, so the slots of the old learn stay undefined until they are learned again.
+A write to ``LEARN_ARM`` starts a new learn and clears ``LEARN_DONE``. In the base and ECO
+revisions, a write taken during the finishing step stops the step, so the slots of the old learn
+stay undefined until they are learned again. The metal revision (the ECO revision with a change to
+``tmu_learn`` only) holds such a write until the step has ended. The old learn then finishes in
+full, with its learn-done event and every armed slot in ``LEARN_DONE``, and the held arm acts in
+the next clock.
+
 Leaving learn mode before every armed slot is captured abandons the learn. The slots already
 captured keep their raw pixels, and a later learn frame starts again from no captured slot. A learn with no armed slot captures
 nothing and never finishes. A position that names no window of an existing row is never captured.
