@@ -41,10 +41,11 @@ power_sources: $(BUILD)/tmu/place.odb
 power_sources_check: $(BUILD)/tmu/place.odb
 	$(PYTHON) flow/power_sources.py $(BUILD)/tmu/place.def signoff/tmu.power.toml --check
 
-# what every landing must pass: bench, coverage and mutants, the flow through
-# placement with its checks, equivalence of the placed netlist, the scan shift
-# and reset simulations of the placed netlist, and the early sign-off
-ci: cases-check bench coverage mutants place check_floorplan check_sram_pins power_sources_check lec
+# what every landing must pass: the cases of every revision, bench, coverage
+# and mutants, the metal revision's bench, the flow through placement with its
+# checks, equivalence of the placed netlist, the scan shift and reset
+# simulations of the placed netlist, and the early sign-off
+ci: cases-check eco_cases-check metal_cases-check bench coverage mutants metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v
 	$(MAKE) early
 
