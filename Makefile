@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 RTL := $(sort $(wildcard rtl/*.v))
 CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets template_access
 
-.PHONY: all cases cases-check bench coverage mutants early ci power_sources power_sources_check signoff signoff_checks clean
+.PHONY: all cases cases-check bench coverage mutants early ci power_sources power_sources_check signoff signoff_checks extraction_ratio clean
 
 all: cases bench
 
@@ -66,6 +66,12 @@ signoff:
 	exit $$status
 
 signoff_checks: timing route_clock_report check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final
+
+# net capacitance of the sign-off's slow extraction over the flow's, on the
+# base layout after make signoff, and the limit margin that covers its tail
+extraction_ratio:
+	$(PYTHON) flow/extraction_ratio.py $(BUILD)/tmu/final/tmu_slow.spef \
+	    $(BUILD)/signoff/tmu/parasitics/ss_100C_1v60.spef --out $(BUILD)/tmu/reports/extraction_ratio.txt
 
 # the README's picture, drawn by flow/picture.tcl
 doc/placed.png: $(BUILD)/tmu/placed_small.png
