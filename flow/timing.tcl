@@ -9,13 +9,17 @@ read_liberty -corner slow $slow_lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $sram_lib
-read_db [file join $build_dir final tmu.odb]
+set database [file join $build_dir final tmu.odb]
+if {[info exists ::env(TIMING_DATABASE)]} {
+    set database $::env(TIMING_DATABASE)
+}
+read_db $database
 set ::clock_tree_built 1
 set mode $::env(TIMING_MODE)
 set ::sdc_file [file join [file dirname $::sdc_file] $mode.sdc]
 read_constraints
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir final tmu_$corner.spef]
+    read_spef -corner $corner [file join [file dirname $database] tmu_$corner.spef]
 }
 puts "timing: mode $mode"
 report_worst_slack -max

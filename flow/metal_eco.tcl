@@ -1,0 +1,815 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+set metal_dir $::env(METAL_DIR)
+set step $::env(METAL_STEP)
+set reports [file join $metal_dir reports]
+set patch_dir [file join $metal_dir patch]
+set route_dir [file join $metal_dir route]
+set final_dir [file join $metal_dir final]
+file mkdir $reports $patch_dir $route_dir $final_dir
+set_thread_count $thread_count
+
+# The change needs only these layers. Every net that it leaves as it was
+# keeps its wires, and no layer above met3 is touched.
+set metal_layers met1-met3
+set metal_bottom_layer met1
+set metal_top_layer met3
+
+proc read_list {path} {
+    if {![file exists $path]} {
+        fail "missing $path"
+    }
+    set channel [open $path r]
+    set names {}
+    while {[gets $channel line] >= 0} {
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend names $line
+        }
+    }
+    close $channel
+    return $names
+}
+
+if {$step eq "patch"} {
+    set fast_lib $::env(FAST_LIB)
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner slow $sram_lib
+    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast $sram_lib
+    read_db $::env(METAL_BASE)
+    set ::clock_tree_built 1
+    read_constraints
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    source [file join $flow_dir eco_common.tcl]
+    read_base_database
+
+    # Truth tables over four inputs: the learn command, the wait flop and
+    # the two phase bits, one bit for each of the 16 input combinations.
+    set ::mask 0xffff
+    set command 0xff00
+    set wait 0xf0f0
+    set phase0 0xcccc
+    set phase1 0xaaaa
+    proc cell_value {master values} {
+        lassign [cell_model $master] sequential inputs compiled
+        foreach input $inputs {
+            set value($input) 0
+        }
+        foreach {pin bits} $values {
+            set value($pin) $bits
+        }
+        return [expr [lindex $compiled 1]]
+    }
+    proc single_input {master} {
+        lassign [cell_model $master] sequential inputs compiled
+        return [expr {!$sequential && [llength $inputs] == 1 && [llength $compiled] == 2}]
+    }
+    proc q_net {register} {
+        set inst [$::block findInst [register_instance $register]]
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            fail "$register drives nothing"
+        }
+        return $net
+    }
+
+    # every copy of a net's value through buffers and inverters, as net
+    # name and polarity
+    proc copies_of {net} {
+        set found [dict create [$net getName] 0]
+        set queue [list [$net getName]]
+        while {[llength $queue] > 0} {
+            set name [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {![info exists ::b_loads($name)]} {
+                continue
+            }
+            foreach load $::b_loads($name) {
+                lassign $load inst pin
+                set master $::b_master($inst)
+                if {![single_input $master]} {
+                    continue
+                }
+                set output [lindex [cell_model $master] 2 0]
+                set pins [dict create {*}$::b_pins($inst)]
+                if {![dict exists $pins $output]} {
+                    continue
+                }
+                set bits [cell_value $master [list $pin 0xff00]]
+                if {$bits == 0xff00} {
+                    set inverted 0
+                } elseif {$bits == 0x00ff} {
+                    set inverted 1
+                } else {
+                    continue
+                }
+                set next [dict get $pins $output]
+                if {![dict exists $found $next]} {
+                    dict set found $next [expr {[dict get $found $name] ^ $inverted}]
+                    lappend queue $next
+                }
+            }
+        }
+        return $found
+    }
+
+    # the learn command: a two-input gate fed by copies of both flops whose
+    # output is their AND or NAND
+    set update_copies [copies_of [q_net u_settings_cdc.taken_update]]
+    set command_copies [copies_of [q_net {u_settings_cdc.command_q[2]}]]
+    set gates {}
+    dict for {name inverted} $update_copies {
+        if {![info exists b_loads($name)]} {
+            continue
+        }
+        foreach load $b_loads($name) {
+            lassign $load inst pin
+            lassign [cell_model $b_master($inst)] sequential inputs compiled
+            if {$sequential || [llength $inputs] != 2 || [llength $compiled] != 2} {
+                continue
+            }
+            set pins [dict create {*}$b_pins($inst)]
+            set other [lindex [lsearch -all -inline -not -exact $inputs $pin] 0]
+            if {![dict exists $pins $other] || ![dict exists $command_copies [dict get $pins $other]]} {
+                continue
+            }
+            set update_bits [expr {$inverted ? 0x00ff : 0xff00}]
+            set command_bits [expr {[dict get $command_copies [dict get $pins $other]] ? 0x0f0f : 0xf0f0}]
+            set bits [cell_value $b_master($inst) [list $pin $update_bits $other $command_bits]]
+            set output [dict get $pins [lindex $compiled 0]]
+            if {$bits == 0xf000} {
+                lappend gates [list $inst $output 0]
+            } elseif {$bits == 0x0fff} {
+                lappend gates [list $inst $output 1]
+            }
+        }
+    }
+    set gates [lsort -unique $gates]
+    if {[llength $gates] != 1} {
+        fail "the learn command is formed by [llength $gates] gates, not one: $gates"
+    }
+    lassign [lindex $gates 0] command_gate command_name command_inverted
+    set command_net [$block findNet $command_name]
+    puts "metal_eco: learn command on $command_name from $command_gate, [expr {$command_inverted ? {inverted} : {true}}]"
+
+    # the learn unit's flops and reset
+    set phase0_net [q_net {u_learn.phase_q[0]}]
+    set phase1_net [q_net {u_learn.phase_q[1]}]
+    set phase0_flop [$block findInst [register_instance {u_learn.phase_q[0]}]]
+    set reset_net [[$phase0_flop findITerm RESET_B] getNet]
+    if {$reset_net eq "NULL"} {
+        fail "u_learn.phase_q[0] has no reset net"
+    }
+    set command_loads {}
+    foreach iterm [$command_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend command_loads $iterm
+        }
+    }
+
+    # Spares. A spare gate has every input on a tie cell and drives nothing;
+    # a spare flop has D on a tie cell and its output goes at most to one
+    # scan input.
+    set spares [tied_spares]
+    proc tied {net} {
+        if {$net eq "NULL" || ![info exists ::b_driver([$net getName])]} {
+            return 0
+        }
+        set driver [lindex $::b_driver([$net getName]) 0]
+        return [expr {$driver ne "" && $::b_master($driver) eq $::tie_master}]
+    }
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        set d [$inst findITerm D]
+        set q [$inst findITerm Q]
+        if {$d eq "NULL" || $q eq "NULL" || ![lindex [cell_model [[$inst getMaster] getName]] 0] || ![tied [$d getNet]]} {
+            continue
+        }
+        set loads {}
+        if {[$q getNet] ne "NULL"} {
+            foreach iterm [[$q getNet] getITerms] {
+                if {$iterm ne $q} {
+                    lappend loads [[$iterm getMTerm] getName]
+                }
+            }
+        }
+        if {[llength $loads] == 0 || $loads eq "SCD"} {
+            lappend spare_flops $inst
+        }
+    }
+    puts "metal_eco: [llength $spares] spare gates and [llength $spare_flops] spare flops"
+
+    proc place_of {inst} {
+        return [$inst getLocation]
+    }
+    proc distance {first second} {
+        lassign [place_of $first] x1 y1
+        lassign [place_of $second] x2 y2
+        return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    }
+    proc mean_place {insts} {
+        set xs [lmap inst $insts {lindex [place_of $inst] 0}]
+        set ys [lmap inst $insts {lindex [place_of $inst] 1}]
+        return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+    proc driver_inst {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getInst]
+            }
+        }
+        return ""
+    }
+
+    # the wait flop: the spare flop nearest the phase flops and the command
+    set phase1_flop [$block findInst [register_instance {u_learn.phase_q[1]}]]
+    lassign [mean_place [list $phase0_flop $phase1_flop [$block findInst $command_gate]]] x y
+    set flop ""
+    foreach inst $spare_flops {
+        lassign [place_of $inst] fx fy
+        set d [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$flop eq "" || $d < $best} {
+            set flop $inst
+            set best $d
+        }
+    }
+    if {$flop eq ""} {
+        fail "the base has no spare flop"
+    }
+
+    # Mappings of the change. Each gate is a function of one or two nets
+    # (x, y); any spare that gives the function with its inputs on those
+    # nets or on tie cells may take it. A net named @command is the learn
+    # command net, @wait the spare flop's output.
+    set base_gates {
+        learn_arm_wait_n {~$x} {@wait}
+        learn_arm_seen {~($x & $y)} {@command_n learn_arm_wait_n}
+        learn_phase1_n {~$x} {@phase1}
+        learn_post_n {~($x & $y)} {@phase0 learn_phase1_n}
+        learn_arm_seen_n {~$x} {learn_arm_seen}
+        learn_arm_wait_next {~($x | $y)} {learn_arm_seen_n learn_post_n}
+    }
+    set mappings [list \
+        nand [concat $base_gates {learn_command_n {~($x & $y)} {learn_arm_seen learn_post_n}}] \
+        mux [concat $base_gates {learn_command_n {$x | ~$y} {learn_arm_seen_n learn_post_n}}]]
+    set ends [dict create]
+    if {$command_inverted} {
+        dict set ends @command_n $command_net
+        set final_net learn_command_n
+    } else {
+        # the base holds the command true: its inverse and the result's
+        # are gates as well
+        set inverse {learn_command_inverse {~$x} {@command}}
+        set inverted_mappings {}
+        foreach {name gates} $mappings {
+            lappend inverted_mappings $name [concat $inverse [string map {@command_n learn_command_inverse} $gates] \
+                {learn_command {~$x} {learn_command_n}}]
+        }
+        set mappings $inverted_mappings
+        dict set ends @command $command_net
+        set final_net learn_command
+    }
+    dict set ends @phase0 $phase0_net
+    dict set ends @phase1 $phase1_net
+
+    # ties: the nearest tie cell's output of the wanted level
+    set tie_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tie_master} {
+            lappend tie_cells $inst
+        }
+    }
+    proc nearest_tie {level x y} {
+        set best ""
+        foreach inst $::tie_cells {
+            lassign [place_of $inst] tx ty
+            set d [expr {abs($tx - $x) + abs($ty - $y)}]
+            if {$best eq "" || $d < [lindex $best 1]} {
+                set best [list $inst $d]
+            }
+        }
+        return [list [lindex $best 0] [expr {$level ? "HI" : "LO"}]]
+    }
+
+    # Input assignments of a spare for a function, fewest ties first: each
+    # input takes x, y, 0 or 1.
+    proc spare_match {master function width} {
+        lassign [cell_model $master] sequential inputs compiled
+        if {$sequential || [llength $compiled] != 2} {
+            return ""
+        }
+        set x 0xff00
+        set y 0xf0f0
+        set wanted [expr "($function) & 0xffff"]
+        set choices [lrange {x y} 0 [expr {$width - 1}]]
+        lappend choices 0 1
+        set count [llength $inputs]
+        set best ""
+        for {set code 0} {$code < [expr {[llength $choices] ** $count}]} {incr code} {
+            set assignment {}
+            set values {}
+            set rest $code
+            set ties 0
+            foreach input $inputs {
+                set choice [lindex $choices [expr {$rest % [llength $choices]}]]
+                set rest [expr {$rest / [llength $choices]}]
+                lappend assignment $input $choice
+                switch $choice {
+                    x {lappend values $input $x}
+                    y {lappend values $input $y}
+                    0 {lappend values $input 0; incr ties}
+                    1 {lappend values $input 0xffff; incr ties}
+                }
+            }
+            set used [lsort -unique [lmap {input choice} $assignment {set choice}]]
+            if {[lsearch $used x] < 0 || ($width == 2 && [lsearch $used y] < 0)} {
+                continue
+            }
+            if {[cell_value $master $values] == $wanted && ($best eq "" || $ties < [lindex $best 1])} {
+                set best [list $assignment $ties]
+            }
+        }
+        return [lindex $best 0]
+    }
+
+    # A spare with more inputs than its gate costs this much more per extra
+    # input, so that a NAND or NOR is not spent as an inverter while an
+    # inverter stands near.
+    set spare_input_penalty [to_dbu 25.0]
+
+    # Gates take spares in order, each the nearest free one that fits to the
+    # cells already known on its nets: the drivers of its inputs and, for
+    # the command and the flop's input, their loads.
+    proc assign_mapping {gates} {
+        set taken {}
+        set chosen [dict create]
+        set total 0
+        foreach {name function inputs} $gates {
+            set anchors {}
+            foreach input $inputs {
+                if {[dict exists $::ends $input]} {
+                    lappend anchors [driver_inst [dict get $::ends $input]]
+                } elseif {$input eq "@wait"} {
+                    lappend anchors $::flop
+                } else {
+                    lappend anchors [lindex [dict get $chosen $input] 0]
+                }
+            }
+            if {$name eq $::final_net} {
+                foreach iterm $::command_loads {
+                    lappend anchors [$iterm getInst]
+                }
+            }
+            if {$name eq "learn_arm_wait_next"} {
+                lappend anchors $::flop
+            }
+            lassign [mean_place $anchors] x y
+            set best ""
+            foreach spare $::spares {
+                if {$spare in $taken} {
+                    continue
+                }
+                set master [[$spare getMaster] getName]
+                if {![info exists ::spare_matches($master,$function,[llength $inputs])]} {
+                    set ::spare_matches($master,$function,[llength $inputs]) [spare_match $master $function [llength $inputs]]
+                }
+                set assignment $::spare_matches($master,$function,[llength $inputs])
+                if {$assignment eq ""} {
+                    continue
+                }
+                lassign [place_of $spare] sx sy
+                set d [expr {abs($sx - $x) + abs($sy - $y)
+                    + $::spare_input_penalty * ([llength [lindex [cell_model $master] 1]] - [llength $inputs])}]
+                if {$best eq "" || $d < [lindex $best 1]} {
+                    set best [list $spare $d $assignment]
+                }
+            }
+            if {$best eq ""} {
+                return ""
+            }
+            lappend taken [lindex $best 0]
+            dict set chosen $name [list [lindex $best 0] [lindex $best 2] $inputs]
+            set total [expr {$total + [lindex $best 1]}]
+        }
+        return [list $total $chosen]
+    }
+    set plan ""
+    foreach {mapping gates} $mappings {
+        set result [assign_mapping $gates]
+        if {$result eq ""} {
+            puts "metal_eco: mapping $mapping finds too few spares"
+            continue
+        }
+        puts [format "metal_eco: mapping %s, cost %.1f um: %s" $mapping [um [lindex $result 0]] \
+            [join [lmap {name entry} [lindex $result 1] {string cat $name "=" [[lindex $entry 0] getName]}]]]
+        if {$plan eq "" || [lindex $result 0] < [lindex $plan 1]} {
+            set plan [list $mapping {*}$result]
+        }
+    }
+    if {$plan eq ""} {
+        fail "no mapping of the change fits the spares"
+    }
+    lassign $plan mapping total chosen
+    puts "metal_eco: mapping $mapping taken"
+
+    # connections before the change
+    proc net_pins {net} {
+        return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    set before_nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before_nets [$net getName] [net_pins $net]
+        }
+    }
+    set before_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    proc attach {iterm net} {
+        set inst [$iterm getInst]
+        set inst_kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            set old_kept [$old isDoNotTouch]
+            $old setDoNotTouch 0
+            $iterm disconnect
+            $old setDoNotTouch $old_kept
+        }
+        $iterm connect $net
+        $net setDoNotTouch $kept
+        $inst setDoNotTouch $inst_kept
+    }
+    proc new_net {name} {
+        set net [$::block findNet $name]
+        if {$net ne "NULL"} {
+            fail "net $name is in the base already"
+        }
+        return [odb::dbNet_create $::block $name]
+    }
+    proc tie_net {level inst} {
+        lassign [nearest_tie $level {*}[place_of $inst]] tie pin
+        set iterm [$tie findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            attach $iterm [new_net "[$tie getName]_[string tolower $pin]"]
+        }
+        return [$iterm getNet]
+    }
+
+    # the wait flop's output and the gates' nets
+    set wait_iterm [$flop findITerm Q]
+    if {[$wait_iterm getNet] eq "NULL"} {
+        attach $wait_iterm [new_net learn_arm_wait]
+    }
+    dict set ends @wait [$wait_iterm getNet]
+    dict for {name entry} $chosen {
+        dict set ends $name [new_net $name]
+    }
+    set emptied {}
+    foreach inst [list $flop {*}[lmap {name entry} $chosen {lindex $entry 0}]] {
+        $inst setDoNotTouch 0
+    }
+    dict for {name entry} $chosen {
+        lassign $entry spare assignment inputs
+        foreach {pin choice} $assignment {
+            switch $choice {
+                x {set net [dict get $ends [lindex $inputs 0]]}
+                y {set net [dict get $ends [lindex $inputs 1]]}
+                default {set net [tie_net $choice $spare]}
+            }
+            attach [$spare findITerm $pin] $net
+        }
+        set output [$spare findITerm [lindex [cell_model [[$spare getMaster] getName]] 2 0]]
+        if {[$output getNet] ne "NULL"} {
+            lappend emptied [$output getNet]
+        }
+        attach $output [dict get $ends $name]
+    }
+    foreach iterm $command_loads {
+        attach $iterm [dict get $ends $final_net]
+    }
+    attach [$flop findITerm D] [dict get $ends learn_arm_wait_next]
+    attach [$flop findITerm RESET_B] $reset_net
+    foreach net $emptied {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # the change checked by its truth table on the cells as connected
+    proc net_bits {net} {
+        set name [$net getName]
+        if {[info exists ::known($name)]} {
+            return $::known($name)
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            fail "net $name has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::tie_master} {
+            return [expr {[[$driver getMTerm] getName] eq "HI" ? 0xffff : 0}]
+        }
+        if {[lsearch -exact $::used $inst] < 0} {
+            fail "net $name comes from [$inst getName], outside the change"
+        }
+        set values {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend values [[$iterm getMTerm] getName] [net_bits [$iterm getNet]]
+            }
+        }
+        set ::known($name) [expr {[cell_value $master $values] & 0xffff}]
+        return $::known($name)
+    }
+    set used [lmap {name entry} $chosen {lindex $entry 0}]
+    set known([$command_net getName]) [expr {$command_inverted ? (~$command & 0xffff) : $command}]
+    set known([[$wait_iterm getNet] getName]) $wait
+    set known([$phase0_net getName]) $phase0
+    set known([$phase1_net getName]) $phase1
+    set in_post [expr {$phase0 & ~$phase1 & 0xffff}]
+    set arm_seen [expr {$command | $wait}]
+    set effective [expr {$arm_seen & ~$in_post & 0xffff}]
+    set wanted_load [expr {$command_inverted ? (~$effective & 0xffff) : $effective}]
+    set wanted_next [expr {$arm_seen & $in_post}]
+    set load_bits [net_bits [dict get $ends $final_net]]
+    set next_bits [net_bits [[$flop findITerm D] getNet]]
+    puts [format "metal_eco: truth table of the command loads %04x (wanted %04x), of the wait flop's input %04x (wanted %04x)" \
+        $load_bits $wanted_load $next_bits $wanted_next]
+    if {$load_bits != $wanted_load || $next_bits != $wanted_next} {
+        fail "the rewired spares do not give the patched function"
+    }
+    if {[[$flop findITerm RESET_B] getNet] ne $reset_net} {
+        fail "the wait flop is not on the learn unit's reset"
+    }
+
+    # spares used, and their distance to each cell they connect to
+    set report [open [file join $reports metal_spares.rpt] w]
+    puts $report "mapping $mapping"
+    puts $report "command $command_name from $command_gate [expr {$command_inverted ? {inverted} : {true}}]"
+    foreach {name inst} [concat [list learn_arm_wait $flop] [concat {*}[lmap {name entry} $chosen {list $name [lindex $entry 0]}]]] {
+        set neighbours {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell ne $inst && [[$cell getMaster] getName] ne $tie_master} {
+                    lappend neighbours [format "%s/%s %.1f" [$cell getName] [[$other getMTerm] getName] [um [distance $inst $cell]]]
+                }
+            }
+        }
+        set line [format "spare %s %s at %.2f %.2f for %s: %s" [$inst getName] [[$inst getMaster] getName] \
+            {*}[lmap value [place_of $inst] {um $value}] $name [join [lsort -unique $neighbours] ", "]]
+        puts $report $line
+        puts "metal_eco: $line"
+    }
+
+    # nets whose pins changed lose their wires
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+            lappend changed $net
+        }
+    }
+    set channel [open [file join $patch_dir changed_nets.txt] w]
+    puts $channel "# nets whose pins the metal change moved, written by flow/metal_eco.tcl"
+    foreach net $changed {
+        puts $channel [$net getName]
+        puts $report "rerouted [$net getName]"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    close $channel
+    set channel [open [file join $patch_dir new_pins.txt] w]
+    puts $channel "# pins that joined a net in the metal change, written by flow/metal_eco.tcl"
+    foreach net $changed {
+        set before {}
+        if {[dict exists $before_nets [$net getName]]} {
+            set before [dict get $before_nets [$net getName]]
+        }
+        foreach pin [net_pins $net] {
+            if {[lsearch -exact $before $pin] < 0} {
+                puts $channel [join $pin]
+            }
+        }
+    }
+    close $channel
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            incr moved
+        }
+    }
+    if {$moved > 0 || [dict size $before_cells] != [llength [$block getInsts]]} {
+        fail "the change added, moved or resized $moved cells"
+    }
+    puts $report "nets_rerouted [llength $changed]"
+    close $report
+    puts "metal_eco: [llength $changed] nets to route again"
+    write_def [file join $patch_dir tmu.def]
+    write_db [file join $patch_dir tmu.odb]
+    exit 0
+}
+
+# The changed nets are routed in a session of their own from the patched
+# DEF, in which every other signal net is special and its wires special
+# wires: the router then can neither move nor rip up any other wire. The
+# router's incremental mode on the database rerouted neighbours and clock
+# nets on met4 as well.
+if {$step eq "route"} {
+    read_physical_libraries
+    read_def [file join $patch_dir tmu.def]
+    set block [ord::get_db_block]
+    set changed [read_list [file join $patch_dir changed_nets.txt]]
+    foreach name $changed {
+        if {[$block findNet $name] eq "NULL"} {
+            fail "changed net $name is not in the patched DEF"
+        }
+    }
+    set changed_names [dict create]
+    foreach name $changed {
+        dict set changed_names $name 1
+    }
+    # Windows round the pins that joined a net. A held net with a wire on
+    # li1 or met1 in a window can shut a new pin in, as a fixed shape there
+    # leaves it no access point: such a net is routed again with the change
+    # where it has no wire above met3 and is no clock net.
+    set window_margin 0
+    set windows {}
+    foreach line [read_list [file join $patch_dir new_pins.txt]] {
+        set pin [lindex $line end]
+        set inst [$block findInst [join [lrange $line 0 end-1]]]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+            fail "new pin $line is not in the patched DEF"
+        }
+        foreach iterm [list [$inst findITerm $pin]] {
+            set box [$iterm getBBox]
+            lappend windows [list [expr {[$box xMin] - $window_margin}] [expr {[$box yMin] - $window_margin}] \
+                [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $window_margin}]]
+        }
+    }
+    set region_margin [to_dbu 50.0]
+    set region [list [expr {[tcl::mathfunc::min {*}[lmap w $windows {lindex $w 0}]] - $region_margin}] \
+        [expr {[tcl::mathfunc::min {*}[lmap w $windows {lindex $w 1}]] - $region_margin}] \
+        [expr {[tcl::mathfunc::max {*}[lmap w $windows {lindex $w 2}]] + $region_margin}] \
+        [expr {[tcl::mathfunc::max {*}[lmap w $windows {lindex $w 3}]] + $region_margin}]]
+    proc overlaps {box x1 y1 x2 y2} {
+        lassign $box bx1 by1 bx2 by2
+        return [expr {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1}]
+    }
+    proc shape_layer {shape} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            return [[$via getBottomLayer] getName]
+        }
+        return [[$shape getTechLayer] getName]
+    }
+    set pin_layers {met1}
+    set upper_layers {met4 met5}
+    set released {}
+    set held 0
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed_names [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            set box [$net getTermBBox]
+            if {[overlaps $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                set blocking 0
+                set upper 0
+                set shapes [odb::dbWireShapeItr]
+                $shapes begin $wire
+                while {[$shapes next $shape]} {
+                    set layer [shape_layer $shape]
+                    if {$layer in $upper_layers || ([$shape isVia] && $layer eq "met3")} {
+                        set upper 1
+                    }
+                    if {$layer in $pin_layers} {
+                        foreach window $windows {
+                            if {[overlaps $window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                                set blocking 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$blocking && !$upper} {
+                    lappend released [$net getName]
+                    dict set changed_names [$net getName] 1
+                    odb::dbWire_destroy $wire
+                    continue
+                }
+            }
+        }
+        $net setSpecial
+        incr held
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    set channel [open [file join $route_dir routed_nets.txt] w]
+    puts $channel "# nets routed in the route session, written by flow/metal_eco.tcl"
+    foreach name [dict keys $changed_names] {
+        puts $channel $name
+    }
+    close $channel
+    puts "metal_eco: [llength $released] held nets with wires by the new pins routed again: $released"
+    puts "metal_eco: $held nets held as special wires, [llength $changed] to route"
+    set_routing_layers -signal $metal_layers -clock $metal_layers
+    global_route -allow_congestion
+    detailed_route -bottom_routing_layer $metal_bottom_layer -top_routing_layer $metal_top_layer \
+        -output_drc [file join $reports metal_route_drc.rpt] -verbose 1
+    set violations [count_violations [file join $reports metal_route_drc.rpt]]
+    puts "metal_eco: $violations routing violations in the route session"
+
+    # the held nets' special wires go before the DEF is written, as some are
+    # odd in both directions, and only the routed nets are taken from it
+    foreach net [$block getNets] {
+        if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            foreach special [$net getSWires] {
+                odb::dbSWire_destroy $special
+            }
+            $net clearSpecial
+        }
+    }
+    write_def [file join $route_dir tmu.def]
+    exit 0
+}
+
+# The spliced DEF, with the base's wires on every other net, is read back
+# and checked, and the final views are written from it.
+if {$step eq "final"} {
+    set fast_lib $::env(FAST_LIB)
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner slow $sram_lib
+    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast $sram_lib
+    read_physical_libraries
+    read_def [file join $route_dir spliced.def]
+    set ::clock_tree_built 1
+    read_constraints
+    set_layers
+    set drc_file [file join $reports metal_drc.rpt]
+    detailed_route -check_only -output_drc $drc_file
+    set violations [count_violations $drc_file]
+    set antenna_nets [check_antennas -report_file [file join $reports metal_antenna.rpt]]
+    check_placement -verbose -report_file_name [file join $reports metal_check.rpt]
+    write_db [file join $final_dir tmu.odb]
+    write_def [file join $final_dir tmu.def]
+    write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]
+    puts "metal_eco: $violations routing violations, $antenna_nets nets with antenna violations"
+    if {$violations > 0} {
+        fail "$violations routing violations; see $drc_file"
+    }
+    if {$antenna_nets > 0} {
+        fail "$antenna_nets nets break the antenna rules; see [file join $reports metal_antenna.rpt]"
+    }
+    exit 0
+}
+
+fail "unknown step $step"
