@@ -46,7 +46,7 @@ power_sources_check: $(BUILD)/tmu/place.odb
 # checks, equivalence of the placed netlist, the scan shift and reset
 # simulations of the placed netlist, and the early sign-off
 ci: cases-check eco_cases-check metal_cases-check bench coverage mutants metal_bench place check_floorplan check_sram_pins power_sources_check lec
-	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v
+	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
 
 # the sign-off from a clean checkout: the layout to GDS, the project's own
@@ -65,7 +65,7 @@ signoff:
 	$(SIGNOFF) run signoff/tmu_eco.toml --out $(BUILD)/signoff/eco || status=1; \
 	exit $$status
 
-signoff_checks: timing route_clock_report check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final
+signoff_checks: timing route_clock_report route_check_spares check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final
 
 # net capacitance of the sign-off's slow extraction over the flow's, on the
 # base layout after make signoff, and the limit margin that covers its tail

@@ -60,3 +60,4 @@ metal_coverage: metal_rtl
 metal_mutants: metal_rtl
 	$(SIGNOFF) run signoff/tmu_metal.toml --only mutants -j 4 --out $(BUILD)/signoff/metal_mutants
 include tools/eco_layout.mk
+include tools/metal_layout.mk

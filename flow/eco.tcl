@@ -57,6 +57,7 @@ report_corners "extracted wires before the ECO"
 # only the new logic and the nets into it, and move or size no base cell.
 set held_cells {}
 set held_nets {}
+set listed_cells {}
 if {[info exists ::env(ECO_HOLD_LIST)]} {
     set channel [open $::env(ECO_HOLD_LIST) r]
     while {[gets $channel line] >= 0} {
@@ -68,6 +69,9 @@ if {[info exists ::env(ECO_HOLD_LIST)]} {
             }
             if {$object eq "NULL"} {
                 fail "held $kind $name is not in the database"
+            }
+            if {$kind eq "cell"} {
+                lappend listed_cells $object
             }
             if {![$object isDoNotTouch]} {
                 $object setDoNotTouch 1
@@ -82,14 +86,17 @@ if {[info exists ::env(ECO_HOLD_LIST)]} {
 }
 # The repair legalizes the cells that it sizes and moves their neighbours: in
 # the first round on the ECO revision it moved a base tie cell by a row and a
-# base gate by two sites. Held cells stay locked until the round is placed.
+# base gate by two sites. Every listed cell, those that the base already
+# holds (the port buffers) included, stays locked until the round is placed.
 set held_places {}
-foreach inst $held_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+foreach inst $listed_cells {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
         $inst setPlacementStatus LOCKED
-        lappend held_places $inst
+        lappend held_places [list $inst $status]
     }
 }
+puts "eco: [llength $held_places] listed cells locked"
 
 
 # cells and connections before the repair
@@ -232,8 +239,12 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-foreach inst [concat $locked $held_places] {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach entry $held_places {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
 }
 
 # wires of every net whose pins changed or whose cells moved, routed again

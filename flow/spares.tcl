@@ -1,0 +1,750 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+# Spare islands on the routed and repaired layout: their cells take free
+# sites, their flops join the clock tree's leaves and the scan chains, and
+# only the nets that they change are routed again. Every other cell keeps its
+# place, so the layout's timing stays as the rounds left it.
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] islands.tcl]
+set fast_lib $::env(FAST_LIB)
+set_thread_count $thread_count
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+set input_db [file join $build_dir routed tmu.odb]
+set output_dir [file join $build_dir spares]
+foreach {variable name} {SPARES_INPUT_DB input_db SPARES_OUTPUT_DIR output_dir} {
+    if {[info exists ::env($variable)]} {
+        set $name $::env($variable)
+    }
+}
+read_db $input_db
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters $tie_master -left 1 -right 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set halo [to_dbu $macro_halo]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set reports [file join $build_dir reports]
+file mkdir $reports $output_dir
+remove_fillers
+global_route -start_incremental
+
+# cells and connections before the islands
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+
+# Islands cover the cells of the routed layout, each within the
+# reach less the 20 um that an island's window spans from its centre. A cell
+# that is out of reach of every box at the end gets an island at the cell
+# nearest the mean of the uncovered cells around it. Islands keep out of the
+# gaps that the nets across the south bank row pass through (runs r08 and
+# r12).
+set island_gaps [south_row_gaps]
+set macro_boxes {}
+foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set points {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tap_master} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            set edge [lindex [lsort -real -index 0 [list [list [expr {$x - $x1}] [expr {$x1 - 1}] $y] \
+                [list [expr {$x2 - $x}] [expr {$x2 + 1}] $y] [list [expr {$y - $y1}] $x [expr {$y1 - 1}]] \
+                [list [expr {$y2 - $y}] $x [expr {$y2 + 1}]]]] 0]
+            lassign $edge -> x y
+        }
+    }
+    if {![in_boxes $x $y $island_gaps] && ![in_boxes $x $y $macro_boxes]} {
+        lappend points [list $x $y]
+    }
+}
+set cover [to_dbu [expr {$island_reach - 20.0}]]
+
+# Each island takes a box of whole rows near its spot and packs its cells
+# into it. Placed in the free sites of the logic's rows instead, they
+# scattered up to 100 um.
+set box_height [expr {$island_rows * [to_dbu $row_height]}]
+set box_width [expr {round($island_width / $site_width) * [to_dbu $site_width]}]
+set island_slots [dict create]
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc on_rows {x1 y1 x2} {
+    for {set row 0} {$row < $::island_rows} {incr row} {
+        set y [expr {$y1 + $row * [to_dbu $::row_height]}]
+        set inside 0
+        if {[dict exists $::row_spans $y]} {
+            foreach span [dict get $::row_spans $y] {
+                if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} {
+                    set inside 1
+                }
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+    }
+    return 1
+}
+# the masters of an island, widest first, the tie cell with a free site on
+# each side
+set island_masters [lrepeat $island_flops $island_flop_master]
+foreach {master count} $island_cells {
+    lappend island_masters {*}[lrepeat $count $master]
+}
+lappend island_masters $tie_master
+set site [to_dbu $site_width]
+set island_widths [dict create]
+foreach master $island_masters {
+    set width [[$db findMaster $master] getWidth]
+    if {$master eq $tie_master} {
+        incr width [expr {2 * $site}]
+    }
+    dict set island_widths $master $width
+}
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+# Cells by row: the fixed and held ones (taps, the clock tree, port buffers,
+# ties with a site on each side) an island keeps clear of, the others move
+# aside for it.
+set row_fixed [dict create]
+set row_movable [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set pad [expr {[$master getName] eq $tie_master ? [to_dbu $site_width] : 0}]
+    set span [list [expr {$x - $pad}] [expr {$x + [$master getWidth] + $pad}]]
+    if {[$inst isFixed] || [$inst isDoNotTouch] || $pad > 0} {
+        dict lappend row_fixed $y $span
+    } else {
+        dict lappend row_movable $y $span
+    }
+}
+
+# movable cell length that a window covers
+proc box_overlap {x1 y1 x2} {
+    global island_rows row_height row_movable
+    set length 0
+    for {set row 0} {$row < $island_rows} {incr row} {
+        set y [expr {$y1 + $row * [to_dbu $row_height]}]
+        if {![dict exists $row_movable $y]} {
+            continue
+        }
+        foreach span [dict get $row_movable $y] {
+            lassign $span a b
+            incr length [expr {max(0, min($b, $x2) - max($a, $x1))}]
+        }
+    }
+    return $length
+}
+
+# Legal places for an island's cells in a window, first fit by width into the
+# stretches of its rows between fixed cells: a list of {master x y orient} in
+# the order of island_masters, or "" if they do not fit.
+proc pack_island {x1 y1 x2} {
+    global island_masters island_widths island_rows row_height row_fixed row_orients site tie_master
+    set free {}
+    for {set row 0} {$row < $island_rows} {incr row} {
+        set y [expr {$y1 + $row * [to_dbu $row_height]}]
+        set start $x1
+        set fixed {}
+        if {[dict exists $row_fixed $y]} {
+            set fixed [lsort -integer -index 0 [dict get $row_fixed $y]]
+        }
+        foreach span $fixed {
+            lassign $span a b
+            if {$b <= $x1 || $a >= $x2} {
+                continue
+            }
+            if {$a > $start} {
+                lappend free [list $y $start $a]
+            }
+            set start [expr {max($start, $b)}]
+        }
+        if {$start < $x2} {
+            lappend free [list $y $start $x2]
+        }
+    }
+    set order [lsort -integer -decreasing -index 1 [lmap master $island_masters index [lsearch -all $island_masters *] {
+        list $index [dict get $island_widths $master]
+    }]]
+    set slots [lrepeat [llength $island_masters] ""]
+    foreach entry $order {
+        lassign $entry index width
+        set taken 0
+        foreach k [lsearch -all $free *] {
+            lassign [lindex $free $k] y start end
+            if {$end - $start >= $width} {
+                set x $start
+                if {[lindex $island_masters $index] eq $tie_master} {
+                    incr x $site
+                }
+                lset slots $index [list [lindex $island_masters $index] $x $y [dict get $row_orients $y]]
+                lset free $k [list $y [expr {$start + $width}] $end]
+                set taken 1
+                break
+            }
+        }
+        if {!$taken} {
+            return ""
+        }
+    }
+    return $slots
+}
+
+# The window for an island near a spot: of the windows within about 50 um,
+# unless asked further, that stand on whole rows clear of the halos, the gaps
+# and the other islands and hold the island between their fixed cells, the
+# one that covers the least logic, which then moves aside, and of those the
+# nearest.
+proc island_box {spot {columns 4} {rows 8}} {
+    global core box_height box_width island_rows row_height island_gaps macro_boxes island_boxes island_slots
+    lassign $spot spot_x spot_y
+    set row [expr {($spot_y - [$core yMin]) / [to_dbu $row_height]}]
+    set y0 [expr {[$core yMin] + ($row - $island_rows / 2) * [to_dbu $row_height]}]
+    set x0 [expr {[$core xMin] + (($spot_x - $box_width / 2 - [$core xMin]) / $::site) * $::site}]
+    set step [expr {($box_width / 2 / $::site) * $::site}]
+    set best ""
+    for {set dx -$columns} {$dx <= $columns} {incr dx} {
+        for {set dy -$rows} {$dy <= $rows} {incr dy} {
+            set x1 [expr {$x0 + $dx * $step}]
+            set y1 [expr {$y0 + $dy * [to_dbu $row_height]}]
+            set x2 [expr {$x1 + $box_width}]
+            set y2 [expr {$y1 + $box_height}]
+            if {![on_rows $x1 $y1 $x2]} {
+                continue
+            }
+            set clear 1
+            foreach other [concat $island_gaps $macro_boxes $island_boxes] {
+                lassign $other a1 b1 a2 b2
+                if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            set cost [list [box_overlap $x1 $y1 $x2] [expr {abs($dx) * $step + abs($dy) * [to_dbu $row_height]}]]
+            if {$best ne "" && ([lindex $cost 0] > [lindex $best 0 0]
+                || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] >= [lindex $best 0 1]))} {
+                continue
+            }
+            set slots [pack_island $x1 $y1 $x2]
+            if {$slots ne ""} {
+                set best [list $cost [list $x1 $y1 $x2 $y2] $slots]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best cost box slots
+    dict set island_slots $box $slots
+    return $box
+}
+proc box_centre {box} {
+    lassign $box x1 y1 x2 y2
+    return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+proc uncovered {points centres cover} {
+    set left {}
+    foreach point $points {
+        lassign $point x y
+        set covered 0
+        foreach centre $centres {
+            if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $cover} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $point
+        }
+    }
+    return $left
+}
+
+# islands at both ends of every gap, which reach the cells inside it
+set island_boxes {}
+foreach gap $island_gaps {
+    lassign $gap x1 y1 x2 y2
+    set middle [expr {($x1 + $x2) / 2}]
+    foreach y [list [expr {$y1 - $halo - $box_height / 2 - 1}] [expr {$y2 + $halo + $box_height / 2 + 1}]] {
+        set box [island_box [list $middle $y] 6 12]
+        if {$box eq ""} {
+            fail "no room for an island at an end of the gap at ([um $middle], [um $y]) um"
+        }
+        lappend island_boxes $box
+    }
+}
+
+# Greedy cover on 20 um bins of cells: the next island stands at the bin
+# whose diamond holds the most uncovered cells, less the half diagonal of a
+# bin, so that every cell of a covered bin is within reach.
+set bin [to_dbu 20]
+set bin_reach [expr {$cover - $bin * 3 / 4}]
+set bins [dict create]
+set bin_points [dict create]
+foreach point $points {
+    lassign $point x y
+    set key "[expr {$x / $bin}] [expr {$y / $bin}]"
+    dict incr bins $key
+    dict lappend bin_points $key $point
+}
+proc mark_covered {x y} {
+    global bins bin bin_reach
+    set rings [expr {$bin_reach / $bin + 1}]
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    for {set dx -$rings} {$dx <= $rings} {incr dx} {
+        for {set dy -$rings} {$dy <= $rings} {incr dy} {
+            set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
+            if {[dict exists $bins $key] && abs(($bx + $dx) * $bin + $bin / 2 - $x) + abs(($by + $dy) * $bin + $bin / 2 - $y) <= $bin_reach} {
+                dict unset bins $key
+            }
+        }
+    }
+}
+proc bin_gain {key} {
+    global bins bin bin_reach
+    lassign $key bx by
+    set rings [expr {$bin_reach / $bin}]
+    set gain 0
+    for {set dx -$rings} {$dx <= $rings} {incr dx} {
+        for {set dy [expr {abs($dx) - $rings}]} {$dy <= $rings - abs($dx)} {incr dy} {
+            set other "[expr {$bx + $dx}] [expr {$by + $dy}]"
+            if {[dict exists $bins $other]} {
+                incr gain [dict get $bins $other]
+            }
+        }
+    }
+    return $gain
+}
+foreach box $island_boxes {
+    mark_covered {*}[box_centre $box]
+}
+set candidates [dict keys $bin_points]
+while {[dict size $bins] > 0} {
+    set best_key ""
+    set best_gain 0
+    foreach key $candidates {
+        set gain [bin_gain $key]
+        if {$gain > $best_gain} {
+            set best_gain $gain
+            set best_key $key
+        }
+    }
+    if {$best_key eq ""} {
+        break
+    }
+    lassign $best_key bx by
+    set centre_x [expr {$bx * $bin + $bin / 2}]
+    set centre_y [expr {$by * $bin + $bin / 2}]
+    set ranked [lsort -integer -index 0 [lmap point [dict get $bin_points $best_key] {
+        list [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}] $point
+    }]]
+    set box ""
+    foreach entry $ranked {
+        set box [island_box [lindex $entry 1]]
+        if {$box ne ""} {
+            break
+        }
+    }
+    set candidates [lsearch -all -inline -not -exact $candidates $best_key]
+    if {$box eq ""} {
+        continue
+    }
+    lappend island_boxes $box
+    mark_covered {*}[box_centre $box]
+}
+set centres [lmap box $island_boxes {box_centre $box}]
+set left [lsort -integer -index 1 [lsort -integer -index 0 [uncovered $points $centres $cover]]]
+puts "spares: [llength $island_boxes] islands by bins, [llength $left] cells left out of reach"
+while {[llength $left] > 0} {
+    lassign [lindex $left 0] seed_x seed_y
+    set members {}
+    foreach point $left {
+        lassign $point x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $cover / 2} {
+            lappend members $point
+        }
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+    set spot [list $seed_x $seed_y]
+    set best [expr {abs($seed_x - $mean_x) + abs($seed_y - $mean_y)}]
+    foreach point $members {
+        lassign $point x y
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$distance < $best} {
+            set spot $point
+            set best $distance
+        }
+    }
+    set box [island_box $spot 8 30]
+    if {$box eq ""} {
+        puts "spares: no free room for an island near ([um $seed_x], [um $seed_y]) um"
+        set left [lmap point $left {
+            if {abs([lindex $point 0] - $seed_x) + abs([lindex $point 1] - $seed_y) <= $cover / 2} {
+                continue
+            }
+            set point
+        }]
+        continue
+    }
+    lappend island_boxes $box
+    set remaining [uncovered $left [list [box_centre $box]] $cover]
+    if {[llength $remaining] == [llength $left]} {
+        fail "an island at ([um $seed_x], [um $seed_y]) um covers no cell; its box stands too far away"
+    }
+    set left $remaining
+}
+
+# The islands' cells, held from the repairs and firm, so that no spare moves.
+# Every data input is tied, the reset high and the rest low.
+set island_index 0
+set spares 0
+set spare_flops {}
+foreach box $island_boxes {
+    set low [odb::dbNet_create $block spare_island_low_$island_index]
+    set high [odb::dbNet_create $block spare_island_high_$island_index]
+    set flop_index 0
+    foreach slot [dict get $island_slots $box] {
+        lassign $slot master x y orient
+        if {$master eq $tie_master} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] spare_island_tie_$island_index]
+            [$inst findITerm LO] connect $low
+            [$inst findITerm HI] connect $high
+        } elseif {$master eq $island_flop_master} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] spare_island_flop_${island_index}_$flop_index]
+            [$inst findITerm D] connect $low
+            [$inst findITerm RESET_B] connect $high
+            [$inst findITerm SCE] connect $scan_enable
+            lappend spare_flops $inst
+            incr flop_index
+        } else {
+            set inst [odb::dbInst_create $block [$db findMaster $master] spare_island_${island_index}_$spares]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
+            }
+            incr spares
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        if {$master ne $island_flop_master} {
+            $inst setDoNotTouch 1
+        }
+        set width [[$inst getMaster] getWidth]
+        dict lappend row_fixed $y [list $x [expr {$x + $width}]]
+    }
+    incr island_index
+}
+puts "spares: $island_index islands, [llength $spare_flops] spare flops, $spares other spares"
+
+# scan chains as placement stitched them
+set chains {}
+set channel [open [file join $build_dir scan_chains.txt] r]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+) (\S+) (\S+)$} $line -> index port edge length scan_in scan_out]} {
+        lappend chains [list chain $index $port $edge $scan_in $scan_out]
+        set section [list $port $edge]
+    } elseif {[regexp {^lockup (\S+) (\S+)$} $line -> name port]} {
+        lappend chains [list lockup $name $port]
+    } elseif {[regexp {^segment (\S+) (\S+) (\d+)$} $line -> port edge length]} {
+        lappend chains [list segment $port $edge]
+        set section [list $port $edge]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        lappend chains [list flop $name {*}$section]
+    } elseif {![regexp {^(#.*)?$} $line]} {
+        fail "unparsed line in [file join $build_dir scan_chains.txt]: $line"
+    }
+}
+close $channel
+
+# A spare flop hangs on the leaf of a nearby free register (one whose clock
+# comes from a clock buffer, not a gate) of the clock that most rising-edge
+# registers within the island's reach use, and goes into that register's
+# chain just ahead of it. Neither changes a clock cell.
+set gate_pattern sky130_fd_sc_hd__sdlclkp_*
+proc leaf_driver {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set chain_flops {}
+foreach entry $chains {
+    if {[lindex $entry 0] ne "flop"} {
+        continue
+    }
+    lassign $entry -> name port edge
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "scan flop $name of the chain list is not in the database"
+    }
+    if {$edge ne "rise"} {
+        continue
+    }
+    set driver [leaf_driver $inst]
+    if {$driver eq "" || [string match $gate_pattern [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend chain_flops [list $x $y $port $inst]
+}
+# The leaf that a spare flop joins is the most compact of those of the
+# nearby registers: the least half perimeter of its pins' box with the flop
+# in it, and no leaf takes two spare flops. The leaves of the port registers
+# along the line buffers span the macro edge, and three flops that went on
+# one of them took its clock pins to 0.53 ns of slew at ss.
+set spare_leaf_reach 40.0
+set used_leaves [dict create]
+proc leaf_span {net x y} {
+    set box [$net getTermBBox]
+    set x1 [expr {min($x, [$box xMin])}]
+    set x2 [expr {max($x, [$box xMax])}]
+    set y1 [expr {min($y, [$box yMin])}]
+    set y2 [expr {max($y, [$box yMax])}]
+    return [expr {($x2 - $x1) + ($y2 - $y1)}]
+}
+proc with_net_free {net script} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    uplevel 1 $script
+    $net setDoNotTouch $kept
+}
+set inserted [dict create]
+foreach flop $spare_flops {
+    lassign [$flop getLocation] spot_x spot_y
+    set votes [dict create]
+    foreach entry $chain_flops {
+        lassign $entry x y port
+        if {abs($x - $spot_x) + abs($y - $spot_y) <= $cover} {
+            dict incr votes $port
+        }
+    }
+    set port [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    set ranked {}
+    foreach entry $chain_flops {
+        lassign $entry x y entry_port inst
+        if {$port ne "" && $entry_port ne $port} {
+            continue
+        }
+        lappend ranked [list [expr {abs($x - $spot_x) + abs($y - $spot_y)}] $inst]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set nearest [lindex $ranked 0 1]
+    set best ""
+    foreach entry [lrange $ranked 0 15] {
+        lassign $entry distance inst
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$distance > [to_dbu $spare_leaf_reach] || [dict exists $used_leaves [$leaf getName]]} {
+            continue
+        }
+        set span [leaf_span $leaf $spot_x $spot_y]
+        if {$best eq "" || $span < $best} {
+            set best $span
+            set nearest $inst
+        }
+    }
+    dict set used_leaves [[[$nearest findITerm CLK] getNet] getName] 1
+    set leaf [[$nearest findITerm CLK] getNet]
+    with_net_free $leaf {
+        [$flop findITerm CLK] connect $leaf
+    }
+    set scan_net [[$nearest findITerm SCD] getNet]
+    set link [odb::dbNet_create $block "spare_scan_link_[$flop getName]"]
+    with_net_free $scan_net {
+        [$flop findITerm SCD] connect $scan_net
+    }
+    [$nearest findITerm SCD] disconnect
+    [$nearest findITerm SCD] connect $link
+    [$flop findITerm Q] connect $link
+    dict lappend inserted [$nearest getName] [$flop getName]
+    $flop setDoNotTouch 1
+}
+
+# the chain list with the spare flops in place: each goes ahead of the flop
+# it was put in front of, and the chain and segment lengths grow with them
+set channel [open [file join $build_dir scan_chains.txt] r]
+set original [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set added [dict create]
+set header ""
+set chain_header ""
+foreach line $original {
+    if {[regexp {^(chain|segment) } $line]} {
+        set header $line
+        set chain_header [expr {[string match chain* $line] ? $line : $chain_header}]
+    } elseif {[regexp {^  (\S+)$} $line -> name] && [dict exists $inserted $name]} {
+        set count [llength [dict get $inserted $name]]
+        dict incr added $header $count
+        if {$header ne $chain_header} {
+            dict incr added $chain_header $count
+        }
+    }
+}
+set channel [open [file join $build_dir scan_chains_spares.txt] w]
+puts $channel "# scan chains written by flow/place.tcl, with the spare flops that flow/spares.tcl put in"
+foreach line $original {
+    if {[regexp {^#} $line]} {
+        continue
+    }
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+) (.*)$} $line -> index port edge length rest] && [dict exists $added $line]} {
+        set line "chain $index $port $edge [expr {$length + [dict get $added $line]}] $rest"
+    } elseif {[regexp {^segment (\S+) (\S+) (\d+)$} $line -> port edge length] && [dict exists $added $line]} {
+        set line "segment $port $edge [expr {$length + [dict get $added $line]}]"
+    } elseif {[regexp {^  (\S+)$} $line -> name] && [dict exists $inserted $name]} {
+        foreach spare [dict get $inserted $name] {
+            puts $channel "  $spare"
+        }
+    }
+    puts $channel $line
+}
+close $channel
+
+# The logic under the islands moves aside, with the cells within 20 um of
+# them to make room, and no further than 20 um. Every other cell is locked
+# while they are placed: with only the cells under the islands free, one went
+# 211 um and took a path to -1.8 ns.
+set room [to_dbu 20]
+set locked {}
+set unlocked 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set under 0
+    foreach box $island_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x < $x2 + $room && $x + [[$inst getMaster] getWidth] > $x1 - $room && $y >= $y1 - $room && $y < $y2 + $room} {
+            set under 1
+            break
+        }
+    }
+    if {$under} {
+        incr unlocked
+    } else {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {20 20}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+puts "spares: $moved of $unlocked cells around the islands moved aside"
+
+# wires of every net whose pins changed or whose cells moved, routed again
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {!$redo && [dict exists $before_cells $cell] && [lindex [dict get $before_cells $cell] 1] ne [[$iterm getInst] getLocation]} {
+            set redo 1
+        }
+    }
+    if {$redo} {
+        lappend rerouted $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "spares: [llength $rerouted] nets routed again"
+global_route -end_incremental
+connect_supplies
+set drc_file [file join $reports spares_drc.rpt]
+detailed_route -output_drc $drc_file -verbose 1
+set violations [route_antennas $drc_file $reports]
+set round 0
+while {$violations > 0 && $round < 2} {
+    incr round
+    detailed_route -output_drc $drc_file -verbose 1
+    set violations [count_violations $drc_file]
+    puts "spares: $violations routing violations after extra round $round"
+}
+detailed_route -check_only -output_drc $drc_file
+set violations [count_violations $drc_file]
+
+# fill, and the supplies of every cell
+filler_placement $fill_masters
+connect_supplies
+check_placement -verbose -report_file_name [file join $reports spares_check.rpt]
+check_supply_pins
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+set antenna_nets [check_antennas -report_file [file join $reports spares_antenna.rpt]]
+
+# the layout with its islands, ahead of the timing rounds, with the cells and
+# nets that the islands left as they were, which the rounds hold
+write_db [file join $output_dir tmu.odb]
+write_def [file join $output_dir tmu.def]
+write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $output_dir tmu.v]
+# the cells that moved aside are not held, so that the rounds may size them
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] ne [$inst getLocation]} {
+        dict unset before_cells $name
+    }
+}
+write_held_list [file join $output_dir held.txt] $before_cells $before_nets
+puts "spares: $violations routing violations left, $antenna_nets nets with antenna violations"
+if {$violations > 0} {
+    fail "$violations routing violations are left; see $drc_file"
+}
+if {$antenna_nets > 0} {
+    fail "$antenna_nets nets break the antenna rules; see [file join $reports spares_antenna.rpt]"
+}
