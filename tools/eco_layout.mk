@@ -16,7 +16,7 @@ ECO_SCRIPT ?= flow/eco_direct.tcl
 # the signature engine that both scripts source, and the base functions that
 # the direct one reads
 ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl
-ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains.txt
+ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains_spares.txt
 
 .PHONY: eco_synth eco_patch eco_direct eco_rounds eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
     eco_netlist_reset eco_clock_report eco_signoff eco_functions
@@ -39,7 +39,7 @@ $(ECO_NETLIST): $(SRAM_LEF) $(call stamp,eco_synth,$(RTL) $(ECO_PATCH) tools/syn
 
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_PATCH_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_PATCH_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains.txt \
+$(ECO_PATCH_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains_spares.txt \
     $(call stamp,eco_patch,$(ECO_SCRIPT) $(ECO_SOURCES) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
 
@@ -51,13 +51,15 @@ $(ECO_PATCH_DIR)/tmu_slow.spef: $(ECO_PATCH_DIR)/tmu.odb $(call stamp,eco_patch_
 # The base's timing ECO rounds on the patched layout, with the base cells and
 # nets that the change left as they were held: the new nets are routed after
 # the repair, round the crowded lower west channel, and only their
-# extraction shows what they need (run r12). Every round keeps a fifth of the
-# slew and load limits in hand there, as the sign-off's extraction reads up to
-# a fifth more capacitance than the flow's on the new nets in that channel.
+# extraction shows what they need (run r12). Every round keeps 18% of the
+# slew and load limits in hand: the repair holds a net to the limit less the
+# margin, and on nets over 0.02 pF the sign-off's extraction reads at most
+# 1.215 times the flow's capacitance in 999 of 1,000 (make extraction_ratio,
+# base and ECO revision of runs r12 and r13), and 1 - 1/1.215 is 17.7%.
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_FINAL_DIR)/tmu.odb: $(ECO_PATCH_DIR)/tmu.odb $(ECO_PATCH_DIR)/tmu_slow.spef \
     $(call stamp,eco_rounds,flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
-	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_REPORTS=$(ECO_DIR)/reports ECO_LIMIT_MARGIN=20)
+	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_REPORTS=$(ECO_DIR)/reports ECO_LIMIT_MARGIN=18)
 
 # The base functions of the direct ECO, written into flow/eco_functions.tcl.
 # The generator names the nets of the routed base of run r10, so it runs on

@@ -12,9 +12,10 @@ include tools/lef.mk
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: cts clock_report route_clock_report route_picture global_route route eco timing gds lec_final
+.PHONY: cts spares check_spares route_check_spares clock_report route_clock_report route_picture global_route route eco timing gds lec_final
 
 cts: $(BUILD_DIR)/cts.odb
+spares: $(BUILD_DIR)/spares/tmu.odb
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(FINAL_DIR)/tmu.odb
@@ -84,9 +85,31 @@ define eco_rounds
 	done; \
 	cp $$dir/tmu.odb $$dir/tmu.def $$dir/tmu.v $(5)/
 endef
-$(FINAL_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
+ROUTED_DIR = $(BUILD_DIR)/routed
+SPARES_DIR = $(BUILD_DIR)/spares
+$(ROUTED_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
     $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
-	$(call eco_rounds,$(BUILD_DIR)/route.odb,$(PARASITICS_DIR)/route,$(BUILD_DIR)/eco_round,eco,$(FINAL_DIR),)
+	$(call eco_rounds,$(BUILD_DIR)/route.odb,$(PARASITICS_DIR)/route,$(BUILD_DIR)/eco_round,eco,$(ROUTED_DIR),)
+
+# Spare islands on the routed layout, their nets routed, then the same rounds
+# with every cell and net that the islands left as they were held.
+$(SPARES_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt \
+    $(call stamp,spares,flow/spares.tcl flow/islands.tcl flow/eco_common.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+	$(call logged,spares,$(PNR) -exit flow/spares.tcl)
+$(BUILD_DIR)/scan_chains_spares.txt: $(SPARES_DIR)/tmu.odb ;
+$(SPARES_DIR)/tmu_slow.spef: $(SPARES_DIR)/tmu.odb $(call stamp,extract_spares,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
+	$(call logged,extract_spares,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(SPARES_DIR)/tmu $(PNR) -exit flow/extract.tcl)
+$(FINAL_DIR)/tmu.odb: $(SPARES_DIR)/tmu.odb $(SPARES_DIR)/tmu_slow.spef \
+    $(call stamp,spare_rounds,flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+	$(call eco_rounds,$(SPARES_DIR)/tmu.odb,$(SPARES_DIR)/tmu,$(BUILD_DIR)/spare_round,spare_eco,$(FINAL_DIR),)
+
+# a spare of every kind within reach of every cell, on the islands' layout
+# and on the final one
+check_spares: $(SPARES_DIR)/tmu.odb flow/check_spares.tcl flow/islands.tcl
+	$(call logged,check_spares,$(PNR) -exit flow/check_spares.tcl)
+route_check_spares: $(FINAL_DIR)/tmu.odb flow/check_spares.tcl flow/islands.tcl
+	$(call logged,route_check_spares,env SPARE_DATABASE=$(FINAL_DIR)/tmu.odb SPARE_REPORT=spares_final.rpt \
+	    $(PNR) -exit flow/check_spares.tcl)
 
 # timing of the final layout in both modes
 timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
