@@ -181,6 +181,32 @@ if {$step eq "patch"} {
         set driver [lindex $::b_driver([$net getName]) 0]
         return [expr {$driver ne "" && $::b_master($driver) eq $::tie_master}]
     }
+    # A spare flop serves only on the learn unit's own clock, through clock
+    # buffers alone: one on the fabric clock or behind a clock gate would
+    # not take the arm when the learn unit does.
+    proc clock_source {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getBTerms]] > 0} {
+                return [[lindex [$net getBTerms] 0] getName]
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+                return ""
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        return ""
+    }
+    set learn_clock [clock_source $phase0_flop]
+    if {$learn_clock eq ""} {
+        fail "the learn unit's clock comes from no port through buffers"
+    }
     set spare_flops {}
     foreach inst [$block getInsts] {
         set d [$inst findITerm D]
@@ -196,7 +222,7 @@ if {$step eq "patch"} {
                 }
             }
         }
-        if {[llength $loads] == 0 || $loads eq "SCD"} {
+        if {([llength $loads] == 0 || $loads eq "SCD") && [clock_source $inst] eq $learn_clock} {
             lappend spare_flops $inst
         }
     }

@@ -531,20 +531,23 @@ foreach entry $chains {
     lassign [$inst getLocation] x y
     lappend chain_flops [list $x $y $port $inst]
 }
-# The leaf that a spare flop joins is the most compact of those of the
-# nearby registers: the least half perimeter of its pins' box with the flop
-# in it, and no leaf takes two spare flops. The leaves of the port registers
-# along the line buffers span the macro edge, and three flops that went on
-# one of them took its clock pins to 0.53 ns of slew at ss.
-set spare_leaf_reach 40.0
+# The leaf that a spare flop joins is, of the eight nearest leaves of its
+# clock that have no spare flop yet, the one with a pin nearest the flop, so
+# that it adds the least wire. The most compact leaf instead took one flop to
+# a leaf 570 um away round a bank (1.23 ns of slew at ss), and the leaf of the
+# nearest register took three flops onto one leaf along a line buffer's edge
+# (0.53 ns).
 set used_leaves [dict create]
-proc leaf_span {net x y} {
-    set box [$net getTermBBox]
-    set x1 [expr {min($x, [$box xMin])}]
-    set x2 [expr {max($x, [$box xMax])}]
-    set y1 [expr {min($y, [$box yMin])}]
-    set y2 [expr {max($y, [$box yMax])}]
-    return [expr {($x2 - $x1) + ($y2 - $y1)}]
+proc leaf_reach {net x y} {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
 }
 proc with_net_free {net script} {
     set kept [$net isDoNotTouch]
@@ -572,19 +575,27 @@ foreach flop $spare_flops {
         lappend ranked [list [expr {abs($x - $spot_x) + abs($y - $spot_y)}] $inst]
     }
     set ranked [lsort -integer -index 0 $ranked]
-    set nearest [lindex $ranked 0 1]
+    set nearest ""
     set best ""
-    foreach entry [lrange $ranked 0 15] {
+    set seen [dict create]
+    foreach entry $ranked {
         lassign $entry distance inst
         set leaf [[$inst findITerm CLK] getNet]
-        if {$distance > [to_dbu $spare_leaf_reach] || [dict exists $used_leaves [$leaf getName]]} {
+        if {[dict exists $used_leaves [$leaf getName]] || [dict exists $seen [$leaf getName]]} {
             continue
         }
-        set span [leaf_span $leaf $spot_x $spot_y]
+        dict set seen [$leaf getName] 1
+        if {[dict size $seen] > 8} {
+            break
+        }
+        set span [leaf_reach $leaf $spot_x $spot_y]
         if {$best eq "" || $span < $best} {
             set best $span
             set nearest $inst
         }
+    }
+    if {$nearest eq ""} {
+        fail "no free leaf near spare flop [$flop getName]"
     }
     dict set used_leaves [[[$nearest findITerm CLK] getNet] getName] 1
     set leaf [[$nearest findITerm CLK] getNet]
