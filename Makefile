@@ -42,10 +42,10 @@ power_sources_check: $(BUILD)/tmu/place.odb
 	$(PYTHON) flow/power_sources.py $(BUILD)/tmu/place.def signoff/tmu.power.toml --check
 
 # what every landing must pass: the cases of every revision, bench, coverage
-# and mutants, the metal revision's bench, the flow through placement with its
+# and mutants, the benches of the ECO and metal revisions, the flow through placement with its
 # checks, equivalence of the placed netlist, the scan shift and reset
 # simulations of the placed netlist, and the early sign-off
-ci: cases-check eco_cases-check metal_cases-check bench coverage mutants metal_bench place check_floorplan check_sram_pins power_sources_check lec
+ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_bench metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
 
@@ -54,8 +54,8 @@ ci: cases-check eco_cases-check metal_cases-check bench coverage mutants metal_b
 # both modes, clock trees at every corner, floorplan and scan,
 # SRAM pins, feed points, scan shift and reset simulations of the final
 # netlist, equivalence of the final netlist), then the sign-off command, whole.
-# The ECO revision follows on the base's final database, with its own checks
-# and its own sign-off. Each command runs even where an own check fails, and
+# The ECO revision follows on the base's final database, and the metal
+# revision on the ECO revision's, each with its own checks and sign-off. Each command runs even where an own check fails, and
 # the target then fails.
 signoff:
 	$(MAKE) gds
@@ -63,6 +63,8 @@ signoff:
 	$(SIGNOFF) run signoff/tmu.toml --out $(BUILD)/signoff/tmu || status=1; \
 	$(MAKE) -k eco_layout || status=1; \
 	$(SIGNOFF) run signoff/tmu_eco.toml --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) -k metal_layout || status=1; \
+	$(SIGNOFF) run signoff/tmu_metal.toml --out $(BUILD)/signoff/metal || status=1; \
 	exit $$status
 
 signoff_checks: timing route_clock_report route_check_spares check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final

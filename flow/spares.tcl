@@ -225,12 +225,15 @@ proc pack_island {x1 y1 x2} {
     return $slots
 }
 
-# The window for an island near a spot: of the windows within about 50 um,
+# The window for an island near a spot: of the windows within about 80 um,
 # unless asked further, that stand on whole rows clear of the halos, the gaps
 # and the other islands and hold the island between their fixed cells, the
-# one that covers the least logic, which then moves aside, and of those the
-# nearest.
-proc island_box {spot {columns 4} {rows 8}} {
+# one with the least logic under it plus half its distance from the spot.
+# The logic under it then moves aside. Held to the nearest window with the
+# least logic, islands in the packed south-east corner pushed 117 cells more
+# than 20 um, one by 192 um, and a register 183 um from its clock gate
+# (run r14).
+proc island_box {spot {columns 8} {rows 20}} {
     global core box_height box_width island_rows row_height island_gaps macro_boxes island_boxes island_slots
     lassign $spot spot_x spot_y
     set row [expr {($spot_y - [$core yMin]) / [to_dbu $row_height]}]
@@ -258,9 +261,8 @@ proc island_box {spot {columns 4} {rows 8}} {
             if {!$clear} {
                 continue
             }
-            set cost [list [box_overlap $x1 $y1 $x2] [expr {abs($dx) * $step + abs($dy) * [to_dbu $row_height]}]]
-            if {$best ne "" && ([lindex $cost 0] > [lindex $best 0 0]
-                || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] >= [lindex $best 0 1]))} {
+            set cost [expr {[box_overlap $x1 $y1 $x2] + (abs($dx) * $step + abs($dy) * [to_dbu $row_height]) / 2}]
+            if {$best ne "" && $cost >= [lindex $best 0]} {
                 continue
             }
             set slots [pack_island $x1 $y1 $x2]
@@ -498,10 +500,9 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# A spare flop hangs on the leaf of a nearby free register (one whose clock
-# comes from a clock buffer, not a gate) of the clock that most rising-edge
-# registers within the island's reach use, and goes into that register's
-# chain just ahead of it. Neither changes a clock cell.
+# A spare flop hangs on a leaf of the clock that most rising-edge registers
+# within the island's reach use, and goes into the scan chain just ahead of
+# that leaf's register nearest to it. Neither changes a clock cell.
 set gate_pattern sky130_fd_sc_hd__sdlclkp_*
 proc leaf_driver {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
@@ -525,18 +526,21 @@ foreach entry $chains {
         continue
     }
     set driver [leaf_driver $inst]
-    if {$driver eq "" || [string match $gate_pattern [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
         continue
     }
     lassign [$inst getLocation] x y
-    lappend chain_flops [list $x $y $port $inst]
+    lappend chain_flops [list $x $y $port $inst [string match $gate_pattern [[$driver getMaster] getName]]]
 }
-# The leaf that a spare flop joins is, of the eight nearest leaves of its
-# clock that have no spare flop yet, the one with a pin nearest the flop, so
-# that it adds the least wire. The most compact leaf instead took one flop to
-# a leaf 570 um away round a bank (1.23 ns of slew at ss), and the leaf of the
-# nearest register took three flops onto one leaf along a line buffer's edge
-# (0.53 ns).
+# The leaf that a spare flop joins is, of the ungated leaves of its clock
+# that have no spare flop yet, the one with a pin nearest the flop, so that it
+# adds the least wire. Where none has a pin within 60 um, as along the lanes
+# of the north channel, which run on their banks' gated clocks, a gated leaf
+# may serve too, so that the flop is clocked as its region is. Chosen among
+# the leaves of nearby registers instead, one took a flop 330 um from its
+# driver (444 ps of slew at tt), and the leaf of the nearest register took
+# three flops onto one leaf along a line buffer's edge (0.53 ns at ss).
+set ungated_reach 60.0
 set used_leaves [dict create]
 proc leaf_reach {net x y} {
     set nearest ""
@@ -548,6 +552,12 @@ proc leaf_reach {net x y} {
         }
     }
     return $nearest
+}
+# the registers of every ungated leaf, by leaf net
+set leaf_registers [dict create]
+foreach entry $chain_flops {
+    lassign $entry x y port inst gated
+    dict lappend leaf_registers [[[$inst findITerm CLK] getNet] getName] [list $port $inst $gated]
 }
 proc with_net_free {net script} {
     set kept [$net isDoNotTouch]
@@ -566,32 +576,33 @@ foreach flop $spare_flops {
         }
     }
     set port [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-    set ranked {}
-    foreach entry $chain_flops {
-        lassign $entry x y entry_port inst
-        if {$port ne "" && $entry_port ne $port} {
-            continue
-        }
-        lappend ranked [list [expr {abs($x - $spot_x) + abs($y - $spot_y)}] $inst]
-    }
-    set ranked [lsort -integer -index 0 $ranked]
     set nearest ""
     set best ""
-    set seen [dict create]
-    foreach entry $ranked {
-        lassign $entry distance inst
-        set leaf [[$inst findITerm CLK] getNet]
-        if {[dict exists $used_leaves [$leaf getName]] || [dict exists $seen [$leaf getName]]} {
-            continue
+    foreach gated_ok {0 1} {
+        dict for {name members} $leaf_registers {
+            if {[dict exists $used_leaves $name] || ($port ne "" && [lindex $members 0 0] ne $port)
+                || ([lindex $members 0 2] && !$gated_ok)} {
+                continue
+            }
+            set reach [leaf_reach [[[lindex $members 0 1] findITerm CLK] getNet] $spot_x $spot_y]
+            if {$best eq "" || $reach < $best} {
+                set best $reach
+                set leaf_name $name
+            }
         }
-        dict set seen [$leaf getName] 1
-        if {[dict size $seen] > 8} {
+        if {$best ne "" && $best <= [to_dbu $ungated_reach]} {
             break
         }
-        set span [leaf_reach $leaf $spot_x $spot_y]
-        if {$best eq "" || $span < $best} {
-            set best $span
-            set nearest $inst
+    }
+    if {$best ne ""} {
+        foreach member [dict get $leaf_registers $leaf_name] {
+            set inst [lindex $member 1]
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $spot_x) + abs($y - $spot_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $inst
+                set nearest_distance $distance
+            }
         }
     }
     if {$nearest eq ""} {
@@ -653,11 +664,12 @@ foreach line $original {
 }
 close $channel
 
-# The logic under the islands moves aside, with the cells within 20 um of
-# them to make room, and no further than 20 um. Every other cell is locked
-# while they are placed: with only the cells under the islands free, one went
-# 211 um and took a path to -1.8 ns.
-set room [to_dbu 20]
+# The logic under the islands moves aside, with the cells within 60 um of
+# them free to make room, and as far as it can no further than 20 um. Every
+# other cell is locked while they are placed. With only the cells under the
+# islands free, one went 211 um and took a path to -1.8 ns, and with those
+# within 20 um free, 136 cells went more than 20 um (run r14).
+set room [to_dbu 60]
 set locked {}
 set unlocked 0
 foreach inst [$block getInsts] {
@@ -726,6 +738,27 @@ while {$violations > 0 && $round < 2} {
     detailed_route -output_drc $drc_file -verbose 1
     set violations [count_violations $drc_file]
     puts "spares: $violations routing violations after extra round $round"
+}
+# A last antenna can be left by the three rounds of the routed layout's own
+# cure, so two more rounds may follow. The held nets are freed for them: in
+# run r14 the one net left was a clock node net, which the tree holds.
+set round 0
+while {$round < 2 && [check_antennas -report_file [file join $reports spares_antenna_extra.rpt]] > 0} {
+    incr round
+    set freed {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend freed $net
+        }
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    foreach net $freed {
+        $net setDoNotTouch 1
+    }
+    connect_supplies
+    detailed_route -output_drc $drc_file -verbose 1
+    puts "spares: [count_violations $drc_file] routing violations after extra antenna round $round"
 }
 detailed_route -check_only -output_drc $drc_file
 set violations [count_violations $drc_file]
