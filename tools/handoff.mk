@@ -9,6 +9,8 @@ HANDOFF_LAYOUT_base = $(BUILD_DIR)/final
 HANDOFF_PARASITICS_base = $(BUILD_DIR)/final
 HANDOFF_LAYOUT_eco = $(abspath $(BUILD)/eco/final)
 HANDOFF_PARASITICS_eco = $(abspath $(BUILD)/eco/parasitics)
+HANDOFF_LAYOUT_metal = $(abspath $(BUILD)/metal/final)
+HANDOFF_PARASITICS_metal = $(abspath $(BUILD)/metal/final)
 HANDOFF_LAYOUT ?= $(HANDOFF_LAYOUT_$(HANDOFF_REVISION))
 HANDOFF_PARASITICS ?= $(HANDOFF_PARASITICS_$(HANDOFF_REVISION))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,tmu.odb tmu.def tmu.v tmu.gds) \
@@ -19,10 +21,11 @@ HANDOFF_ENV = env HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff handoff_revision handoff_check
 
-# both revisions, the base first
+# every revision, the base first
 handoff:
 	$(MAKE) handoff_revision HANDOFF_REVISION=base
 	$(MAKE) handoff_revision HANDOFF_REVISION=eco
+	$(MAKE) handoff_revision HANDOFF_REVISION=metal
 
 # The views are written anew on every call, and the layout is never made
 # here, so that a hand-off cannot start a layout run.
