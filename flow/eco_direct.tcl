@@ -379,7 +379,10 @@ place_at_targets
 # follow a long base path, and with spares up to 150 um from their targets
 # the path from the late grant term to column_stage1[9] went through three
 # spares and three repair buffers and missed setup by 0.33 ns at ss on the
-# flow's extraction.
+# flow's extraction. Spares count only within 50 um of a gate's place: with
+# the base's 150 um the new cells stood up to 166 um from their targets (run
+# r13), and the islands leave one of each kind within 180 um of every cell.
+set spare_reach 50.0
 set spares [tied_spares]
 set used_spares {}
 set spare_for [dict create]
@@ -760,6 +763,49 @@ dict for {flop clock} $clock_of {
 foreach name $rerouted {
     puts $report "rerouted $name"
 }
+# Each new or used cell's distance from its target, the mean of the centres
+# of the cells that it connects to (Manhattan, centre to centre), and its
+# farthest such cell. Nets of more than 16 pins (clock nodes, the scan
+# enable) leave the target as they pull every way.
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set worst_distance 0
+foreach inst [concat [lmap entry $added {$block findInst [lindex $entry 0]}] $used_spares] {
+    lassign [cell_centre $inst] x y
+    set far 0
+    set far_name ""
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst} {
+                continue
+            }
+            lassign [cell_centre $cell] x2 y2
+            lappend xs $x2
+            lappend ys $y2
+            set distance [expr {abs($x2 - $x) + abs($y2 - $y)}]
+            if {$distance > $far} {
+                set far $distance
+                set far_name [$cell getName]
+            }
+        }
+    }
+    set off 0
+    if {[llength $xs] > 0} {
+        set off [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x) + abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y)}]
+    }
+    puts $report [format "distance %s %.1f um from its target, %.1f um to %s" [$inst getName] [um $off] [um $far] $far_name]
+    set worst_distance [expr {max($worst_distance, $off)}]
+}
+puts $report [format "distance_worst %.1f um from a target" [um $worst_distance]]
 close $report
 puts "eco_direct: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $used_spares] spares used, [llength $rerouted] nets routed again"
 puts "eco_direct: $violations routing violations left, $antenna_nets nets with antenna violations"

@@ -1,6 +1,6 @@
 # the metal revision: the ECO revision's RTL with the learn-arm patch and its
-# own bench cases. Its layout is not made yet, so the table of frozen objects
-# and the cell goal of the change are not set here.
+# own bench cases, made on the ECO revision's final layout by rewiring spare
+# cells in metal alone
 include = ["signoff/tmu.limits.toml", "signoff/tmu.power.toml"]
 design = "eco/tmu_metal.json"
 
@@ -12,6 +12,16 @@ layout = "build/metal/final/tmu.def"
 synth = "build/metal/synth/tmu.v"
 def = "$layout"
 gds = "build/metal/final/tmu.gds"
+
+# A metal-only change: no cell added, moved, resized or removed, fill
+# included, and the clock tree, ports, pins and outline as they were. The
+# changed nets are routed on met1 to met3 with every other net held, so met4,
+# via3, via4 and met5 keep every wire and via.
+[frozen]
+start = "build/eco/final/tmu.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["met4", "via3", "via4", "met5"]
+reason = "the learn-arm change rewires spare cells of the islands; only the nets on the spares' pins and the neighbours that the router released are routed again, on met1 to met3"
 
 # the layout's copy of the SRAM LEF, with a gate area on every input pin, so
 # that the antenna check sees the nets into the macros
