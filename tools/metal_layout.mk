@@ -62,9 +62,17 @@ $(METAL_FINAL_DIR)/tmu.gds: $(METAL_FINAL_DIR)/tmu.odb \
 # the project's own checks on the metal netlist, as for the ECO revision
 METAL_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb -o $(ECO_FINAL_DIR)/tmu.odb -o $(METAL_NETLIST) \
     STAMP_DIR=$(METAL_DIR)/stamps
+# The spare flop that holds the new register keeps its own name in the
+# layout, and eqcheck pairs free registers by name: a copy of the netlist for
+# the proof gives it the synthesized register's instance name. Without it
+# the proof ended INCONCLUSIVE on 92 points behind that register (run r14).
+METAL_LEC_NETLIST = $(METAL_FINAL_DIR)/tmu_lec.v
 metal_lec: $(METAL_FINAL_DIR)/tmu.odb $(METAL_NETLIST)
+	$(PYTHON) flow/rename_register.py --netlist $(METAL_FINAL_DIR)/tmu.v --synth $(METAL_NETLIST) \
+	    --report $(METAL_DIR)/reports/metal_spares.rpt --gate learn_arm_wait --register u_learn.arm_wait_q \
+	    --out $(METAL_LEC_NETLIST)
 	$(METAL_SUBMAKE) lec LEC_NAME=lec_metal LOG_DIR=$(METAL_LOG_DIR) RTL="$(wildcard $(METAL_DIR)/rtl/*.v)" \
-	    SYNTH_DIR=$(METAL_SYNTH_DIR) LEC_LAYOUT=$(METAL_FINAL_DIR)/tmu.v
+	    SYNTH_DIR=$(METAL_SYNTH_DIR) LEC_LAYOUT=$(METAL_LEC_NETLIST)
 
 metal_scan_shift: $(METAL_FINAL_DIR)/tmu.odb
 	$(METAL_SUBMAKE) scan_shift LOG_DIR=$(METAL_LOG_DIR) GATESIM_DIR=$(METAL_DIR)/gatesim \
