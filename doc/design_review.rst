@@ -443,3 +443,207 @@ Findings 48 to 59 come from that review.
      - low
      - Name cells and limits.
      - done in the specification's level table; the sign-off's clock checks pass (run r11)
+
+
+Review of the spare islands and the metal revision
+--------------------------------------------------
+
+The spare islands and the metal revision of the learn unit were reviewed against the requirements, the
+specification and the interface only, by a reviewer who saw no other part of the project. Cell figures
+come from the Liberty tables at ss and the cell LEF, with nothing placed or routed. Findings 60 to 78 come
+from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 60
+     - The NOR2 of drive 4 is not the weakest spare. The mux and the AND-OR have no drive named, and at
+       drive 1 they reach 0.5 ns at ss near 35 and 37 fF. At 180 um with two 4.5 fF loads (47 fF) they
+       reach about 0.66 and 0.63 ns. The loads are not 4.5 fF when a spare drives another island's
+       NOR2 (8.7 fF a pin), and a NOR2 at 180 um with two such loads reaches 0.57 ns.
+     - medium
+     - Name mux2_2 and a21o_2 (0.060 and 0.064 pF at 0.5 ns, and the box still fits). Derive the reach
+       with the largest spare input pin, which gives about 140 um for the NOR2.
+     - done in the specification (drives named, about 140 um with larger loads); the final layout of run r14 has every kind within 156 um of every cell
+   * - 61
+     - The rule covers only a spare's output. A spare whose input taps an existing net adds up to
+       180 um of wire (38 fF) and its pin to a driver that the metal revision cannot resize. A dfrtp_1
+       already at 10 fF reaches about 0.77 ns at ss with that wire and a NOR2 input, and an inv_1 with
+       a NAND2 input about 0.65 ns.
+     - medium
+     - Give the rule for the input leg as well. The drivers of the nets that a planned fix taps (for the
+       learn fix, the arm and busy nets) keep at least 50 fF of slew margin at ss in the base, and
+       the check reports that margin.
+     - stated in the specification; a tap is judged by the sign-off's timing, as on the metal revision (run r14)
+   * - 62
+     - "Within 180 um, centre to centre" does not say Manhattan. A cell 127 um east and 127 um north of
+       a spare is 180 um away in a straight line but needs 254 um of wire, where the NOR2 reaches 0.64 ns.
+       New nets in the middle channel and near the gaps detour around congestion, and the check measures
+       placement only.
+     - medium
+     - Measure Manhattan distance, and give a routed length limit for a new net that the metal
+       revision's route is checked against.
+     - done: Manhattan distance in the specification and the check; the metal revision routes its nets on met1 to met3 and lists them
+   * - 63
+     - The gap exception buffers only output legs, with one buffer an island. An input leg of 300 um
+       (63 fF) from an inv_1 in the gap with 10 fF of load reaches about 1.0 ns at ss. A gate inserted
+       into a gap net needs an unbuffered and a buffered leg of about 300 um each, through the gap where
+       the global route of run r12 already ended with overflow. The text also places islands over every
+       region that holds logic, although the gaps hold lanes 6 and 7 and no island.
+     - medium
+     - State that logic in the gaps is not fixed in metal alone, or reserve tracks and a buffer pair at
+       each gap end. Name the two gaps by their macros, so that the check can find them.
+     - stated in the specification; the check holds gap cells to 300 um (worst 270 um in run r14)
+   * - 64
+     - The cover is made from global placement. Detailed placement, the clock tree (about 2,000 taps,
+       leaf buffers and gate copies), timing repair and hold buffers add and move cells after it, so the
+       check on the final layout can fail with no stage left that adds an island. The check does not
+       say which cells count, for example the express spine repeaters on the west edge, tap, tie and
+       fill cells.
+     - medium
+     - Cover with a smaller radius (about 140 um) to allow for later moves, and run the check after every
+       stage. Count only logic cells and the clock cells that a fix could tap.
+     - done: the islands are made on the routed layout after the rounds, and the check runs on the islands' layout and the final one
+   * - 65
+     - "Every input is tied ..., the flop's reset high and the rest low" ties SCE and SCD low, yet the
+       flop is stitched into its chain. With SCE low the flop loads D = 0 in shift, so every bit shifted
+       through an island reads 0 at ``scan_out``.
+     - medium
+     - State that SCD comes from the chain and SCE from ``scan_en``, and that only D is tied low. The
+       scan shift simulation covers a chain through an island.
+     - done in the specification; the scan shift simulation of the final netlist passes through all 16 chains with the spare flops in them
+   * - 66
+     - The spare flop takes the clock of its nearest register. In the south-east region the learn unit
+       stands beside the AHB slave, the registers and the crossings on ``fab_clk``, and its own
+       registers sit behind its clock gate. A spare on ``fab_clk`` cannot hold a pixel-domain arm, and
+       a CLK pin moved to a pixel leaf leaves it in a fabric chain without a lockup latch. A spare
+       behind the learn unit's gate stops when the gate closes. After post-processing ends in inspect
+       mode the held arm then does not act in the next clock, and LEARN_DONE keeps the old slots until
+       the next learn frame.
+     - high
+     - At least one island flop within reach of ``tmu_learn`` hangs on an ungated ``pix_clk`` leaf and
+       in a pixel chain, and the check tests it. State whether the learn unit's gate enable must also
+       take the held arm, and count that gate in the fix.
+     - done: a spare flop joins an ungated leaf of its clock, and the metal change takes only a spare flop on the learn unit's clock (run r14)
+   * - 67
+     - A used spare flop keeps its reset tied high. An arm taken during post-processing sets the held
+       flop, then ``pix_rst_n`` is asserted. Post-processing is abandoned, the flop stays 1, and one
+       clock after the release it acts as an arm with the reset arm of 0. That starts a learn that never
+       finishes, so STATUS.LEARN_BUSY reads 1 after the reset. After power-up the flop is unknown, so
+       STATUS does not read 0x00000820 in the four-state simulation.
+     - high
+     - Count the reset in the fix. The used flop's RESET_B is rewired to the pixel domain's released
+       reset (after the test-mode bypass), from a reset net branch that the plan places within reach
+       of the learn unit's islands, with recovery and removal timed. A synchronous clear through a
+       spare gate is the alternative.
+     - done: the used flop's reset is rewired to the learn unit's reset net, which the metal change checks; the reset simulation of the metal netlist passes
+   * - 68
+     - The plan gives no count of islands or their area, and none of it is in the 46% sizing. The
+       channels were sized to their logic (the middle channel at 230 um). One conb_1 drives 18
+       inputs of its island, which the sign-off's fanout check may count. The requirements ask that
+       every cell serve the function, and the plan does not give the spares' reason in those terms.
+     - low
+     - Put the count and area of the islands in "Sizes and margins", keep each tie's fanout within
+       the design's limit, and state that the spares serve the metal revision.
+     - done in the specification and the integration notes (count and share); the sign-off's fanout check passes on the ties' loads (run r14)
+   * - 69
+     - Metal-only rests on nets that the plan does not keep. The fix must cut the learn-start pulse
+       and read the post-processing busy state. After flat synthesis the start pulse can be merged into
+       the next-state logic of LEARN_DONE, the capture flags and the post-processing state, and each
+       such net then needs its own gate. The fix also assumes that the learn unit keeps its own copy of
+       the running learn's arm. If post-processing reads the taken set, an old arm of 0x0003 and a held
+       arm of 0x0020 make the old learn finish slot 5, and LEARN_DONE shows 0x0020. That needs 14 more
+       flops, which no island has.
+     - high
+     - State that the learn unit keeps the running learn's arm in its own register. Keep the learn-start
+       and busy nets through synthesis (a kept cell on each), and have the check show them in the base
+       netlist.
+     - the learn unit reads the active arm, which changes only at a drain, and the drain waits for post-processing; the metal change finds the learn command by query and stops unless exactly one gate forms it
+   * - 70
+     - The learn fix does not fit one island. It takes three inverters and three NAND2, and an island
+       holds two of each. Under a 160 um cover the next island's centre can lie about 320 um away. A
+       nand2_2 driving 320 um (67 fF) and two 4.5 fF loads reaches about 0.63 ns at ss.
+     - medium
+     - Map the fix onto one island's cells (a NOR2 with one input low is an inverter, and the mux and
+       AND-OR serve as gates), or state the largest distance between neighbouring islands and derive
+       its reach.
+     - done: the change maps onto one island, with the mux as an inverting gate (run r14)
+   * - 71
+     - A metal revision cannot add a hold buffer. The held flop stands on the leaf of its nearest
+       register, not on the learn unit's. Its paths to and from the learn unit's registers are one to
+       three gates, against the fast corner's skew between leaves.
+     - low
+     - State that hold is checked at the fast corner before the edit is accepted, and that only spare
+       inverters and buffers may serve as delay.
+     - done: hold at the fast corner is judged by the sign-off on the metal layout (run r14)
+   * - 72
+     - An arm taken between the last capture and the start of post-processing (up to 73 clocks) still
+       abandons a learn whose captures are all made, which is the loss the metal revision is meant to
+       avoid. STATUS.LEARN_BUSY reads 1 in both cases, so software cannot tell which outcome it gets.
+       The row gives no rule for an arm taken in the clock in which post-processing ends, or while a
+       slot waits for the energy loader.
+     - medium
+     - Hold the arm from the clock in which every armed slot is captured until LEARN_DONE is set, and
+       state both ends by the clock. At the ports, give the outcome from the last pixel of the last
+       captured window, and declare the outcome free inside the first 73 clocks.
+     - open: an arm taken before post-processing starts still abandons the learn, as the interface states
+   * - 73
+     - LEARN_DONE shows the old learn for one ``pix_clk`` cycle. The held arm clears it in the next
+       clock, and LEARN_DONE is read through the access handshake. Software that takes the learn-done
+       interrupt reads 0, and a testbench cannot check "LEARN_DONE shows the armed slots" at the ports.
+       "The armed slots" is also ambiguous, because LEARN_ARM already reads the new arm.
+     - medium
+     - State that LEARN_DONE reads 0 once the held arm has acted, and that IRQ_STATUS bit 0 and the
+       template words show the finished learn (the old learn's slots).
+     - done in the interface; learn_rearm_post reads the event and LEARN_DONE 0 after it
+   * - 74
+     - Learn frame N captures its last slot in its last row, and frame N+1 starts at once in learn
+       mode. An arm taken during post-processing before that SOF is in the set taken at the SOF, and
+       the drain ends with post-processing. The held arm acts one clock later, long before row 7.
+       Whether frame N+1 or N+2 is the first to capture under the new arm is not stated. Neither is
+       whether idle, taken in the clock in which the held arm acts, abandons the new learn.
+     - medium
+     - State that the held arm acts as if taken in its release clock, so the first capturing frame is
+       the first that begins in learn mode after it (N+2), and that idle taken then does not abandon it.
+     - done in the interface: capture under the new arm starts with the next frame that begins in learn mode
+   * - 75
+     - A second arm during the hold has no stated outcome. One flop holds one start, so two LEARN_ARM
+       writes during post-processing can only give one new learn.
+     - low
+     - State that arms taken during the hold merge into one learn under the last taken set.
+     - done in the interface: a second arm during the hold acts once, like one arm
+   * - 76
+     - The plan does not say how the metal revision is verified. No check shows that no cell was added,
+       moved or resized, no mask list is given (li1 and mcon, or met1 and above only), and antenna
+       repair cannot add a diode. No sign-off configuration or frozen table is named. The requirements
+       deliver two revisions, and the hand-over does not list the metal revision.
+     - medium
+     - Give the metal revision its own sign-off configuration with the ECO's limits and a frozen table
+       of every instance. A compare script fails on any change of instance, master, place or
+       orientation against the ECO revision. State the masks, antenna repair by layer change only,
+       and whether the metal revision is delivered.
+     - done: the metal revision's sign-off configuration freezes the base layers, the clock tree and met4 to met5, and the README lists the masks that change
+   * - 77
+     - The base netlist gains the spare flops and gates that the base RTL lacks, and each spare flop's
+       Q feeds the next flop's SCD. The equivalence check of the base and the ECO must leave them
+       unmatched, and the metal revision's proof must match its new register in ``tmu_learn`` to a spare
+       flop of another name. The plan states neither.
+     - medium
+     - State how the spares are treated in every equivalence check (unmatched registers with
+       ``scan_en`` held at 0), and name the spare flop that the metal revision's register maps to.
+     - done: equivalence of the metal netlist with the metal RTL, in the project's proof and the sign-off's
+   * - 78
+     - The ECO revision places about 100 gates and two flops beside the full-scale macros, among the
+       islands there. Its legalization can move a spare, which breaks "none moves after placement" and
+       counts against the 250. The plan does not say whether the ECO may use spares. If the customer
+       declines the overlap change, the base revision has no metal revision.
+     - low
+     - Fix the spares in place before the ECO, count any spare that the ECO uses in its 250, and state
+       that the metal revision exists only on the ECO revision.
+     - done: the spares are fixed and held, and the ECO revision moves no base cell (frozen placement)

@@ -6,21 +6,22 @@ SRAM macros inside. The processor carries four instances, one for each 1,024-pix
 This note states what the chip top receives, what it must provide and what it can rely on. Ports,
 registers and record formats are in "Interface".
 
-Both revisions are signed off. The base revision's sign-off of run r12 gave SIGNOFF PASS, also as a
-release run, which run r13 repeated with the same verdict. The ECO revision was made again on the
-unchanged base in run r13, where the sign-off's whole run with ``--record`` and its release run both
-gave SIGNOFF PASS. Every figure below that comes from a layout is from run r12 for the base revision
-and from run r13 for the ECO revision, and will change with the next layout. The ECO revision is a direct change
-on the base's final database, which adds 191 cells, uses 3 spare cells and routes 306 nets again. The
-timing ECO rounds then repair its nets with the base's cells and nets held, and add 30 cells more. In
-all the ECO adds 221 cells and moves, resizes or removes none. Where the two revisions differ, both
-figures are given.
+All three revisions are signed off. In run r14 the sign-off's whole run with ``--record`` gave
+SIGNOFF PASS on the base revision with its spare islands, on the ECO revision made again on that base,
+and on the metal revision made on the ECO revision. The sections on the hand-off views, pins, power,
+clocks and port budgets give the figures of runs r12 (base) and r13 (ECO revision), measured before the
+islands, and were not measured again on run r14's layouts: the README's table gives run r14's sign-off
+figures for each revision (setup +0.276 ns, hold +0.087 ns, clock-pin slew at tt 142.9 ps on the base
+and 149.7 ps on the ECO revision, 161.7 and 162.0 mW on the workload). Pins and outline are unchanged. The ECO revision is a direct change on the base's
+final database, which adds 226 cells, uses 6 spare cells and moves, resizes or removes none. The metal
+revision adds, moves and resizes no cell: it rewires eight spare cells of one island and routes 14 nets
+again on met1 to met3. Where the revisions differ, each figure is given.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, those of the base into ``build/handoff/base/``
-and those of the ECO revision into ``build/handoff/eco/``. ``make handoff_revision
+``make handoff`` writes the views of every revision, those of the base into ``build/handoff/base/``
+and those of the ECO and metal revisions into ``build/handoff/eco/`` and ``build/handoff/metal/``. ``make handoff_revision
 HANDOFF_REVISION=eco`` (or ``base``) writes the views of one revision. The targets read a finished
 layout (the final database, DEF, netlist and GDS, and the SPEF of the slow and fast corners) and never
 start a layout run. With ``handoff_revision``, ``HANDOFF_LAYOUT`` and ``HANDOFF_PARASITICS`` name other
@@ -294,6 +295,36 @@ and bypasses the reset synchronizers, and ``scan_en`` selects the shift path. In
 held low. The timing views cover the functional mode only. Shift timing at the top uses
 ``tmu_shift.sdc`` with the netlist and SPEF.
 
+Spare islands
+-------------
+
+Every revision carries the base's spare islands, so that a late fix can be made in metal alone.
+92 islands stand over every region that holds logic, each with two ``nand2_2``, two
+``nor2_4``, two ``inv_2``, a ``mux2_2``, an ``a21o_2``, a ``buf_4``, a scan flop ``sdfrtp_2`` and a
+tie cell, 1,012 cells with their ties, 1.4% of the cells. Every cell but those in the gaps beside the south bank row has a
+spare of each kind within 180 um (Manhattan, centre to centre), and those in the gaps within 300 um.
+The derivation is in the specification ("Spare islands"). The spare flops hang on clock leaves and sit
+in the scan chains (``build/tmu/scan_chains_spares.txt``), so they are in the clock tree's skew and in
+the scan test of the block. ``make check_spares`` and ``make route_check_spares`` measure the islands
+on the islands' layout and on the final one (``build/tmu/reports/spares.rpt`` and
+``spares_final.rpt``) and fail on any cell out of reach.
+
+The ECO revision uses six spares, five of the islands and one of the 56 older spares beside the window
+load select, and the metal revision rewires one island whole (its flop, two inverters, two NAND2, two
+NOR2 and the mux; an AND-OR and the buffer stay free). On the metal revision 91 islands are untouched,
+with 91 spare flops, and 822 spare gates are left.
+
+A later metal-only change is made as the metal revision's was. The change is written as a patch on the
+RTL and synthesized with the flow's own script for the equivalence check. A layout script finds by
+query the nets that it rewires and the spares nearest them (``flow/metal_eco.tcl``), checks the
+rewired function by truth table, and writes the patched database. The changed nets are routed on met1
+to met3 in a session of their own, with every other signal net made special so that the router can
+neither move nor rip it up, and their wires are spliced into the patched DEF (``flow/metal_def.py``).
+The result is read back and checked, and the DEF is compared layer by layer with the start: met4,
+via3, via4 and met5 must not change. The revision's sign-off configuration freezes the base layers,
+the clock tree, the ports and pins and those layers. A used spare flop needs its reset rewired to the
+reset net of the registers that it joins.
+
 Revisions
 ---------
 
@@ -302,3 +333,9 @@ Two revisions are delivered. The base revision expects each band with four overl
 (``CTRL.OVERLAP`` = 0), replicating the edge column for windows within three columns of a band edge. Both
 have the same ports, pins and outline. The ECO revision's views are built from its own layout in
 ``build/eco/final`` and its SPEF in ``build/eco/parasitics`` (``tmu_slow.spef`` and ``tmu_fast.spef``).
+
+The metal revision is the ECO revision with one change to the learn unit: a learn-arm write taken
+during post-processing waits until post-processing has finished, where the other revisions stop it and
+leave the slot in progress partly written ("Requests that meet" in "Interface"). It is made on the ECO
+revision's final layout by rewiring spare cells of one island in metal, and changes no cell, fill, clock
+cell, pin or the layers met4 to met5. Its views are built from ``build/metal/final``.

@@ -1125,8 +1125,9 @@ Requests that meet
        Metal revision: the arm is held until post-processing has finished. Every armed slot then holds its
        new bytes and energy words, IRQ_STATUS bit 0 rises and LEARN_DONE shows the armed slots. In the next
        ``pix_clk`` cycle the arm acts as during a learn: LEARN_DONE clears, and capture under the new arm
-       starts with the next frame that begins in learn mode. An arm taken after the last capture but before
-       post-processing starts still abandons the learn, as during a learn.
+       starts with the next frame that begins in learn mode. A second arm taken while one is held acts
+       once, with the last taken arm. An arm taken after the last capture but before post-processing
+       starts still abandons the learn, as during a learn.
    * - change to idle during a learn
      - A learn that still has uncaptured slots is abandoned, and LEARN_DONE stays 0. A learn whose slots are
        all captured finishes first.

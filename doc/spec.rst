@@ -714,8 +714,56 @@ standard-cell area is 46% of the core less the macros and their 10 um halos. The
 Macros stand at least 20 um apart so that their pins can escape. The gap between the two west
 columns carries only the line buffers' side pins and is 21 um; the two gaps beside the banks are
 73 um, because about 400 nets cross the south bank row there. Only the four full-scale streams,
-the half-scale stream and the shared template bus cross between the halves, all registered. Spare
-cells for the ECO sit beside ``tmu_window_select``.
+the half-scale stream and the shared template bus cross between the halves, all registered.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Spare cells stand in islands over every region that holds logic, so that a later change can be
+made in metal alone. An island holds two NAND2 (``nand2_2``), two NOR2 (``nor2_4``), two inverters
+(``inv_2``), a 2:1 mux (``mux2_2``), an AND-OR (``a21o_2``), a buffer (``buf_4``), one scan flop
+with asynchronous reset (``sdfrtp_2``) and a tie cell. The data inputs are tied through the tie
+cell, the flop's reset high and the rest low, and the outputs are open. The flop's scan data input
+and scan enable are in its chain like any other flop's. Every spare is held from the repairs and
+resizing and is fixed in place.
+
+The islands are made on the routed layout, once the timing rounds have settled, so that the
+placement, the clock tree and the routes of run r12 stay as they were. Each island takes a window of
+three rows by 20.24 um and its cells fill the stretches between the window's fixed cells (taps,
+clock cells, port buffers and ties with a site on each side). The logic under a window and within
+20 um of it moves aside, at most 20 um, the nets of the moved and new cells are routed again, and
+the timing rounds run once more on the whole layout. The spare flop takes the clock that most
+registers within the island's reach use. Of the ungated leaves of that clock that have no spare
+flop yet, it joins the one with a pin nearest to it. Where none has a pin within 60 um, as along
+the lanes of the north channel, which run on their banks' gated clocks, it joins the nearest gated
+leaf and is clocked as its region is. It goes into the scan chain just ahead of the leaf's register
+nearest to it. Using the flop so changes no clock cell and
+no sink, and it counts in the clock-pin slew and the skew of the base.
+
+The weakest spare, the NOR2 of drive 4, reaches the design's 0.5 ns slew limit at ss near
+0.048 pF. With two loads of 4.5 fF (a drive-2 input) that leaves about 180 um of wire at
+0.21 fF/um, so every standard cell has a spare of each kind within 180 um, Manhattan distance
+between cell centres. The mux and the AND-OR reach 0.060 and 0.064 pF. Loads of larger inputs, such
+as another NOR2 of drive 4 (8.7 fF), shorten the reach to about 140 um. The rule covers a spare's
+output. A spare input that taps an existing net adds its wire to that net's driver, which a metal
+change cannot resize, so such a tap is checked by the sign-off's timing like any other net. Islands
+are set by a greedy cover of the routed cells, each covering its cells within 160 um of its
+window's centre (the 20 um that a window spans from its centre kept in hand). The gaps beside the
+south bank row, which the nets across that row use (runs r08 and r12), hold no island. Cells inside
+them are served by the islands at both ends of each gap, within 300 um, where the island's buffer
+(0.11 pF at 0.5 ns, about 480 um) repeats a spare's output. A fix to logic inside a gap may so need
+a buffer on each leg. The check of the islands (``make check_spares`` on the islands' layout and
+``make route_check_spares`` on the final one) measures both distances for every cell but taps,
+fill, ties and spares, and fails on any cell out of reach, a kind missing or a spare in a gap.
+
+A used spare flop is rewired in metal: its data input to the new logic and its reset to the reset
+net of the registers that it joins, since a flop held in reset by its tie would come up unknown and
+keep its state through a reset. The mix is sized from the fixes that the open rows of the design
+review would need. Holding a learn arm during post-processing takes a flop and six gates, which
+fit one island with the mux serving as an inverting gate. Keeping a template write through a pixel
+reset takes a flop and two gates, and a hold-back or error path on the template port a mux, an
+AND-OR and a flop. A metal change cannot add a hold buffer, so hold at the fast corner is judged
+on the changed layout before it is accepted, and only spare inverters and buffers serve as delay.
 
 The pixel clock enters at the south-west corner, where a strip of rows under the lower west macros
 holds its root inverter beside the pin. Below the root the distribution is built by the layout
@@ -861,6 +909,9 @@ Sizes and margins
    * - record latency
      - the specification's 77 clocks less 4 spare
      - at most 73 clocks
+   * - spare islands
+     - a NOR2 of drive 4 at 0.5 ns at ss: 0.048 pF less two 4.5 fF loads, at 0.21 fF/um
+     - 180 um to a spare of each kind; 92 islands, 1,012 cells (1.4% of the cells)
 
 The line-buffer figure holds for OV = 0 as well (7 x 256 = 1,792 words). A raw row 1,024 pixels
 wide bins into 512 pixels, so the half-scale buffer is exactly full with eight rows.

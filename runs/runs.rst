@@ -153,3 +153,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 47,996 synthesized (ECO)
      - 45.5% at the floorplan
      - r13_eco_revision_closed.rst
+   * - r14
+     - fa776b1
+     - spare islands on the routed base, the ECO revision again on it, and the metal revision; SIGNOFF PASS on all three (``--record``)
+     - +0.276 base, ECO and metal (sign-off)
+     - 0.00
+     - +0.087 base and ECO, +0.086 metal (sign-off)
+     - the base's of r12; islands after the rounds
+     - clean
+     - 48,092 synthesized, 73,536 placed (base)
+     - 45.5% at the floorplan
+     - r14_spare_islands.rst
