@@ -530,7 +530,7 @@ from that review.
      - At least one island flop within reach of ``tmu_learn`` hangs on an ungated ``pix_clk`` leaf and
        in a pixel chain, and the check tests it. State whether the learn unit's gate enable must also
        take the held arm, and count that gate in the fix.
-     - done: a spare flop joins an ungated leaf of its clock, and the metal change takes only a spare flop on the learn unit's clock (run r14)
+     - done: a spare flop joins an ungated leaf of its region's clock where one is within 60 um, else the nearest gated one, and the metal change takes only a spare flop on the learn unit's own ungated clock (run r14)
    * - 67
      - A used spare flop keeps its reset tied high. An arm taken during post-processing sets the held
        flop, then ``pix_rst_n`` is asserted. Post-processing is abandoned, the flop stays 1, and one

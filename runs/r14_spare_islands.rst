@@ -154,7 +154,9 @@ What was not checked
   timing rounds were not run again either: their scripts are those of run r12, and their result is
   run r12's final DEF byte for byte; the islands' stage and everything after it ran in this build
   folder.
-- The cap of one new clock leaf a node net on the ECO revision, which could give the clock-pin slew
-  room under 150 ps, was not tried.
+- The ECO revision's clock-pin slew at tt (149.7 ps at ``u_lbf1.addr0_q[6]``, 142.9 ps on the base)
+  has no room under 150 ps. A probe with at most one new clock leaf a node net, on a copy, read that
+  pin at 153.1 ps against 153.5 ps (flow's slow extraction with the tt library, which reads high), so
+  the new leaves' share of a node is not the cause, and the cause was not found.
 - The integration notes' figures on hand-off views, power, clocks and port budgets are still those of
   runs r12 and r13.
