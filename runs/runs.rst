@@ -164,3 +164,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,092 synthesized, 73,536 placed (base)
      - 45.5% at the floorplan
      - r14_spare_islands.rst
+   * - r15
+     - ad8f505
+     - release 1.2 from a clean checkout (``make signoff``, SIGNOFF PASS on all three, DEFs as r14's); three attempts at clock-pin slew room on the ECO revision, none kept
+     - +0.276 base, ECO and metal (sign-off)
+     - 0.00
+     - +0.087 base and ECO, +0.086 metal (sign-off)
+     - as r14
+     - clean
+     - as r14
+     - 45.5% at the floorplan
+     - r15_clean_release.rst
