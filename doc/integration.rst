@@ -8,21 +8,22 @@ registers and record formats are in "Interface".
 
 All three revisions are signed off. In run r14 the sign-off's whole run with ``--record`` gave
 SIGNOFF PASS on the base revision with its spare islands, on the ECO revision made again on that base,
-and on the metal revision made on the ECO revision. The sections on the hand-off views, pins, power,
-clocks and port budgets give the figures of runs r12 (base) and r13 (ECO revision), measured before the
-islands, and were not measured again on run r14's layouts: the README's table gives run r14's sign-off
-figures for each revision (setup +0.276 ns, hold +0.087 ns, clock-pin slew at tt 142.9 ps on the base
-and 149.7 ps on the ECO revision, 161.7 and 162.0 mW on the workload). Pins and outline are unchanged. The ECO revision is a direct change on the base's
-final database, which adds 226 cells, uses 6 spare cells and moves, resizes or removes none. The metal
-revision adds, moves and resizes no cell: it rewires eight spare cells of one island and routes 14 nets
-again on met1 to met3. Where the revisions differ, each figure is given.
+and on the metal revision made on the ECO revision. Every figure below that comes from a layout is from
+the final layouts of run r14, read by the sign-off, the project's clock report and the hand-off views of
+each revision, and will change with the next layout. The README's table gives the sign-off figures of
+each revision. The three revisions have the same pins and outline. The ECO revision is a direct change
+on the base's final database, which adds 226 cells, uses 6 spare cells and moves, resizes or removes
+none. The metal revision adds, moves and resizes no cell. It rewires eight spare cells of one island and
+routes its 14 changed nets and 7 neighbouring nets again on met1 to met3. Its clock cells and clock
+nets are those of the ECO revision. Where the revisions differ, each figure is given, and where the
+metal revision's figure equals the ECO revision's, the two share it.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of every revision, those of the base into ``build/handoff/base/``
 and those of the ECO and metal revisions into ``build/handoff/eco/`` and ``build/handoff/metal/``. ``make handoff_revision
-HANDOFF_REVISION=eco`` (or ``base``) writes the views of one revision. The targets read a finished
+HANDOFF_REVISION=eco`` (or ``base`` or ``metal``) writes the views of one revision. The targets read a finished
 layout (the final database, DEF, netlist and GDS, and the SPEF of the slow and fast corners) and never
 start a layout run. With ``handoff_revision``, ``HANDOFF_LAYOUT`` and ``HANDOFF_PARASITICS`` name other
 folders for these files. Each call writes every view of its revision again.
@@ -91,18 +92,18 @@ The hand-off of each revision ends with these checks, and fails on any miss:
 - every clock-to-output delay, clock tree path and minimum period of the tt view is at most 90% of the
   ss view's, and those of the ff view at most 90% of the tt view's.
 
-On the views of run r12 (base) and run r13 (ECO revision) the ratios are 0.50 to 0.58 (tt against ss)
-in both revisions, and 0.61 to 0.68 (ff against tt) in the base revision and 0.62 to 0.68 in the ECO
-revision. An ff view written from the slow cell library failed on every table, and an ff view written
-with both corners loaded failed on its minimum periods.
+On the views of run r14 the ratios are 0.50 to 0.58 (tt against ss) in all three revisions, and 0.61 to
+0.68 (ff against tt) in the base revision and 0.62 to 0.68 in the ECO and metal revisions. An ff view
+written from the slow cell library failed on every table, and an ff view written with both corners
+loaded failed on its minimum periods.
 
 Pins
 ----
 
 The die is 2,921.28 x 1,460.64 um, with its origin at the lower left. Signal pins are placed on met2 on
 the south edge (0.14 x 0.485 um, ``pix_clk`` 0.14 x 0.49 um) and on met3 on the west and east edges
-(0.8 x 0.3 um). Positions are pin centres along the edge, from the DEF of run r12. The ECO revision's
-DEF of run r13 has the same pins.
+(0.8 x 0.3 um). Positions are pin centres along the edge, from the base revision's DEF of run r14. The
+DEFs of the ECO and metal revisions have the same pins.
 
 =====  =====  ===============================================================  ====================
 edge   layer  ports                                                            position (um)
@@ -140,17 +141,16 @@ is measured from ideal sources at the strap ends, and the rest of the 3% is left
 to those ends, at the same power.
 
 ======  ==========================  =======================  ==========================
-rail    limit (3% of 1.80 V)        block, runs r12 and r13  left for the top
+rail    limit (3% of 1.80 V)        block, run r14           left for the top
 ======  ==========================  =======================  ==========================
-VPWR    54 mV                       4.79 mV (0.27%)          49.2 mV (2.73%)
-VGND    54 mV                       4.55 mV (0.25%)          49.5 mV (2.75%)
+VPWR    54 mV                       4.83 mV (0.27%)          49.2 mV (2.73%)
+VGND    54 mV                       4.57 mV (0.25%)          49.4 mV (2.75%)
 ======  ==========================  =======================  ==========================
 
-The block's figures come from the drop analysis of the sign-off on the workload run of the testbench,
-that of run r12 on the base revision and that of run r13 on the ECO revision. The workload draws
-161.2 mW in all on the base revision and 161.5 mW on the ECO revision, and the drop is the same in both
-at the precision above. The top's share must be checked again against the block's figures of each new
-layout.
+The block's figures come from the drop analysis of the sign-off of run r14 on the workload run of the
+testbench, on each revision. The workload draws 161.7 mW in all on the base revision and 162.0 mW on the
+ECO and metal revisions, and the drop is the same in all three at the precision above. The top's share
+must be checked again against the block's figures of each new layout.
 
 Clocks and resets
 -----------------
@@ -182,16 +182,20 @@ leaf buffers                  clkbuf_2 to clkbuf_16     533
 balancing buffers             clkbuf_2 and clkbuf_8     639
 ============================  ========================  ==========
 
-These are the counts of the base layout of run r12. A register is 8 to 13 cell levels from the pin, and
-8,104 of the 10,761 registers are 9 levels from it. The 24 registers added by the ECO revision hang on
-six leaf buffers of their own (``pix_clk_leaf_eco_0`` to ``pix_clk_leaf_eco_5``, clkbuf_8, four
-registers each). They hang two to a node net, at the same level as the base leaves of that net and
-beside one of them: ``pix_clk_leaf_eco_0`` and ``_1`` on ``pix_clk_node_1_net_5``, ``_2`` and ``_3`` on
-``pix_clk_node_1_net_4``, and ``_4`` and ``_5`` on ``pix_clk_node_1_net_9``. The routed distribution
-meets the 3.5 ns insertion and the 0.6 ns skew at every corner in both revisions, in run r12 on the
-base revision and in run r13 on the ECO revision.
+These are the counts of the base layout of run r14. The ECO and metal revisions have the same cells and
+the six leaf buffers below. On the base layout a register is 8 to 13 cell levels from the pin, and 8,163
+of its 10,849 registers (88 spare flops among them) are 9 levels from it. The 24 registers added by the
+ECO revision, 16 of them 11 levels from the pin and 8 of them 12 levels, hang on six leaf buffers of
+their own (``pix_clk_leaf_eco_0`` to ``pix_clk_leaf_eco_5``, clkbuf_8, four registers each). Each leaf
+stands within 15 um of the mean place of its registers and hangs on the node net of the nearest base
+leaf buffer, among node nets that feed at least eight leaves and carry fewer than two new ones, at the
+same level as the base leaves of that net: ``pix_clk_leaf_eco_0`` and ``_1`` on ``pix_clk_node_1_net_5``, ``_2`` and ``_5`` on
+``pix_clk_node_1_net_4``, and ``_3`` and ``_4`` on ``pix_clk_node_1_net_9``. Only ``_0`` and ``_1``
+stand beside a base leaf of their net (within 17 um, Manhattan, centre to centre), and the other four
+stand 121 to 303 um from the nearest one. The routed distribution of run r14 meets the 3.5 ns insertion
+and the 0.6 ns skew at every corner in all three revisions.
 
-.. list-table:: ``pix_clk``, runs r12 (base) and r13 (ECO)
+.. list-table:: ``pix_clk``, run r14
    :header-rows: 1
 
    * - corner
@@ -201,49 +205,64 @@ base revision and in run r13 on the ECO revision.
      - skew
    * - ss
      - base
-     - 2.98 ns
-     - 3.23 ns
-     - 0.374 ns
+     - 2.983 ns
+     - 3.236 ns
+     - 0.390 ns
    * - ss
      - ECO
-     - 2.98 ns
-     - 3.23 ns
-     - 0.374 ns
+     - 2.987 ns
+     - 3.245 ns
+     - 0.391 ns
+   * - ss
+     - metal
+     - 2.990 ns
+     - 3.245 ns
+     - 0.391 ns
    * - tt
      - base
-     - 1.70 ns
-     - 1.93 ns
-     - 0.257 ns
+     - 1.702 ns
+     - 1.929 ns
+     - 0.268 ns
    * - tt
      - ECO
-     - 1.70 ns
-     - 1.93 ns
-     - 0.254 ns
+     - 1.704 ns
+     - 1.929 ns
+     - 0.263 ns
+   * - tt
+     - metal
+     - 1.705 ns
+     - 1.929 ns
+     - 0.263 ns
    * - ff
      - base
-     - 1.16 ns
-     - 1.38 ns
-     - 0.214 ns
+     - 1.157 ns
+     - 1.387 ns
+     - 0.221 ns
    * - ff
      - ECO
-     - 1.16 ns
-     - 1.38 ns
-     - 0.212 ns
+     - 1.158 ns
+     - 1.387 ns
+     - 0.218 ns
+   * - ff
+     - metal
+     - 1.159 ns
+     - 1.387 ns
+     - 0.218 ns
 
-The mean arrivals are those of the sign-off of each revision (run r12 for the base, run r13 for the ECO
-revision), and the insertion delay and skew are those of the project's clock report on the routed
-distribution of the same layouts. ``fab_clk`` reaches its registers at a mean of 2.03 ns at ss, 1.13 ns
-at tt and 0.75 ns at ff in both revisions. The timing views carry the same distribution, as clock tree
-paths on ``pix_clk`` (at the smallest input slew) of 2.56 to 2.98 ns at ss, 1.44 to 1.72 ns at tt and
-0.97 to 1.18 ns at ff in the base views of run r12, and of 2.57 to 2.98 ns, 1.44 to 1.72 ns and 0.97 to
-1.18 ns in the ECO views of run r13.
+The mean arrivals are those of the sign-off of each revision, and the insertion delay and skew are those
+of the project's clock report on the routed distribution of the same layouts. The metal revision's
+insertion and skew are the ECO revision's at every corner, and its mean arrival is up to 2.3 ps later.
+``fab_clk`` reaches its registers at a mean of 2.03 ns at ss, 1.14 ns at tt and 0.75 ns at ff in all
+three revisions. The timing views carry the same distribution, as clock tree paths on ``pix_clk`` (at
+the smallest input slew) of 2.55 to 2.99 ns at ss, 1.43 to 1.72 ns at tt and 0.97 to 1.18 ns at ff in
+the base views, and of 2.56 to 3.00 ns, 1.44 to 1.72 ns and 0.97 to 1.18 ns in the ECO and metal views.
 
 Because the port budgets count from the register clock arrival, a late distribution lets the pixel data
 arrive later at the block's pin and asks the top to hold it longer. The pixel inputs must be held up to
-2.12 ns after the ``pix_clk`` edge at the pin at ss on the base revision (run r12) and up to 2.13 ns on
-the ECO revision (run r13), and up to 0.85 ns at ff on both. The top must time the camera interface
-against the timing views, not against the 3.5 ns arrival, and meet that hold, for example by launching
-the pixel data from a clock of matching latency.
+2.11 ns after the ``pix_clk`` edge at the pin at ss on the base revision and up to 2.12 ns on the ECO and
+metal revisions, and up to 0.84 ns at ff on the base revision and 0.85 ns on the other two. The top
+must time the camera interface against the timing views, not against the 3.5 ns arrival, and meet that
+hold, for example by launching the pixel data from a clock of matching latency.
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own
 domain. Each must be held for at least 8 cycles of ``fab_clk`` (160 ns). A fabric reset alone leaves
@@ -257,38 +276,41 @@ Port budgets
 The budgets of "Interface" are external delays against the mean arrival of the port's clock at the
 block's registers, and the minimum delay of every port is 0. Once the clock is built, the constraints
 give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
-written SDC these are ``u_back.u_normalizer.constant_half_q[401]`` (base, run r12) and
-``u_array.u_lanes3.g_full[1].u_lane.product_carry[2]`` (ECO, run r13) for ``pix_clk``, and
-``u_control.u_registers.pos_q[121]`` for ``fab_clk`` in both revisions. The block was closed with a
-``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every output, and with a 0.4 ns setup and
-0.05 ns hold uncertainty on both clocks.
+written SDC of run r14 these are ``u_array.u_lanes2.g_full[1].u_lane.product_sum[12]`` (base),
+``u_array.u_lanes3.g_full[1].g_receive.received[11]`` (ECO) and
+``u_array.u_lanes2.g_full[3].u_lane.product_sum[15]`` (metal) for ``pix_clk``, and
+``u_control.u_registers.pos_q[100]`` (base and ECO) and ``u_control.u_registers.pos_q[49]`` (metal) for
+``fab_clk``. The block was closed with a ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on
+every output, and with a 0.4 ns setup and 0.05 ns hold uncertainty on both clocks.
 
 At the top the budgets are met by timing the paths to and from the block against the timing views,
-whose checks and arcs refer to the block's clock pins. The views of run r12 (base) and run r13 (ECO)
-give these figures at the smallest table entries (no input slew, least load), without clock
-uncertainty. Setup and hold are those of the group's most demanding port.
+whose checks and arcs refer to the block's clock pins. The views of run r14 give these figures at the
+smallest table entries (no input slew, least load), without clock uncertainty. Setup and hold are those
+of the group's most demanding port. The clock to output runs from the early arc of the ff view to the
+late arc of the ss view.
 
-======================  ========  ===========  ===========  ===========  ==========================
-ports                   revision  setup (ss)   hold (ss)    hold (ff)    clock to output
-======================  ========  ===========  ===========  ===========  ==========================
-pixel inputs            base      1.56 ns      2.12 ns      0.85 ns
-pixel inputs            ECO       1.61 ns      2.13 ns      0.85 ns
-``m_axis_def_tready``   base      1.58 ns      1.95 ns      0.82 ns
-``m_axis_def_tready``   ECO       1.57 ns      1.95 ns      0.82 ns
-AHB inputs              both      1.02 ns      1.41 ns      0.56 ns
-defect outputs          both                                             1.35 (ff) to 4.60 ns (ss)
-AHB outputs             both                                             1.15 (ff) to 4.39 ns (ss)
-======================  ========  ===========  ===========  ===========  ==========================
+======================  ============  ===========  ===========  ===========  ==========================
+ports                   revision      setup (ss)   hold (ss)    hold (ff)    clock to output
+======================  ============  ===========  ===========  ===========  ==========================
+pixel inputs            base          1.59 ns      2.11 ns      0.84 ns
+pixel inputs            ECO, metal    1.63 ns      2.12 ns      0.85 ns
+``m_axis_def_tready``   base, ECO     1.72 ns      1.99 ns      0.83 ns
+``m_axis_def_tready``   metal         1.72 ns      2.00 ns      0.83 ns
+AHB inputs              all           1.01 ns      1.42 ns      0.56 ns
+defect outputs          base, ECO                                            1.35 (ff) to 4.60 ns (ss)
+defect outputs          metal                                                1.36 (ff) to 4.60 ns (ss)
+AHB outputs             all                                                  1.15 (ff) to 4.45 ns (ss)
+======================  ============  ===========  ===========  ===========  ==========================
 
-The ss view gives ``pix_clk`` a minimum period of 12.84 ns in both revisions, within its 13.333 ns. The
-resets have one arc only, a setup check against the rising clock edge, from the bound of one period on
-their path to the synchronizer. ``scan_en`` and ``test_mode`` are held low in functional mode and have
-no arcs.
+The ss view gives ``pix_clk`` a minimum period of 12.84 ns on the base revision and 12.85 ns on the ECO
+and metal revisions, within its 13.333 ns. The resets have one arc only, a setup check against the
+rising clock edge, from the bound of one period on their path to the synchronizer. ``scan_en`` and
+``test_mode`` are held low in functional mode and have no arcs.
 
 Test
 ----
 
-Scan has 16 chains, each in one clock domain but chain 0, whose last 67 flops are in the pixel domain
+Scan has 16 chains, each in one clock domain but chain 0, whose last 74 flops are in the pixel domain
 behind a lockup latch on ``fab_clk``. The tester must drive both shift clocks in phase (within about
 14 ns at the ports), or that chain loses a bit at the latch. ``test_mode`` drives the test enable of every clock gate
 and bypasses the reset synchronizers, and ``scan_en`` selects the shift path. In functional mode both are
@@ -328,10 +350,10 @@ reset net of the registers that it joins.
 Revisions
 ---------
 
-Two revisions are delivered. The base revision expects each band with four overlap columns on each side
+Three revisions are delivered. The base revision expects each band with four overlap columns on each side
 (1,032 pixels a line, ``CTRL.OVERLAP`` = 1). The ECO revision also accepts bands without overlap
-(``CTRL.OVERLAP`` = 0), replicating the edge column for windows within three columns of a band edge. Both
-have the same ports, pins and outline. The ECO revision's views are built from its own layout in
+(``CTRL.OVERLAP`` = 0), replicating the edge column for windows within three columns of a band edge. All
+three have the same ports, pins and outline. The ECO revision's views are built from its own layout in
 ``build/eco/final`` and its SPEF in ``build/eco/parasitics`` (``tmu_slow.spef`` and ``tmu_fast.spef``).
 
 The metal revision is the ECO revision with one change to the learn unit: a learn-arm write taken
