@@ -238,7 +238,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCK_WIRES)] && $::env(ECO_HOLD_CLOCK_WIRES)}]
+if {$hold_clocks} {
+    source [file join [file dirname [info script]] hold_clock_wires.tcl]
+    block_clock_met1
+}
 detailed_placement
+if {$hold_clocks} {
+    unblock_clock_met1
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -291,6 +299,19 @@ connect_supplies
 # The nets of the round go first and give way last: routed around the
 # finished wires, a new repair net of 74 um took 2.4 mm round a line buffer
 # (run r12).
+# On a functional ECO (ECO_HOLD_CLOCK_WIRES) the base's clock wires are
+# held as they were (flow/hold_clock_wires.tcl).
+if {$hold_clocks} {
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_cells $name]
+            || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed_cells $inst
+        }
+    }
+    hold_clock_wires $changed_cells
+}
 set drc_file [file join $reports ${stage_name}_drc.rpt]
 detailed_route -output_drc $drc_file -verbose 1 -first_nets $rerouted_nets
 set violations [route_antennas $drc_file $reports]
@@ -302,6 +323,13 @@ while {$violations > 0 && $round < 2} {
     detailed_route -output_drc $drc_file -verbose 1
     set violations [count_violations $drc_file]
     puts "eco: $violations routing violations after extra round $round"
+}
+if {$hold_clocks} {
+    release_clock_wires
+    if {$violations > 0} {
+        puts "eco: $violations routing violations with the clock wires held; routed again with them free"
+        detailed_route -output_drc $drc_file -verbose 1
+    }
 }
 detailed_route -check_only -output_drc $drc_file
 set violations [count_violations $drc_file]

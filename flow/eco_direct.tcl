@@ -27,6 +27,7 @@ set reports [file join $eco_dir reports]
 file mkdir $reports [file join $eco_dir final] [file join $eco_dir patch]
 source [file join $flow_dir eco_common.tcl]
 source [file join $flow_dir eco_functions.tcl]
+source [file join $flow_dir hold_clock_wires.tcl]
 
 # The change is mapped by hand onto functions of the base. An input written
 # @name takes a base net that carries the function name of
@@ -349,12 +350,25 @@ proc place_at_targets {} {
 }
 place_at_targets
 
-# of several copies of a function, an input takes the one whose driver is nearest its gate
+# Of several copies of a function, an input takes the one whose driver is
+# nearest its gate. A copy driven by a drive-0 cell counts only where every
+# copy is: a held o21ai_0 that fed a column gate 600 um away took one more
+# repair buffer in each timing round to the last, and still read 0.501 ns
+# of slew at ss in the sign-off (run r15).
+proc weak_driver {net} {
+    lassign $::b_driver($net) inst pin
+    return [expr {$inst ne "" && [regexp {_0$} $::b_master($inst)]}]
+}
 set chosen {}
 foreach input $function_inputs {
     lassign $input inst pin name polarity
     lassign [$inst getLocation] x y
-    set ranked [lsort -integer -index 0 [lmap net [copies $name $polarity] {
+    set candidates [copies $name $polarity]
+    set strong [lmap net $candidates {expr {[weak_driver $net] ? [continue] : $net}}]
+    if {[llength $strong] > 0} {
+        set candidates $strong
+    }
+    set ranked [lsort -integer -index 0 [lmap net $candidates {
         lassign [driver_place $net] driver_x driver_y
         list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net
     }]]
@@ -410,7 +424,9 @@ foreach inst [$block getInsts] {
     }
 }
 connect_supplies
+block_clock_met1
 detailed_placement
+unblock_clock_met1
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -457,13 +473,26 @@ foreach flop $flops {
 }
 
 # Clock: leaf buffers of their own, each for a sixth of the new flops by
-# position, on the node net of the nearest base leaf buffer.
-# The base leaf buffers are the one-input drivers of those flops' clock nets.
+# position, under a node inverter of their own. The base leaf buffers are the
+# one-input drivers of the base flops' clock nets, and their node nets the
+# nets that feed them.
 # Added to the nearest base leaves, two or more flops a leaf put their clock
 # pins over 150 ps of slew at tt, up to 210 ps, as the new flops stand up to
 # 130 um from those leaves' drivers. With a third of the flops a leaf, a leaf
 # net spanned up to 140 um in the crowded lower west channel and read 208 ps
 # (run r12).
+# The new leaves hung on base node nets, two a node, put the node nearest the
+# new flops at 0.216 pF against 0.186 pF, and the leaf input slew under it
+# from 126 to 145 ps at tt, and a base flop's clock pin from 143.5 to 149.7 ps
+# (run r14). A node net with room lay 250 um or more from the new flops' middle,
+# and a new leaf there had read 162 ps at its input. So the new leaves get a
+# branch of their own beside the node nearest the new flops: a copy of that
+# node's inverter and a copy of the buffer that feeds it alone, on the
+# buffer's own input net, so that every base node net keeps its load and the
+# new leaves pass the same number and kind of cells as the base leaves.
+# A copy of the node inverter alone, on the node's input net, took that net
+# from 0.036 to 0.105 pF and the node's input slew from 83 to 204 ps, and the
+# base pin stayed at 152 ps on the flow's extraction read at tt (run r15).
 set leaf_buffers {}
 foreach inst $leaf_flops {
     set driver [lindex $b_driver([[[$inst findITerm CLK] getNet] getName]) 0]
@@ -480,53 +509,111 @@ set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLo
 set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
 set clock_of [dict create]
 set new_leaves {}
-# At most two new leaves on one node net: all six on the node nearest the
-# new flops took its net from 0.18 to 0.24 pF and put a base flop's clock
-# pin at 154 ps of slew at tt, over the 150 ps limit. And only on a net that
-# feeds at least eight leaves: two new leaves on a delay chain's net to a
+# Only a node that feeds at least eight leaves: a delay chain's net to a
 # single leaf took the tree's insertion to 3.706 ns and its skew to 0.848 ns
-# at ss.
-set eco_leaves_per_node 2
+# at ss with two new leaves on it (run r12).
 set eco_node_min_loads 8
-set node_leaves [dict create]
+set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set node ""
+set best 1e18
+foreach inst $leaf_buffers {
+    lassign [cell_model [[$inst getMaster] getName]] sequential inputs outputs
+    set node_net [[$inst findITerm [lindex $inputs 0]] getNet]
+    if {[llength [$node_net getITerms]] < $eco_node_min_loads + 1} {
+        continue
+    }
+    set driver [[$node_net getFirstOutput] getInst]
+    lassign [cell_model [[$driver getMaster] getName]] sequential inputs outputs
+    if {[llength $inputs] != 1} {
+        continue
+    }
+    lassign [$driver getLocation] bx by
+    set d [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$d < $best} {
+        set best $d
+        set node $driver
+    }
+}
+if {$node eq ""} {
+    fail "no node of the clock with $eco_node_min_loads leaves for the new flops"
+}
+# The node copy is of the node's kind, sized for the new leaves' share of
+# the node's drive: the smallest size at least the node's size times the new
+# leaves over the node's leaves.
+lassign [cell_model [[$node getMaster] getName]] sequential node_inputs node_outputs
+set node_in [[$node findITerm [lindex $node_inputs 0]] getNet]
+set node_out [[$node findITerm [lindex $node_outputs 0]] getNet]
+set node_loads [expr {[llength [$node_out getITerms]] - 1}]
+if {![regexp {^sky130_fd_sc_hd__(\w+)_(\d+)$} [[$node getMaster] getName]]} {
+    fail "node [$node getName] is no sized cell: [[$node getMaster] getName]"
+}
+regexp {^sky130_fd_sc_hd__(\w+)_(\d+)$} [[$node getMaster] getName] -> node_kind node_size
+set node_cell ""
+foreach size {1 2 4 8 12 16} {
+    if {$size >= $node_size * $leaf_groups / double($node_loads) && [$db findMaster sky130_fd_sc_hd__${node_kind}_$size] ne "NULL"} {
+        set node_cell ${node_kind}_$size
+        break
+    }
+}
+if {$node_cell eq ""} {
+    fail "no size of $node_kind for $leaf_groups leaves"
+}
+# the feeding buffer, copied only where it feeds the node alone
+set feeder [[$node_in getFirstOutput] getInst]
+set feeder_copy ""
+if {[llength [$node_in getITerms]] == 2 && $feeder ne "NULL"} {
+    lassign [cell_model [[$feeder getMaster] getName]] sequential feeder_inputs feeder_outputs
+    if {[llength $feeder_inputs] == 1} {
+        set feeder_in [[$feeder findITerm [lindex $feeder_inputs 0]] getNet]
+        regsub {^sky130_fd_sc_hd__} [[$feeder getMaster] getName] {} feeder_cell
+        set feeder_copy [new_cell $feeder_cell pix_clk_node_eco_feed_0]
+        set feeder_net [new_net pix_clk_node_eco_feed_net_0]
+        $feeder_net setSigType CLOCK
+        set kept [$feeder_in isDoNotTouch]
+        $feeder_in setDoNotTouch 0
+        [$feeder_copy findITerm [lindex $feeder_inputs 0]] connect $feeder_in
+        $feeder_in setDoNotTouch $kept
+        [$feeder_copy findITerm [lindex $feeder_outputs 0]] connect $feeder_net
+        $feeder_copy setLocation {*}[$feeder getLocation]
+        $feeder_copy setPlacementStatus PLACED
+        lappend new_leaves $feeder_copy $feeder_net
+        set node_in $feeder_net
+        puts "eco_direct: new feeder [$feeder_copy getName] ($feeder_cell) on [$feeder_in getName] beside [$feeder getName]"
+    }
+}
+set eco_node [new_cell $node_cell pix_clk_node_eco_0]
+set eco_node_net [new_net pix_clk_node_eco_net_0]
+$eco_node_net setSigType CLOCK
+set kept [$node_in isDoNotTouch]
+$node_in setDoNotTouch 0
+[$eco_node findITerm [lindex $node_inputs 0]] connect $node_in
+$node_in setDoNotTouch $kept
+[$eco_node findITerm [lindex $node_outputs 0]] connect $eco_node_net
+# the node copy at the middle of the new flops, where its leaves go
+$eco_node setLocation $x $y
+$eco_node setPlacementStatus PLACED
+puts "eco_direct: new node [$eco_node getName] ($node_cell for $leaf_groups of $node_loads leaves) beside [$node getName], [expr {$best / 1000}] um from the new flops"
+lappend new_leaves $eco_node $eco_node_net
+lassign [cell_model sky130_fd_sc_hd__$eco_leaf_cell] sequential inputs outputs
 for {set group 0} {$group < $leaf_groups} {incr group} {
     set members [lmap entry [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {lindex $entry 1}]
     set xs [lmap flop $members {lindex [$flop getLocation] 0}]
     set ys [lmap flop $members {lindex [$flop getLocation] 1}]
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set sibling ""
-    set best 1e18
-    foreach inst $leaf_buffers {
-        lassign [cell_model [[$inst getMaster] getName]] sequential inputs outputs
-        set node [[[$inst findITerm [lindex $inputs 0]] getNet] getName]
-        if {([dict exists $node_leaves $node] && [dict get $node_leaves $node] >= $eco_leaves_per_node)
-            || [llength [[$block findNet $node] getITerms]] < $eco_node_min_loads + 1} {
-            continue
-        }
-        lassign [$inst getLocation] bx by
-        set d [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$d < $best} {
-            set best $d
-            set sibling $inst
-        }
-    }
-    lassign [cell_model [[$sibling getMaster] getName]] sequential inputs outputs
-    set node_net [[$sibling findITerm [lindex $inputs 0]] getNet]
-    dict incr node_leaves [$node_net getName]
     set buffer [new_cell $eco_leaf_cell pix_clk_leaf_eco_$group]
     set leaf_net [new_net pix_clk_leaf_eco_net_$group]
     $leaf_net setSigType CLOCK
-    set kept [$node_net isDoNotTouch]
-    $node_net setDoNotTouch 0
-    [$buffer findITerm [lindex $inputs 0]] connect $node_net
-    $node_net setDoNotTouch $kept
+    [$buffer findITerm [lindex $inputs 0]] connect $eco_node_net
     [$buffer findITerm [lindex $outputs 0]] connect $leaf_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach flop $members {
         [$flop findITerm CLK] connect $leaf_net
-        dict set clock_of [$flop getName] "[$leaf_net getName] from [$node_net getName] beside [$sibling getName]"
+        dict set clock_of [$flop getName] "[$leaf_net getName] from [$eco_node_net getName] beside [$node getName]"
     }
     lappend new_leaves $buffer $leaf_net
 }
@@ -645,7 +732,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+block_clock_met1
 detailed_placement
+unblock_clock_met1
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -677,7 +766,17 @@ foreach net [$block getNets] {
 global_route -end_incremental
 connect_supplies
 
+# the base's clock wires held (flow/hold_clock_wires.tcl)
 set drc_file [file join $reports eco_drc.rpt]
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]
+        || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed_cells $inst
+    }
+}
+hold_clock_wires $changed_cells
 detailed_route -output_drc $drc_file -verbose 1
 set violations [route_antennas $drc_file $reports]
 set round 0
@@ -686,6 +785,12 @@ while {$violations > 0 && $round < 2} {
     detailed_route -output_drc $drc_file -verbose 1
     set violations [count_violations $drc_file]
     puts "eco_direct: $violations routing violations after extra round $round"
+}
+release_clock_wires
+# with violations left, the router runs again with the clock wires free
+if {$violations > 0} {
+    puts "eco_direct: $violations routing violations with the clock wires held; routed again with them free"
+    detailed_route -output_drc $drc_file -verbose 1
 }
 detailed_route -check_only -output_drc $drc_file
 set violations [count_violations $drc_file]

@@ -27,8 +27,8 @@ max = 250
 [frozen]
 start = "build/tmu/final/tmu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_front.u_line_buffer.column_stage*", "pix_clk_leaf_eco_*"]
-reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks, on six new leaf buffers pix_clk_leaf_eco_0..5 that hang on the node nets of the nearest base leaves"
+except = ["u_front.u_line_buffer.column_stage*", "pix_clk_leaf_eco_*", "pix_clk_node_eco_*"]
+reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks, on six new leaf buffers pix_clk_leaf_eco_0..5 under a new node inverter pix_clk_node_eco_0, a copy of the nearest base node on that node's own input net"
 
 # the layout's copy of the SRAM LEF, with a gate area on every input pin, so
 # that the antenna check sees the nets into the macros
