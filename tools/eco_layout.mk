@@ -15,7 +15,7 @@ ECO_LOG_DIR = $(ECO_DIR)/logs
 ECO_SCRIPT ?= flow/eco_direct.tcl
 # the signature engine that both scripts source, and the base functions that
 # the direct one reads
-ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl
+ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl flow/hold_clock_wires.tcl
 ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains_spares.txt
 
 .PHONY: eco_synth eco_patch eco_direct eco_rounds eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
@@ -58,8 +58,8 @@ $(ECO_PATCH_DIR)/tmu_slow.spef: $(ECO_PATCH_DIR)/tmu.odb $(call stamp,eco_patch_
 # base and ECO revision of runs r12 and r13), and 1 - 1/1.215 is 17.7%.
 $(ECO_FINAL_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_FINAL_DIR)/tmu.odb: $(ECO_PATCH_DIR)/tmu.odb $(ECO_PATCH_DIR)/tmu_slow.spef \
-    $(call stamp,eco_rounds,flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
-	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_REPORTS=$(ECO_DIR)/reports ECO_LIMIT_MARGIN=18)
+    $(call stamp,eco_rounds,flow/eco.tcl flow/hold_clock_wires.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_HOLD_CLOCK_WIRES=1 ECO_REPORTS=$(ECO_DIR)/reports ECO_LIMIT_MARGIN=18)
 
 # The base functions of the direct ECO, written into flow/eco_functions.tcl.
 # The generator names the nets of the routed base of run r10, so it runs on
