@@ -18,24 +18,24 @@ tmu,wire_length_um,3.78238e+06
 tmu_eco,bench_cycles,46534
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
-tmu_eco,cell_area_um2,812923
+tmu_eco,cell_area_um2,812901
 tmu_eco,core_area_um2,4.21874e+06
 tmu_eco,die_area_um2,4.26694e+06
-tmu_eco,eco_cells_changed,226
+tmu_eco,eco_cells_changed,217
 tmu_eco,excepted_endpoints,8294
 tmu_eco,exceptions,16
 tmu_eco,hold_slack_ns,0.086782
 tmu_eco,max_delays_ns,53.333
 tmu_eco,period_ns,13.333
-tmu_eco,power_mw,162.017
-tmu_eco,setup_slack_ns,0.276174
+tmu_eco,power_mw,162.014
+tmu_eco,setup_slack_ns,0.276176
 tmu_eco,synth_cells,47996
 tmu_eco,timed_endpoints,55237
-tmu_eco,wire_length_um,3.8111e+06
+tmu_eco,wire_length_um,3.81007e+06
 tmu_metal,bench_cycles,46534
 tmu_metal,bench_pairs_per_64_clocks,32
 tmu_metal,bench_record_latency_clocks,55
-tmu_metal,cell_area_um2,812923
+tmu_metal,cell_area_um2,812901
 tmu_metal,core_area_um2,4.21874e+06
 tmu_metal,die_area_um2,4.26694e+06
 tmu_metal,excepted_endpoints,8296
@@ -43,8 +43,8 @@ tmu_metal,exceptions,16
 tmu_metal,hold_slack_ns,0.086487
 tmu_metal,max_delays_ns,53.333
 tmu_metal,period_ns,13.333
-tmu_metal,power_mw,162.02
-tmu_metal,setup_slack_ns,0.276174
+tmu_metal,power_mw,162.017
+tmu_metal,setup_slack_ns,0.276176
 tmu_metal,synth_cells,48100
 tmu_metal,timed_endpoints,55241
-tmu_metal,wire_length_um,3.81169e+06
+tmu_metal,wire_length_um,3.81066e+06
