@@ -6,17 +6,19 @@ SRAM macros inside. The processor carries four instances, one for each 1,024-pix
 This note states what the chip top receives, what it must provide and what it can rely on. Ports,
 registers and record formats are in "Interface".
 
-All three revisions are signed off. In run r14 the sign-off's whole run with ``--record`` gave
-SIGNOFF PASS on the base revision with its spare islands, on the ECO revision made again on that base,
-and on the metal revision made on the ECO revision. Every figure below that comes from a layout is from
-the final layouts of run r14, read by the sign-off, the project's clock report and the hand-off views of
-each revision, and will change with the next layout. The README's table gives the sign-off figures of
-each revision. The three revisions have the same pins and outline. The ECO revision is a direct change
-on the base's final database, which adds 226 cells, uses 6 spare cells and moves, resizes or removes
-none. The metal revision adds, moves and resizes no cell. It rewires eight spare cells of one island and
-routes its 14 changed nets and 7 neighbouring nets again on met1 to met3. Its clock cells and clock
-nets are those of the ECO revision. Where the revisions differ, each figure is given, and where the
-metal revision's figure equals the ECO revision's, the two share it.
+All three revisions are signed off. The sign-off's whole run with ``--record`` gave SIGNOFF PASS on the
+base revision with its spare islands in run r14. In run r15 the ECO revision was made again on that
+unchanged base and the metal revision again on the ECO revision, and the sign-off's whole run with
+``--record`` gave SIGNOFF PASS on both. Every figure below that comes from a layout is read from the
+final layouts by the sign-off, the project's clock report and the hand-off views of each revision. The
+base revision's figures are from run r14 and those of the ECO and metal revisions from run r15, and all
+will change with the next layout. The README's table gives the sign-off figures of each revision. The
+three revisions have the same pins and outline. The ECO revision is a direct change on the base's final
+database, which adds 217 cells, uses 6 spare cells and moves, resizes or removes none. The metal revision
+adds, moves and resizes no cell. It rewires eight spare cells of one island and routes its 14 changed
+nets and 7 neighbouring nets again on met1 to met3. Its clock cells and clock nets are those of the ECO
+revision. Where the revisions differ, each figure is given, and where the metal revision's figure equals
+the ECO revision's, the two share it.
 
 Hand-off views
 --------------
@@ -92,8 +94,8 @@ The hand-off of each revision ends with these checks, and fails on any miss:
 - every clock-to-output delay, clock tree path and minimum period of the tt view is at most 90% of the
   ss view's, and those of the ff view at most 90% of the tt view's.
 
-On the views of run r14 the ratios are 0.50 to 0.58 (tt against ss) in all three revisions, and 0.61 to
-0.68 (ff against tt) in the base revision and 0.62 to 0.68 in the ECO and metal revisions. An ff view
+On the views of the base revision (run r14) and of the ECO and metal revisions (run r15) the ratios are
+0.50 to 0.58 (tt against ss) and 0.61 to 0.68 (ff against tt) in all three revisions. An ff view
 written from the slow cell library failed on every table, and an ff view written with both corners
 loaded failed on its minimum periods.
 
@@ -103,7 +105,7 @@ Pins
 The die is 2,921.28 x 1,460.64 um, with its origin at the lower left. Signal pins are placed on met2 on
 the south edge (0.14 x 0.485 um, ``pix_clk`` 0.14 x 0.49 um) and on met3 on the west and east edges
 (0.8 x 0.3 um). Positions are pin centres along the edge, from the base revision's DEF of run r14. The
-DEFs of the ECO and metal revisions have the same pins.
+DEFs of the ECO and metal revisions of run r15 have the same pins.
 
 =====  =====  ===============================================================  ====================
 edge   layer  ports                                                            position (um)
@@ -141,16 +143,17 @@ is measured from ideal sources at the strap ends, and the rest of the 3% is left
 to those ends, at the same power.
 
 ======  ==========================  =======================  ==========================
-rail    limit (3% of 1.80 V)        block, run r14           left for the top
+rail    limit (3% of 1.80 V)        block                    left for the top
 ======  ==========================  =======================  ==========================
 VPWR    54 mV                       4.83 mV (0.27%)          49.2 mV (2.73%)
 VGND    54 mV                       4.57 mV (0.25%)          49.4 mV (2.75%)
 ======  ==========================  =======================  ==========================
 
-The block's figures come from the drop analysis of the sign-off of run r14 on the workload run of the
-testbench, on each revision. The workload draws 161.7 mW in all on the base revision and 162.0 mW on the
-ECO and metal revisions, and the drop is the same in all three at the precision above. The top's share
-must be checked again against the block's figures of each new layout.
+The block's figures come from the sign-off's drop analysis on the workload run of the testbench, on
+each revision (run r14 for the base, run r15 for the ECO and metal revisions). The workload draws
+161.7 mW in all on the base revision and 162.0 mW on the ECO and metal revisions, and the drop is the
+same in all three at the precision above. The top's share must be checked again against the block's
+figures of each new layout.
 
 Clocks and resets
 -----------------
@@ -182,20 +185,31 @@ leaf buffers                  clkbuf_2 to clkbuf_16     533
 balancing buffers             clkbuf_2 and clkbuf_8     639
 ============================  ========================  ==========
 
-These are the counts of the base layout of run r14. The ECO and metal revisions have the same cells and
-the six leaf buffers below. On the base layout a register is 8 to 13 cell levels from the pin, and 8,163
-of its 10,849 registers (88 spare flops among them) are 9 levels from it. The 24 registers added by the
-ECO revision, 16 of them 11 levels from the pin and 8 of them 12 levels, hang on six leaf buffers of
-their own (``pix_clk_leaf_eco_0`` to ``pix_clk_leaf_eco_5``, clkbuf_8, four registers each). Each leaf
-stands within 15 um of the mean place of its registers and hangs on the node net of the nearest base
-leaf buffer, among node nets that feed at least eight leaves and carry fewer than two new ones, at the
-same level as the base leaves of that net: ``pix_clk_leaf_eco_0`` and ``_1`` on ``pix_clk_node_1_net_5``, ``_2`` and ``_5`` on
-``pix_clk_node_1_net_4``, and ``_3`` and ``_4`` on ``pix_clk_node_1_net_9``. Only ``_0`` and ``_1``
-stand beside a base leaf of their net (within 17 um, Manhattan, centre to centre), and the other four
-stand 121 to 303 um from the nearest one. The routed distribution of run r14 meets the 3.5 ns insertion
-and the 0.6 ns skew at every corner in all three revisions.
+These are the counts of the base layout of run r14. The ECO and metal revisions of run r15 have the
+same cells and eight more, a tap, the balancing buffer that feeds it and the six leaf buffers below. On
+the base layout a register is 8 to 13 cell levels from the pin, and 8,163 of its 10,849 registers (88
+spare flops among them) are 9 levels from it.
 
-.. list-table:: ``pix_clk``, run r14
+The 24 registers added by the ECO revision hang on six leaf buffers of their own (``pix_clk_leaf_eco_0``
+to ``pix_clk_leaf_eco_5``, clkbuf_8, four registers each), each 2 to 26 um from the mean place of its
+registers (distances here are Manhattan, centre to centre). The leaves hang on a tap of their own,
+``pix_clk_node_eco_0`` (clkinv_8, net ``pix_clk_node_eco_net_0``), placed 19 um from the mean place of
+the 24 registers. The tap is driven by ``pix_clk_node_eco_feed_0`` (clkbuf_8), a copy of the balancing
+buffer ``pix_clk_delay_222`` on that buffer's own input net ``pix_clk_delay_200_net``, placed 30 um from
+it. ``pix_clk_delay_222`` drives ``pix_clk_node_1_5``, the base tap nearest the new registers, so the new
+leaves pass the same number and kinds of cells as that tap's base leaves. The 24 registers are all 11
+levels from the pin, as are the 99 base registers below ``pix_clk_node_1_5``. No new leaf hangs on a base
+tap's net, so every base tap keeps its own leaves.
+
+The ECO revision's routing held the base clock wires. Of the base's 2,729 clock nets, 2,727 keep every
+wire shape. The other two were routed again: ``pix_clk_delay_200_net``, which the feeding buffer joins,
+and ``pix_clk_leaf_net_49``, whose wires lay over a cell that a repair round of the ECO had added or
+resized (its pins are unchanged). A held net can still take capacitance from new wires beside it, as
+``pix_clk_node_1_net_5`` does (0.144 pF on the base and 0.151 pF on the ECO revision in the slow
+extraction). The routed distribution meets the 3.5 ns insertion and the 0.6 ns skew at every corner in
+all three revisions.
+
+.. list-table:: ``pix_clk``, base of run r14, ECO and metal revisions of run r15
    :header-rows: 1
 
    * - corner
@@ -210,14 +224,14 @@ and the 0.6 ns skew at every corner in all three revisions.
      - 0.390 ns
    * - ss
      - ECO
-     - 2.987 ns
-     - 3.245 ns
-     - 0.391 ns
+     - 2.985 ns
+     - 3.236 ns
+     - 0.387 ns
    * - ss
      - metal
-     - 2.990 ns
-     - 3.245 ns
-     - 0.391 ns
+     - 2.987 ns
+     - 3.236 ns
+     - 0.387 ns
    * - tt
      - base
      - 1.702 ns
@@ -225,14 +239,14 @@ and the 0.6 ns skew at every corner in all three revisions.
      - 0.268 ns
    * - tt
      - ECO
-     - 1.704 ns
+     - 1.703 ns
      - 1.929 ns
-     - 0.263 ns
+     - 0.267 ns
    * - tt
      - metal
-     - 1.705 ns
+     - 1.704 ns
      - 1.929 ns
-     - 0.263 ns
+     - 0.267 ns
    * - ff
      - base
      - 1.157 ns
@@ -242,12 +256,12 @@ and the 0.6 ns skew at every corner in all three revisions.
      - ECO
      - 1.158 ns
      - 1.387 ns
-     - 0.218 ns
+     - 0.220 ns
    * - ff
      - metal
-     - 1.159 ns
+     - 1.158 ns
      - 1.387 ns
-     - 0.218 ns
+     - 0.220 ns
 
 The mean arrivals are those of the sign-off of each revision, and the insertion delay and skew are those
 of the project's clock report on the routed distribution of the same layouts. The metal revision's
@@ -255,14 +269,13 @@ insertion and skew are the ECO revision's at every corner, and its mean arrival 
 ``fab_clk`` reaches its registers at a mean of 2.03 ns at ss, 1.14 ns at tt and 0.75 ns at ff in all
 three revisions. The timing views carry the same distribution, as clock tree paths on ``pix_clk`` (at
 the smallest input slew) of 2.55 to 2.99 ns at ss, 1.43 to 1.72 ns at tt and 0.97 to 1.18 ns at ff in
-the base views, and of 2.56 to 3.00 ns, 1.44 to 1.72 ns and 0.97 to 1.18 ns in the ECO and metal views.
+the views of all three revisions.
 
 Because the port budgets count from the register clock arrival, a late distribution lets the pixel data
 arrive later at the block's pin and asks the top to hold it longer. The pixel inputs must be held up to
-2.11 ns after the ``pix_clk`` edge at the pin at ss on the base revision and up to 2.12 ns on the ECO and
-metal revisions, and up to 0.84 ns at ff on the base revision and 0.85 ns on the other two. The top
-must time the camera interface against the timing views, not against the 3.5 ns arrival, and meet that
-hold, for example by launching the pixel data from a clock of matching latency.
+2.11 ns after the ``pix_clk`` edge at the pin at ss and up to 0.84 ns at ff, in all three revisions. The
+top must time the camera interface against the timing views, not against the 3.5 ns arrival, and meet
+that hold, for example by launching the pixel data from a clock of matching latency.
 
 Both resets are active low, asserted asynchronously and released through a synchronizer in their own
 domain. Each must be held for at least 8 cycles of ``fab_clk`` (160 ns). A fabric reset alone leaves
@@ -276,24 +289,24 @@ Port budgets
 The budgets of "Interface" are external delays against the mean arrival of the port's clock at the
 block's registers, and the minimum delay of every port is 0. Once the clock is built, the constraints
 give each budget a reference register whose clock arrival is nearest that mean at both corners. In the
-written SDC of run r14 these are ``u_array.u_lanes2.g_full[1].u_lane.product_sum[12]`` (base),
-``u_array.u_lanes3.g_full[1].g_receive.received[11]`` (ECO) and
-``u_array.u_lanes2.g_full[3].u_lane.product_sum[15]`` (metal) for ``pix_clk``, and
+written SDC these are ``u_array.u_lanes2.g_full[1].u_lane.product_sum[12]`` (base, run r14),
+``u_array.u_lanes2.g_full[1].u_lane.accumulator[11]`` (ECO, run r15) and
+``u_array.u_lanes3.g_full[1].u_lane.product_carry[2]`` (metal, run r15) for ``pix_clk``, and
 ``u_control.u_registers.pos_q[100]`` (base and ECO) and ``u_control.u_registers.pos_q[49]`` (metal) for
 ``fab_clk``. The block was closed with a ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on
 every output, and with a 0.4 ns setup and 0.05 ns hold uncertainty on both clocks.
 
-At the top the budgets are met by timing the paths to and from the block against the timing views,
-whose checks and arcs refer to the block's clock pins. The views of run r14 give these figures at the
-smallest table entries (no input slew, least load), without clock uncertainty. Setup and hold are those
-of the group's most demanding port. The clock to output runs from the early arc of the ff view to the
-late arc of the ss view.
+At the top the budgets are met by timing the paths to and from the block against the timing views, whose
+checks and arcs refer to the block's clock pins. The views of the base (run r14) and of the ECO and metal
+revisions (run r15) give these figures at the smallest table entries (no input slew, least load), without
+clock uncertainty. Setup and hold are those of the group's most demanding port. The clock to output runs
+from the early arc of the ff view to the late arc of the ss view.
 
 ======================  ============  ===========  ===========  ===========  ==========================
 ports                   revision      setup (ss)   hold (ss)    hold (ff)    clock to output
 ======================  ============  ===========  ===========  ===========  ==========================
 pixel inputs            base          1.59 ns      2.11 ns      0.84 ns
-pixel inputs            ECO, metal    1.63 ns      2.12 ns      0.85 ns
+pixel inputs            ECO, metal    1.68 ns      2.11 ns      0.84 ns
 ``m_axis_def_tready``   base, ECO     1.72 ns      1.99 ns      0.83 ns
 ``m_axis_def_tready``   metal         1.72 ns      2.00 ns      0.83 ns
 AHB inputs              all           1.01 ns      1.42 ns      0.56 ns
@@ -302,10 +315,10 @@ defect outputs          metal                                                1.3
 AHB outputs             all                                                  1.15 (ff) to 4.45 ns (ss)
 ======================  ============  ===========  ===========  ===========  ==========================
 
-The ss view gives ``pix_clk`` a minimum period of 12.84 ns on the base revision and 12.85 ns on the ECO
-and metal revisions, within its 13.333 ns. The resets have one arc only, a setup check against the
-rising clock edge, from the bound of one period on their path to the synchronizer. ``scan_en`` and
-``test_mode`` are held low in functional mode and have no arcs.
+The ss view gives ``pix_clk`` a minimum period of 12.84 ns on all three revisions, within its 13.333 ns.
+The resets have one arc only, a setup check against the rising clock edge, from the bound of one period
+on their path to the synchronizer. ``scan_en`` and ``test_mode`` are held low in functional mode and have
+no arcs.
 
 Test
 ----
@@ -333,8 +346,8 @@ on the islands' layout and on the final one (``build/tmu/reports/spares.rpt`` an
 
 The ECO revision uses six spares, five of the islands and one of the 56 older spares beside the window
 load select, and the metal revision rewires one island whole (its flop, two inverters, two NAND2, two
-NOR2 and the mux; an AND-OR and the buffer stay free). On the metal revision 91 islands are untouched,
-with 91 spare flops, and 822 spare gates are left.
+NOR2 and the mux; an AND-OR and the buffer stay free). On the metal revision 88 islands are untouched
+and 91 spare flops are free, and 816 gates of the islands and 55 older spares are left.
 
 A later metal-only change is made as the metal revision's was. The change is written as a patch on the
 RTL and synthesized with the flow's own script for the equivalence check. A layout script finds by

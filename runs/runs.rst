@@ -165,13 +165,13 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 45.5% at the floorplan
      - r14_spare_islands.rst
    * - r15
-     - ad8f505
-     - release 1.2 from a clean checkout (``make signoff``, SIGNOFF PASS on all three, DEFs as r14's); three attempts at clock-pin slew room on the ECO revision, none kept
+     - 4413dd9
+     - ECO revision again with a clock branch of its own and the base clock wires held (clock-pin slew 147.5 ps at tt, 217 cells), metal revision again on it; SIGNOFF PASS on all three with ``--record`` and ``--release``, and ``make signoff`` from a clean checkout
      - +0.276 base, ECO and metal (sign-off)
      - 0.00
      - +0.087 base and ECO, +0.086 metal (sign-off)
-     - as r14
+     - the base's of r14
      - clean
-     - as r14
+     - 47,996 synthesized, 73,753 placed (ECO)
      - 45.5% at the floorplan
      - r15_clean_release.rst
