@@ -93,3 +93,4 @@ clean:
 include tools/flow.mk
 include tools/handoff.mk
 include eco/eco.mk
+include fast/fast.mk

@@ -67,6 +67,15 @@ while {1} {
     set die_height [expr {$die_height + $row_height}]
 }
 
+# A derivative that must fit the base's place at the top keeps its outline.
+if {[llength $fixed_die_size] == 2} {
+    lassign $fixed_die_size die_width die_height
+    set core_width [expr {floor(($die_width - $core_margin - $core_x) / $site_width) * $site_width}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set fits [expr {$core_width >= $core_width_min && $core_height >= $core_height_min}]
+    puts [format "floorplan: outline fixed at %.2f x %.2f um" $die_width $die_height]
+}
+
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_margin [expr {$core_x + $core_width}] [expr {$core_margin + $core_height}]]

@@ -18,6 +18,8 @@ set manufacturing_grid 0.005
 
 # floorplan
 set target_utilization 0.46
+# empty: the outline follows the cell area; a width and height fix it
+set fixed_die_size {}
 set aspect_ratio 2.0
 set core_margin 5.44
 set macro_halo 10.0
@@ -117,3 +119,8 @@ set power_layer met5
 
 # ports that the functional constraints hold by case analysis
 set held_ports {scan_en 0 test_mode 0}
+
+# a derivative's settings over these, from the file that its build names
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -1,0 +1,2 @@
+# 90 MHz grade: the base's outline, so the top takes either block
+set fixed_die_size {2921.28 1460.64}
