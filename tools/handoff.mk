@@ -11,6 +11,8 @@ HANDOFF_LAYOUT_eco = $(abspath $(BUILD)/eco/final)
 HANDOFF_PARASITICS_eco = $(abspath $(BUILD)/eco/parasitics)
 HANDOFF_LAYOUT_metal = $(abspath $(BUILD)/metal/final)
 HANDOFF_PARASITICS_metal = $(abspath $(BUILD)/metal/final)
+HANDOFF_LAYOUT_fast = $(abspath $(BUILD)/fast/final)
+HANDOFF_PARASITICS_fast = $(abspath $(BUILD)/fast/final)
 HANDOFF_LAYOUT ?= $(HANDOFF_LAYOUT_$(HANDOFF_REVISION))
 HANDOFF_PARASITICS ?= $(HANDOFF_PARASITICS_$(HANDOFF_REVISION))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,tmu.odb tmu.def tmu.v tmu.gds) \
@@ -26,6 +28,7 @@ handoff:
 	$(MAKE) handoff_revision HANDOFF_REVISION=base
 	$(MAKE) handoff_revision HANDOFF_REVISION=eco
 	$(MAKE) handoff_revision HANDOFF_REVISION=metal
+	$(MAKE) handoff_revision HANDOFF_REVISION=fast
 
 # The views are written anew on every call, and the layout is never made
 # here, so that a hand-off cannot start a layout run.
@@ -58,3 +61,5 @@ handoff_check:
 	$(call logged,handoff_read_ff,env HANDOFF_LIBERTY=$(HANDOFF_DIR)/tmu_ff.lib $(PNR) -exit flow/handoff_read_liberty.tcl)
 	$(PYTHON) flow/check_handoff.py --def $(HANDOFF_LAYOUT)/tmu.def --lef $(HANDOFF_DIR)/tmu.lef \
 	    --liberty $(HANDOFF_DIR)/tmu_ss.lib $(HANDOFF_DIR)/tmu_tt.lib $(HANDOFF_DIR)/tmu_ff.lib
+	$(if $(filter fast,$(HANDOFF_REVISION)),$(PYTHON) flow/compare_abstracts.py \
+	    --reference $(abspath $(BUILD)/handoff/base/tmu.lef) --lef $(HANDOFF_DIR)/tmu.lef)
