@@ -48,6 +48,7 @@ power_sources_check: $(BUILD)/tmu/place.odb
 ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_bench metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
+	$(MAKE) fast_ci
 
 # the sign-off from a clean checkout: the layout to GDS, the project's own
 # checks and reports on the routed design (timing on the extracted wires in
@@ -55,7 +56,8 @@ ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_ben
 # SRAM pins, feed points, scan shift and reset simulations of the final
 # netlist, equivalence of the final netlist), then the sign-off command, whole.
 # The ECO revision follows on the base's final database, and the metal
-# revision on the ECO revision's, each with its own checks and sign-off. Each command runs even where an own check fails, and
+# revision on the ECO revision's, each with its own checks and sign-off, and
+# the 90 MHz grade last, laid out from its own RTL. Each command runs even where an own check fails, and
 # the target then fails.
 signoff:
 	$(MAKE) gds
@@ -65,6 +67,8 @@ signoff:
 	$(SIGNOFF) run signoff/tmu_eco.toml --out $(BUILD)/signoff/eco || status=1; \
 	$(MAKE) -k metal_layout || status=1; \
 	$(SIGNOFF) run signoff/tmu_metal.toml --out $(BUILD)/signoff/metal || status=1; \
+	$(MAKE) -k fast_checks || status=1; \
+	$(SIGNOFF) run signoff/tmu_fast.toml --out $(BUILD)/signoff/fast || status=1; \
 	exit $$status
 
 signoff_checks: timing route_clock_report route_check_spares check_floorplan check_sram_pins power_sources_check scan_shift netlist_reset lec_final

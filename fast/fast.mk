@@ -4,11 +4,14 @@
 FAST_BUILD := $(BUILD)/fast
 FAST_CHANGES := $(sort $(wildcard fast/rtl/*.v))
 FAST_RTL_FILES = $(sort $(wildcard $(FAST_BUILD)/rtl/*.v))
+# No new net may cross the south bank row: the base's cut is 492 nets on its
+# global routes and 481 on its final routes (run r14).
 FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL_FILES)" \
     SDC_FUNC=$(abspath constraints/fast/func.sdc) FLOW_GRADE_SETTINGS=$(abspath flow/fast_settings.tcl) \
-    FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl"
+    FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl" \
+    SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481
 
-.PHONY: fast_rtl fast_bench fast_coverage fast_mutants fast_place fast_early fast_layout fast_checks fast_signoff
+.PHONY: fast_ci fast_stage fast_rtl fast_bench fast_coverage fast_mutants fast_place fast_layout fast_checks fast_signoff
 
 # the metal RTL in a copy, with the grade's modules in place of the base's
 fast_rtl: metal_rtl
@@ -29,16 +32,33 @@ fast_mutants: fast_rtl
 # the flow through placement with its checks, as CI runs it
 fast_place: fast_rtl
 	$(FAST_FLOW) place check_floorplan check_sram_pins lec
+	$(PYTHON) flow/power_sources.py $(FAST_BUILD)/place.def signoff/tmu.power.toml --check
 
-fast_early: fast_place
+# what every landing runs on the grade: its bench, the flow through placement
+# with its checks, the scan shift and reset simulations of the placed netlist,
+# and the early sign-off
+fast_ci: fast_bench fast_place
+	$(FAST_FLOW) scan_shift netlist_reset NETLIST_SIM=$(abspath $(FAST_BUILD))/place.v CHAINS=$(abspath $(FAST_BUILD))/scan_chains.txt
 	$(SIGNOFF) run signoff/tmu_fast.toml --early $(FAST_BUILD)/place.def --out $(BUILD)/signoff/fast_early
 
-# the layout to GDS and the own checks on it
+# the layout to GDS and the own checks on it: timing in both modes, clock
+# trees at every corner, islands, floorplan and scan, SRAM pins, feed points,
+# the south bank row's cut at global route, scan shift and reset simulations
+# of the final netlist, and equivalence of the final netlist
 fast_layout: fast_rtl
 	$(FAST_FLOW) gds
 
 fast_checks: fast_layout
-	$(FAST_FLOW) -k signoff_checks
+	status=0; \
+	$(FAST_FLOW) -k timing route_clock_report route_check_spares check_floorplan check_sram_pins \
+	    scan_shift netlist_reset lec_final || status=1; \
+	$(PYTHON) flow/power_sources.py $(FAST_BUILD)/place.def signoff/tmu.power.toml --check || status=1; \
+	$(FAST_FLOW) south_row_cut || status=1; \
+	exit $$status
 
 fast_signoff: fast_checks
 	$(SIGNOFF) run signoff/tmu_fast.toml --out $(BUILD)/signoff/fast
+
+# one stage of the grade's flow, for work on it: make fast_stage STAGE=cts
+fast_stage: fast_rtl
+	$(FAST_FLOW) $(STAGE)

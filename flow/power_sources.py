@@ -79,7 +79,8 @@ def main():
                 old = handle.read()
         except OSError:
             sys.exit(f"power_sources: {args.out} is missing")
-        if old != text:
+        # the header names the layout it was written from; the points must match
+        if old.partition("[power]")[2] != text.partition("[power]")[2]:
             sys.exit(f"power_sources: {args.out} does not match the feed points of {args.def_file}")
         print(f"power_sources: {args.out} matches {args.def_file} ({counts})")
         return

@@ -10,6 +10,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--limit", type=int, help="fail above this many crossing nets")
     args = parser.parse_args()
     try:
         text = open(args.def_file).read()
@@ -71,6 +72,8 @@ def main():
     print("nets crossing the south bank row at y = %.1f um: %d" % (middle / dbu, len(crossing)))
     for label in ("west gap", "gap between the banks", "east edge", "over a bank"):
         print("  %-22s %d" % (label, counts.get(label, 0)))
+    if args.limit is not None and len(crossing) > args.limit:
+        sys.exit("south_row_cut: %d nets cross the south bank row, over the limit of %d" % (len(crossing), args.limit))
 
 
 if __name__ == "__main__":

@@ -80,3 +80,6 @@ puts [format "south_row_cut: nets crossing the south bank row at y = %.1f um at 
 foreach label {"west gap" "gap between the banks" "east edge" "over a bank"} {
     puts [format "south_row_cut:   %-22s %d" $label [expr {[dict exists $counts $label] ? [dict get $counts $label] : 0}]]
 }
+if {[info exists ::env(CUT_LIMIT)] && $crossing > $::env(CUT_LIMIT)} {
+    fail "south_row_cut: $crossing nets cross the south bank row, over the limit of $::env(CUT_LIMIT)"
+}
