@@ -12,7 +12,7 @@ include tools/lef.mk
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: cts spares check_spares route_check_spares clock_report route_clock_report route_picture global_route route eco timing gds lec_final
+.PHONY: south_row_cut cts spares check_spares route_check_spares clock_report route_clock_report route_picture global_route route eco timing gds lec_final
 
 cts: $(BUILD_DIR)/cts.odb
 spares: $(BUILD_DIR)/spares/tmu.odb
@@ -132,3 +132,12 @@ timing: $(FINAL_DIR)/tmu_slow.spef flow/timing.tcl
 $(FINAL_DIR)/tmu.gds: $(FINAL_DIR)/tmu.odb $(call stamp,gds,flow/gds.py $(GDS_TECH),$(PYTHON_EXE) -c 'import klayout.db; print("klayout " + klayout.db.__version__)')
 	$(call logged,gds,$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/tmu.def --tech $(GDS_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --output $@)
+
+# the south bank row's cut, on the global routes and on the final routes, each
+# against a limit where one is given
+SOUTH_ROW_CUT_GLOBAL ?=
+SOUTH_ROW_CUT_FINAL ?=
+south_row_cut: $(BUILD_DIR)/global_route.odb $(FINAL_DIR)/tmu.odb flow/south_row_cut.tcl flow/south_row_cut.py
+	$(call logged,south_row_cut,env CUT_DATABASE=$(BUILD_DIR)/global_route.odb $(if $(SOUTH_ROW_CUT_GLOBAL),CUT_LIMIT=$(SOUTH_ROW_CUT_GLOBAL)) \
+	    $(PNR) -exit flow/south_row_cut.tcl)
+	$(PYTHON) flow/south_row_cut.py $(FINAL_DIR)/tmu.def $(if $(SOUTH_ROW_CUT_FINAL),--limit $(SOUTH_ROW_CUT_FINAL))
