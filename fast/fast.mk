@@ -7,7 +7,7 @@ FAST_RTL_FILES = $(sort $(wildcard $(FAST_BUILD)/rtl/*.v))
 # No new net may cross the south bank row: the base's cut is 492 nets on its
 # global routes and 481 on its final routes (run r14).
 FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL_FILES)" \
-    SDC_FUNC=$(abspath constraints/fast/func.sdc) FLOW_GRADE_SETTINGS=$(abspath flow/fast_settings.tcl) \
+    SDC_FUNC=$(abspath constraints/fast/func.sdc) SYNTH_SDC=$(abspath constraints/fast/func.sdc) FLOW_GRADE_SETTINGS=$(abspath flow/fast_settings.tcl) \
     FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl" \
     SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481
 
