@@ -1,0 +1,230 @@
+module tmu_array_control (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       adv,
+    input  wire [3:0] full_step,
+    input  wire [3:0] full_live,
+    input  wire [5:0] half_step,
+    input  wire       half_live,
+    input  wire       lanes_enable,
+    input  wire [3:0] access_read,
+    input  wire       pairs_pending,
+    output wire       full_last_step,
+    output wire       half_last_step,
+    output wire       load_b,
+    output wire [3:0] load_h,
+    output wire       energy_valid,
+    output wire       energy_first,
+    output wire       energy_inject,
+    output wire       half_energy_valid,
+    output wire       half_energy_first,
+    output wire       energy_capture,
+    output wire       energy_load,
+    output wire       energy_select_half,
+    output wire       select_b_high,
+    output wire       select_h_high,
+    output wire       mac_valid,
+    output wire       full_first,
+    output wire       full_inject,
+    output wire       half_first,
+    output wire       half_inject,
+    output wire       full_capture,
+    output wire       half_capture,
+    output wire       serial_shift,
+    output wire       full_done,
+    output wire       half_done,
+    output wire [3:0] gate_enable,
+    output wire       acc_rvalid,
+    output wire [1:0] acc_rbank,
+    output wire       read_load,
+    output wire       busy
+);
+
+    // step flags in the request cycle
+    wire step_valid;
+    wire step_full_first;
+    wire step_full_last;
+    wire step_half_first;
+    wire step_half_last;
+    wire step_half_inject;
+    wire step_window_first;
+    wire full_complete;
+    wire half_complete;
+
+    assign step_valid = adv & lanes_enable;
+    assign step_full_first = (full_step == 4'd0);
+    assign step_full_last = (full_step == 4'd15);
+    assign step_half_first = (half_step[3:0] == 4'd0);
+    assign step_half_last = (half_step[3:0] == 4'd15);
+    assign step_half_inject = step_half_last & (half_step[5:4] != 2'd0);
+    assign step_window_first = (half_step == 6'd0);
+    assign full_complete = step_valid & step_full_last & full_live[3];
+    assign half_complete = step_valid & (half_step == 6'd63) & half_live;
+
+    assign full_last_step = adv & step_full_last;
+    assign half_last_step = adv & (half_step == 6'd63);
+
+    // flag pipelines, index n is n clocks after the request
+    reg [3:1] valid_pipe;
+    reg [3:1] full_first_pipe;
+    reg [3:1] full_last_pipe;
+    reg [2:1] full_odd_pipe;
+    reg [2:1] half_odd_pipe;
+    reg [3:1] half_first_pipe;
+    reg [3:1] half_inject_pipe;
+    reg       window_first_pipe;
+    reg [4:1] full_end_pipe;
+    reg [4:1] half_end_pipe;
+    reg [5:1] full_complete_pipe;
+    reg [5:1] half_complete_pipe;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_pipe <= 3'd0;
+            full_first_pipe <= 3'd0;
+            full_last_pipe <= 3'd0;
+            full_odd_pipe <= 2'd0;
+            half_odd_pipe <= 2'd0;
+            half_first_pipe <= 3'd0;
+            half_inject_pipe <= 3'd0;
+            window_first_pipe <= 1'b0;
+            full_end_pipe <= 4'd0;
+            half_end_pipe <= 4'd0;
+            full_complete_pipe <= 5'd0;
+            half_complete_pipe <= 5'd0;
+        end else begin
+            valid_pipe <= {valid_pipe[2:1], step_valid};
+            full_first_pipe <= {full_first_pipe[2:1], step_full_first};
+            full_last_pipe <= {full_last_pipe[2:1], step_full_last};
+            full_odd_pipe <= {full_odd_pipe[1], full_step[0]};
+            half_odd_pipe <= {half_odd_pipe[1], half_step[0]};
+            half_first_pipe <= {half_first_pipe[2:1], step_half_first};
+            half_inject_pipe <= {half_inject_pipe[2:1], step_half_inject};
+            window_first_pipe <= step_window_first;
+            full_end_pipe <= {full_end_pipe[3:1], step_valid & step_full_last};
+            half_end_pipe <= {half_end_pipe[3:1], step_valid & step_half_last};
+            full_complete_pipe <= {full_complete_pipe[4:1], full_complete};
+            half_complete_pipe <= {half_complete_pipe[4:1], half_complete};
+        end
+    end
+
+    // serial hand-off window, six clocks after the capture
+    reg [2:0] serial_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            serial_count <= 3'd0;
+        end else if (full_end_pipe[4]) begin
+            serial_count <= 3'd6;
+        end else if (serial_count != 3'd0) begin
+            serial_count <= serial_count - 3'd1;
+        end
+    end
+
+    // energy final stage and serializer
+    // The final stage registers its load and select beside itself, one clock
+    // after these.
+    assign energy_load = full_complete_pipe[2] | half_complete_pipe[2];
+    assign energy_select_half = half_complete_pipe[2];
+    assign full_done = full_complete_pipe[5];
+    assign half_done = half_complete_pipe[5];
+    reg half_energy_valid_q;
+    reg half_energy_first_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_energy_valid_q <= 1'b0;
+            half_energy_first_q <= 1'b0;
+        end else begin
+            half_energy_valid_q <= valid_pipe[1];
+            half_energy_first_q <= window_first_pipe;
+        end
+    end
+
+    assign half_energy_valid = half_energy_valid_q;
+    assign half_energy_first = half_energy_first_q;
+
+    // lane controls, one clock ahead of the lanes
+    // Each lane group registers these beside its lanes, so that the wire from
+    // here to the group has a clock of its own and the lanes see a local flop.
+    assign load_b = valid_pipe[1] & ~full_odd_pipe[1];
+    assign energy_valid = valid_pipe[1];
+    assign energy_first = full_first_pipe[1];
+    assign energy_inject = full_last_pipe[1];
+    assign energy_capture = full_end_pipe[2];
+    assign select_b_high = full_odd_pipe[2];
+    assign select_h_high = half_odd_pipe[2];
+    assign mac_valid = valid_pipe[3];
+    assign full_first = full_first_pipe[3];
+    assign full_inject = full_last_pipe[3];
+    assign half_first = half_first_pipe[3];
+    assign half_inject = half_inject_pipe[3];
+    assign full_capture = full_end_pipe[4];
+    assign half_capture = half_end_pipe[4];
+    assign serial_shift = (serial_count != 3'd0);
+
+    // access reads through port 0, then the read word register
+    reg [3:0] access_stage1;
+    reg [3:0] access_stage2;
+    reg [3:0] access_stage3;
+    reg       access_stage4;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_stage1 <= 4'd0;
+            access_stage2 <= 4'd0;
+            access_stage3 <= 4'd0;
+            access_stage4 <= 1'b0;
+        end else begin
+            access_stage1 <= access_read;
+            access_stage2 <= access_stage1;
+            access_stage3 <= access_stage2;
+            access_stage4 <= |access_stage3;
+        end
+    end
+
+    reg [3:0] load_h_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_h_q <= 4'd0;
+        end else begin
+            load_h_q <= {4{valid_pipe[1] & full_odd_pipe[1]}} | access_stage1;
+        end
+    end
+
+    assign load_h = load_h_q;
+    assign read_load = |access_stage3;
+    assign acc_rvalid = access_stage4;
+    assign acc_rbank = {access_stage3[3] | access_stage3[2], access_stage3[3] | access_stage3[1]};
+
+    // lane clock gates
+    // A bank keeps its clock for twelve clocks after its last live request,
+    // which covers the lane pipeline and the outgoing hand-off.
+    localparam [3:0] HOLD_CLOCKS = 4'd12;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_gate
+            wire      active;
+            reg [3:0] hold;
+
+            assign active = lanes_enable & (full_live[bank] | half_live);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    hold <= 4'd0;
+                end else if (active) begin
+                    hold <= HOLD_CLOCKS;
+                end else if (hold != 4'd0) begin
+                    hold <= hold - 4'd1;
+                end
+            end
+
+            assign gate_enable[bank] = active | (hold != 4'd0) | access_stage2[bank];
+        end
+    endgenerate
+
+    assign busy = (|full_complete_pipe) | (|half_complete_pipe) | pairs_pending;
+
+endmodule

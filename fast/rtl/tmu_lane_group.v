@@ -1,0 +1,328 @@
+module tmu_lane_group #(
+    parameter BANK = 0,
+    parameter FULL = 6
+) (
+    input  wire         clk,
+    input  wire [31:0]  word_a,
+    input  wire [31:0]  word_port0,
+    input  wire [7:0]   full_pixel,
+    input  wire [7:0]   half_pixel,
+    input  wire         load_b,
+    input  wire         load_h,
+    input  wire         select_b_high,
+    input  wire         select_h_high,
+    input  wire         energy_valid,
+    input  wire         energy_first,
+    input  wire         energy_inject,
+    input  wire         energy_capture,
+    input  wire         mac_valid,
+    input  wire         full_first,
+    input  wire         full_inject,
+    input  wire         half_first,
+    input  wire         half_inject,
+    input  wire         full_capture,
+    input  wire         half_capture,
+    input  wire         serial_shift,
+    input  wire [175:0] handoff_in,
+    input  wire [15:0]  serial_in,
+    input  wire [13:0]  energy_s1_in,
+    input  wire [21:0]  energy_s2_in,
+    output wire [175:0] lane_sum,
+    output wire [15:0]  serial_out,
+    output wire [13:0]  energy_s1,
+    output wire [21:0]  energy_s2,
+    output wire [31:0]  word_h
+);
+
+    localparam [0:0] RECEIVES_FULL = (BANK != 0);
+    localparam [0:0] SERIAL_SEND = (BANK == 1);
+    localparam [0:0] SERIAL_RECEIVE = (BANK == 2);
+
+    // lane controls, registered beside the lanes
+    // The array control sends every flag one clock ahead, and each group keeps
+    // its own copy, so that no flag wire runs from the control into the
+    // accumulate loops. The copies carry keep, or synthesis would join the four
+    // groups' copies into one.
+    (* keep *) reg mac_valid_copy_q;
+    (* keep *) reg full_first_copy_q;
+    (* keep *) reg half_first_copy_q;
+    (* keep *) reg half_inject_copy_q;
+    (* keep *) reg half_capture_copy_q;
+    (* keep *) reg select_h_high_copy_q;
+    (* keep *) reg energy_valid_copy_q;
+    (* keep *) reg energy_first_copy_q;
+
+    always @(posedge clk) begin
+        mac_valid_copy_q <= mac_valid;
+        full_first_copy_q <= full_first;
+        half_first_copy_q <= half_first;
+        half_inject_copy_q <= half_inject;
+        half_capture_copy_q <= half_capture;
+        select_h_high_copy_q <= select_h_high;
+        energy_valid_copy_q <= energy_valid;
+        energy_first_copy_q <= energy_first;
+    end
+
+    // hand-off controls, in the groups that receive a running sum
+    wire full_inject_local;
+    wire full_capture_local;
+
+    generate
+        if (RECEIVES_FULL) begin : g_handoff_flags
+            (* keep *) reg full_inject_copy_q;
+            (* keep *) reg full_capture_copy_q;
+
+            always @(posedge clk) begin
+                full_inject_copy_q <= full_inject;
+                full_capture_copy_q <= full_capture;
+            end
+
+            assign full_inject_local = full_inject_copy_q;
+            assign full_capture_local = full_capture_copy_q;
+        end else begin : g_no_handoff_flags
+            assign full_inject_local = 1'b0;
+            assign full_capture_local = 1'b0;
+        end
+    endgenerate
+
+    // serial hand-off control, in the sending and receiving groups
+    wire serial_shift_local;
+
+    generate
+        if (SERIAL_SEND | SERIAL_RECEIVE) begin : g_serial_flags
+            (* keep *) reg serial_shift_copy_q;
+
+            always @(posedge clk) begin
+                serial_shift_copy_q <= serial_shift;
+            end
+
+            assign serial_shift_local = serial_shift_copy_q;
+        end else begin : g_no_serial_flags
+            assign serial_shift_local = 1'b0;
+        end
+    endgenerate
+
+    // pixel delay to meet the template words
+    reg [7:0] full_pixel_stage1;
+    reg [7:0] full_pixel_stage2;
+    reg [7:0] full_pixel_operand;
+    reg [7:0] half_pixel_stage1;
+    reg [7:0] half_pixel_stage2;
+    reg [7:0] half_pixel_operand;
+
+    always @(posedge clk) begin
+        full_pixel_stage1 <= full_pixel;
+        full_pixel_stage2 <= full_pixel_stage1;
+        full_pixel_operand <= full_pixel_stage2;
+        half_pixel_stage1 <= half_pixel;
+        half_pixel_stage2 <= half_pixel_stage1;
+        half_pixel_operand <= half_pixel_stage2;
+    end
+
+    // template operand registers, loaded straight from the macro outputs
+    reg [31:0] word_a_operand;
+    reg [31:0] word_h_operand;
+
+    always @(posedge clk) begin
+        word_a_operand <= word_a;
+    end
+
+    always @(posedge clk) begin
+        if (load_h) begin
+            word_h_operand <= word_port0;
+        end
+    end
+
+    assign word_h = word_h_operand;
+
+    // lanes 0 to 3: T0..T3 from word A
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_full
+            wire [21:0] handoff;
+
+            if (SERIAL_RECEIVE) begin : g_serial_receive
+                reg [23:0] received;
+
+                always @(posedge clk) begin
+                    if (serial_shift_local) begin
+                        received <= {serial_in[4*lane+3:4*lane], received[23:4]};
+                    end
+                end
+
+                assign handoff = received[21:0];
+            end else if (RECEIVES_FULL) begin : g_receive
+                reg [21:0] received;
+
+                always @(posedge clk) begin
+                    if (full_capture_local) begin
+                        received <= handoff_in[22*lane+21:22*lane];
+                    end
+                end
+
+                assign handoff = received;
+            end else begin : g_first_bank
+                assign handoff = 22'd0;
+            end
+
+            tmu_lane u_lane (
+                .clk            (clk),
+                .template_byte  (word_a_operand[8*lane+7:8*lane]),
+                .pixel          (full_pixel_operand),
+                .step_valid     (mac_valid_copy_q),
+                .visit_first    (full_first_copy_q),
+                .handoff_inject (full_inject_local),
+                .handoff        (handoff),
+                .sum            (lane_sum[22*lane+21:22*lane])
+            );
+
+            if (SERIAL_SEND) begin : g_serial_send
+                reg [21:0] sending;
+
+                always @(posedge clk) begin
+                    if (full_capture_local) begin
+                        sending <= lane_sum[22*lane+21:22*lane];
+                    end else if (serial_shift_local) begin
+                        sending <= {4'd0, sending[21:4]};
+                    end
+                end
+
+                assign serial_out[4*lane+3:4*lane] = sending[3:0];
+            end else begin : g_no_send
+                assign serial_out[4*lane+3:4*lane] = 4'd0;
+            end
+        end
+    endgenerate
+
+    // lanes 4 and 5: T4, T5 from word B, two bytes a word
+    generate
+        if (FULL >= 5) begin : g_word_b
+            (* keep *) reg load_b_copy_q;
+            (* keep *) reg select_b_high_copy_q;
+            reg [31:0] word_b_operand;
+
+            always @(posedge clk) begin
+                load_b_copy_q <= load_b;
+                select_b_high_copy_q <= select_b_high;
+            end
+
+            always @(posedge clk) begin
+                if (load_b_copy_q) begin
+                    word_b_operand <= word_port0;
+                end
+            end
+
+            for (lane = 4; lane < FULL; lane = lane + 1) begin : g_lane
+                wire [7:0]  template_byte;
+                wire [21:0] handoff;
+
+                assign template_byte = select_b_high_copy_q ? word_b_operand[16*(lane-4)+15:16*(lane-4)+8]
+                                                     : word_b_operand[16*(lane-4)+7:16*(lane-4)];
+
+                if (RECEIVES_FULL) begin : g_receive
+                    reg [21:0] received;
+
+                    always @(posedge clk) begin
+                        if (full_capture_local) begin
+                            received <= handoff_in[22*lane+21:22*lane];
+                        end
+                    end
+
+                    assign handoff = received;
+                end else begin : g_first_bank
+                    assign handoff = 22'd0;
+                end
+
+                tmu_lane u_lane (
+                    .clk            (clk),
+                    .template_byte  (template_byte),
+                    .pixel          (full_pixel_operand),
+                    .step_valid     (mac_valid_copy_q),
+                    .visit_first    (full_first_copy_q),
+                    .handoff_inject (full_inject_local),
+                    .handoff        (handoff),
+                    .sum            (lane_sum[22*lane+21:22*lane])
+                );
+            end
+        end
+
+        for (lane = FULL; lane < 6; lane = lane + 1) begin : g_absent
+            assign lane_sum[22*lane+21:22*lane] = 22'd0;
+        end
+    endgenerate
+
+    // lanes 6 and 7: the current half-scale pair from word H
+    generate
+        for (lane = 6; lane < 8; lane = lane + 1) begin : g_half
+            wire [7:0]  template_byte;
+            reg  [21:0] received;
+
+            assign template_byte = select_h_high_copy_q ? word_h_operand[16*(lane-6)+15:16*(lane-6)+8]
+                                                 : word_h_operand[16*(lane-6)+7:16*(lane-6)];
+
+            always @(posedge clk) begin
+                if (half_capture_copy_q) begin
+                    received <= handoff_in[22*lane+21:22*lane];
+                end
+            end
+
+            tmu_lane u_lane (
+                .clk            (clk),
+                .template_byte  (template_byte),
+                .pixel          (half_pixel_operand),
+                .step_valid     (mac_valid_copy_q),
+                .visit_first    (half_first_copy_q),
+                .handoff_inject (half_inject_copy_q),
+                .handoff        (received),
+                .sum            (lane_sum[22*lane+21:22*lane])
+            );
+        end
+    endgenerate
+
+    // energy lane of the full stream
+    wire        energy_inject_local;
+    wire [13:0] energy_handoff_s1;
+    wire [21:0] energy_handoff_s2;
+
+    generate
+        if (RECEIVES_FULL) begin : g_energy_receive
+            (* keep *) reg energy_inject_copy_q;
+            (* keep *) reg energy_capture_copy_q;
+            reg [13:0] received_s1;
+            reg [21:0] received_s2;
+
+            always @(posedge clk) begin
+                energy_inject_copy_q <= energy_inject;
+                energy_capture_copy_q <= energy_capture;
+            end
+
+            always @(posedge clk) begin
+                if (energy_capture_copy_q) begin
+                    received_s1 <= energy_s1_in;
+                    received_s2 <= energy_s2_in;
+                end
+            end
+
+            assign energy_inject_local = energy_inject_copy_q;
+            assign energy_handoff_s1 = received_s1;
+            assign energy_handoff_s2 = received_s2;
+        end else begin : g_energy_first_bank
+            assign energy_inject_local = 1'b0;
+            assign energy_handoff_s1 = 14'd0;
+            assign energy_handoff_s2 = 22'd0;
+        end
+    endgenerate
+
+    tmu_energy_lane u_energy (
+        .clk            (clk),
+        .pixel          (full_pixel_stage1),
+        .step_valid     (energy_valid_copy_q),
+        .visit_first    (energy_first_copy_q),
+        .handoff_inject (energy_inject_local),
+        .handoff_s1     (energy_handoff_s1),
+        .handoff_s2     (energy_handoff_s2),
+        .s1             (energy_s1),
+        .s2             (energy_s2)
+    );
+
+endmodule
