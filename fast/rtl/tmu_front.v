@@ -43,6 +43,7 @@ module tmu_front (
     wire        beat_first;
     wire [7:0]  beat_data;
     wire [10:0] beat_column;
+    wire        data_column_high;
     wire [15:0] beat_row;
     wire        write_enable;
     wire [1:0]  write_macro;
@@ -69,6 +70,7 @@ module tmu_front (
         .beat_first        (beat_first),
         .beat_data         (beat_data),
         .beat_column       (beat_column),
+        .data_column_high  (data_column_high),
         .beat_row          (beat_row),
         .write_enable      (write_enable),
         .write_macro       (write_macro),
@@ -109,6 +111,7 @@ module tmu_front (
         .beat_first         (beat_first),
         .beat_data          (beat_data),
         .beat_column        (beat_column),
+        .data_column_high   (data_column_high),
         .beat_row           (beat_row),
         .row_in             (row_in),
         .line_done          (line_done),

@@ -198,12 +198,13 @@ module tmu_learn (
     // write addresses of every case, added before the slot is known
     // The slot comes from the position match late in the clock, so it only
     // selects among these sums.
-    wire [8:0]  four_byte_addr = recipe_base_q + {5'd0, full_step};
-    wire [8:0]  two_byte_addr = recipe_base_q + 9'd16 + {6'd0, full_step[3:1]};
-    wire [8:0]  half_addr0 = recipe_base_q + 9'd24 + {6'd0, half_step[3:1]};
-    wire [8:0]  half_addr1 = recipe_base_q + 9'd32 + {6'd0, half_step[3:1]};
-    wire [8:0]  half_addr2 = recipe_base_q + 9'd40 + {6'd0, half_step[3:1]};
-    wire [8:0]  half_addr3 = recipe_base_q + 9'd48 + {6'd0, half_step[3:1]};
+    // The sums are kept, or synthesis shares one adder behind the choice.
+    (* keep *) wire [8:0] four_byte_addr = recipe_base_q + {5'd0, full_step};
+    (* keep *) wire [8:0] two_byte_addr = recipe_base_q + 9'd16 + {6'd0, full_step[3:1]};
+    (* keep *) wire [8:0] half_addr0 = recipe_base_q + 9'd24 + {6'd0, half_step[3:1]};
+    (* keep *) wire [8:0] half_addr1 = recipe_base_q + 9'd32 + {6'd0, half_step[3:1]};
+    (* keep *) wire [8:0] half_addr2 = recipe_base_q + 9'd40 + {6'd0, half_step[3:1]};
+    (* keep *) wire [8:0] half_addr3 = recipe_base_q + 9'd48 + {6'd0, half_step[3:1]};
     wire [8:0]  half_addr = (hpair == 2'd0) ? half_addr0 :
                             (hpair == 2'd1) ? half_addr1 :
                             (hpair == 2'd2) ? half_addr2 : half_addr3;

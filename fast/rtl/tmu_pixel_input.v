@@ -14,6 +14,7 @@ module tmu_pixel_input (
     output wire        beat_first,
     output wire [7:0]  beat_data,
     output wire [10:0] beat_column,
+    output wire        data_column_high,
     output wire [15:0] beat_row,
     output reg         write_enable,
     output reg  [1:0]  write_macro,
@@ -87,6 +88,9 @@ module tmu_pixel_input (
     assign beat_column = beat_sof ? 11'd0 : next_column;
     assign beat_row = beat_sof ? 16'd0 : (line_done ? row_in + 16'd1 : row_in);
     assign beat_data = data_q;
+
+    // column bit 1 for the binning sum, which is read only on band beats
+    assign data_column_high = next_column[1];
 
     wire [10:0] line_length = overlap ? 11'd1032 : 11'd1024;
     wire [10:0] band_start = overlap ? 11'd4 : 11'd0;
