@@ -1,2 +1,4 @@
 # 90 MHz grade: the base's outline, so the top takes either block
 set fixed_die_size {2921.28 1460.64}
+# the released pixel reset as a tree of its own
+set reset_tree 1

@@ -656,6 +656,9 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+if {$reset_tree} {
+    source [file join $flow_dir reset_tree.tcl]
+}
 repair_limits
 
 # detailed placement

@@ -63,6 +63,9 @@ set tap_distance 14
 set place_density 0.60
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
+# the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
+# in place of the repairs' buffers; a grade turns it on
+set reset_tree 0
 set scan_chain_count 16
 set scan_balance_limit 0.10
 set scan_band_height 54.4
