@@ -12,7 +12,7 @@ include tools/lef.mk
 
 FINAL_DIR = $(BUILD_DIR)/final
 
-.PHONY: south_row_cut cts spares check_spares route_check_spares clock_report route_clock_report route_picture global_route route eco timing gds lec_final
+.PHONY: south_row_cut cts check_reset_tree spares check_spares route_check_spares clock_report route_clock_report route_picture global_route route eco timing gds lec_final
 
 cts: $(BUILD_DIR)/cts.odb
 spares: $(BUILD_DIR)/spares/tmu.odb
@@ -23,6 +23,11 @@ gds: $(FINAL_DIR)/tmu.gds
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(call layout_stamp,cts)
 	$(call logged,cts,$(PNR) -exit flow/cts.tcl)
+
+# recovery and removal of the pixel reset at both corners, on the clock tree
+# stage unless RESET_DATABASE names another
+check_reset_tree: $(BUILD_DIR)/cts.odb flow/check_reset_tree.tcl
+	$(call logged,check_reset_tree,$(PNR) -exit flow/check_reset_tree.tcl)
 
 # insertion delay, skew and port-register offsets of the trees, at every corner
 clock_report: $(BUILD_DIR)/cts.odb flow/clock_report.tcl
