@@ -167,3 +167,4 @@ check_sram_pins: $(BUILD_DIR)/place.odb flow/check_sram_pins.tcl
 
 include tools/route.mk
 include tools/gatesim.mk
+include tools/bench_sim.mk

@@ -1,0 +1,32 @@
+# the locked bench under a wrapper bench, on the grade's RTL, with Poppy
+
+FAST_TREADY_DIR = $(abspath $(BUILD))/fast/tready_toggle
+FAST_TREADY_RTL ?= $(abspath $(BUILD))/fast/rtl
+FAST_TREADY_CASES ?= backpressure workload
+FAST_TREADY_SEED ?= 1
+FAST_TREADY_PERIOD_NS ?= 11.111
+FAST_TREADY_THREADS ?= 4
+
+.PHONY: fast_tready_toggle
+
+# The bench is built as the sign-off builds it, through poppy verilate.
+# poppy sim reads the escape "\r" in the bench's control file reader as a plain
+# r, which cuts every command at its first r.
+# Every case runs even where one fails, and the target then fails.
+fast_tready_toggle: LOG_DIR = $(FAST_TREADY_DIR)
+fast_tready_toggle: fast_rtl $(SRAM_MODEL)
+	rm -rf $(FAST_TREADY_DIR)
+	@mkdir -p $(FAST_TREADY_DIR)
+	$(call logged,tready_toggle_build,cd $(FAST_TREADY_DIR) && echo 'rtl $(FAST_TREADY_RTL)' && $(POPPY) verilate \
+	    --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j $(FAST_TREADY_THREADS) --build-jobs $(FAST_TREADY_THREADS) +incdir+$(abspath tb) $(addprefix -v ,$(CELL_MODELS)) \
+	    $$(ls $(FAST_TREADY_RTL)/*.v) $(abspath $(SRAM_MODEL)) $(abspath tb/tmu_tb.sv) $(abspath tb/tready_toggle_tb.sv) \
+	    --top-module tready_toggle_tb -o tready_toggle)
+	@status=0; for case in $(FAST_TREADY_CASES); do \
+	    log=$(FAST_TREADY_DIR)/tready_toggle_$$case.log; \
+	    ( cd $(FAST_TREADY_DIR) && obj_dir/tready_toggle +case=$$case +cases=$(abspath tests/cases_metal) \
+	        +seed=$(FAST_TREADY_SEED) +period_ns=$(FAST_TREADY_PERIOD_NS) ) > $$log 2>&1 || status=1; \
+	    grep -E '^bench: (error|[0-9]+ records received)|^FIGURE cycles|^tready toggled|^(BENCH|TREADY TOGGLE) ' $$log | sed "s/^/$$case: /" | tail -12; \
+	    grep -q '^BENCH PASS' $$log || { echo "$$case: no BENCH PASS, log $$log"; status=1; }; \
+	    grep -q '^TREADY TOGGLE PASS' $$log || { echo "$$case: no TREADY TOGGLE PASS, log $$log"; status=1; }; \
+	done; exit $$status
