@@ -1,20 +1,28 @@
 `timescale 1ns/1ps
 
-module netlist_reset_tb;
+module netlist_reset_tb #(
+  parameter real PIX_PERIOD_NS = 13.333,
+  parameter bit STOPPED_CLOCKS = 1'b0
+);
 
-  localparam real PIX_PERIOD_NS = 13.333;
   localparam real FAB_PERIOD_NS = 20.0;
   localparam int RESET_FAB_CYCLES = 8;
   localparam int RUN_FAB_CYCLES = 400;
   localparam int MAX_REPORTS = 4;
+  localparam int STOPPED_SETTLE_NS = 20;
 
-  // clocks
+  // clocks, held low until the stopped-clock phase has been checked
   logic pix_clk = 1'b0;
   logic fab_clk = 1'b0;
-
-  always #(PIX_PERIOD_NS / 2.0) pix_clk = ~pix_clk;
+  bit clocks_running = !STOPPED_CLOCKS;
 
   initial begin
+    wait (clocks_running);
+    forever #(PIX_PERIOD_NS / 2.0) pix_clk = ~pix_clk;
+  end
+
+  initial begin
+    wait (clocks_running);
     #(FAB_PERIOD_NS / 3.0);
     forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
   end
@@ -127,6 +135,44 @@ module netlist_reset_tb;
     end
   end
 
+  // stopped clocks: both resets asserted from the unknown start, with no clock
+  // edge, must clear the control outputs through the synchronizers' clear and
+  // the test-mode bypass alone
+  int clock_edges = 0;
+  int stopped_errors = 0;
+
+  always @(pix_clk or fab_clk) begin
+    if (!clocks_running) clock_edges++;
+  end
+
+  task automatic check_stopped(input string name, input logic value);
+    if (value !== 1'b0) begin
+      $display("%s is %b %0d ns after both resets with the clocks stopped", name, value, STOPPED_SETTLE_NS);
+      stopped_errors++;
+    end
+  endtask
+
+  task automatic stopped_clock_reset();
+    int settled_ns = -1;
+    for (int t = 1; t <= STOPPED_SETTLE_NS; t++) begin
+      #1;
+      if (settled_ns < 0 && {m_axis_def_tvalid, m_axis_def_tlast, ahb_hreadyout, ahb_hresp, ahb_irq} === 5'b00000)
+        settled_ns = t;
+    end
+    check_stopped("m_axis_def_tvalid", m_axis_def_tvalid);
+    check_stopped("m_axis_def_tlast", m_axis_def_tlast);
+    check_stopped("ahb_hreadyout", ahb_hreadyout);
+    check_stopped("ahb_hresp", ahb_hresp);
+    check_stopped("ahb_irq", ahb_irq);
+    if (clock_edges > 0) begin
+      $display("%0d clock edges while the clocks were to be stopped", clock_edges);
+      stopped_errors++;
+    end
+    if (stopped_errors == 0) begin
+      $display("stopped clocks: control outputs low %0d ns after both resets, with no clock edge", settled_ns);
+    end
+  endtask
+
   // data outputs are reported, not judged
   function automatic int unknown_bits(input logic [63:0] value, input int width);
     int count = 0;
@@ -141,6 +187,10 @@ module netlist_reset_tb;
     #(PIX_PERIOD_NS / 4.0);
     pix_rst_n = 1'b0;
     fab_rst_n = 1'b0;
+    if (STOPPED_CLOCKS) begin
+      stopped_clock_reset();
+      clocks_running = 1'b1;
+    end
     @(negedge fab_clk);
     @(negedge pix_clk);
     pix_armed = 1'b1;
@@ -172,9 +222,12 @@ module netlist_reset_tb;
     end
     $display("scan_out unknown in %0d of 16 bits at the end (not judged)", unknown_bits({48'h0, scan_out}, 16));
 
-    if (control_errors > 0) begin
+    if (control_errors > 0 || stopped_errors > 0) begin
       foreach (unknown_samples[name]) begin
         $error("%s unknown in %0d sampled cycles", name, unknown_samples[name]);
+      end
+      if (stopped_errors > 0) begin
+        $error("%0d control outputs not cleared with the clocks stopped", stopped_errors);
       end
       $display("NETLIST RESET FAIL");
     end else begin
