@@ -36,10 +36,17 @@ scan_shift: $(SRAM_MODEL)
 	    $(CELL_MODELS) $(SRAM_MODEL) $(abspath $(NETLIST_SIM)) $(abspath tb/scan_shift_tb.sv) --top scan_shift_tb)
 	@grep -q '^SCAN SHIFT PASS' $(LOG_DIR)/scan_shift.log || { echo "scan_shift: no pass line in $(LOG_DIR)/scan_shift.log"; exit 1; }
 
-# both resets at their minimum length on idle inputs, then no unknown control output
+# both resets at their minimum length on idle inputs, then no unknown control
+# output. The pixel period is the revision's, and NETLIST_RESET_STOPPED_CLOCKS=1
+# asserts the resets first with both clocks stopped.
+NETLIST_RESET_PIX_PERIOD_NS ?= 13.333
+NETLIST_RESET_STOPPED_CLOCKS ?= 0
+
 netlist_reset: $(SRAM_MODEL)
 	@test -f $(NETLIST_SIM) || { echo "netlist_reset: no netlist $(NETLIST_SIM)"; exit 1; }
 	@mkdir -p $(GATESIM_DIR)/netlist_reset
 	$(call logged,netlist_reset,cd $(GATESIM_DIR)/netlist_reset && echo 'netlist $(abspath $(NETLIST_SIM))' && $(POPPY) sim $(GATESIM_FLAGS) \
+	    -GPIX_PERIOD_NS=$(NETLIST_RESET_PIX_PERIOD_NS) -GSTOPPED_CLOCKS=$(NETLIST_RESET_STOPPED_CLOCKS) \
 	    $(CELL_MODELS) $(SRAM_MODEL) $(abspath $(NETLIST_SIM)) $(abspath tb/netlist_reset_tb.sv) --top netlist_reset_tb)
+	@grep -E '^(outputs checked|stopped clocks)' $(LOG_DIR)/netlist_reset.log || true
 	@grep -q '^NETLIST RESET PASS' $(LOG_DIR)/netlist_reset.log || { echo "netlist_reset: no pass line in $(LOG_DIR)/netlist_reset.log"; exit 1; }
