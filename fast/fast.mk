@@ -38,7 +38,7 @@ fast_place: fast_rtl
 # what every landing runs on the grade: its bench, the flow through placement
 # with its checks, the scan shift and reset simulations of the placed netlist,
 # and the early sign-off
-fast_ci: fast_bench fast_place
+fast_ci: fast_bench fast_place fast_tready_toggle
 	$(FAST_FLOW) scan_shift netlist_reset NETLIST_SIM=$(abspath $(FAST_BUILD))/place.v CHAINS=$(abspath $(FAST_BUILD))/scan_chains.txt
 	$(SIGNOFF) run signoff/tmu_fast.toml --early $(FAST_BUILD)/place.def --out $(BUILD)/signoff/fast_early
 
@@ -52,7 +52,8 @@ fast_layout: fast_rtl
 fast_checks: fast_layout
 	status=0; \
 	$(FAST_FLOW) -k timing route_clock_report route_check_spares check_floorplan check_sram_pins \
-	    scan_shift netlist_reset lec_final || status=1; \
+	    scan_shift netlist_reset lec_final check_reset_tree || status=1; \
+	$(MAKE) fast_tready_toggle || status=1; \
 	$(PYTHON) flow/power_sources.py $(FAST_BUILD)/place.def signoff/tmu.power.toml --check || status=1; \
 	$(FAST_FLOW) south_row_cut || status=1; \
 	exit $$status
