@@ -36,6 +36,40 @@ module tmu_normalizer #(
     output wire             busy
 );
 
+    // stage 0: the pair bus registered beside the normalizer
+    // The bus comes from the array's serializer across the south bank row, so
+    // it is taken into registers before any arithmetic. Every field moves
+    // together, which delays each window's judgement by one clock.
+    reg         bus_valid;
+    reg         bus_first;
+    reg         bus_last;
+    reg         bus_scale;
+    reg  [2:0]  bus_index;
+    reg  [21:0] bus_q;
+    reg  [33:0] bus_win_desc;
+    reg  [13:0] bus_win_s1;
+    reg  [27:0] bus_win_e64;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_valid <= 1'b0;
+        end else begin
+            bus_valid <= pair_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        bus_first <= pair_first;
+        bus_last <= pair_last;
+        bus_scale <= pair_scale;
+        bus_index <= pair_index;
+        bus_q <= pair_q;
+        bus_win_desc <= win_desc;
+        bus_win_s1 <= win_s1;
+        bus_win_e64 <= win_e64;
+    end
+
+
     // arithmetic helpers
 
     // carry out of every bit of a + b + carry_in (Kogge-Stone)
@@ -161,8 +195,8 @@ module tmu_normalizer #(
     wire [CONSTANT_BITS-1:0] constant_in = {constant_flagged, constant_log, constant_limit};
     wire shift_full = constant_shift & ~constant_scale;
     wire shift_half = constant_shift & constant_scale;
-    wire turn_offset_full = pair_valid & ~pair_scale;
-    wire turn_offset_half = pair_valid & pair_scale;
+    wire turn_offset_full = bus_valid & ~bus_scale;
+    wire turn_offset_half = bus_valid & bus_scale;
     wire turn_constant_full = valid1_q & ~scale1_q;
     wire turn_constant_half = valid1_q & scale1_q;
 
@@ -269,9 +303,9 @@ module tmu_normalizer #(
     // row plus one, carried in bit 0 of the Q row.
     // S1 stays on the bus from a window's first pair to its last, so it is
     // taken from there without a hold multiplexer in front of the rows.
-    wire [14:0] offset = pair_scale ? offset_half_q[14:0] : offset_full_q[14:0];
-    wire [13:0] s1 = win_s1;
-    wire [29:0] q_row = {{2{pair_q[21]}}, pair_q, 6'd1};
+    wire [14:0] offset = bus_scale ? offset_half_q[14:0] : offset_full_q[14:0];
+    wire [13:0] s1 = bus_win_s1;
+    wire [29:0] q_row = {{2{bus_q[21]}}, bus_q, 6'd1};
     wire [29:0] s1_row = ~{2'b00, s1, 14'd0};
 
     reg [16*74-1:0] correlation_rows;
@@ -295,12 +329,12 @@ module tmu_normalizer #(
     tmu_score #(
         .WIDTH (28)
     ) u_e64_log (
-        .value    (win_e64),
+        .value    (bus_win_e64),
         .estimate (e64_log)
     );
 
-    wire [79:0] contrast_carries = carries({52'd0, win_e64}, {52'd0, ~contrast}, 1'b1);
-    wire        e64_zero = (win_e64 == 28'd0);
+    wire [79:0] contrast_carries = carries({52'd0, bus_win_e64}, {52'd0, ~contrast}, 1'b1);
+    wire        e64_zero = (bus_win_e64 == 28'd0);
     wire        e64_low = e64_zero | ~contrast_carries[27];
 
     reg         first1_q;
@@ -319,15 +353,15 @@ module tmu_normalizer #(
         if (!rst_n) begin
             valid1_q <= 1'b0;
         end else begin
-            valid1_q <= pair_valid;
+            valid1_q <= bus_valid;
         end
     end
 
     always @(posedge clk) begin
-        first1_q <= pair_first;
-        last1_q <= pair_last;
-        scale1_q <= pair_scale;
-        index1_q <= pair_index;
+        first1_q <= bus_first;
+        last1_q <= bus_last;
+        scale1_q <= bus_scale;
+        index1_q <= bus_index;
         correlation_sum1_q <= correlation_tree[0 +: 30];
         correlation_carry1_q <= correlation_tree[74 +: 30];
     end
@@ -337,26 +371,32 @@ module tmu_normalizer #(
 
     tmu_clock_gate u_gate_hold1 (
         .clk         (clk),
-        .enable      (pair_valid & pair_first),
+        .enable      (bus_valid & bus_first),
         .test_enable (test_mode),
         .gated_clk   (clock_hold1)
     );
 
     always @(posedge clock_hold1) begin
-        e64_hold1_q <= win_e64[25:0];
+        e64_hold1_q <= bus_win_e64[25:0];
         e64_log_hold1_q <= e64_log;
         e64_zero_hold1_q <= e64_zero;
         low_hold1_q <= e64_low;
-        desc_hold1_q <= win_desc;
-        scale_hold1_q <= pair_scale;
+        desc_hold1_q <= bus_win_desc;
+        scale_hold1_q <= bus_scale;
     end
 
     // stage 2: correlation, template limit and its triple, log sum
-    // carry select: the upper half is summed for both carries of the lower
-    wire [15:0] correlation_low = {1'b0, correlation_sum1_q[14:0]} + {1'b0, correlation_carry1_q[14:0]};
-    wire [14:0] correlation_high = correlation_sum1_q[29:15] + correlation_carry1_q[29:15];
-    wire [14:0] correlation_high_carry = correlation_sum1_q[29:15] + correlation_carry1_q[29:15] + 15'd1;
-    wire [29:0] correlation_value = {correlation_low[15] ? correlation_high_carry : correlation_high, correlation_low[14:0]};
+    // the prefix adder with kept carry terms, which synthesis cannot fold into a ripple
+    wire [29:0] correlation_value;
+
+    tmu_array_adder #(
+        .WIDTH (30)
+    ) u_correlation_adder (
+        .a        (correlation_sum1_q),
+        .b        (correlation_carry1_q),
+        .carry_in (1'b0),
+        .sum      (correlation_value)
+    );
     wire [CONSTANT_BITS-1:0] constant = scale1_q ? constant_half_q[CONSTANT_BITS-1:0] : constant_full_q[CONSTANT_BITS-1:0];
     wire [42:0] limit = constant[42:0];
     wire [8:0]  ep_log = constant[51:43];
@@ -632,6 +672,6 @@ module tmu_normalizer #(
         result_low <= low_hold1_q;
     end
 
-    assign busy = valid1_q | valid2_q | valid3_q | valid4_q | result_valid;
+    assign busy = bus_valid | valid1_q | valid2_q | valid3_q | valid4_q | result_valid;
 
 endmodule
