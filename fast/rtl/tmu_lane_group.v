@@ -51,6 +51,7 @@ module tmu_lane_group #(
     (* keep *) reg select_h_high_copy_q;
     (* keep *) reg energy_valid_copy_q;
     (* keep *) reg energy_first_copy_q;
+    (* keep *) reg mac_valid_h_copy_q;
 
     always @(posedge clk) begin
         mac_valid_copy_q <= mac_valid;
@@ -61,6 +62,7 @@ module tmu_lane_group #(
         select_h_high_copy_q <= select_h_high;
         energy_valid_copy_q <= energy_valid;
         energy_first_copy_q <= energy_first;
+        mac_valid_h_copy_q <= mac_valid;
     end
 
     // hand-off controls, in the groups that receive a running sum
@@ -197,13 +199,42 @@ module tmu_lane_group #(
     // lanes 4 and 5: T4, T5 from word B, two bytes a word
     generate
         if (FULL >= 5) begin : g_word_b
+            // controls and pixel of the port-0 side
+            // Lanes 4 and 5 stand across the bank from lanes 0 to 3, on the
+            // port-0 edge, so they take copies of their own. One register for
+            // both sides drew its loads across the bank row.
             (* keep *) reg load_b_copy_q;
             (* keep *) reg select_b_high_copy_q;
+            (* keep *) reg mac_valid_b_copy_q;
+            (* keep *) reg full_first_b_copy_q;
+            (* keep *) reg [7:0] full_pixel_b_operand;
             reg [31:0] word_b_operand;
 
             always @(posedge clk) begin
                 load_b_copy_q <= load_b;
                 select_b_high_copy_q <= select_b_high;
+                mac_valid_b_copy_q <= mac_valid;
+                full_first_b_copy_q <= full_first;
+                full_pixel_b_operand <= full_pixel_stage2;
+            end
+
+            wire full_inject_b_local;
+            wire full_capture_b_local;
+
+            if (RECEIVES_FULL) begin : g_handoff_b_flags
+                (* keep *) reg full_inject_b_copy_q;
+                (* keep *) reg full_capture_b_copy_q;
+
+                always @(posedge clk) begin
+                    full_inject_b_copy_q <= full_inject;
+                    full_capture_b_copy_q <= full_capture;
+                end
+
+                assign full_inject_b_local = full_inject_b_copy_q;
+                assign full_capture_b_local = full_capture_b_copy_q;
+            end else begin : g_no_handoff_b_flags
+                assign full_inject_b_local = 1'b0;
+                assign full_capture_b_local = 1'b0;
             end
 
             always @(posedge clk) begin
@@ -223,7 +254,7 @@ module tmu_lane_group #(
                     reg [21:0] received;
 
                     always @(posedge clk) begin
-                        if (full_capture_local) begin
+                        if (full_capture_b_local) begin
                             received <= handoff_in[22*lane+21:22*lane];
                         end
                     end
@@ -236,10 +267,10 @@ module tmu_lane_group #(
                 tmu_lane u_lane (
                     .clk            (clk),
                     .template_byte  (template_byte),
-                    .pixel          (full_pixel_operand),
-                    .step_valid     (mac_valid_copy_q),
-                    .visit_first    (full_first_copy_q),
-                    .handoff_inject (full_inject_local),
+                    .pixel          (full_pixel_b_operand),
+                    .step_valid     (mac_valid_b_copy_q),
+                    .visit_first    (full_first_b_copy_q),
+                    .handoff_inject (full_inject_b_local),
                     .handoff        (handoff),
                     .sum            (lane_sum[22*lane+21:22*lane])
                 );
@@ -270,7 +301,7 @@ module tmu_lane_group #(
                 .clk            (clk),
                 .template_byte  (template_byte),
                 .pixel          (half_pixel_operand),
-                .step_valid     (mac_valid_copy_q),
+                .step_valid     (mac_valid_h_copy_q),
                 .visit_first    (half_first_copy_q),
                 .handoff_inject (half_inject_copy_q),
                 .handoff        (received),
