@@ -2,3 +2,6 @@
 set fixed_die_size {2921.28 1460.64}
 # the released pixel reset as a tree of its own
 set reset_tree 1
+
+# the normalizer's input registers fenced below the south-east bank
+set normalizer_input_fence 1

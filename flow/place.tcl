@@ -241,6 +241,7 @@ foreach bank {0 1 2 3} {
             if {$port == 0} { set strip_top [expr {max($strip_top, $height)}] }
         }
         make_fence bank${bank}_port$port $members [$box xMin] $y1 [$box xMax] $y2
+        set port_strip($bank,$port) [list $y1 $y2]
     }
 }
 
@@ -256,6 +257,19 @@ set y2 [expr {[$north_west_bank yMin] - $halo - $strip_top}]
 set half_width [expr {[fence_width $members [um [expr {$y2 - $y1}]]] / 2}]
 set middle_x [expr {([$south_west_bank xMax] + [$south_east_bank xMin]) / 2}]
 make_fence half_lanes $members [expr {$middle_x - $half_width}] $y1 [expr {$middle_x + $half_width}] $y2
+
+# the normalizer's input registers below the south-east bank
+# They take the pair bus from the serializer in the middle channel. Left free,
+# they sat beside the serializer and sent the bus across the south bank row a
+# second time, into the normalizer's rows (run r16). A small fence at the west
+# end of the bank's port-1 strip holds them where the bus comes down the gap.
+if {$normalizer_input_fence} {
+    set members [fence_members {u_back.u_normalizer.bus_*}]
+    set height [to_dbu 40.0]
+    set y2 [lindex $port_strip(2,1) 0]
+    set x1 [$south_east_bank xMin]
+    make_fence normalizer_input $members $x1 [expr {$y2 - $height}] [expr {$x1 + [fence_width $members 40.0]}] $y2
+}
 
 # global placement
 set_placement_padding -masters $tie_master -left 1 -right 1

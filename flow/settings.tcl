@@ -61,6 +61,8 @@ set supply_pin_length 10.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_density 0.60
+# a fence for the normalizer's input registers below the south-east bank
+set normalizer_input_fence 0
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)

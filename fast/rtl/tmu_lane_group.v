@@ -39,50 +39,35 @@ module tmu_lane_group #(
     localparam [0:0] SERIAL_RECEIVE = (BANK == 2);
 
     // lane controls, registered beside the lanes
-    // The array control sends every flag one clock ahead, and each group keeps
-    // its own copy, so that no flag wire runs from the control into the
-    // accumulate loops. The copies carry keep, or synthesis would join the four
-    // groups' copies into one.
-    (* keep *) reg mac_valid_copy_q;
-    (* keep *) reg full_first_copy_q;
-    (* keep *) reg half_first_copy_q;
-    (* keep *) reg half_inject_copy_q;
+    // The array control sends every flag one clock ahead. Each lane keeps its
+    // own step, first-visit and inject controls, and the group its copies of
+    // the rest, so that no flag wire runs from the control into the accumulate
+    // loops. The copies carry keep, or synthesis would join them into one.
     (* keep *) reg half_capture_copy_q;
     (* keep *) reg select_h_high_copy_q;
     (* keep *) reg energy_valid_copy_q;
     (* keep *) reg energy_first_copy_q;
-    (* keep *) reg mac_valid_h_copy_q;
 
     always @(posedge clk) begin
-        mac_valid_copy_q <= mac_valid;
-        full_first_copy_q <= full_first;
-        half_first_copy_q <= half_first;
-        half_inject_copy_q <= half_inject;
         half_capture_copy_q <= half_capture;
         select_h_high_copy_q <= select_h_high;
         energy_valid_copy_q <= energy_valid;
         energy_first_copy_q <= energy_first;
-        mac_valid_h_copy_q <= mac_valid;
     end
 
-    // hand-off controls, in the groups that receive a running sum
-    wire full_inject_local;
+    // hand-off capture, in the groups that receive a running sum
     wire full_capture_local;
 
     generate
         if (RECEIVES_FULL) begin : g_handoff_flags
-            (* keep *) reg full_inject_copy_q;
             (* keep *) reg full_capture_copy_q;
 
             always @(posedge clk) begin
-                full_inject_copy_q <= full_inject;
                 full_capture_copy_q <= full_capture;
             end
 
-            assign full_inject_local = full_inject_copy_q;
             assign full_capture_local = full_capture_copy_q;
         end else begin : g_no_handoff_flags
-            assign full_inject_local = 1'b0;
             assign full_capture_local = 1'b0;
         end
     endgenerate
@@ -143,6 +128,32 @@ module tmu_lane_group #(
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_full
             wire [21:0] handoff;
 
+            // the lane's own controls
+            // Each lane registers its step, first-visit and inject controls
+            // beside its accumulate loop. One copy for the group's lanes needed
+            // a tree of eight repeaters, 1.8 ns, along the channel (run r16).
+            (* keep *) reg step_copy_q;
+            (* keep *) reg first_copy_q;
+            wire           inject_local;
+
+            always @(posedge clk) begin
+                step_copy_q <= mac_valid;
+                first_copy_q <= full_first;
+            end
+
+            if (RECEIVES_FULL) begin : g_inject
+                (* keep *) reg inject_copy_q;
+
+                always @(posedge clk) begin
+                    inject_copy_q <= full_inject;
+                end
+
+                assign inject_local = inject_copy_q;
+            end else begin : g_no_inject
+                assign inject_local = 1'b0;
+            end
+
+
             if (SERIAL_RECEIVE) begin : g_serial_receive
                 reg [23:0] received;
 
@@ -171,9 +182,9 @@ module tmu_lane_group #(
                 .clk            (clk),
                 .template_byte  (word_a_operand[8*lane+7:8*lane]),
                 .pixel          (full_pixel_operand),
-                .step_valid     (mac_valid_copy_q),
-                .visit_first    (full_first_copy_q),
-                .handoff_inject (full_inject_local),
+                .step_valid     (step_copy_q),
+                .visit_first    (first_copy_q),
+                .handoff_inject (inject_local),
                 .handoff        (handoff),
                 .sum            (lane_sum[22*lane+21:22*lane])
             );
@@ -205,35 +216,26 @@ module tmu_lane_group #(
             // both sides drew its loads across the bank row.
             (* keep *) reg load_b_copy_q;
             (* keep *) reg select_b_high_copy_q;
-            (* keep *) reg mac_valid_b_copy_q;
-            (* keep *) reg full_first_b_copy_q;
             (* keep *) reg [7:0] full_pixel_b_operand;
             reg [31:0] word_b_operand;
 
             always @(posedge clk) begin
                 load_b_copy_q <= load_b;
                 select_b_high_copy_q <= select_b_high;
-                mac_valid_b_copy_q <= mac_valid;
-                full_first_b_copy_q <= full_first;
                 full_pixel_b_operand <= full_pixel_stage2;
             end
 
-            wire full_inject_b_local;
             wire full_capture_b_local;
 
             if (RECEIVES_FULL) begin : g_handoff_b_flags
-                (* keep *) reg full_inject_b_copy_q;
                 (* keep *) reg full_capture_b_copy_q;
 
                 always @(posedge clk) begin
-                    full_inject_b_copy_q <= full_inject;
                     full_capture_b_copy_q <= full_capture;
                 end
 
-                assign full_inject_b_local = full_inject_b_copy_q;
                 assign full_capture_b_local = full_capture_b_copy_q;
             end else begin : g_no_handoff_b_flags
-                assign full_inject_b_local = 1'b0;
                 assign full_capture_b_local = 1'b0;
             end
 
@@ -246,6 +248,32 @@ module tmu_lane_group #(
             for (lane = 4; lane < FULL; lane = lane + 1) begin : g_lane
                 wire [7:0]  template_byte;
                 wire [21:0] handoff;
+
+                // the lane's own controls
+                // Each lane registers its step, first-visit and inject controls
+                // beside its accumulate loop. One copy for the group's lanes needed
+                // a tree of eight repeaters, 1.8 ns, along the channel (run r16).
+                (* keep *) reg step_copy_q;
+                (* keep *) reg first_copy_q;
+                wire           inject_local;
+
+                always @(posedge clk) begin
+                    step_copy_q <= mac_valid;
+                    first_copy_q <= full_first;
+                end
+
+                if (RECEIVES_FULL) begin : g_inject
+                    (* keep *) reg inject_copy_q;
+
+                    always @(posedge clk) begin
+                        inject_copy_q <= full_inject;
+                    end
+
+                    assign inject_local = inject_copy_q;
+                end else begin : g_no_inject
+                    assign inject_local = 1'b0;
+                end
+
 
                 assign template_byte = select_b_high_copy_q ? word_b_operand[16*(lane-4)+15:16*(lane-4)+8]
                                                      : word_b_operand[16*(lane-4)+7:16*(lane-4)];
@@ -268,9 +296,9 @@ module tmu_lane_group #(
                     .clk            (clk),
                     .template_byte  (template_byte),
                     .pixel          (full_pixel_b_operand),
-                    .step_valid     (mac_valid_b_copy_q),
-                    .visit_first    (full_first_b_copy_q),
-                    .handoff_inject (full_inject_b_local),
+                    .step_valid     (step_copy_q),
+                    .visit_first    (first_copy_q),
+                    .handoff_inject (inject_local),
                     .handoff        (handoff),
                     .sum            (lane_sum[22*lane+21:22*lane])
                 );
@@ -288,6 +316,20 @@ module tmu_lane_group #(
             wire [7:0]  template_byte;
             reg  [21:0] received;
 
+            // the lane's own controls
+            // Each lane registers its step, first-visit and inject controls
+            // beside its accumulate loop. One copy for the group's lanes needed
+            // a tree of eight repeaters, 1.8 ns, along the channel (run r16).
+            (* keep *) reg step_copy_q;
+            (* keep *) reg first_copy_q;
+            (* keep *) reg inject_copy_q;
+
+            always @(posedge clk) begin
+                step_copy_q <= mac_valid;
+                first_copy_q <= half_first;
+                inject_copy_q <= half_inject;
+            end
+
             assign template_byte = select_h_high_copy_q ? word_h_operand[16*(lane-6)+15:16*(lane-6)+8]
                                                  : word_h_operand[16*(lane-6)+7:16*(lane-6)];
 
@@ -301,9 +343,9 @@ module tmu_lane_group #(
                 .clk            (clk),
                 .template_byte  (template_byte),
                 .pixel          (half_pixel_operand),
-                .step_valid     (mac_valid_h_copy_q),
-                .visit_first    (half_first_copy_q),
-                .handoff_inject (half_inject_copy_q),
+                .step_valid     (step_copy_q),
+                .visit_first    (first_copy_q),
+                .handoff_inject (inject_copy_q),
                 .handoff        (received),
                 .sum            (lane_sum[22*lane+21:22*lane])
             );
