@@ -34,6 +34,7 @@ fast_mutants: fast_rtl
 fast_place: fast_rtl
 	$(FAST_FLOW) place check_floorplan check_sram_pins lec
 	$(PYTHON) flow/power_sources.py $(FAST_BUILD)/place.def signoff/tmu.power.toml --check
+	$(PYTHON) flow/check_copies.py $(FAST_BUILD)/synth/tmu.v
 
 # what every landing runs on the grade: its bench, the flow through placement
 # with its checks, the scan shift and reset simulations of the placed netlist,
@@ -55,6 +56,7 @@ fast_checks: fast_layout
 	    scan_shift netlist_reset lec_final check_reset_tree || status=1; \
 	$(MAKE) fast_tready_toggle || status=1; \
 	$(PYTHON) flow/power_sources.py $(FAST_BUILD)/place.def signoff/tmu.power.toml --check || status=1; \
+	$(PYTHON) flow/check_copies.py $(FAST_BUILD)/final/tmu.v || status=1; \
 	$(FAST_FLOW) south_row_cut || status=1; \
 	exit $$status
 
