@@ -647,3 +647,122 @@ from that review.
      - Fix the spares in place before the ECO, count any spare that the ECO uses in its 250, and state
        that the metal revision exists only on the ECO revision.
      - done: the spares are fixed and held, and the ECO revision moves no base cell (frozen placement)
+
+
+Review of the 90 MHz grade
+--------------------------
+
+The grade was reviewed twice before its RTL was written. Findings 79 to 83 come from the review of the
+plan's grade section. Findings 84 to 90 come from a reviewer who saw only the requirements and the plan,
+and who worked each case in numbers or clocks. The last column names the test or run that covers each
+finding, and "not run yet" marks one that has no result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 79
+     - The base's routed cut between the south banks is 228 nets against about 230 tracks. An
+       eight-line RTL change once took the first global route from 21 to 742 tracks of overflow, and
+       spares of 1.4% of the cells gave 4,167 edges of overflow. The grade's added logic may not route
+       in the base's channels.
+     - high
+     - Count each fix's cells by region before the floorplan is fixed, add no net across the south
+       bank row (its cut held to the base's 492 nets at global route and 481 at the end), and judge a
+       trial placement and global route of the grade's RTL before the floorplan is fixed.
+     - the trial runs of run r16 (overflow by gap, congestion map, the row's cut by
+       ``flow/south_row_cut.tcl``); the grade's own checks hold the cut at both stages
+   * - 80
+     - ``m_axis_def_tready`` shows 1.72 ns of setup at the pin in the base's ss view against a mean
+       register clock arrival of 2.98 ns, which leaves 11.111 - 0.4 - 6.0 - 2.98 - 1.72 = 0.01 ns at
+       90 MHz, negative with the sign-off's buf_4 driver.
+     - medium
+     - tready drives only a head stage at the east edge (output register, one skid register and the
+       read pointer's take), so no queue entry or count depends on it within the clock.
+     - the sign-off's port timing of the grade; ``make fast_tready_toggle`` (the locked bench's
+       backpressure and workload cases with tready alternating every clock, 336 and 107 records)
+   * - 81
+     - A reset register per region after the test-mode bypass carries chain data in shift and clears
+       its region mid-shift; one outside the chains leaves its region running when ``pix_rst_n`` is
+       asserted with the clock stopped.
+     - medium
+     - The base's reset path stands. Its released net is a designed tree (``flow/reset_tree.tcl``:
+       root, trunk with repeaters, region buffers, leaf buffers of up to 32 registers), dont_touch
+       for the repairs, with no register added.
+     - scan shift through all 16 chains; the reset simulation with both clocks stopped
+       (``netlist_reset`` with the grade's settings); recovery and removal at ss and ff
+       (``make check_reset_tree`` and the sign-off)
+   * - 82
+     - The fixes can spend the latency reserve: one register each in binning, the pixel control, the
+       MAC, the normalizer and the reporter takes the worst half window from 69 to 74 clocks, and
+       tvalid gaps add more.
+     - medium
+     - The 73-clock design bound stands. Every fix's clocks on the path from a window's last pixel to
+       its record are counted in the specification, and registers stand off that path where the
+       endpoint allows.
+     - the window schedule's derivation (two clocks added, 71 of 73); the locked bench's latency
+       (57 clocks on the workload and gaps runs)
+   * - 83
+     - The worst path is the one-clock accumulate loop selected by the first-visit flag through 13
+       repeaters. A third MAC stage outside the loop leaves the ripple adder, and synthesis merges flag
+       copies with equal inputs, which brings the repeater chain back.
+     - low
+     - The loop keeps the carry-save merge and one prefix adder whose carry terms are kept nets;
+       each lane registers its own controls beside its loop, kept through synthesis.
+     - ``flow/check_copies.py`` on the synthesized and the final netlist (130 copies); the grade's
+       worst paths at placement and global route (run r16)
+   * - 84
+     - The half-period template read rests on the SRAM's typical view with a 10% derate. At 90 MHz it
+       has 11.111 / 2 - 0.4 = 5.16 ns. If the macro at ss were 1.8 times its typical clock to data,
+       a 2.5 ns typical read plus 0.6 ns of wire and 0.3 ns of clock skew would miss by 0.24 ns.
+     - high
+     - No slow view of the macro exists in the kit, so the sign-off's 10% derate stands, as the
+       specification's limit says. The template-read slack is stated as an estimate on the typical
+       view, and its endpoints are named in the run record.
+     - the sign-off's slack at ss on the lane operand registers, marked as an estimate; not run yet
+   * - 85
+     - The plan's "73 stands, 4 in reserve" and "a register on the path only within the reserve"
+       seem to contradict each other: a registered record, a binning register and a normalizer stage
+       take the worst window from 73 to 76.
+     - medium
+     - The specification's derivation reaches 69 clocks with a back-end depth of 15, so the reserve is
+       the four clocks up to 73. The grade adds two (the reporter's record and the normalizer's input
+       registers), 71 of 73, and none in binning.
+     - the window schedule's derivation; the locked bench's latency (57 clocks)
+   * - 86
+     - A register added to one scale's path only shifts that scale's bursts by a clock, and the half
+       burst then lands on the full burst's first clock at the normalizer, which has no back-pressure.
+     - medium
+     - No register is added on one scale only: the normalizer's input registers take every field of
+       the pair bus, both scales alike, and the front adds no clock.
+     - the locked bench's workload and edges runs, whose records would lose a pair
+   * - 87
+     - Static drop grows with 6 mW macros and faster logic, and the fixed supply pin ends rule out more
+       feed straps.
+     - medium
+     - The base's drop is 0.27% per rail at sign-off; 1.2 times that with the grade's cells stays far
+       below 3% on the same grid, so the grid is unchanged.
+     - the sign-off's static IR drop of the grade with 6 mW macros; not run yet
+   * - 88
+     - Flag copies on the lanes' gated clock load only while the gate is open, so the first window
+       after the gate opens could see a stale flag.
+     - low
+     - The copies sit on the lane group's gated clock, as the lanes do, and are loaded one clock ahead
+       of their use; a lane's loop reads them only while the gate is open for that step.
+     - the locked bench's settings run (idle, recipe changes) and learn runs; equivalence with the RTL
+   * - 89
+     - The plan's starting-point counts add up to 831 endpoints against "about 770".
+     - low
+     - The starting point is measured again on the base's own layout at 11.111 ns and kept by class.
+     - run r16: 766 endpoints, worst -2.13 ns, by class
+   * - 90
+     - The held learn arm that the grade carries is not described in the plan.
+     - low
+     - The specification describes it (an arm taken while the learn unit finishes its captures is
+       held until the step ends) and the grade carries the metal revision's RTL for it.
+     - the locked bench's learn_rearm_post run

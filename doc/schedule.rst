@@ -399,6 +399,14 @@ window at ``p = 1022`` with OVERLAP 0, whose last pixel is column 1023) for
 full windows, and 3, 51, 19 and 35 for half windows of ``r mod 4`` = 0 to 3
 with OVERLAP 0.
 
+The 90 MHz grade adds two clocks to ``B`` and none to ``D``, ``W`` or ``A``:
+the normalizer registers the pair bus before any arithmetic, and the reporter
+writes its queue from a registered record. With ``B`` = 17 the worst record
+latency is ``51 + 3 + 17`` = 71 clocks, within the 73. The grade's head stage
+adds no clock while tready is high, because a record goes from the record
+register straight into the output register when the queue is empty. The
+locked bench measures 57 clocks on the grade against 55 on the base.
+
 The derivation assumes that ``tvalid`` stays high inside a line. A clock with
 ``tvalid`` low delays every later pixel, so it never lengthens the wait of a
 window behind it in the line. It can lengthen the wait of a window placed
