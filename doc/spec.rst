@@ -916,6 +916,159 @@ Sizes and margins
 The line-buffer figure holds for OV = 0 as well (7 x 256 = 1,792 words). A raw row 1,024 pixels
 wide bins into 512 pixels, so the half-scale buffer is exactly full with eight rows.
 
+90 MHz grade
+------------
+
+The grade (level ``tmu_fast``) is the metal revision's function, the base RTL with the edge
+replication and the held learn arm, laid out anew for an 11.111 ns pixel clock. It keeps the base's
+outline (2,921.28 x 1,460.64 um), signal pins and supply pin ends, so that the chip can take either
+block with no change at the top, and ``flow/compare_abstracts.py`` holds its abstract to the base's.
+The grade's RTL is the metal revision's with the modules of ``fast/rtl/`` in place of their
+namesakes. Every port, register and result in the interface stays as it is. Only the latency from a
+window's last pixel to its record grows, by two clocks.
+
+Timing fixes
+~~~~~~~~~~~~
+
+The base's final layout, timed at 11.111 ns on the flow's slow extraction, fails 766 endpoints, the
+worst by 2.13 ns. Each class is fixed at the cause that its worst paths show. Cells are counted from
+the synthesized netlists, and "record path" counts the clocks added between a window's last pixel
+and its record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 32 16 8
+
+   * - class (endpoints, worst)
+     - cause
+     - fix
+     - cells added, region
+     - record path
+   * - lane accumulators (214, -2.13 ns)
+     - The first-visit flag comes from the array control through 13 repeaters, 2.7 ns, and synthesis
+       folded the written-out prefix adder into rippling full adders (0.75 ns a cell at ss).
+     - Every merged carry term of the prefix adder is a kept net. Each lane registers its step,
+       first-visit and inject controls beside its loop, fed one clock ahead by the control.
+     - about 30 a lane and 60 an energy lane; 130 control copies and 32 pixel operand copies; bank
+       channels
+     - 0
+   * - energy final and half energy (12, -1.08 ns)
+     - The same ripple, and the load and select flags through 3.2 ns of repeaters.
+     - The prefix adder, and load and select registered beside the stage.
+     - about 140, middle channel
+     - 0
+   * - reporter queue (281, -0.46 ns)
+     - The tail pointer was decoded and the newest entry read, summed and saturated for a merge in
+       the clock that wrote every entry.
+     - Entries are written from a registered record through one-hot write enables in flops, and a
+       merge adds to registers that hold the last end-of-frame record.
+     - 142 flops, south-east
+     - 1
+   * - ``m_axis_def_tready`` (0.01 ns by the plan)
+     - tready reached the queue's read pointer and count within the clock.
+     - A head stage (output register and one skid register): tready reaches only the tvalid flop,
+       the skid flop and the output register's clock gate. The queue keeps 14 entries, so the FIFO
+       still holds 16 records.
+     - in the reporter's count
+     - 0
+   * - normalizer (54, -0.74 ns)
+     - The pair bus crosses the south bank row into stage 1's rows, and stage 2's 30-bit sum was a
+       ripple.
+     - The pair bus is registered beside the normalizer before any arithmetic. Stage 2 uses the
+       prefix adder, S1 is taken from the bus without a hold multiplexer, and each constant ring
+       keeps three times its head's limit in a register.
+     - 181 flops, south-east
+     - 1
+   * - energy loader (31, -0.74 ns)
+     - A 28-bit add selected by the multiplier's low bit, and a 28-bit subtract before the clamp.
+     - The multiplier keeps its high word in carry-save form and resolves it in two halves. Ep is
+       formed in two halves before the clamp, which makes the load sequence two steps longer.
+     - 30 flops, south-east
+     - 0
+   * - pixel counters (18, -0.56 ns)
+     - A 32-bit carry chain.
+     - Two 16-bit halves, with the high half's carry kept as a flag one count ahead. The read value
+       is unchanged.
+     - 7 flops, south-east
+     - 0
+   * - binning, pixel input and pixel control (59, -0.81 ns)
+     - The start-of-frame accept flag and the frame overlap made a round trip through the pixel
+       control in the south-east.
+     - Both are copied beside the pixel input register from the settings crossing, and the write
+       slot no longer waits for the frame close.
+     - 2 flops, west channels
+     - 0
+   * - line-buffer addresses and window streams (36, -0.61 ns)
+     - The slot-entry and half-fetch decodes of the array time were deep logic, and the full-scale
+       row base took the overlap through 8 ns of ripple arithmetic.
+     - Seven decode flops are updated with the counters, and the overlap only chooses among the base
+       and its two neighbours.
+     - 7 flops, west channels
+     - 0
+   * - learn (49, -0.91 ns)
+     - The learn unit compared the window keys of the streams, which pulled the streams' row
+       registers toward the south-east, and its write address was match, then slot, then adder.
+     - Kept copies of the keys (43 flops), and the six candidate addresses formed ahead of the match.
+     - 43 flops, south-east
+     - 0
+
+The synthesized grade has 51,153 cells (the base 48,092), within the 104,000 of the specification's
+limit. No multicycle or false path is added inside ``pix_clk``.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The base's reset path stands: ``pix_rst_n`` is asserted asynchronously, released through one
+synchronizer and passes the test-mode bypass. Its released net, which the base leaves to the
+repairs as a chain of some 25 buffers, is built in the grade as a tree by ``flow/reset_tree.tcl``
+after global placement, and every cell and net of it is dont_touch for the later repairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - level
+     - cell
+     - count
+     - fan-out
+   * - root, beside the bypass multiplexer
+     - buf_16
+     - 1
+     - 1
+   * - trunk nodes, three levels
+     - buf_16
+     - 11
+     - 2 to 3
+   * - trunk repeaters, at most 300 um apart
+     - buf_12
+     - 24
+     - 1
+   * - region buffers (west channels, north, middle and south channels, south-east)
+     - buf_16
+     - 20
+     - 2 to 12 leaves
+   * - leaf buffers
+     - buf_8
+     - 136
+     - up to 32 registers
+
+A register is at most about 13 buffers from the multiplexer. No register is added on the reset
+path, so scan shift and the asynchronous assertion with the clock stopped work as in the base.
+The reset minimum of 8 ``fab_clk`` cycles (160 ns) is 14 ``pix_clk`` cycles at 90 MHz.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the base's macro positions and channel widths. Its trial placements and global
+routes showed the need for two placement changes, both in the grade's settings
+(``flow/fast_settings.tcl``) and off in the base. The released pixel reset is built as the tree
+above, which took the first global route of the unchanged RTL from 6,512 to 3,591 tracks of
+overflow. The normalizer's input registers are fenced at the west end of the strip below the
+south-east bank, where the pair bus comes down the gap between the south banks; left free, they sat
+beside the serializer in the middle channel and the bus crossed the south bank row twice. Fences for
+the south banks' lanes 0 to 3 below them were tried and dropped: the lanes' results and hand-offs
+then crossed the row, and the first global route overflowed 12,386 tracks.
+
 Design decisions
 ----------------
 
