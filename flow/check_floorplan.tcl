@@ -61,7 +61,18 @@ if {abs($aspect - $aspect_ratio) > 0.001} {
 } else {
     pass [format "die %.2f x %.2f um, aspect ratio %.4f" [um [$die dx]] [um [$die dy]] $aspect]
 }
-if {abs($utilization - $target_utilization) <= 0.015} {
+if {[llength $fixed_die_size] == 2} {
+    # a derivative in the base's outline: the outline is the target, and the
+    # utilization follows from the cells
+    lassign $fixed_die_size fixed_width fixed_height
+    if {abs([um [$die dx]] - $fixed_width) > 0.001 || abs([um [$die dy]] - $fixed_height) > 0.001} {
+        miss [format "die %.2f x %.2f um, not the fixed %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+            $fixed_width $fixed_height]
+    } else {
+        pass [format "die fixed at %.2f x %.2f um; utilization %.1f%% at the floorplan (base target %.0f%%)" \
+            $fixed_width $fixed_height [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+    }
+} elseif {abs($utilization - $target_utilization) <= 0.015} {
     pass [format "utilization %.1f%% at the floorplan" [expr {100 * $utilization}]]
 } elseif {$by_macros && $utilization < $target_utilization} {
     # the smallest outline that holds the macros: never padded, so the miss is listed
