@@ -35,16 +35,20 @@ module tmu_binning (
     wire        bin_block = beat_valid & in_band & (beat_row != 16'd0) & (band[5] == ~beat_row[0]);
     wire        pop = bin_block & (band[1:0] == 2'd3);
 
-    // previous row word at the head of the buffer
-    reg  [31:0] buffer0;
-    reg  [31:0] buffer1;
+    // previous row word at the head of the buffer, as its two pair sums
+    // Each word is held as the sums of its byte pairs, rounding included,
+    // made as it lands, so the binned pixel adds only two terms on the beat.
+    reg  [19:0] buffer0;
+    reg  [19:0] buffer1;
     reg  [1:0]  buffer_count;
     reg  [7:0]  previous;
     // The pair select skips the SOF beat's column, so beat_sof stays off the
     // sum. Bit 1 of the band column equals that of the beat column, and the
     // sum is used only with bin_valid, which is low on the SOF beat.
-    wire [15:0] upper_pair = data_column_high ? buffer0[31:16] : buffer0[15:0];
-    wire [9:0]  sum = {2'd0, upper_pair[7:0]} + {2'd0, upper_pair[15:8]} + {2'd0, previous} + {2'd0, beat_data} + 10'd2;
+    wire [9:0]  upper_pair = data_column_high ? buffer0[19:10] : buffer0[9:0];
+    (* keep *) wire [8:0] lower_pair;
+    assign lower_pair = {1'b0, previous} + {1'b0, beat_data};
+    wire [9:0]  sum = upper_pair + {1'b0, lower_pair};
     wire [15:0] row_less = beat_row - 16'd1;
 
     always @(posedge clk) begin
@@ -138,6 +142,9 @@ module tmu_binning (
     wire       engine_want = target_valid & ~engine_stop & engine_ready & room & ~engine_pending;
     wire       land = flight[2];
     wire [31:0] land_word = read_data[{flight_macro2, 5'd0} +: 32];
+    wire [9:0]  land_low = {2'd0, land_word[7:0]} + {2'd0, land_word[15:8]} + 10'd2;
+    wire [9:0]  land_high = {2'd0, land_word[23:16]} + {2'd0, land_word[31:24]} + 10'd2;
+    wire [19:0] land_pairs = {land_high, land_low};
 
     assign engine_request = engine_pending;
     assign engine_macro = pending_macro;
@@ -198,16 +205,16 @@ module tmu_binning (
         flight_macro1 <= flight_macro0;
         flight_macro2 <= flight_macro1;
         if (pop & land & (buffer_count == 2'd1)) begin
-            buffer0 <= land_word;
+            buffer0 <= land_pairs;
         end else if (pop) begin
             buffer0 <= buffer1;
             if (land) begin
-                buffer1 <= land_word;
+                buffer1 <= land_pairs;
             end
         end else if (land & (buffer_count == 2'd0)) begin
-            buffer0 <= land_word;
+            buffer0 <= land_pairs;
         end else if (land) begin
-            buffer1 <= land_word;
+            buffer1 <= land_pairs;
         end
     end
 
