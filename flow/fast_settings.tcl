@@ -5,3 +5,6 @@ set reset_tree 1
 
 # the normalizer's input registers fenced below the south-east bank
 set normalizer_input_fence 1
+
+# the lower west channel's east end held to a low density for its pins' wires
+set west_mouth_density 35

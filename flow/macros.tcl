@@ -81,7 +81,6 @@ lassign [dict get $layout columns] column0 column1 column2 column3
 # while the gap between the west columns carries only the line buffers' side
 # pins. That gap is kept narrow, and the west column stands flush with the core
 # edge, where its halo leaves no row anyway, so that the bank gaps take the rest.
-set west_column_gap 21.0
 set column0 0.0
 set spare_width [expr {[um [$core dx]] - $macro_edge_margin - 4 * $macro_width}]
 set bank_column_gap [expr {($spare_width - $west_column_gap) / 2.0}]

@@ -74,6 +74,25 @@ foreach left $macros {
 }
 puts "place: $blockages soft blockages in macro gaps"
 
+# The lower west channel ends at the gap between the west columns, where the
+# side pins of four line-buffer macros meet. Global routing overflowed across
+# the channel's height in the last 80 um before the gap in every run of the
+# base and the grade that reached it (runs r14 and r16), most after the repairs
+# had added their cells there. A density cap keeps tracks free for the pins.
+if {$west_mouth_density > 0} {
+    set lower_west [[find_macro *u_lbh0.u_macro] getBBox]
+    set middle_west [[find_macro *u_lbf2.u_macro] getBBox]
+    set x2 [expr {[$lower_west xMax] + $halo}]
+    set x1 [expr {[$lower_west xMax] - [to_dbu $west_mouth_length]}]
+    set y1 [expr {[$lower_west yMax] + $halo}]
+    set y2 [expr {[$middle_west yMin] - $halo}]
+    # for global placement only, as the fences are: the taps stand under it
+    set mouth_blockage [create_blockage -region [list [um $x1] [um $y1] [um $x2] [um $y2]] \
+        -max_density $west_mouth_density]
+    puts [format "place: density held to %d%% in %.1f x %.1f um at the lower west channel's east end" \
+        $west_mouth_density [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+}
+
 # fences for global placement
 # A fence holds a set of registers and the logic that feeds them alone, taken
 # level by level back from the registers, in a box sized for them at the fence
@@ -281,6 +300,9 @@ foreach region [$block getRegions] {
         $region removeInst $inst
     }
     odb::dbRegion_destroy $region
+}
+if {[info exists mouth_blockage]} {
+    odb::dbBlockage_destroy $mouth_blockage
 }
 
 estimate_parasitics -placement

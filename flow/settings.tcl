@@ -25,6 +25,8 @@ set core_margin 5.44
 set macro_halo 10.0
 set macro_edge_margin 10.0
 set macro_gap_min 20.0
+# gap between the two west columns, which carries the line buffers' side pins
+set west_column_gap 21.0
 # rows under the lower west macros, for the pixel clock's root beside its pin
 # and its trunk east: 14 um of rows below the halo
 set west_bottom_margin 25.0
@@ -63,6 +65,10 @@ set tap_distance 14
 set place_density 0.60
 # a fence for the normalizer's input registers below the south-east bank
 set normalizer_input_fence 0
+# density cap in percent, 0 for none, over this length of the lower west
+# channel's east end
+set west_mouth_density 0
+set west_mouth_length 100.0
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
