@@ -7,4 +7,9 @@ set reset_tree 1
 set normalizer_input_fence 1
 
 # the lower west channel's east end held to a low density for its pins' wires
-set west_mouth_density 35
+set west_mouth_density 50
+
+# Each repair round on the global routes is followed by new routes for the
+# changed nets, which took back about 0.1 ns on the grade (run r16): the
+# repairs aim that far beyond 0.
+set global_route_setup_margin 0.10

@@ -159,7 +159,11 @@ proc repair_on_routes {} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_limits
-    repair_timing -setup -hold -hold_margin $::hold_margin
+    if {$::global_route_setup_margin > 0} {
+        repair_timing -setup -hold -hold_margin $::hold_margin -setup_margin $::global_route_setup_margin
+    } else {
+        repair_timing -setup -hold -hold_margin $::hold_margin
+    }
     detailed_placement
     file delete $::congestion_file
     global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_file

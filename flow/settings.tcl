@@ -69,6 +69,10 @@ set normalizer_input_fence 0
 # channel's east end
 set west_mouth_density 0
 set west_mouth_length 100.0
+
+# global routing
+# setup slack that the repairs on the global routes aim for, beyond 0, in ns
+set global_route_setup_margin 0.0
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
