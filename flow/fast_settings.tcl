@@ -13,3 +13,7 @@ set west_mouth_density 50
 # changed nets, which took back about 0.1 ns on the grade (run r16): the
 # repairs aim that far beyond 0.
 set global_route_setup_margin 0.10
+
+# Spare islands in placement, ahead of the clock tree and the scan chains, so
+# that the layout after the timing rounds is the final one
+set spare_islands placement

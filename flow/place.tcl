@@ -351,6 +351,11 @@ proc clock_domain {inst} {
     fail "the clock of [$inst getName] comes from no port"
 }
 
+# spare islands, whose flops the chains take
+if {$spare_islands eq "placement"} {
+    source [file join [file dirname [info script]] place_islands.tcl]
+}
+
 set domains [dict create]
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {

@@ -102,6 +102,10 @@ set spare_cells {
 }
 # an ECO takes a spare of a new cell's function this close to the cell's place
 set spare_reach 150.0
+# Spare islands are made on the routed layout after the timing rounds
+# (routed), or on the global placement (placement), where the scan chains and
+# the clock tree take their flops as they take every register.
+set spare_islands routed
 # and2_0 beside some cells breaks the nitride poly cut spacing npc.2 (13 markers
 # in run r07, each beside one); repairs use the other AND sizes
 set dont_use_cells {
