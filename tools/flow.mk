@@ -31,6 +31,10 @@ export NETLIST = $(SYNTH_DIR)/tmu.v
 export SRAM_LIB_FLOW = $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 LOG_DIR = $(BUILD_DIR)/logs
 FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl
+# where the spare islands are made, as the settings say: routed (a stage after
+# the timing rounds) or placement
+SPARE_ISLANDS ?= routed
+PLACE_ISLAND_SCRIPTS = $(if $(filter placement,$(SPARE_ISLANDS)),flow/place_islands.tcl flow/island_choice.tcl flow/islands.tcl)
 
 # Every stage depends on a stamp of its sources, which is rewritten only when
 # their content or the tool's version changes, so the new dates of a fresh
@@ -99,7 +103,8 @@ $(BUILD_DIR)/pins.odb: $(BUILD_DIR)/macros.odb $(call layout_stamp,pins)
 	$(call logged,pins,$(PNR) -exit flow/pins.tcl)
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pins.odb $(call layout_stamp,pdn)
 	$(call logged,pdn,$(PNR) -exit flow/pdn.tcl)
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb $(call layout_stamp,place)
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/pdn.odb \
+    $(call stamp,place,flow/place.tcl $(PLACE_ISLAND_SCRIPTS) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,place,$(PNR) -exit flow/place.tcl)
 
 # floorplan and scan targets held against the placed design

@@ -107,10 +107,23 @@ $(ROUTED_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef 
     $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	$(call eco_rounds,$(BUILD_DIR)/route.odb,$(PARASITICS_DIR)/route,$(BUILD_DIR)/eco_round,eco,$(ROUTED_DIR),)
 
+ifeq ($(SPARE_ISLANDS),placement)
+# Islands made in placement: the rounds' layout is the final one, the chain
+# list of placement holds the spare flops, and the islands are checked on the
+# placed design
+$(FINAL_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(ROUTED_DIR)/tmu.odb $(ROUTED_DIR)/tmu.def $(ROUTED_DIR)/tmu.v $(FINAL_DIR)/
+$(BUILD_DIR)/scan_chains_spares.txt: $(BUILD_DIR)/place.odb
+	cp $(BUILD_DIR)/scan_chains.txt $@
+check_spares: $(BUILD_DIR)/place.odb flow/check_spares.tcl flow/islands.tcl
+	$(call logged,check_spares,env SPARE_DATABASE=$(BUILD_DIR)/place.odb SPARE_REPORT=spares_place.rpt \
+	    $(PNR) -exit flow/check_spares.tcl)
+else
 # Spare islands on the routed layout, their nets routed, then the same rounds
 # with every cell and net that the islands left as they were held.
 $(SPARES_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt \
-    $(call stamp,spares,flow/spares.tcl flow/islands.tcl flow/eco_common.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
+    $(call stamp,spares,flow/spares.tcl flow/island_choice.tcl flow/islands.tcl flow/eco_common.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,spares,$(PNR) -exit flow/spares.tcl)
 $(BUILD_DIR)/scan_chains_spares.txt: $(SPARES_DIR)/tmu.odb ;
 $(SPARES_DIR)/tmu_slow.spef: $(SPARES_DIR)/tmu.odb $(call stamp,extract_spares,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
@@ -120,9 +133,11 @@ $(FINAL_DIR)/tmu.odb: $(SPARES_DIR)/tmu.odb $(SPARES_DIR)/tmu_slow.spef \
 	$(call eco_rounds,$(SPARES_DIR)/tmu.odb,$(SPARES_DIR)/tmu,$(BUILD_DIR)/spare_round,spare_eco,$(FINAL_DIR),)
 
 # a spare of every kind within reach of every cell, on the islands' layout
-# and on the final one
 check_spares: $(SPARES_DIR)/tmu.odb flow/check_spares.tcl flow/islands.tcl
 	$(call logged,check_spares,$(PNR) -exit flow/check_spares.tcl)
+endif
+
+# and on the final one
 route_check_spares: $(FINAL_DIR)/tmu.odb flow/check_spares.tcl flow/islands.tcl
 	$(call logged,route_check_spares,env SPARE_DATABASE=$(FINAL_DIR)/tmu.odb SPARE_REPORT=spares_final.rpt \
 	    $(PNR) -exit flow/check_spares.tcl)
