@@ -111,7 +111,7 @@ ifeq ($(SPARE_ISLANDS),placement)
 # Islands made in placement: the rounds' layout is the final one, the chain
 # list of placement holds the spare flops, and the islands are checked on the
 # placed design
-$(FINAL_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb
+$(FINAL_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb $(BUILD_DIR)/scan_chains_spares.txt
 	@mkdir -p $(FINAL_DIR)
 	cp $(ROUTED_DIR)/tmu.odb $(ROUTED_DIR)/tmu.def $(ROUTED_DIR)/tmu.v $(FINAL_DIR)/
 $(BUILD_DIR)/scan_chains_spares.txt: $(BUILD_DIR)/place.odb
