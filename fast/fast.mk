@@ -10,7 +10,8 @@ FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL
     SDC_FUNC=$(abspath constraints/fast/func.sdc) SYNTH_SDC=$(abspath constraints/fast/func.sdc) FLOW_GRADE_SETTINGS=$(abspath flow/fast_settings.tcl) \
     FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl" \
     SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481 \
-    NETLIST_RESET_PIX_PERIOD_NS=11.111 NETLIST_RESET_STOPPED_CLOCKS=1
+    NETLIST_RESET_PIX_PERIOD_NS=11.111 NETLIST_RESET_STOPPED_CLOCKS=1 \
+    SPARE_ISLANDS=placement
 
 .PHONY: fast_ci fast_stage fast_rtl fast_bench fast_coverage fast_mutants fast_place fast_layout fast_checks fast_signoff
 
