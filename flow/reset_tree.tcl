@@ -186,12 +186,13 @@ proc reset_clear {x y} {
     return [list $x $y]
 }
 
-# a buffer centred on a place, driving a new net of its name
+# a buffer centred on a place, driving a new net named after it; a net of the
+# cell's own name would stop netlist readers that keep one namespace
 set reset_cells {}
 set reset_nets [list $released]
 proc reset_buffer {master name x y} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm X] connect $net
     set master [$inst getMaster]
     set core [$::block getCoreArea]
