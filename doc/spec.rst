@@ -1056,18 +1056,42 @@ A register is at most about 13 buffers from the multiplexer. No register is adde
 path, so scan shift and the asynchronous assertion with the clock stopped work as in the base.
 The reset minimum of 8 ``fab_clk`` cycles (160 ns) is 14 ``pix_clk`` cycles at 90 MHz.
 
-Floorplan
-~~~~~~~~~
+Floorplan and flow
+~~~~~~~~~~~~~~~~~~
 
 The grade keeps the base's macro positions and channel widths. Its trial placements and global
-routes showed the need for two placement changes, both in the grade's settings
-(``flow/fast_settings.tcl``) and off in the base. The released pixel reset is built as the tree
-above, which took the first global route of the unchanged RTL from 6,512 to 3,591 tracks of
-overflow. The normalizer's input registers are fenced at the west end of the strip below the
-south-east bank, where the pair bus comes down the gap between the south banks; left free, they sat
-beside the serializer in the middle channel and the bus crossed the south bank row twice. Fences for
-the south banks' lanes 0 to 3 below them were tried and dropped: the lanes' results and hand-offs
-then crossed the row, and the first global route overflowed 12,386 tracks.
+routes (run r16) showed the need for the changes below, all in the grade's settings
+(``flow/fast_settings.tcl``) and off in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - change
+     - reason
+   * - released pixel reset built as the tree above
+     - Left to the repairs, it took 425 buffers across the die, and the first global route of the
+       unchanged RTL overflowed 6,512 tracks against 3,591 with the tree.
+   * - normalizer's input registers fenced at the west end of the strip below the south-east bank
+     - Left free, they sat beside the serializer in the middle channel, and the pair bus crossed the
+       south bank row twice.
+   * - density held to 50% at global placement in the last 110 um of the lower west channel
+     - The side pins of four line-buffer macros meet the gap between the west columns there, and
+       every global route of the grade overflowed there once the repairs had added their cells
+       (418 tracks on 206 edges). At 35% the window streams' logic spread through the gap.
+   * - repairs on the global routes aim 0.1 ns beyond 0
+     - The new routes of the nets that each repair changes took about 0.1 ns back.
+   * - spare islands made on the global placement, before the clock tree and the scan chains
+     - With the changes above the grade's floorplan keeps routing margin, so the islands are made
+       as spares usually are: their flops join the chains and the clock tree like any register,
+       and the layout after the timing rounds is the final one. The cover also takes places along
+       the gaps between macros, where the repairs put buffers after placement.
+
+Fences for the south banks' lanes 0 to 3 below them were tried and dropped: the lanes' results and
+hand-offs then crossed the south bank row, and the first global route overflowed 12,386 tracks.
+Widening the gap between the west columns to 31 um moved the overflow to the gap between the south
+banks (319 tracks). No net is added across the south bank row: 489 nets cross it on the grade's
+global routes against the base's 492.
 
 Design decisions
 ----------------

@@ -64,7 +64,7 @@ proc scan_only {net {depth 0}} {
             continue
         }
         set master [[$sink getInst] getMaster]
-        if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName]]} {
+        if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_[0-9]+$} [$master getName]]} {
             return 0
         }
         foreach output [[$sink getInst] getITerms] {

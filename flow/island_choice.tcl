@@ -13,10 +13,13 @@ foreach macro [macro_instances] {
     lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-# a place to cover, moved out of a macro's halo to its nearest edge; none in
-# the south row's gaps or under a macro
-proc cover_point {x y} {
-    foreach box $::macro_boxes {
+set points {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tap_master} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $macro_boxes {
         lassign $box x1 y1 x2 y2
         if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
             set edge [lindex [lsort -real -index 0 [list [list [expr {$x - $x1}] [expr {$x1 - 1}] $y] \
@@ -25,30 +28,8 @@ proc cover_point {x y} {
             lassign $edge -> x y
         }
     }
-    if {![in_boxes $x $y $::island_gaps] && ![in_boxes $x $y $::macro_boxes]} {
-        return [list $x $y]
-    }
-    return ""
-}
-
-set points {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tap_master} {
-        continue
-    }
-    set point [cover_point {*}[$inst getLocation]]
-    if {$point ne ""} {
-        lappend points $point
-    }
-}
-
-# places that the stage adds, where cells may come later
-if {[info exists extra_cover]} {
-    foreach place $extra_cover {
-        set point [cover_point {*}$place]
-        if {$point ne ""} {
-            lappend points $point
-        }
+    if {![in_boxes $x $y $island_gaps] && ![in_boxes $x $y $macro_boxes]} {
+        lappend points [list $x $y]
     }
 }
 set cover [to_dbu [expr {$island_reach - 20.0}]]

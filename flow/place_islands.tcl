@@ -22,27 +22,6 @@ foreach inst [$block getInsts] {
         dict lappend row_movable $y $span
     }
 }
-# The repairs after placement put buffers into the gaps between macros, which
-# global placement leaves empty, so the cover takes places every 20 um along
-# each gap's middle as well: a repair buffer in the gap between the north
-# banks stood 190 um from the nearest spare flop (run r16). The south row's
-# gaps have islands at both ends instead.
-set extra_cover {}
-set gap_step [to_dbu 20.0]
-foreach left [macro_instances] {
-    set a [$left getBBox]
-    foreach right [macro_instances] {
-        set b [$right getBBox]
-        if {[$b xMin] <= [$a xMax] || [$b xMin] - [$a xMax] > [to_dbu 200.0]
-            || min([$a yMax], [$b yMax]) <= max([$a yMin], [$b yMin])} {
-            continue
-        }
-        set x [expr {([$a xMax] + [$b xMin]) / 2}]
-        for {set y [expr {max([$a yMin], [$b yMin])}]} {$y <= min([$a yMax], [$b yMax])} {incr y $gap_step} {
-            lappend extra_cover [list $x $y]
-        }
-    }
-}
 source [file join [file dirname [info script]] island_choice.tcl]
 
 # A spare flop takes the clock that most rising-edge registers within the
