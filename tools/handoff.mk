@@ -28,7 +28,7 @@ handoff:
 	$(MAKE) handoff_revision HANDOFF_REVISION=base
 	$(MAKE) handoff_revision HANDOFF_REVISION=eco
 	$(MAKE) handoff_revision HANDOFF_REVISION=metal
-	$(MAKE) handoff_revision HANDOFF_REVISION=fast
+	$(MAKE) handoff_revision HANDOFF_REVISION=fast SDC_FUNC=$(abspath constraints/fast/func.sdc)
 
 # The views are written anew on every call, and the layout is never made
 # here, so that a hand-off cannot start a layout run.
