@@ -1,5 +1,6 @@
-# 90 MHz grade: the base's outline, so the top takes either block
+# 90 MHz grade: the base's outline and signal pins, so the top takes either block
 set fixed_die_size {2921.28 1460.64}
+set pin_positions [file join [file dirname [info script]] .. fast base_pins.tcl]
 # the released pixel reset as a tree of its own
 set reset_tree 1
 

@@ -41,6 +41,8 @@ set gcell_pitch 6.9
 set macro_top_offset {0.8 1.5}
 
 # pins
+# empty: the pins stage places the pins; a file of place_pin commands fixes them
+set pin_positions {}
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_spacing_tracks 3
