@@ -18,3 +18,8 @@ set global_route_setup_margin 0.10
 # Spare islands in placement, ahead of the clock tree and the scan chains, so
 # that the layout after the timing rounds is the final one
 set spare_islands placement
+
+# Three attempts with the base's pins missed the timing gate at the global route
+# (run r16). Under the specification's three-attempt rule the grade's release
+# layout is routed on from the best of them and released as not signed off.
+set global_route_past_gate 1
