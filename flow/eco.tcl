@@ -52,6 +52,71 @@ foreach corner {slow fast} {
 }
 report_corners "extracted wires before the ECO"
 
+# Pins moved to another layout's shapes (ECO_PIN_FILE, lines "pin NAME LAYER
+# X1 Y1 X2 Y2 STATUS" in database units): each moved port's buffer goes beside
+# its new pin and is placed with the round's cells, and the nets of both are
+# routed again.
+set moved_cells [dict create]
+set moved_pin_nets [dict create]
+if {[info exists ::env(ECO_PIN_FILE)]} {
+    set pin_places [dict create]
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        dict set pin_places [$bterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set channel [open $::env(ECO_PIN_FILE) r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^#|^\s*$} $line]} {
+            continue
+        }
+        if {![regexp {^pin (\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) (PLACED|FIXED)$} $line -> name layer x1 y1 x2 y2 status]} {
+            fail "unparsed line in $::env(ECO_PIN_FILE): $line"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "pin $name of $::env(ECO_PIN_FILE) is not a port of the layout"
+        }
+        if {[dict get $pin_places $name] eq [list $x1 $y1 $x2 $y2]} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus $status
+    }
+    close $channel
+    set core [$block getCoreArea]
+    set pins_moved 0
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        if {[dict get $pin_places [$bterm getName]] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            continue
+        }
+        incr pins_moved
+        set net [$bterm getNet]
+        dict set moved_pin_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $port_buffer_master} {
+                continue
+            }
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set moved_cells [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                    dict set moved_pin_nets [[$other getNet] getName] 1
+                }
+            }
+        }
+    }
+    puts "eco: $pins_moved pins moved, [dict size $moved_cells] port buffers beside them, [dict size $moved_pin_nets] nets to route again"
+}
+
 # On a functional ECO the cells and nets of the base that the change left as
 # they were are held, listed by the change's script: the rounds then repair
 # only the new logic and the nets into it, and move or size no base cell.
@@ -233,7 +298,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_cells $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -263,7 +328,8 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
+        || [dict exists $moved_pin_nets $name]}]
     if {!$redo} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]

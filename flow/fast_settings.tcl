@@ -1,6 +1,6 @@
-# 90 MHz grade: the base's outline and signal pins, so the top takes either block
+# 90 MHz grade: the base's outline, so the top takes either block; the signal
+# pins move to the base's places in the first timing round (PIN_MOVE_FILE)
 set fixed_die_size {2921.28 1460.64}
-set pin_positions [file join [file dirname [info script]] .. fast base_pins.tcl]
 # the released pixel reset as a tree of its own
 set reset_tree 1
 
@@ -18,8 +18,3 @@ set global_route_setup_margin 0.10
 # Spare islands in placement, ahead of the clock tree and the scan chains, so
 # that the layout after the timing rounds is the final one
 set spare_islands placement
-
-# Three attempts with the base's pins missed the timing gate at the global route
-# (run r16). Under the specification's three-attempt rule the grade's release
-# layout is routed on from the best of them and released as not signed off.
-set global_route_past_gate 1

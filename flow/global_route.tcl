@@ -208,13 +208,10 @@ if {$worst_setup < $setup_floor * 1e-9 || $worst_hold < $hold_floor * 1e-9} {
     lappend problems [format "timing on the global routes is not near met: setup %.3f ns, hold %.3f ns" \
         [expr {$worst_setup * 1e9}] [expr {$worst_hold * 1e9}]]
 }
-if {[llength $problems] > 0 && !$global_route_past_gate} {
+if {[llength $problems] > 0} {
     # kept under another name, so that the next stage cannot start from it
     write_db [file join $build_dir global_route_unfit.odb]
     fail [join $problems "; "]
-}
-foreach problem $problems {
-    puts "global route: MISS $problem; routed on under the settings"
 }
 puts [format "global route: overflow %d tracks on %d gcell edges (limit %d edges), setup %.3f ns, hold %.3f ns" \
     $overflow_tracks $overflow_edges $overflow_edge_limit [expr {$worst_setup * 1e9}] [expr {$worst_hold * 1e9}]]

@@ -25,44 +25,38 @@ proc macro_box {pattern} {
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# A derivative in the base's outline takes every signal pin where the base
-# has it, from the place_pin commands that the settings name.
-if {$pin_positions ne ""} {
-    source $pin_positions
-} else {
-    # pixel input on the west edge, in the channel of the full-scale line buffers
-    set upper [macro_box *u_lbf0.u_macro]
-    set lower [macro_box *u_lbf2.u_macro]
-    set pixel_low [expr {[lindex $lower 3] + $macro_halo}]
-    set pixel_high [expr {[lindex $upper 1] - $macro_halo}]
-    set pixel_ports [ports_matching {s_axis_pix_*}]
-    set_io_pin_constraint -pin_names $pixel_ports -region left:$pixel_low-$pixel_high
-    set_io_pin_constraint -pin_names $pixel_ports -group -order
+# pixel input on the west edge, in the channel of the full-scale line buffers
+set upper [macro_box *u_lbf0.u_macro]
+set lower [macro_box *u_lbf2.u_macro]
+set pixel_low [expr {[lindex $lower 3] + $macro_halo}]
+set pixel_high [expr {[lindex $upper 1] - $macro_halo}]
+set pixel_ports [ports_matching {s_axis_pix_*}]
+set_io_pin_constraint -pin_names $pixel_ports -region left:$pixel_low-$pixel_high
+set_io_pin_constraint -pin_names $pixel_ports -group -order
 
-    # defect stream on the east edge, beside the south-east region
-    set bank [macro_box *u_tb2.u_sram.u_macro]
-    set defect_high [expr {[lindex $bank 1] - $macro_halo}]
-    set defect_ports [ports_matching {m_axis_def_*}]
-    set_io_pin_constraint -pin_names $defect_ports -region right:$macro_edge_margin-$defect_high
+# defect stream on the east edge, beside the south-east region
+set bank [macro_box *u_tb2.u_sram.u_macro]
+set defect_high [expr {[lindex $bank 1] - $macro_halo}]
+set defect_ports [ports_matching {m_axis_def_*}]
+set_io_pin_constraint -pin_names $defect_ports -region right:$macro_edge_margin-$defect_high
 
-    # bus, fabric clock, resets and scan on the south edge below the banks, where
-    # the rows reach the edge; the scan ports take the western part
-    set bank_west [macro_box *u_tb3.u_sram.u_macro]
-    set south_east_low [lindex $bank_west 0]
-    set south_east_high [expr {$die_width - 4 * $macro_edge_margin}]
-    set south_east_middle [expr {$south_east_low + 0.3 * ($south_east_high - $south_east_low)}]
-    set bus_ports [ports_matching {ahb_* fab_clk fab_rst_n pix_rst_n}]
-    set_io_pin_constraint -pin_names $bus_ports -region bottom:$south_east_middle-$south_east_high
-    set scan_ports [ports_matching {scan_* test_mode}]
-    set_io_pin_constraint -pin_names $scan_ports -region bottom:$south_east_low-$south_east_middle
+# bus, fabric clock, resets and scan on the south edge below the banks, where
+# the rows reach the edge; the scan ports take the western part
+set bank_west [macro_box *u_tb3.u_sram.u_macro]
+set south_east_low [lindex $bank_west 0]
+set south_east_high [expr {$die_width - 4 * $macro_edge_margin}]
+set south_east_middle [expr {$south_east_low + 0.3 * ($south_east_high - $south_east_low)}]
+set bus_ports [ports_matching {ahb_* fab_clk fab_rst_n pix_rst_n}]
+set_io_pin_constraint -pin_names $bus_ports -region bottom:$south_east_middle-$south_east_high
+set scan_ports [ports_matching {scan_* test_mode}]
+set_io_pin_constraint -pin_names $scan_ports -region bottom:$south_east_low-$south_east_middle
 
-    # pixel clock at the south-west corner, where the chip's clock buffer sits
-    place_pin -pin_name pix_clk -layer $pin_ver_layer \
-        -location [list [expr {2 * $macro_edge_margin}] 0] -force_to_die_boundary
+# pixel clock at the south-west corner, where the chip's clock buffer sits
+place_pin -pin_name pix_clk -layer $pin_ver_layer \
+    -location [list [expr {2 * $macro_edge_margin}] 0] -force_to_die_boundary
 
-    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
-        -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $macro_edge_margin
-}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $macro_edge_margin
 
 # every port is placed on its edge
 set unplaced 0

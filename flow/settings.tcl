@@ -41,8 +41,6 @@ set gcell_pitch 6.9
 set macro_top_offset {0.8 1.5}
 
 # pins
-# empty: the pins stage places the pins; a file of place_pin commands fixes them
-set pin_positions {}
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_spacing_tracks 3
@@ -75,9 +73,6 @@ set west_mouth_length 100.0
 # global routing
 # setup slack that the repairs on the global routes aim for, beyond 0, in ns
 set global_route_setup_margin 0.0
-# 1 routes on from a global route that misses the gate below, reporting each
-# miss; only a layout released as not signed off does
-set global_route_past_gate 0
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
