@@ -284,14 +284,19 @@ set limit_margin [expr {$round >= 3 ? 5 : 0}]
 if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
     set limit_margin $::env(ECO_LIMIT_MARGIN)
 }
-foreach {port value} $held_ports {
-    unset_case_analysis [get_ports $port]
+# A round that moves pins repairs nothing: the moved nets' wires are known
+# only after it, and repaired on the old ones they left 57 pins over the slew
+# limit at sign-off (run r16). The next round repairs them on their extraction.
+if {[dict size $moved_cells] == 0} {
+    foreach {port value} $held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    foreach {port value} $held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+    repair_timing -setup -hold -hold_margin 0.0
 }
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-foreach {port value} $held_ports {
-    set_case_analysis $value [get_ports $port]
-}
-repair_timing -setup -hold -hold_margin 0.0
 
 # Only new and resized cells move: the rest is locked while they are placed.
 set locked {}
@@ -303,7 +308,10 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCK_WIRES)] && $::env(ECO_HOLD_CLOCK_WIRES)}]
+# A round that moves pins holds the clock wires too: rerouted round the moved
+# port nets, the defect registers' clock came 0.28 ns after the mean (run r16).
+set hold_clocks [expr {([info exists ::env(ECO_HOLD_CLOCK_WIRES)] && $::env(ECO_HOLD_CLOCK_WIRES))
+    || [dict size $moved_cells] > 0}]
 if {$hold_clocks} {
     source [file join [file dirname [info script]] hold_clock_wires.tcl]
     block_clock_met1
