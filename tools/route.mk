@@ -105,7 +105,7 @@ ROUTED_DIR = $(BUILD_DIR)/routed
 SPARES_DIR = $(BUILD_DIR)/spares
 $(ROUTED_DIR)/tmu.odb: $(BUILD_DIR)/route.odb $(PARASITICS_DIR)/route_slow.spef $(call layout_stamp,eco) \
     $(call stamp,extract_eco,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
-	$(call eco_rounds,$(BUILD_DIR)/route.odb,$(PARASITICS_DIR)/route,$(BUILD_DIR)/eco_round,eco,$(ROUTED_DIR),$(if $(PIN_MOVE_FILE),ECO_PIN_FILE=$(abspath $(PIN_MOVE_FILE)) ECO_HOLD_CLOCK_WIRES=1))
+	$(call eco_rounds,$(BUILD_DIR)/route.odb,$(PARASITICS_DIR)/route,$(BUILD_DIR)/eco_round,eco,$(ROUTED_DIR),$(if $(PIN_MOVE_FILE),ECO_PIN_FILE=$(abspath $(PIN_MOVE_FILE))))
 
 ifeq ($(SPARE_ISLANDS),placement)
 # Islands made in placement: the rounds' layout is the final one, the chain
