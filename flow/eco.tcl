@@ -53,10 +53,11 @@ foreach corner {slow fast} {
 report_corners "extracted wires before the ECO"
 
 # Pins moved to another layout's shapes (ECO_PIN_FILE, lines "pin NAME LAYER
-# X1 Y1 X2 Y2 STATUS" in database units): each moved port's buffer goes beside
-# its new pin and is placed with the round's cells, and the nets of both are
-# routed again.
-set moved_cells [dict create]
+# X1 Y1 X2 Y2 STATUS" in database units), and their nets routed again. The
+# port buffers stay: moved beside the new pins, they sat on the defect
+# registers' clock and reset wires, which then read 249 ps of clock slew at tt
+# and 0.56 ns of reset slew at ss (run r16).
+set pins_moved 0
 set moved_pin_nets [dict create]
 if {[info exists ::env(ECO_PIN_FILE)]} {
     set pin_places [dict create]
@@ -87,34 +88,15 @@ if {[info exists ::env(ECO_PIN_FILE)]} {
         $bpin setPlacementStatus $status
     }
     close $channel
-    set core [$block getCoreArea]
-    set pins_moved 0
     foreach bterm [$block getBTerms] {
         set box [$bterm getBBox]
         if {[dict get $pin_places [$bterm getName]] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
             continue
         }
         incr pins_moved
-        set net [$bterm getNet]
-        dict set moved_pin_nets [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] ne $port_buffer_master} {
-                continue
-            }
-            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            dict set moved_cells [$inst getName] 1
-            foreach other [$inst getITerms] {
-                if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
-                    dict set moved_pin_nets [[$other getNet] getName] 1
-                }
-            }
-        }
+        dict set moved_pin_nets [[$bterm getNet] getName] 1
     }
-    puts "eco: $pins_moved pins moved, [dict size $moved_cells] port buffers beside them, [dict size $moved_pin_nets] nets to route again"
+    puts "eco: $pins_moved pins moved, their nets routed again"
 }
 
 # On a functional ECO the cells and nets of the base that the change left as
@@ -287,7 +269,7 @@ if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
 # A round that moves pins repairs nothing: the moved nets' wires are known
 # only after it, and repaired on the old ones they left 57 pins over the slew
 # limit at sign-off (run r16). The next round repairs them on their extraction.
-if {[dict size $moved_cells] == 0} {
+if {$pins_moved == 0} {
     foreach {port value} $held_ports {
         unset_case_analysis [get_ports $port]
     }
@@ -303,7 +285,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_cells $name]} {
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -311,7 +293,7 @@ foreach inst [$block getInsts] {
 # A round that moves pins holds the clock wires too: rerouted round the moved
 # port nets, the defect registers' clock came 0.28 ns after the mean (run r16).
 set hold_clocks [expr {([info exists ::env(ECO_HOLD_CLOCK_WIRES)] && $::env(ECO_HOLD_CLOCK_WIRES))
-    || [dict size $moved_cells] > 0}]
+    || $pins_moved > 0}]
 if {$hold_clocks} {
     source [file join [file dirname [info script]] hold_clock_wires.tcl]
     block_clock_met1
