@@ -53,10 +53,10 @@ foreach corner {slow fast} {
 report_corners "extracted wires before the ECO"
 
 # Pins moved to another layout's shapes (ECO_PIN_FILE, lines "pin NAME LAYER
-# X1 Y1 X2 Y2 STATUS" in database units), and their nets routed again. The
-# port buffers stay: moved beside the new pins, they sat on the defect
-# registers' clock and reset wires, which then read 249 ps of clock slew at tt
-# and 0.56 ns of reset slew at ss (run r16).
+# X1 Y1 X2 Y2 STATUS" in database units), and their nets routed again (run
+# r16).
+set port_buffer_reach 300.0
+set moved_cells [dict create]
 set pins_moved 0
 set moved_pin_nets [dict create]
 if {[info exists ::env(ECO_PIN_FILE)]} {
@@ -94,9 +94,37 @@ if {[info exists ::env(ECO_PIN_FILE)]} {
             continue
         }
         incr pins_moved
-        dict set moved_pin_nets [[$bterm getNet] getName] 1
+        set net [$bterm getNet]
+        dict set moved_pin_nets [$net getName] 1
+        # A port buffer that the move leaves far from its pin goes beside it:
+        # buf_4 read 0.86 ns of slew at ss on 450 um of wire to a moved AHB
+        # output. Those moved only a little stay, since beside the defect pins
+        # they sat on the defect registers' clock and reset wires, which then
+        # read 249 ps of clock slew at tt and 0.56 ns of reset slew at ss.
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $port_buffer_master} {
+                continue
+            }
+            lassign [$inst getLocation] bx by
+            set px [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($px - $bx) + abs($py - $by) <= [to_dbu $port_buffer_reach]} {
+                continue
+            }
+            set core [$block getCoreArea]
+            set x [expr {min(max($px, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+            set y [expr {min(max($py, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+            $inst setLocation $x $y
+            dict set moved_cells [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                    dict set moved_pin_nets [[$other getNet] getName] 1
+                }
+            }
+        }
     }
-    puts "eco: $pins_moved pins moved, their nets routed again"
+    puts "eco: $pins_moved pins moved, [dict size $moved_cells] port buffers beside the farthest, [dict size $moved_pin_nets] nets routed again"
 }
 
 # On a functional ECO the cells and nets of the base that the change left as
@@ -285,7 +313,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_cells $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
