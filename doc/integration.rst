@@ -374,3 +374,41 @@ during post-processing waits until post-processing has finished, where the other
 leave the slot in progress partly written ("Requests that meet" in "Interface"). It is made on the ECO
 revision's final layout by rewiring spare cells of one island in metal, and changes no cell, fill, clock
 cell, pin or the layers met4 to met5. Its views are built from ``build/metal/final``.
+
+90 MHz grade
+------------
+
+The 90 MHz grade (level ``tmu_fast``, run r16) has the base's outline, signal pins and supply pin ends:
+its abstract equals the base's shape for shape (``flow/compare_abstracts.py``), so the top places either
+block in the same place with the same wiring. Its views are built from ``build/fast/final`` by ``make
+handoff`` (``build/handoff/fast``), each corner's timing view in a session of its own, from the grade's
+constraints at 11.111 ns. What differs at the top:
+
+- ``pix_clk`` runs at 11.111 ns. The port budgets are those of the base in nanoseconds, against the mean
+  arrival of the clock at the block's registers: 3.043 ns at ss and 1.179 ns at ff (the base 2.983 and
+  1.157 ns).
+- A record leaves at most 57 clocks after its window's last pixel on the testbench's workload, two
+  clocks later than on the base; the derivation's worst is 71 clocks.
+- Each reset must still be held for 8 ``fab_clk`` cycles (160 ns), which is 14 ``pix_clk`` cycles.
+- Each SRAM counts 6 mW at full rate. The workload draws 195.9 mW in all (the SRAMs 110.1 mW, the clock
+  32.1 mW), and the block's static drop is 5.64 mV (0.31%) on the worse rail, which leaves 48.4 mV of
+  the 3% for the top.
+- The FIFO behind ``m_axis_def_tdata`` still holds 16 records, as 14 queue entries, a skid register and
+  the output register, and ``m_axis_def_tready`` reaches only the last two.
+
+The timing views give these figures, read as for the base revision:
+
+======================  ===========  ===========  ===========  ==========================
+ports                   setup (ss)   hold (ss)    hold (ff)    clock to output
+======================  ===========  ===========  ===========  ==========================
+pixel inputs            0.25 ns      2.00 ns      0.81 ns
+``m_axis_def_tready``   0.41 ns      1.67 ns      0.73 ns
+AHB inputs              2.51 ns      1.25 ns      0.51 ns
+defect outputs                                                 1.43 (ff) to 4.57 ns (ss)
+AHB outputs                                                    1.17 (ff) to 5.44 ns (ss)
+======================  ===========  ===========  ===========  ==========================
+
+The AHB ports' figures are larger than the base's, because the grade's AHB logic stands some 450 um
+west of the pins, which the grade moved to the base's places after routing; ``fab_clk`` keeps its
+20 ns. Insertion delay and skew of ``pix_clk`` are 3.39 ns and 0.45 ns at ss on the grade's own
+report, with the port registers within 0.12 ns of the mean.

@@ -923,8 +923,8 @@ The grade (level ``tmu_fast``) is the metal revision's function, the base RTL wi
 replication and the held learn arm, laid out anew for an 11.111 ns pixel clock. It keeps the base's
 outline (2,921.28 x 1,460.64 um), signal pins and supply pin ends, so that the chip can take either
 block with no change at the top, and ``flow/compare_abstracts.py`` holds its abstract to the base's.
-The grade's RTL is the metal revision's with the modules of ``fast/rtl/`` in place of their
-namesakes. Every port, register and result in the interface stays as it is. Only the latency from a
+``flow/pin_positions.py`` holds its final pins to the base's. The grade's RTL is the metal
+revision's with the modules of ``fast/rtl/`` in place of their namesakes. Every port, register and result in the interface stays as it is. Only the latency from a
 window's last pixel to its record grows, by two clocks.
 
 Timing fixes
@@ -1012,8 +1012,8 @@ and its record.
      - 43 flops, south-east
      - 0
 
-The synthesized grade has 51,153 cells (the base 48,092), within the 104,000 of the specification's
-limit. No multicycle or false path is added inside ``pix_clk``.
+The synthesized grade has 51,051 cells by the sign-off's count (the base 48,092), within the
+104,000 of the specification's limit. No multicycle or false path is added inside ``pix_clk``.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1084,13 +1084,19 @@ routes (run r16) showed the need for the changes below, all in the grade's setti
    * - spare islands made on the global placement, before the clock tree and the scan chains
      - With the changes above the grade's floorplan keeps routing margin, so the islands are made
        as spares usually are: their flops join the chains and the clock tree like any register,
-       and the layout after the timing rounds is the final one. The cover also takes places along
-       the gaps between macros, where the repairs put buffers after placement.
+       and the layout after the timing rounds is the final one.
+   * - signal pins moved to the base's shapes in the first timing round
+     - The pins stage places the pins for the grade's netlist, and the first timing round moves
+       them to the base's shapes (``fast/base_pins.txt``) with the clock wires held and no repair,
+       puts a port buffer that the move leaves more than 300 um away beside its pin (the 62 AHB
+       buffers), and routes their nets again; the next rounds repair on the extraction. Placed at
+       the base's shapes before placement, the pins took the global route out of closure in three
+       attempts (run r16).
 
 Fences for the south banks' lanes 0 to 3 below them were tried and dropped: the lanes' results and
 hand-offs then crossed the south bank row, and the first global route overflowed 12,386 tracks.
 Widening the gap between the west columns to 31 um moved the overflow to the gap between the south
-banks (319 tracks). No net is added across the south bank row: 489 nets cross it on the grade's
+banks (319 tracks). No net is added across the south bank row: 476 nets cross it on the grade's
 global routes against the base's 492.
 
 Design decisions

@@ -150,10 +150,11 @@ and passes (worst 156 um, limit 180 um; 709 cells in the south row's gaps within
 300 um). Covering the gaps with extra places instead made 110 islands and moved the placement to
 -1.95 ns at global route; that change was taken back.
 
-Layout
-------
+Layout with the grade's own pins
+--------------------------------
 
-The layout of commit 324919f (its RTL, constraints and flow):
+The layout of commit 324919f (its RTL, constraints and flow), whose pins stage placed the pins for
+the grade's netlist:
 
 ===============================  ==========================================
 stage                            figure
@@ -164,7 +165,7 @@ placement                        -1.88 ns (ideal clocks), lanes3 lane 5
 clock tree                       +0.64 ns
 global route, first routes       -1.14 ns, no overflow
 global route, after repair       +0.139 ns, hold +0.100 ns, no overflow
-south bank row cut               489 nets at global route, 462 at the end
+south bank row cut               476 nets at global route, 462 at the end
 timing rounds                    +0.32 ns; 17 changes, then none
 clocks (slow / typical / fast)   insertion 3.352 / 1.965 / 1.419 ns,
                                  skew 0.418 / 0.263 / 0.226 ns,
@@ -177,8 +178,8 @@ netlist (with both clocks stopped and at 11.111 ns), equivalence of the final ne
 grade's RTL, the reset tree's recovery and removal, the alternating tready bench, the copy check and
 the south row's cut.
 
-Sign-off
---------
+Sign-off with the grade's own pins
+----------------------------------
 
 ``signoff run signoff/tmu_fast.toml --record`` on that layout:
 
@@ -217,3 +218,97 @@ the half parity loads, the learn unit's port-free term with its start-of-frame i
 window streams' ``in_flight`` left without reset, the reporter's take stuck in the output load, and
 the energy stage's load copy stuck at 1. The grade's bench is the locked one and cannot take a case
 for them; they are listed as open.
+
+The base's pins
+---------------
+
+The hand-off check then compared the grade's abstract with the base's (``flow/compare_abstracts.py``)
+and found 193 of 214 signal pins elsewhere: the grade's pins stage had placed the pins for the
+grade's own netlist, which put the AHB pins some 450 um west, the defect pins in another order and
+the pixel pins one track lower. The sign-off command does not compare pins with another layout, so
+its pass above is that of a layout the chip cannot take in the base's place. Three attempts placed
+the base's pins before placement, each at another cause:
+
+==========  ===================================================  ================================
+attempt     change                                               global route
+==========  ===================================================  ================================
+P1          the base's pins from the pins stage                  -2.000 ns, no overflow
+P2          P1 with the pixel input fenced beside its pins       2,458 tracks at the first route,
+                                                                 -4.2 ns
+P3          P1 with the frame close registered beside its        109,875 tracks after the last
+            readers in the front                                 repair round (run-away)
+==========  ===================================================  ================================
+
+In P1 the pixel input's accept register stood 1 mm east of the pins, in the lower west channel, and
+its path to the binning buffers beside the pins ran up the west edge over a line-buffer macro (a
+0.81 pF net, -2.34 ns), with the frame close from the south-east into the pixel input at -1.49 ns.
+Routing on from P1 past the gate left 306 routing violations.
+
+The grade therefore keeps the placement that closed and moves the pins after routing. The pins
+stage places the pins as before, and the first timing round takes the base's pin shapes from
+``fast/base_pins.txt`` (written from the base's layout by ``flow/pin_positions.py``, which also checks
+it against the base in CI and against the grade's final layout) and routes the moved pins' nets
+again, with the clock wires held and no repair; the rounds after it repair on the extraction. The
+steps that did not hold, each read on the own checks or the sign-off:
+
+========================================================  ======================================
+pin round                                                 result
+========================================================  ======================================
+every port buffer beside its pin, clock wires free        defect registers' clock 0.28 ns from
+                                                          the mean, insertion 3.60 ns
+every port buffer beside its pin, clock wires held, the   57 pins over the slew limit at
+round repairing on the old wires                          sign-off; round 2 -0.55 ns, undone
+every port buffer beside its pin, no repair in the round  249 ps of clock slew at tt and
+                                                          0.56 ns of reset slew on the defect
+                                                          registers, whose wires the buffers
+                                                          sat on
+no port buffer moved                                      0.86 ns of slew at ss on the AHB
+                                                          outputs, 450 um from their buffers
+buffers beside their pins only beyond 300 um (62 AHB      rounds of 255, 343, 140, 1 and 0
+buffers)                                                  changes, +0.29 ns, every own check
+                                                          passing
+========================================================  ======================================
+
+
+
+Sign-off
+--------
+
+The grade's layout of commit 5469d10, with the base's pins, passed every own check (the abstract
+comparison with the base: 0 differences of 214 signal pins and 212 supply pin shapes), and
+``signoff run signoff/tmu_fast.toml --record`` on it:
+
+::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tmu_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ==========================  ===========================
+figure                                 grade's own pins            base's pins (released)
+=====================================  ==========================  ===========================
+setup, ss (func)                       +0.460 ns                   +0.428 ns
+hold, ff (func) / ss (func)            +0.087 / +0.322 ns          +0.092 / +0.322 ns
+setup, ss (shift, 40 ns)               +15.69 ns                   +15.69 ns
+pix_clk mean arrival, ss / ff          3.040 / 1.178 ns            3.043 / 1.179 ns
+skew, port registers from the mean     0.409, 0.113 ns             0.439, 0.110 ns
+clock-pin slew at tt                   132.1 ps                    132.1 ps
+static IR drop (6 mW macros)           0.31% (5.64 mV)             0.31% (5.64 mV)
+power on the workload                  195.9 mW                    195.9 mW (macros 110.1 mW,
+                                                                   clock 32.1 mW)
+placed cells                           76,885                      77,038
+mutants (all / control)                93.3% / 75%                 93.3% / 75%
+DRC, router violations                 0, 0                        0, 0
+=====================================  ==========================  ===========================
+
+The own clock report on the released layout: insertion 3.388 ns at ss, skew 0.454 ns, port registers
+within 0.121 ns of the mean. The grade's hand-off views were written and checked (``make
+handoff_revision HANDOFF_REVISION=fast``), and its abstract equals the base's.
+
+Not run in this run: ``signoff run --release`` on the grade, and ``make signoff`` from a clean
+checkout of the four levels.
