@@ -73,3 +73,10 @@ fast_signoff: fast_checks
 # one stage of the grade's flow, for work on it: make fast_stage STAGE=cts
 fast_stage: fast_rtl
 	$(FAST_FLOW) $(STAGE)
+
+# the README's picture of the grade's routed layout, drawn by flow/picture.tcl
+doc/routed_fast.png: $(FAST_BUILD)/routed_small.png
+	cp $< $@
+
+$(FAST_BUILD)/routed_small.png: fast_rtl
+	$(FAST_FLOW) route_picture

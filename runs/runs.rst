@@ -175,3 +175,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 47,996 synthesized, 73,753 placed (ECO)
      - 45.5% at the floorplan
      - r15_clean_release.rst
+   * - r16
+     - 5469d10
+     - 90 MHz grade (``tmu_fast``): RTL fixed by class, reset tree, islands in placement, the base's pins moved in the first timing round; SIGNOFF PASS with ``--record``
+     - +0.428 (sign-off, at 11.111 ns)
+     - 0.00
+     - +0.092 (sign-off, ff)
+     - none at any global-route round
+     - clean
+     - 51,051 synthesized, 77,038 placed
+     - 48.1% at the floorplan (the base's outline)
+     - r16_fast_grade.rst
