@@ -676,7 +676,8 @@ finding, and "not run yet" marks one that has no result so far.
        bank row (its cut held to the base's 492 nets at global route and 481 at the end), and judge a
        trial placement and global route of the grade's RTL before the floorplan is fixed.
      - the trial runs of run r16 (overflow by gap, congestion map, the row's cut by
-       ``flow/south_row_cut.tcl``); the grade's own checks hold the cut at both stages
+       ``flow/south_row_cut.tcl``); the grade's own checks hold the cut at both stages (476 nets at
+       global route, 462 at the end)
    * - 80
      - ``m_axis_def_tready`` shows 1.72 ns of setup at the pin in the base's ss view against a mean
        register clock arrival of 2.98 ns, which leaves 11.111 - 0.4 - 6.0 - 2.98 - 1.72 = 0.01 ns at
@@ -724,7 +725,8 @@ finding, and "not run yet" marks one that has no result so far.
      - No slow view of the macro exists in the kit, so the sign-off's 10% derate stands, as the
        specification's limit says. The template-read slack is stated as an estimate on the typical
        view, and its endpoints are named in the run record.
-     - the sign-off's slack at ss on the lane operand registers, marked as an estimate; not run yet
+     - the sign-off's slack at ss, +0.428 ns with the template reads among its paths, an estimate on
+       the typical view (run r16)
    * - 85
      - The plan's "73 stands, 4 in reserve" and "a register on the path only within the reserve"
        seem to contradict each other: a registered record, a binning register and a normalizer stage
@@ -747,7 +749,7 @@ finding, and "not run yet" marks one that has no result so far.
      - medium
      - The base's drop is 0.27% per rail at sign-off; 1.2 times that with the grade's cells stays far
        below 3% on the same grid, so the grid is unchanged.
-     - the sign-off's static IR drop of the grade with 6 mW macros; not run yet
+     - the sign-off's static IR drop of the grade with 6 mW macros: 0.31% (run r16)
    * - 88
      - Flag copies on the lanes' gated clock load only while the gate is open, so the first window
        after the gate opens could see a stale flag.
