@@ -310,5 +310,8 @@ The own clock report on the released layout: insertion 3.388 ns at ss, skew 0.45
 within 0.121 ns of the mean. The grade's hand-off views were written and checked (``make
 handoff_revision HANDOFF_REVISION=fast``), and its abstract equals the base's.
 
-Not run in this run: ``signoff run --release`` on the grade, and ``make signoff`` from a clean
-checkout of the four levels.
+``signoff run signoff/tmu_fast.toml --release`` then gave SIGNOFF PASS (30 passed, record 18 of 18
+figures within their bars), and ``make handoff`` built and checked the views of all four levels. A
+second clone at commit 99ee619 rebuilt the base, ECO and metal layouts with final DEFs byte-identical
+to release 1.2's. Not run to its end in this run: ``make signoff`` from a clean checkout of the four
+levels; one was started at commit e697abf and stopped with the session.
