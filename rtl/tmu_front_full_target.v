@@ -1,7 +1,6 @@
 module tmu_front_full_target #(
     parameter BANK = 0
 ) (
-    input  wire        overlap,
     input  wire [3:0]  step,
     input  wire        depth,
     input  wire        current_valid,
@@ -10,6 +9,7 @@ module tmu_front_full_target #(
     input  wire [15:0] current_row,
     input  wire [5:0]  current_index,
     input  wire [2:0]  current_slot,
+    input  wire        current_overlap,
     input  wire        previous_known,
     input  wire        previous_valid,
     input  wire        previous_live,
@@ -17,6 +17,7 @@ module tmu_front_full_target #(
     input  wire [15:0] previous_row,
     input  wire [5:0]  previous_index,
     input  wire [2:0]  previous_slot,
+    input  wire        previous_overlap,
     input  wire [2:0]  row_in,
     input  wire        line_done,
     input  wire [8:0]  words_written,
@@ -26,7 +27,8 @@ module tmu_front_full_target #(
     output wire [1:0]  rotate,
     output wire [8:0]  base,
     output wire [8:0]  base_next,
-    output wire [7:0]  position
+    output wire [7:0]  position,
+    output wire        overlap
 );
 
     // the window that enters this bank at step 0 is still one bank back
@@ -39,6 +41,8 @@ module tmu_front_full_target #(
     wire [15:0] row = use_previous ? previous_row : current_row;
     wire [5:0]  index = use_previous ? previous_index : current_index;
     wire [2:0]  window_slot = use_previous ? previous_slot : current_slot;
+
+    assign overlap = use_previous ? previous_overlap : current_overlap;
 
     assign known = ~use_previous | previous_known;
     assign needs_read = valid & live;

@@ -1,7 +1,6 @@
 module tmu_line_buffer (
     input  wire         clk,
     input  wire         rst_sync_n,
-    input  wire         overlap,
     input  wire         write_enable,
     input  wire [1:0]   write_macro,
     input  wire [8:0]   write_address,
@@ -15,6 +14,7 @@ module tmu_line_buffer (
     input  wire [35:0]  fetch_base,
     input  wire [35:0]  fetch_base_next,
     input  wire [31:0]  fetch_position,
+    input  wire [3:0]   fetch_overlap,
     output wire [3:0]   fetch_grant,
     output reg  [127:0] read_data,
     output wire [63:0]  fetch_row
@@ -57,6 +57,7 @@ module tmu_line_buffer (
                          | ({9{fetch_grant[2]}} & fetch_base_next[26:18]) | ({9{fetch_grant[3]}} & fetch_base_next[35:27]);
     wire [7:0] granted_position = ({8{fetch_grant[0]}} & fetch_position[7:0]) | ({8{fetch_grant[1]}} & fetch_position[15:8])
                                 | ({8{fetch_grant[2]}} & fetch_position[23:16]) | ({8{fetch_grant[3]}} & fetch_position[31:24]);
+    wire       granted_overlap = |(fetch_grant & fetch_overlap);
     wire [3:0] granted_need = ({4{fetch_grant[0]}} & need0) | ({4{fetch_grant[1]}} & need1)
                             | ({4{fetch_grant[2]}} & need2) | ({4{fetch_grant[3]}} & need3);
 
@@ -142,6 +143,9 @@ module tmu_line_buffer (
     reg [10:0] column_stage1;
     reg [10:0] column_stage2;
     reg [10:0] column_stage3;
+    reg        overlap_stage1;
+    reg        overlap_stage2;
+    reg        overlap_stage3;
 
     always @(posedge clk) begin
         rotate_stage1 <= granted_rotate;
@@ -150,6 +154,9 @@ module tmu_line_buffer (
         column_stage1 <= granted_column;
         column_stage2 <= column_stage1;
         column_stage3 <= column_stage2;
+        overlap_stage1 <= granted_overlap;
+        overlap_stage2 <= overlap_stage1;
+        overlap_stage3 <= overlap_stage2;
     end
 
     // words w0, w0 + 1, w0 + 2 in column order
@@ -161,7 +168,7 @@ module tmu_line_buffer (
         .word1   (ordered[63:32]),
         .word2   (ordered[95:64]),
         .column  (column_stage3),
-        .overlap (overlap),
+        .overlap (overlap_stage3),
         .row     (fetch_row)
     );
 

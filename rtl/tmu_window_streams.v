@@ -20,6 +20,7 @@ module tmu_window_streams (
     output wire [35:0] fetch_base,
     output wire [35:0] fetch_base_next,
     output wire [31:0] fetch_position,
+    output wire [3:0]  fetch_overlap,
     input  wire [3:0]  fetch_grant,
     input  wire [63:0] fetch_row,
     output wire        half_request,
@@ -71,6 +72,7 @@ module tmu_window_streams (
     reg [23:0] bank_index;
     reg [11:0] bank_slot;
     reg [31:0] bank_frame;
+    reg [3:0]  bank_overlap;
 
     // next window of the frame and the decision for the next slot
     reg        issue_open;
@@ -85,6 +87,7 @@ module tmu_window_streams (
     reg [5:0]  pending_index;
     reg [2:0]  pending_slot;
     reg [7:0]  pending_frame;
+    reg        pending_overlap;
 
     // half window: binned row, block parity and pair number
     reg        half_valid;
@@ -132,6 +135,7 @@ module tmu_window_streams (
             pending_index <= 6'd0;
             pending_slot <= 3'd0;
             pending_frame <= 8'd0;
+            pending_overlap <= 1'b1;
         end else begin
             if (beat_sof) begin
                 issue_open <= 1'b1;
@@ -163,6 +167,7 @@ module tmu_window_streams (
                 pending_index <= issue_index;
                 pending_slot <= issue_slot;
                 pending_frame <= frame;
+                pending_overlap <= overlap;
             end else if (event_cancel & pending_live & ~pending_done) begin
                 pending_live <= pending_complete;
                 pending_done <= pending_complete;
@@ -207,6 +212,7 @@ module tmu_window_streams (
             bank_index <= {bank_index[17:0], pending_index};
             bank_slot <= {bank_slot[8:0], pending_slot};
             bank_frame <= {bank_frame[23:0], pending_frame};
+            bank_overlap <= {bank_overlap[2:0], pending_overlap};
         end
     end
 
@@ -275,6 +281,7 @@ module tmu_window_streams (
             wire [15:0] previous_row;
             wire [5:0]  previous_index;
             wire [2:0]  previous_slot;
+            wire        previous_overlap;
 
             if (b == 0) begin : g_entry
                 assign previous_known = entry_known;
@@ -284,6 +291,7 @@ module tmu_window_streams (
                 assign previous_row = pending_row;
                 assign previous_index = pending_index;
                 assign previous_slot = pending_slot;
+                assign previous_overlap = pending_overlap;
             end else begin : g_bank
                 assign previous_known = 1'b1;
                 assign previous_valid = bank_valid[b - 1];
@@ -292,12 +300,12 @@ module tmu_window_streams (
                 assign previous_row = bank_row[16 * b - 1 -: 16];
                 assign previous_index = bank_index[6 * b - 1 -: 6];
                 assign previous_slot = bank_slot[3 * b - 1 -: 3];
+                assign previous_overlap = bank_overlap[b - 1];
             end
 
             tmu_front_full_target #(
                 .BANK (b)
             ) u_target (
-                .overlap        (overlap),
                 .step           (step),
                 .depth          (queue_depth[2 * b]),
                 .current_valid  (bank_valid[b]),
@@ -306,6 +314,7 @@ module tmu_window_streams (
                 .current_row    (bank_row[16 * b +: 16]),
                 .current_index  (bank_index[6 * b +: 6]),
                 .current_slot   (bank_slot[3 * b +: 3]),
+                .current_overlap (bank_overlap[b]),
                 .previous_known (previous_known),
                 .previous_valid (previous_valid),
                 .previous_live  (previous_live),
@@ -313,6 +322,7 @@ module tmu_window_streams (
                 .previous_row   (previous_row),
                 .previous_index (previous_index),
                 .previous_slot  (previous_slot),
+                .previous_overlap (previous_overlap),
                 .row_in         (row_in[2:0]),
                 .line_done      (line_done),
                 .words_written  (words_written),
@@ -322,7 +332,8 @@ module tmu_window_streams (
                 .rotate         (fetch_rotate[2 * b +: 2]),
                 .base           (fetch_base[9 * b +: 9]),
                 .base_next      (fetch_base_next[9 * b +: 9]),
-                .position       (fetch_position[8 * b +: 8])
+                .position       (fetch_position[8 * b +: 8]),
+                .overlap        (fetch_overlap[b])
             );
 
             assign want[b] = ~queue_depth[2 * b + 1] & target_known[b];

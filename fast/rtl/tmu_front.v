@@ -139,13 +139,13 @@ module tmu_front (
     wire [35:0] fetch_base;
     wire [35:0] fetch_base_next;
     wire [31:0] fetch_position;
+    wire [3:0]  fetch_overlap;
     wire [3:0]  fetch_grant;
     wire [63:0] fetch_row;
 
     tmu_line_buffer u_line_buffer (
         .clk            (clk),
         .rst_sync_n     (rst_sync_n),
-        .overlap        (overlap),
         .write_enable   (write_enable),
         .write_macro    (write_macro),
         .write_address  (write_address),
@@ -159,6 +159,7 @@ module tmu_front (
         .fetch_base     (fetch_base),
         .fetch_base_next (fetch_base_next),
         .fetch_position (fetch_position),
+        .fetch_overlap  (fetch_overlap),
         .fetch_grant    (fetch_grant),
         .read_data      (read_data),
         .fetch_row      (fetch_row)
@@ -206,6 +207,7 @@ module tmu_front (
         .fetch_base    (fetch_base),
         .fetch_base_next (fetch_base_next),
         .fetch_position (fetch_position),
+        .fetch_overlap  (fetch_overlap),
         .fetch_grant   (fetch_grant),
         .fetch_row     (fetch_row),
         .half_request  (half_request),

@@ -1,7 +1,6 @@
 module tmu_front_full_target #(
     parameter BANK = 0
 ) (
-    input  wire        overlap,
     input  wire [3:0]  step,
     input  wire        depth,
     input  wire        current_valid,
@@ -10,6 +9,7 @@ module tmu_front_full_target #(
     input  wire [15:0] current_row,
     input  wire [5:0]  current_index,
     input  wire [2:0]  current_slot,
+    input  wire        current_overlap,
     input  wire        previous_known,
     input  wire        previous_valid,
     input  wire        previous_live,
@@ -17,6 +17,7 @@ module tmu_front_full_target #(
     input  wire [15:0] previous_row,
     input  wire [5:0]  previous_index,
     input  wire [2:0]  previous_slot,
+    input  wire        previous_overlap,
     input  wire [2:0]  row_in,
     input  wire        line_done,
     input  wire [8:0]  words_written,
@@ -26,7 +27,8 @@ module tmu_front_full_target #(
     output wire [1:0]  rotate,
     output wire [8:0]  base,
     output wire [8:0]  base_next,
-    output wire [7:0]  position
+    output wire [7:0]  position,
+    output wire        overlap
 );
 
     // the window that enters this bank at step 0 is still one bank back
@@ -40,6 +42,8 @@ module tmu_front_full_target #(
     wire [5:0]  index = use_previous ? previous_index : current_index;
     wire [2:0]  window_slot = use_previous ? previous_slot : current_slot;
 
+    assign overlap = use_previous ? previous_overlap : current_overlap;
+
     assign known = ~use_previous | previous_known;
     assign needs_read = valid & live;
 
@@ -51,8 +55,7 @@ module tmu_front_full_target #(
     // first word of the row: band column 4 * position - 2 plus the overlap
     // Without the overlap the first word is position - 1, which borrows from
     // the word index only when row bits 1..0 are zero. The overlap then only
-    // picks among sums made without it, because it arrives late at the SOF
-    // beat.
+    // picks among sums made without it.
     wire       borrow = ~overlap & (row[1:0] == 2'd0);
     wire [8:0] base_plain = {slot, 6'd0} + {6'd0, slot} + {3'd0, index};
     wire [8:0] base_less = base_plain - 9'd1;
