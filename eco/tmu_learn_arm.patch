@@ -1,6 +1,6 @@
 --- a/rtl/tmu_learn.v
 +++ b/rtl/tmu_learn.v
-@@ -68,7 +68,22 @@
+@@ -69,7 +69,22 @@
      end
  
      wire learn_mode = (active_mode == 2'd2);
@@ -24,7 +24,7 @@
      wire capturing = frame_on_q & learn_mode & (phase_q == CAPTURE);
      wire [13:0] wanted = active_arm & ~captured_q;
  
-@@ -334,7 +349,6 @@
+@@ -335,7 +350,6 @@
      // The loader owns the access port while loader_busy is high and around
      // frame_start. Requests leave from flops, so loader_busy must rise at least
      // one clock before the loader's first request.

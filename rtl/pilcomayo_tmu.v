@@ -355,6 +355,7 @@ module pilcomayo_tmu #(
         .active_arm    (active_arm),
         .taken_pos     (taken_pos),
         .frame_start   (frame_start),
+        .sof           (sof),
         .cmd_learn     (cmd_learn),
         .loader_busy   (loader_port_busy),
         .learn_we      (learn_we),

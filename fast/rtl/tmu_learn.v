@@ -19,6 +19,7 @@ module tmu_learn (
     input  wire [13:0]  active_arm,
     input  wire [363:0] taken_pos,
     input  wire         frame_start,
+    input  wire         sof,
     input  wire         cmd_learn,
     input  wire         loader_busy,
 
@@ -526,6 +527,24 @@ module tmu_learn (
         end
     end
 
+    // frames that began before the last take are skipped
+    reg take_waiting_q;
+    reg arm_current_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_waiting_q <= 1'b0;
+            arm_current_q <= 1'b1;
+        end else begin
+            take_waiting_q <= cmd_learn | (take_waiting_q & ~sof);
+            if (cmd_learn) begin
+                arm_current_q <= 1'b0;
+            end else if (frame_start) begin
+                arm_current_q <= ~take_waiting_q;
+            end
+        end
+    end
+
     // learn progress
     wire slot_finished = issue_sum;
     wire post_empty = in_post & (post_q == P_SELECT) & (todo == 14'd0);
@@ -549,7 +568,7 @@ module tmu_learn (
                 captured_q <= 14'd0;
                 done_q <= 14'd0;
                 frame_on_q <= 1'b0;
-            end else if (frame_start_q & (phase_q == CAPTURE)) begin
+            end else if (frame_start_q & (phase_q == CAPTURE) & arm_current_q) begin
                 // one scale a frame, full while any armed full slot is left
                 frame_on_q <= 1'b1;
                 if (active_recipe != recipe_q) begin
