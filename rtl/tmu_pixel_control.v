@@ -70,6 +70,7 @@ module tmu_pixel_control (
     reg  close_pending_q;
     reg  idle_pending_q;
     reg  close_first_q;
+    reg  close_idle_q;
     reg  taken_idle_q;
     reg  frame_open_q;
     reg  [7:0] frame_number_q;
@@ -100,10 +101,12 @@ module tmu_pixel_control (
             close_pending_q <= 1'b0;
             idle_pending_q <= 1'b0;
             close_first_q <= 1'b0;
+            close_idle_q <= 1'b0;
             taken_idle_q <= 1'b1;
             close_frame <= 1'b0;
         end else begin
             close_frame <= close_event;
+            close_idle_q <= idle_request;
             if (taken_update) begin
                 taken_idle_q <= taken_idle;
             end
@@ -119,13 +122,15 @@ module tmu_pixel_control (
             if (sof) begin
                 sof_pending_q <= 1'b1;
             end
-            if (close_event) begin
+
+            // queued as the front closes, behind an sof beat of an earlier clock
+            if (close_frame) begin
                 close_pending_q <= 1'b1;
                 if (~close_pending_q | do_close) begin
-                    close_first_q <= ~sof_pending_q | do_frame;
+                    close_first_q <= ~sof & (~sof_pending_q | do_frame);
                 end
             end
-            if (idle_request) begin
+            if (close_idle_q) begin
                 idle_pending_q <= 1'b1;
             end
         end
