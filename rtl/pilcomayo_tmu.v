@@ -450,6 +450,7 @@ module pilcomayo_tmu #(
         .taken_contrast     (taken_contrast),
         .taken_arm          (taken_arm),
         .taken_pos          (taken_pos),
+        .taken_valid        (accept_sof),
         .acc_req            (ahb_acc_req),
         .acc_write          (ahb_acc_write),
         .acc_bank           (ahb_acc_bank),

@@ -244,7 +244,7 @@ module tmu_control (
                     if (a_rsp) begin
                         rb_state_q <= RB_WORD;
                         if (a_rsp_error) begin
-                            // a pixel reset cut the read-back, so every register takes its reset value
+                            // a pixel reset cut the read-back or came before it, so every register takes its reset value
                             rb_default_q <= 1'b1;
                             rb_index_q <= 5'd0;
                         end else if (rb_last) begin
@@ -365,11 +365,11 @@ module tmu_control (
         end
     end
 
-    // a pixel reset empties the taken set, so the whole shadow goes again once it ends
+    // a pixel reset, seen live or by the read-back, empties the taken set, so the whole shadow goes again once it ends
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_q <= 1'b0;
-        end else if ((bus_write_now & ~bus_local) | (settled & ~ready_s)) begin
+        end else if ((bus_write_now & ~bus_local) | (settled & ~ready_s) | (rb_active & rb_default_q)) begin
             pending_q <= 1'b1;
         end else if (s_start) begin
             pending_q <= 1'b0;

@@ -29,6 +29,7 @@ module tmu_pixel_access (
     input  wire [27:0]  taken_contrast,
     input  wire [13:0]  taken_arm,
     input  wire [363:0] taken_pos,
+    input  wire         taken_valid,
 
     // template memory access port of the array
     output reg          acc_req,
@@ -72,9 +73,9 @@ module tmu_pixel_access (
     wire is_template = (serve_addr[13:11] == 3'b010);
     wire is_pos = (serve_addr[13:4] == 10'h001) & (serve_addr[3:1] != 3'b111);
     wire is_counter = (serve_addr[13:3] == 11'h004) & (serve_addr[2:0] != 3'b111);
-    wire is_word = (serve_addr == 14'h0001) | (serve_addr == 14'h0002) | (serve_addr == 14'h0003) |
-                   (serve_addr == 14'h0008) | (serve_addr == 14'h0009) | (serve_addr == 14'h000A) |
-                   is_pos | is_counter;
+    wire is_taken = (serve_addr == 14'h0001) | (serve_addr == 14'h0002) | (serve_addr == 14'h0003) |
+                    (serve_addr == 14'h0008) | is_pos;
+    wire is_word = is_taken | (serve_addr == 14'h0009) | (serve_addr == 14'h000A) | is_counter;
     wire mode_idle = (active_mode == 2'd0) | (active_mode == 2'd3);
 
     reg [25:0] pos_word;
@@ -169,7 +170,8 @@ module tmu_pixel_access (
         if (state_q == IDLE) begin
             if (serve_req & ~memory_go) begin
                 serve_done = 1'b1;
-                serve_error = is_template | serve_write | ~is_word;
+                // no taken set since the pixel reset
+                serve_error = is_template | serve_write | ~is_word | (is_taken & ~taken_valid);
             end
         end else if (state_q == ISSUE) begin
             serve_done = acc_write;
