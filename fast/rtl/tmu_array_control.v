@@ -203,11 +203,17 @@ module tmu_array_control (
     // which covers the lane pipeline and the outgoing hand-off.
     localparam [3:0] HOLD_CLOCKS = 4'd12;
 
+    wire serial_running;
+
+    assign serial_running = (serial_count != 3'd0);
+
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_gate
             wire      active;
+            wire      handoff_next;
             reg [3:0] hold;
+            reg       load_open;
 
             assign active = lanes_enable & (full_live[bank] | half_live);
 
@@ -221,7 +227,23 @@ module tmu_array_control (
                 end
             end
 
-            assign gate_enable[bank] = active | (hold != 4'd0) | access_stage2[bank];
+            // incoming hand-off loads of this bank
+            // The receiving bank opens for each load on its own, because a
+            // stall can keep its next window out past the load. Each flag
+            // opens it for two clocks, the group's copy and then the load.
+            assign handoff_next = half_end_pipe[3] | half_end_pipe[4]
+                                | ((bank != 0) & (|full_end_pipe))
+                                | ((bank == 1 || bank == 2) & serial_running);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    load_open <= 1'b0;
+                end else begin
+                    load_open <= access_stage1[bank] | handoff_next;
+                end
+            end
+
+            assign gate_enable[bank] = active | (hold != 4'd0) | load_open;
         end
     endgenerate
 
