@@ -1165,6 +1165,85 @@ ECO_CASES = [case_edges_overlap0]
 # the metal revision finishes post-processing before a learn-arm write acts
 METAL_CASES = [case_learn_rearm_post]
 
+
+def random_recipe(rng, recipe):
+    """Random templates, T5 the edge template, with their energies."""
+    templates = [rng.integers(-40, 41, 64) for _ in range(14)]
+    templates[5] = edge_template()
+    return explicit_recipe(recipe, templates)
+
+
+def random_frame(rng, rows, overlap):
+    image = random_image(rng, rows, overlap)
+    if not overlap:
+        # the outermost windows match the edge template whatever the hidden columns hold
+        image[:, 0:6] = (200, 200, 40, 40, 120, 120)
+        image[:, BAND - 6:BAND] = (120, 120, 200, 200, 40, 40)
+    return image
+
+
+def every_window_settings(case, overlap):
+    # Threshold 255 and contrast 0 give a record for every window. The base revision leaves the
+    # outermost windows of an OVERLAP 0 frame undefined, so there they must match the edge template,
+    # which needs a threshold of 160.
+    case.write(ADDR_THRESHOLD, 160 if case.revision == "base" and not overlap else 255)
+    case.write(ADDR_CTRL, ctrl(INSPECT, 0, overlap))
+    case.settle()
+
+
+def case_overlap_switch(revision):
+    rng = np.random.default_rng(1616)
+    case = Case("overlap_switch", revision)
+    setup(case)
+    case.load_recipe(0, random_recipe(rng, 0))
+    case.write(ADDR_CONTRAST, 0)
+    every_window_settings(case, 1)
+    case.start()
+    case.idle(64)
+    overlap = 1
+    for gap in (0, 8, 4):
+        case.note("17 rows with OVERLAP %d, the other overlap taken in row 8, then %d idle clocks before the next SOF"
+                  % (overlap, gap))
+        case.frame(random_frame(rng, 17, overlap),
+                   hooks={8: lambda following=1 - overlap: every_window_settings(case, following)})
+        case.idle(gap)
+        overlap = 1 - overlap
+    case.note("a short frame closes the last")
+    case.frame(random_frame(rng, 2, overlap))
+    close_and_check(case)
+    return case
+
+
+def case_row6_pause(revision):
+    rng = np.random.default_rng(1717)
+    case = Case("row6_pause", revision)
+    setup(case)
+    case.load_recipe(0, random_recipe(rng, 0))
+    case.write(ADDR_CONTRAST, 0)
+    every_window_settings(case, 1)
+    case.start()
+    case.idle(64)
+    plan = [(1, 1, 40), (1, 8, 100), (1, 16, 40), (0, 1, 100), (0, 8, 40), (0, 16, 100)]
+    for n, (overlap, column, clocks) in enumerate(plan):
+        following = plan[min(n + 1, len(plan) - 1)][0]
+        hooks = {}
+        if following != overlap:
+            hooks[3] = lambda following=following: every_window_settings(case, following)
+        case.note("8 rows with OVERLAP %d, tvalid low for %d clocks before band column %d of row 6"
+                  % (overlap, clocks, column))
+        image = random_frame(rng, 8, overlap)
+        case.frame(image[:6], hooks=hooks)
+        case.line(image[6], stalls={column + 4 * overlap: clocks})
+        case.line(image[7])
+        # frames stay apart, so that no overlap change meets an SOF right after the last pixel
+        case.idle(100)
+    close_and_check(case)
+    return case
+
+
+# pixel-side timing, in every revision
+CASES += [case_overlap_switch, case_row6_pause]
+
 OUT = {"base": "cases", "eco": "cases_eco", "metal": "cases_metal"}
 
 
