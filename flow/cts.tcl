@@ -262,9 +262,47 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: $clock_port has [llength $free_sinks] free sinks and [llength $gates] clock gates"
 
+# The ECO revision's new column flops join the leaves beside the window load
+# select, where the row queues take its rows. Free sinks in the queues' box
+# are grouped to a load that leaves room for them, and their leaves are sized
+# as if that room were taken.
+set eco_leaf_reserve 0.025
+set queue_box ""
+foreach inst [$block getInsts] {
+    if {![regexp {^u_front\.u_window_streams\.g_full\\?\[\d\\?\]\.u_queue\.} [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    if {$queue_box eq ""} {
+        set queue_box [list $x $y $x $y]
+    }
+    lassign $queue_box x0 y0 x1 y1
+    set queue_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+if {$queue_box eq ""} {
+    fail "no row queue register of the window streams"
+}
+lassign $queue_box x0 y0 x1 y1
+set queue_box [list [expr {$x0 - 10.0}] [expr {$y0 - 10.0}] [expr {$x1 + 10.0}] [expr {$y1 + 10.0}]]
+set reserve_sinks {}
+set other_sinks {}
+foreach point $free_sinks {
+    if {[inside [lindex $point 0] [lindex $point 1] $queue_box]} {
+        lappend reserve_sinks $point
+    } else {
+        lappend other_sinks $point
+    }
+}
+puts [format "cts: %d free sinks in the row queues' box %.1f %.1f %.1f %.1f keep %.3f pF a leaf for the ECO" \
+    [llength $reserve_sinks] {*}$queue_box $eco_leaf_reserve]
+
 # leaves: groups of free sinks under a buffer, groups of each gate's sinks
 # under a copy of the gate, all sized to one delay
-set free_groups [split_groups $free_sinks $leaf_load_limit]
+set reserve_groups [split_groups $reserve_sinks [expr {$leaf_load_limit - $eco_leaf_reserve}]]
+set free_groups [concat [split_groups $other_sinks $leaf_load_limit] $reserve_groups]
+set reserve_first [expr {[llength $free_groups] - [llength $reserve_groups]}]
 set gate_groups {}
 foreach gate $gates {
     set sinks {}
@@ -277,12 +315,24 @@ foreach gate $gates {
         lappend gate_groups [list $gate $group]
     }
 }
+set free_loads {}
+set index 0
+foreach group $free_groups {
+    set load [lindex [group_load $group] 0]
+    if {$index >= $reserve_first} {
+        set load [expr {$load + $eco_leaf_reserve}]
+    }
+    lappend free_loads $load
+    incr index
+}
 set kinds [concat [lrepeat [llength $free_groups] buffer] [lrepeat [llength $gate_groups] gate]]
-set loads [concat [lmap group $free_groups {lindex [group_load $group] 0}] \
-    [lmap entry $gate_groups {lindex [group_load [lindex $entry 1]] 0}]]
+set loads [concat $free_loads [lmap entry $gate_groups {lindex [group_load [lindex $entry 1]] 0}]]
 set leaf_target [level_target $kinds $loads]
-set leaf_cells [drive_groups $free_groups \
-    [lmap group $free_groups {sized_master buffer [lindex [group_load $group] 0] $leaf_target}] pix_clk_leaf]
+set leaf_cells [drive_groups $free_groups [lmap load $free_loads {sized_master buffer $load $leaf_target}] pix_clk_leaf]
+set reserve_leaves [dict create]
+foreach cell [lrange $leaf_cells $reserve_first end] {
+    dict set reserve_leaves [$cell getName] 1
+}
 set copies [dict create]
 foreach entry $gate_groups {
     lassign $entry gate group
@@ -331,14 +381,21 @@ foreach cell $leaf_cells {
         }
     }
     set family [expr {[string match $gate_pattern [[$cell getMaster] getName]] ? "gate" : "buffer"}]
-    set master [sized_master $family [lindex [group_load [lrange $points 1 end]] 0] $leaf_target]
-    set placed [sized_master $family [lindex [group_load $points] 0] $leaf_target]
+    set room [expr {[dict exists $reserve_leaves [$cell getName]] ? $eco_leaf_reserve : 0.0}]
+    set master [sized_master $family [expr {[lindex [group_load [lrange $points 1 end]] 0] + $room}] $leaf_target]
+    set placed [sized_master $family [expr {[lindex [group_load $points] 0] + $room}] $leaf_target]
     if {$placed ne $master && $placed ne [[$cell getMaster] getName]} {
         $cell swapMaster [$db findMaster $placed]
         incr resized_leaves
     }
 }
 puts "cts: $resized_leaves leaf drivers sized again for the wire from their place"
+set channel [open [file join $build_dir reports eco_reserve_leaves.txt] w]
+puts $channel "# leaves with [format %.3f $eco_leaf_reserve] pF of room for the ECO revision's flops, written by flow/cts.tcl"
+foreach name [lsort -dictionary [dict keys $reserve_leaves]] {
+    puts $channel $name
+}
+close $channel
 puts [format "cts: %d leaf drivers, %d buffers and %d gates with their copies, each about %.3f ns at ss" \
     [llength $leaf_cells] [llength $free_groups] [llength $gate_groups] $leaf_target]
 
