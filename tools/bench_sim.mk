@@ -30,3 +30,39 @@ fast_tready_toggle: fast_rtl $(SRAM_MODEL)
 	    grep -q '^BENCH PASS' $$log || { echo "$$case: no BENCH PASS, log $$log"; status=1; }; \
 	    grep -q '^TREADY TOGGLE PASS' $$log || { echo "$$case: no TREADY TOGGLE PASS, log $$log"; status=1; }; \
 	done; exit $$status
+
+# The added cases on the project's bench at every level, built as the sign-off
+# builds it, through poppy verilate. The sign-off's bench takes twelve runs at
+# most, which the cases of every level already fill.
+EXTRA_CASES_DIR = $(abspath $(BUILD))/extra_cases
+EXTRA_CASES_THREADS ?= 4
+
+.PHONY: extra_cases extra_cases_level
+
+extra_cases: fast_rtl $(SRAM_MODEL)
+	@status=0; \
+	$(MAKE) --no-print-directory extra_cases_level LEVEL=base LEVEL_RTL=$(abspath rtl) LEVEL_CASES=$(abspath tests/cases) LEVEL_PERIOD_NS=13.333 || status=1; \
+	$(MAKE) --no-print-directory extra_cases_level LEVEL=eco LEVEL_RTL=$(abspath $(ECO_BUILD))/rtl LEVEL_CASES=$(abspath tests/cases_eco) LEVEL_PERIOD_NS=13.333 || status=1; \
+	$(MAKE) --no-print-directory extra_cases_level LEVEL=metal LEVEL_RTL=$(abspath $(METAL_BUILD))/rtl LEVEL_CASES=$(abspath tests/cases_metal) LEVEL_PERIOD_NS=13.333 || status=1; \
+	$(MAKE) --no-print-directory extra_cases_level LEVEL=fast LEVEL_RTL=$(abspath $(FAST_BUILD))/rtl LEVEL_CASES=$(abspath tests/cases_metal) LEVEL_PERIOD_NS=11.111 || status=1; \
+	exit $$status
+
+# one level: LEVEL, LEVEL_RTL, LEVEL_CASES and LEVEL_PERIOD_NS; each run of
+# EXTRA_RUNS gives its plusargs joined by commas
+extra_cases_level: LOG_DIR = $(EXTRA_CASES_DIR)/$(LEVEL)
+extra_cases_level: $(SRAM_MODEL)
+	rm -rf $(EXTRA_CASES_DIR)/$(LEVEL)
+	@mkdir -p $(EXTRA_CASES_DIR)/$(LEVEL)
+	$(call logged,bench_build,cd $(EXTRA_CASES_DIR)/$(LEVEL) && echo 'rtl $(LEVEL_RTL)' && $(POPPY) verilate \
+	    --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j $(EXTRA_CASES_THREADS) --build-jobs $(EXTRA_CASES_THREADS) +incdir+$(abspath tb) $(addprefix -v ,$(CELL_MODELS)) \
+	    $$(ls $(LEVEL_RTL)/*.v) $(abspath $(SRAM_MODEL)) $(abspath tb/tmu_tb.sv) --top-module tmu_tb -o tmu_tb)
+	@status=0; for run in $(EXTRA_RUNS); do \
+	    args="+$${run//,/ +}"; log=$(EXTRA_CASES_DIR)/$(LEVEL)/$${run//[,=]/_}.log; \
+	    passed=1; ( cd $(CURDIR) && $(EXTRA_CASES_DIR)/$(LEVEL)/obj_dir/tmu_tb $$args +cases=$(LEVEL_CASES) +period_ns=$(LEVEL_PERIOD_NS) ) > $$log 2>&1 || passed=0; \
+	    if [ $$passed = 1 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "$(LEVEL) $$args: BENCH PASS"; \
+	    else \
+	        echo "$(LEVEL) $$args: no BENCH PASS, log $$log"; grep -m 3 -E 'error|BENCH FAIL' $$log | sed 's/^/    /'; status=1; \
+	    fi; \
+	done; exit $$status
