@@ -349,8 +349,8 @@ End-of-frame record
      - last frame number covered
    * - 6:0
      - flags
-     - bit 0 is 1. Bit 1 (merged) is set when the record covers more than one frame. Bit 2 is set when the
-       last frame covered was closed by a flush or by idle. Bits 6:3 are 0.
+     - bit 0 is 1. Bit 1 (merged) is set when the record covers more than one frame. Bit 2 is set when a
+       covered frame was closed by a flush or by idle. Bits 6:3 are 0.
 
 Order, FIFO and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,8 +415,9 @@ the active mode, recipe and overlap.
 A taken set with mode idle acts without waiting for SOF. No new window is issued, windows started ahead of
 their row are cancelled, and once the array and the normalizer are empty and no energy load or learn
 post-processing is running, the active mode becomes idle. An energy load ends at most 660 ``pix_clk`` cycles
-after the drain that starts it. An open inspect frame is then closed with bit 2 of its end-of-frame record
-set, an unfinished learn is abandoned, and beats are ignored up to the next SOF.
+after the drain that starts it, and at most 760 on the 90 MHz grade. An open inspect frame is then closed with
+bit 2 of its end-of-frame record set, an unfinished learn is abandoned, and beats are ignored up to the next
+SOF.
 
 Learn
 ~~~~~

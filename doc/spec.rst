@@ -421,8 +421,9 @@ q >= 16 and EXP16[r] >> q otherwise. Both tables are normative. LOG16 is close t
      - 35734
      - 34219
 
-The estimate stays within a factor of about 2\ :sup:`0.38` of 65535 C\ :sup:`2` / (E64 Ep); the
-table LOG16 is off by at most +1.72 and -1.27 sixteenths against 16 log2(1 + f/16).
+The estimate stays within a factor of about 2\ :sup:`0.38` of 65535 C\ :sup:`2` / (E64 Ep). LOG16[f]
+differs from 16 log2(1 + f/16) by -0.40 (f = 1) to +1.27 (f = 13) sixteenths. With the truncation of f
+included, lam(x) lies from 1.72 below to 1.27 above 16 log2 x for every x >= 1.
 
 Window judgement
 ~~~~~~~~~~~~~~~~
@@ -562,10 +563,10 @@ Idle is the exception. When the taken set has mode idle, no new window is issued
 windows are cancelled, and once the array and the normalizer are empty and neither the energy
 loader nor learn post-processing is busy, the active mode becomes idle. The AHB template access
 shares the access bus with those two and is served as soon as the mode is idle, so the change waits
-until their last access has been made. The energy load takes 657 pixel clocks, which can hold back
-idle written just after a SOF in inspect mode by as much. An open inspect frame is then closed with
-bit 2 of its end-of-frame record set. Only the active mode changes at that point, and the other
-active settings keep their values until the next SOF.
+until their last access has been made. The energy load takes 657 pixel clocks (757 on the 90 MHz
+grade), which can hold back idle written just after a SOF in inspect mode by as much. An open inspect
+frame is then closed with bit 2 of its end-of-frame record set. Only the active mode changes at that
+point, and the other active settings keep their values until the next SOF.
 
 ``COMMAND.FLUSH`` closes an open inspect frame in the same way (bit 2 set). After it, pixels are
 ignored until the next SOF, in every mode. ``COMMAND.CLEAR`` clears the counters, ``OVERFLOW`` and
@@ -924,8 +925,10 @@ replication and the held learn arm, laid out anew for an 11.111 ns pixel clock. 
 outline (2,921.28 x 1,460.64 um), signal pins and supply pin ends, so that the chip can take either
 block with no change at the top, and ``flow/compare_abstracts.py`` holds its abstract to the base's.
 ``flow/pin_positions.py`` holds its final pins to the base's. The grade's RTL is the metal
-revision's with the modules of ``fast/rtl/`` in place of their namesakes. Every port, register and result in the interface stays as it is. Only the latency from a
-window's last pixel to its record grows, by two clocks.
+revision's with the modules of ``fast/rtl/`` in place of their namesakes. Every port, register and result
+in the interface stays as it is, with two exceptions. The latency from a window's last pixel to its record
+grows by two clocks, and the energy load takes longer (see Modes and settings), which also delays idle
+written just after a SOF in inspect mode.
 
 Timing fixes
 ~~~~~~~~~~~~
@@ -981,8 +984,9 @@ and its record.
      - 1
    * - energy loader (31, -0.74 ns)
      - A 28-bit add selected by the multiplier's low bit, and a 28-bit subtract before the clamp.
-     - The multiplier keeps its high word in carry-save form and resolves it in two halves. Ep is
-       formed in two halves before the clamp, which makes the load sequence two steps longer.
+     - The multiplier keeps its high word in carry-save form and resolves it in two halves, which adds
+       two steps to every multiply. Ep is formed in two halves before the clamp, in three more states.
+       The load of each slot so takes seven clocks more, and the threshold square two.
      - 30 flops, south-east
      - 0
    * - pixel counters (18, -0.56 ns)
