@@ -388,7 +388,7 @@ constraints at 11.111 ns. What differs at the top:
   arrival of the clock at the block's registers: 3.043 ns at ss and 1.179 ns at ff (the base 2.983 and
   1.157 ns).
 - A record leaves at most 57 clocks after its window's last pixel on the testbench's workload, two
-  clocks later than on the base; the derivation's worst is 71 clocks.
+  clocks later than on the base; the derivation's worst is 72 clocks.
 - Each reset must still be held for 8 ``fab_clk`` cycles (160 ns), which is 14 ``pix_clk`` cycles.
 - Each SRAM counts 6 mW at full rate. The workload draws 195.9 mW in all (the SRAMs 110.1 mW, the clock
   32.1 mW), and the block's static drop is 5.64 mV (0.31%) on the worse rail, which leaves 48.4 mV of

@@ -268,13 +268,18 @@ Latency counts from the clock in which a window's last pixel is on
    * - array ``A``: stage R to the lane operand register
      - 3
      - 3
-   * - back ``B``: last step at the lanes to ``m_axis_def_tvalid``
-     - 15
-     - 15
+   * - back ``B``: lane operand register to ``m_axis_def_tvalid``
+     - F + 8 = 14
+     - 16
 
 ``A`` is the template read: the word for a step is requested in the clock of
 the step at stage R and registered at the lanes at the end of the second
-clock after it. ``B`` is the back end's figure and enters as a parameter.
+clock after it. In ``B`` the lane's product register, its accumulator and the
+pair register put a window's first pair on the pair bus three clocks after
+the operand register. The window's other pairs follow one a clock, F - 1 (5
+at 32 lanes) at full scale and 7 at half scale, and its record has ``tvalid`` high six
+clocks after its last pair (five normalizer stages and the output register).
+A half window therefore spends two clocks more in ``B`` than a full window.
 
 The full-window data delay, with ``t`` the clock of the window's last pixel
 (byte 1 of word ``w0 + 2``):
@@ -369,43 +374,75 @@ only raises ``X`` and shortens the waits from earlier rows.
    * - half, ``r mod 4 = 1``
      - OVERLAP 0
      - 3 + 48 = 51
-     - 3 + 15
-     - 69
+     - 3 + 16
+     - 70
      - 73
    * - half, ``r mod 4 = 1``
      - OVERLAP 4
      - 3 + 40 = 43
-     - 3 + 15
-     - 61
+     - 3 + 16
+     - 62
      - 73
    * - full, ``y mod 4 = 0``
      - OVERLAP 0
      - 16 + 22 = 38
-     - 3 + 15
-     - 56
+     - 3 + 14
+     - 55
      - 73
    * - full, ``y mod 4 = 0``
      - OVERLAP 4
      - 16 + 22 = 38
-     - 3 + 15
-     - 56
+     - 3 + 14
+     - 55
      - 73
 
-The worst record latency is ``51 + 3 + B`` = 69 clocks, within the 73 that
-the specification allows, as long as ``B`` is at most 19. The front's
-testbench measures the front share (``D + W``) per row phase, and it matches
-the table in every case with continuous pixels: 38, 34, 30 and 26 (28 for the
-window at ``p = 1022`` with OVERLAP 0, whose last pixel is column 1023) for
-full windows, and 3, 51, 19 and 35 for half windows of ``r mod 4`` = 0 to 3
-with OVERLAP 0.
+The worst record latency is ``51 + 3 + 16`` = 70 clocks, within the 73 that
+the specification allows, as long as the half window's ``B`` is at most 19.
+With OVERLAP 0 and continuous pixels the front share (``D + W``) of rows 16
+and later is 38, 34, 30 and 26 clocks for full windows of ``y mod 4`` = 0 to
+3 (28 for the window at ``p = 1022``, whose last pixel is column 1023) and 3,
+51, 19 and 35 for half windows of ``r mod 4`` = 0 to 3, which gives the
+latencies at the ports below. Windows of earlier rows come sooner,
+because the half windows that hold the array back, those with ``r mod 4 =
+0``, begin at row 16.
+
+.. list-table:: Latency by row phase, OVERLAP 0, continuous pixels, clocks
+   :header-rows: 1
+
+   * - window
+     - phase 0
+     - phase 1
+     - phase 2
+     - phase 3
+   * - full
+     - 55
+     - 51
+     - 47
+     - 43 (45 at ``p = 1022``)
+   * - half
+     - 22
+     - 70
+     - 38
+     - 54
+   * - full, 90 MHz grade
+     - 57
+     - 53
+     - 49
+     - 45 (47 at ``p = 1022``)
+   * - half, 90 MHz grade
+     - 24
+     - 72
+     - 40
+     - 56
 
 The 90 MHz grade adds two clocks to ``B`` and none to ``D``, ``W`` or ``A``:
 the normalizer registers the pair bus before any arithmetic, and the reporter
-writes its queue from a registered record. With ``B`` = 17 the worst record
-latency is ``51 + 3 + 17`` = 71 clocks, within the 73. The grade's head stage
-adds no clock while tready is high, because a record goes from the record
-register straight into the output register when the queue is empty. The
-locked bench measures 57 clocks on the grade against 55 on the base.
+writes its queue from a registered record. With the half window's ``B`` = 18
+the worst record latency is ``51 + 3 + 18`` = 72 clocks, within the 73. The
+grade's head stage adds no clock while tready is high, because a record goes
+from the record register straight into the output register when the queue is
+empty. The locked bench measures 57 clocks on the grade against 55 on the
+base.
 
 The derivation assumes that ``tvalid`` stays high inside a line. A clock with
 ``tvalid`` low delays every later pixel, so it never lengthens the wait of a
