@@ -252,9 +252,14 @@ rc = 0 .. 1023 + 2 OV maps to band column c = rc - OV, and pixels with c outside
 Rows are counted from 0 at SOF. The frame number is an 8-bit count that is 0 for the first SOF after a
 pixel reset and steps by one at every later SOF, in every mode, wrapping at 255.
 
-After a pixel reset, after a flush and after idle is taken, beats are ignored up to the next SOF. A line of
-the wrong length is not supported. It sets the sticky LINE_ERROR status bit, and the windows of that frame
-are undefined.
+After a pixel reset, after a flush and after idle is taken, beats are ignored up to the next SOF that is
+accepted (see Resets). When a flush or idle is taken, or an SOF arrives, the windows of the rows complete at
+that point are still judged. Of a row still in progress, only the windows already judged by then give results.
+Its other windows give no record and are not counted.
+
+A line of the wrong length is not supported. It sets the sticky LINE_ERROR status bit, and the windows of that
+frame are undefined. The length is checked at the line's tlast and when the line grows past 1024 + 2 OV
+beats, so a line cut by a flush or by idle, or ended by the next SOF before its tlast, sets no LINE_ERROR.
 
 Windows
 ~~~~~~~
@@ -683,7 +688,7 @@ in reset gets ERROR.
      - WO
      - 0
      - 1 closes the open inspect frame with bit 2 of its end-of-frame record set, and beats are ignored up to
-       the next SOF. Windows of the frame that are already live are still judged.
+       the next SOF. The windows still judged are given under Pixel input.
    * - 1
      - CLEAR
      - WO
@@ -954,7 +959,7 @@ COMMAND.CLEAR. They count only in inspect mode, but for BAND_PIXELS and FRAMES, 
      - window records dropped
    * - 0x0098
      - FRAMES
-     - SOF beats received
+     - SOF beats accepted
 
 F = (LANES - 8) / 4 is the number of full-scale templates a window is judged against, 6 at the planned
 32 lanes. The sustained rate is read as 64 x dPAIRS / dBAND_PIXELS over whole lines.
@@ -1019,7 +1024,7 @@ Resets
      - ``pix_rst_n`` asserted alone
      - ``fab_rst_n`` asserted alone
    * - pixel input
-     - beats ignored, up to the first SOF after the reset ends
+     - beats ignored, up to the first SOF accepted after the reset ends
      - taken and inspected as before, on the active settings
    * - defect output
      - ``m_axis_def_tvalid`` low, FIFO emptied, records of the open frame lost
@@ -1046,10 +1051,17 @@ settings holding register is not cleared by a fabric reset, so a set that was be
 not at all. If the pixel domain is in reset during the read-back, the shadow takes the reset values. Events
 that arrive while ``fab_rst_n`` is asserted may be lost from IRQ_STATUS.
 
-The first transfer after a reset is allowed in the first cycle after its synchronizer releases it. On AHB
-that is the first cycle with ``ahb_hreadyout`` high after a fabric reset, and the first transfer after
-STATUS.PIX_RESET reads 0 for an access to the pixel domain. On the pixel input the synchronizer releases
-within three ``pix_clk`` cycles of ``pix_rst_n`` rising, and the first beat taken after that is an SOF.
+The first transfer after a reset is allowed in the first cycle after its synchronizer releases it. On AHB that
+is the first cycle with ``ahb_hreadyout`` high after a fabric reset, and the first transfer after
+STATUS.PIX_RESET reads 0 for an access to the pixel domain. On the pixel input after a pixel reset it is the
+first SOF accepted, which needs the set that the fabric side sends again. After a pixel reset alone the pixel
+domain leaves reset at the second ``pix_clk`` edge after ``pix_rst_n`` rises and signals it at the third, the
+fabric side sends the set at the third ``fab_clk`` edge after that, and an SOF sampled at the fourth
+``pix_clk`` edge after the set was sent is the first that can be accepted. At 75 MHz and 50 MHz that is the
+SOF sampled at the 10th or 11th ``pix_clk`` edge after ``pix_rst_n`` rises, by the phase of the two clocks
+(the 10th to 12th at 90 MHz). An SOF sampled earlier is ignored with its whole frame and is not counted in
+FRAMES. After both resets the fabric side sends the set once its read-back has ended and the pixel domain is
+out of reset, with no register write.
 
 Requests that meet
 ------------------

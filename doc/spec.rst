@@ -638,7 +638,7 @@ The counters are 32 bits wide and wrap. They are cleared by a pixel reset and by
    * - ``DROPS``
      - window records dropped
    * - ``FRAMES``
-     - SOF beats received, in every mode
+     - SOF beats accepted, in every mode
 
 All but ``BAND_PIXELS`` and ``FRAMES`` count only in inspect mode. Over whole lines of rows 15 and
 later, ``PAIRS`` grows by 64F + 128 for each 1,024 band pixels, which is 512 (32 pairs per 64 pixels) at 32 lanes.
@@ -671,10 +671,10 @@ in functional mode. This covers the two-flop release of the reset's own domain a
 domain's handshake synchronizers (two flops each, at most 3 cycles of the slower clock, 60 ns) see
 every handshake signal return to rest. The first transfer after a reset is allowed in the first
 cycle after the synchronizer releases it. On AHB that is the first cycle with ``ahb_hreadyout``
-high, and on ``s_axis_pix`` the first clock after the release, where pixels are ignored until a
-SOF. After a pixel reset no SOF is accepted before the settings that the fabric side sends again have
-been taken. ``ahb_hreadyout`` is held low during the fabric reset and the read-back that follows it,
-so that no transfer is accepted while the logic behind the port is in reset; this differs from the
+high, and on ``s_axis_pix`` the first SOF accepted, which comes only once the settings that the fabric
+side sends again have been taken ("Interface", Resets, gives the cycle). ``ahb_hreadyout`` is held
+low during the fabric reset and the read-back that follows it, so that no transfer is accepted while
+the logic behind the port is in reset; this differs from the
 usual AHB-Lite rule of a high HREADYOUT in reset, and the bus must not address the block then. SRAM pins change only at clock edges, because ``tmu_sram`` registers every macro input with a
 synchronous reset of the enables. In test mode both resets bypass their synchronizers.
 
