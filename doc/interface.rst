@@ -322,8 +322,9 @@ Window record
      - frame number
    * - 6:0
      - flags
-     - bit 0 is 0. Bit 1 is set when a template of this scale in the active recipe is flagged (Ep = 0).
-       Bits 6:2 are 0.
+     - bit 0 is 0. Bit 1 is set when a template that judges the window (T0 to T(F-1) at full scale, H0 to
+       H7 at half scale) is flagged (Ep = 0) in the active recipe, whereas FLAGGED also shows the slots
+       without a lane. Bits 6:2 are 0.
 
 End-of-frame record
 ~~~~~~~~~~~~~~~~~~~
@@ -432,7 +433,9 @@ at LEARN_POS[s] of the slot's scale in the active recipe. Slots 0 to 5 are the f
 and slots 6 to 13 the half-scale templates H0 to H7. A frame captures one scale only: full scale while any
 armed full-scale slot is uncaptured, then half scale. A window is captured into at most one slot per frame,
 the lowest armed uncaptured slot whose position equals it. Another slot that names the same window is
-captured in a later frame.
+captured in a later frame. A learn frame whose recipe differs from that of the learn's earlier frames starts
+the captures again in its own recipe, and the slots captured under the earlier recipe keep the raw pixels
+written there.
 
 A captured window's raw pixels are written in place, unsigned, into the slot's own template bytes. Once every
 armed slot is captured, each slot's mean m = (S + 32) >> 6 is formed from the sum S of its 64 pixels, each
@@ -735,7 +738,8 @@ reset, every field but PIX_RESET and PENDING reads 0.
      - LEARN_BUSY
      - RO
      - 0
-     - a learn has started and not all its armed slots are finished
+     - a learn has started and not all its armed slots are finished. 0 while the active mode is not learn
+       or no slot is armed, so an arm taken in idle reads 0 until learn mode is active.
    * - 5
      - ARRAY_EMPTY
      - RO
@@ -891,7 +895,8 @@ FLAGGED (0x0028)
      - RO
      - 0
      - slot s of the active recipe has Ep = 64 Et - St^2 = 0 (or below), so it never matches. Loaded with the
-       energies at the start of every inspect frame.
+       energies at the start of every inspect frame, slot by slot, so a read during the energy load can mix
+       the bits of the old and the new recipe. The bits are final once the load has ended.
    * - 31:14
      -
      - RO
@@ -1150,6 +1155,8 @@ Requests that meet
      - The holding register is kept, so the pixel side takes the whole set or none of it. After the reset
        the read-back returns the taken set, which is the set that the next frame uses. A setting written just
        before the reset may so be lost, and software should check it after the reset.
+   * - fabric reset during a template write
+     - The word may or may not take the new value, and the next access is served normally.
    * - pixel reset during a settings or access transfer
      - The handshake is abandoned on both sides. An access that the pixel side has not answered gets ERROR,
        and one that it has answered may still end with OKAY. Settings are sent whole again once the reset
