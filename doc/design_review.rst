@@ -706,7 +706,7 @@ finding, and "not run yet" marks one that has no result so far.
      - The 73-clock design bound stands. Every fix's clocks on the path from a window's last pixel to
        its record are counted in the specification, and registers stand off that path where the
        endpoint allows.
-     - the window schedule's derivation (two clocks added, 71 of 73); the locked bench's latency
+     - the window schedule's derivation (two clocks added, 72 of 73); the locked bench's latency
        (57 clocks on the workload and gaps runs)
    * - 83
      - The worst path is the one-clock accumulate loop selected by the first-visit flag through 13
@@ -732,9 +732,9 @@ finding, and "not run yet" marks one that has no result so far.
        seem to contradict each other: a registered record, a binning register and a normalizer stage
        take the worst window from 73 to 76.
      - medium
-     - The specification's derivation reaches 69 clocks with a back-end depth of 15, so the reserve is
-       the four clocks up to 73. The grade adds two (the reporter's record and the normalizer's input
-       registers), 71 of 73, and none in binning.
+     - The specification's derivation reaches 70 clocks, with a back-end depth of 16 for a half window,
+       so the reserve is the three clocks up to 73. The grade adds two (the reporter's record and the
+       normalizer's input registers), 72 of 73, and none in binning.
      - the window schedule's derivation; the locked bench's latency (57 clocks)
    * - 86
      - A register added to one scale's path only shifts that scale's bursts by a clock, and the half

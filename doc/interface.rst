@@ -1053,7 +1053,8 @@ abandoned on both sides, and its transfer gets ERROR.
 When ``fab_rst_n`` is released, the fabric side first reads the taken set back into CTRL, THRESHOLD,
 CONTRAST, LEARN_ARM and LEARN_POS, with ``ahb_hreadyout`` low, and only then accepts a transfer. The
 settings holding register is not cleared by a fabric reset, so a set that was being taken is taken whole or
-not at all. If the pixel domain is in reset during the read-back, the shadow takes the reset values. Events
+not at all. If the pixel domain is in reset during the read-back, or has taken no set since its own reset, the
+shadow takes the reset values and the whole set is sent once the read-back has ended. Events
 that arrive while ``fab_rst_n`` is asserted may be lost from IRQ_STATUS.
 
 The first transfer after a reset is allowed in the first cycle after its synchronizer releases it. On AHB that
@@ -1066,7 +1067,10 @@ fabric side sends the set at the third ``fab_clk`` edge after that, and an SOF s
 SOF sampled at the 10th or 11th ``pix_clk`` edge after ``pix_rst_n`` rises, by the phase of the two clocks
 (the 10th to 12th at 90 MHz). An SOF sampled earlier is ignored with its whole frame and is not counted in
 FRAMES. After both resets the fabric side sends the set once its read-back has ended and the pixel domain is
-out of reset, with no register write.
+out of reset, with no register write. With ``pix_rst_n`` released first or together with ``fab_rst_n``, the
+first SOF accepted is then the one sampled at the 50th to 52nd ``pix_clk`` edge at 75 MHz (about 34
+``fab_clk`` cycles) after the later release, and with ``pix_rst_n`` released up to 100 ns after ``fab_rst_n``,
+the one sampled at the 33rd to 37th ``pix_clk`` edge after ``pix_rst_n`` rises.
 
 Requests that meet
 ------------------
