@@ -1174,7 +1174,15 @@ Requests that meet
        STATUS.PIX_RESET reads 0, since only one transfer is in progress at a time.
    * - SOF while the previous frame drains
      - The new frame's beats are stored at once. Its windows are judged under the new set, after the last
-       window of the previous frame, whose end-of-frame record comes first.
+       window of the previous frame, whose end-of-frame record comes first. Every window keeps the overlap
+       of its own frame, also where its rows are read after the new frame's SOF.
+   * - flush or idle taken next to an SOF
+     - A set taken before the ``pix_clk`` edge that samples the SOF beat comes first: the open frame is
+       closed with bit 2 set, and the new frame is judged in full (or runs idle). A set taken at that edge
+       or later comes after the SOF: the open frame is closed by the SOF with bit 2 clear, and the new frame
+       is closed by the flush or idle with bit 2 set and its later beats ignored. Idle taken at the edge of
+       the SOF beat itself is the new frame's own set, so that frame runs idle. The pixel input, the
+       window streams, the counters and the end-of-frame records all follow the one order.
 
 Scan and test
 -------------

@@ -550,8 +550,10 @@ side through a four-phase handshake, with the data held in a holding register un
 acknowledged. The pixel side keeps the latest set it received (the taken set). ``STATUS.PENDING``
 is high while a written setting is not yet taken.
 
-The taken set at the SOF beat belongs to the new frame. The front uses its overlap from the SOF
-beat on, and once every window of the previous frame has been judged (the drain), that set becomes
+The taken set at the SOF beat belongs to the new frame. The front stores the new frame's beats with
+its overlap from the SOF beat on, and each window carries the overlap of its own frame as a tag, so a
+window of the previous frame whose rows are read after the SOF is read with the previous frame's
+overlap. Once every window of the previous frame has been judged (the drain), that set becomes
 the active set. A set taken during the drain waits for the next frame. The energy loader then reads the active recipe's 28 energy words and forms
 St, Ep, K and the flag of all 14 slots. This ends long before row 7 of the new frame, the first row
 with a window. Recipe, overlap, threshold and contrast so apply to whole frames. A setting taken
@@ -779,7 +781,10 @@ drivers, which are clock buffers for free registers and SRAM pins and copies of 
 for gated registers, each beside its cluster. The spines and feeders use the clock routing rule
 (double width and spacing); the nets from the rib drivers down keep the default rule. The fabric
 clock stays in the south region and keeps the tree builder. Clock gates (``tmu_clock_gate``) stop
-each bank's lanes, the learn unit and the energy loader when they are not used.
+each bank's lanes, the learn unit and the energy loader when they are not used. A bank's lanes are
+clocked while a live window is at the bank and for 12 clocks after, and also in the clock of every
+hand-off that loads the bank's registers from the bank before it, so a window that waits at a step
+into an idle bank is not lost.
 
 Pixel clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~
