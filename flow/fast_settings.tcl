@@ -6,6 +6,8 @@ set reset_tree 1
 
 # the normalizer's input registers fenced below the south-east bank
 set normalizer_input_fence 1
+# the registered pair bus of the grade's RTL
+set normalizer_input_registers {u_back.u_normalizer.bus_*}
 
 # the lower west channel's east end held to a low density for its pins' wires
 set west_mouth_density 50

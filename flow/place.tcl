@@ -283,7 +283,7 @@ make_fence half_lanes $members [expr {$middle_x - $half_width}] $y1 [expr {$midd
 # second time, into the normalizer's rows (run r16). A small fence at the west
 # end of the bank's port-1 strip holds them where the bus comes down the gap.
 if {$normalizer_input_fence} {
-    set members [fence_members {u_back.u_normalizer.bus_*}]
+    set members [fence_members $normalizer_input_registers]
     set height [to_dbu 40.0]
     set y2 [lindex $port_strip(2,1) 0]
     set x1 [$south_east_bank xMin]

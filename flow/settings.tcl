@@ -64,10 +64,19 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_density 0.60
 # a fence for the normalizer's input registers below the south-east bank
-set normalizer_input_fence 0
+# In the base these are the first-stage registers, with the correlation tree
+# that feeds them from the pair bus. Left free on the mended RTL, some sat in
+# the middle channel and sent the serializer's scale select across the south
+# bank row beside the east edge, 1.6 ns short at global route (run r17).
+set normalizer_input_fence 1
+set normalizer_input_registers {u_back.u_normalizer.*1_q*}
 # density cap in percent, 0 for none, over this length of the lower west
 # channel's east end
-set west_mouth_density 0
+# With the fence, the repairs on the global routes overflowed the base's
+# mouth by 424 tracks (run r17); 50 as on the grade pushed the pixel input's
+# line state 400 um east and the binning select round the west edge, and 65
+# left one gcell edge over.
+set west_mouth_density 65
 set west_mouth_length 100.0
 
 # global routing
