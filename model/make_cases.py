@@ -1153,6 +1153,157 @@ def case_learn_rearm_post(revision):
     return case
 
 
+# learn-arm writes and reset releases that meet a SOF
+
+def held_gap(case):
+    # the driver stops after the last line until the control script releases it
+    case.here()
+    case.hold()
+    case.emit(0)
+
+
+# Idle clocks from the held line to the SOF, with the learn-arm write started one fabric cycle after the release.
+# The take falls after the SOF and before the frame's drain with 4 to 6 idle clocks at 13.333 ns and with 6 to 8
+# at 11.111 ns, so the metal cases, which also run at the 90 MHz grade's period, take 6.
+LEARN_ARM_OFFSET = {"base": 5, "eco": 5, "metal": 6}
+
+
+def case_learn_arm_at_sof(revision):
+    rng = np.random.default_rng(1515)
+    case = Case("learn_arm_at_sof", revision)
+    setup(case)
+    recipe = 3
+    full = {0: 10, 2: 27, 4: 41, 5: 58}
+    half = {7: 2, 9: 12, 10: 20}
+    positions = {slot: (7, full_positions(7)[i]) for slot, i in full.items()}
+    positions.update({slot: (7, half_record_column(block, 7)) for slot, block in half.items()})
+    first_arm = sum(1 << slot for slot in (0, 2, 4, 7, 10))
+    second_arm = sum(1 << slot for slot in (2, 5, 7, 9))
+    image = learn_image(rng)
+
+    case.load_recipe(recipe, golden_recipe(rng, recipe))
+    case.note("learn of T0, T2, T4, H1 and H4 from a full-scale and a half-scale frame")
+    for slot, (row, column) in positions.items():
+        case.write(ADDR_LEARN_POS + 4 * slot, position(row, column))
+    case.write(ADDR_LEARN_ARM, first_arm)
+    case.write(ADDR_IRQ_ENABLE, 1)
+    configure(case, LEARN, recipe, 0, 1)
+    case.settle()
+    case.start()
+    case.idle(64)
+    case.frame(image[:8])
+    case.idle(100)
+    case.frame(image)
+    assert case.model.learn.done == first_arm
+
+    # the model counts time in beats alone, so the finishing step must end in the stream before the held line
+    last, length = case.model.learn.post
+    case.idle(last + CAPTURE_CLOCKS + length - case.model.clock)
+    held_gap(case)
+    case.poll(ADDR_LEARN_DONE, first_arm, 0x3FFF, 20000)
+    case.read(ADDR_IRQ_STATUS, 1)
+    case.write(ADDR_IRQ_STATUS, 1)
+
+    case.note("LEARN_ARM of T2, T5, H1 and H3 written after the release of the held line, so that it is taken")
+    case.note("just after the next SOF; the same image in every frame gives the same templates whichever frame")
+    case.note("captures them")
+    case.release()
+    case.idle(LEARN_ARM_OFFSET[revision])
+    case.emit(1, 1, 0, int(image[0, 0]))
+    case.write(ADDR_LEARN_ARM, second_arm)
+    for column in range(1, image.shape[1]):
+        case.emit(1, 0, int(column == image.shape[1] - 1), int(image[0, column]))
+    for row in range(1, 8):
+        case.line(image[row])
+    case.idle(100)
+    case.frame(image[:8])
+    case.idle(100)
+    case.frame(image)
+    assert case.model.learn.done == second_arm
+    case.idle(100)
+
+    def read_back():
+        case.poll(ADDR_LEARN_DONE, second_arm, 0x3FFF, 20000)
+        case.read(ADDR_IRQ_STATUS, 1)
+        case.write(ADDR_CTRL, ctrl(0, recipe))
+        case.wait_idle()
+        case.note("every slot of both arms, those outside the second one as the first learn left them")
+        for slot in sorted(positions):
+            words, energy = slot_words(recipe, slot)
+            for address in words + energy:
+                case.read(address)
+    held_gap(case)
+    read_back()
+    return case
+
+
+def both_resets(case):
+    # the model's state after both resets: template memory and line buffer kept, records as written
+    model = case.model
+    kept = (model.memory, model.line_buffer, model.records, model.group, model.clock)
+    model.__init__(case.revision)
+    model.memory, model.line_buffer, model.records, model.group, model.clock = kept
+
+
+def idle_frames_then_inspect(case, rng, before_inspect=None):
+    # the settings that the fabric side sends again after the resets are taken before the first SOF
+    case.command("wait_fab 40")
+    case.settle()
+    case.note("no register written: two idle frames of 2 and 1 lines, counted from frame 0")
+    case.release()
+    case.frame(random_image(rng, 2, 1))
+    case.idle(50)
+    case.frame(random_image(rng, 1, 1))
+    held_gap(case)
+    case.read(COUNTER_ADDR["FRAMES"])
+    case.read(COUNTER_ADDR["BAND_PIXELS"])
+    case.read(ADDR_STATUS, 0xFFF)
+    if before_inspect is not None:
+        before_inspect()
+    case.note("then an inspect frame, numbered 2, closed by a flush")
+    case.write(ADDR_CTRL, ctrl(INSPECT))
+    case.settle()
+    case.release()
+    case.frame(random_image(rng, 1, 1))
+    held_gap(case)
+    case.write(ADDR_COMMAND, 1)
+    case.settle()
+    case.poll(ADDR_IRQ_STATUS, 4, 4, 2000)
+    case.command("wait_fab 20")
+
+
+# Both resets of the minimum length, released together or one after the other. A reset command that follows
+# another asserts its reset again in the instant in which the first command releases it, so that reset is
+# held on and released the given number of fabric cycles later.
+RESET_RELEASES = [
+    ("both resets released in the same instant", ["both_reset 8"]),
+    ("the fabric reset released one fabric cycle before the pixel reset", ["both_reset 8", "pix_reset 1"]),
+    ("the pixel reset released three fabric cycles before the fabric reset", ["both_reset 8", "fab_reset 3"]),
+]
+
+
+def case_resets_no_write(revision):
+    rng = np.random.default_rng(1616)
+    case = Case("resets_no_write", revision)
+    setup(case)
+    words = explicit_recipe(0, [rng.integers(-40, 41, 64) for _ in range(14)])
+    case.note("after the power-on reset, which releases the pixel reset 1.7 ns before the fabric reset")
+    case.start()
+    case.hold()
+    case.idle(64)
+    idle_frames_then_inspect(case, rng, lambda: case.load_recipe(0, words))
+    for text, commands in RESET_RELEASES:
+        case.note(text + ", then nothing written")
+        for command in commands:
+            case.command(command)
+        both_resets(case)
+        case.read(ADDR_CTRL)
+        idle_frames_then_inspect(case, rng)
+    case.release()
+    case.idle(100)
+    return case
+
+
 CASES = [case_workload, case_learn_save_restore, case_backpressure, case_edges, case_settings,
          case_flat, case_ahb, case_gaps, case_resets]
 
@@ -1243,6 +1394,8 @@ def case_row6_pause(revision):
 
 # pixel-side timing, in every revision
 CASES += [case_overlap_switch, case_row6_pause]
+# a learn-arm write or a reset release next to a SOF, in every revision
+CASES += [case_learn_arm_at_sof, case_resets_no_write]
 
 OUT = {"base": "cases", "eco": "cases_eco", "metal": "cases_metal"}
 
