@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 
 RTL := $(sort $(wildcard rtl/*.v))
 CASES := workload learn_save_restore backpressure edges settings flat ahb gaps resets template_access
+# cases of every level that the sign-off's bench, at its twelve runs, has no room for (make extra_cases)
+EXTRA_RUNS ?= case=overlap_switch case=row6_pause case=learn_arm_at_sof case=resets_no_write
 
 .PHONY: all cases cases-check bench coverage mutants early ci power_sources power_sources_check signoff signoff_checks extraction_ratio clean
 
@@ -44,11 +46,13 @@ power_sources_check: $(BUILD)/tmu/place.odb
 # what every landing must pass: the cases of every revision, bench, coverage
 # and mutants, the benches of the ECO and metal revisions, the flow through placement with its
 # checks, equivalence of the placed netlist, the scan shift and reset
-# simulations of the placed netlist, and the early sign-off
+# simulations of the placed netlist, the early sign-off, the grade's checks and
+# the extra cases at every level
 ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_bench metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
 	$(MAKE) fast_ci
+	$(MAKE) extra_cases
 
 # the sign-off from a clean checkout: the layout to GDS, the project's own
 # checks and reports on the routed design (timing on the extracted wires in
