@@ -1181,8 +1181,10 @@ Requests that meet
        closed with bit 2 set, and the new frame is judged in full (or runs idle). A set taken at that edge
        or later comes after the SOF: the open frame is closed by the SOF with bit 2 clear, and the new frame
        is closed by the flush or idle with bit 2 set and its later beats ignored. Idle taken at the edge of
-       the SOF beat itself is the new frame's own set, so that frame runs idle. The pixel input, the
-       window streams, the counters and the end-of-frame records all follow the one order.
+       the SOF beat itself is also the new frame's own set: the open frame is closed by the SOF with bit 2
+       clear, and the new frame runs idle with its beats after the SOF beat ignored, so it gives no record
+       and counts one beat. The pixel input, the window streams, the counters and the end-of-frame records
+       all follow the one order.
 
 Scan and test
 -------------
