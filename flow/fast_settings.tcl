@@ -8,6 +8,11 @@ set reset_tree 1
 set normalizer_input_fence 1
 # the registered pair bus of the grade's RTL
 set normalizer_input_registers {u_back.u_normalizer.bus_*}
+set normalizer_input_height 40.0
+set normalizer_input_clearance 0.0
+
+# the grade closed without a fence for its reporter (run r16)
+set reporter_fence 0
 
 # the lower west channel's east end held to a low density for its pins' wires
 set west_mouth_density 50

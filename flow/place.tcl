@@ -280,14 +280,31 @@ make_fence half_lanes $members [expr {$middle_x - $half_width}] $y1 [expr {$midd
 # the normalizer's input registers below the south-east bank
 # They take the pair bus from the serializer in the middle channel. Left free,
 # they sat beside the serializer and sent the bus across the south bank row a
-# second time, into the normalizer's rows (run r16). A small fence at the west
-# end of the bank's port-1 strip holds them where the bus comes down the gap.
+# second time, into the normalizer's rows (run r16). A fence at the west end of
+# the bank's port-1 strip holds them where the bus comes down the gap. A fence
+# that holds a correlation tree too stands clear of the strip, so that the
+# bank's port-1 words still leave the macro edge (run r17).
 if {$normalizer_input_fence} {
     set members [fence_members $normalizer_input_registers]
-    set height [to_dbu 40.0]
-    set y2 [lindex $port_strip(2,1) 0]
+    set height [to_dbu $normalizer_input_height]
+    set y2 [expr {[lindex $port_strip(2,1) 0] - [to_dbu $normalizer_input_clearance]}]
     set x1 [$south_east_bank xMin]
-    make_fence normalizer_input $members $x1 [expr {$y2 - $height}] [expr {$x1 + [fence_width $members 40.0]}] $y2
+    make_fence normalizer_input $members $x1 [expr {$y2 - $height}] \
+        [expr {$x1 + [fence_width $members $normalizer_input_height]}] $y2
+}
+
+# the reporter beside the defect stream's pins
+# The FIFO entries feed the output register, whose pins stand on the east edge
+# of the south region. With the normalizer's first stage fenced, the placer set
+# the FIFO 500 um west of the pins, and the repairs on its entry words did not
+# converge after routing (run r17). A fence along the east edge, as high as
+# the settings fence, holds the reporter and its own fan-in there.
+if {$reporter_fence} {
+    set members [fence_members {u_back.u_reporter.*}]
+    set x2 [$core xMax]
+    set y1 [$core yMin]
+    make_fence reporter $members [expr {$x2 - [fence_width $members $settings_height]}] $y1 $x2 \
+        [expr {$y1 + [to_dbu $settings_height]}]
 }
 
 # global placement

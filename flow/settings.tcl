@@ -65,17 +65,24 @@ set tap_distance 14
 set place_density 0.60
 # a fence for the normalizer's input registers below the south-east bank
 # In the base these are the first-stage registers, with the correlation tree
-# that feeds them from the pair bus. Left free on the mended RTL, some sat in
-# the middle channel and sent the serializer's scale select across the south
-# bank row beside the east edge, 1.6 ns short at global route (run r17).
+# that feeds them from the pair bus: 1,147 cells, in a box 100 um high and
+# 20 um below the bank's port-1 strip. Left free on the mended RTL, some sat in
+# the middle channel and sent the serializer's scale select across the bank
+# row beside the east edge, 1.6 ns short at global route; 40 um high against
+# the strip, the fence took the bank's port-1 words round the macro (run r17).
 set normalizer_input_fence 1
-set normalizer_input_registers {u_back.u_normalizer.*1_q*}
+set normalizer_input_registers {u_back.u_normalizer.*1_q* u_back.u_normalizer.s1_hold_q*}
+set normalizer_input_height 100.0
+set normalizer_input_clearance 20.0
+# a fence for the reporter at the east edge of the south region, beside the
+# defect stream's pins
+set reporter_fence 1
 # density cap in percent, 0 for none, over this length of the lower west
 # channel's east end
-# With the fence, the repairs on the global routes overflowed the base's
-# mouth by 424 tracks (run r17); 50 as on the grade pushed the pixel input's
-# line state 400 um east and the binning select round the west edge, and 65
-# left one gcell edge over.
+# With the normalizer fenced, the repairs on the global routes overflowed the
+# base's mouth by 424 tracks (run r17); 50, as on the grade, pushed the pixel
+# input's line state 400 um east and took the binning select round the west
+# edge, and 65 left at most one gcell edge over.
 set west_mouth_density 65
 set west_mouth_length 100.0
 
