@@ -66,3 +66,40 @@ extra_cases_level: $(SRAM_MODEL)
 	        echo "$(LEVEL) $$args: no BENCH PASS, log $$log"; grep -m 3 -E 'error|BENCH FAIL' $$log | sed 's/^/    /'; status=1; \
 	    fi; \
 	done; exit $$status
+
+# The close order bench at every level, built as the sign-off builds its bench,
+# through poppy verilate. Every level runs even where one fails, and the
+# target then fails. A level passes only with exit 0, a BENCH PASS line and no
+# BENCH FAIL, within CLOSE_ORDER_SECONDS of wall time.
+CLOSE_ORDER_DIR = $(abspath $(BUILD))/close_order
+CLOSE_ORDER_THREADS ?= 4
+CLOSE_ORDER_SECONDS ?= 120
+
+.PHONY: close_order close_order_level
+
+close_order: fast_rtl $(SRAM_MODEL)
+	@status=0; \
+	$(MAKE) --no-print-directory close_order_level LEVEL=base LEVEL_RTL=$(abspath rtl) LEVEL_PERIOD_NS=13.333 || status=1; \
+	$(MAKE) --no-print-directory close_order_level LEVEL=eco LEVEL_RTL=$(abspath $(ECO_BUILD))/rtl LEVEL_PERIOD_NS=13.333 || status=1; \
+	$(MAKE) --no-print-directory close_order_level LEVEL=metal LEVEL_RTL=$(abspath $(METAL_BUILD))/rtl LEVEL_PERIOD_NS=13.333 || status=1; \
+	$(MAKE) --no-print-directory close_order_level LEVEL=fast LEVEL_RTL=$(abspath $(FAST_BUILD))/rtl LEVEL_PERIOD_NS=11.111 || status=1; \
+	exit $$status
+
+# one level: LEVEL, LEVEL_RTL and LEVEL_PERIOD_NS
+close_order_level: LOG_DIR = $(CLOSE_ORDER_DIR)/$(LEVEL)
+close_order_level: $(SRAM_MODEL)
+	rm -rf $(CLOSE_ORDER_DIR)/$(LEVEL)
+	@mkdir -p $(CLOSE_ORDER_DIR)/$(LEVEL)
+	$(call logged,close_order_build,cd $(CLOSE_ORDER_DIR)/$(LEVEL) && echo 'rtl $(LEVEL_RTL)' && $(POPPY) verilate \
+	    --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j $(CLOSE_ORDER_THREADS) --build-jobs $(CLOSE_ORDER_THREADS) $(addprefix -v ,$(CELL_MODELS)) \
+	    $$(ls $(LEVEL_RTL)/*.v) $(abspath $(SRAM_MODEL)) $(abspath tb/close_order_tb.sv) --top-module close_order_tb -o close_order)
+	@log=$(CLOSE_ORDER_DIR)/$(LEVEL)/close_order.log; start=$$(date +%s); passed=1; \
+	( cd $(CLOSE_ORDER_DIR)/$(LEVEL) && timeout $(CLOSE_ORDER_SECONDS) obj_dir/close_order +period_ns=$(LEVEL_PERIOD_NS) ) > $$log 2>&1 || passed=0; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^bench: |^(flush|idle) sweep:' $$log | head -20 | sed 's/^/    /'; \
+	if [ $$passed = 1 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$(LEVEL) close_order at $(LEVEL_PERIOD_NS) ns: BENCH PASS in $$seconds s, log $$log"; \
+	else \
+	    echo "$(LEVEL) close_order at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
+	fi
