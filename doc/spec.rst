@@ -712,10 +712,16 @@ standard-cell area is 46% of the core less the macros and their 10 um halos. The
        the bank choice of the port-0 words for the access users, is placed beside the banks.
    * - south-east
      - normalizer, reporter (defect pins on the east edge), learn unit, AHB slave, registers and
-       crossings (AHB pins on the south edge), and the register of the shared template port
+       crossings (AHB pins on the south edge), and the register of the shared template port. The
+       normalizer's first-stage registers and the correlation tree that feeds them from the pair
+       bus are fenced at the west end of TB2, 20 um below its port-1 strip, where the bus comes
+       down the gap between the south banks, and the reporter is fenced along the east edge beside
+       the defect pins.
 
 Macros stand at least 20 um apart so that their pins can escape. The gap between the two west
-columns carries only the line buffers' side pins and is 21 um; the two gaps beside the banks are
+columns carries only the line buffers' side pins and is 21 um, and the last 100 um of the lower
+west channel before it is held to 65% density at global placement, so that the repairs leave
+tracks for those pins; the two gaps beside the banks are
 73 um, because about 400 nets cross the south bank row there. Only the four full-scale streams,
 the half-scale stream and the shared template bus cross between the halves, all registered.
 
@@ -1070,7 +1076,8 @@ Floorplan and flow
 
 The grade keeps the base's macro positions and channel widths. Its trial placements and global
 routes (run r16) showed the need for the changes below, all in the grade's settings
-(``flow/fast_settings.tcl``) and off in the base.
+(``flow/fast_settings.tcl``). The base fences its own normalizer registers and holds the lower west
+channel's mouth to 65%, with the values that its layout needed, and the grade keeps its own.
 
 .. list-table::
    :header-rows: 1
