@@ -95,6 +95,7 @@ module pilcomayo_tmu #(
     wire         lanes_enable;
     wire         sof_beat;
     wire         accept_sof;
+    wire         set_taken;
     wire         frame_overlap;
     wire [1:0]   active_mode;
     wire [2:0]   active_recipe;
@@ -290,6 +291,7 @@ module pilcomayo_tmu #(
         .close_frame        (close_frame),
         .lanes_enable       (lanes_enable),
         .accept_sof         (accept_sof),
+        .set_taken          (set_taken),
         .frame_overlap      (frame_overlap),
         .taken_update       (taken_update),
         .taken_mode         (taken_mode),
@@ -450,7 +452,7 @@ module pilcomayo_tmu #(
         .taken_contrast     (taken_contrast),
         .taken_arm          (taken_arm),
         .taken_pos          (taken_pos),
-        .taken_valid        (accept_sof),
+        .taken_valid        (set_taken),
         .acc_req            (ahb_acc_req),
         .acc_write          (ahb_acc_write),
         .acc_bank           (ahb_acc_bank),

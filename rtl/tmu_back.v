@@ -28,6 +28,7 @@ module tmu_back #(
     output wire        close_frame,
     output wire        lanes_enable,
     output wire        accept_sof,
+    output wire        set_taken,
     output wire        frame_overlap,
 
     // taken set and commands
@@ -211,6 +212,7 @@ module tmu_back #(
         .close_frame      (close_frame),
         .lanes_enable     (lanes_enable),
         .accept_sof       (accept_sof),
+        .set_taken        (set_taken),
         .frame_overlap    (frame_overlap),
         .taken_update     (taken_update),
         .taken_mode       (taken_mode),

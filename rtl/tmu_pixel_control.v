@@ -15,6 +15,7 @@ module tmu_pixel_control (
     output reg         close_frame,
     output wire        lanes_enable,
     output wire        accept_sof,
+    output wire        set_taken,
     output wire        frame_overlap,
 
     // taken set and commands
@@ -147,6 +148,7 @@ module tmu_pixel_control (
     reg  [27:0] next_contrast_q;
     reg  [13:0] next_arm_q;
     reg         settings_valid_q;
+    reg         access_valid_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,16 +168,21 @@ module tmu_pixel_control (
         end
     end
 
-    // after a pixel reset no frame starts before the resent set is taken
+    // After a pixel reset no frame starts before the resent set is taken. The
+    // pixel-side access keeps a copy of its own, so that each flop stands beside
+    // its readers: the pixel input in the west and the access in the south-east.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             settings_valid_q <= 1'b0;
+            access_valid_q <= 1'b0;
         end else if (taken_update) begin
             settings_valid_q <= 1'b1;
+            access_valid_q <= 1'b1;
         end
     end
 
     assign accept_sof = settings_valid_q;
+    assign set_taken = access_valid_q;
     assign frame_overlap = sof_beat ? taken_overlap : next_overlap_q;
 
     wire next_idle = (next_mode_q != MODE_INSPECT) & (next_mode_q != MODE_LEARN);
