@@ -59,12 +59,24 @@ proc predicted_delay {family size load} {
     return [expr {$intercept + $slope * $reference / double($size) * $load}]
 }
 
-# the smallest size whose delay at this load stays within the target
+# Load at which a size reaches the clock-pin slew limit at tt, scaled from
+# the largest size's: on the layout of run r17 leaves sized by delay alone
+# (a clkbuf_2 125 um from its one register, clkbuf_2 and clkbuf_4 over five
+# registers) read up to 185 ps. Taps drive only leaf drivers, held to the
+# design's 0.5 ns.
+set slew_loads {inverter 1e9 buffer 0.080 gate 0.035}
+proc slew_load {family size} {
+    set reference [lindex [dict get $::families $family] 2]
+    return [expr {[dict get $::slew_loads $family] * $size / double($reference)}]
+}
+
+# the smallest size whose delay at this load stays within the target and
+# whose slew stays within the limit
 proc sized_master {family load target} {
     lassign [dict get $::families $family] intercept slope reference members
     set chosen [lindex $members 0]
     foreach {name size} $members {
-        if {[predicted_delay $family $size $load] > $target} {
+        if {[predicted_delay $family $size $load] > $target || $load > [slew_load $family $size]} {
             break
         }
         set chosen $name

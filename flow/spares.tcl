@@ -100,6 +100,10 @@ close $channel
 # within the island's reach use, and goes into the scan chain just ahead of
 # that leaf's register nearest to it. Neither changes a clock cell.
 set gate_pattern sky130_fd_sc_hd__sdlclkp_*
+# The smallest leaf size is sized for its own few registers: a spare flop on a
+# clkbuf_2 leaf of five took its pins over the clock-pin slew limit at tt (run
+# r17), so spare flops join no such leaf.
+set weak_leaf_pattern sky130_fd_sc_hd__clkbuf_2
 proc leaf_driver {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -126,7 +130,8 @@ foreach entry $chains {
         continue
     }
     lassign [$inst getLocation] x y
-    lappend chain_flops [list $x $y $port $inst [string match $gate_pattern [[$driver getMaster] getName]]]
+    lappend chain_flops [list $x $y $port $inst [string match $gate_pattern [[$driver getMaster] getName]] \
+        [string match $weak_leaf_pattern [[$driver getMaster] getName]]]
 }
 # The leaf that a spare flop joins is, of the ungated leaves of its clock
 # that have no spare flop yet, the one with a pin nearest the flop, so that it
@@ -152,8 +157,10 @@ proc leaf_reach {net x y} {
 # the registers of every ungated leaf, by leaf net
 set leaf_registers [dict create]
 foreach entry $chain_flops {
-    lassign $entry x y port inst gated
-    dict lappend leaf_registers [[[$inst findITerm CLK] getNet] getName] [list $port $inst $gated]
+    lassign $entry x y port inst gated weak
+    if {!$weak} {
+        dict lappend leaf_registers [[[$inst findITerm CLK] getNet] getName] [list $port $inst $gated]
+    }
 }
 proc with_net_free {net script} {
     set kept [$net isDoNotTouch]
