@@ -100,10 +100,11 @@ close $channel
 # within the island's reach use, and goes into the scan chain just ahead of
 # that leaf's register nearest to it. Neither changes a clock cell.
 set gate_pattern sky130_fd_sc_hd__sdlclkp_*
-# The smallest leaf size is sized for its own few registers: a spare flop on a
-# clkbuf_2 leaf of five took its pins over the clock-pin slew limit at tt (run
+# The smallest leaf sizes are sized for their own few registers: a spare flop
+# on a clkbuf_2 leaf of five, and one 166 um from a sdlclkp_2 gate copy of one
+# register, took their leaves' pins over the clock-pin slew limit at tt (run
 # r17), so spare flops join no such leaf.
-set weak_leaf_pattern sky130_fd_sc_hd__clkbuf_2
+set weak_leaf_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__sdlclkp_2}
 proc leaf_driver {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -131,7 +132,7 @@ foreach entry $chains {
     }
     lassign [$inst getLocation] x y
     lappend chain_flops [list $x $y $port $inst [string match $gate_pattern [[$driver getMaster] getName]] \
-        [string match $weak_leaf_pattern [[$driver getMaster] getName]]]
+        [expr {[[$driver getMaster] getName] in $weak_leaf_masters}]]
 }
 # The leaf that a spare flop joins is, of the ungated leaves of its clock
 # that have no spare flop yet, the one with a pin nearest the flop, so that it
