@@ -431,6 +431,222 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# clock: each new flop on the nearest reserve leaf with room
+# room is the load, estimated as flow/cts.tcl does, that the leaf's own size
+# drives in the level's delay by the tree's fit, at most the leaf limit. by
+# the limit alone a clkbuf_4 leaf of two sinks took 12 flops and 0.077 pF.
+set channel [open [file join $flow_dir cts.tcl] r]
+set cts_script [read $channel]
+close $channel
+foreach variable {leaf_load_limit gate_load_limit wire_capacitance} {
+    if {![regexp -line "^set $variable (.+)$" $cts_script -> value]} {
+        fail "flow/cts.tcl sets no $variable"
+    }
+    set $variable [subst $value]
+}
+if {![regexp {\nset families \{\n(.*?)\n\}} $cts_script -> families]} {
+    fail "flow/cts.tcl sets no families"
+}
+proc predicted_delay {family size load} {
+    lassign [dict get $::families $family] intercept slope reference
+    return [expr {$intercept + $slope * $reference / double($size) * $load}]
+}
+proc buffer_size {master} {
+    if {![regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size]} {
+        return ""
+    }
+    return $size
+}
+
+set reserve_leaves {}
+set channel [open [file join $build_dir reports eco_reserve_leaves.txt] r]
+while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string match "#*" $line]} {
+        continue
+    }
+    set leaf [$block findInst $line]
+    if {$leaf eq "NULL" || [buffer_size [[$leaf getMaster] getName]] eq ""} {
+        fail "reserve leaf $line is no clock buffer of the base"
+    }
+    lappend reserve_leaves $leaf
+}
+close $channel
+if {[llength $reserve_leaves] == 0} {
+    fail "no reserve leaf in [file join $build_dir reports eco_reserve_leaves.txt]"
+}
+
+proc clock_pin_point {iterm} {
+    set port [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    if {$port eq ""} {
+        fail "no Liberty pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [um $x] [um $y] [get_property $port capacitance]]
+}
+proc points_load {points} {
+    lassign [lindex $points 0] x0 y0
+    set x1 $x0
+    set y1 $y0
+    set capacitance 0.0
+    foreach point $points {
+        lassign $point x y pin
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+        set capacitance [expr {$capacitance + $pin}]
+    }
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set length [expr {max($width + $height, sqrt([llength $points] * $width * $height) + ($width + $height) / 2.0)}]
+    return [expr {$capacitance + $::wire_capacitance * $length}]
+}
+proc leaf_output {leaf} {
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    fail "leaf [$leaf getName] drives nothing"
+}
+proc sink_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [clock_pin_point $iterm]
+        }
+    }
+    return $points
+}
+
+# the level's delay, set by its heaviest groups at the tree's limits
+set leaf_target 0.0
+foreach family {buffer gate} limit [list $leaf_load_limit $gate_load_limit] {
+    set largest [lindex [dict get $families $family] 3 1]
+    set leaf_target [expr {max($leaf_target, [predicted_delay $family $largest $limit])}]
+}
+puts [format "eco_direct: leaf level at %.3f ns at ss by the tree's fit" $leaf_target]
+
+set leaf_points [dict create]
+set leaf_room [dict create]
+foreach leaf $reserve_leaves {
+    lassign [$leaf getLocation] x y
+    dict set leaf_points [$leaf getName] [concat [list [list [um $x] [um $y] 0.0]] [sink_points [leaf_output $leaf]]]
+    set size [buffer_size [[$leaf getMaster] getName]]
+    lassign [dict get $families buffer] intercept slope reference
+    dict set leaf_room [$leaf getName] [expr {min($leaf_load_limit, ($leaf_target - $intercept) * $size / ($slope * $reference))}]
+}
+
+# stage 1 first and stage 2, which moves most freely, last. flops with no
+# leaf in reach go beside the nearest leaf with room for them, are
+# legalized, and are taken again where they land: placed once, one landed
+# 39 um off and took its leaf to 0.097 pF.
+proc leaf_with_room {point beside} {
+    lassign $point x y capacitance
+    set ranked [lsort -real -index 0 [lmap leaf $::reserve_leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        list [expr {abs([um $leaf_x] - $x) + abs([um $leaf_y] - $y)}] $leaf
+    }]]
+    foreach entry $ranked {
+        set leaf [lindex $entry 1]
+        if {$beside} {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set point [list [um $leaf_x] [um $leaf_y] $capacitance]
+        }
+        set load [points_load [concat [dict get $::leaf_points [$leaf getName]] [list $point]]]
+        if {$load <= [dict get $::leaf_room [$leaf getName]]} {
+            return [list $leaf $point]
+        }
+    }
+    return ""
+}
+set pending {}
+foreach stage {1 3 2} {
+    foreach flop $flops {
+        if {[string match "$stem$stage*" [$flop getName]]} {
+            lappend pending $flop
+        }
+    }
+}
+set leaf_of [dict create]
+set moved {}
+for {set pass 1} {[llength $pending] > 0} {incr pass} {
+    set left {}
+    foreach flop $pending {
+        set found [leaf_with_room [clock_pin_point [$flop findITerm CLK]] 0]
+        if {$found eq ""} {
+            lappend left $flop
+            continue
+        }
+        lassign $found leaf point
+        dict lappend leaf_points [$leaf getName] $point
+        set net [leaf_output $leaf]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$flop findITerm CLK] connect $net
+        $net setDoNotTouch $kept
+        dict set leaf_of [$flop getName] $leaf
+    }
+    if {[llength $left] == 0} {
+        break
+    }
+    if {$pass == 3} {
+        fail "no reserve leaf has room for [join [lmap flop $left {$flop getName}]]"
+    }
+    set kept_points $leaf_points
+    foreach flop $left {
+        set found [leaf_with_room [clock_pin_point [$flop findITerm CLK]] 1]
+        if {$found eq ""} {
+            fail "no reserve leaf has room for [$flop getName]"
+        }
+        lassign $found leaf point
+        dict lappend leaf_points [$leaf getName] $point
+        $flop setLocation {*}[$leaf getLocation]
+    }
+    set leaf_points $kept_points
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $left $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    block_clock_met1
+    detailed_placement
+    unblock_clock_met1
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved [lsort -unique [concat $moved $left]]
+    set pending $left
+}
+puts "eco_direct: [llength $moved] new flops moved beside a leaf with room"
+
+# every leaf that took a flop, again as placed
+set clock_of [dict create]
+set joined [dict create]
+dict for {name leaf} $leaf_of {
+    dict lappend joined [$leaf getName] $name
+}
+dict for {name members} $joined {
+    set leaf [$block findInst $name]
+    lassign [$leaf getLocation] x y
+    set load [points_load [concat [list [list [um $x] [um $y] 0.0]] [sink_points [leaf_output $leaf]]]]
+    puts [format "eco_direct: %d new flops on %s, estimated load %.4f pF of %.4f" \
+        [llength $members] $name $load [dict get $leaf_room $name]]
+    if {$load > [dict get $leaf_room $name]} {
+        fail "leaf $name is over its room once its new flops are placed"
+    }
+    foreach member $members {
+        lassign [[$block findInst $member] getLocation] flop_x flop_y
+        dict set clock_of $member [format "%s on %s, %.1f um from its driver, leaf load %.4f pF" \
+            [[leaf_output $leaf] getName] $name [um [expr {abs($flop_x - $x) + abs($flop_y - $y)}]] $load]
+    }
+}
+
 # Scan enable of the nearest base scan flop on the clock of the base's
 # column_stage flops, each clock traced through buffers and inverters to
 # its source.
@@ -470,156 +686,6 @@ foreach flop $flops {
     $net setDoNotTouch 0
     [$flop findITerm SCE] connect $net
     $net setDoNotTouch $kept
-}
-
-# Clock: leaf buffers of their own, each for a sixth of the new flops by
-# position, under a node inverter of their own. The base leaf buffers are the
-# one-input drivers of the base flops' clock nets, and their node nets the
-# nets that feed them.
-# Added to the nearest base leaves, two or more flops a leaf put their clock
-# pins over 150 ps of slew at tt, up to 210 ps, as the new flops stand up to
-# 130 um from those leaves' drivers. With a third of the flops a leaf, a leaf
-# net spanned up to 140 um in the crowded lower west channel and read 208 ps
-# (run r12).
-# The new leaves hung on base node nets, two a node, put the node nearest the
-# new flops at 0.216 pF against 0.186 pF, and the leaf input slew under it
-# from 126 to 145 ps at tt, and a base flop's clock pin from 143.5 to 149.7 ps
-# (run r14). A node net with room lay 250 um or more from the new flops' middle,
-# and a new leaf there had read 162 ps at its input. So the new leaves get a
-# branch of their own beside the node nearest the new flops: a copy of that
-# node's inverter and a copy of the buffer that feeds it alone, on the
-# buffer's own input net, so that every base node net keeps its load and the
-# new leaves pass the same number and kind of cells as the base leaves.
-# A copy of the node inverter alone, on the node's input net, took that net
-# from 0.036 to 0.105 pF and the node's input slew from 83 to 204 ps, and the
-# base pin stayed at 152 ps on the flow's extraction read at tt (run r15).
-set leaf_buffers {}
-foreach inst $leaf_flops {
-    set driver [lindex $b_driver([[[$inst findITerm CLK] getNet] getName]) 0]
-    if {$driver ne "" && [llength [lindex [cell_model $b_master($driver)] 1]] == 1} {
-        lappend leaf_buffers [$block findInst $driver]
-    }
-}
-set leaf_buffers [lsort -unique $leaf_buffers]
-set leaf_groups 6
-# The leaves are clkbuf_8 whatever their sibling: copies of a clkbuf_2 or
-# clkbuf_4 sibling read up to 169 ps at tt on four flops (run r12).
-set eco_leaf_cell clkbuf_8
-set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
-set per_group [expr {int(ceil([llength $sorted] / double($leaf_groups)))}]
-set clock_of [dict create]
-set new_leaves {}
-# Only a node that feeds at least eight leaves: a delay chain's net to a
-# single leaf took the tree's insertion to 3.706 ns and its skew to 0.848 ns
-# at ss with two new leaves on it (run r12).
-set eco_node_min_loads 8
-set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
-set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
-set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-set node ""
-set best 1e18
-foreach inst $leaf_buffers {
-    lassign [cell_model [[$inst getMaster] getName]] sequential inputs outputs
-    set node_net [[$inst findITerm [lindex $inputs 0]] getNet]
-    if {[llength [$node_net getITerms]] < $eco_node_min_loads + 1} {
-        continue
-    }
-    set driver [[$node_net getFirstOutput] getInst]
-    lassign [cell_model [[$driver getMaster] getName]] sequential inputs outputs
-    if {[llength $inputs] != 1} {
-        continue
-    }
-    lassign [$driver getLocation] bx by
-    set d [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$d < $best} {
-        set best $d
-        set node $driver
-    }
-}
-if {$node eq ""} {
-    fail "no node of the clock with $eco_node_min_loads leaves for the new flops"
-}
-# The node copy is of the node's kind, sized for the new leaves' share of
-# the node's drive: the smallest size at least the node's size times the new
-# leaves over the node's leaves.
-lassign [cell_model [[$node getMaster] getName]] sequential node_inputs node_outputs
-set node_in [[$node findITerm [lindex $node_inputs 0]] getNet]
-set node_out [[$node findITerm [lindex $node_outputs 0]] getNet]
-set node_loads [expr {[llength [$node_out getITerms]] - 1}]
-if {![regexp {^sky130_fd_sc_hd__(\w+)_(\d+)$} [[$node getMaster] getName]]} {
-    fail "node [$node getName] is no sized cell: [[$node getMaster] getName]"
-}
-regexp {^sky130_fd_sc_hd__(\w+)_(\d+)$} [[$node getMaster] getName] -> node_kind node_size
-set node_cell ""
-foreach size {1 2 4 8 12 16} {
-    if {$size >= $node_size * $leaf_groups / double($node_loads) && [$db findMaster sky130_fd_sc_hd__${node_kind}_$size] ne "NULL"} {
-        set node_cell ${node_kind}_$size
-        break
-    }
-}
-if {$node_cell eq ""} {
-    fail "no size of $node_kind for $leaf_groups leaves"
-}
-# the feeding buffer, copied only where it feeds the node alone
-set feeder [[$node_in getFirstOutput] getInst]
-set feeder_copy ""
-if {[llength [$node_in getITerms]] == 2 && $feeder ne "NULL"} {
-    lassign [cell_model [[$feeder getMaster] getName]] sequential feeder_inputs feeder_outputs
-    if {[llength $feeder_inputs] == 1} {
-        set feeder_in [[$feeder findITerm [lindex $feeder_inputs 0]] getNet]
-        regsub {^sky130_fd_sc_hd__} [[$feeder getMaster] getName] {} feeder_cell
-        set feeder_copy [new_cell $feeder_cell pix_clk_node_eco_feed_0]
-        set feeder_net [new_net pix_clk_node_eco_feed_net_0]
-        $feeder_net setSigType CLOCK
-        set kept [$feeder_in isDoNotTouch]
-        $feeder_in setDoNotTouch 0
-        [$feeder_copy findITerm [lindex $feeder_inputs 0]] connect $feeder_in
-        $feeder_in setDoNotTouch $kept
-        [$feeder_copy findITerm [lindex $feeder_outputs 0]] connect $feeder_net
-        $feeder_copy setLocation {*}[$feeder getLocation]
-        $feeder_copy setPlacementStatus PLACED
-        lappend new_leaves $feeder_copy $feeder_net
-        set node_in $feeder_net
-        puts "eco_direct: new feeder [$feeder_copy getName] ($feeder_cell) on [$feeder_in getName] beside [$feeder getName]"
-    }
-}
-set eco_node [new_cell $node_cell pix_clk_node_eco_0]
-set eco_node_net [new_net pix_clk_node_eco_net_0]
-$eco_node_net setSigType CLOCK
-set kept [$node_in isDoNotTouch]
-$node_in setDoNotTouch 0
-[$eco_node findITerm [lindex $node_inputs 0]] connect $node_in
-$node_in setDoNotTouch $kept
-[$eco_node findITerm [lindex $node_outputs 0]] connect $eco_node_net
-# the node copy at the middle of the new flops, where its leaves go
-$eco_node setLocation $x $y
-$eco_node setPlacementStatus PLACED
-puts "eco_direct: new node [$eco_node getName] ($node_cell for $leaf_groups of $node_loads leaves) beside [$node getName], [expr {$best / 1000}] um from the new flops"
-lappend new_leaves $eco_node $eco_node_net
-lassign [cell_model sky130_fd_sc_hd__$eco_leaf_cell] sequential inputs outputs
-for {set group 0} {$group < $leaf_groups} {incr group} {
-    set members [lmap entry [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {lindex $entry 1}]
-    set xs [lmap flop $members {lindex [$flop getLocation] 0}]
-    set ys [lmap flop $members {lindex [$flop getLocation] 1}]
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set buffer [new_cell $eco_leaf_cell pix_clk_leaf_eco_$group]
-    set leaf_net [new_net pix_clk_leaf_eco_net_$group]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm [lindex $inputs 0]] connect $eco_node_net
-    [$buffer findITerm [lindex $outputs 0]] connect $leaf_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach flop $members {
-        [$flop findITerm CLK] connect $leaf_net
-        dict set clock_of [$flop getName] "[$leaf_net getName] from [$eco_node_net getName] beside [$node getName]"
-    }
-    lappend new_leaves $buffer $leaf_net
-}
-foreach {buffer net} $new_leaves {
-    $buffer setDoNotTouch 1
-    $net setDoNotTouch 1
 }
 
 # scan: the new flops go into the chain just ahead of column_stage1[0]
