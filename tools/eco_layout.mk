@@ -13,9 +13,10 @@ ECO_LOG_DIR = $(ECO_DIR)/logs
 # the hand-mapped change in flow/eco_direct.tcl, or flow/eco_patch.tcl, which
 # copies the resynthesized cones
 ECO_SCRIPT ?= flow/eco_direct.tcl
-# the signature engine that both scripts source, and the base functions that
-# the direct one reads
-ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl flow/hold_clock_wires.tcl
+# the signature engine that both scripts source, the base functions that
+# the direct one reads, and the clock tree's script, whose leaf limit and wire
+# value it reads
+ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl flow/hold_clock_wires.tcl flow/cts.tcl
 ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains_spares.txt
 
 .PHONY: eco_synth eco_patch eco_direct eco_rounds eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
@@ -40,6 +41,7 @@ $(ECO_NETLIST): $(SRAM_LEF) $(call stamp,eco_synth,$(RTL) $(ECO_PATCH) tools/syn
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_PATCH_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_PATCH_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains_spares.txt \
+    $(BUILD_DIR)/reports/eco_reserve_leaves.txt \
     $(call stamp,eco_patch,$(ECO_SCRIPT) $(ECO_SOURCES) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
 
@@ -62,8 +64,8 @@ $(ECO_FINAL_DIR)/tmu.odb: $(ECO_PATCH_DIR)/tmu.odb $(ECO_PATCH_DIR)/tmu_slow.spe
 	$(call eco_rounds,$(ECO_PATCH_DIR)/tmu.odb,$(ECO_PATCH_DIR)/tmu,$(ECO_DIR)/round,eco_revision,$(ECO_FINAL_DIR),ECO_HOLD_LIST=$(ECO_PATCH_DIR)/held.txt ECO_HOLD_CLOCK_WIRES=1 ECO_REPORTS=$(ECO_DIR)/reports ECO_LIMIT_MARGIN=18)
 
 # The base functions of the direct ECO, written into flow/eco_functions.tcl.
-# The generator names the nets of the routed base of run r10, so it runs on
-# that base only.
+# The generator names the nets of the routed base that the file's header
+# gives, so it runs on that base only.
 eco_functions: LOG_DIR = $(ECO_LOG_DIR)
 eco_functions:
 	$(call logged,eco_functions,$(PNR) -exit flow/eco_function_cones.tcl)
