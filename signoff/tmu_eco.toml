@@ -21,14 +21,14 @@ max = 250
 # The ECO puts the edge-replication muxes in front of the loads of the base
 # nets that carried bytes 0, 1, 6 and 7 of the full-scale row. The base
 # netlist keeps only bits 1..0 of the fetch column's three stages, so the ECO
-# also brings back bits 10..3 of each stage (24 flops on three leaf buffers
-# of their own) and the column logic that feeds them. Only new cells are
-# placed; no base cell is moved or removed.
+# also brings back bits 10..3 of each stage (24 flops on base clock leaves)
+# and the column logic that feeds them. Only new cells are placed; no base
+# cell is moved or removed.
 [frozen]
 start = "build/tmu/final/tmu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_front.u_line_buffer.column_stage*", "pix_clk_leaf_eco_*", "pix_clk_node_eco_*"]
-reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks, on six new leaf buffers pix_clk_leaf_eco_0..5 under a new node inverter pix_clk_node_eco_0, a copy of the nearest base node on that node's own input net"
+except = ["u_front.u_line_buffer.column_stage*3]*", "u_front.u_line_buffer.column_stage*4]*", "u_front.u_line_buffer.column_stage*5]*", "u_front.u_line_buffer.column_stage*6]*", "u_front.u_line_buffer.column_stage*7]*", "u_front.u_line_buffer.column_stage*8]*", "u_front.u_line_buffer.column_stage*9]*", "u_front.u_line_buffer.column_stage*10]*"]
+reason = "clock tree: the column flops u_front.u_line_buffer.column_stage1..3[10:3] that the patched window load select reads are new sinks of base pix_clk leaves that the base's tree reserved for them over the row queues, each leaf within the tree's own load limit for its size; no clock cell is added, moved or resized"
 
 # the layout's copy of the SRAM LEF, with a gate area on every input pin, so
 # that the antenna check sees the nets into the macros
