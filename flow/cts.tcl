@@ -60,14 +60,16 @@ proc predicted_delay {family size load} {
 }
 
 # Load at which a size reaches the clock-pin slew limit at tt, scaled from
-# the largest size's: on the layout of run r17 leaves sized by delay alone
-# (a clkbuf_2 125 um from its one register, clkbuf_2 and clkbuf_4 over five
-# registers) read up to 185 ps. Taps drive only leaf drivers, held to the
-# design's 0.5 ns.
-set slew_loads {inverter 1e9 buffer 0.080 gate 0.035}
+# the largest size's (clock_slew_loads): on the layout of run r17 leaves sized
+# by delay alone (a clkbuf_2 125 um from its one register, clkbuf_2 and
+# clkbuf_4 over five registers) read up to 185 ps. Taps drive only leaf
+# drivers, held to the design's 0.5 ns.
 proc slew_load {family size} {
+    if {![dict exists $::clock_slew_loads $family]} {
+        return 1e9
+    }
     set reference [lindex [dict get $::families $family] 2]
-    return [expr {[dict get $::slew_loads $family] * $size / double($reference)}]
+    return [expr {[dict get $::clock_slew_loads $family] * $size / double($reference)}]
 }
 
 # the smallest size whose delay at this load stays within the target and

@@ -147,6 +147,13 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 set signal_wire_estimate fitted
 set clock_wire_estimate fitted
 
+# clock leaves
+# Load at which a leaf's largest size reaches the clock-pin slew limit of
+# 150 ps at tt, in pF; smaller sizes reach it at their share of it. The tree
+# sizes every leaf within it, and a spare flop joins only a leaf that stays
+# within it (run r17).
+set clock_slew_loads {buffer 0.080 gate 0.035}
+
 # routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4

@@ -100,11 +100,60 @@ close $channel
 # within the island's reach use, and goes into the scan chain just ahead of
 # that leaf's register nearest to it. Neither changes a clock cell.
 set gate_pattern sky130_fd_sc_hd__sdlclkp_*
-# The smallest leaf sizes are sized for their own few registers: a spare flop
-# on a clkbuf_2 leaf of five, and one 166 um from a sdlclkp_2 gate copy of one
-# register, took their leaves' pins over the clock-pin slew limit at tt (run
-# r17), so spare flops join no such leaf.
-set weak_leaf_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__sdlclkp_2}
+# A leaf takes a spare flop only while its load with the flop, pins and wire
+# from its driver as the tree estimates them, stays within what its size
+# drives under the clock-pin slew limit (clock_slew_loads). Spare flops on a
+# clkbuf_2 leaf of five, 166 um from a sdlclkp_2 copy of one register, and on
+# a sdlclkp_4 copy of seven registers as far away took those leaves to 153 to
+# 185 ps at tt (run r17).
+set wire_capacitance [expr {[lindex $::fitted_clock_rc 1] * 1.1}]
+set leaf_sizes {clkbuf_16 {buffer 16} clkbuf_8 {buffer 8} clkbuf_4 {buffer 4} clkbuf_2 {buffer 2}
+    sdlclkp_4 {gate 4} sdlclkp_2 {gate 2}}
+set leaf_references {buffer 16 gate 4}
+proc leaf_room {net x y flop_pin} {
+    set driver ""
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            lassign [$inst getLocation] pin_x pin_y
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [[$inst getMaster] getName]
+            lappend points [list $pin_x $pin_y 0.0]
+        } else {
+            set port [lindex [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+            if {$port eq ""} {
+                fail "no Liberty pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            lappend points [list $pin_x $pin_y [get_property $port capacitance]]
+        }
+    }
+    regsub {^sky130_fd_sc_hd__} $driver {} driver
+    if {![dict exists $::leaf_sizes $driver]} {
+        return -1
+    }
+    lassign [dict get $::leaf_sizes $driver] family size
+    set limit [expr {[dict get $::clock_slew_loads $family] * $size / double([dict get $::leaf_references $family])}]
+    lappend points [list $x $y $flop_pin]
+    lassign [lindex $points 0] x0 y0
+    set x1 $x0
+    set y1 $y0
+    set capacitance 0.0
+    foreach point $points {
+        lassign $point px py pin
+        set x0 [expr {min($x0, $px)}]
+        set x1 [expr {max($x1, $px)}]
+        set y0 [expr {min($y0, $py)}]
+        set y1 [expr {max($y1, $py)}]
+        set capacitance [expr {$capacitance + $pin}]
+    }
+    set width [um [expr {$x1 - $x0}]]
+    set height [um [expr {$y1 - $y0}]]
+    set length [expr {max($width + $height, sqrt([llength $points] * $width * $height) + ($width + $height) / 2.0)}]
+    return [expr {$limit - $capacitance - $::wire_capacitance * $length}]
+}
 proc leaf_driver {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -131,8 +180,7 @@ foreach entry $chains {
         continue
     }
     lassign [$inst getLocation] x y
-    lappend chain_flops [list $x $y $port $inst [string match $gate_pattern [[$driver getMaster] getName]] \
-        [expr {[[$driver getMaster] getName] in $weak_leaf_masters}]]
+    lappend chain_flops [list $x $y $port $inst [string match $gate_pattern [[$driver getMaster] getName]]]
 }
 # The leaf that a spare flop joins is, of the ungated leaves of its clock
 # that have no spare flop yet, the one with a pin nearest the flop, so that it
@@ -158,10 +206,8 @@ proc leaf_reach {net x y} {
 # the registers of every ungated leaf, by leaf net
 set leaf_registers [dict create]
 foreach entry $chain_flops {
-    lassign $entry x y port inst gated weak
-    if {!$weak} {
-        dict lappend leaf_registers [[[$inst findITerm CLK] getNet] getName] [list $port $inst $gated]
-    }
+    lassign $entry x y port inst gated
+    dict lappend leaf_registers [[[$inst findITerm CLK] getNet] getName] [list $port $inst $gated]
 }
 proc with_net_free {net script} {
     set kept [$net isDoNotTouch]
@@ -172,6 +218,7 @@ proc with_net_free {net script} {
 set inserted [dict create]
 foreach flop $spare_flops {
     lassign [$flop getLocation] spot_x spot_y
+    set flop_pin [get_property [lindex [get_lib_pins */[[$flop getMaster] getName]/CLK] 0] capacitance]
     set votes [dict create]
     foreach entry $chain_flops {
         lassign $entry x y port
@@ -188,8 +235,9 @@ foreach flop $spare_flops {
                 || ([lindex $members 0 2] && !$gated_ok)} {
                 continue
             }
-            set reach [leaf_reach [[[lindex $members 0 1] findITerm CLK] getNet] $spot_x $spot_y]
-            if {$best eq "" || $reach < $best} {
+            set leaf_net [[[lindex $members 0 1] findITerm CLK] getNet]
+            set reach [leaf_reach $leaf_net $spot_x $spot_y]
+            if {($best eq "" || $reach < $best) && [leaf_room $leaf_net $spot_x $spot_y $flop_pin] >= 0} {
                 set best $reach
                 set leaf_name $name
             }
