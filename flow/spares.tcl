@@ -102,7 +102,9 @@ close $channel
 set gate_pattern sky130_fd_sc_hd__sdlclkp_*
 # A leaf takes a spare flop only while its load with the flop, pins and wire
 # from its driver as the tree estimates them, stays within what its size
-# drives under the clock-pin slew limit (clock_slew_loads). Spare flops on a
+# drives under the clock-pin slew limit (clock_slew_loads). Where no leaf
+# has room, the flop joins the one least over in proportion, as slew goes
+# with load over size. Spare flops on a
 # clkbuf_2 leaf of five, 166 um from a sdlclkp_2 copy of one register, and on
 # a sdlclkp_4 copy of seven registers as far away took those leaves to 153 to
 # 185 ps at tt (run r17).
@@ -110,6 +112,15 @@ set wire_capacitance [expr {[lindex $::fitted_clock_rc 1] * 1.1}]
 set leaf_sizes {clkbuf_16 {buffer 16} clkbuf_8 {buffer 8} clkbuf_4 {buffer 4} clkbuf_2 {buffer 2}
     sdlclkp_4 {gate 4} sdlclkp_2 {gate 2}}
 set leaf_references {buffer 16 gate 4}
+set spare_leaf_master sky130_fd_sc_hd__clkbuf_4
+proc input_of {inst} {
+    foreach name {CLK A} {
+        if {[$inst findITerm $name] ne "NULL"} {
+            return [$inst findITerm $name]
+        }
+    }
+    fail "[$inst getName] has no clock input"
+}
 proc leaf_room {net x y flop_pin} {
     set driver ""
     set points {}
@@ -152,7 +163,7 @@ proc leaf_room {net x y flop_pin} {
     set width [um [expr {$x1 - $x0}]]
     set height [um [expr {$y1 - $y0}]]
     set length [expr {max($width + $height, sqrt([llength $points] * $width * $height) + ($width + $height) / 2.0)}]
-    return [expr {$limit - $capacitance - $::wire_capacitance * $length}]
+    return [expr {1.0 - ($capacitance + $::wire_capacitance * $length) / $limit}]
 }
 proc leaf_driver {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
@@ -229,6 +240,7 @@ foreach flop $spare_flops {
     set port [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
     set nearest ""
     set best ""
+    set roomiest ""
     foreach gated_ok {0 1} {
         dict for {name members} $leaf_registers {
             if {[dict exists $used_leaves $name] || ($port ne "" && [lindex $members 0 0] ne $port)
@@ -237,14 +249,42 @@ foreach flop $spare_flops {
             }
             set leaf_net [[[lindex $members 0 1] findITerm CLK] getNet]
             set reach [leaf_reach $leaf_net $spot_x $spot_y]
-            if {($best eq "" || $reach < $best) && [leaf_room $leaf_net $spot_x $spot_y $flop_pin] >= 0} {
+            if {$best ne "" && $reach >= $best} {
+                continue
+            }
+            set room [leaf_room $leaf_net $spot_x $spot_y $flop_pin]
+            if {$room >= 0} {
                 set best $reach
                 set leaf_name $name
+            } elseif {$roomiest eq "" || $room > $most_room} {
+                set roomiest $name
+                set most_room $room
             }
         }
         if {$best ne "" && $best <= [to_dbu $ungated_reach]} {
             break
         }
+    }
+    # With no leaf in room, as for an island with no register within 150 um,
+    # the flop gets a clkbuf_4 leaf of its own beside it, on the tap that
+    # feeds the leaf least over, and goes into that leaf's chain.
+    set own_leaf ""
+    if {$best eq "" && $roomiest ne ""} {
+        set best 0
+        set leaf_name $roomiest
+        set leaf_driver [leaf_driver [lindex [dict get $leaf_registers $roomiest] 0 1]]
+        set tap [[input_of $leaf_driver] getNet]
+        set own_leaf [odb::dbInst_create $block [$db findMaster $spare_leaf_master] "spare_clock_leaf_[$flop getName]"]
+        set own_net [odb::dbNet_create $block "spare_clock_leaf_net_[$flop getName]"]
+        $own_net setSigType CLOCK
+        with_net_free $tap {
+            [input_of $own_leaf] connect $tap
+        }
+        [$own_leaf findITerm X] connect $own_net
+        $own_leaf setLocation $spot_x $spot_y
+        $own_leaf setPlacementStatus PLACED
+        puts [format "spares: %s on a leaf of its own from %s (the nearest leaves %.0f%% over their load at the slew limit)" \
+            [$flop getName] [$tap getName] [expr {-100.0 * $most_room}]]
     }
     if {$best ne ""} {
         foreach member [dict get $leaf_registers $leaf_name] {
@@ -262,8 +302,14 @@ foreach flop $spare_flops {
     }
     dict set used_leaves [[[$nearest findITerm CLK] getNet] getName] 1
     set leaf [[$nearest findITerm CLK] getNet]
-    with_net_free $leaf {
-        [$flop findITerm CLK] connect $leaf
+    if {$own_leaf ne ""} {
+        [$flop findITerm CLK] connect $own_net
+        $own_leaf setDoNotTouch 1
+        $own_net setDoNotTouch 1
+    } else {
+        with_net_free $leaf {
+            [$flop findITerm CLK] connect $leaf
+        }
     }
     set scan_net [[$nearest findITerm SCD] getNet]
     set link [odb::dbNet_create $block "spare_scan_link_[$flop getName]"]
