@@ -113,6 +113,31 @@ set leaf_sizes {clkbuf_16 {buffer 16} clkbuf_8 {buffer 8} clkbuf_4 {buffer 4} cl
     sdlclkp_4 {gate 4} sdlclkp_2 {gate 2}}
 set leaf_references {buffer 16 gate 4}
 set spare_leaf_master sky130_fd_sc_hd__clkbuf_4
+set leaf_room_margin 0.25
+# the output net of the pixel clock's tap nearest a place
+proc nearest_tap {x y} {
+    set nearest ""
+    foreach inst [$::block getInsts] {
+        if {![string match pix_clk_node_1_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        fail "no tap of the pixel clock"
+    }
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    fail "tap [$nearest getName] drives nothing"
+}
 proc input_of {inst} {
     foreach name {CLK A} {
         if {[$inst findITerm $name] ne "NULL"} {
@@ -265,15 +290,23 @@ foreach flop $spare_flops {
             break
         }
     }
-    # With no leaf in room, as for an island with no register within 150 um,
-    # the flop gets a clkbuf_4 leaf of its own beside it, on the tap that
-    # feeds the leaf least over, and goes into that leaf's chain.
+    # With no leaf in room, the flop joins the leaf least over where that is
+    # within the estimate's own margin. Further over, as for an island with no
+    # register within 150 um, it gets a leaf of its own beside it, on the
+    # nearest tap of its clock, and goes into that leaf's chain.
     set own_leaf ""
-    if {$best eq "" && $roomiest ne ""} {
+    if {$best eq "" && $roomiest ne "" && $most_room >= -$leaf_room_margin} {
+        set best 0
+        set leaf_name $roomiest
+        puts [format "spares: %s joins %s, %.0f%% over its load at the slew limit" [$flop getName] $roomiest [expr {-100.0 * $most_room}]]
+    } elseif {$best eq "" && $roomiest ne ""} {
         set best 0
         set leaf_name $roomiest
         set leaf_driver [leaf_driver [lindex [dict get $leaf_registers $roomiest] 0 1]]
         set tap [[input_of $leaf_driver] getNet]
+        if {[string match pix_clk_* [$tap getName]]} {
+            set tap [nearest_tap $spot_x $spot_y]
+        }
         set own_leaf [odb::dbInst_create $block [$db findMaster $spare_leaf_master] "spare_clock_leaf_[$flop getName]"]
         set own_net [odb::dbNet_create $block "spare_clock_leaf_net_[$flop getName]"]
         $own_net setSigType CLOCK
