@@ -742,12 +742,16 @@ three rows by 20.24 um and its cells fill the stretches between the window's fix
 clock cells, port buffers and ties with a site on each side). The logic under a window and within
 20 um of it moves aside, at most 20 um, the nets of the moved and new cells are routed again, and
 the timing rounds run once more on the whole layout. The spare flop takes the clock that most
-registers within the island's reach use. Of the ungated leaves of that clock that have no spare
-flop yet, it joins the one with a pin nearest to it. Where none has a pin within 60 um, as along
-the lanes of the north channel, which run on their banks' gated clocks, it joins the nearest gated
-leaf and is clocked as its region is. It goes into the scan chain just ahead of the leaf's register
-nearest to it. Using the flop so changes no clock cell and
-no sink, and it counts in the clock-pin slew and the skew of the base.
+registers within the island's reach use. Of the leaves of that clock that have no spare flop yet,
+it joins the one with a pin nearest to it whose load with the flop, estimated as the tree estimates
+a leaf's, stays within what the leaf's size drives under the clock-pin slew limit. Ungated leaves
+come first. Where none has a pin within 60 um, as along the lanes of the north channel, which run
+on their banks' gated clocks, a gated leaf may serve, and the flop is clocked as its region is.
+Where no leaf stays within that load, the flop joins the least loaded one if it is at most 25% over
+(the estimate reads high), and otherwise, as in an island with no register within 150 um, it gets
+a clkbuf_4 leaf of its own beside it, on the nearest tap. It goes into the scan chain just ahead of
+the chosen leaf's register nearest to it. Using the flop so changes no clock cell and no sink, and
+it counts in the clock-pin slew and the skew of the base.
 
 The weakest spare, the NOR2 of drive 4, reaches the design's 0.5 ns slew limit at ss near
 0.048 pF. With two loads of 4.5 fF (a drive-2 input) that leaves about 180 um of wire at
