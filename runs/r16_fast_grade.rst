@@ -313,5 +313,20 @@ handoff_revision HANDOFF_REVISION=fast``), and its abstract equals the base's.
 ``signoff run signoff/tmu_fast.toml --release`` then gave SIGNOFF PASS (30 passed, record 18 of 18
 figures within their bars), and ``make handoff`` built and checked the views of all four levels. A
 second clone at commit 99ee619 rebuilt the base, ECO and metal layouts with final DEFs byte-identical
-to release 1.2's. Not run to its end in this run: ``make signoff`` from a clean checkout of the four
-levels; one was started at commit e697abf and stopped with the session.
+to release 1.2's.
+
+Clean checkout
+--------------
+
+``make signoff`` then ran in a fresh clone of commit 74011e7 with an empty build folder, in 189
+minutes on the machine's 15 cores, with a second build of release 1.2 (commit 98d3bba) beside it for
+the first 70 minutes. No own check failed, and the four sign-off runs passed::
+
+    SIGNOFF PASS tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tmu_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tmu_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final DEFs of the base, ECO and metal revisions are byte-identical to those of the release 1.2
+build beside it. The grade's sign-off gave the figures of its ``--record`` run above: setup
++0.428 ns, hold +0.092 ns, 195.93 mW, 51,051 synthesized cells.
