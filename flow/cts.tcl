@@ -280,41 +280,47 @@ puts "cts: $clock_port has [llength $free_sinks] free sinks and [llength $gates]
 # select, where the row queues take its rows. Free sinks in the queues' box
 # are grouped to a load that leaves room for them, and their leaves are sized
 # as if that room were taken.
-set eco_leaf_reserve 0.025
-set queue_box ""
-foreach inst [$block getInsts] {
-    if {![regexp {^u_front\.u_window_streams\.g_full\\?\[\d\\?\]\.u_queue\.} [$inst getName]]} {
-        continue
+set reserve_sinks {}
+set other_sinks $free_sinks
+if {$eco_leaf_reserve > 0} {
+    set queue_box ""
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_front\.u_window_streams\.g_full\\?\[\d\\?\]\.u_queue\.} [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [um $x]
+        set y [um $y]
+        if {$queue_box eq ""} {
+            set queue_box [list $x $y $x $y]
+        }
+        lassign $queue_box x0 y0 x1 y1
+        set queue_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
     }
-    lassign [$inst getLocation] x y
-    set x [um $x]
-    set y [um $y]
     if {$queue_box eq ""} {
-        set queue_box [list $x $y $x $y]
+        fail "no row queue register of the window streams"
     }
     lassign $queue_box x0 y0 x1 y1
-    set queue_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-}
-if {$queue_box eq ""} {
-    fail "no row queue register of the window streams"
-}
-lassign $queue_box x0 y0 x1 y1
-set queue_box [list [expr {$x0 - 10.0}] [expr {$y0 - 10.0}] [expr {$x1 + 10.0}] [expr {$y1 + 10.0}]]
-set reserve_sinks {}
-set other_sinks {}
-foreach point $free_sinks {
-    if {[inside [lindex $point 0] [lindex $point 1] $queue_box]} {
-        lappend reserve_sinks $point
-    } else {
-        lappend other_sinks $point
+    set queue_box [list [expr {$x0 - 10.0}] [expr {$y0 - 10.0}] [expr {$x1 + 10.0}] [expr {$y1 + 10.0}]]
+    set reserve_sinks {}
+    set other_sinks {}
+    foreach point $free_sinks {
+        if {[inside [lindex $point 0] [lindex $point 1] $queue_box]} {
+            lappend reserve_sinks $point
+        } else {
+            lappend other_sinks $point
+        }
     }
+    puts [format "cts: %d free sinks in the row queues' box %.1f %.1f %.1f %.1f keep %.3f pF a leaf for the ECO" \
+        [llength $reserve_sinks] {*}$queue_box $eco_leaf_reserve]
 }
-puts [format "cts: %d free sinks in the row queues' box %.1f %.1f %.1f %.1f keep %.3f pF a leaf for the ECO" \
-    [llength $reserve_sinks] {*}$queue_box $eco_leaf_reserve]
 
 # leaves: groups of free sinks under a buffer, groups of each gate's sinks
 # under a copy of the gate, all sized to one delay
-set reserve_groups [split_groups $reserve_sinks [expr {$leaf_load_limit - $eco_leaf_reserve}]]
+set reserve_groups {}
+if {[llength $reserve_sinks] > 0} {
+    set reserve_groups [split_groups $reserve_sinks [expr {$leaf_load_limit - $eco_leaf_reserve}]]
+}
 set free_groups [concat [split_groups $other_sinks $leaf_load_limit] $reserve_groups]
 set reserve_first [expr {[llength $free_groups] - [llength $reserve_groups]}]
 set gate_groups {}
@@ -404,12 +410,14 @@ foreach cell $leaf_cells {
     }
 }
 puts "cts: $resized_leaves leaf drivers sized again for the wire from their place"
-set channel [open [file join $build_dir reports eco_reserve_leaves.txt] w]
-puts $channel "# leaves with [format %.3f $eco_leaf_reserve] pF of room for the ECO revision's flops, written by flow/cts.tcl"
-foreach name [lsort -dictionary [dict keys $reserve_leaves]] {
-    puts $channel $name
+if {$eco_leaf_reserve > 0} {
+    set channel [open [file join $build_dir reports eco_reserve_leaves.txt] w]
+    puts $channel "# leaves with [format %.3f $eco_leaf_reserve] pF of room for the ECO revision's flops, written by flow/cts.tcl"
+    foreach name [lsort -dictionary [dict keys $reserve_leaves]] {
+        puts $channel $name
+    }
+    close $channel
 }
-close $channel
 puts [format "cts: %d leaf drivers, %d buffers and %d gates with their copies, each about %.3f ns at ss" \
     [llength $leaf_cells] [llength $free_groups] [llength $gate_groups] $leaf_target]
 

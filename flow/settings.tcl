@@ -86,6 +86,11 @@ set reporter_fence 1
 set west_mouth_density 65
 set west_mouth_length 100.0
 
+# clock tree
+# load in pF kept free on each pixel-clock leaf over the row queues, where the
+# ECO revision's new flops join the tree; 0 groups those sinks like all others
+set eco_leaf_reserve 0.025
+
 # global routing
 # setup slack that the repairs on the global routes aim for, beyond 0, in ns
 set global_route_setup_margin 0.0
