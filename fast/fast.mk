@@ -8,7 +8,7 @@ FAST_RTL_FILES = $(sort $(wildcard $(FAST_BUILD)/rtl/*.v))
 # global routes and 481 on its final routes (run r14).
 FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL_FILES)" \
     SDC_FUNC=$(abspath constraints/fast/func.sdc) SYNTH_SDC=$(abspath constraints/fast/func.sdc) FLOW_GRADE_SETTINGS=$(abspath flow/fast_settings.tcl) \
-    FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl fast/base_pins.txt" \
+    FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl flow/scan_enable_tree.tcl flow/signal_tree.tcl fast/base_pins.txt" \
     SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481 \
     NETLIST_RESET_PIX_PERIOD_NS=11.111 NETLIST_RESET_STOPPED_CLOCKS=1 \
     SPARE_ISLANDS=placement PIN_MOVE_FILE=fast/base_pins.txt

@@ -717,6 +717,9 @@ foreach bterm [$block getBTerms] {
 if {$reset_tree} {
     source [file join $flow_dir reset_tree.tcl]
 }
+if {$scan_enable_tree} {
+    source [file join $flow_dir scan_enable_tree.tcl]
+}
 repair_limits
 
 # detailed placement

@@ -99,6 +99,9 @@ set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
 # in place of the repairs' buffers; a grade turns it on
 set reset_tree 0
+# the scan enable built as a tree of its own (flow/scan_enable_tree.tcl) in
+# place of the repairs' buffers; a grade turns it on
+set scan_enable_tree 0
 set scan_chain_count 16
 set scan_balance_limit 0.10
 set scan_band_height 54.4
