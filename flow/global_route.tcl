@@ -146,11 +146,46 @@ proc report_corners {label} {
 # bank row the lowered capacity itself made all of the overflow there (833 of
 # 895), and the detailed router routes those corners clean without it.
 
+# The router weighs each net by its slack, and the slacks of new nets are
+# guesses until they are routed. Where the channels are full, a late net that
+# a repair made was sent far round (4 mm for a 0.5 mm hop in run r17) while
+# nets with slack kept the short tracks. Where the settings ask for it, all
+# nets are routed once more with the slacks of their routes, and that route
+# stands only if the worst setup slack gains and the overflow does not grow.
+proc route_with_slacks {overflow} {
+    if {!$::global_route_with_slacks} {
+        return $overflow
+    }
+    estimate_parasitics -global_routing
+    set before [sta::worst_slack_cmd max]
+    set trial_file [file join $::reports global_route_congestion_trial.rpt]
+    file delete $trial_file
+    begin_trial
+    global_route -allow_congestion -congestion_report_file $trial_file
+    estimate_parasitics -global_routing
+    set after [sta::worst_slack_cmd max]
+    set trial [report_gap_overflow $trial_file [file join $::reports global_route_overflow_trial.rpt]]
+    if {$after > $before && [lindex $trial 1] <= [lindex $overflow 1]} {
+        end_trial -keep
+        file delete $::congestion_file
+        if {[file exists $trial_file]} {
+            file copy $trial_file $::congestion_file
+        }
+        file copy -force [file join $::reports global_route_overflow_trial.rpt] [file join $::reports global_route_overflow.rpt]
+        puts [format "route: routed again with the slacks of the routes, setup %.3f ns for %.3f ns" [expr {$after * 1e9}] [expr {$before * 1e9}]]
+        return $trial
+    }
+    end_trial -undo
+    estimate_parasitics -global_routing
+    puts [format "route: the route with the slacks of the routes, setup %.3f ns, is taken back (%.3f ns)" [expr {$after * 1e9}] [expr {$before * 1e9}]]
+    return $overflow
+}
+
 # global routing
 set congestion_file [file join $reports global_route_congestion.rpt]
 file delete $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
-set overflow [report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]]
+set overflow [route_with_slacks [report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]]]
 
 # repair at both corners on the global routes, and the routes again: slew
 # and load first, then setup and hold
@@ -167,7 +202,7 @@ proc repair_on_routes {} {
     detailed_placement
     file delete $::congestion_file
     global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_file
-    return [report_gap_overflow $::congestion_file [file join $::reports global_route_overflow.rpt]]
+    return [route_with_slacks [report_gap_overflow $::congestion_file [file join $::reports global_route_overflow.rpt]]]
 }
 estimate_parasitics -global_routing
 report_corners "global routes"
@@ -176,8 +211,23 @@ set overflow [repair_on_routes]
 # antennas on the global routes; the SRAM inputs count through the LEF copy.
 # Every antenna repair is followed by the design's own repair, since its
 # repeaters sit on long nets (the worst slew of r10 was at one of them).
+# Where the settings ask for it, a round that leaves setup worse than the
+# round before, or more gcell edges over capacity, is taken back, as in the
+# timing rounds after detailed routing, and the rounds end there; the antenna
+# repair after detailed routing then takes the rest.
 set diode_master sky130_fd_sc_hd__diode_2
 foreach round {1 2} {
+    if {$global_route_undo_worse_rounds} {
+        estimate_parasitics -global_routing
+        set setup_before [sta::worst_slack_cmd max]
+        set overflow_before $overflow
+        set congestion_before [file join $reports global_route_congestion_before.rpt]
+        file delete $congestion_before
+        if {[file exists $congestion_file]} {
+            file copy $congestion_file $congestion_before
+        }
+        begin_trial
+    }
     repair_antennas $diode_master -ratio_margin 30
     connect_supplies
     # the nets that the antenna repair changed, routed before the design repair
@@ -187,6 +237,24 @@ foreach round {1 2} {
     report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]
     set overflow [repair_on_routes]
     connect_supplies
+    if {$global_route_undo_worse_rounds} {
+        estimate_parasitics -global_routing
+        set setup_after [sta::worst_slack_cmd max]
+        if {$setup_after < $setup_before - 0.01e-9 || [lindex $overflow 1] > [lindex $overflow_before 1]} {
+            end_trial -undo
+            set overflow_after $overflow
+            set overflow $overflow_before
+            file delete $congestion_file
+            if {[file exists $congestion_before]} {
+                file copy $congestion_before $congestion_file
+            }
+            report_gap_overflow $congestion_file [file join $reports global_route_overflow.rpt]
+            puts [format "route: antenna and repair round %d taken back: setup %.3f ns for %.3f ns, %d gcell edges over capacity for %d" \
+                $round [expr {$setup_after * 1e9}] [expr {$setup_before * 1e9}] [lindex $overflow_after 1] [lindex $overflow_before 1]]
+            break
+        }
+        end_trial -keep
+    }
 }
 check_placement -verbose -report_file_name [file join $reports global_route_check.rpt]
 estimate_parasitics -global_routing

@@ -94,6 +94,12 @@ set eco_leaf_reserve 0.025
 # global routing
 # setup slack that the repairs on the global routes aim for, beyond 0, in ns
 set global_route_setup_margin 0.0
+# all nets routed once more with the slacks of their routes after each route,
+# kept where setup gains (1), or not (0)
+set global_route_with_slacks 0
+# an antenna and repair round that leaves the routes worse is taken back (1),
+# or stands (0)
+set global_route_undo_worse_rounds 0
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
