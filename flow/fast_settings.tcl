@@ -1,8 +1,10 @@
 # 90 MHz grade: the base's outline, so the top takes either block; the signal
 # pins move to the base's places in the first timing round (PIN_MOVE_FILE)
 set fixed_die_size {2921.28 1460.64}
-# the released pixel reset as a tree of its own
+
+# the released pixel reset and the scan enable as trees of their own
 set reset_tree 1
+set scan_enable_tree 1
 
 # the normalizer's input registers fenced below the south-east bank
 set normalizer_input_fence 1
@@ -17,11 +19,20 @@ set reporter_fence 0
 # the lower west channel's east end held to a low density for its pins' wires
 set west_mouth_density 50
 
+# Spare islands in placement, ahead of the clock tree and the scan chains, so
+# that the layout after the timing rounds is the final one
+set spare_islands placement
+
+# The grade takes no functional ECO, so its clock leaves keep no room for one.
+set eco_leaf_reserve 0
+
 # Each repair round on the global routes is followed by new routes for the
 # changed nets, which took back about 0.1 ns on the grade (run r16): the
 # repairs aim that far beyond 0.
 set global_route_setup_margin 0.10
 
-# Spare islands in placement, ahead of the clock tree and the scan chains, so
-# that the layout after the timing rounds is the final one
-set spare_islands placement
+# The channels between the west macro rows are full, and the late new nets of
+# a repair round were sent far round (run r17). Each route is tried again with
+# the slacks of its routes, and a round that leaves the routes worse goes.
+set global_route_with_slacks 1
+set global_route_undo_worse_rounds 1
