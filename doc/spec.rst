@@ -1107,7 +1107,7 @@ channel's mouth to 65%, with the values that its layout needed, and the grade ke
        and the layout after the timing rounds is the final one.
    * - signal pins moved to the base's shapes in the first timing round
      - The pins stage places the pins for the grade's netlist, and the first timing round moves
-       them to the base's shapes (``fast/base_pins.txt``) with the clock wires held and no repair,
+       them to the base's shapes (``flow/base_pins.txt``) with the clock wires held and no repair,
        puts a port buffer that the move leaves more than 300 um away beside its pin (the 62 AHB
        buffers), and routes their nets again; the next rounds repair on the extraction. Placed at
        the base's shapes before placement, the pins took the global route out of closure in three

@@ -8,10 +8,10 @@ FAST_RTL_FILES = $(sort $(wildcard $(FAST_BUILD)/rtl/*.v))
 # global routes and 481 on its final routes (run r14).
 FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL_FILES)" \
     SDC_FUNC=$(abspath constraints/fast/func.sdc) SYNTH_SDC=$(abspath constraints/fast/func.sdc) FLOW_GRADE_SETTINGS=$(abspath flow/fast_settings.tcl) \
-    FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl flow/scan_enable_tree.tcl flow/signal_tree.tcl fast/base_pins.txt" \
+    FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl flow/scan_enable_tree.tcl flow/signal_tree.tcl flow/base_pins.txt" \
     SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481 \
     NETLIST_RESET_PIX_PERIOD_NS=11.111 NETLIST_RESET_STOPPED_CLOCKS=1 \
-    SPARE_ISLANDS=placement PIN_MOVE_FILE=fast/base_pins.txt
+    SPARE_ISLANDS=placement PIN_MOVE_FILE=flow/base_pins.txt
 
 .PHONY: fast_pins_check fast_ci fast_stage fast_rtl fast_bench fast_coverage fast_mutants fast_place fast_layout fast_checks fast_signoff
 
@@ -38,9 +38,9 @@ fast_place: fast_rtl
 	$(PYTHON) flow/check_copies.py $(FAST_BUILD)/synth/tmu.v
 
 # the base's pin positions, which the grade's pins stage takes, against the
-# base's own pins (fast/base_pins.txt is written by flow/pin_positions.py)
+# base's own pins (flow/base_pins.txt is written by flow/pin_positions.py)
 fast_pins_check: $(BUILD_DIR)/pins.odb
-	$(PYTHON) flow/pin_positions.py $(BUILD_DIR)/pins.def fast/base_pins.txt --check
+	$(PYTHON) flow/pin_positions.py $(BUILD_DIR)/pins.def flow/base_pins.txt --check
 
 # what every landing runs on the grade: its bench, the flow through placement
 # with its checks, the scan shift and reset simulations of the placed netlist,
@@ -63,7 +63,7 @@ fast_checks: fast_layout
 	$(MAKE) fast_tready_toggle || status=1; \
 	$(PYTHON) flow/power_sources.py $(FAST_BUILD)/place.def signoff/tmu.power.toml --check || status=1; \
 	$(PYTHON) flow/check_copies.py $(FAST_BUILD)/final/tmu.v || status=1; \
-	$(PYTHON) flow/pin_positions.py $(FAST_BUILD)/final/tmu.def fast/base_pins.txt --check || status=1; \
+	$(PYTHON) flow/pin_positions.py $(FAST_BUILD)/final/tmu.def flow/base_pins.txt --check || status=1; \
 	$(FAST_FLOW) south_row_cut || status=1; \
 	exit $$status
 

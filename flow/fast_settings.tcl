@@ -1,6 +1,7 @@
 # 90 MHz grade: the base's outline, so the top takes either block; the signal
 # pins move to the base's places in the first timing round (PIN_MOVE_FILE)
 set fixed_die_size {2921.28 1460.64}
+set pin_shapes_file ""
 
 # the released pixel reset and the scan enable as trees of their own
 set reset_tree 1

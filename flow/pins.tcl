@@ -58,6 +58,35 @@ place_pin -pin_name pix_clk -layer $pin_ver_layer \
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
     -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $macro_edge_margin
 
+# The base keeps the signal pins of its released layouts, so that the chip
+# takes every revision and the grade in one place: each pin of the file gets
+# its shape there. On the mended RTL the pins stage alone moved 188 of 214
+# pins, up to 377 um (run r17).
+if {$pin_shapes_file ne ""} {
+    set channel [open [file join $::flow_dir $pin_shapes_file] r]
+    set shapes 0
+    while {[gets $channel line] >= 0} {
+        if {![string match "pin *" $line]} {
+            continue
+        }
+        lassign $line -> name layer x0 y0 x1 y1 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "pin $name of $pin_shapes_file is no port"
+        }
+        set bpin [lindex [$bterm getBPins] 0]
+        foreach box [$bpin getBoxes] {
+            odb::dbBox_destroy $box
+        }
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+        # the database calls the DEF's FIXED FIRM
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+        incr shapes
+    }
+    close $channel
+    puts "pins: $shapes pins at the shapes of $pin_shapes_file"
+}
+
 # every port is placed on its edge
 set unplaced 0
 foreach bterm [$block getBTerms] {

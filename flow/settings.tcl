@@ -44,6 +44,9 @@ set macro_top_offset {0.8 1.5}
 set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_spacing_tracks 3
+# signal pin shapes that the base keeps (flow/pin_positions.py wrote them from
+# the base of release 1.3); empty for pins placed by the stage alone
+set pin_shapes_file base_pins.txt
 
 # power grid
 set power_net VPWR
