@@ -30,7 +30,7 @@ export SYNTH_DIR = $(BUILD_DIR)/synth
 export NETLIST = $(SYNTH_DIR)/tmu.v
 export SRAM_LIB_FLOW = $(BUILD_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 LOG_DIR = $(BUILD_DIR)/logs
-FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl
+FLOW_SCRIPTS = flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/base_pins.txt
 # where the spare islands are made, as the settings say: routed (a stage after
 # the timing rounds) or placement
 SPARE_ISLANDS ?= routed
