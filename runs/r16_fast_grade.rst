@@ -66,27 +66,27 @@ three rounds (after the first routes and after each of two antenna rounds) and l
 routing start only with overflow on at most 10 gcell edges and setup and hold missed by at most
 0.10 and 0.02 ns.
 
-==========  ===========================================  ============  ===============  =========
-trial       change                                       first route   after repair     setup
-==========  ===========================================  ============  ===============  =========
-0           metal RTL, synthesized for 13.333 ns         916 / 785     6,512 / 3,777    -1.64
-1           array fixes, synthesis at 11.111 ns          1,401 / 1,143 4,127 / 2,425    -1.55
-2           all first RTL fixes, reset tree              0             240 / 211        -1.07
-3           pair bus registered, prefix adder in the     1,950 / 1,276 3,898 / 2,243    -1.20
+==========  ===========================================  ================  ================  =========
+trial       change                                       first route       after repair      setup
+==========  ===========================================  ================  ================  =========
+0           metal RTL, synthesized for 13.333 ns         916 / 785         6,512 / 3,777     -1.64
+1           array fixes, synthesis at 11.111 ns          1,401 / 1,143     4,127 / 2,425     -1.55
+2           all first RTL fixes, reset tree              0                 240 / 211         -1.07
+3           pair bus registered, prefix adder in the     1,950 / 1,276     3,898 / 2,243     -1.20
             normalizer
-4           port-0 side copies in the lane groups        207 / 185     1,518 / 972      -0.46
-5           fences for the south banks' lanes 0 to 3     12,386 / 7,324  (stopped)      -3.01
+4           port-0 side copies in the lane groups        207 / 185         1,518 / 972       -0.46
+5           fences for the south banks' lanes 0 to 3     12,386 / 7,324    (stopped)         -3.01
             and the normalizer
-6           fence for the normalizer's input registers   0             2,373 / 1,314    +0.26
-7           each lane's own controls                     0             418 / 206        +0.07
-8           fetch targets ahead, line buffer, binning    453 / 386     186,346          -17.5
-9           density 35% at the lower west channel's end  0             0                -1.83
-10          9 with the line buffer and binning fixes     0             0                -0.98
-A           10 without the cap, west gap 31 um           0             319 / 274        +0.02
-B           10 with the cap at 50%                       0             0                -0.106
-C           B, repairs aiming 0.1 ns beyond 0            0             0                -0.008
-D           C with the spare islands in placement        0             0                +0.139
-==========  ===========================================  ============  ===============  =========
+6           fence for the normalizer's input registers   0                 2,373 / 1,314     +0.26
+7           each lane's own controls                     0                 418 / 206         +0.07
+8           fetch targets ahead, line buffer, binning    453 / 386         186,346           -17.5
+9           density 35% at the lower west channel's end  0                 0                 -1.83
+10          9 with the line buffer and binning fixes     0                 0                 -0.98
+A           10 without the cap, west gap 31 um           0                 319 / 274         +0.02
+B           10 with the cap at 50%                       0                 0                 -0.106
+C           B, repairs aiming 0.1 ns beyond 0            0                 0                 -0.008
+D           C with the spare islands in placement        0                 0                 +0.139
+==========  ===========================================  ================  ================  =========
 
 Overflow is tracks over capacity on gcell edges, "0" none. Setup is the stage's own figure on the
 global routes after repair.
