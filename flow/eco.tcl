@@ -206,7 +206,10 @@ global_route -start_incremental
 # goes at the point of the route farthest from both pins, which splits the
 # route in two. From the first round, 18 repeaters went on nets that the
 # repair would have mended, and a half-cycle path through two of them missed
-# setup by 1.95 ns after the rounds (run r12).
+# setup by 1.95 ns after the rounds (run r12). A net into macro pins, such as
+# a constant address bit of two line buffers routed 1.9 mm round them (0.58 ns
+# at ss in run r17), takes its repeater the same way, at the point of the
+# route farthest from the driver and from every load, which then hangs on it.
 set detour_master sky130_fd_sc_hd__buf_8
 set detour_slew 0.5
 set detour_first_round 3
@@ -230,20 +233,23 @@ proc route_points {net} {
 set detours 0
 foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
-        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
-        || ([llength $held_nets] > 0 && [$net isDoNotTouch])} {
+        || [llength [$net getBTerms]] != 0 || ([llength $held_nets] > 0 && [$net isDoNotTouch])} {
         continue
     }
     set driver ""
-    set load ""
+    set loads {}
+    set blocks 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
         } else {
-            set load $iterm
+            lappend loads $iterm
+            incr blocks [[$iterm getInst] isBlock]
         }
     }
-    if {$driver eq "" || $load eq "" || [[$load getInst] isBlock]} {
+    # two-pin nets, and nets whose loads are all macro pins
+    if {$driver eq "" || [llength $loads] == 0
+        || ([llength $loads] > 1 && $blocks != [llength $loads]) || [llength $loads] > 4} {
         continue
     }
     set box [$net getTermBBox]
@@ -252,17 +258,31 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     if {$length < 3 * $span + [to_dbu 300]} {
         continue
     }
-    set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    if {[get_property $load_pin slew_max] < $detour_slew} {
+    set worst_slew 0.0
+    foreach load $loads {
+        set load_pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set worst_slew [expr {max($worst_slew, [get_property $load_pin slew_max])}]
+    }
+    if {$worst_slew < $detour_slew} {
         continue
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [$load getAvgXY] found load_x load_y
+    set ends {}
+    foreach iterm [concat [list $driver] $loads] {
+        lassign [$iterm getAvgXY] found x y
+        lappend ends [list $x $y]
+    }
     set best ""
     set best_distance -1
     foreach point [route_points $net] {
         lassign $point x y
-        set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+        set distance ""
+        foreach end $ends {
+            lassign $end end_x end_y
+            set to_end [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$distance eq "" || $to_end < $distance} {
+                set distance $to_end
+            }
+        }
         if {$distance > $best_distance} {
             set best_distance $distance
             set best $point
@@ -270,8 +290,10 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     }
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $detour_master] detour_${stage_name}_$detours]
     set output [odb::dbNet_create $block detour_${stage_name}_net_$detours]
-    $load disconnect
-    $load connect $output
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $output
     $repeater setLocation {*}$best
