@@ -219,6 +219,37 @@ proc read_base_database {} {
     }
 }
 
+# compare points: register and macro inputs, gate enables and output ports
+# but the scan outputs, which only the layout has
+proc compare_points {d} {
+    upvar #0 ${d}_master masters ${d}_pins pins
+    set points {}
+    foreach inst [array names masters] {
+        lassign [cell_model $masters($inst)] sequential inputs
+        if {!$sequential} {
+            continue
+        }
+        foreach {pin net} $pins($inst) {
+            if {$pin in $inputs && $pin ni $::clock_pins && $pin ni {SCD SCE}} {
+                lappend points $inst/$pin $net
+            }
+        }
+    }
+    if {$d eq "e"} {
+        foreach {port direction} [array get ::e_port] {
+            if {$direction eq "output" && ![string match scan_out* $port]} {
+                lappend points $port $port
+            }
+        }
+    } else {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend points [$bterm getName] [[$bterm getNet] getName]
+            }
+        }
+    }
+    return $points
+}
 # Functions of the base by description: each is a small cone over register,
 # macro and port outputs under their RTL names, in function_sources,
 # function_gates and functions (flow/eco_functions.tcl).

@@ -789,6 +789,45 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
+# The changed netlist against the ECO netlist at every compare point, by
+# signature, ahead of the routing. A base consumer of a row that the mapping
+# missed reads as a difference here. The right edge select is true in one
+# random pattern of 256, and a missed consumer of row 55 showed in one
+# pattern of 16384, so the points are compared again with column_stage3 held
+# at each edge.
+read_eco_netlist $::env(ECO_NETLIST)
+foreach name {b_master b_pins b_driver b_loads b_value b_depth} {
+    unset -nocomplain ::$name
+}
+read_base_database
+set changed_points [dict create {*}[compare_points b]]
+set differing {}
+foreach {state bits} {"" {} _left {10 1} _right {10 0 9 1 8 1 7 1 6 1 5 1 4 1 3 1}} {
+    foreach design {b e} {
+        if {$state ne ""} {
+            upvar #0 ${design}_driver $design${state}_driver ${design}_master $design${state}_master \
+                ${design}_pins $design${state}_pins
+        }
+        foreach {bit value} $bits {
+            set flop [escaped "${stem}3\[$bit\]\$_DFF_P_"]
+            if {![info exists ::${design}_master($flop)]} {
+                fail "no register $flop to hold at an edge"
+            }
+            set source_values($design$state:$flop/Q) [expr {$value ? $mask : 0}]
+        }
+    }
+    foreach {point net} [compare_points e] {
+        if {![dict exists $changed_points $point]
+            || [net_value b$state [dict get $changed_points $point]] != [net_value e$state $net]} {
+            lappend differing [string trim "$point [string map {_ ""} $state]"]
+        }
+    }
+}
+puts "eco_direct: [llength $differing] differences from the ECO netlist at the compare points"
+if {[llength $differing] > 0} {
+    fail "the change differs from the ECO netlist at [join [lrange $differing 0 9] {, }]"
+}
+
 # cells that the repair added or resized are placed with the rest locked
 set locked {}
 foreach inst [$block getInsts] {

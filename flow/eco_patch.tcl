@@ -26,31 +26,8 @@ puts "eco_patch: ECO netlist of [array size e_master] cells"
 read_base_database
 puts "eco_patch: base database of [array size b_master] cells"
 
-# compare points: register and macro inputs, gate enables and output ports
-proc compare_points {d} {
-    upvar #0 ${d}_master masters ${d}_pins pins
-    set points {}
-    foreach inst [array names masters] {
-        lassign [cell_model $masters($inst)] sequential inputs
-        if {!$sequential} {
-            continue
-        }
-        foreach {pin net} $pins($inst) {
-            if {$pin in $inputs && $pin ni $::clock_pins && $pin ni {SCD SCE}} {
-                lappend points $inst/$pin $net
-            }
-        }
-    }
-    return $points
-}
 set e_points [compare_points e]
 set b_points [dict create {*}[compare_points b]]
-foreach {port direction} [array get e_port] {
-    if {$direction eq "output" && ![string match scan_out* $port]} {
-        lappend e_points $port $port
-        dict set b_points $port [[[$block findBTerm $port] getNet] getName]
-    }
-}
 
 set changed {}
 set added_registers {}
