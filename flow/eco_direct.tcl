@@ -193,6 +193,138 @@ foreach {row word edge} $edge_rows {
     dict set row_roots $row [roots row\[$row\]]
 }
 
+# side reads: synthesis may fold the last gate of a row into a consumer, or
+# let a consumer read an input of that gate where the row implies it, and
+# then no net that carries the row reaches the consumer. on the base of
+# commit 207ef89 the queue 3 bypass reads both inputs of the and2 of row 6,
+# and the queue 0 head mux the third input of the a21o of row 55. a gate that
+# reads inputs of a root's driver, or copies of them, is a side read where
+# every compare point behind it keeps its base value with those pins on the
+# root.
+set point_nets [dict create]
+foreach {point net} [compare_points b] {
+    dict set point_nets $net 1
+}
+set row_copies [dict create]
+foreach {row word edge} $edge_rows {
+    foreach copy [function_copies row\[$row\]] {
+        dict set row_copies [lindex $copy 0] 1
+    }
+}
+proc single_output {inst} {
+    lassign [cell_model $::b_master($inst)] sequential inputs compiled
+    set outputs [dict keys $compiled]
+    if {$sequential || [llength $outputs] != 1 || ![dict exists $::b_pins($inst) [lindex $outputs 0]]} {
+        return ""
+    }
+    return [dict get $::b_pins($inst) [lindex $outputs 0]]
+}
+proc fan_in {net} {
+    set seen [dict create]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending next]
+        if {[dict exists $seen $next] || ![info exists ::b_driver($next)]} {
+            continue
+        }
+        dict set seen $next 1
+        set inst [lindex $::b_driver($next) 0]
+        if {$inst ne "" && ![lindex [cell_model $::b_master($inst)] 0]} {
+            foreach {pin input} $::b_pins($inst) {
+                lappend pending $input
+            }
+        }
+    }
+    return $seen
+}
+# a same pin takes value, an inverse pin its complement
+proc keeps_points {inst pins value} {
+    set output [single_output $inst]
+    set nets [concat [list $output] [base_fanout $output]]
+    set points [lmap net $nets {expr {[dict exists $::point_nets $net] ? $net : [continue]}}]
+    if {[llength $points] == 0} {
+        return 0
+    }
+    set kept [dict create]
+    foreach net $nets {
+        dict set kept $net [list $::b_value($net) $::b_depth($net)]
+    }
+    foreach sense {same inverse} trial [list $value [expr {~$value & $::mask}]] {
+        set ::b_value(eco_trial_$sense) $trial
+        set ::b_depth(eco_trial_$sense) 0
+    }
+    set base_pins $::b_pins($inst)
+    set trial_pins {}
+    foreach {pin net} $base_pins {
+        if {[dict exists $pins $pin]} {
+            set net eco_trial_[dict get $pins $pin]
+        }
+        lappend trial_pins $pin $net
+    }
+    set ::b_pins($inst) $trial_pins
+    foreach net $nets {
+        unset ::b_value($net)
+    }
+    set same 1
+    foreach net $points {
+        if {[net_value b $net] != [lindex [dict get $kept $net] 0]} {
+            set same 0
+            break
+        }
+    }
+    set ::b_pins($inst) $base_pins
+    dict for {net entry} $kept {
+        set ::b_value($net) [lindex $entry 0]
+        set ::b_depth($net) [lindex $entry 1]
+    }
+    unset ::b_value(eco_trial_same) ::b_value(eco_trial_inverse) ::b_depth(eco_trial_same) ::b_depth(eco_trial_inverse)
+    return $same
+}
+set side_reads [dict create]
+foreach {row word edge} $edge_rows {
+    foreach root [dict get $row_roots $row] {
+        set name [lindex $root 0]
+        set driver [lindex $b_driver($name) 0]
+        set cone [fan_in $name]
+        set terms [dict create]
+        foreach {pin net} $b_pins($driver) {
+            if {$net eq $name} {
+                continue
+            }
+            foreach sense {same inverse} value [list $b_value($net) [expr {~$b_value($net) & $mask}]] {
+                if {[info exists b_by_signature($value)]} {
+                    foreach copy $b_by_signature($value) {
+                        dict set terms $copy $sense
+                    }
+                }
+            }
+        }
+        set readers [dict create]
+        dict for {net sense} $terms {
+            if {![info exists b_loads($net)]} {
+                continue
+            }
+            foreach load $b_loads($net) {
+                lassign $load inst pin
+                set output [single_output $inst]
+                if {$inst ne $driver && $output ne "" && ![dict exists $terms $output] && ![dict exists $cone $output]
+                    && ![dict exists $row_copies $output]} {
+                    dict set readers $inst $pin $sense
+                }
+            }
+        }
+        dict for {inst pins} $readers {
+            foreach polarity {pos neg} value [list $b_value($name) [expr {~$b_value($name) & $mask}]] {
+                if {[keeps_points $inst $pins $value]} {
+                    dict lappend side_reads $name [list $inst $pins $polarity]
+                    puts "eco_direct: $inst reads row $row through the inputs of [lindex $b_driver($name) 0] ([join [dict keys $pins]])"
+                    break
+                }
+            }
+        }
+    }
+}
+
 # cells and connections before the change
 set before_cells [dict create]
 foreach inst [$block getInsts] {
@@ -284,9 +416,10 @@ set inst [new_cell and2_4 eco_right_edge_and]
 [$inst findITerm B] connect [column 7]
 [$inst findITerm X] connect [new_net eco_right_edge]
 
-# row muxes: the mux takes every load of a root of the row, and word1 in
-# the root's polarity
+# row muxes: the mux takes every load and side read of a root of the row,
+# and word1 in the root's polarity
 set index 0
+set side_connections {}
 foreach {row word edge} $edge_rows {
     foreach root [dict get $row_roots $row] {
         lassign $root name polarity
@@ -309,6 +442,27 @@ foreach {row word edge} $edge_rows {
         connect_function $inst A1 word1\[$word\] $polarity
         [$inst findITerm S] connect [new_net $edge]
         [$inst findITerm X] connect $output
+        if {[dict exists $side_reads $name]} {
+            foreach read [dict get $side_reads $name] {
+                lassign $read reader pins read_polarity
+                dict for {pin sense} $pins {
+                    set target $output
+                    if {($sense eq "same") != ($read_polarity eq "pos")} {
+                        if {![info exists inverted_rows($index)]} {
+                            set inverter [new_cell inv_1 eco_row_inverter_${row}_$index]
+                            [$inverter findITerm A] connect $output
+                            set inverted_rows($index) [new_net eco_row_${row}_${index}_inverted]
+                            [$inverter findITerm Y] connect $inverted_rows($index)
+                        }
+                        set target $inverted_rows($index)
+                    }
+                    set iterm [[$block findInst $reader] findITerm $pin]
+                    $iterm disconnect
+                    $iterm connect $target
+                    lappend side_connections "$reader/$pin $row $name [$target getName]"
+                }
+            }
+        }
         incr index
     }
 }
@@ -789,12 +943,10 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
-# The changed netlist against the ECO netlist at every compare point, by
-# signature, ahead of the routing. A base consumer of a row that the mapping
-# missed reads as a difference here. The right edge select is true in one
-# random pattern of 256, and a missed consumer of row 55 showed in one
-# pattern of 16384, so the points are compared again with column_stage3 held
-# at each edge.
+# the changed netlist against the ECO netlist at every compare point, by
+# signature, before routing. the right edge select is true in one random
+# pattern of 256, and a missed side read of row 55 showed in one of 16384,
+# so the points are compared again with column_stage3 held at each edge.
 read_eco_netlist $::env(ECO_NETLIST)
 foreach name {b_master b_pins b_driver b_loads b_value b_depth} {
     unset -nocomplain ::$name
@@ -963,6 +1115,9 @@ dict for {row roots} $row_roots {
     foreach root $roots {
         puts $report "row $row [join $root]"
     }
+}
+foreach connection $side_connections {
+    puts $report "side $connection"
 }
 dict for {gate spare} $spare_for {
     puts $report "spare $spare for $gate"

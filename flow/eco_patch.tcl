@@ -107,41 +107,6 @@ proc eco_cone {net} {
     }
 }
 
-# base fan-out of a net down to the compare points, levelled
-proc base_fanout {net} {
-    set seen [dict create $net 1]
-    set frontier [list $net]
-    while {[llength $frontier] > 0} {
-        set next {}
-        foreach from $frontier {
-            if {![info exists ::b_loads($from)]} {
-                continue
-            }
-            foreach load $::b_loads($from) {
-                lassign $load inst pin
-                lassign [cell_model $::b_master($inst)] sequential
-                if {$sequential} {
-                    continue
-                }
-                foreach {output output_net} $::b_pins($inst) {
-                    if {[dict exists [lindex [cell_model $::b_master($inst)] 2] $output] && ![dict exists $seen $output_net]} {
-                        dict set seen $output_net 1
-                        lappend next $output_net
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    set levelled {}
-    foreach fanout [dict keys $seen] {
-        if {$fanout ne $net} {
-            lappend levelled [list $::b_depth($fanout) $fanout]
-        }
-    }
-    return [lmap entry [lsort -integer -index 0 $levelled] {lindex $entry 1}]
-}
-
 proc recompute {net} {
     unset -nocomplain ::b_value($net)
     lassign $::b_driver($net) inst pin
