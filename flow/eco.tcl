@@ -206,10 +206,12 @@ global_route -start_incremental
 # goes at the point of the route farthest from both pins, which splits the
 # route in two. From the first round, 18 repeaters went on nets that the
 # repair would have mended, and a half-cycle path through two of them missed
-# setup by 1.95 ns after the rounds (run r12). A net into macro pins, such as
-# a constant address bit of two line buffers routed 1.9 mm round them (0.58 ns
-# at ss in run r17), takes its repeater the same way, at the point of the
-# route farthest from the driver and from every load, which then hangs on it.
+# setup by 1.95 ns after the rounds (run r12). A net into macro pins that
+# still breaks the limit takes a repeater the same way, detour or not, at the
+# point of its route farthest from the driver and from every load, which then
+# hang on it: the repair had left an LBF0 address bit, whose register's output
+# also runs 1.8 mm to the next scan flop beside LBF1, at 0.58 ns at ss (run
+# r17).
 set detour_master sky130_fd_sc_hd__buf_8
 set detour_slew 0.5
 set detour_first_round 3
@@ -247,15 +249,14 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
             incr blocks [[$iterm getInst] isBlock]
         }
     }
-    # two-pin nets, and nets whose loads are all macro pins
-    if {$driver eq "" || [llength $loads] == 0
-        || ([llength $loads] > 1 && $blocks != [llength $loads]) || [llength $loads] > 4} {
+    # two-pin nets on a detour, and nets into macro pins of up to four loads
+    if {$driver eq "" || [llength $loads] == 0 || ([llength $loads] > 1 && $blocks == 0) || [llength $loads] > 4} {
         continue
     }
     set box [$net getTermBBox]
     set span [expr {[$box dx] + [$box dy]}]
     set length [[$net getWire] getLength]
-    if {$length < 3 * $span + [to_dbu 300]} {
+    if {$blocks == 0 && $length < 3 * $span + [to_dbu 300]} {
         continue
     }
     set worst_slew 0.0
