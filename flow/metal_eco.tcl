@@ -163,17 +163,268 @@ if {$step eq "patch"} {
     if {$reset_net eq "NULL"} {
         fail "u_learn.phase_q[0] has no reset net"
     }
-    set command_loads {}
-    foreach iterm [$command_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend command_loads $iterm
+
+    # The patch changes the command only where it aborts the learn. The take
+    # flops keep the command itself, so each load of the command's repeater
+    # tree is sorted by the registers that its logic reaches, and the change
+    # takes the pins whose whole fan-out is on the abort path: a load, or a
+    # repeater's input where every load behind it aborts.
+    set take_flops [lmap register {u_learn.take_waiting_q u_learn.arm_current_q} {register_instance $register}]
+    set command_tree [copies_of $command_net]
+    proc reached_registers {start} {
+        set found {}
+        set seen [dict create $start 1]
+        set queue [list $start]
+        while {[llength $queue] > 0} {
+            set inst [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            set outputs [dict keys [lindex [cell_model $::b_master($inst)] 2]]
+            foreach {pin net} $::b_pins($inst) {
+                if {$pin ni $outputs} {
+                    continue
+                }
+                if {[llength [[$::block findNet $net] getBTerms]] > 0} {
+                    lappend found "port $net"
+                }
+                if {![info exists ::b_loads($net)]} {
+                    continue
+                }
+                foreach load $::b_loads($net) {
+                    set next [lindex $load 0]
+                    if {[dict exists $seen $next]} {
+                        continue
+                    }
+                    dict set seen $next 1
+                    if {[lindex [cell_model $::b_master($next)] 0]} {
+                        lappend found $next
+                    } else {
+                        lappend queue $next
+                    }
+                }
+            }
         }
+        return [lsort -unique $found]
     }
+    proc load_class {inst} {
+        if {![info exists ::load_classes($inst)]} {
+            set registers [reached_registers $inst]
+            set take [llength [lmap register $registers {if {$register ni $::take_flops} continue; set register}]]
+            set other [expr {[llength $registers] - $take}]
+            if {$take > 0 && $other > 0} {
+                fail "command load $inst reaches the take flops and $other other registers or ports"
+            }
+            if {$take + $other == 0} {
+                fail "command load $inst reaches no register"
+            }
+            set ::load_classes($inst) [expr {$take > 0 ? "take" : "abort"}]
+        }
+        return $::load_classes($inst)
+    }
+    proc repeater_net {inst} {
+        if {![single_input $::b_master($inst)]} {
+            return ""
+        }
+        set pins [dict create {*}$::b_pins($inst)]
+        set output [lindex [cell_model $::b_master($inst)] 2 0]
+        if {[dict exists $pins $output] && [dict exists $::command_tree [dict get $pins $output]]} {
+            return [dict get $pins $output]
+        }
+        return ""
+    }
+    proc net_classes {net} {
+        set classes {}
+        foreach load $::b_loads($net) {
+            set next [repeater_net [lindex $load 0]]
+            if {$next eq ""} {
+                lappend classes [load_class [lindex $load 0]]
+            } else {
+                lappend classes {*}[net_classes $next]
+            }
+        }
+        return [lsort -unique $classes]
+    }
+    proc abort_points {net} {
+        set points {}
+        foreach load $::b_loads($net) {
+            lassign $load inst pin
+            set next [repeater_net $inst]
+            set classes [expr {$next eq "" ? [load_class $inst] : [net_classes $next]}]
+            if {$classes eq "abort"} {
+                lappend points [list $inst $pin $net]
+            } elseif {"abort" in $classes} {
+                lappend points {*}[abort_points $next]
+            }
+        }
+        return $points
+    }
+    set abort_points [abort_points $command_name]
+    if {[llength $abort_points] == 0} {
+        fail "no load of the learn command is on the abort path"
+    }
+    set take_loads [lsort [lmap inst [array names load_classes] {if {$load_classes($inst) ne "take"} continue; set inst}]]
+    if {[llength $take_loads] == 0} {
+        fail "no load of the learn command reaches the take flops"
+    }
+
+    # each rewired pin takes the new command in the polarity of its net
+    set point_insts [dict create learn_command_n {} learn_command {}]
+    set rewired {}
+    foreach point $abort_points {
+        lassign $point inst pin net
+        set target [expr {[dict get $command_tree $net] ^ $command_inverted ? "learn_command_n" : "learn_command"}]
+        dict lappend point_insts $target [$block findInst $inst]
+        lappend rewired [list [[$block findInst $inst] findITerm $pin] $target]
+    }
+    puts "metal_eco: [llength $abort_points] command pins on the abort path rewired: [lmap point $abort_points {join [lrange $point 0 1] /}]"
+    puts "metal_eco: command loads kept for the take flops: $take_loads"
 
     # Spares. A spare gate has every input on a tie cell and drives nothing;
     # a spare flop has D on a tie cell and its output goes at most to one
     # scan input.
     set spares [tied_spares]
+
+    # A spare's output has never been routed to, and base wires on met1 and
+    # met2 over it can leave the router no access point. Such spares are left
+    # out, so that no net is routed again that the change does not
+    # reconnect. An access point is a met1 track on the output's li1 shape,
+    # at a met2 track or the shape's middle, where a via stack up to met2 and
+    # its spacing clear every other net and the rails.
+    set coarse [to_dbu 100.0]
+    set fine [to_dbu 5.0]
+    set coarse_cells [dict create]
+    foreach spare $spares {
+        lassign [$spare getLocation] x y
+        dict set coarse_cells "[expr {$x / $coarse}] [expr {$y / $coarse}]" 1
+    }
+    proc near_spares {box} {
+        for {set gx [expr {[$box xMin] / $::coarse - 1}]} {$gx <= [$box xMax] / $::coarse + 1} {incr gx} {
+            for {set gy [expr {[$box yMin] / $::coarse - 1}]} {$gy <= [$box yMax] / $::coarse + 1} {incr gy} {
+                if {[dict exists $::coarse_cells "$gx $gy"]} {
+                    return 1
+                }
+            }
+        }
+        return 0
+    }
+    set obstacles [dict create]
+    proc add_obstacle {layer net x1 y1 x2 y2} {
+        if {$layer ni {met1 met2}} {
+            return
+        }
+        for {set gx [expr {$x1 / $::fine}]} {$gx <= $x2 / $::fine} {incr gx} {
+            for {set gy [expr {$y1 / $::fine}]} {$gy <= $y2 / $::fine} {incr gy} {
+                dict lappend ::obstacles "$gx $gy" [list $layer $net $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || ![near_spares [$net getTermBBox]]} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} {
+                add_obstacle [[$shape getTechLayer] getName] $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+            set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+            foreach box [$via getBoxes] {
+                add_obstacle [[$box getTechLayer] getName] $net [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            }
+        }
+    }
+    set met2_tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer met2]] getGridX]]
+    set met1_tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer met1]] getGridY]]
+    proc tracks_within {tracks low high} {
+        set index [expr {max(0, [lsearch -sorted -integer -bisect $tracks $low])}]
+        set found {}
+        for {} {$index < [llength $tracks] && [lindex $tracks $index] <= $high} {incr index} {
+            if {[lindex $tracks $index] >= $low} {
+                lappend found [lindex $tracks $index]
+            }
+        }
+        return $found
+    }
+    set keep_out [dict create met1 [list [to_dbu 0.30] [to_dbu 0.27]] met2 [list [to_dbu 0.27] [to_dbu 0.30]]]
+    set rail_clearance [to_dbu 0.5]
+    set escape [to_dbu 1.5]
+    set track_clearance [to_dbu 0.21]
+    proc clear {layer nets x1 y1 x2 y2} {
+        for {set gx [expr {$x1 / $::fine}]} {$gx <= $x2 / $::fine} {incr gx} {
+            for {set gy [expr {$y1 / $::fine}]} {$gy <= $y2 / $::fine} {incr gy} {
+                if {![dict exists $::obstacles "$gx $gy"]} {
+                    continue
+                }
+                foreach obstacle [dict get $::obstacles "$gx $gy"] {
+                    lassign $obstacle obstacle_layer net ox1 oy1 ox2 oy2
+                    if {$obstacle_layer eq $layer && $net ni $nets && $ox1 < $x2 && $ox2 > $x1 && $oy1 < $y2 && $oy2 > $y1} {
+                        return 0
+                    }
+                }
+            }
+        }
+        return 1
+    }
+    proc via_clear {layer nets x y} {
+        lassign [dict get $::keep_out $layer] mx my
+        return [clear $layer $nets [expr {$x - $mx}] [expr {$y - $my}] [expr {$x + $mx}] [expr {$y + $my}]]
+    }
+    # the via up from li1, then met2 at the same place or along its met1
+    # track to a met2 track close by
+    proc point_open {inst nets x y} {
+        set cell [$inst getBBox]
+        if {$y - [$cell yMin] < $::rail_clearance || [$cell yMax] - $y < $::rail_clearance || ![via_clear met1 $nets $x $y]} {
+            return 0
+        }
+        if {[via_clear met2 $nets $x $y]} {
+            return 1
+        }
+        foreach other [tracks_within $::met2_tracks [expr {$x - $::escape}] [expr {$x + $::escape}]] {
+            if {[via_clear met1 $nets $other $y] && [via_clear met2 $nets $other $y] &&
+                [clear met1 $nets [expr {min($x, $other)}] [expr {$y - $::track_clearance}] [expr {max($x, $other)}] [expr {$y + $::track_clearance}]]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    proc open_points {iterm} {
+        set inst [$iterm getInst]
+        set nets [lmap other [$inst getITerms] {$other getNet}]
+        set count 0
+        foreach {layer rect} [concat {*}[$iterm getGeometries]] {
+            if {[$layer getName] ne "li1"} {
+                continue
+            }
+            set margin [to_dbu 0.085]
+            set xs [tracks_within $::met2_tracks [expr {[$rect xMin] + $margin}] [expr {[$rect xMax] - $margin}]]
+            lappend xs [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            foreach y [tracks_within $::met1_tracks [expr {[$rect yMin] + $margin}] [expr {[$rect yMax] - $margin}]] {
+                foreach x [lsort -unique $xs] {
+                    incr count [point_open $inst $nets $x $y]
+                }
+            }
+        }
+        return $count
+    }
+    set blocked {}
+    foreach spare $spares {
+        set output [$spare findITerm [lindex [cell_model [[$spare getMaster] getName]] 2 0]]
+        if {[open_points $output] == 0} {
+            lappend blocked $spare
+        }
+    }
+    set spares [lmap spare $spares {if {$spare in $blocked} continue; set spare}]
+    puts "metal_eco: [llength $blocked] spare gates left out, with no open access point on their output: [lmap spare $blocked {$spare getName}]"
+
     proc tied {net} {
         if {$net eq "NULL" || ![info exists ::b_driver([$net getName])]} {
             return 0
@@ -279,26 +530,23 @@ if {$step eq "patch"} {
         learn_arm_seen_n {~$x} {learn_arm_seen}
         learn_arm_wait_next {~($x | $y)} {learn_arm_seen_n learn_post_n}
     }
-    set mappings [list \
-        nand [concat $base_gates {learn_command_n {~($x & $y)} {learn_arm_seen learn_post_n}}] \
-        mux [concat $base_gates {learn_command_n {$x | ~$y} {learn_arm_seen_n learn_post_n}}]]
     set ends [dict create]
+    set first_gates {}
+    set last_gates {}
     if {$command_inverted} {
         dict set ends @command_n $command_net
-        set final_net learn_command_n
     } else {
-        # the base holds the command true: its inverse and the result's
-        # are gates as well
-        set inverse {learn_command_inverse {~$x} {@command}}
-        set inverted_mappings {}
-        foreach {name gates} $mappings {
-            lappend inverted_mappings $name [concat $inverse [string map {@command_n learn_command_inverse} $gates] \
-                {learn_command {~$x} {learn_command_n}}]
-        }
-        set mappings $inverted_mappings
+        # the base holds the command true: the change takes its inverse
+        set first_gates {learn_command_inverse {~$x} {@command}}
+        set base_gates [string map {@command_n learn_command_inverse} $base_gates]
         dict set ends @command $command_net
-        set final_net learn_command
     }
+    if {[llength [dict get $point_insts learn_command]] > 0} {
+        set last_gates {learn_command {~$x} {learn_command_n}}
+    }
+    set mappings [list \
+        nand [concat $first_gates $base_gates {learn_command_n {~($x & $y)} {learn_arm_seen learn_post_n}} $last_gates] \
+        mux [concat $first_gates $base_gates {learn_command_n {$x | ~$y} {learn_arm_seen_n learn_post_n}} $last_gates]]
     dict set ends @phase0 $phase0_net
     dict set ends @phase1 $phase1_net
 
@@ -385,10 +633,8 @@ if {$step eq "patch"} {
                     lappend anchors [lindex [dict get $chosen $input] 0]
                 }
             }
-            if {$name eq $::final_net} {
-                foreach iterm $::command_loads {
-                    lappend anchors [$iterm getInst]
-                }
+            if {[dict exists $::point_insts $name]} {
+                lappend anchors {*}[dict get $::point_insts $name]
             }
             if {$name eq "learn_arm_wait_next"} {
                 lappend anchors $::flop
@@ -519,8 +765,9 @@ if {$step eq "patch"} {
         }
         attach $output [dict get $ends $name]
     }
-    foreach iterm $command_loads {
-        attach $iterm [dict get $ends $final_net]
+    foreach point $rewired {
+        lassign $point iterm target
+        attach $iterm [dict get $ends $target]
     }
     attach [$flop findITerm D] [dict get $ends learn_arm_wait_next]
     attach [$flop findITerm RESET_B] $reset_net
@@ -570,13 +817,21 @@ if {$step eq "patch"} {
     set in_post [expr {$phase0 & ~$phase1 & 0xffff}]
     set arm_seen [expr {$command | $wait}]
     set effective [expr {$arm_seen & ~$in_post & 0xffff}]
-    set wanted_load [expr {$command_inverted ? (~$effective & 0xffff) : $effective}]
     set wanted_next [expr {$arm_seen & $in_post}]
-    set load_bits [net_bits [dict get $ends $final_net]]
     set next_bits [net_bits [[$flop findITerm D] getNet]]
-    puts [format "metal_eco: truth table of the command loads %04x (wanted %04x), of the wait flop's input %04x (wanted %04x)" \
-        $load_bits $wanted_load $next_bits $wanted_next]
-    if {$load_bits != $wanted_load || $next_bits != $wanted_next} {
+    set wrong {}
+    foreach point $rewired {
+        lassign $point iterm target
+        set bits [net_bits [$iterm getNet]]
+        set wanted [expr {$target eq "learn_command_n" ? (~$effective & 0xffff) : $effective}]
+        puts [format "metal_eco: truth table at %s/%s %04x (wanted %04x)" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $bits $wanted]
+        if {$bits != $wanted} {
+            lappend wrong $point
+        }
+    }
+    puts [format "metal_eco: truth table of the wait flop's input %04x (wanted %04x)" $next_bits $wanted_next]
+    if {[llength $wrong] > 0 || $next_bits != $wanted_next} {
         fail "the rewired spares do not give the patched function"
     }
     if {[[$flop findITerm RESET_B] getNet] ne $reset_net} {
@@ -587,6 +842,13 @@ if {$step eq "patch"} {
     set report [open [file join $reports metal_spares.rpt] w]
     puts $report "mapping $mapping"
     puts $report "command $command_name from $command_gate [expr {$command_inverted ? {inverted} : {true}}]"
+    foreach point $rewired {
+        lassign $point iterm target
+        puts $report "rewired [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to $target"
+    }
+    foreach inst $take_loads {
+        puts $report "kept on the command $inst"
+    }
     foreach {name inst} [concat [list learn_arm_wait $flop] [concat {*}[lmap {name entry} $chosen {list $name [lindex $entry 0]}]]] {
         set neighbours {}
         foreach iterm [$inst getITerms] {
@@ -607,7 +869,9 @@ if {$step eq "patch"} {
         puts "metal_eco: $line"
     }
 
-    # nets whose pins changed lose their wires
+    # Nets whose pins changed, with every pin before and after the change.
+    # Their wires stay in the patched DEF: the next step takes off the parts
+    # that the change must route again.
     set changed {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -619,26 +883,20 @@ if {$step eq "patch"} {
         }
     }
     set channel [open [file join $patch_dir changed_nets.txt] w]
-    puts $channel "# nets whose pins the metal change moved, written by flow/metal_eco.tcl"
+    puts $channel "# nets whose pins the metal change moved, and their pins as kept, lost or new, written by flow/metal_eco.tcl"
     foreach net $changed {
-        puts $channel [$net getName]
-        puts $report "rerouted [$net getName]"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    close $channel
-    set channel [open [file join $patch_dir new_pins.txt] w]
-    puts $channel "# pins that joined a net in the metal change, written by flow/metal_eco.tcl"
-    foreach net $changed {
+        set name [$net getName]
+        puts $channel "net $name"
+        puts $report "changed $name"
         set before {}
-        if {[dict exists $before_nets [$net getName]]} {
-            set before [dict get $before_nets [$net getName]]
+        if {[dict exists $before_nets $name]} {
+            set before [dict get $before_nets $name]
         }
-        foreach pin [net_pins $net] {
-            if {[lsearch -exact $before $pin] < 0} {
-                puts $channel [join $pin]
-            }
+        set after [net_pins $net]
+        foreach pin [lsort -unique [concat $before $after]] {
+            set state [expr {$pin ni $after ? "lost" : ($pin ni $before ? "new" : "kept")}]
+            set box [[[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] getBBox]
+            puts $channel [format "pin %s %s %s %d %d %d %d" $state {*}$pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     close $channel
@@ -652,9 +910,9 @@ if {$step eq "patch"} {
     if {$moved > 0 || [dict size $before_cells] != [llength [$block getInsts]]} {
         fail "the change added, moved or resized $moved cells"
     }
-    puts $report "nets_rerouted [llength $changed]"
+    puts $report "nets_changed [llength $changed]"
     close $report
-    puts "metal_eco: [llength $changed] nets to route again"
+    puts "metal_eco: [llength $changed] nets changed"
     write_def [file join $patch_dir tmu.def]
     write_db [file join $patch_dir tmu.odb]
     exit 0
@@ -664,97 +922,85 @@ if {$step eq "patch"} {
 # DEF, in which every other signal net is special and its wires special
 # wires: the router then can neither move nor rip up any other wire. The
 # router's incremental mode on the database rerouted neighbours and clock
-# nets on met4 as well.
+# nets on met4 as well. A changed net with wires on the frozen layers keeps
+# them: only its parts that the change reaches are routed, each as a net of
+# its own whose pins are the part's pins and the landings of its frozen vias.
 if {$step eq "route"} {
     read_physical_libraries
-    read_def [file join $patch_dir tmu.def]
+    read_def [file join $patch_dir tmu_parts.def]
     set block [ord::get_db_block]
-    set changed [read_list [file join $patch_dir changed_nets.txt]]
-    foreach name $changed {
-        if {[$block findNet $name] eq "NULL"} {
-            fail "changed net $name is not in the patched DEF"
-        }
-    }
-    set changed_names [dict create]
-    foreach name $changed {
-        dict set changed_names $name 1
-    }
-    # Windows round the pins that joined a net. A held net with a wire on
-    # li1 or met1 in a window can shut a new pin in, as a fixed shape there
-    # leaves it no access point: such a net is routed again with the change
-    # where it has no wire above met3 and is no clock net.
-    set window_margin 0
-    set windows {}
-    foreach line [read_list [file join $patch_dir new_pins.txt]] {
-        set pin [lindex $line end]
-        set inst [$block findInst [join [lrange $line 0 end-1]]]
-        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
-            fail "new pin $line is not in the patched DEF"
-        }
-        foreach iterm [list [$inst findITerm $pin]] {
-            set box [$iterm getBBox]
-            lappend windows [list [expr {[$box xMin] - $window_margin}] [expr {[$box yMin] - $window_margin}] \
-                [expr {[$box xMax] + $window_margin}] [expr {[$box yMax] + $window_margin}]]
-        }
-    }
-    set region_margin [to_dbu 50.0]
-    set region [list [expr {[tcl::mathfunc::min {*}[lmap w $windows {lindex $w 0}]] - $region_margin}] \
-        [expr {[tcl::mathfunc::min {*}[lmap w $windows {lindex $w 1}]] - $region_margin}] \
-        [expr {[tcl::mathfunc::max {*}[lmap w $windows {lindex $w 2}]] + $region_margin}] \
-        [expr {[tcl::mathfunc::max {*}[lmap w $windows {lindex $w 3}]] + $region_margin}]]
-    proc overlaps {box x1 y1 x2 y2} {
-        lassign $box bx1 by1 bx2 by2
-        return [expr {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1}]
-    }
-    proc shape_layer {shape} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
+    set tech [ord::get_db_tech]
+    set routed [dict create]
+    set parts [dict create]
+    set landings [dict create]
+    foreach line [read_list [file join $patch_dir parts.txt]] {
+        set fields [split $line]
+        switch [lindex $fields 0] {
+            whole {
+                set name [lindex $fields 1]
+                if {[$block findNet $name] eq "NULL"} {
+                    fail "changed net $name is not in the patched DEF"
+                }
+                dict set routed $name 1
             }
-            return [[$via getBottomLayer] getName]
-        }
-        return [[$shape getTechLayer] getName]
-    }
-    set pin_layers {met1}
-    set upper_layers {met4 met5}
-    set released {}
-    set held 0
-    set shape [odb::dbShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $changed_names [$net getName]]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$net getSigType] ne "CLOCK"} {
-            set box [$net getTermBBox]
-            if {[overlaps $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-                set blocking 0
-                set upper 0
-                set shapes [odb::dbWireShapeItr]
-                $shapes begin $wire
-                while {[$shapes next $shape]} {
-                    set layer [shape_layer $shape]
-                    if {$layer in $upper_layers || ([$shape isVia] && $layer eq "met3")} {
-                        set upper 1
-                    }
-                    if {$layer in $pin_layers} {
-                        foreach window $windows {
-                            if {[overlaps $window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                                set blocking 1
-                                break
-                            }
+            part {
+                lassign [lrange $fields 1 2] part name
+                if {[$block findNet $name] eq "NULL"} {
+                    fail "changed net $name is not in the patched DEF"
+                }
+                odb::dbNet_create $block $part
+                dict set routed $part 1
+                dict set parts $part $name
+            }
+            pin {
+                lassign [lrange $fields 1 3] part inst_name pin
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                    fail "pin $inst_name $pin of $part is not in the patched DEF"
+                }
+                set iterm [$inst findITerm $pin]
+                $iterm disconnect
+                $iterm connect [$block findNet $part]
+            }
+            landing {
+                lassign [lrange $fields 1 5] part via_name x y layer
+                set via [$block findVia $via_name]
+                if {$via eq "NULL"} {
+                    set via [$tech findVia $via_name]
+                }
+                set box ""
+                if {$via ne "NULL"} {
+                    foreach via_box [$via getBoxes] {
+                        if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq $layer} {
+                            set box $via_box
                         }
                     }
                 }
-                if {$blocking && !$upper} {
-                    lappend released [$net getName]
-                    dict set changed_names [$net getName] 1
-                    odb::dbWire_destroy $wire
-                    continue
+                if {$box eq ""} {
+                    fail "landing $via_name of $part has no shape on $layer"
                 }
+                set bterm [odb::dbBTerm_create [$block findNet $part] "${part}_landing_[dict size $landings]"]
+                $bterm setIoType INOUT
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                $bpin setPlacementStatus FIRM
+                dict set landings "[dict get $parts $part] $x $y" $bterm
             }
         }
+    }
+
+    # the held nets, the parts' landing vias left out
+    proc shape_origin {shape via} {
+        return [list [expr {[$shape xMin] - [[$via getBBox] xMin]}] [expr {[$shape yMin] - [[$via getBBox] yMin]}]]
+    }
+    set held 0
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
         $net setSpecial
         incr held
         if {$wire eq "NULL"} {
@@ -769,8 +1015,10 @@ if {$step eq "route"} {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                set box [$via getBBox]
-                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+                lassign [shape_origin $shape $via] x y
+                if {![dict exists $landings "[$net getName] $x $y"]} {
+                    odb::dbSBox_create $special $via $x $y NONE
+                }
             } else {
                 odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
@@ -778,13 +1026,12 @@ if {$step eq "route"} {
         odb::dbWire_destroy $wire
     }
     set channel [open [file join $route_dir routed_nets.txt] w]
-    puts $channel "# nets routed in the route session, written by flow/metal_eco.tcl"
-    foreach name [dict keys $changed_names] {
+    puts $channel "# nets that the route session changed, written by flow/metal_eco.tcl"
+    foreach name [lsort -unique [concat [lmap name [dict keys $routed] {if {[dict exists $parts $name]} continue; set name}] [dict values $parts]]] {
         puts $channel $name
     }
     close $channel
-    puts "metal_eco: [llength $released] held nets with wires by the new pins routed again: $released"
-    puts "metal_eco: $held nets held as special wires, [llength $changed] to route"
+    puts "metal_eco: $held nets held as special wires, [dict size $routed] to route, [dict size $parts] of them parts of [llength [lsort -unique [dict values $parts]]] nets"
     set_routing_layers -signal $metal_layers -clock $metal_layers
     global_route -allow_congestion
     detailed_route -bottom_routing_layer $metal_bottom_layer -top_routing_layer $metal_top_layer \
