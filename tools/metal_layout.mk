@@ -28,16 +28,21 @@ $(METAL_NETLIST): $(SRAM_LEF) $(call stamp,metal_synth,$(RTL) $(ECO_PATCH) $(MET
 	$(call logged,metal_synth,env RTL_FILES="$$(ls $(METAL_DIR)/rtl/*.v)" SYNTH_DIR=$(METAL_SYNTH_DIR) NETLIST=$@ \
 	    $(SYNTH) --run-record $(METAL_SYNTH_DIR)/run.json tools/synth.tcl)
 
-# The change in four sessions: the spares rewired on the database, the
-# changed nets routed in a session of their own from its DEF, their wires
-# spliced into the patched DEF, and the result read back and checked. The
-# last line compares every net's wires layer by layer with the base.
+# The change in five sessions: the spares rewired on the database, the
+# changed nets split at the frozen layers into the parts to route again, the
+# parts routed in a session of their own from the DEF, their wires spliced
+# into the patched DEF, and the result read back and checked. The last line
+# compares every net's wires layer by layer with the base.
 $(METAL_FINAL_DIR)/tmu.odb: LOG_DIR = $(METAL_LOG_DIR)
 $(METAL_FINAL_DIR)/tmu.odb: $(METAL_BASE) $(CELL_LEF) $(SRAM_LEF) $(call stamp,metal_patch,flow/metal_eco.tcl flow/metal_def.py flow/eco_common.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,metal_patch,$(METAL_ENV) METAL_STEP=patch $(PNR) -exit flow/metal_eco.tcl)
+	$(call logged,metal_parts,$(PYTHON) flow/metal_def.py parts --def $(METAL_DIR)/patch/tmu.def --lef $(TECH_LEF) \
+	    --changed $(METAL_DIR)/patch/changed_nets.txt --frozen $(METAL_FROZEN_LAYERS) \
+	    --output $(METAL_DIR)/patch/tmu_parts.def --plan $(METAL_DIR)/patch/parts.txt)
 	$(call logged,metal_route,$(METAL_ENV) METAL_STEP=route $(PNR) -exit flow/metal_eco.tcl)
-	$(call logged,metal_splice,$(PYTHON) flow/metal_def.py splice --into $(METAL_DIR)/patch/tmu.def \
-	    --routed $(METAL_DIR)/route/tmu.def --nets $(METAL_DIR)/route/routed_nets.txt --output $(METAL_DIR)/route/spliced.def)
+	$(call logged,metal_splice,$(PYTHON) flow/metal_def.py splice --into $(METAL_DIR)/patch/tmu_parts.def \
+	    --routed $(METAL_DIR)/route/tmu.def --parts $(METAL_DIR)/patch/parts.txt --lef $(TECH_LEF) \
+	    --output $(METAL_DIR)/route/spliced.def)
 	$(call logged,metal_final,$(METAL_ENV) METAL_STEP=final $(PNR) -exit flow/metal_eco.tcl)
 	$(call logged,metal_layers,$(PYTHON) flow/metal_def.py compare --before $(METAL_BASE_DEF) --after $(METAL_FINAL_DIR)/tmu.def \
 	    --lef $(TECH_LEF) --nets-changed $(METAL_DIR)/route/routed_nets.txt --frozen $(METAL_FROZEN_LAYERS) \
