@@ -298,7 +298,7 @@ def parts(args):
         fields = line.split()
         if fields and fields[0] == "net":
             net = fields[1]
-            pins[net]
+            pins.setdefault(net, [])
         elif fields and fields[0] == "pin":
             state, inst, pin = fields[1:4]
             pins[net].append((state, inst, pin, ("li1",) + tuple(int(value) for value in fields[4:8])))
@@ -349,7 +349,7 @@ def parts(args):
         changed = defaultdict(list)
         for state, inst, pin, box in pins[name]:
             if state == "lost":
-                changed[find(touching[(inst, pin)])]
+                changed.setdefault(find(touching[(inst, pin)]), [])
             elif state == "new":
                 changed[min(groups, key=lambda group: min(distance(piece, box) for index in groups[group]
                                                           for piece in path_pieces_list[index]))].append((inst, pin))
