@@ -186,3 +186,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 51,051 synthesized, 77,038 placed
      - 48.1% at the floorplan (the base's outline)
      - r16_fast_grade.rst
+   * - r17
+     - b9de17d
+     - the mended RTL: base laid out again with the release pins kept, fences for the normalizer's first stage and the reporter, leaves sized for slew, spare flops on leaves with room; ECO revision again on it with its new flops on base leaves; SIGNOFF PASS with ``--record`` on both. Metal revision not proved equivalent; 90 MHz grade not signed off (SIGNOFF FAIL at commit 763abae on clock-pin slew and reset-tree slew)
+     - +0.558 base and ECO (sign-off)
+     - 0.00
+     - +0.096 base, +0.093 ECO (sign-off, ff)
+     - none at the base's global route
+     - clean
+     - 48,092 synthesized, 73,385 placed (base)
+     - 45.5% at the floorplan
+     - r17_mended_rtl.rst

@@ -1,37 +1,37 @@
 name,figure,value
-tmu,bench_cycles,46534
+tmu,bench_cycles,46306
 tmu,bench_pairs_per_64_clocks,32
 tmu,bench_record_latency_clocks,55
-tmu,cell_area_um2,810738
+tmu,cell_area_um2,811307
 tmu,core_area_um2,4.21874e+06
 tmu,die_area_um2,4.26694e+06
-tmu,excepted_endpoints,8294
+tmu,excepted_endpoints,8314
 tmu,exceptions,16
-tmu,hold_slack_ns,0.086782
+tmu,hold_slack_ns,0.095708
 tmu,max_delays_ns,53.333
 tmu,period_ns,13.333
-tmu,power_mw,161.723
-tmu,setup_slack_ns,0.276176
+tmu,power_mw,165.318
+tmu,setup_slack_ns,0.558371
 tmu,synth_cells,48092
-tmu,timed_endpoints,55141
-tmu,wire_length_um,3.78238e+06
-tmu_eco,bench_cycles,46534
+tmu,timed_endpoints,55200
+tmu,wire_length_um,3.70906e+06
+tmu_eco,bench_cycles,46306
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
-tmu_eco,cell_area_um2,812901
+tmu_eco,cell_area_um2,813359
 tmu_eco,core_area_um2,4.21874e+06
 tmu_eco,die_area_um2,4.26694e+06
 tmu_eco,eco_cells_changed,217
-tmu_eco,excepted_endpoints,8294
+tmu_eco,excepted_endpoints,8314
 tmu_eco,exceptions,16
-tmu_eco,hold_slack_ns,0.086782
+tmu_eco,hold_slack_ns,0.093413
 tmu_eco,max_delays_ns,53.333
 tmu_eco,period_ns,13.333
-tmu_eco,power_mw,162.014
-tmu_eco,setup_slack_ns,0.276176
-tmu_eco,synth_cells,47996
-tmu_eco,timed_endpoints,55237
-tmu_eco,wire_length_um,3.81007e+06
+tmu_eco,power_mw,165.497
+tmu_eco,setup_slack_ns,0.558371
+tmu_eco,synth_cells,48434
+tmu_eco,timed_endpoints,55296
+tmu_eco,wire_length_um,3.73314e+06
 tmu_fast,bench_cycles,47377
 tmu_fast,bench_pairs_per_64_clocks,32
 tmu_fast,bench_record_latency_clocks,57

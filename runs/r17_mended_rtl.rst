@@ -1,0 +1,370 @@
+r17: the levels laid out again on the mended RTL
+================================================
+
+Five functional faults were mended in the RTL after release 1.3 (the specification and interface
+give the behaviour that now holds): each window keeps its own frame's overlap, a bank's lane clock
+gate opens in the clock of every hand-off into the bank, a flush or idle taken next to an SOF ends
+in one order in every unit, a learn-arm take captures only from the first frame that begins after
+it, and the fabric side sends the whole set again after both resets. Every level carries the
+modules concerned, so every level is laid out once more. This run lays out the base (level
+``tmu``) from scratch with the release flow, finds what the new netlist needs, and signs it off,
+makes the ECO revision on it, and lays out the 90 MHz grade.
+Figures are at ss, 1.60 V, 100 C unless named otherwise, eight threads for the flow.
+
+Base
+----
+
+Attempts
+~~~~~~~~
+
+The mended RTL synthesizes to about 48,100 cells, against 48,102 in release 1.3; the outline, macro
+positions and pins are those of the release. Each row below is one attempt, judged at global route
+(the gate allows 10 gcell edges over and -0.10 ns of setup), and the last two were routed and signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - change over the row before
+     - global route
+     - what the reports showed
+   * - release settings
+     - 73 tracks on 62 edges; -1.64 ns
+     - over the south-east bank and in the gap beside it. The normalizer's first-stage registers
+       had drifted up to the middle channel, and the serializer's scale select crossed the bank row
+       beside the east edge on one 0.85 pF net (3.14 ns) into ``correlation_sum1_q``.
+   * - the grade's fence for the normalizer's input registers, here the first-stage registers
+       (``*1_q*``) with their correlation tree, 40 um high against bank 2's port-1 strip
+     - 424 tracks on 262 edges; +0.01 ns
+     - the repairs filled the lower west channel's mouth (170 tracks in the channel, 36 in the gap
+       between the west columns)
+   * - density held to 50% at the mouth, as on the grade
+     - 22 tracks on 12 edges; -0.87 ns
+     - routes between the west channels along the die's west edge, and the binning select 400 um
+       longer round it
+   * - 65% at the mouth
+     - 1 track; +0.53 ns
+     - passed the gate; routed. The timing rounds then found 69, 121, 126 and 131 slew misses on
+       the reporter's FIFO words, 500 um west of the defect pins, and setup fell from +0.77 to
+       -0.90 ns: stopped.
+   * - a fence for the reporter and its fan-in along the east edge of the south region
+     - 1 track; -0.31 ns
+     - two stage-1 hold registers outside the normalizer's fence, 1.2 and 1.4 ns of wire into the
+       correlation tree
+   * - ``s1_hold_q`` in the fence
+     - 0; -0.18 ns
+     - bank 2's port-1 word into ``u_lanes2.word_a_operand`` on a 0.69 pF net: the fence against
+       the strip sent the words round the macro
+   * - the fence 100 um high and 20 um below the strip
+     - 0; +0.96 ns
+     - routed, timing rounds converged (21 changes, then none; +1.26 ns), spare rounds 205 and 101
+       changes, the third left setup at -1.39 ns in the pixel input, so the first stands. Every own
+       check passed. Sign-off: electrical failed (13 pins over 0.5 ns at ss, worst 0.98 ns, left by
+       the spare rounds) and clocks failed (11 of 11,504 clock pins over 150 ps at tt, 184.5 ps at
+       worst). The rest passed.
+   * - without the normalizer's fence (the reporter's alone)
+     - 19 tracks on 13 edges
+     - not routed
+   * - leaves without clkbuf_2, taps of at most 300 um
+     - 0; -0.37 ns
+     - the binning select from ``settings_valid_q``, which the resend's mend had given a reader in
+       the pixel-side access: the flop had moved from beside the pixel input (254, 492 um) to the
+       south-east (1,483, 272 um), a path across the die that held only while the binning leaf
+       was late. Not routed.
+   * - the pixel-side access reads a copy of that flop (``access_valid_q``); leaves sized for the
+       slew limit as well as the delay target; spare flops on no clkbuf_2 leaf
+     - 0; +0.69 ns
+     - routed; timing rounds: no change (+0.95 ns); spare rounds 123, 12, 13, 4, 0 changes. Every own
+       check passed. Sign-off: clocks failed with 2 pins at 152.9 ps, a spare flop 166 um from a
+       sdlclkp_2 gate copy of one register, and that register.
+   * - spare flops on no sdlclkp_2 copy either
+     - (unchanged up to the spares)
+     - 8 pins at 175.5 ps: the spare flop of an island with no register within 150 um took a
+       sdlclkp_4 copy of seven registers about 160 um away
+   * - a spare flop joins a leaf only within its size's load at the slew limit, the least loaded
+       within 25% otherwise, and beyond that a clkbuf_4 leaf of its own on the nearest tap (first
+       on the input of the least loaded leaf, a balancing buffer's net, which read 3.689 ns of
+       insertion and 0.865 ns of skew at ss and was taken back)
+     - (unchanged up to the spares)
+     - own clock report: insertion 3.206 ns, skew 0.380 ns. Sign-off: electrical failed on five
+       scan-enable pins by the islands at 0.52 to 0.53 ns, left when the spare rounds' second
+       round found nothing to change without margin, and routing on one mcon spacing at a spare
+       tie cell's net.
+   * - the spare rounds keep the 5% margin from their first round; the release's signal pins
+       kept (``flow/base_pins.txt``), since the pins stage alone had moved 188 of the 214 pins by
+       up to 377 um
+     - 0; +0.25 ns
+     - routed, spare rounds 111, 15, 0 changes, +0.31 ns. Sign-off: one pin over the slew limit at
+       ss, LBF0's port-1 address bit 1 at 0.576 ns, a net that also runs 1.8 mm to the next scan
+       flop beside LBF1, which the repair left at 0.59 ns on the flow's extraction
+   * - a repeater, detour or not, on a net into macro pins that still breaks the limit
+     - (unchanged up to the rounds)
+     - the repeater at 585, 1,448 um; spare rounds 111, 15, 8, 0 changes. SIGNOFF PASS.
+
+Result
+~~~~~~
+
+The base's layout of commit b9de17d (the flow of every row above, the last pins and rounds
+included). Every own check passed: timing in both modes (+0.31 ns and hold +0.09 ns in the
+functional mode, +15.82 ns in shift, on the flow's extraction), the clock report, the islands
+(93 islands, 987 spares, 0 errors), floorplan and scan, SRAM pins, feed points, scan shift and
+reset simulations of the final netlist, equivalence of the final netlist with the RTL, and the
+pins against release 1.3's (214 of 214 equal).
+
+::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=165.32 period_ns=13.333 setup_slack_ns=0.55837 hold_slack_ns=0.095708 ...
+    SIGNOFF PASS tmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ===========================  ===========================
+figure                                 release 1.3 (run r14)        this run
+=====================================  ===========================  ===========================
+setup, ss (func)                       +0.276 ns                    +0.558 ns
+hold, ff (func)                        +0.087 ns                    +0.096 ns
+pix_clk insertion and skew, ss         3.236 and 0.390 ns           3.194 and 0.423 ns
+clock-pin slew at tt                   142.9 ps                     120.1 ps
+static IR drop                         0.27% (4.79 mV)              0.31% (5.49 mV)
+power on the workload                  161.7 mW                     165.3 mW
+cells synthesized / placed             48,092 / 73,536              48,092 / 73,385
+mutants (all / control)                30 of 30 / 18 of 20          30 of 30 / 17 of 20
+coverage (lines / branches)            98.8% / 97.9%                99.2% / 98.5%
+=====================================  ===========================  ===========================
+
+The two control mutants that survive are those of release 1.3's list: the learn unit's port-free
+term with ``~frame_start`` stuck at 1, and the window streams' ``in_flight`` left without reset.
+
+ECO revision
+------------
+
+The ECO revision's script ran on the base of commit b9de17d. On the first base of this RTL that
+reached routing, eight of the grant terms that its column logic takes (the functions of
+``flow/eco_functions.tcl``) no longer matched any net: the fetch targets now take each window's own
+overlap tag (``bank_overlap``, ``pending_overlap``) in place of the frame overlap. Their
+descriptions were written again with the tag of each bank, and every other function still matched.
+On the next base the ECO's final netlist was not equivalent to the patched RTL: synthesis had
+folded the last gate of row 6 into a gate of queue 3's bypass that reads the same two inputs, and
+the mapping muxed only row 6's root, so ``full_pixel[30]`` kept the unreplicated byte (and a second
+such read fed ``head[55]``). The script now finds every gate that reads the inputs of a row root's
+last gate, moves those pins onto the row's mux where the base's compare points allow it, and
+compares the change with the ECO netlist at every compare point, at random and with the column
+held at each band edge, before routing; on the unmended mapping that comparison stopped the
+script on three differences.
+
+The 24 new column flops join seven of the base's reserved leaves (``pix_clk_leaf_457`` to
+``pix_clk_leaf_467``, 0.040 to 0.071 pF of 0.080 pF by the tree's estimate), and no clock cell is
+added. The sign-off configuration's frozen exception names those 24 flops alone.
+
+::
+
+    eco_direct: 187 cells added, 0 removed, 0 moved, 4 spares used, 316 nets routed again
+    eco_revision rounds: 104, 20, 8, 0 changes
+    lec_eco_place: EQUIVALENT
+    frozen clock_tree pass 0 changes; placement pass 0 changes
+    figures: ... setup_slack_ns=0.55837 hold_slack_ns=0.093413 ... eco_cells_changed=217
+    SIGNOFF PASS tmu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Clock-pin slew 120.1 ps at tt, IR drop 0.31% (5.50 mV), 165.5 mW, 73,602 placed cells, mutants 30 of
+30 and 17 of 20 in control logic.
+
+Metal revision
+--------------
+
+The metal script now rewires only the learn command's pins on the abort path and keeps the
+command's loads for the new take flops. On the ECO revision above it rewired one such pin and 17
+nets on one island, but the equivalence of the metal netlist with the metal RTL was not proved: 133
+compare points of the learn unit (``u_learn.acc_mask`` and others) differ. No sign-off was run,
+and the metal revision stays open.
+
+90 MHz grade
+------------
+
+The grade (level ``tmu_fast``, 11.111 ns) was laid out again from the mended RTL with the flow as it
+stood before the base's placement and clock-tree changes of this run, which it does not take (they
+are settings that the grade leaves at its own values).
+
+Synthesis gives 51,039 cells with 11,939 registers (run r16: 51,061), and all 130 control copies
+stand in the synthesized and the final netlists. None of the grade's timing structures was lost to
+the mends, so no module of the grade's RTL was changed.
+
+Cause
+~~~~~
+
+The flow as it stood missed the global-route gate by 1.77 ns. Every failing endpoint was a binning
+buffer, behind one net that a repair round had made: a buffer at the west end of the lower west
+channel driving the binning logic beside the pixel pins, 480 um higher.
+
+::
+
+    load_slew38646/X (buf_12)   0.92 pF  slew 1.03   11.98
+    load_slew38542/X (buf_6)             delay 2.81  14.79
+    net36748 global route wire length: 3951.54um (met2 2392, met3 1497, met4 48)
+    u_front.u_binning.buffer1[3]$_DFFE_PP_/D   slack -2.07 (VIOLATED)
+
+The two west channels meet only through the 21 um gap between the west columns and the 5.5 um strip
+between the die edge and LBF2, since the SRAMs close met1 to met4. Both carry their macros' side pins
+and stand at capacity in every run of the grade: 90 to 93 nets cross at the first route against 78
+for run r16, the strip holds 22 nets for 22 tracks. A new net of a repair round is routed into what
+is left, with a slack that is still an estimate, so the router sent this late net round the east end
+of the west columns. Run r16's layout had fitted by a small margin, and the new RTL and the new tree
+each move it.
+
+Built again from commit 74011e7, the grade's layout of run r16 gives +0.139 ns at global route, as
+recorded. With only the new clock-tree script it gives -1.20 ns (binning -2.00 ns, line buffer
+-1.02 ns), with no overflow: the room on the leaves regroups the west leaves and shifts the cells
+that the tree's legalization moves. The grade takes no functional ECO, so its leaves keep no room
+(setting ``eco_leaf_reserve`` at 0; the base keeps 0.025 pF, and its tree is unchanged byte for byte).
+
+Without the room the first route overflowed by 34 tracks on 24 gcell edges in the strip beside LBF2
+(24 nets for 22 tracks, five of them LBF2's own address pins). Among the nets that went round were
+six of the scan-enable tree that the repairs had built in placement (about 1,500 buffers), and 3,263
+scan-enable pins read over the 0.5 ns slew limit. The first repair round then added 2,427 buffers on
+640 slew violations, and the setup repair ended at -9.47 ns and was taken back. The scan enable is now
+built like the pixel reset, as a tree by region (611 buffers, leaves of 32 pins on ``buf_12``,
+repeaters every 200 um on the trunk), left open to the repairs.
+
+With the tree the rounds no longer ran away, but each round's estimate and its routes still
+disagreed by 2 to 2.5 ns: the repairs reached +0.42 and +0.75 ns on their estimates, and the routes
+that followed read -2.05 and -2.54 ns. Routing all nets once more with the slacks of their routes
+took one such state from -2.11 to -0.44 ns, and further passes swung (-0.93, -1.38 ns). The global
+route now tries one such route after every route and keeps it only where setup gains and no more
+gcell edges overflow (``global_route_with_slacks``). A round that leaves setup or overflow worse is
+taken back, and the rounds end there (``global_route_undo_worse_rounds``), as the timing rounds after
+detailed routing do. Both are off in the base, whose global route is unchanged byte for byte.
+
+::
+
+    route: the route with the slacks of the routes, setup -2.371 ns, is taken back (-2.181 ns)
+    route: routed again with the slacks of the routes, setup -0.430 ns for -0.813 ns
+    route: routed again with the slacks of the routes, setup -0.098 ns for -0.633 ns
+    route: antenna and repair round 2 taken back: setup -9.316 ns for -0.098 ns, 20000 gcell edges over capacity for 2
+    global route: overflow 2 tracks on 2 gcell edges (limit 10 edges), setup -0.098 ns, hold 0.100 ns
+
+Attempts
+~~~~~~~~
+
+Each attempt ran synthesis, placement, the clock tree and the global-route stage. Overflow is tracks
+over capacity and gcell edges, setup and hold are the stage's figures on the global routes.
+
+=======  ==============================================  ===============  =====================  ===================
+attempt  change                                          first route      after repair           setup / hold (ns)
+=======  ==============================================  ===============  =====================  ===================
+r16      commit 74011e7 built again                      -1.14, 0         0                      +0.139 / +0.100
+r16+     commit 74011e7 with the new clock-tree script   -1.94, 0         0                      -1.20 / +0.11
+1        mended RTL, flow as it stood                    -2.00, 0         0                      -1.77 / +0.10
+2        1 without the leaf room                         -0.99, 34 / 24   run-away, stopped      -9.47 in round 1
+3        2 with the scan enable as a fixed tree          -2.09, 0         3 / 2                  -1.87 / +0.10
+4        3 with smaller tree groups                      -2.67, 34 / 23   42 / 30, stopped       hold -1.0 in round 3
+5        2 with the open tree (611 buffers), routes      -2.18, 0         171,309 / 20,000       -9.32, hold not read
+         tried again with their slacks
+6        5 with worse rounds taken back                  -2.18, 0         2 / 2                  -0.098 / +0.100
+=======  ==============================================  ===============  =====================  ===================
+
+* Attempt 2 also ran with the front's overlap mend taken out (its four front modules as in commit
+  74011e7), to see whether that mend alone moved the west: 0 overflow at the first route and -0.81 ns,
+  then 50,981 tracks in the third round. The mends as a whole move the layout, none of them alone.
+* Attempt 3's tree kept the reset tree's sizes and was fixed against the repairs. Its trunk nets read
+  up to 0.98 ns of slew at the first route, and the round ended on two late nets sent round (a binning
+  net of 4.07 mm, and a 0.75 pF net from the energy loader to TB0's address).
+* Attempt 4 cut the tree's groups to 24 pins and its trunk steps to 200 um. Its 809 buffers filled the
+  strip and the upper west channel, and the third round started at hold -1.0 ns.
+* Attempt 5's third round, after the antenna repair, added 22,375 buffers in 19,952 nets (the repair
+  took 23,350 nets as too near their limits), which no earlier round had done. The cause was not found.
+  Attempt 6 takes such a round back.
+
+Layout
+~~~~~~
+
+==================================  ============================================
+stage                               figure
+==================================  ============================================
+synthesis                           51,039 cells, 11,939 registers
+global route, first routes          -2.18 ns, no overflow
+global route, after repair          -0.098 ns, hold +0.100 ns, 2 tracks on 2 edges
+detailed routing                    0 violations, 0 nets with antenna violations
+timing rounds                       243, 416, 86, 23 and 0 changes, +0.79 ns
+south bank row cut                  472 nets at global route, 451 at the end
+clocks (slow / typical / fast)      insertion 3.226 / 1.912 / 1.371 ns,
+                                    skew 0.402 / 0.268 / 0.219 ns,
+                                    port registers within 0.172 ns of the mean
+==================================  ============================================
+
+Every own check passed on it (``make fast_checks``): timing in both modes (+0.79 ns and hold +0.08 ns
+in the functional mode, +16.05 ns in shift), the clock report, the islands (1,106 spares, 0 errors),
+floorplan and scan (16 chains of 752 to 753 flops), SRAM pins, feed points, the scan shift and reset
+simulations of the final netlist, equivalence of the final netlist with the grade's RTL, the reset
+tree's recovery and removal (+5.02 and +1.29 ns at the worst corners), the alternating tready bench
+(backpressure and workload), the copy check, the pin positions against the base's and the south row's
+cut.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tmu_fast.toml --record`` on the layout of commit 763abae (built again from the
+commit, with the same final DEF byte for byte):
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 68 pins over; worst pix_reset_repeater_9/A 0.6117 ns (at most 0.5),
+            u_front.u_line_buffer.u_lbf0.u_macro/addr1[1] 0.5608 ns (at most 0.5)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 194.8 ps (at most 150), u_front.u_line_buffer.read_data[30]$_DFF_P_/CLK;
+            95 of 12045 pins over
+    SIGNOFF FAIL tmu_fast (not signed off): 27 passed; failed: clocks, electrical
+
+Every other group passed, DRC and LVS included. The figures went to the table of sign-off figures
+with ``--record`` over the grade's released ones; that change is not committed, since the run did
+not pass.
+
+=====================================  ===========================  ===========================
+figure                                 run r16 (released)           this run
+=====================================  ===========================  ===========================
+setup, ss (func)                       +0.428 ns                    +0.892 ns
+hold, ff (func) / ss (func)            +0.092 / +0.322 ns           +0.081 / +0.404 ns
+setup, ss (shift, 40 ns)               +15.69 ns                    +16.04 ns
+pix_clk mean arrival, ss / ff          3.043 / 1.179 ns             2.977 / 1.152 ns
+skew, port registers from the mean     0.439, 0.110 ns              0.390, 0.165 ns
+clock-pin slew at tt                   132.1 ps                     194.8 ps (limit 150)
+static IR drop (6 mW macros)           0.31% (5.64 mV)              0.32% (5.80 mV)
+power on the workload                  195.9 mW                     197.6 mW (macros 110.1 mW,
+                                                                    clock 32.2 mW)
+cells synthesized / placed             51,051 / 77,038              51,029 / 76,820
+coverage (lines / branches)            98.8% / 98.0%                99.2% / 98.5%
+mutants (all / control)                93.3% / 75%                  90% / 75%
+=====================================  ===========================  ===========================
+
+The 95 clock pins are those of five leaf drivers at the west ends of the two west channels
+(``pix_clk_leaf_68``, ``_79``, ``_85``, ``_7`` on ``clkbuf_8``, ``_71`` on ``clkbuf_4``). The tree sized
+them for the wire that their groups' spread gives, and the routes there went round: the worst,
+``pix_clk_leaf_85``, drives 21 pins spread over 170 um with 0.07 pF of wire. Swapped for
+``clkbuf_16`` on the same wires, their pins read 74 to 125 ps at tt.
+
+The 68 pins at ss are on the pixel reset tree, which the repairs leave as built, and on one net of
+constant address registers. ``pix_reset_repeater_8`` (``buf_12``) drives 1,183 um of wire round TB3 to
+the next repeater 450 um above it, and the leaves ``pix_reset_leaf_76`` and ``_77`` (``buf_8``, 32
+reset pins each) read 0.51 ns at the defect registers. The flow's own extraction reads the same
+(0.59, 0.54 and 0.535 ns). The last is a constant address bit shared by LBF0 and LBF1, whose
+``clkbuf_16`` drives 1,914 um of wire to the two macros' port-1 pins (0.56 ns); the repairs did not
+mend it in any round, and the detour rule of the timing rounds leaves nets into macros alone.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The grade is not signed off. The fixes that the sign-off points to were not run: a larger leaf
+  driver where the routed clock pins read over the limit, slew repair on the reset tree's nets that
+  read over it (the tree is otherwise held), and a repeater on the shared constant net into LBF0 and
+  LBF1.
+* The first route of every attempt missed by 2 ns or more. The gate is met by the rounds after it,
+  by 2 ps, with a round taken back, so the grade keeps little margin in its west channels. A further
+  RTL change in the front or the tree is likely to need the floorplan's west passages reviewed.
+* Why attempt 5's third round took 23,350 nets as too near their limits was not found.
+* The base was built to its clock tree and its global route to show that its results are unchanged
+  by these settings, with the base's placement settings of that time. The base's own closure is in
+  the section above.
+* With the base's later changes that the grade also takes (leaves sized for the slew limit, the
+  access copy of the set-taken flop), the grade's global route missed the gate by 1.98 ns; the grade
+  was not routed again.
