@@ -185,24 +185,23 @@ leaf buffers                  clkbuf_2 to clkbuf_16     533
 balancing buffers             clkbuf_2 and clkbuf_8     639
 ============================  ========================  ==========
 
-These are the counts of the base layout of run r14. The ECO and metal revisions of run r15 have the
-same cells and eight more, a tap, the balancing buffer that feeds it and the six leaf buffers below. On
+These are the counts of the base layout of run r14. The ECO and metal revisions of run r15 had the
+same cells and eight more, a tap, the balancing buffer that fed it and six leaf buffers of their own;
+the ECO revision of run r17 adds none. On
 the base layout a register is 8 to 13 cell levels from the pin, and 8,163 of its 10,849 registers (88
 spare flops among them) are 9 levels from it.
 
-The 24 registers added by the ECO revision hang on six leaf buffers of their own (``pix_clk_leaf_eco_0``
-to ``pix_clk_leaf_eco_5``, clkbuf_8, four registers each), each 2 to 26 um from the mean place of its
-registers (distances here are Manhattan, centre to centre). The leaves hang on a tap of their own,
-``pix_clk_node_eco_0`` (clkinv_8, net ``pix_clk_node_eco_net_0``), placed 19 um from the mean place of
-the 24 registers. The tap is driven by ``pix_clk_node_eco_feed_0`` (clkbuf_8), a copy of the balancing
-buffer ``pix_clk_delay_222`` on that buffer's own input net ``pix_clk_delay_200_net``, placed 30 um from
-it. ``pix_clk_delay_222`` drives ``pix_clk_node_1_5``, the base tap nearest the new registers, so the new
-leaves pass the same number and kinds of cells as that tap's base leaves. The 24 registers are all 11
-levels from the pin, as are the 99 base registers below ``pix_clk_node_1_5``. No new leaf hangs on a base
-tap's net, so every base tap keeps its own leaves.
+The 24 registers added by the ECO revision hang on leaves of the base: on the base of run r17, on
+seven of the leaves over the row queues (``pix_clk_leaf_457`` to ``pix_clk_leaf_467``, 1 to 11
+registers each). The base's tree groups those leaves to 0.025 pF under the leaf load limit and sizes
+them as if that room were taken (their names are in the base's ``reports/eco_reserve_leaves.txt``),
+and the ECO takes for each new register the nearest of them that stays within its size's load, 0.040
+to 0.071 pF of the 0.080 pF limit by the tree's estimate. The ECO adds no clock cell, and the
+sign-off's frozen check, which excepts the 24 registers alone, reads no other change to the clock
+tree.
 
-The ECO revision's routing held the base clock wires. Of the base's 2,729 clock nets, 2,727 keep every
-wire shape. The other two were routed again: ``pix_clk_delay_200_net``, which the feeding buffer joins,
+The ECO revision's routing holds the base clock wires. In run r15, of the base's 2,729 clock nets, 2,727 kept every
+wire shape. The other two were routed again: ``pix_clk_delay_200_net``, which the feeding buffer joined,
 and ``pix_clk_leaf_net_49``, whose wires lay over a cell that a repair round of the ECO had added or
 resized (its pins are unchanged). A held net can still take capacitance from new wires beside it, as
 ``pix_clk_node_1_net_5`` does (0.144 pF on the base and 0.151 pF on the ECO revision in the slow
