@@ -307,6 +307,27 @@ if {$reporter_fence} {
         [expr {$y1 + [to_dbu $settings_height]}]
 }
 
+# the binning's word select beside the binning buffers
+# The landing macro's tag runs in a register chain from the fetch engine in the
+# lower west channel, and its last stage steers the 128-bit read word into the
+# binning buffers beside the pixel pins, in the upper west channel. Left free,
+# that stage sat at the west end of the lower channel, and on the grade its
+# select net found the 5.5 um strip beside LBF2 full and went 4 mm round, 1.9 ns
+# at the first global route. Fenced above LBF2, the chain crosses between the
+# channels on a stage with a full clock to spare.
+if {$landing_select_fence} {
+    set members [fence_members $landing_select_registers]
+    if {[dict size $members] == 0} {
+        fail "no landing select registers match $landing_select_registers"
+    }
+    set box [[find_macro *u_lbf2.u_macro] getBBox]
+    set x1 [$box xMin]
+    set y1 [expr {[$box yMax] + $halo}]
+    set height [expr {4 * $row_height}]
+    make_fence landing_select $members $x1 $y1 [expr {$x1 + [fence_width $members $height]}] \
+        [expr {$y1 + [to_dbu $height]}]
+}
+
 # global placement
 set_placement_padding -masters $tie_master -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density

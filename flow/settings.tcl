@@ -80,6 +80,10 @@ set normalizer_input_clearance 20.0
 # a fence for the reporter at the east edge of the south region, beside the
 # defect stream's pins
 set reporter_fence 1
+# a fence for the binning's word select at the west end of the upper west
+# channel, beside the binning buffers that it steers
+set landing_select_fence 0
+set landing_select_registers {u_front.u_binning.flight_macro2*}
 # density cap in percent, 0 for none, over this length of the lower west
 # channel's east end
 # With the normalizer fenced, the repairs on the global routes overflowed the
