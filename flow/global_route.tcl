@@ -161,8 +161,17 @@ proc route_with_slacks {overflow} {
     set trial_file [file join $::reports global_route_congestion_trial.rpt]
     file delete $trial_file
     begin_trial
+    hold_detours
     global_route -allow_congestion -congestion_report_file $trial_file
     estimate_parasitics -global_routing
+    for {set pass 1} {$pass < $::global_route_detour_passes} {incr pass} {
+        if {[hold_detours] == 0} {
+            break
+        }
+        file delete $trial_file
+        global_route -allow_congestion -congestion_report_file $trial_file
+        estimate_parasitics -global_routing
+    }
     set after [sta::worst_slack_cmd max]
     set trial [report_gap_overflow $trial_file [file join $::reports global_route_overflow_trial.rpt]]
     if {$after > $before && [lindex $trial 1] <= [lindex $overflow 1]} {
@@ -180,6 +189,68 @@ proc route_with_slacks {overflow} {
     puts [format "route: the route with the slacks of the routes, setup %.3f ns, is taken back (%.3f ns)" [expr {$after * 1e9}] [expr {$before * 1e9}]]
     return $overflow
 }
+
+# Where the settings ask for it, a net on a failing path that its route takes
+# far round, while nets with slack keep the short tracks, is held to a length
+# near its pins' span; such nets are routed first. In the grade's west channels
+# each route sent a few such nets 4 mm round the west columns for spans of
+# 500 um, and other nets took their place in the next route, so the nets are
+# held in passes.
+proc hold_detours {} {
+    if {$::global_route_detour_passes == 0} {
+        return 0
+    }
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+    if {[dict size $nets] == 0} {
+        return 0
+    }
+    set length_file [file join $::reports global_route_detours.txt]
+    report_wire_length -net [dict keys $nets] -global_route -file $length_file
+    set channel [open $length_file r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set held 0
+    foreach line $lines {
+        if {![regexp {^grt: (\S+) ([0-9.]+) } $line -> name length]} {
+            continue
+        }
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set sta_net [get_nets -quiet $name]
+        if {[llength $xs] < 2 || $sta_net eq ""} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [um [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+        if {$length > $::detour_ratio * $span + $::detour_allowance} {
+            set_net_routing -max_length [expr {$::detour_hold_ratio * $span + $::detour_allowance}] $sta_net
+            puts [format "route: %s held, %.0f um of route for a span of %.0f um" $name $length $span]
+            incr held
+        }
+    }
+    return $held
+}
+set detour_ratio 2.0
+set detour_hold_ratio 1.3
+set detour_allowance 100.0
 
 # global routing
 set congestion_file [file join $reports global_route_congestion.rpt]

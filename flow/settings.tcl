@@ -107,6 +107,9 @@ set global_route_with_slacks 0
 # an antenna and repair round that leaves the routes worse is taken back (1),
 # or stands (0)
 set global_route_undo_worse_rounds 0
+# passes of the route with slacks in which nets on failing paths that went far
+# round are held near their span and routed again, 0 for none
+set global_route_detour_passes 0
 set tie_master sky130_fd_sc_hd__conb_1
 set port_buffer_master sky130_fd_sc_hd__buf_4
 # the released pixel reset built as a tree of its own (flow/reset_tree.tcl)
