@@ -17,6 +17,9 @@ set normalizer_input_clearance 0.0
 # the grade closed without a fence for its reporter (run r16)
 set reporter_fence 0
 
+# the binning's word select beside the buffers that it steers
+set landing_select_fence 1
+
 # the lower west channel's east end held to a low density for its pins' wires
 set west_mouth_density 50
 
@@ -37,3 +40,4 @@ set global_route_setup_margin 0.10
 # the slacks of its routes, and a round that leaves the routes worse goes.
 set global_route_with_slacks 1
 set global_route_undo_worse_rounds 1
+set global_route_detour_passes 3
