@@ -34,6 +34,39 @@ foreach inst [$block getInsts] {
 }
 set cover [to_dbu [expr {$island_reach - 20.0}]]
 
+# Where the settings ask for it, points every 40 um along the middle of each
+# gap between side-by-side macros count as cells. Global placement keeps the
+# gaps free, and the repairs and the legalizer fill them later: on the grade
+# 21 cells in the gap between LBF1 and TB0 ended over 180 um from any spare
+# flop.
+if {$island_macro_gaps} {
+    set step [to_dbu 40.0]
+    foreach left [macro_instances] {
+        set a [$left getBBox]
+        set nearest ""
+        foreach right [macro_instances] {
+            set b [$right getBBox]
+            if {[$b xMin] <= [$a xMax] || min([$a yMax], [$b yMax]) <= max([$a yMin], [$b yMin])} {
+                continue
+            }
+            if {$nearest eq "" || [$b xMin] < [$nearest xMin]} {
+                set nearest $b
+            }
+        }
+        if {$nearest eq "" || [$nearest xMin] - [$a xMax] - 2 * $halo < [to_dbu $tap_distance]} {
+            continue
+        }
+        set x [expr {([$a xMax] + [$nearest xMin]) / 2}]
+        set low [expr {max([$a yMin], [$nearest yMin])}]
+        set high [expr {min([$a yMax], [$nearest yMax])}]
+        for {set y [expr {$low + $step / 2}]} {$y < $high} {incr y $step} {
+            if {![in_boxes $x $y $island_gaps]} {
+                lappend points [list $x $y]
+            }
+        }
+    }
+}
+
 # Each island takes a box of whole rows near its spot and packs its cells
 # into it. Placed in the free sites of the logic's rows instead, they
 # scattered up to 100 um.

@@ -140,6 +140,9 @@ set spare_cells {
     sky130_fd_sc_hd__and2_2 4
     sky130_fd_sc_hd__buf_2 4
 }
+# points along the gaps between side-by-side macros count as cells for the
+# islands' cover (1), or not (0)
+set island_macro_gaps 0
 # an ECO takes a spare of a new cell's function this close to the cell's place
 set spare_reach 150.0
 # Spare islands are made on the routed layout after the timing rounds
