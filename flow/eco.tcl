@@ -233,7 +233,7 @@ proc route_points {net} {
     return $points
 }
 set detours 0
-foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
+foreach net [expr {$round >= min($detour_first_round, $held_detour_first_round) ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
         || [llength [$net getBTerms]] != 0 || ([llength $held_nets] > 0 && [$net isDoNotTouch])} {
         continue
@@ -251,6 +251,9 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     }
     # two-pin nets on a detour, and nets into macro pins of up to four loads
     if {$driver eq "" || [llength $loads] == 0 || ([llength $loads] > 1 && $blocks == 0) || [llength $loads] > 4} {
+        continue
+    }
+    if {$round < $detour_first_round && ![$net isDoNotTouch] && ![[$load getInst] isDoNotTouch]} {
         continue
     }
     set box [$net getTermBBox]
@@ -289,6 +292,13 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
             set best $point
         }
     }
+    # A net of a held tree (the grade's pixel reset) takes its repeater too,
+    # and the repeater and its net are held with the tree: on the grade a trunk
+    # net of the reset tree went round a bank and its pins read over the slew
+    # limit at sign-off.
+    set held [list [$net isDoNotTouch] [[$load getInst] isDoNotTouch]]
+    $net setDoNotTouch 0
+    [$load getInst] setDoNotTouch 0
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $detour_master] detour_${stage_name}_$detours]
     set output [odb::dbNet_create $block detour_${stage_name}_net_$detours]
     foreach load $loads {
@@ -299,6 +309,12 @@ foreach net [expr {$round >= $detour_first_round ? [$block getNets] : {}}] {
     [$repeater findITerm X] connect $output
     $repeater setLocation {*}$best
     $repeater setPlacementStatus PLACED
+    $net setDoNotTouch [lindex $held 0]
+    [$load getInst] setDoNotTouch [lindex $held 1]
+    if {[lindex $held 0] || [lindex $held 1]} {
+        $repeater setDoNotTouch 1
+        $output setDoNotTouch 1
+    }
     puts [format "eco: repeater on %s (%.0f um of wire for a %.0f um span) at %.0f %.0f um" \
         [$net getName] [um $length] [um $span] [um [lindex $best 0]] [um [lindex $best 1]]]
     incr detours

@@ -186,6 +186,11 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set power_layer met5
 
+# first timing round after detailed routing in which a held net (a tree that
+# the repairs leave alone) that its route takes far round gets a repeater;
+# other nets get theirs from the third round
+set held_detour_first_round 3
+
 # ports that the functional constraints hold by case analysis
 set held_ports {scan_en 0 test_mode 0}
 
