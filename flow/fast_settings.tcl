@@ -23,6 +23,13 @@ set landing_select_fence 1
 # the lower west channel's east end held to a low density for its pins' wires
 set west_mouth_density 50
 
+# spares in reach of the gaps between macro columns, which the repairs fill
+set island_macro_gaps 1
+
+# the pixel reset tree is held, so the repairs never mend a trunk net that
+# the router sends round a bank: its repeater comes from the first round
+set held_detour_first_round 1
+
 # Spare islands in placement, ahead of the clock tree and the scan chains, so
 # that the layout after the timing rounds is the final one
 set spare_islands placement
