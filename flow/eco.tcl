@@ -336,6 +336,80 @@ set limit_margin [expr {$round >= 3 || [string match spare_eco* $stage_name] ? 5
 if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
     set limit_margin $::env(ECO_LIMIT_MARGIN)
 }
+
+# The repairs leave a held tree alone. Where the settings ask for it, a held
+# buffer whose pins read over the slew limit, less a twentieth, takes the next
+# size of its family: on the grade the pixel reset tree's leaves (buf_8, 32
+# reset pins) read up to 0.56 ns at ss on the extraction.
+if {$pins_moved == 0 && $held_driver_sizing} {
+    foreach {port value} $held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    set next_size {4 6 6 8 8 12 12 16}
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__buf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]
+            || ![dict exists $next_size $size]} {
+            continue
+        }
+        set larger [dict get $next_size $size]
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [concat $output [[$output getNet] getITerms]] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > 0.95 * $detour_slew} {
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster $family$larger]
+            $inst setDoNotTouch 1
+            puts [format "eco: held %s to %s%d, %.3f ns at its pins" [$inst getName] $family $larger $worst]
+            incr sized
+        }
+    }
+    foreach {port value} $held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+    puts "eco: $sized held drivers sized up"
+}
+
+# The tree's leaves are sized before routing. Where the settings give a limit
+# (clock_leaf_slew, at ss), a leaf buffer whose register clock pins read over
+# it on the extraction takes the next size: on the grade a fab_clk leaf
+# (clkbuf_8, 24 registers, 203 um of wire) read 0.254 ns at ss and 150.95 ps
+# at tt in the sign-off, over its 150 ps limit.
+if {$pins_moved == 0 && $clock_leaf_slew > 0} {
+    set next_size {1 2 2 4 4 8 8 16}
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(sky130_fd_sc_hd__clkbuf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]
+            || ![dict exists $next_size $size] || [[$inst findITerm X] getNet] eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+                if {$pin ne ""} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$worst > $clock_leaf_slew} {
+            set larger [dict get $next_size $size]
+            $inst swapMaster [[ord::get_db] findMaster $family$larger]
+            puts [format "eco: clock leaf %s to %s%d, %.3f ns at its clock pins" [$inst getName] $family $larger $worst]
+            incr sized
+        }
+    }
+    puts "eco: $sized clock leaves sized up"
+}
+
 # A round that moves pins repairs nothing: the moved nets' wires are known
 # only after it, and repaired on the old ones they left 57 pins over the slew
 # limit at sign-off (run r16). The next round repairs them on their extraction.

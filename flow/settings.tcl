@@ -190,6 +190,12 @@ set power_layer met5
 # the repairs leave alone) that its route takes far round gets a repeater;
 # other nets get theirs from the third round
 set held_detour_first_round 3
+# a held buffer whose pins read over the slew limit takes the next size in the
+# timing rounds (1), or stays (0)
+set held_driver_sizing 0
+# clock pin slew at ss over which a clock leaf buffer takes the next size in
+# the timing rounds, in ns; 0 leaves the leaves as the tree sized them
+set clock_leaf_slew 0
 
 # ports that the functional constraints hold by case analysis
 set held_ports {scan_en 0 test_mode 0}
