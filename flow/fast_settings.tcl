@@ -29,6 +29,12 @@ set island_macro_gaps 1
 # the pixel reset tree is held, so the repairs never mend a trunk net that
 # the router sends round a bank: its repeater comes from the first round
 set held_detour_first_round 1
+# and its leaves take a larger size where their pins read over the slew limit
+set held_driver_sizing 1
+
+# A clock leaf whose pins read 0.254 ns at ss read 150.95 ps at tt in the
+# sign-off, over its limit of 150 ps: leaves over 0.24 ns take the next size.
+set clock_leaf_slew 0.24
 
 # Spare islands in placement, ahead of the clock tree and the scan chains, so
 # that the layout after the timing rounds is the final one
