@@ -253,7 +253,13 @@ foreach net [expr {$round >= min($detour_first_round, $held_detour_first_round) 
     if {$driver eq "" || [llength $loads] == 0 || ([llength $loads] > 1 && $blocks == 0) || [llength $loads] > 4} {
         continue
     }
-    if {$round < $detour_first_round && ![$net isDoNotTouch] && ![[$load getInst] isDoNotTouch]} {
+    set held_loads {}
+    foreach load $loads {
+        if {[[$load getInst] isDoNotTouch]} {
+            lappend held_loads [$load getInst]
+        }
+    }
+    if {$round < $detour_first_round && ![$net isDoNotTouch] && [llength $held_loads] == 0} {
         continue
     }
     set box [$net getTermBBox]
@@ -296,9 +302,11 @@ foreach net [expr {$round >= min($detour_first_round, $held_detour_first_round) 
     # and the repeater and its net are held with the tree: on the grade a trunk
     # net of the reset tree went round a bank and its pins read over the slew
     # limit at sign-off.
-    set held [list [$net isDoNotTouch] [[$load getInst] isDoNotTouch]]
+    set held_net [$net isDoNotTouch]
     $net setDoNotTouch 0
-    [$load getInst] setDoNotTouch 0
+    foreach inst $held_loads {
+        $inst setDoNotTouch 0
+    }
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $detour_master] detour_${stage_name}_$detours]
     set output [odb::dbNet_create $block detour_${stage_name}_net_$detours]
     foreach load $loads {
@@ -309,9 +317,11 @@ foreach net [expr {$round >= min($detour_first_round, $held_detour_first_round) 
     [$repeater findITerm X] connect $output
     $repeater setLocation {*}$best
     $repeater setPlacementStatus PLACED
-    $net setDoNotTouch [lindex $held 0]
-    [$load getInst] setDoNotTouch [lindex $held 1]
-    if {[lindex $held 0] || [lindex $held 1]} {
+    $net setDoNotTouch $held_net
+    foreach inst $held_loads {
+        $inst setDoNotTouch 1
+    }
+    if {$held_net || [llength $held_loads] > 0} {
         $repeater setDoNotTouch 1
         $output setDoNotTouch 1
     }
