@@ -116,11 +116,37 @@ if {$step eq "patch"} {
         return $found
     }
 
-    # the learn command: a two-input gate fed by copies of both flops whose
-    # output is their AND or NAND
+    # The learn command is the AND of the two flops. A two-input gate on
+    # copies of both that gives their AND or NAND is a command gate; synthesis
+    # may also merge the AND into another gate, which then must depend on the
+    # flops only through their AND.
     set update_copies [copies_of [q_net u_settings_cdc.taken_update]]
     set command_copies [copies_of [q_net {u_settings_cdc.command_q[2]}]]
-    set gates {}
+    proc through_and {master update_pin update_inverted command_pin command_inverted} {
+        lassign [cell_model $master] sequential inputs compiled
+        set others [lmap input $inputs {if {$input in [list $update_pin $command_pin]} continue; set input}]
+        set update [expr {$update_inverted ? 0x3 : 0xc}]
+        set command [expr {$command_inverted ? 0x5 : 0xa}]
+        set depends 0
+        for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+            set values [list $update_pin $update $command_pin $command]
+            set index 0
+            foreach input $others {
+                lappend values $input [expr {($code >> $index) & 1 ? 0xffff : 0}]
+                incr index
+            }
+            set bits [expr {[cell_value $master $values] & 0xf}]
+            if {($bits & 0x7) != 0 && ($bits & 0x7) != 0x7} {
+                return 0
+            }
+            if {(($bits >> 3) & 1) != ($bits & 1)} {
+                set depends 1
+            }
+        }
+        return $depends
+    }
+    set command_gates {}
+    set merged_gates {}
     dict for {name inverted} $update_copies {
         if {![info exists b_loads($name)]} {
             continue
@@ -128,32 +154,48 @@ if {$step eq "patch"} {
         foreach load $b_loads($name) {
             lassign $load inst pin
             lassign [cell_model $b_master($inst)] sequential inputs compiled
-            if {$sequential || [llength $inputs] != 2 || [llength $compiled] != 2} {
+            if {$sequential || [llength $compiled] != 2} {
                 continue
             }
             set pins [dict create {*}$b_pins($inst)]
-            set other [lindex [lsearch -all -inline -not -exact $inputs $pin] 0]
-            if {![dict exists $pins $other] || ![dict exists $command_copies [dict get $pins $other]]} {
-                continue
-            }
-            set update_bits [expr {$inverted ? 0x00ff : 0xff00}]
-            set command_bits [expr {[dict get $command_copies [dict get $pins $other]] ? 0x0f0f : 0xf0f0}]
-            set bits [cell_value $b_master($inst) [list $pin $update_bits $other $command_bits]]
-            set output [dict get $pins [lindex $compiled 0]]
-            if {$bits == 0xf000} {
-                lappend gates [list $inst $output 0]
-            } elseif {$bits == 0x0fff} {
-                lappend gates [list $inst $output 1]
+            foreach other $inputs {
+                if {$other eq $pin || ![dict exists $pins $other] || ![dict exists $command_copies [dict get $pins $other]]} {
+                    continue
+                }
+                set other_inverted [dict get $command_copies [dict get $pins $other]]
+                if {[llength $inputs] == 2} {
+                    set update_bits [expr {$inverted ? 0x00ff : 0xff00}]
+                    set command_bits [expr {$other_inverted ? 0x0f0f : 0xf0f0}]
+                    set bits [cell_value $b_master($inst) [list $pin $update_bits $other $command_bits]]
+                    set output [dict get $pins [lindex $compiled 0]]
+                    if {$bits == 0xf000} {
+                        lappend command_gates [list $inst $output 0]
+                        continue
+                    } elseif {$bits == 0x0fff} {
+                        lappend command_gates [list $inst $output 1]
+                        continue
+                    }
+                }
+                if {![through_and $b_master($inst) $pin $inverted $other $other_inverted]} {
+                    fail "$inst reads both flops of the learn command, not through their AND"
+                }
+                lappend merged_gates [list $inst $pin $inverted $other $other_inverted]
             }
         }
     }
-    set gates [lsort -unique $gates]
-    if {[llength $gates] != 1} {
-        fail "the learn command is formed by [llength $gates] gates, not one: $gates"
+    set command_gates [lsort -unique $command_gates]
+    set merged_gates [lsort -unique $merged_gates]
+    if {[llength $command_gates] == 0} {
+        fail "no gate gives the learn command alone"
     }
-    lassign [lindex $gates 0] command_gate command_name command_inverted
-    set command_net [$block findNet $command_name]
-    puts "metal_eco: learn command on $command_name from $command_gate, [expr {$command_inverted ? {inverted} : {true}}]"
+    lassign [lindex $command_gates 0] command_gate command_name command_inverted
+    foreach gate $command_gates {
+        lassign $gate inst net inverted
+        puts "metal_eco: learn command on $net from $inst, [expr {$inverted ? {inverted} : {true}}]"
+    }
+    foreach gate $merged_gates {
+        puts "metal_eco: learn command merged into [lindex $gate 0], at [lindex $gate 1] and [lindex $gate 3]"
+    }
 
     # the learn unit's flops and reset
     set phase0_net [q_net {u_learn.phase_q[0]}]
@@ -165,12 +207,18 @@ if {$step eq "patch"} {
     }
 
     # The patch changes the command only where it aborts the learn. The take
-    # flops keep the command itself, so each load of the command's repeater
-    # tree is sorted by the registers that its logic reaches, and the change
-    # takes the pins whose whole fan-out is on the abort path: a load, or a
-    # repeater's input where every load behind it aborts.
+    # flops keep the command itself, so each load of the command gates'
+    # repeater trees, and each merged gate, is sorted by the registers that
+    # its logic reaches. The change takes the pins whose whole fan-out is on
+    # the abort path: a load, or a repeater's input where every load behind
+    # it aborts. The tree holds each net's polarity against the command.
     set take_flops [lmap register {u_learn.take_waiting_q u_learn.arm_current_q} {register_instance $register}]
-    set command_tree [copies_of $command_net]
+    set command_tree [dict create]
+    foreach gate $command_gates {
+        dict for {net inverted} [copies_of [$block findNet [lindex $gate 1]]] {
+            dict set command_tree $net [expr {$inverted ^ [lindex $gate 2]}]
+        }
+    }
     proc reached_registers {start} {
         set found {}
         set seen [dict create $start 1]
@@ -257,25 +305,42 @@ if {$step eq "patch"} {
         }
         return $points
     }
-    set abort_points [abort_points $command_name]
-    if {[llength $abort_points] == 0} {
+    set abort_points {}
+    foreach gate $command_gates {
+        lappend abort_points {*}[abort_points [lindex $gate 1]]
+    }
+
+    # Each rewired pin takes the new command in the polarity of its net. A
+    # merged gate on the abort path, which reads the AND of the two flops,
+    # reads the AND of the arm and of the phase outside post-processing
+    # instead: the arm at its update flop's pin, the phase at the other.
+    set point_insts [dict create]
+    set rewired {}
+    foreach point $abort_points {
+        lassign $point inst pin net
+        set target [expr {[dict get $command_tree $net] ? "learn_command_n" : "learn_command"}]
+        dict lappend point_insts $target [$block findInst $inst]
+        lappend rewired [list [[$block findInst $inst] findITerm $pin] $target]
+    }
+    foreach gate $merged_gates {
+        lassign $gate inst update_pin update_inverted other_pin other_inverted
+        if {[load_class $inst] eq "abort"} {
+            set arm [expr {$update_inverted ? "learn_arm_seen_n" : "learn_arm_seen"}]
+            set phase [expr {$other_inverted ? "learn_post" : "learn_post_n"}]
+            dict lappend point_insts $arm [$block findInst $inst]
+            dict lappend point_insts $phase [$block findInst $inst]
+            lappend rewired [list [[$block findInst $inst] findITerm $update_pin] $arm] \
+                [list [[$block findInst $inst] findITerm $other_pin] $phase]
+        }
+    }
+    if {[llength $rewired] == 0} {
         fail "no load of the learn command is on the abort path"
     }
     set take_loads [lsort [lmap inst [array names load_classes] {if {$load_classes($inst) ne "take"} continue; set inst}]]
     if {[llength $take_loads] == 0} {
         fail "no load of the learn command reaches the take flops"
     }
-
-    # each rewired pin takes the new command in the polarity of its net
-    set point_insts [dict create learn_command_n {} learn_command {}]
-    set rewired {}
-    foreach point $abort_points {
-        lassign $point inst pin net
-        set target [expr {[dict get $command_tree $net] ^ $command_inverted ? "learn_command_n" : "learn_command"}]
-        dict lappend point_insts $target [$block findInst $inst]
-        lappend rewired [list [[$block findInst $inst] findITerm $pin] $target]
-    }
-    puts "metal_eco: [llength $abort_points] command pins on the abort path rewired: [lmap point $abort_points {join [lrange $point 0 1] /}]"
+    puts "metal_eco: [llength $rewired] pins on the abort path rewired: [lmap point $rewired {string cat [[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName] { } [lindex $point 1]}]"
     puts "metal_eco: command loads kept for the take flops: $take_loads"
 
     # Spares. A spare gate has every input on a tie cell and drives nothing;
@@ -518,10 +583,12 @@ if {$step eq "patch"} {
         fail "the base has no spare flop"
     }
 
-    # Mappings of the change. Each gate is a function of one or two nets
-    # (x, y); any spare that gives the function with its inputs on those
-    # nets or on tie cells may take it. A net named @command is the learn
-    # command net, @wait the spare flop's output.
+    # Mappings of the change. Each gate is a function of one to three nets
+    # (x, y, z); any spare that gives the function with its inputs on those
+    # nets or on tie cells may take it. @command and @command_n are copies
+    # of the learn command and of its inverse, @wait the spare flop's output.
+    # The early mapping takes the command through two gates to either
+    # polarity, as the command is late and the phase and wait flops are not.
     set base_gates {
         learn_arm_wait_n {~$x} {@wait}
         learn_arm_seen {~($x & $y)} {@command_n learn_arm_wait_n}
@@ -530,23 +597,87 @@ if {$step eq "patch"} {
         learn_arm_seen_n {~$x} {learn_arm_seen}
         learn_arm_wait_next {~($x | $y)} {learn_arm_seen_n learn_post_n}
     }
-    set ends [dict create]
-    set first_gates {}
-    set last_gates {}
-    if {$command_inverted} {
-        dict set ends @command_n $command_net
-    } else {
-        # the base holds the command true: the change takes its inverse
-        set first_gates {learn_command_inverse {~$x} {@command}}
-        set base_gates [string map {@command_n learn_command_inverse} $base_gates]
-        dict set ends @command $command_net
-    }
-    if {[llength [dict get $point_insts learn_command]] > 0} {
-        set last_gates {learn_command {~$x} {learn_command_n}}
+    set early_gates {
+        learn_phase1_n {~$x} {@phase1}
+        learn_post_n {~($x & $y)} {@phase0 learn_phase1_n}
+        learn_arm_seen_n {~($x | $y)} {@command @wait}
+        learn_arm_wait_next {~($x | $y)} {learn_arm_seen_n learn_post_n}
+        learn_command_n {($x & $y) | $z} {@phase0 learn_phase1_n learn_arm_seen_n}
+        learn_command {~$x & $y} {learn_arm_seen_n learn_post_n}
     }
     set mappings [list \
-        nand [concat $first_gates $base_gates {learn_command_n {~($x & $y)} {learn_arm_seen learn_post_n}} $last_gates] \
-        mux [concat $first_gates $base_gates {learn_command_n {$x | ~$y} {learn_arm_seen_n learn_post_n}} $last_gates]]
+        nand [concat $base_gates {learn_command_n {~($x & $y)} {learn_arm_seen learn_post_n}}] \
+        mux [concat $base_gates {learn_command_n {$x | ~$y} {learn_arm_seen_n learn_post_n}}] \
+        early $early_gates]
+
+    # A net that the rewired pins want and a mapping lacks is the inverse of
+    # its complement, and a gate that feeds nothing is left out.
+    proc complete_mapping {gates} {
+        set complements {learn_command learn_command_n learn_arm_seen learn_arm_seen_n learn_post learn_post_n}
+        set names [lmap {name function inputs} $gates {set name}]
+        foreach target [dict keys $::point_insts] {
+            if {$target in $names} {
+                continue
+            }
+            set index [lsearch -exact $complements $target]
+            set complement [lindex $complements [expr {$index ^ 1}]]
+            if {$complement ni $names} {
+                return ""
+            }
+            lappend gates $target {~$x} [list $complement]
+            lappend names $target
+        }
+        set needed [concat [dict keys $::point_insts] learn_arm_wait_next]
+        set count 0
+        while {$count != [llength $needed]} {
+            set count [llength $needed]
+            foreach {name function inputs} $gates {
+                if {$name in $needed} {
+                    lappend needed {*}$inputs
+                }
+            }
+            set needed [lsort -unique $needed]
+        }
+        set kept {}
+        foreach {name function inputs} $gates {
+            if {$name in $needed} {
+                lappend kept $name $function $inputs
+            }
+        }
+        return $kept
+    }
+    set mappings [concat {*}[lmap {name gates} $mappings {list $name [complete_mapping $gates]}]]
+
+    # the copy of each polarity nearest the rewired pins, or an inverter
+    set ends [dict create]
+    lassign [mean_place [concat {*}[dict values $point_insts]]] px py
+    foreach polarity {0 1} end {@command @command_n} {
+        set best ""
+        dict for {name inverted} $command_tree {
+            set driver [driver_inst [$block findNet $name]]
+            if {$inverted != $polarity || $driver eq ""} {
+                continue
+            }
+            lassign [place_of $driver] dx dy
+            set d [expr {abs($dx - $px) + abs($dy - $py)}]
+            if {$best eq "" || $d < [lindex $best 1]} {
+                set best [list $name $d]
+            }
+        }
+        if {$best ne ""} {
+            dict set ends $end [$block findNet [lindex $best 0]]
+        }
+    }
+    set mappings [lmap {name gates} $mappings {
+        if {![dict exists $ends @command_n] && [string match *@command_n* $gates]} {
+            set gates [concat {learn_command_inverse {~$x} {@command}} [string map {@command_n learn_command_inverse} $gates]]
+        }
+        if {![dict exists $ends @command] && [regexp {@command\M} $gates]} {
+            set gates [concat {learn_command_copy {~$x} {@command_n}} [regsub -all {@command\M} $gates learn_command_copy]]
+        }
+        list $name $gates
+    }]
+    set mappings [concat {*}$mappings]
     dict set ends @phase0 $phase0_net
     dict set ends @phase1 $phase1_net
 
@@ -570,7 +701,7 @@ if {$step eq "patch"} {
     }
 
     # Input assignments of a spare for a function, fewest ties first: each
-    # input takes x, y, 0 or 1.
+    # input takes x, y, z, 0 or 1.
     proc spare_match {master function width} {
         lassign [cell_model $master] sequential inputs compiled
         if {$sequential || [llength $compiled] != 2} {
@@ -578,8 +709,9 @@ if {$step eq "patch"} {
         }
         set x 0xff00
         set y 0xf0f0
+        set z 0xcccc
         set wanted [expr "($function) & 0xffff"]
-        set choices [lrange {x y} 0 [expr {$width - 1}]]
+        set choices [lrange {x y z} 0 [expr {$width - 1}]]
         lappend choices 0 1
         set count [llength $inputs]
         set best ""
@@ -595,12 +727,13 @@ if {$step eq "patch"} {
                 switch $choice {
                     x {lappend values $input $x}
                     y {lappend values $input $y}
+                    z {lappend values $input $z}
                     0 {lappend values $input 0; incr ties}
                     1 {lappend values $input 0xffff; incr ties}
                 }
             }
             set used [lsort -unique [lmap {input choice} $assignment {set choice}]]
-            if {[lsearch $used x] < 0 || ($width == 2 && [lsearch $used y] < 0)} {
+            if {[llength [lsearch -all -inline $used {[xyz]}]] != $width} {
                 continue
             }
             if {[cell_value $master $values] == $wanted && ($best eq "" || $ties < [lindex $best 1])} {
@@ -669,8 +802,12 @@ if {$step eq "patch"} {
         }
         return [list $total $chosen]
     }
-    set plan ""
+    set plans {}
     foreach {mapping gates} $mappings {
+        if {[llength $gates] == 0} {
+            puts "metal_eco: mapping $mapping gives none of the rewired pins' nets"
+            continue
+        }
         set result [assign_mapping $gates]
         if {$result eq ""} {
             puts "metal_eco: mapping $mapping finds too few spares"
@@ -678,15 +815,11 @@ if {$step eq "patch"} {
         }
         puts [format "metal_eco: mapping %s, cost %.1f um: %s" $mapping [um [lindex $result 0]] \
             [join [lmap {name entry} [lindex $result 1] {string cat $name "=" [[lindex $entry 0] getName]}]]]
-        if {$plan eq "" || [lindex $result 0] < [lindex $plan 1]} {
-            set plan [list $mapping {*}$result]
-        }
+        lappend plans [list $mapping {*}$result]
     }
-    if {$plan eq ""} {
+    if {[llength $plans] == 0} {
         fail "no mapping of the change fits the spares"
     }
-    lassign $plan mapping total chosen
-    puts "metal_eco: mapping $mapping taken"
 
     # connections before the change
     proc net_pins {net} {
@@ -703,8 +836,12 @@ if {$step eq "patch"} {
         dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
+    # every connection made is logged, so that a trial can be taken back
+    set undo {}
+    set created {}
     proc attach {iterm net} {
         set inst [$iterm getInst]
+        lappend ::undo [list connect $iterm [$iterm getNet]]
         set inst_kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         set kept [$net isDoNotTouch]
@@ -725,7 +862,9 @@ if {$step eq "patch"} {
         if {$net ne "NULL"} {
             fail "net $name is in the base already"
         }
-        return [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block $name]
+        lappend ::created $net
+        return $net
     }
     proc tie_net {level inst} {
         lassign [nearest_tie $level {*}[place_of $inst]] tie pin
@@ -735,47 +874,127 @@ if {$step eq "patch"} {
         }
         return [$iterm getNet]
     }
-
-    # the wait flop's output and the gates' nets
-    set wait_iterm [$flop findITerm Q]
-    if {[$wait_iterm getNet] eq "NULL"} {
-        attach $wait_iterm [new_net learn_arm_wait]
-    }
-    dict set ends @wait [$wait_iterm getNet]
-    dict for {name entry} $chosen {
-        dict set ends $name [new_net $name]
-    }
-    set emptied {}
-    foreach inst [list $flop {*}[lmap {name entry} $chosen {lindex $entry 0}]] {
-        $inst setDoNotTouch 0
-    }
-    dict for {name entry} $chosen {
-        lassign $entry spare assignment inputs
-        foreach {pin choice} $assignment {
-            switch $choice {
-                x {set net [dict get $ends [lindex $inputs 0]]}
-                y {set net [dict get $ends [lindex $inputs 1]]}
-                default {set net [tie_net $choice $spare]}
+    proc take_back {} {
+        foreach entry [lreverse $::undo] {
+            lassign $entry kind object value
+            if {$kind eq "dont_touch"} {
+                $object setDoNotTouch $value
+                continue
             }
-            attach [$spare findITerm $pin] $net
+            set inst [$object getInst]
+            set inst_kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            foreach net [list [$object getNet] $value] {
+                if {$net ne "NULL"} {
+                    dict set kept $net [$net isDoNotTouch]
+                    $net setDoNotTouch 0
+                }
+            }
+            $object disconnect
+            if {$value ne "NULL"} {
+                $object connect $value
+            }
+            dict for {net net_kept} $kept {
+                $net setDoNotTouch $net_kept
+            }
+            $inst setDoNotTouch $inst_kept
         }
-        set output [$spare findITerm [lindex [cell_model [[$spare getMaster] getName]] 2 0]]
-        if {[$output getNet] ne "NULL"} {
-            lappend emptied [$output getNet]
+        foreach net $::created {
+            odb::dbNet_destroy $net
         }
-        attach $output [dict get $ends $name]
+        set ::undo {}
+        set ::created {}
     }
-    foreach point $rewired {
-        lassign $point iterm target
-        attach $iterm [dict get $ends $target]
+
+    # the wait flop's output and the gates' nets; gives the spares' old
+    # output nets
+    set base_ends $ends
+    proc wire_plan {chosen} {
+        set ::ends $::base_ends
+        set wait_iterm [$::flop findITerm Q]
+        if {[$wait_iterm getNet] eq "NULL"} {
+            attach $wait_iterm [new_net learn_arm_wait]
+        }
+        dict set ::ends @wait [$wait_iterm getNet]
+        dict for {name entry} $chosen {
+            dict set ::ends $name [new_net $name]
+        }
+        foreach inst [list $::flop {*}[lmap {name entry} $chosen {lindex $entry 0}]] {
+            lappend ::undo [list dont_touch $inst [$inst isDoNotTouch]]
+            $inst setDoNotTouch 0
+        }
+        set emptied {}
+        dict for {name entry} $chosen {
+            lassign $entry spare assignment inputs
+            foreach {pin choice} $assignment {
+                switch $choice {
+                    x {set net [dict get $::ends [lindex $inputs 0]]}
+                    y {set net [dict get $::ends [lindex $inputs 1]]}
+                    z {set net [dict get $::ends [lindex $inputs 2]]}
+                    default {set net [tie_net $choice $spare]}
+                }
+                attach [$spare findITerm $pin] $net
+            }
+            set output [$spare findITerm [lindex [cell_model [[$spare getMaster] getName]] 2 0]]
+            if {[$output getNet] ne "NULL"} {
+                lappend emptied [$output getNet]
+            }
+            attach $output [dict get $::ends $name]
+        }
+        foreach point $::rewired {
+            lassign $point iterm target
+            attach $iterm [dict get $::ends $target]
+        }
+        attach [$::flop findITerm D] [dict get $::ends learn_arm_wait_next]
+        attach [$::flop findITerm RESET_B] $::reset_net
+        return $emptied
     }
-    attach [$flop findITerm D] [dict get $ends learn_arm_wait_next]
-    attach [$flop findITerm RESET_B] $reset_net
+
+    # Each mapping is timed on the placement's wire estimates, by the worst
+    # setup slack of the paths through the rewired cells and into the wait
+    # flop. The best is taken, and the shorter on equal slack.
+    proc change_slack {} {
+        estimate_parasitics -placement
+        set pins [list [get_pins [$::flop getName]/D]]
+        foreach point $::rewired {
+            set inst [[lindex $point 0] getInst]
+            foreach output [dict keys [lindex [cell_model [[$inst getMaster] getName]] 2]] {
+                lappend pins [get_pins [$inst getName]/$output]
+            }
+        }
+        set slack ""
+        foreach pin $pins {
+            foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+                set path_slack [get_property $path slack]
+                if {$slack eq "" || $path_slack < $slack} {
+                    set slack $path_slack
+                }
+            }
+        }
+        return $slack
+    }
+    puts [format "metal_eco: before the change, %.3f ns through the rewired cells" [change_slack]]
+    set best ""
+    foreach plan $plans {
+        lassign $plan mapping total chosen
+        wire_plan $chosen
+        set slack [change_slack]
+        take_back
+        puts [format "metal_eco: mapping %s, %.3f ns through the rewired cells" $mapping $slack]
+        if {$best eq "" || $slack > [lindex $best 0] + 0.001 ||
+            ($slack > [lindex $best 0] - 0.001 && $total < [lindex $best 2])} {
+            set best [list $slack {*}$plan]
+        }
+    }
+    lassign $best slack mapping total chosen
+    puts "metal_eco: mapping $mapping taken"
+    set emptied [wire_plan $chosen]
     foreach net $emptied {
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
             odb::dbNet_destroy $net
         }
     }
+    set wait_iterm [$flop findITerm Q]
 
     # the change checked by its truth table on the cells as connected
     proc net_bits {net} {
@@ -810,7 +1029,9 @@ if {$step eq "patch"} {
         return $::known($name)
     }
     set used [lmap {name entry} $chosen {lindex $entry 0}]
-    set known([$command_net getName]) [expr {$command_inverted ? (~$command & 0xffff) : $command}]
+    dict for {name inverted} $command_tree {
+        set known($name) [expr {$inverted ? (~$command & 0xffff) : $command}]
+    }
     set known([[$wait_iterm getNet] getName]) $wait
     set known([$phase0_net getName]) $phase0
     set known([$phase1_net getName]) $phase1
@@ -823,7 +1044,9 @@ if {$step eq "patch"} {
     foreach point $rewired {
         lassign $point iterm target
         set bits [net_bits [$iterm getNet]]
-        set wanted [expr {$target eq "learn_command_n" ? (~$effective & 0xffff) : $effective}]
+        set wanted [dict get [dict create learn_command $effective learn_arm_seen $arm_seen learn_post $in_post \
+            learn_command_n [expr {~$effective & 0xffff}] learn_arm_seen_n [expr {~$arm_seen & 0xffff}] \
+            learn_post_n [expr {~$in_post & 0xffff}]] $target]
         puts [format "metal_eco: truth table at %s/%s %04x (wanted %04x)" [[$iterm getInst] getName] \
             [[$iterm getMTerm] getName] $bits $wanted]
         if {$bits != $wanted} {
