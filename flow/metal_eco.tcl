@@ -206,6 +206,31 @@ if {$step eq "patch"} {
         fail "u_learn.phase_q[0] has no reset net"
     }
 
+    # copies of the post-processing phase: two-input gates on copies of
+    # both phase flops that give phase 0 and not phase 1, or its inverse
+    set phase1_copies [copies_of $phase1_net]
+    set post_tree [dict create]
+    dict for {name inverted} [copies_of $phase0_net] {
+        foreach load $b_loads($name) {
+            lassign $load inst pin
+            lassign [cell_model $b_master($inst)] sequential inputs compiled
+            set pins [dict create {*}$b_pins($inst)]
+            set other [lindex [lsearch -all -inline -not -exact $inputs $pin] 0]
+            if {$sequential || [llength $inputs] != 2 || [llength $compiled] != 2 ||
+                ![dict exists $pins $other] || ![dict exists $phase1_copies [dict get $pins $other]] ||
+                ![dict exists $pins [lindex $compiled 0]]} {
+                continue
+            }
+            set bits [cell_value $b_master($inst) [list $pin [expr {$inverted ? 0x00ff : 0xff00}] \
+                $other [expr {[dict get $phase1_copies [dict get $pins $other]] ? 0x0f0f : 0xf0f0}]]]
+            if {$bits == 0x0f00 || $bits == 0xf0ff} {
+                dict for {copy copy_inverted} [copies_of [$block findNet [dict get $pins [lindex $compiled 0]]]] {
+                    dict set post_tree $copy [expr {$copy_inverted ^ ($bits == 0xf0ff)}]
+                }
+            }
+        }
+    }
+
     # The patch changes the command only where it aborts the learn. The take
     # flops keep the command itself, so each load of the command gates'
     # repeater trees, and each merged gate, is sorted by the registers that
@@ -586,9 +611,11 @@ if {$step eq "patch"} {
     # Mappings of the change. Each gate is a function of one to three nets
     # (x, y, z); any spare that gives the function with its inputs on those
     # nets or on tie cells may take it. @command and @command_n are copies
-    # of the learn command and of its inverse, @wait the spare flop's output.
-    # The early mapping takes the command through two gates to either
-    # polarity, as the command is late and the phase and wait flops are not.
+    # of the learn command and of its inverse, @post of the post-processing
+    # phase, @wait the spare flop's output. The early mappings take the
+    # command through two gates to either polarity, as the command is late
+    # and the phase and wait flops are not. The phase flops are weak and far
+    # from the islands: a copy of the phase test spares them the load.
     set base_gates {
         learn_arm_wait_n {~$x} {@wait}
         learn_arm_seen {~($x & $y)} {@command_n learn_arm_wait_n}
@@ -605,16 +632,25 @@ if {$step eq "patch"} {
         learn_command_n {($x & $y) | $z} {@phase0 learn_phase1_n learn_arm_seen_n}
         learn_command {~$x & $y} {learn_arm_seen_n learn_post_n}
     }
+    set early_post_gates {
+        learn_arm_seen_n {~($x | $y)} {@command @wait}
+        learn_arm_wait_next {~$x & $y} {learn_arm_seen_n @post}
+        learn_command {~($x | $y)} {learn_arm_seen_n @post}
+        learn_command_n {$x | $y} {learn_arm_seen_n @post}
+    }
     set mappings [list \
         nand [concat $base_gates {learn_command_n {~($x & $y)} {learn_arm_seen learn_post_n}}] \
         mux [concat $base_gates {learn_command_n {$x | ~$y} {learn_arm_seen_n learn_post_n}}] \
         early $early_gates]
+    if {[dict size $post_tree] > 0} {
+        lappend mappings early_post $early_post_gates
+    }
 
     # A net that the rewired pins want and a mapping lacks is the inverse of
     # its complement, and a gate that feeds nothing is left out.
     proc complete_mapping {gates} {
         set complements {learn_command learn_command_n learn_arm_seen learn_arm_seen_n learn_post learn_post_n}
-        set names [lmap {name function inputs} $gates {set name}]
+        set names [concat [lmap {name function inputs} $gates {set name}] [dict keys $::aliases]]
         foreach target [dict keys $::point_insts] {
             if {$target in $names} {
                 continue
@@ -640,20 +676,19 @@ if {$step eq "patch"} {
         }
         set kept {}
         foreach {name function inputs} $gates {
-            if {$name in $needed} {
+            if {$name in $needed && ![dict exists $::aliases $name]} {
                 lappend kept $name $function $inputs
             }
         }
         return $kept
     }
-    set mappings [concat {*}[lmap {name gates} $mappings {list $name [complete_mapping $gates]}]]
-
-    # the copy of each polarity nearest the rewired pins, or an inverter
+    # The copy of each polarity nearest the rewired pins, or an inverter. A
+    # rewired pin that wants the phase takes a copy of it where there is one.
     set ends [dict create]
     lassign [mean_place [concat {*}[dict values $point_insts]]] px py
-    foreach polarity {0 1} end {@command @command_n} {
+    foreach {tree polarity end} [list $command_tree 0 @command $command_tree 1 @command_n $post_tree 0 @post $post_tree 1 @post_n] {
         set best ""
-        dict for {name inverted} $command_tree {
+        dict for {name inverted} $tree {
             set driver [driver_inst [$block findNet $name]]
             if {$inverted != $polarity || $driver eq ""} {
                 continue
@@ -675,9 +710,19 @@ if {$step eq "patch"} {
         if {![dict exists $ends @command] && [regexp {@command\M} $gates]} {
             set gates [concat {learn_command_copy {~$x} {@command_n}} [regsub -all {@command\M} $gates learn_command_copy]]
         }
+        if {![dict exists $ends @post] && [regexp {@post\M} $gates]} {
+            set gates [concat {learn_post_copy {~$x} {@post_n}} [regsub -all {@post\M} $gates learn_post_copy]]
+        }
         list $name $gates
     }]
-    set mappings [concat {*}$mappings]
+    set aliases [dict create]
+    foreach {end target} {@post learn_post @post_n learn_post_n} {
+        if {[dict exists $ends $end] && [dict exists $point_insts $target]} {
+            dict set aliases $target 1
+            dict set ends $target [dict get $ends $end]
+        }
+    }
+    set mappings [concat {*}[lmap {name gates} [concat {*}$mappings] {list $name [complete_mapping $gates]}]]
     dict set ends @phase0 $phase0_net
     dict set ends @phase1 $phase1_net
 
@@ -973,20 +1018,53 @@ if {$step eq "patch"} {
         }
         return $slack
     }
+    # The worst slew against its limit on the nets of the change. A mapping
+    # must keep the margin that the timing rounds keep (18%), as the
+    # sign-off's extraction reads higher than the estimates.
+    set slew_share 0.82
+    proc slew_share {chosen} {
+        set nets {}
+        foreach inst [list $::flop {*}[lmap {name entry} $chosen {lindex $entry 0}]] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend nets [[$iterm getNet] getName]
+                }
+            }
+        }
+        foreach point $::rewired {
+            lappend nets [[[lindex $point 0] getNet] getName]
+        }
+        set worst 0.0
+        foreach name [lsort -unique $nets] {
+            tee -variable text -quiet [list report_check_types -max_slew -net $name -max_count 1 -digits 4]
+            foreach {line limit slew} [regexp -all -inline -line {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(} $text] {
+                if {$limit > 0 && $slew / $limit > $worst} {
+                    set worst [expr {$slew / $limit}]
+                }
+            }
+        }
+        return $worst
+    }
     puts [format "metal_eco: before the change, %.3f ns through the rewired cells" [change_slack]]
     set best ""
     foreach plan $plans {
         lassign $plan mapping total chosen
         wire_plan $chosen
         set slack [change_slack]
+        set share [slew_share $chosen]
         take_back
-        puts [format "metal_eco: mapping %s, %.3f ns through the rewired cells" $mapping $slack]
-        if {$best eq "" || $slack > [lindex $best 0] + 0.001 ||
-            ($slack > [lindex $best 0] - 0.001 && $total < [lindex $best 2])} {
-            set best [list $slack {*}$plan]
+        set fits [expr {$share <= $slew_share}]
+        puts [format "metal_eco: mapping %s, %.3f ns through the rewired cells, worst slew %.0f%% of its limit" \
+            $mapping $slack [expr {100.0 * $share}]]
+        if {$best eq "" || $fits > [lindex $best 0] || ($fits == [lindex $best 0] &&
+            ($slack > [lindex $best 1] + 0.001 || ($slack > [lindex $best 1] - 0.001 && $total < [lindex $best 3])))} {
+            set best [list $fits $slack {*}$plan]
         }
     }
-    lassign $best slack mapping total chosen
+    lassign $best fits slack mapping total chosen
+    if {!$fits} {
+        puts "metal_eco: no mapping keeps the slew margin"
+    }
     puts "metal_eco: mapping $mapping taken"
     set emptied [wire_plan $chosen]
     foreach net $emptied {
@@ -1036,6 +1114,9 @@ if {$step eq "patch"} {
     set known([$phase0_net getName]) $phase0
     set known([$phase1_net getName]) $phase1
     set in_post [expr {$phase0 & ~$phase1 & 0xffff}]
+    dict for {name inverted} $post_tree {
+        set known($name) [expr {$inverted ? (~$in_post & 0xffff) : $in_post}]
+    }
     set arm_seen [expr {$command | $wait}]
     set effective [expr {$arm_seen & ~$in_post & 0xffff}]
     set wanted_next [expr {$arm_seen & $in_post}]
