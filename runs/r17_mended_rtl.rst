@@ -174,10 +174,19 @@ Metal revision
 --------------
 
 The metal script now rewires only the learn command's pins on the abort path and keeps the
-command's loads for the new take flops. On the ECO revision above it rewired one such pin and 17
-nets on one island, but the equivalence of the metal netlist with the metal RTL was not proved: 133
-compare points of the learn unit (``u_learn.acc_mask`` and others) differ. No sign-off was run,
-and the metal revision stays open.
+command's loads for the new take flops. On the ECO revision above it first rewired one such pin and
+17 nets on one island, and the equivalence of the metal netlist with the metal RTL was not proved:
+133 compare points of the learn unit (``u_learn.acc_mask`` and others) differed, as synthesis had
+merged the command into the abort logic beyond that pin. With the script of commit db93138, which
+finds the command where it is merged into the abort logic, the equivalence is proved, and the
+sign-off's whole run with ``--record`` failed on electrical alone::
+
+    slew/func/ss_100C_1v60 7 pins over; worst spare_island_36_328/A 0.5769 ns (at most 0.5),
+    remap31074/B_N 0.5759 ns (at most 0.5)
+
+Its other figures equal the ECO revision's (setup +0.558 ns, hold +0.093 ns, clock-pin slew
+120.1 ps); they are not recorded. Commit 605976a maps the change on the base's own copy of the
+post-processing phase for those nets and has not been run, and the metal revision stays open.
 
 90 MHz grade
 ------------
