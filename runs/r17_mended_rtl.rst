@@ -184,9 +184,16 @@ sign-off's whole run with ``--record`` failed on electrical alone::
     slew/func/ss_100C_1v60 7 pins over; worst spare_island_36_328/A 0.5769 ns (at most 0.5),
     remap31074/B_N 0.5759 ns (at most 0.5)
 
-Its other figures equal the ECO revision's (setup +0.558 ns, hold +0.093 ns, clock-pin slew
-120.1 ps); they are not recorded. Commit 605976a maps the change on the base's own copy of the
-post-processing phase for those nets and has not been run, and the metal revision stays open.
+The early mapping had loaded ``u_learn.phase_q[1]`` with a 90 um branch. Commit 605976a adds a
+mapping on the base's own copy of the post-processing phase and judges each mapping's slew beside
+its slack; it took that mapping on island 36 (a spare flop, two NOR2 and a mux, three base pins
+rewired, 11 nets changed, none added, moved or resized, met4 and above unchanged). Equivalence
+proved, scan shift through 16 chains and the reset simulation passed, and::
+
+    SIGNOFF PASS tmu_metal: 30 passed
+
+Setup +0.558 ns, hold +0.093 ns, clock-pin slew 120.1 ps, IR drop 0.31% (5.50 mV), 165.5 mW. The
+slews of the change's own nets read 0.46 ns on the flow's extraction, 92% of the limit.
 
 90 MHz grade
 ------------

@@ -188,7 +188,7 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - r16_fast_grade.rst
    * - r17
      - b9de17d
-     - the mended RTL: base laid out again with the release pins kept, fences for the normalizer's first stage and the reporter, leaves sized for slew, spare flops on leaves with room; ECO revision again on it with its new flops on base leaves; SIGNOFF PASS with ``--record`` on both. Metal revision proved equivalent, sign-off failing on 7 slew pins; 90 MHz grade passing its own checks, sign-off failing on one mcon spacing and 24 slew pins
+     - the mended RTL: base laid out again with the release pins kept, fences for the normalizer's first stage and the reporter, leaves sized for slew, spare flops on leaves with room; ECO revision again on it with its new flops on base leaves; SIGNOFF PASS with ``--record`` on both, and the metal revision again on the ECO revision, SIGNOFF PASS with ``--record``; 90 MHz grade passing its own checks, sign-off failing on one mcon spacing and 24 slew pins
      - +0.558 base and ECO (sign-off)
      - 0.00
      - +0.096 base, +0.093 ECO (sign-off, ff)
