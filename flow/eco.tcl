@@ -197,6 +197,81 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Spare cells tie their inputs to one net. On the grade the sign-off read an
+# mcon spacing error of a spare xor2's tie net on its B pin, whose met1 shape
+# lies over its A pin's li1 shape, where the router's own check had passed
+# (run r17). Where the settings ask for it (spare_pin_split), of two input
+# pins on one tie net whose shapes overlap or stand within 0.3 um, the second
+# in pin order goes to the tie cell's other output, and the nets are routed
+# again with the round's. Three such pins (a mux2's) cannot all be parted, and
+# the last pair stays on one net.
+set spare_pins_split 0
+if {$spare_pin_split} {
+    set pin_gap [to_dbu 0.3]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        # the pins' nets as the pairs leave them, in pin order, applied once
+        set nets [dict create]
+        foreach iterm $inputs {
+            dict set nets $iterm [$iterm getNet]
+        }
+        foreach first $inputs {
+            foreach second [lrange $inputs [expr {[lsearch -exact $inputs $first] + 1}] end] {
+                set net [dict get $nets $first]
+                if {[dict get $nets $second] ne $net} {
+                    continue
+                }
+                set a [$first getBBox]
+                set b [$second getBBox]
+                if {[$a xMin] > [$b xMax] + $pin_gap || [$b xMin] > [$a xMax] + $pin_gap
+                    || [$a yMin] > [$b yMax] + $pin_gap || [$b yMin] > [$a yMax] + $pin_gap} {
+                    continue
+                }
+                set tie ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set tie [$iterm getInst]
+                        set tie_pin [[$iterm getMTerm] getName]
+                    }
+                }
+                if {$tie eq "" || [[$tie getMaster] getName] ne $tie_master} {
+                    fail "spare [$inst getName]: net [$net getName] has no tie cell driver"
+                }
+                set other [$tie findITerm [expr {$tie_pin eq "LO" ? "HI" : "LO"}]]
+                if {[$other getNet] eq "NULL"} {
+                    set new_net [odb::dbNet_create $block [$net getName]_[string tolower [[$other getMTerm] getName]]]
+                    set held [$tie isDoNotTouch]
+                    $tie setDoNotTouch 0
+                    $other connect $new_net
+                    $tie setDoNotTouch $held
+                }
+                dict set nets $second [$other getNet]
+            }
+        }
+        foreach iterm $inputs {
+            set net [dict get $nets $iterm]
+            if {$net eq [$iterm getNet]} {
+                continue
+            }
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch $held
+            incr spare_pins_split
+        }
+    }
+    puts "eco: $spare_pins_split spare input pins moved to the tie's other output"
+}
+
 # Repeaters on detours. The repair buffers a net along the straight line
 # between its pins, so that it cannot mend a two-pin net whose route goes
 # round a macro or a crowded place: in run r12 a 162 um net was routed with
@@ -347,6 +422,98 @@ if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
     set limit_margin $::env(ECO_LIMIT_MARGIN)
 }
 
+# A cell that the rounds size up grows to the right of its place, or to the
+# left where a fixed cell stands in the way. In rows that the repairs on the
+# global routes filled, the repair's legalizer then put a larger held buffer
+# up to 340 um from its place, and pushed gates in its way as far, whose nets
+# it buffered along routes round a macro: on the grade the lower west
+# channel's rows were full for 480 um, and a gate 20 um from its loads came
+# back through 2.5 mm of repair chain (run r17). Where the settings ask for it
+# (sizing_room), the grown cell keeps its place and the cells in its way move
+# to the nearest free sites, with every cell beyond sizing_room_reach locked.
+# In a full row those sites can still be far: in the grade's second round
+# cells in the way went up to 144 um (run r17), against 170 to 340 um for the
+# grown cells themselves and the gates that they pushed before.
+set grown_cells {}
+proc grow_in_place {inst larger} {
+    global block grown_cells
+    set master [$inst getMaster]
+    set extra [expr {[$larger getWidth] - [$master getWidth]}]
+    lassign [$inst getLocation] x y
+    set height [$master getHeight]
+    foreach shift [list 0 $extra [expr {$extra / 2 / [to_dbu $::site_width] * [to_dbu $::site_width]}]] {
+        set x1 [expr {$x - $shift}]
+        set x2 [expr {$x1 + [$larger getWidth]}]
+        set row_fits 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == $y && $x1 >= [$box xMin] && $x2 <= [$box xMax]} {
+                set row_fits 1
+            }
+        }
+        if {!$row_fits} {
+            continue
+        }
+        set blocked 0
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] in {PLACED NONE UNPLACED}} {
+                continue
+            }
+            set box [$other getBBox]
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y + $height && [$box yMax] > $y} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} {
+            $inst swapMaster $larger
+            $inst setLocation $x1 $y
+            lappend grown_cells $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set ::moved_pin_nets [[$iterm getNet] getName] 1
+                }
+            }
+            return 1
+        }
+    }
+    return 0
+}
+proc room_for_grown_cells {} {
+    global block grown_cells sizing_room_reach
+    if {[llength $grown_cells] == 0} {
+        return
+    }
+    set reach [to_dbu $sizing_room_reach]
+    set statuses {}
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status ne "PLACED"} {
+            continue
+        }
+        set near 0
+        if {[lsearch -exact $grown_cells $inst] < 0} {
+            lassign [$inst getLocation] x y
+            foreach grown $grown_cells {
+                lassign [$grown getLocation] gx gy
+                if {abs($x - $gx) <= $reach && abs($y - $gy) <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {!$near} {
+            $inst setPlacementStatus LOCKED
+            lappend statuses $inst
+        }
+    }
+    detailed_placement
+    foreach inst $statuses {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: [llength $grown_cells] cells grown in place, the cells within $sizing_room_reach um of them free to give way"
+}
+
 # The repairs leave a held tree alone. Where the settings ask for it, a held
 # buffer whose pins read over the slew limit, less a twentieth, takes the next
 # size of its family: on the grade the pixel reset tree's leaves (buf_8, 32
@@ -376,7 +543,9 @@ if {$pins_moved == 0 && $held_driver_sizing} {
         }
         if {$worst > 0.95 * $detour_slew} {
             $inst setDoNotTouch 0
-            $inst swapMaster [[ord::get_db] findMaster $family$larger]
+            if {!$sizing_room || ![grow_in_place $inst [[ord::get_db] findMaster $family$larger]]} {
+                $inst swapMaster [[ord::get_db] findMaster $family$larger]
+            }
             $inst setDoNotTouch 1
             puts [format "eco: held %s to %s%d, %.3f ns at its pins" [$inst getName] $family $larger $worst]
             incr sized
@@ -412,12 +581,17 @@ if {$pins_moved == 0 && $clock_leaf_slew > 0} {
         }
         if {$worst > $clock_leaf_slew} {
             set larger [dict get $next_size $size]
-            $inst swapMaster [[ord::get_db] findMaster $family$larger]
+            if {!$sizing_room || ![grow_in_place $inst [[ord::get_db] findMaster $family$larger]]} {
+                $inst swapMaster [[ord::get_db] findMaster $family$larger]
+            }
             puts [format "eco: clock leaf %s to %s%d, %.3f ns at its clock pins" [$inst getName] $family $larger $worst]
             incr sized
         }
     }
     puts "eco: $sized clock leaves sized up"
+}
+if {$sizing_room} {
+    room_for_grown_cells
 }
 
 # A round that moves pins repairs nothing: the moved nets' wires are known

@@ -54,3 +54,10 @@ set global_route_setup_margin 0.10
 set global_route_with_slacks 1
 set global_route_undo_worse_rounds 1
 set global_route_detour_passes 3
+
+# held buffers and clock leaves that the timing rounds size up keep their
+# places, and the cells in their way move aside
+set sizing_room 1
+
+# two tied input pins of a spare whose shapes touch go to the tie's two outputs
+set spare_pin_split 1

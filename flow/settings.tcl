@@ -196,6 +196,16 @@ set held_driver_sizing 0
 # clock pin slew at ss over which a clock leaf buffer takes the next size in
 # the timing rounds, in ns; 0 leaves the leaves as the tree sized them
 set clock_leaf_slew 0
+# 1: a held buffer or clock leaf that the timing rounds size up keeps its
+# place, and the cells within sizing_room_reach um of it move to the nearest
+# free sites where they are in its way, the rest staying; 0: the repair's
+# legalizer finds it room
+set sizing_room 0
+set sizing_room_reach 40.0
+# 1: the timing rounds move one of two input pins of a spare cell that share
+# a tie net and whose shapes touch onto the tie cell's other output; 0: they
+# stay on one net
+set spare_pin_split 0
 
 # ports that the functional constraints hold by case analysis
 set held_ports {scan_en 0 test_mode 0}
