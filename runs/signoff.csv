@@ -32,22 +32,22 @@ tmu_eco,setup_slack_ns,0.558371
 tmu_eco,synth_cells,48434
 tmu_eco,timed_endpoints,55296
 tmu_eco,wire_length_um,3.73314e+06
-tmu_fast,bench_cycles,47377
+tmu_fast,bench_cycles,47107
 tmu_fast,bench_pairs_per_64_clocks,32
 tmu_fast,bench_record_latency_clocks,57
-tmu_fast,cell_area_um2,843217
+tmu_fast,cell_area_um2,859207
 tmu_fast,core_area_um2,4.21874e+06
 tmu_fast,die_area_um2,4.26694e+06
-tmu_fast,excepted_endpoints,8612
+tmu_fast,excepted_endpoints,8632
 tmu_fast,exceptions,16
-tmu_fast,hold_slack_ns,0.091621
+tmu_fast,hold_slack_ns,0.093342
 tmu_fast,max_delays_ns,51.111
 tmu_fast,period_ns,11.111
-tmu_fast,power_mw,195.926
-tmu_fast,setup_slack_ns,0.427526
-tmu_fast,synth_cells,51051
-tmu_fast,timed_endpoints,57777
-tmu_fast,wire_length_um,3.94496e+06
+tmu_fast,power_mw,202.218
+tmu_fast,setup_slack_ns,0.898196
+tmu_fast,synth_cells,51029
+tmu_fast,timed_endpoints,57814
+tmu_fast,wire_length_um,3.99708e+06
 tmu_metal,bench_cycles,46306
 tmu_metal,bench_pairs_per_64_clocks,32
 tmu_metal,bench_record_latency_clocks,55
