@@ -509,14 +509,179 @@ power, the gate simulations and the mutants. Setup reads +0.899 ns, hold +0.093 
 202.2 mW. The figures went to the table of sign-off figures, which is not committed since the run
 did not pass.
 
-Not done or not checked
-^^^^^^^^^^^^^^^^^^^^^^^
+Not done or not checked after attempt 6
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * The 24 slew pins are on one repair chain of the second timing round in the lower west channel:
   a net of 508 um span routed 1,928 um, with ``load_slew47138`` set 480 um east of both its
   neighbours. The third round's detour repeaters mended it, but that round read -0.80 ns on
-  ``u_front.u_window_streams.issue_row[2]`` and the second round stood. Neither was mended.
-* The mcon spacing error stands beside ``spare_tie_low_0``, a tie cell of a spare island in the
-  upper west channel. The island cells are placed without the tie cell's padding. Not mended.
+  ``u_front.u_window_streams.issue_row[2]`` and the second round stood.
+* The mcon spacing error stands on ``spare_tie_low_0``, the tie net of the spare group in the upper
+  west channel.
 * The base was not built: its settings leave every new code path off, and the timing rounds'
   held-net repeater runs only where the base's rounds would have stopped with ODB-0370.
+
+The first two are taken up below.
+
+Attempt 7: the tree of commit 0c1abbd
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the base's later changes to the pins stage and the timing rounds, whose new paths the grade
+leaves off, ``make fast_layout`` at commit 0c1abbd gave a final DEF byte-identical to attempt 6's
+(md5 0647f5ec), with the same rounds (253, 538, 320 changes; round 3 read -0.80 ns). Its sign-off
+would fail as attempt 6's did, and was not run again.
+
+Cause of the slew chain
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The chain is made in the second timing round, the first that repairs (the first moves the pins).
+Before it, that round sizes five held pixel reset leaves (``buf_8`` to ``buf_12``), 29 held port
+buffers and two clock leaves up, in place. The rows of the lower west channel between x 870 and
+1,350 um (y 460 to 517 um) held 99 to 101% of their sites in cells after the repairs on the global
+routes, against 89% in the base; the global placement had left them at 80%. The repair's legalizer
+therefore put ``pix_reset_leaf_20`` 178 um east, and the gates in its way went to the channel's ends:
+``_041650_`` 213 um and ``remap45158`` 210 um west, 20 um from each other and about 190 um from
+the two other loads of ``_041650_``. The repair then buffered that net along its route, which went
+round LBH1 through the rows below it (1,928 um of wire for a 508 um span). In the third round the
+repair sized ``issue_row[2]`` up and its legalizer moved it 221 um, which gave the -0.80 ns. In a probe of the second round with the held
+sizing switched off, none of these cells moved.
+
+Attempts 8 and 9
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - result
+   * - density held to 70% in global placement over the rest of the lower west channel (both sides
+       of the mouth)
+     - the channel's rows at 60% after global placement and 66% after the tree, but 99% after the
+       repairs on the global routes; setup -3.13 ns and 556 tracks of overflow on 456 gcell edges
+       (389 in the gap between TB3 and TB2). Not routed; dropped.
+   * - cells beside a sized cell in its row take a smaller size where their slack allows (probe of
+       the second round only)
+     - 0 to 1.38 um found of the 1.38 to 4.14 um needed beside most cells; ``pix_reset_leaf_20``
+       still went 178 um. Dropped.
+   * - attempt 8: the sized cell keeps its place and only the cells within 40 um of it may give way
+       (``sizing_room``)
+     - rounds 253, 1,463, 177, 44, 0 changes, +0.79 ns before each; every own check passed. Sign-off
+       failed on routing and DRC alone: the same mcon spacing on ``spare_tie_low_0`` at (735.31,
+       983.28) um.
+   * - attempt 9: 8, with touching tied spare pins parted (``spare_pin_split``)
+     - SIGNOFF PASS with ``--record``.
+
+The mcon of attempts 6 and 8 stands on the B pin of ``spare_22`` (``xor2_2``), a met1 shape that
+lies over the cell's A pin on li1; both pins are on the spare group's tie net, and the router's own
+check passed it. In the grade's first timing round, of two input pins of a spare on one tie net whose
+shapes overlap or stand within 0.3 um, the second in pin order now goes to the tie cell's other
+output (452 pins in attempt 9). Where three such pins stand together (a mux2's A0, A1 and S),
+the last pair stays on one net.
+
+In the second round of attempt 9, 38 cells grew in place (31 port buffers and five reset leaves,
+all held, and two clock leaves). The
+cells in their way went to the nearest free sites, in full rows still up to 144 um
+(``rebuffer2560``), and the repair moved a full adder it sized up 167 um (``_052072_``). No pin of
+their nets reads over the limit at sign-off, but the channel stays full.
+
+Layout (attempt 9)
+^^^^^^^^^^^^^^^^^^
+
+==================================  ============================================
+stage                               figure
+==================================  ============================================
+global route, after repair          +0.166 ns, hold +0.096 ns, no overflow
+                                    (route.def identical to attempts 6 to 8)
+detailed routing                    0 violations, 0 nets with antenna violations
+timing rounds                       461, 1,459, 186, 12, 0 changes, +0.79 ns
+                                    before each
+south bank row cut                  476 nets at global route, 452 at the end
+clocks (slow / typical / fast)      pix_clk insertion 3.275 / 1.946 / 1.386 ns,
+                                    skew 0.400 / 0.269 / 0.209 ns,
+                                    port registers within 0.188 ns of the mean
+spares                              1,075 spares within 180 um of 74,554 cells,
+                                    0 island errors
+==================================  ============================================
+
+Every own check passed on it (``make fast_checks``, exit 0): timing in both modes (+0.79 ns and
+hold +0.09 ns in the functional mode, +16.28 ns in shift, on the flow's extraction), the clock
+report, the islands, floorplan and scan, SRAM pins, feed points, the scan shift through 16 chains
+and the reset simulation of the final netlist, equivalence of the final netlist, the reset tree,
+the alternating tready bench, the copy check (22 of 22 kinds, 130 copies), the pin positions (214
+of 214 equal to the base's) and the south row's cut.
+
+Sign-off (attempt 9)
+^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/tmu_fast.toml --record --out build/signoff/fast_record``::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=202.22 period_ns=11.111 setup_slack_ns=0.8982 hold_slack_ns=0.093342 ...
+    SIGNOFF PASS tmu_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures went to ``runs/signoff.csv`` as the sign-off wrote them. Clock-pin slew 134.3 ps at tt;
+port registers within 0.178 ns of the mean at ss; IR drop 0.34% (6.05 mV on VPWR); scan shift +16.25 ns at ss.
+Mutants: 27 of 30 caught (one equivalent) and 15 of 20 in control logic (one equivalent, one set
+aside). Survivors:
+
+=====  =========  ===================================================================================
+id     group      mutant (grade RTL)
+=====  =========  ===================================================================================
+23     all        ``tmu_reporter.v``: ``frame_dropped_q`` never reset
+24     all        ``tmu_pixel_control.v``: ``~sof`` stuck at 0 in the logic of ``close_first_q``
+25     all        ``tmu_pixel_counters.v``: counter 2's ``low_q[9]`` stuck at 1 in ``low_q == 16'hFFFE``
+93     control    ``tmu_window_streams.v``: ``half_enter`` inverted in the logic of ``learn_half_parity``
+98     control    ``tmu_learn.v``: ``~frame_start`` stuck at 1 in the logic of ``port_free``
+100    control    ``tmu_array_control.v``: gate 3's ``half_end_pipe[3]`` inverted in ``handoff_next``
+106    control    ``tmu_window_streams.v``: ``in_flight`` never reset
+109    control    ``tmu_reporter.v``: ``take`` stuck at 1 in ``skid_valid_q | take``
+=====  =========  ===================================================================================
+
+Not done or not checked
+^^^^^^^^^^^^^^^^^^^^^^^
+
+* Eight mutants survive the grade's bench (above), against seven in run r16. Each was made by hand
+  in a copy of the grade's RTL and run through the mends' four extra cases and the close-order
+  bench at 11.111 ns; all passed, so none is caught by the project's own benches either (a copy with
+  the reporter's load term broken outright failed three extra cases and the close-order bench, so
+  the copies were simulated). Read from the RTL, not shown by a run: mutant 24 puts a close next to
+  an SOF always after it, one of the two orders that the interface allows; mutants 23 and 106 drop a
+  reset, which a simulation that starts at zero shows only through a reset in traffic; mutant 25
+  needs about 65,000 counts on one counter; mutant 109 changes the output word only while ``tvalid``
+  is low. Mutant 100 drops bank 3's gate opening for the half-scale hand-off. A simulation monitor
+  in a scratch copy of the grade's RTL counted 839 hand-offs over the 15 cases of the metal
+  revision that the mutant would have lost, every one of a window that was no longer live, and a
+  trial case with pauses in rows 14 to 16 of two 17-row frames also passed on the mutant (on the base
+  with the same mutation too). By the RTL, a live half-scale window keeps every bank's gate open for
+  the 12 clocks after its last step, since ``half_live`` is shared by the banks, so the half-scale
+  terms of the gate add nothing; this is an argument from the RTL and those runs, not a proof, and
+  the mutant stays listed.
+* The lower west channel stays full after the repairs on the global routes; only the grade's
+  timing rounds were changed, so a further RTL or tree change there is likely to need room made in
+  placement, which the density cap above did not give.
+* The attempts of the slew chain were judged on the second round and the rounds alone; the base was
+  not rebuilt in this run with these settings (they are off there). The clean-checkout run below
+  builds all four levels.
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of commit 7c84317 with an empty build folder, eight threads
+for the flow, in 114 minutes, with no own check failing::
+
+    SIGNOFF PASS tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tmu_metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS tmu_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final DEFs of the base (md5 92f16ebe) and the ECO revision (7c580fa5) are byte-identical to the
+layouts signed off with ``--record`` above, and the grade's (69d98d39) to attempt 9's. The metal
+revision's layout of the ``--record`` run was not kept, so its DEF was not compared; its sign-off
+figures equal the recorded ones to the digits printed. A clean clone of commit 0c1abbd had passed the base, ECO and metal
+revisions the same way before the grade's last changes, and was stopped at the grade.

@@ -188,12 +188,12 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - r16_fast_grade.rst
    * - r17
      - b9de17d
-     - the mended RTL: base laid out again with the release pins kept, fences for the normalizer's first stage and the reporter, leaves sized for slew, spare flops on leaves with room; ECO revision again on it with its new flops on base leaves; SIGNOFF PASS with ``--record`` on both, and the metal revision again on the ECO revision, SIGNOFF PASS with ``--record``; 90 MHz grade passing its own checks, sign-off failing on one mcon spacing and 24 slew pins
-     - +0.558 base and ECO (sign-off)
+     - the mended RTL: base laid out again with the release pins kept, fences for the normalizer's first stage and the reporter, leaves sized for slew, spare flops on leaves with room; ECO revision again on it with its new flops on base leaves; SIGNOFF PASS with ``--record`` on both, and the metal revision again on the ECO revision, SIGNOFF PASS with ``--record``; 90 MHz grade with sized cells grown in place in the timing rounds and touching tied spare pins parted (commit 7bb85d4), SIGNOFF PASS with ``--record``
+     - +0.558 base and ECO, +0.898 grade at 11.111 ns (sign-off)
      - 0.00
-     - +0.096 base, +0.093 ECO (sign-off, ff)
-     - none at the base's global route
+     - +0.096 base, +0.093 ECO and grade (sign-off, ff)
+     - none at the base's or the grade's global route
      - clean
-     - 48,092 synthesized, 73,385 placed (base)
+     - 48,092 synthesized, 73,385 placed (base); 51,029 synthesized (grade)
      - 45.5% at the floorplan
      - r17_mended_rtl.rst
