@@ -539,12 +539,12 @@ Before it, that round sizes five held pixel reset leaves (``buf_8`` to ``buf_12`
 buffers and two clock leaves up, in place. The rows of the lower west channel between x 870 and
 1,350 um (y 460 to 517 um) held 99 to 101% of their sites in cells after the repairs on the global
 routes, against 89% in the base; the global placement had left them at 80%. The repair's legalizer
-therefore put ``pix_reset_leaf_20`` 178 um east, and the gates in its way went to the channel's ends:
-``_041650_`` 213 um and ``remap45158`` 210 um west, 20 um from each other and about 190 um from
-the two other loads of ``_041650_``. The repair then buffered that net along its route, which went
-round LBH1 through the rows below it (1,928 um of wire for a 508 um span). In the third round the
-repair sized ``issue_row[2]`` up and its legalizer moved it 221 um, which gave the -0.80 ns. In a probe of the second round with the held
-sizing switched off, none of these cells moved.
+therefore put ``pix_reset_leaf_20`` 178 um east, and the gates in its way went to the channel's
+ends: ``_041650_`` 213 um and ``remap45158`` 210 um west, 20 um from each other and about 190 um
+from the two other loads of ``_041650_``. The repair then buffered that net along its route, which
+went round LBH1 through the rows below it (1,928 um of wire for a 508 um span). In the third round
+the repair sized ``issue_row[2]`` up and its legalizer moved it 221 um, which gave the -0.80 ns. In
+a probe of the second round with the held sizing switched off, none of these cells moved.
 
 Attempts 8 and 9
 ^^^^^^^^^^^^^^^^
