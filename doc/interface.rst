@@ -1070,7 +1070,7 @@ FRAMES. After both resets the fabric side sends the set once its read-back has e
 out of reset, with no register write. With ``pix_rst_n`` released first or together with ``fab_rst_n``, the
 first SOF accepted is then the one sampled at the 50th to 52nd ``pix_clk`` edge at 75 MHz (about 34
 ``fab_clk`` cycles) after the later release, and with ``pix_rst_n`` released up to 100 ns after ``fab_rst_n``,
-the one sampled at the 33rd to 37th ``pix_clk`` edge after ``pix_rst_n`` rises.
+the one sampled at the 32nd to 52nd ``pix_clk`` edge after ``pix_rst_n`` rises.
 
 Requests that meet
 ------------------
