@@ -103,3 +103,43 @@ close_order_level: $(SRAM_MODEL)
 	else \
 	    echo "$(LEVEL) close_order at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
 	fi
+
+# The bench of a close, an SOF and a second close within one drain, at every
+# level side by side, built as the sign-off builds its bench, through poppy
+# verilate. A level passes only with exit 0, a BENCH PASS line and no BENCH
+# FAIL, within CLOSE_SOF_CLOSE_SECONDS of wall time; the target fails when any
+# level fails.
+CLOSE_SOF_CLOSE_DIR = $(abspath $(BUILD))/close_sof_close
+CLOSE_SOF_CLOSE_THREADS ?= 2
+CLOSE_SOF_CLOSE_SECONDS ?= 150
+CLOSE_SOF_CLOSE_LEVELS = base eco metal fast
+
+.PHONY: close_sof_close $(addprefix close_sof_close_,$(CLOSE_SOF_CLOSE_LEVELS))
+
+close_sof_close: fast_rtl $(SRAM_MODEL)
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix close_sof_close_,$(CLOSE_SOF_CLOSE_LEVELS))
+
+close_sof_close_base: LEVEL_RTL = $(abspath rtl)
+close_sof_close_eco: LEVEL_RTL = $(abspath $(ECO_BUILD))/rtl
+close_sof_close_metal: LEVEL_RTL = $(abspath $(METAL_BUILD))/rtl
+close_sof_close_fast: LEVEL_RTL = $(abspath $(FAST_BUILD))/rtl
+close_sof_close_fast: LEVEL_PERIOD_NS = 11.111
+LEVEL_PERIOD_NS ?= 13.333
+
+$(addprefix close_sof_close_,$(CLOSE_SOF_CLOSE_LEVELS)): close_sof_close_%: $(SRAM_MODEL)
+	@rm -rf $(CLOSE_SOF_CLOSE_DIR)/$* && mkdir -p $(CLOSE_SOF_CLOSE_DIR)/$*
+	@cd $(CLOSE_SOF_CLOSE_DIR)/$* && echo 'rtl $(LEVEL_RTL)' > build.log && $(POPPY) verilate \
+	    --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j $(CLOSE_SOF_CLOSE_THREADS) --build-jobs $(CLOSE_SOF_CLOSE_THREADS) $(addprefix -v ,$(CELL_MODELS)) \
+	    $$(ls $(LEVEL_RTL)/*.v) $(abspath $(SRAM_MODEL)) $(abspath tb/close_sof_close_tb.sv) \
+	    --top-module close_sof_close_tb -o close_sof_close >> build.log 2>&1 \
+	    || { tail -20 build.log; echo "$* close_sof_close: build FAILED, log $(CLOSE_SOF_CLOSE_DIR)/$*/build.log"; exit 1; }
+	@log=$(CLOSE_SOF_CLOSE_DIR)/$*/close_sof_close.log; start=$$(date +%s); passed=1; \
+	( cd $(CLOSE_SOF_CLOSE_DIR)/$* && timeout $(CLOSE_SOF_CLOSE_SECONDS) obj_dir/close_sof_close +period_ns=$(LEVEL_PERIOD_NS) ) > $$log 2>&1 || passed=0; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(flush|idle) (then|sweep)|^bench: ' $$log | head -12 | sed 's/^/    $* /'; \
+	if [ $$passed = 1 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$* close_sof_close at $(LEVEL_PERIOD_NS) ns: BENCH PASS in $$seconds s, log $$log"; \
+	else \
+	    echo "$* close_sof_close at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
+	fi

@@ -17,7 +17,7 @@ ECO_SCRIPT ?= flow/eco_direct.tcl
 # the direct one reads, and the clock tree's script, whose leaf limit and wire
 # value it reads
 ECO_SOURCES = flow/eco_common.tcl flow/eco_functions.tcl flow/hold_clock_wires.tcl flow/cts.tcl
-ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(BUILD_DIR)/scan_chains_spares.txt
+ECO_ENV = env ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_NETLIST) BASE_CHAINS=$(FINAL_CHAINS)
 
 .PHONY: eco_synth eco_patch eco_direct eco_rounds eco_extract eco_gds eco_layout eco_checks eco_lec eco_scan_shift \
     eco_netlist_reset eco_clock_report eco_signoff eco_functions
@@ -40,7 +40,7 @@ $(ECO_NETLIST): $(SRAM_LEF) $(call stamp,eco_synth,$(RTL) $(ECO_PATCH) tools/syn
 
 # the change on the routed base: new logic, placement of the new cells, routing
 $(ECO_PATCH_DIR)/tmu.odb: LOG_DIR = $(ECO_LOG_DIR)
-$(ECO_PATCH_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(BUILD_DIR)/scan_chains_spares.txt \
+$(ECO_PATCH_DIR)/tmu.odb: $(ECO_NETLIST) $(FINAL_DIR)/tmu.odb $(FINAL_DIR)/tmu_slow.spef $(FINAL_CHAINS) \
     $(BUILD_DIR)/reports/eco_reserve_leaves.txt \
     $(call stamp,eco_patch,$(ECO_SCRIPT) $(ECO_SOURCES) $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,eco_patch,$(ECO_ENV) $(PNR) -exit $(ECO_SCRIPT))
@@ -86,7 +86,7 @@ $(ECO_FINAL_DIR)/tmu.gds: $(ECO_FINAL_DIR)/tmu.odb \
 # RTL, scan shift through every chain, reset, and the clock trees
 # The checks' own stamps stay under the ECO's folder: a stamp of the patched
 # RTL in the base's folder would make the next make redo the whole base.
-ECO_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb -o $(ECO_NETLIST) STAMP_DIR=$(ECO_DIR)/stamps
+ECO_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb -o $(ECO_NETLIST) STAMP_DIR=$(ECO_DIR)/stamps LAYOUT_PATCH=
 eco_lec: $(ECO_FINAL_DIR)/tmu.odb $(ECO_NETLIST)
 	$(ECO_SUBMAKE) lec LEC_NAME=lec_eco LOG_DIR=$(ECO_LOG_DIR) RTL="$(wildcard $(ECO_DIR)/rtl/*.v)" \
 	    SYNTH_DIR=$(ECO_SYNTH_DIR) LEC_LAYOUT=$(ECO_FINAL_DIR)/tmu.v

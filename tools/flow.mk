@@ -23,6 +23,11 @@ export SDC_INCLUDE_DIR ?= /opt/signoff
 export SYNTH_THREADS ?= 8
 export FLOW_THREADS ?= 8
 
+# The base is laid out from its RTL with the change of LAYOUT_PATCH taken back,
+# and tools/mend_layout.mk then makes that change on the routed layout. Empty
+# for the grade and the revisions.
+LAYOUT_PATCH ?=
+
 # results
 TMU_BUILD ?= build/tmu
 export BUILD_DIR = $(abspath $(TMU_BUILD))
@@ -58,6 +63,8 @@ $(STAMP_DIR)/%.failed:
 	@cat $(STAMP_DIR)/$*.err; echo "$*: no stamp of its sources, as one of them or its tool cannot be read"; exit 1
 
 SDC_SOURCES = $(SDC_FUNC) $(SDC_INCLUDE_DIR)/sdc.tcl
+LAYOUT_SOURCE_DIR = $(BUILD_DIR)/layout_source
+LAYOUT_RTL_FILES = $(if $(LAYOUT_PATCH),$(addprefix $(LAYOUT_SOURCE_DIR)/rtl/,$(notdir $(RTL))),$(RTL_FILES))
 layout_stamp = $(call stamp,$(1),flow/$(1).tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 
 # runs a command into a log, prints its time, and shows the log's end if it fails
@@ -83,10 +90,14 @@ pdn: $(BUILD_DIR)/pdn.odb
 place global_place: $(BUILD_DIR)/place.odb
 flow: place check_floorplan picture lec
 
-# synthesis
-$(NETLIST): $(call stamp,synth,$(RTL) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDE_DIR)/sdc.tcl,$(SYNTH) --version)
+# synthesis of the layout's RTL
+$(NETLIST): $(call stamp,synth,$(RTL) $(LAYOUT_PATCH) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDE_DIR)/sdc.tcl,$(SYNTH) --version)
 	@mkdir -p $(SYNTH_DIR)
-	$(call logged,synth,$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl)
+ifneq ($(LAYOUT_PATCH),)
+	rm -rf $(LAYOUT_SOURCE_DIR) && mkdir -p $(LAYOUT_SOURCE_DIR)/rtl && cp $(RTL) $(LAYOUT_SOURCE_DIR)/rtl/
+	patch -R -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(LAYOUT_SOURCE_DIR) -i $(abspath $(LAYOUT_PATCH))
+endif
+	$(call logged,synth,env RTL_FILES="$(LAYOUT_RTL_FILES)" $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl)
 
 # the SRAM view for the layout: its 0.04 ns slew limit on the address and mask
 # pins, which no cell meets, would stop the repairs
@@ -124,6 +135,9 @@ picture: $(BUILD_DIR)/place.odb flow/picture.tcl
 LEC_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/$(LEC_NAME)
 LEC_NAME ?= lec
 LEC_LAYOUT ?= $(BUILD_DIR)/place.v
+LEC_RTL_FILES ?= $(LAYOUT_RTL_FILES)
+LEC_NETLIST ?= $(NETLIST)
+LEC_STAGES ?= $(SYNTH_DIR)/stages
 LEC_LAYOUT_CLAIM ?= mode: settled
 LEC_BUDGET ?= 600
 LEC_STRIP = perl -0pe 's/,\s*scan_out\s*\);/);/; s/\(\s*scan_out\s*,/(/; s/,\s*scan_out\s*,/,/; s/^\s*output\s*\[15:0\]\s*scan_out;/ wire [15:0] scan_out;/m'
@@ -140,10 +154,10 @@ LEC_COMMON = \
 lec: $(BUILD_DIR)/place.odb
 	@rm -rf $(LEC_DIR) && mkdir -p $(LEC_DIR)/in
 	$(call logged,$(LEC_NAME)_reference,$(SYNTH) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
-	    --remove-port scan_out -o $(LEC_DIR)/in/reference.v $(RTL_FILES))
-	$(LEC_STRIP) $(NETLIST) > $(LEC_DIR)/in/synth.v
+	    --remove-port scan_out -o $(LEC_DIR)/in/reference.v $(LEC_RTL_FILES))
+	$(LEC_STRIP) $(LEC_NETLIST) > $(LEC_DIR)/in/synth.v
 	$(LEC_STRIP) $(LEC_LAYOUT) > $(LEC_DIR)/in/place.v
-	cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages
+	cp -r $(LEC_STAGES) $(LEC_DIR)/in/stages
 	cp tools/lec_hints.lec $(LEC_DIR)/in/hints.lec
 	printf '%s\n' \
 	    "input_paths:" \

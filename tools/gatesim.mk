@@ -3,7 +3,7 @@
 POPPY ?= poppy
 PYTHON ?= python3
 NETLIST_SIM ?= $(BUILD_DIR)/final/tmu.v
-CHAINS ?= $(BUILD_DIR)/scan_chains_spares.txt
+CHAINS ?= $(FINAL_CHAINS)
 GATESIM_DIR = $(BUILD_DIR)/gatesim
 GATESIM_THREADS ?= 4
 

@@ -66,7 +66,7 @@ $(METAL_FINAL_DIR)/tmu.gds: $(METAL_FINAL_DIR)/tmu.odb \
 
 # the project's own checks on the metal netlist, as for the ECO revision
 METAL_SUBMAKE = $(MAKE) -o $(BUILD_DIR)/place.odb -o $(FINAL_DIR)/tmu.odb -o $(ECO_FINAL_DIR)/tmu.odb -o $(METAL_NETLIST) \
-    STAMP_DIR=$(METAL_DIR)/stamps
+    STAMP_DIR=$(METAL_DIR)/stamps LAYOUT_PATCH=
 # The spare flop that holds the new register keeps its own name in the
 # layout, and eqcheck pairs free registers by name: a copy of the netlist for
 # the proof gives it the synthesized register's instance name. Without it

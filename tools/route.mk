@@ -11,6 +11,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 include tools/lef.mk
 
 FINAL_DIR = $(BUILD_DIR)/final
+# the timing rounds' result, which is the final layout unless an ECO follows
+LAYOUT_FINAL_DIR = $(if $(LAYOUT_PATCH),$(BUILD_DIR)/layout_final,$(FINAL_DIR))
 
 .PHONY: south_row_cut cts check_reset_tree spares check_spares route_check_spares clock_report route_clock_report route_picture global_route route eco timing gds lec_final
 
@@ -50,7 +52,7 @@ route_picture: $(FINAL_DIR)/tmu.odb flow/picture.tcl
 # placed one, whose registers are free (mode settled) for the tree builder's
 # copies of clock gates too
 lec_final: $(FINAL_DIR)/tmu.odb
-	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v 'LEC_LAYOUT_CLAIM=mode: settled' 
+	$(MAKE) lec LEC_NAME=lec_final LEC_LAYOUT=$(FINAL_DIR)/tmu.v 'LEC_LAYOUT_CLAIM=mode: settled' $(FINAL_LEC_SOURCES)
 
 # detailed routing, antennas and fill
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(call layout_stamp,route)
@@ -111,9 +113,9 @@ ifeq ($(SPARE_ISLANDS),placement)
 # Islands made in placement: the rounds' layout is the final one, the chain
 # list of placement holds the spare flops, and the islands are checked on the
 # placed design
-$(FINAL_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb $(BUILD_DIR)/scan_chains_spares.txt
-	@mkdir -p $(FINAL_DIR)
-	cp $(ROUTED_DIR)/tmu.odb $(ROUTED_DIR)/tmu.def $(ROUTED_DIR)/tmu.v $(FINAL_DIR)/
+$(LAYOUT_FINAL_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb $(BUILD_DIR)/scan_chains_spares.txt
+	@mkdir -p $(LAYOUT_FINAL_DIR)
+	cp $(ROUTED_DIR)/tmu.odb $(ROUTED_DIR)/tmu.def $(ROUTED_DIR)/tmu.v $(LAYOUT_FINAL_DIR)/
 $(BUILD_DIR)/scan_chains_spares.txt: $(BUILD_DIR)/place.odb
 	cp $(BUILD_DIR)/scan_chains.txt $@
 check_spares: $(BUILD_DIR)/place.odb flow/check_spares.tcl flow/islands.tcl
@@ -128,9 +130,9 @@ $(SPARES_DIR)/tmu.odb: $(ROUTED_DIR)/tmu.odb $(BUILD_DIR)/scan_chains.txt \
 $(BUILD_DIR)/scan_chains_spares.txt: $(SPARES_DIR)/tmu.odb ;
 $(SPARES_DIR)/tmu_slow.spef: $(SPARES_DIR)/tmu.odb $(call stamp,extract_spares,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
 	$(call logged,extract_spares,env EXTRACT_DATABASE=$< EXTRACT_PREFIX=$(SPARES_DIR)/tmu $(PNR) -exit flow/extract.tcl)
-$(FINAL_DIR)/tmu.odb: $(SPARES_DIR)/tmu.odb $(SPARES_DIR)/tmu_slow.spef \
+$(LAYOUT_FINAL_DIR)/tmu.odb: $(SPARES_DIR)/tmu.odb $(SPARES_DIR)/tmu_slow.spef \
     $(call stamp,spare_rounds,flow/eco.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
-	$(call eco_rounds,$(SPARES_DIR)/tmu.odb,$(SPARES_DIR)/tmu,$(BUILD_DIR)/spare_round,spare_eco,$(FINAL_DIR),)
+	$(call eco_rounds,$(SPARES_DIR)/tmu.odb,$(SPARES_DIR)/tmu,$(BUILD_DIR)/spare_round,spare_eco,$(LAYOUT_FINAL_DIR),)
 
 # a spare of every kind within reach of every cell, on the islands' layout
 check_spares: $(SPARES_DIR)/tmu.odb flow/check_spares.tcl flow/islands.tcl
@@ -161,3 +163,5 @@ south_row_cut: $(BUILD_DIR)/global_route.odb $(FINAL_DIR)/tmu.odb flow/south_row
 	$(call logged,south_row_cut,env CUT_DATABASE=$(BUILD_DIR)/global_route.odb $(if $(SOUTH_ROW_CUT_GLOBAL),CUT_LIMIT=$(SOUTH_ROW_CUT_GLOBAL)) \
 	    $(PNR) -exit flow/south_row_cut.tcl)
 	$(PYTHON) flow/south_row_cut.py $(FINAL_DIR)/tmu.def $(if $(SOUTH_ROW_CUT_FINAL),--limit $(SOUTH_ROW_CUT_FINAL))
+
+include tools/mend_layout.mk
