@@ -3,6 +3,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
+# the base is laid out from the RTL before this change, which an ECO then makes
+# on its routed layout
+LAYOUT_PATCH ?= eco/tmu_close_queue.patch
 SIGNOFF ?= signoff
 
 RTL := $(sort $(wildcard rtl/*.v))
@@ -47,13 +50,15 @@ power_sources_check: $(BUILD)/tmu/place.odb
 # and mutants, the benches of the ECO and metal revisions, the flow through placement with its
 # checks, equivalence of the placed netlist, the scan shift and reset
 # simulations of the placed netlist, the early sign-off, the grade's checks,
-# the extra cases and the close order bench at every level
+# the extra cases, the close order bench and the bench of a close, an SOF and
+# a second close at every level
 ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_bench metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
 	$(MAKE) fast_ci
 	$(MAKE) extra_cases
 	$(MAKE) close_order
+	$(MAKE) close_sof_close
 
 # the sign-off from a clean checkout: the layout to GDS, the project's own
 # checks and reports on the routed design (timing on the extracted wires in

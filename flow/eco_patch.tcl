@@ -11,7 +11,12 @@ read_liberty -corner slow $slow_lib
 read_liberty -corner slow $sram_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $sram_lib
-read_db [file join $build_dir final tmu.odb]
+# the routed base, the final layout unless ECO_BASE_DIR names another
+set base_dir [file join $build_dir final]
+if {[info exists ::env(ECO_BASE_DIR)]} {
+    set base_dir $::env(ECO_BASE_DIR)
+}
+read_db [file join $base_dir tmu.odb]
 set ::clock_tree_built 1
 read_constraints
 set_layers
@@ -907,8 +912,14 @@ dict for {register flop_inst} $registers {
     if {$neighbour eq ""} {
         fail "no scan flop on clock $wanted near $register"
     }
-    [$flop_inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-    [$flop_inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+    # the base's clock leaves and scan enable trees are held: let go for the connection
+    foreach pin {CLK SCE} {
+        set net [[$neighbour findITerm $pin] getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$flop_inst findITerm $pin] connect $net
+        $net setDoNotTouch $kept
+    }
     dict set clock_of $register [list [[[$neighbour findITerm CLK] getNet] getName] [$neighbour getName]]
 }
 
