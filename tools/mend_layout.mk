@@ -22,13 +22,13 @@ $(MEND_NETLIST): $(SRAM_LEF) $(call stamp,mend_synth,$(RTL) tools/synth.tcl $(SY
 	$(call logged,mend_synth,env RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(MEND_SYNTH_DIR) NETLIST=$@ \
 	    $(SYNTH) --run-record $(MEND_SYNTH_DIR)/run.json tools/synth.tcl)
 
-# the new logic from the netlist's cones, placed beside its loads, on spares
-# where it can, and routed, with the new registers on their neighbours' clock
-# leaves and scan chains
+# the new logic from the netlist's cones, on new cells placed beside their
+# loads, and routed, with the new registers on their neighbours' clock leaves,
+# resets and scan chains; the spares stay for later changes in metal
 $(MEND_PATCH_DIR)/tmu.odb: $(MEND_NETLIST) $(LAYOUT_FINAL_DIR)/tmu.odb $(BUILD_DIR)/scan_chains_spares.txt \
     $(call stamp,mend_patch,flow/eco_patch.tcl flow/eco_common.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
 	$(call logged,mend_patch,env ECO_DIR=$(MEND_DIR) ECO_NETLIST=$(MEND_NETLIST) ECO_BASE_DIR=$(LAYOUT_FINAL_DIR) \
-	    BASE_CHAINS=$(BUILD_DIR)/scan_chains_spares.txt $(PNR) -exit flow/eco_patch.tcl)
+	    BASE_CHAINS=$(BUILD_DIR)/scan_chains_spares.txt ECO_SPARES=0 $(PNR) -exit flow/eco_patch.tcl)
 $(FINAL_CHAINS): $(MEND_PATCH_DIR)/tmu.odb ;
 
 $(MEND_PATCH_DIR)/tmu_slow.spef: $(MEND_PATCH_DIR)/tmu.odb $(call stamp,mend_patch_extract,flow/extract.tcl $(FLOW_SCRIPTS),$(PNR) --version)
