@@ -479,6 +479,23 @@ proc grow_in_place {inst larger} {
     }
     return 0
 }
+# A cell that a fixed cell keeps from growing in place (a tap beside a held
+# reset repeater in the grade's first round after the close-queue mend, run
+# r18) is sized where it stands and moves with the cells near it, also where
+# the round's held list has locked it.
+proc size_blocked {inst} {
+    if {$::sizing_room} {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        lappend ::grown_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set ::moved_pin_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
 proc room_for_grown_cells {} {
     global block grown_cells sizing_room_reach
     if {[llength $grown_cells] == 0} {
@@ -545,6 +562,7 @@ if {$pins_moved == 0 && $held_driver_sizing} {
             $inst setDoNotTouch 0
             if {!$sizing_room || ![grow_in_place $inst [[ord::get_db] findMaster $family$larger]]} {
                 $inst swapMaster [[ord::get_db] findMaster $family$larger]
+                size_blocked $inst
             }
             $inst setDoNotTouch 1
             puts [format "eco: held %s to %s%d, %.3f ns at its pins" [$inst getName] $family $larger $worst]
@@ -583,6 +601,7 @@ if {$pins_moved == 0 && $clock_leaf_slew > 0} {
             set larger [dict get $next_size $size]
             if {!$sizing_room || ![grow_in_place $inst [[ord::get_db] findMaster $family$larger]]} {
                 $inst swapMaster [[ord::get_db] findMaster $family$larger]
+                size_blocked $inst
             }
             puts [format "eco: clock leaf %s to %s%d, %.3f ns at its clock pins" [$inst getName] $family $larger $worst]
             incr sized

@@ -87,6 +87,10 @@ proc steady {net} {
     return 1
 }
 
+# Only the outputs of registers and ports are taken from the base by their
+# value. A gate's net of the ECO that differs from a base net only in a rare
+# state, such as a drain with a new register set, has the same signature, and
+# was taken for it (run r18).
 proc eco_cone {net} {
     if {[info exists ::cut($net)] || [info exists ::built($net)]} {
         return
@@ -96,7 +100,8 @@ proc eco_cone {net} {
         set ::cut($net) [list register $inst $pin]
         return
     }
-    if {[info exists ::b_by_value($::e_value($net))] && [steady $net]} {
+    if {($inst eq "" || [lindex [cell_model $::e_master($inst)] 0])
+        && [info exists ::b_by_value($::e_value($net))] && [steady $net]} {
         set ::cut($net) [list base $::b_by_value($::e_value($net))]
         return
     }
@@ -450,6 +455,35 @@ foreach entry [lsort -integer -index 0 $by_depth] {
 }
 set remaining [changed_points]
 
+# A point whose logic reads a new register changes too, though the states in
+# which it differs may be too rare to show in the signatures.
+proc reads_new {net} {
+    if {[info exists ::reads_new($net)]} {
+        return $::reads_new($net)
+    }
+    set ::reads_new($net) 0
+    lassign $::e_driver($net) inst pin
+    if {$inst eq ""} {
+        return 0
+    }
+    lassign [cell_model $::e_master($inst)] sequential inputs
+    if {$sequential} {
+        set ::reads_new($net) [expr {$inst in $::added_registers}]
+        return $::reads_new($net)
+    }
+    foreach {input input_net} $::e_pins($inst) {
+        if {$input in $inputs && [reads_new $input_net]} {
+            set ::reads_new($net) 1
+        }
+    }
+    return $::reads_new($net)
+}
+foreach {point net} $e_points {
+    if {$point ni $remaining && [dict exists $b_points $point] && [reads_new $net]} {
+        lappend remaining $point
+    }
+}
+
 set muxes [dict create]
 dict for {base entry} $inserted {
     lassign $entry net old
@@ -670,7 +704,29 @@ dict for {register flop_inst} $registers {
         }
     }
 }
-puts "eco_patch: [llength $new_cells] cells made, [dict size $registers] of them registers"
+
+# the changed inputs of base registers read the new logic
+set e_point_nets [dict create {*}$e_points]
+set rewired 0
+foreach point $remaining {
+    set slash [string last / $point]
+    if {$slash < 0} {
+        fail "output port $point changes, which this script does not do"
+    }
+    set register [string range $point 0 [expr {$slash - 1}]]
+    if {[dict exists $registers $register]} {
+        continue
+    }
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+        fail "no base register $register"
+    }
+    set iterm [$inst findITerm [string range $point [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect [db_net [dict get $e_point_nets $point]]
+    incr rewired
+}
+puts "eco_patch: [llength $new_cells] cells made, [dict size $registers] of them registers, $rewired base register inputs rewired"
 
 # targets: a new register beside the base registers of its bus, a gate at
 # the mean place of the placed cells it connects to
@@ -739,10 +795,13 @@ foreach inst $new_cells {
 }
 
 # A spare of the same function within reach takes a gate's connections in
-# place of a new cell.
+# place of a new cell, unless ECO_SPARES is 0: a change made on every layer
+# needs no spare, and the 24 that the close-queue mend took left 3,346 pairs of
+# a base cell and a kind of spare out of reach (run r18).
 set spare_for [dict create]
+set use_spares [expr {![info exists ::env(ECO_SPARES)] || $::env(ECO_SPARES)}]
 foreach inst $new_cells {
-    if {[dict exists $registers [$inst getName]]} {
+    if {!$use_spares || [dict exists $registers [$inst getName]]} {
         continue
     }
     set name [$inst getName]
@@ -900,20 +959,41 @@ dict for {register flop_inst} $registers {
     lassign [clock_source e [dict get $e_pins($register) CLK]] source inverted
     set wanted [list $source [expr {$inverted ^ [falling $e_master($register)]}]]
     set nearest [lsort -integer -index 0 [lmap inst $scan_flops {list [flop_distance $inst $flop_inst] $inst}]]
+    # The asynchronous reset or set comes from the neighbour too. The register's
+    # own net was found by its value with scan off, and may be the reset
+    # synchronizer's output ahead of the test-mode select, which scan shift
+    # then toggles (run r18).
+    set async_pins [dict create]
+    foreach {pin net} $e_pins($register) {
+        if {$pin in {RESET_B SET_B}} {
+            dict set async_pins $pin [net_value e $net]
+        }
+    }
     set neighbour ""
     foreach entry [lrange $nearest 0 199] {
         set inst [lindex $entry 1]
         lassign [clock_source b [[[$inst findITerm CLK] getNet] getName]] base_source base_inverted
-        if {[list $base_source [expr {$base_inverted ^ [falling [[$inst getMaster] getName]]}]] eq $wanted} {
+        if {[list $base_source [expr {$base_inverted ^ [falling [[$inst getMaster] getName]]}]] ne $wanted} {
+            continue
+        }
+        set alike 1
+        dict for {pin value} $async_pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [net_value b [[$iterm getNet] getName]] != $value} {
+                set alike 0
+            }
+        }
+        if {$alike} {
             set neighbour $inst
             break
         }
     }
     if {$neighbour eq ""} {
-        fail "no scan flop on clock $wanted near $register"
+        fail "no scan flop on clock $wanted with the same reset near $register"
     }
     # the base's clock leaves and scan enable trees are held: let go for the connection
-    foreach pin {CLK SCE} {
+    foreach pin [concat {CLK SCE} [dict keys $async_pins]] {
+        [$flop_inst findITerm $pin] disconnect
         set net [[$neighbour findITerm $pin] getNet]
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
