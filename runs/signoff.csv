@@ -2,19 +2,19 @@ name,figure,value
 tmu,bench_cycles,46306
 tmu,bench_pairs_per_64_clocks,32
 tmu,bench_record_latency_clocks,55
-tmu,cell_area_um2,811307
+tmu,cell_area_um2,811860
 tmu,core_area_um2,4.21874e+06
 tmu,die_area_um2,4.26694e+06
-tmu,excepted_endpoints,8314
+tmu,excepted_endpoints,8322
 tmu,exceptions,16
-tmu,hold_slack_ns,0.095708
+tmu,hold_slack_ns,0.095418
 tmu,max_delays_ns,53.333
 tmu,period_ns,13.333
-tmu,power_mw,165.318
-tmu,setup_slack_ns,0.558371
-tmu,synth_cells,48092
-tmu,timed_endpoints,55200
-tmu,wire_length_um,3.70906e+06
+tmu,power_mw,165.348
+tmu,setup_slack_ns,0.558382
+tmu,synth_cells,48120
+tmu,timed_endpoints,55214
+tmu,wire_length_um,3.71594e+06
 tmu_eco,bench_cycles,46306
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
