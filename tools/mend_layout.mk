@@ -17,7 +17,7 @@ mend_synth: $(MEND_NETLIST)
 mend_patch: $(MEND_PATCH_DIR)/tmu.odb
 
 # synthesis of the RTL with the base's script and settings
-$(MEND_NETLIST): $(SRAM_LEF) $(call stamp,mend_synth,$(RTL) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDE_DIR)/sdc.tcl,$(SYNTH) --version)
+$(MEND_NETLIST): $(SRAM_LEF) $(CELL_LEF) $(call stamp,mend_synth,$(RTL) tools/synth.tcl $(SYNTH_SDC) $(SDC_INCLUDE_DIR)/sdc.tcl,$(SYNTH) --version)
 	@mkdir -p $(MEND_SYNTH_DIR)
 	$(call logged,mend_synth,env RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(MEND_SYNTH_DIR) NETLIST=$@ \
 	    $(SYNTH) --run-record $(MEND_SYNTH_DIR)/run.json tools/synth.tcl)
