@@ -87,10 +87,32 @@ proc steady {net} {
     return 1
 }
 
-# Only the outputs of registers and ports are taken from the base by their
-# value. A gate's net of the ECO that differs from a base net only in a rare
-# state, such as a drain with a new register set, has the same signature, and
-# was taken for it (run r18).
+# a net of the ECO whose logic reads a new register
+proc reads_new {net} {
+    if {[info exists ::reads_new($net)]} {
+        return $::reads_new($net)
+    }
+    set ::reads_new($net) 0
+    lassign $::e_driver($net) inst pin
+    if {$inst eq ""} {
+        return 0
+    }
+    lassign [cell_model $::e_master($inst)] sequential inputs
+    if {$sequential} {
+        set ::reads_new($net) [expr {$inst in $::added_registers}]
+        return $::reads_new($net)
+    }
+    foreach {input input_net} $::e_pins($inst) {
+        if {$input in $inputs && [reads_new $input_net]} {
+            set ::reads_new($net) 1
+        }
+    }
+    return $::reads_new($net)
+}
+
+# A net that reads a new register is never taken from the base by its value:
+# one that differs from a base net only in a rare state, such as a drain with
+# a new register set, has the same signature (run r18).
 proc eco_cone {net} {
     if {[info exists ::cut($net)] || [info exists ::built($net)]} {
         return
@@ -100,8 +122,7 @@ proc eco_cone {net} {
         set ::cut($net) [list register $inst $pin]
         return
     }
-    if {($inst eq "" || [lindex [cell_model $::e_master($inst)] 0])
-        && [info exists ::b_by_value($::e_value($net))] && [steady $net]} {
+    if {![reads_new $net] && [info exists ::b_by_value($::e_value($net))] && [steady $net]} {
         set ::cut($net) [list base $::b_by_value($::e_value($net))]
         return
     }
@@ -457,27 +478,6 @@ set remaining [changed_points]
 
 # A point whose logic reads a new register changes too, though the states in
 # which it differs may be too rare to show in the signatures.
-proc reads_new {net} {
-    if {[info exists ::reads_new($net)]} {
-        return $::reads_new($net)
-    }
-    set ::reads_new($net) 0
-    lassign $::e_driver($net) inst pin
-    if {$inst eq ""} {
-        return 0
-    }
-    lassign [cell_model $::e_master($inst)] sequential inputs
-    if {$sequential} {
-        set ::reads_new($net) [expr {$inst in $::added_registers}]
-        return $::reads_new($net)
-    }
-    foreach {input input_net} $::e_pins($inst) {
-        if {$input in $inputs && [reads_new $input_net]} {
-            set ::reads_new($net) 1
-        }
-    }
-    return $::reads_new($net)
-}
 foreach {point net} $e_points {
     if {$point ni $remaining && [dict exists $b_points $point] && [reads_new $net]} {
         lappend remaining $point
