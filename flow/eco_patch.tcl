@@ -110,9 +110,25 @@ proc reads_new {net} {
     return $::reads_new($net)
 }
 
-# A net that reads a new register is never taken from the base by its value:
-# one that differs from a base net only in a rare state, such as a drain with
-# a new register set, has the same signature (run r18).
+# a value that is 1 and 0 each in at least a 32nd of the patterns
+proc dense {value} {
+    set least [expr {$::pattern_bits / 32}]
+    set ones 0
+    for {set bit 0} {$bit < $::pattern_bits} {incr bit 30} {
+        set chunk [expr {($value >> $bit) & 0x3fffffff}]
+        while {$chunk} {
+            set chunk [expr {$chunk & ($chunk - 1)}]
+            incr ones
+        }
+    }
+    return [expr {$ones >= $least && $::pattern_bits - $ones >= $least}]
+}
+
+# A gate's net is taken from the base by its value only where it reads no new
+# register and its value is dense. A net that differs from a base net only in
+# a rare state, such as a drain with a new register set, has the same
+# signature: taken for one, the close-queue mend's cones differed from the RTL
+# in the final netlist's equivalence proof (run r18).
 proc eco_cone {net} {
     if {[info exists ::cut($net)] || [info exists ::built($net)]} {
         return
@@ -122,7 +138,9 @@ proc eco_cone {net} {
         set ::cut($net) [list register $inst $pin]
         return
     }
-    if {![reads_new $net] && [info exists ::b_by_value($::e_value($net))] && [steady $net]} {
+    set source [expr {$inst eq "" || [lindex [cell_model $::e_master($inst)] 0]}]
+    if {($source || (![reads_new $net] && [dense $::e_value($net)]))
+        && [info exists ::b_by_value($::e_value($net))] && [steady $net]} {
         set ::cut($net) [list base $::b_by_value($::e_value($net))]
         return
     }
@@ -1169,9 +1187,26 @@ set antenna_nets [check_antennas -report_file [file join $reports antenna.rpt]]
 # final views
 # the patched layout, ahead of the timing ECO rounds, with the list of what
 # they hold
+# The driver of a base net whose pins changed is not held, so the rounds can
+# size it or buffer its net: on the grade the close-queue mend's cones loaded
+# the window streams' in_flight flop (sdfrtp_1) in the full lower west
+# channel, and its net read 0.745 ns of slew behind the held flop (run r18).
 set final_dir [file join $eco_dir patch]
 file mkdir $final_dir
-write_held_list [file join $final_dir held.txt] $before_cells $before_nets
+set held_cells $before_cells
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ![dict exists $before_nets $name] || [net_pins $net] eq [dict get $before_nets $name]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict unset held_cells [[$iterm getInst] getName]
+        }
+    }
+}
+puts "eco_patch: [expr {[dict size $before_cells] - [dict size $held_cells]}] drivers of changed base nets left free"
+write_held_list [file join $final_dir held.txt] $held_cells $before_nets
 write_db [file join $final_dir tmu.odb]
 write_def [file join $final_dir tmu.def]
 write_verilog -remove_cells [concat [list $tap_master] $fill_masters] [file join $final_dir tmu.v]
