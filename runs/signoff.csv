@@ -2,19 +2,19 @@ name,figure,value
 tmu,bench_cycles,46306
 tmu,bench_pairs_per_64_clocks,32
 tmu,bench_record_latency_clocks,55
-tmu,cell_area_um2,811860
+tmu,cell_area_um2,811650
 tmu,core_area_um2,4.21874e+06
 tmu,die_area_um2,4.26694e+06
-tmu,excepted_endpoints,8322
+tmu,excepted_endpoints,8318
 tmu,exceptions,16
-tmu,hold_slack_ns,0.095418
+tmu,hold_slack_ns,0.095337
 tmu,max_delays_ns,53.333
 tmu,period_ns,13.333
-tmu,power_mw,165.348
-tmu,setup_slack_ns,0.558382
+tmu,power_mw,165.342
+tmu,setup_slack_ns,0.558373
 tmu,synth_cells,48120
-tmu,timed_endpoints,55214
-tmu,wire_length_um,3.71594e+06
+tmu,timed_endpoints,55212
+tmu,wire_length_um,3.71602e+06
 tmu_eco,bench_cycles,46306
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
@@ -35,19 +35,19 @@ tmu_eco,wire_length_um,3.73974e+06
 tmu_fast,bench_cycles,47107
 tmu_fast,bench_pairs_per_64_clocks,32
 tmu_fast,bench_record_latency_clocks,57
-tmu_fast,cell_area_um2,859207
+tmu_fast,cell_area_um2,859646
 tmu_fast,core_area_um2,4.21874e+06
 tmu_fast,die_area_um2,4.26694e+06
-tmu_fast,excepted_endpoints,8632
+tmu_fast,excepted_endpoints,8636
 tmu_fast,exceptions,16
-tmu_fast,hold_slack_ns,0.093342
+tmu_fast,hold_slack_ns,0.093295
 tmu_fast,max_delays_ns,51.111
 tmu_fast,period_ns,11.111
-tmu_fast,power_mw,202.218
-tmu_fast,setup_slack_ns,0.898196
-tmu_fast,synth_cells,51029
-tmu_fast,timed_endpoints,57814
-tmu_fast,wire_length_um,3.99708e+06
+tmu_fast,power_mw,202.282
+tmu_fast,setup_slack_ns,0.367166
+tmu_fast,synth_cells,51328
+tmu_fast,timed_endpoints,57826
+tmu_fast,wire_length_um,4.00408e+06
 tmu_metal,bench_cycles,46306
 tmu_metal,bench_pairs_per_64_clocks,32
 tmu_metal,bench_record_latency_clocks,55
