@@ -18,20 +18,20 @@ tmu,wire_length_um,3.71602e+06
 tmu_eco,bench_cycles,46306
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
-tmu_eco,cell_area_um2,813894
+tmu_eco,cell_area_um2,813697
 tmu_eco,core_area_um2,4.21874e+06
 tmu_eco,die_area_um2,4.26694e+06
-tmu_eco,eco_cells_changed,212
-tmu_eco,excepted_endpoints,8322
+tmu_eco,eco_cells_changed,215
+tmu_eco,excepted_endpoints,8318
 tmu_eco,exceptions,16
-tmu_eco,hold_slack_ns,0.093264
+tmu_eco,hold_slack_ns,0.093133
 tmu_eco,max_delays_ns,53.333
 tmu_eco,period_ns,13.333
-tmu_eco,power_mw,165.53
-tmu_eco,setup_slack_ns,0.558384
+tmu_eco,power_mw,165.524
+tmu_eco,setup_slack_ns,0.558373
 tmu_eco,synth_cells,48416
-tmu_eco,timed_endpoints,55310
-tmu_eco,wire_length_um,3.73974e+06
+tmu_eco,timed_endpoints,55308
+tmu_eco,wire_length_um,3.73996e+06
 tmu_fast,bench_cycles,47107
 tmu_fast,bench_pairs_per_64_clocks,32
 tmu_fast,bench_record_latency_clocks,57
