@@ -51,16 +51,16 @@ tmu_fast,wire_length_um,4.00408e+06
 tmu_metal,bench_cycles,46306
 tmu_metal,bench_pairs_per_64_clocks,32
 tmu_metal,bench_record_latency_clocks,55
-tmu_metal,cell_area_um2,813359
+tmu_metal,cell_area_um2,813697
 tmu_metal,core_area_um2,4.21874e+06
 tmu_metal,die_area_um2,4.26694e+06
-tmu_metal,excepted_endpoints,8316
+tmu_metal,excepted_endpoints,8320
 tmu_metal,exceptions,16
-tmu_metal,hold_slack_ns,0.093413
+tmu_metal,hold_slack_ns,0.093133
 tmu_metal,max_delays_ns,53.333
 tmu_metal,period_ns,13.333
-tmu_metal,power_mw,165.499
-tmu_metal,setup_slack_ns,0.558371
-tmu_metal,synth_cells,48186
-tmu_metal,timed_endpoints,55300
-tmu_metal,wire_length_um,3.73373e+06
+tmu_metal,power_mw,165.525
+tmu_metal,setup_slack_ns,0.558373
+tmu_metal,synth_cells,48102
+tmu_metal,timed_endpoints,55312
+tmu_metal,wire_length_um,3.74056e+06
