@@ -197,3 +197,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,092 synthesized, 73,385 placed (base); 51,029 synthesized (grade)
      - 45.5% at the floorplan
      - r17_mended_rtl.rst
+   * - r18
+     - 057ca2f
+     - the close-queue mend made as an ECO on run r17's routed base and grade (their layouts rebuilt byte for byte from the RTL before it), after fresh layouts overflowed (base, 546 tracks) or missed the timing gate (grade, -3.02 ns); the ECO and metal revisions made again on the new base; SIGNOFF PASS with ``--record`` on all four levels
+     - +0.558 base and ECO, +0.367 grade at 11.111 ns (sign-off)
+     - 0.00
+     - +0.095 base, +0.093 ECO and grade (sign-off, ff)
+     - none (run r17's global routes)
+     - clean
+     - 48,120 synthesized, 73,424 placed (base); 51,328 synthesized (grade)
+     - 45.5% at the floorplan
+     - r18_close_queue_eco.rst
