@@ -230,7 +230,10 @@ Clean checkout and CI
 
 ``.ci/run`` in a fresh clone of commit e18c89f with an empty ``HOME`` passed in 1,141 s, the close,
 SOF and second close bench among its steps. ``make signoff`` in a fresh clone of commit 057ca2f with
-an empty build folder rebuilt the base's final DEF byte for byte (78bf4094) with every own check
-passing. Its base sign-off failed only the record check, since that commit's ``runs/signoff.csv``
-held the rows of the 48-gate layout of the change (8,322 excepted endpoints against 8,318); every
-other figure it printed equals the recorded one.
+an empty build folder rebuilt the final DEFs of the base (78bf4094), the ECO revision (ee06c946) and
+the metal revision (6c87d375) byte for byte with every own check passing, and ``make fast_layout`` in
+a fresh clone of commit 3e5022a rebuilt the grade's (078a58bf), and its layout before the change
+equals run r17's (69d98d39). The clean checkout's base and ECO sign-off runs failed only the record
+check, since commit 057ca2f's ``runs/signoff.csv`` held the rows of the 48-gate layout of the change
+(8,322 excepted endpoints against 8,318); every other figure they printed equals the recorded one.
+Its metal and grade sign-off runs were not waited for.
