@@ -1109,7 +1109,7 @@ Requests that meet
      - The write is held with wait states until the handshake in progress has completed. It then lands in
        the shadow and the whole set is sent again. The pixel side takes each set whole, never part of two.
    * - several setting writes within one frame
-     - The next frame uses the last set taken before its drain. Earlier sets may never become active.
+     - The next frame uses the last set taken before its SOF beat. Earlier sets may never become active.
    * - setting write while the pixel domain is in reset
      - OKAY. The value stays in the shadow and is sent when the reset ends.
    * - flush against a full FIFO
@@ -1176,6 +1176,13 @@ Requests that meet
      - The new frame's beats are stored at once. Its windows are judged under the new set, after the last
        window of the previous frame, whose end-of-frame record comes first. Every window keeps the overlap
        of its own frame, also where its rows are read after the new frame's SOF.
+   * - two SOFs while one drain waits
+     - Both frames wait behind the drain and open in turn, each under the set taken at its own SOF beat and
+       with its own frame number, the second once the first has drained in its turn. Each inspect frame
+       gives its own end-of-frame record, in frame order, the first with both counts 0. A flush or idle
+       closes the frame of the last SOF before it. In frames of whole lines no more than two SOFs wait
+       at once. A third one, which only a frame ended by the next SOF within its first line allows,
+       takes the place of the second, whose frame is then never opened and gives no record.
    * - flush or idle taken next to an SOF
      - A set taken before the ``pix_clk`` edge that samples the SOF beat comes first: the open frame is
        closed with bit 2 set, and the new frame is judged in full (or runs idle). A set taken at that edge

@@ -561,6 +561,17 @@ before a SOF applies to the frame that SOF starts. The drain also waits for lear
 so the energies of a recipe that was just learned load only once they are written, and for the
 energy load of the previous frame.
 
+Frames whose SOFs come while one drain waits open in turn, each with its own set and frame number,
+and the pixel side keeps two waiting SOFs with the closes taken between them. In frames of whole
+lines two SOFs are at least 1,024 pixel clocks apart. Only post-processing, which can end up to
+1,394 clocks after the SOF, holds a drain long enough for a second SOF to come, and each later
+frame opens within one energy load (at most 760 clocks) and four quiet clocks of the one before,
+less than a line. So no more than two SOFs wait at once. A frame that the next SOF ends within its
+first line can let a third SOF come while two wait. That SOF then takes the place of the second,
+whose frame is never opened. A frame that waits behind a second SOF has less than two lines and so
+no window, and its active threshold and contrast, which only windows use, are those of the newer
+frame.
+
 Idle is the exception. When the taken set has mode idle, no new window is issued, speculative
 windows are cancelled, and once the array and the normalizer are empty and neither the energy
 loader nor learn post-processing is busy, the active mode becomes idle. The AHB template access
