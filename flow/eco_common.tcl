@@ -219,6 +219,54 @@ proc read_base_database {} {
     }
 }
 
+# A register whose RTL name is kept can still change the suffix that synthesis
+# gives its cell, as when it no longer holds its value on an enable. Such a
+# register of the ECO netlist takes its base name, so that it counts as the
+# base register, where both cells are of one family (drive strength and the
+# scan twin apart).
+proc match_renamed_registers {} {
+    global e_master e_pins e_driver e_loads b_master
+    set pattern {\$_[A-Z0-9]+_(P|N)[A-Z0-9]*_$}
+    foreach inst [array names b_master] {
+        if {[regsub $pattern $inst "" root]} {
+            lappend base_names($root) $inst
+        }
+    }
+    set renamed 0
+    foreach inst [array names e_master] {
+        if {[info exists b_master($inst)] || ![regsub $pattern $inst "" root]} {
+            continue
+        }
+        if {![info exists base_names($root)] || [llength $base_names($root)] != 1} {
+            continue
+        }
+        set base [lindex $base_names($root) 0]
+        if {[info exists e_master($base)]} {
+            continue
+        }
+        regsub {^sky130_fd_sc_hd__s?(df[a-z]+)_[0-9]+$} $e_master($inst) {\1} e_family
+        regsub {^sky130_fd_sc_hd__s?(df[a-z]+)_[0-9]+$} $b_master($base) {\1} b_family
+        if {$e_family ne $b_family} {
+            continue
+        }
+        set e_master($base) $e_master($inst)
+        set e_pins($base) $e_pins($inst)
+        unset e_master($inst) e_pins($inst)
+        foreach {pin net} $e_pins($base) {
+            if {[info exists e_driver($net)] && [lindex $e_driver($net) 0] eq $inst} {
+                set e_driver($net) [list $base $pin]
+            }
+            if {[info exists e_loads($net)]} {
+                set e_loads($net) [lmap load $e_loads($net) {
+                    expr {[lindex $load 0] eq $inst ? [list $base [lindex $load 1]] : $load}
+                }]
+            }
+        }
+        incr renamed
+    }
+    return $renamed
+}
+
 # compare points: register and macro inputs, gate enables and output ports
 # but the scan outputs, which only the layout has
 proc compare_points {d} {

@@ -30,6 +30,7 @@ read_eco_netlist $eco_netlist
 puts "eco_patch: ECO netlist of [array size e_master] cells"
 read_base_database
 puts "eco_patch: base database of [array size b_master] cells"
+puts "eco_patch: [match_renamed_registers] registers of the ECO netlist take their base names"
 
 set e_points [compare_points e]
 set b_points [dict create {*}[compare_points b]]
