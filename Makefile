@@ -5,7 +5,9 @@ PYTHON ?= python3
 BUILD ?= build
 # the base is laid out from the RTL before this change, which an ECO then makes
 # on its routed layout
-LAYOUT_PATCH ?= eco/tmu_close_queue.patch
+# The patch is written by: git diff b9de17d -- rtl/tmu_pixel_control.v, less
+# its diff and index lines.
+LAYOUT_PATCH ?= eco/tmu_frame_queue.patch
 SIGNOFF ?= signoff
 
 RTL := $(sort $(wildcard rtl/*.v))
