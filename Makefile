@@ -52,8 +52,8 @@ power_sources_check: $(BUILD)/tmu/place.odb
 # and mutants, the benches of the ECO and metal revisions, the flow through placement with its
 # checks, equivalence of the placed netlist, the scan shift and reset
 # simulations of the placed netlist, the early sign-off, the grade's checks,
-# the extra cases, the close order bench and the bench of a close, an SOF and
-# a second close at every level
+# the extra cases, the close order bench, the bench of a close, an SOF and
+# a second close, and the bench of two SOFs within one drain at every level
 ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_bench metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
@@ -61,6 +61,7 @@ ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_ben
 	$(MAKE) extra_cases
 	$(MAKE) close_order
 	$(MAKE) close_sof_close
+	$(MAKE) two_sof_drain
 
 # the sign-off from a clean checkout: the layout to GDS, the project's own
 # checks and reports on the routed design (timing on the extracted wires in
