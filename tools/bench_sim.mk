@@ -143,3 +143,42 @@ $(addprefix close_sof_close_,$(CLOSE_SOF_CLOSE_LEVELS)): close_sof_close_%: $(SR
 	else \
 	    echo "$* close_sof_close at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
 	fi
+
+# The bench of two SOFs within one drain (windows, learn post-processing or an
+# energy load) at every level side by side, built as the sign-off builds its
+# bench, through poppy verilate, on one build thread each. A level passes only
+# with exit 0, a BENCH PASS line and no BENCH FAIL, within
+# TWO_SOF_DRAIN_SECONDS of wall time; the target fails when any level fails.
+TWO_SOF_DRAIN_DIR = $(abspath $(BUILD))/two_sof_drain
+TWO_SOF_DRAIN_THREADS ?= 1
+TWO_SOF_DRAIN_SECONDS ?= 150
+TWO_SOF_DRAIN_LEVELS = base eco metal fast
+
+.PHONY: two_sof_drain $(addprefix two_sof_drain_,$(TWO_SOF_DRAIN_LEVELS))
+
+two_sof_drain: fast_rtl $(SRAM_MODEL)
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix two_sof_drain_,$(TWO_SOF_DRAIN_LEVELS))
+
+two_sof_drain_base: LEVEL_RTL = $(abspath rtl)
+two_sof_drain_eco: LEVEL_RTL = $(abspath $(ECO_BUILD))/rtl
+two_sof_drain_metal: LEVEL_RTL = $(abspath $(METAL_BUILD))/rtl
+two_sof_drain_fast: LEVEL_RTL = $(abspath $(FAST_BUILD))/rtl
+two_sof_drain_fast: LEVEL_PERIOD_NS = 11.111
+
+$(addprefix two_sof_drain_,$(TWO_SOF_DRAIN_LEVELS)): two_sof_drain_%: $(SRAM_MODEL)
+	@rm -rf $(TWO_SOF_DRAIN_DIR)/$* && mkdir -p $(TWO_SOF_DRAIN_DIR)/$*
+	@cd $(TWO_SOF_DRAIN_DIR)/$* && echo 'rtl $(LEVEL_RTL)' > build.log && $(POPPY) verilate \
+	    --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j $(TWO_SOF_DRAIN_THREADS) --build-jobs $(TWO_SOF_DRAIN_THREADS) $(addprefix -v ,$(CELL_MODELS)) \
+	    $$(ls $(LEVEL_RTL)/*.v) $(abspath $(SRAM_MODEL)) $(abspath tb/two_sof_drain_tb.sv) \
+	    --top-module two_sof_drain_tb -o two_sof_drain >> build.log 2>&1 \
+	    || { tail -20 build.log; echo "$* two_sof_drain: build FAILED, log $(TWO_SOF_DRAIN_DIR)/$*/build.log"; exit 1; }
+	@log=$(TWO_SOF_DRAIN_DIR)/$*/two_sof_drain.log; start=$$(date +%s); passed=1; \
+	( cd $(TWO_SOF_DRAIN_DIR)/$* && timeout $(TWO_SOF_DRAIN_SECONDS) obj_dir/two_sof_drain +period_ns=$(LEVEL_PERIOD_NS) ) > $$log 2>&1 || passed=0; \
+	seconds=$$(( $$(date +%s) - start )); \
+	{ grep -E '^bench: ' $$log | head -8; grep -E '^(windows|learn|energy load) drain:|^modes of' $$log; } | sed 's/^/    $* /'; \
+	if [ $$passed = 1 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$* two_sof_drain at $(LEVEL_PERIOD_NS) ns: BENCH PASS in $$seconds s, log $$log"; \
+	else \
+	    echo "$* two_sof_drain at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
+	fi
