@@ -952,6 +952,7 @@ foreach name {b_master b_pins b_driver b_loads b_value b_depth} {
     unset -nocomplain ::$name
 }
 read_base_database
+puts "eco_direct: [match_renamed_registers] registers of the ECO netlist take their base names"
 set changed_points [dict create {*}[compare_points b]]
 set differing {}
 foreach {state bits} {"" {} _left {10 1} _right {10 0 9 1 8 1 7 1 6 1 5 1 4 1 3 1}} {

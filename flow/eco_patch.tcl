@@ -111,6 +111,70 @@ proc reads_new {net} {
     return $::reads_new($net)
 }
 
+# registers of the base that the ECO netlist no longer has, spares and scan
+# lockups apart, and base nets whose logic reads one of them
+set removed_registers {}
+foreach inst [array names b_master] {
+    if {![info exists e_master($inst)] && [lindex [cell_model $b_master($inst)] 0]
+        && [regexp {\$_[A-Z0-9]+_(P|N)[A-Z0-9]*_$} $inst]} {
+        lappend removed_registers $inst
+    }
+}
+proc reads_removed {net} {
+    if {[info exists ::reads_removed($net)]} {
+        return $::reads_removed($net)
+    }
+    set ::reads_removed($net) 0
+    if {![info exists ::b_driver($net)]} {
+        return 0
+    }
+    lassign $::b_driver($net) inst pin
+    if {$inst eq ""} {
+        return 0
+    }
+    lassign [cell_model $::b_master($inst)] sequential inputs
+    if {$sequential} {
+        set ::reads_removed($net) [expr {$inst in $::removed_registers}]
+        return $::reads_removed($net)
+    }
+    foreach {input input_net} $::b_pins($inst) {
+        if {$input in $inputs && [reads_removed $input_net]} {
+            set ::reads_removed($net) 1
+        }
+    }
+    return $::reads_removed($net)
+}
+
+# the registers and ports that a net's logic reads, in design d
+proc net_support {d net} {
+    upvar #0 ${d}_support memo ${d}_driver drivers ${d}_master masters ${d}_pins pins
+    if {[info exists memo($net)]} {
+        return $memo($net)
+    }
+    set memo($net) {}
+    if {![info exists drivers($net)]} {
+        return {}
+    }
+    lassign $drivers($net) inst pin
+    if {$inst eq ""} {
+        set memo($net) [list $pin]
+        return $memo($net)
+    }
+    lassign [cell_model $masters($inst)] sequential inputs
+    if {$sequential} {
+        set memo($net) [list $inst/$pin]
+        return $memo($net)
+    }
+    set support {}
+    foreach {input input_net} $pins($inst) {
+        if {$input in $inputs} {
+            lappend support {*}[net_support $d $input_net]
+        }
+    }
+    set memo($net) [lsort -unique $support]
+    return $memo($net)
+}
+
 # a value that is 1 and 0 each in at least a 32nd of the patterns
 proc dense {value} {
     set least [expr {$::pattern_bits / 32}]
@@ -126,7 +190,10 @@ proc dense {value} {
 }
 
 # A gate's net is taken from the base by its value only where it reads no new
-# register and its value is dense. A net that differs from a base net only in
+# register, the base net reads no removed one and the same registers and
+# ports as the net, and its value is dense. Without the last two, the
+# frame-queue mend's loads of the active set, which differ from the register
+# only at a drain, took the register's own output (run r19). A net that differs from a base net only in
 # a rare state, such as a drain with a new register set, has the same
 # signature: taken for one, the close-queue mend's cones differed from the RTL
 # in the final netlist's equivalence proof (run r18).
@@ -141,7 +208,9 @@ proc eco_cone {net} {
     }
     set source [expr {$inst eq "" || [lindex [cell_model $::e_master($inst)] 0]}]
     if {($source || (![reads_new $net] && [dense $::e_value($net)]))
-        && [info exists ::b_by_value($::e_value($net))] && [steady $net]} {
+        && [info exists ::b_by_value($::e_value($net))] && [steady $net]
+        && ($source || (![reads_removed $::b_by_value($::e_value($net))]
+            && [net_support e $net] eq [net_support b $::b_by_value($::e_value($net))]))} {
         set ::cut($net) [list base $::b_by_value($::e_value($net))]
         return
     }
@@ -495,13 +564,18 @@ foreach entry [lsort -integer -index 0 $by_depth] {
 }
 set remaining [changed_points]
 
-# A point whose logic reads a new register changes too, though the states in
-# which it differs may be too rare to show in the signatures.
+# A point whose logic reads a new register, or whose base logic reads a
+# removed one, changes too, though the states in which it differs may be too
+# rare to show in the signatures. The frame-queue mend's loads of the active
+# set kept the drain's old logic with close_first_q otherwise, and the final
+# netlist's equivalence proof found no relation (run r19).
 foreach {point net} $e_points {
-    if {$point ni $remaining && [dict exists $b_points $point] && [reads_new $net]} {
+    if {$point ni $remaining && [dict exists $b_points $point]
+        && ([reads_new $net] || [reads_removed [dict get $b_points $point]])} {
         lappend remaining $point
     }
 }
+puts "eco_patch: [llength $removed_registers] registers of the base are gone from the ECO netlist"
 
 set muxes [dict create]
 dict for {base entry} $inserted {
