@@ -466,8 +466,11 @@ proc grow_in_place {inst larger} {
             }
         }
         if {!$blocked} {
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
             $inst swapMaster $larger
             $inst setLocation $x1 $y
+            $inst setPlacementStatus $status
             lappend grown_cells $inst
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
