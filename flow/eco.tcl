@@ -535,22 +535,24 @@ proc room_for_grown_cells {} {
 }
 
 # The repairs leave a held tree alone. Where the settings ask for it, a held
-# buffer whose pins read over the slew limit, less a twentieth, takes the next
-# size of its family: on the grade the pixel reset tree's leaves (buf_8, 32
-# reset pins) read up to 0.56 ns at ss on the extraction.
+# buffer or inverter whose pins read over the slew limit, less a twentieth,
+# takes the next size of its family: on the grade the pixel reset tree's
+# leaves (buf_8, 32 reset pins) read up to 0.56 ns at ss on the extraction,
+# and after the frame-queue mend the router had taken held nets of buf_2 and
+# inv_2 round the new cells, up to 0.71 ns (run r19).
 if {$pins_moved == 0 && $held_driver_sizing} {
     foreach {port value} $held_ports {
         unset_case_analysis [get_ports $port]
     }
-    set next_size {4 6 6 8 8 12 12 16}
+    set next_size {1 2 2 4 4 6 6 8 8 12 12 16}
     set sized 0
     foreach inst [$block getInsts] {
-        if {![$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__buf_)([0-9]+)$} [[$inst getMaster] getName] -> family size]
+        if {![$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__(buf|inv)_)([0-9]+)$} [[$inst getMaster] getName] -> family kind size]
             || ![dict exists $next_size $size]} {
             continue
         }
         set larger [dict get $next_size $size]
-        set output [$inst findITerm X]
+        set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
         if {[$output getNet] eq "NULL"} {
             continue
         }
@@ -737,6 +739,15 @@ if {$hold_clocks} {
         detailed_route -output_drc $drc_file -verbose 1
     }
 }
+
+# The extra starts route after the antenna repair, and may take a held net of
+# the base round the change with no diode (five nets in the grade's second
+# round of the frame-queue mend, run r19), so the repair looks again with the
+# held nets free.
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set violations [route_antennas $drc_file $reports]
 detailed_route -check_only -output_drc $drc_file
 set violations [count_violations $drc_file]
 
