@@ -2,36 +2,36 @@ name,figure,value
 tmu,bench_cycles,46306
 tmu,bench_pairs_per_64_clocks,32
 tmu,bench_record_latency_clocks,55
-tmu,cell_area_um2,811650
+tmu,cell_area_um2,813902
 tmu,core_area_um2,4.21874e+06
 tmu,die_area_um2,4.26694e+06
-tmu,excepted_endpoints,8318
+tmu,excepted_endpoints,8384
 tmu,exceptions,16
-tmu,hold_slack_ns,0.095337
+tmu,hold_slack_ns,0.095708
 tmu,max_delays_ns,53.333
 tmu,period_ns,13.333
-tmu,power_mw,165.342
-tmu,setup_slack_ns,0.558373
-tmu,synth_cells,48120
-tmu,timed_endpoints,55212
-tmu,wire_length_um,3.71602e+06
+tmu,power_mw,165.515
+tmu,setup_slack_ns,0.557693
+tmu,synth_cells,48060
+tmu,timed_endpoints,55400
+tmu,wire_length_um,3.74484e+06
 tmu_eco,bench_cycles,46306
 tmu_eco,bench_pairs_per_64_clocks,32
 tmu_eco,bench_record_latency_clocks,55
-tmu_eco,cell_area_um2,813697
+tmu_eco,cell_area_um2,815931
 tmu_eco,core_area_um2,4.21874e+06
 tmu_eco,die_area_um2,4.26694e+06
-tmu_eco,eco_cells_changed,215
-tmu_eco,excepted_endpoints,8318
+tmu_eco,eco_cells_changed,214
+tmu_eco,excepted_endpoints,8384
 tmu_eco,exceptions,16
-tmu_eco,hold_slack_ns,0.093133
+tmu_eco,hold_slack_ns,0.092954
 tmu_eco,max_delays_ns,53.333
 tmu_eco,period_ns,13.333
-tmu_eco,power_mw,165.524
-tmu_eco,setup_slack_ns,0.558373
-tmu_eco,synth_cells,48416
-tmu_eco,timed_endpoints,55308
-tmu_eco,wire_length_um,3.73996e+06
+tmu_eco,power_mw,165.695
+tmu_eco,setup_slack_ns,0.557694
+tmu_eco,synth_cells,48274
+tmu_eco,timed_endpoints,55496
+tmu_eco,wire_length_um,3.76822e+06
 tmu_fast,bench_cycles,47107
 tmu_fast,bench_pairs_per_64_clocks,32
 tmu_fast,bench_record_latency_clocks,57
