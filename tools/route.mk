@@ -69,20 +69,17 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 # Timing and limit repair on the extracted wires, the changed nets routed
 # again, in rounds, each on the extraction of the round before, until a round
 # changes nothing or eight have run. The final views are the last round's. A
-# round whose result misses setup by more than the one before it gets one
-# more round, and if that one's result misses setup too, the rounds end and
-# the result before the first miss stands: on the ECO revision of run r14 a
-# held drive-0 gate's net took four more repair buffers a round from the
-# third round on, each round 1 ns slower. On the grade after the frame-queue
-# mend the second round missed setup by 0.7 ns while it mended the first's
-# slew, and the third met setup again (run r19).
+# round whose result misses setup by more than the one before it ends the
+# rounds, and the one before it stands: on the ECO revision of run r14 a held
+# drive-0 gate's net took four more repair buffers a round from the third
+# round on, each round 1 ns slower.
 # Arguments: input database, its parasitics' prefix, the rounds' folder
 # prefix, the stage name's prefix, the folder of the final views, and
 # settings for the script.
 ECO_ROUNDS = 8
 define eco_rounds
 	@mkdir -p $(LOG_DIR) $(5)
-	@input=$(1); parasitics=$(2); round=1; previous=""; older=""; older_slack=""; strike=""; fallback=""; fallback_round=""; \
+	@input=$(1); parasitics=$(2); round=1; previous=""; older=""; older_slack=""; \
 	while true; do \
 	    dir=$(3)_$$round; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
 	    if ! env $(6) ECO_INPUT_DB=$$input ECO_INPUT_SPEF=$$parasitics ECO_OUTPUT_DIR=$$dir ECO_STAGE=$(4)$$round \
@@ -92,24 +89,12 @@ define eco_rounds
 	    slack=$$(awk '/^worst slack max/ { print $$4; exit }' $(LOG_DIR)/$(4)$$round.log); \
 	    if [ -z "$$slack" ]; then echo "$(4)$$round: no setup slack in its log"; exit 1; fi; \
 	    echo "$(4)$$round: $$(cat $$dir/changes) in $$(( $$(date +%s) - start )) s, setup $$slack ns before it, log $(LOG_DIR)/$(4)$$round.log"; \
-	    if [ -n "$$strike" ]; then \
-	        if awk -v now=$$slack 'BEGIN { exit !(now < 0) }'; then \
-	            echo "$(4)$$round: round $$((round - 1)) missed setup too, so round $$fallback_round's result stands"; \
-	            dir=$$fallback; break; \
-	        fi; \
-	        strike=""; \
-	    elif [ -n "$$older_slack" ] && awk -v now=$$slack -v before=$$older_slack 'BEGIN { exit !(now < 0 && now < before) }'; then \
-	        echo "$(4)$$round: round $$((round - 1)) left setup worse than round $$((round - 2)), and one more round runs from it"; \
-	        strike=1; fallback=$$older; fallback_round=$$((round - 2)); \
+	    if [ -n "$$older_slack" ] && awk -v now=$$slack -v before=$$older_slack 'BEGIN { exit !(now < 0 && now < before) }'; then \
+	        echo "$(4)$$round: round $$((round - 1)) left setup worse than round $$((round - 2)), whose result stands"; \
+	        dir=$$older; break; \
 	    fi; \
 	    older=$$previous; previous=$$dir; older_slack=$$( [ -n "$$older" ] && echo $$slack ); \
-	    if [ "$$(cat $$dir/changes)" = "changes 0" ] || [ $$round -ge $(ECO_ROUNDS) ]; then \
-	        if [ -n "$$strike" ]; then \
-	            echo "$(4)$$round: the rounds end with setup missed, so round $$fallback_round's result stands"; \
-	            dir=$$fallback; \
-	        fi; \
-	        break; \
-	    fi; \
+	    if [ "$$(cat $$dir/changes)" = "changes 0" ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
 	    if ! env EXTRACT_DATABASE=$$dir/tmu.odb EXTRACT_PREFIX=$$dir/tmu $(PNR) -exit flow/extract.tcl \
 	        > $(LOG_DIR)/extract_$(4)$$round.log 2>&1; then \
 	        tail -40 $(LOG_DIR)/extract_$(4)$$round.log; echo "extract_$(4)$$round: FAILED"; exit 1; \
