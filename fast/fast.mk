@@ -11,7 +11,7 @@ FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL
     FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl flow/scan_enable_tree.tcl flow/signal_tree.tcl flow/base_pins.txt" \
     SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481 \
     NETLIST_RESET_PIX_PERIOD_NS=11.111 NETLIST_RESET_STOPPED_CLOCKS=1 \
-    SPARE_ISLANDS=placement PIN_MOVE_FILE=flow/base_pins.txt
+    SPARE_ISLANDS=placement PIN_MOVE_FILE=flow/base_pins.txt LAYOUT_PATCH=
 
 .PHONY: fast_pins_check fast_ci fast_stage fast_rtl fast_bench fast_coverage fast_mutants fast_place fast_layout fast_checks fast_signoff
 

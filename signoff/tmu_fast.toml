@@ -8,7 +8,7 @@ layout = "build/fast/final/tmu.def"
 
 # the grade's RTL synthesized, and its layout
 [files]
-synth = "build/fast/mend/synth/tmu.v"
+synth = "build/fast/synth/tmu.v"
 def = "$layout"
 gds = "build/fast/final/tmu.gds"
 
