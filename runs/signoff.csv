@@ -35,19 +35,19 @@ tmu_eco,wire_length_um,3.76822e+06
 tmu_fast,bench_cycles,47107
 tmu_fast,bench_pairs_per_64_clocks,32
 tmu_fast,bench_record_latency_clocks,57
-tmu_fast,cell_area_um2,859646
+tmu_fast,cell_area_um2,842980
 tmu_fast,core_area_um2,4.21874e+06
 tmu_fast,die_area_um2,4.26694e+06
-tmu_fast,excepted_endpoints,8636
+tmu_fast,excepted_endpoints,8696
 tmu_fast,exceptions,16
-tmu_fast,hold_slack_ns,0.093295
+tmu_fast,hold_slack_ns,0.079085
 tmu_fast,max_delays_ns,51.111
 tmu_fast,period_ns,11.111
-tmu_fast,power_mw,202.282
-tmu_fast,setup_slack_ns,0.367166
-tmu_fast,synth_cells,51328
-tmu_fast,timed_endpoints,57826
-tmu_fast,wire_length_um,4.00408e+06
+tmu_fast,power_mw,203.216
+tmu_fast,setup_slack_ns,0.771845
+tmu_fast,synth_cells,51385
+tmu_fast,timed_endpoints,58012
+tmu_fast,wire_length_um,3.78517e+06
 tmu_metal,bench_cycles,46306
 tmu_metal,bench_pairs_per_64_clocks,32
 tmu_metal,bench_record_latency_clocks,55
