@@ -208,3 +208,14 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,120 synthesized, 73,424 placed (base); 51,328 synthesized (grade)
      - 45.5% at the floorplan
      - r18_close_queue_eco.rst
+   * - r19
+     - 14620e8
+     - the frame-queue mend made with the close-queue mend as an ECO on run r17's routed base (rebuilt byte for byte from the RTL before both), the ECO and metal revisions made again on it, the grade laid out afresh after the ECO on its routed layout left 59 pins over the slew limit; SIGNOFF PASS with ``--record`` on the base, the ECO revision and the grade; the metal revision fails the sign-off's electrical check on one net (0.541 ns)
+     - +0.558 base and ECO, +0.772 grade at 11.111 ns (sign-off)
+     - 0.00
+     - +0.096 base, +0.093 ECO, +0.079 grade (sign-off, ff)
+     - none (base: run r17's global routes; grade: fresh, 0 tracks)
+     - clean
+     - 48,060 synthesized, 73,675 placed (base); 51,385 synthesized (grade)
+     - 45.5% at the floorplan
+     - r19_frame_queue_eco.rst
