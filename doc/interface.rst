@@ -372,6 +372,12 @@ of the frame has been judged. When no entry is free at that moment, the newest e
 record that has not left yet. The new one then merges into it: the first frame is kept, the last frame is
 updated, the counts are added and the merged flag is set.
 
+Frames that never open because the next SOF ended them while another ended frame still waited (see
+"Requests that meet") also share one end-of-frame record, in inspect mode only. Its first and last frame
+are the first and last inspect frame among them, both counts are 0, bit 2 is set when one of them was
+closed by a flush or by idle, and the merged flag is set when it covers more than one inspect frame. It
+merges into the newest entry like any other end-of-frame record when no entry is free.
+
 A record stays on ``m_axis_def_tdata`` with ``m_axis_def_tvalid`` high until a clock with
 ``m_axis_def_tready`` high. While ``m_axis_def_tready`` stays high and the FIFO is empty, a window record has
 ``m_axis_def_tvalid`` high at most 77 clocks after the clock in which the last pixel of its window was on
@@ -1176,13 +1182,18 @@ Requests that meet
      - The new frame's beats are stored at once. Its windows are judged under the new set, after the last
        window of the previous frame, whose end-of-frame record comes first. Every window keeps the overlap
        of its own frame, also where its rows are read after the new frame's SOF.
-   * - two SOFs while one drain waits
-     - Both frames wait behind the drain and open in turn, each under the set taken at its own SOF beat and
-       with its own frame number, the second once the first has drained in its turn. Each inspect frame
-       gives its own end-of-frame record, in frame order, the first with both counts 0. A flush or idle
-       closes the frame of the last SOF before it. In frames of whole lines no more than two SOFs wait
-       at once. A third one, which only a frame ended by the next SOF within its first line allows,
-       takes the place of the second, whose frame is then never opened and gives no record.
+   * - SOFs while one drain waits
+     - Every frame waits behind the drain with the set taken at its own SOF beat and its own frame number, and
+       the frames and the flushes and idles between them are acted on in the order in which they came. The
+       newest frame waits until it opens. A frame that the next SOF ends while it waits has no window. The
+       first such frame, when no other ended frame waits, opens in its turn under its own set, and the
+       newest opens once it has drained. Each inspect frame that opens gives its own end-of-frame record,
+       in frame order, an ended one with both counts 0. A frame that the next SOF ends while another ended
+       frame still waits never opens, so its set never becomes active: it neither starts nor abandons a
+       learn, and no template access is served in its time. The inspect frames among these share one
+       end-of-frame record, written after the record of the frame before them and before any window record
+       of the newest frame (see "Order, FIFO and latency"). A flush or idle closes the frame of the last SOF
+       before it.
    * - flush or idle taken next to an SOF
      - A set taken before the ``pix_clk`` edge that samples the SOF beat comes first: the open frame is
        closed with bit 2 set, and the new frame is judged in full (or runs idle). A set taken at that edge

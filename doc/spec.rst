@@ -478,7 +478,7 @@ End-of-frame record
 ~~~~~~~~~~~~~~~~~~~
 
 An end-of-frame record has ``tlast`` high. It normally covers one frame. It covers several when it
-was merged (see Output FIFO below).
+was merged, or when frames that never opened share it (see Output FIFO below).
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +522,11 @@ The output FIFO has 16 entries. The rules are these:
 * When a frame closes and no entry is free, the newest entry is necessarily an unsent end-of-frame
   record. The new one is merged into it: the first frame is kept, the last frame is updated, the
   counts are added (saturating), bit 2 is the OR of both, and the merged bit is set.
+* The inspect frames that never open, because the next SOF ended them while another ended frame
+  still waited (see Modes and settings), share one end-of-frame record. It follows the record of the
+  frame before them, covers the first to the last of them with both counts 0, has bit 2 set when one
+  of them was closed by a flush or by idle, and has the merged bit set when it covers more than one
+  frame.
 
 When ``tready`` stays high the FIFO never fills, because a window gives at most one record, at most
 five windows are judged in 64 array clocks, and the FIFO drains one record a clock.
@@ -561,16 +566,17 @@ before a SOF applies to the frame that SOF starts. The drain also waits for lear
 so the energies of a recipe that was just learned load only once they are written, and for the
 energy load of the previous frame.
 
-Frames whose SOFs come while one drain waits open in turn, each with its own set and frame number,
-and the pixel side keeps two waiting SOFs with the closes taken between them. In frames of whole
-lines two SOFs are at least 1,024 pixel clocks apart. Only post-processing, which can end up to
-1,394 clocks after the SOF, holds a drain long enough for a second SOF to come, and each later
-frame opens within one energy load (at most 760 clocks) and four quiet clocks of the one before,
-less than a line. So no more than two SOFs wait at once. A frame that the next SOF ends within its
-first line can let a third SOF come while two wait. That SOF then takes the place of the second,
-whose frame is never opened. A frame that waits behind a second SOF has less than two lines and so
-no window, and its active threshold and contrast, which only windows use, are those of the newer
-frame.
+Frames whose SOFs come while one drain waits keep their order, each with the set taken at its own
+SOF beat and its own frame number, and so do the flushes and idles taken between them. The pixel
+side keeps the newest frame, the first frame that the next SOF ended while it waited, a shared record
+of the frames ended after it, and the closes taken between them. A frame that the next SOF ends
+before it opens is shorter than three lines: post-processing can end up to 1,394 clocks after the
+SOF that follows the drained frame, and each later frame opens within one energy load (at most 760
+clocks) and four quiet clocks of the one before, 2,158 clocks in all. It so has no window. The first
+such frame, when no other ended frame waits, opens in its turn, and its active threshold and
+contrast, which only windows use, are those of the newer frame. A frame that the next SOF ends while
+another ended frame still waits never opens, and the inspect frames among these share one
+end-of-frame record (see Output FIFO).
 
 Idle is the exception. When the taken set has mode idle, no new window is issued, speculative
 windows are cancelled, and once the array and the normalizer are empty and neither the energy

@@ -107,7 +107,9 @@ module tmu_back #(
 
     wire        loader_start;
     wire        close_request;
+    wire [7:0]  close_first;
     wire [7:0]  close_number;
+    wire        close_merged;
     wire        close_flushed;
     wire        record_written;
     wire        record_dropped;
@@ -185,7 +187,9 @@ module tmu_back #(
         .record_valid      (record_valid),
         .record_data       (record_data),
         .close_request     (close_request),
+        .close_first       (close_first),
         .close_number      (close_number),
+        .close_merged      (close_merged),
         .close_flushed     (close_flushed),
         .m_axis_def_tdata  (m_axis_def_tdata),
         .m_axis_def_tvalid (m_axis_def_tvalid),
@@ -232,7 +236,9 @@ module tmu_back #(
         .loader_start     (loader_start),
         .loader_busy      (loader_busy),
         .close_request    (close_request),
+        .close_first      (close_first),
         .close_number     (close_number),
+        .close_merged     (close_merged),
         .close_flushed    (close_flushed),
         .array_empty      (array_empty)
     );

@@ -9,7 +9,9 @@ module tmu_reporter (
 
     // end of frame from pixel control
     input  wire        close_request,
+    input  wire [7:0]  close_first,
     input  wire [7:0]  close_number,
+    input  wire        close_merged,
     input  wire        close_flushed,
 
     // defect stream
@@ -48,7 +50,9 @@ module tmu_reporter (
     reg  [15:0] frame_written_q;
     reg  [15:0] frame_dropped_q;
     reg         close_pending_q;
+    reg  [7:0]  close_first_q;
     reg  [7:0]  close_number_q;
+    reg         close_merged_q;
     reg         close_flushed_q;
 
     // the last end-of-frame record written, which is the newest entry
@@ -63,13 +67,15 @@ module tmu_reporter (
     wire        record_space = (occupancy <= 5'd14);
     wire        record_write = record_valid & record_space;
     wire        close_now = (close_request | close_pending_q) & ~record_valid;
+    wire [7:0]  close_first_now = close_request ? close_first : close_first_q;
     wire [7:0]  close_number_now = close_request ? close_number : close_number_q;
+    wire        close_merged_now = close_request ? close_merged : close_merged_q;
     wire        close_flushed_now = close_request ? close_flushed : close_flushed_q;
     wire        close_merge = close_now & (occupancy == 5'd16);
     wire        close_write = close_now & ~close_merge;
     wire        append = record_write | close_write;
 
-    wire [63:0] end_record = {close_number_now, frame_written_q, frame_dropped_q, 9'd0, close_number_now, 4'd0, close_flushed_now, 1'b0, 1'b1};
+    wire [63:0] end_record = {close_first_now, frame_written_q, frame_dropped_q, 9'd0, close_number_now, 4'd0, close_flushed_now, close_merged_now, 1'b1};
 
     // merging into the newest entry, which is then an unsent end record
     wire [16:0] merge_written = {1'b0, eof_written_q} + {1'b0, frame_written_q};
@@ -224,7 +230,9 @@ module tmu_reporter (
             frame_written_q <= 16'd0;
             frame_dropped_q <= 16'd0;
             close_pending_q <= 1'b0;
+            close_first_q <= 8'd0;
             close_number_q <= 8'd0;
+            close_merged_q <= 1'b0;
             close_flushed_q <= 1'b0;
             eof_first_q <= 8'd0;
             eof_written_q <= 16'd0;
@@ -240,7 +248,7 @@ module tmu_reporter (
                 eof_dropped_q <= merge_dropped_saturated;
                 eof_flushed_q <= merge_flushed;
             end else if (close_write) begin
-                eof_first_q <= close_number_now;
+                eof_first_q <= close_first_now;
                 eof_written_q <= frame_written_q;
                 eof_dropped_q <= frame_dropped_q;
                 eof_flushed_q <= close_flushed_now;
@@ -258,7 +266,9 @@ module tmu_reporter (
                 end
                 if (close_request) begin
                     close_pending_q <= 1'b1;
+                    close_first_q <= close_first;
                     close_number_q <= close_number;
+                    close_merged_q <= close_merged;
                     close_flushed_q <= close_flushed;
                 end
             end
