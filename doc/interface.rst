@@ -372,11 +372,10 @@ of the frame has been judged. When no entry is free at that moment, the newest e
 record that has not left yet. The new one then merges into it: the first frame is kept, the last frame is
 updated, the counts are added and the merged flag is set.
 
-Frames that never open because the next SOF ended them while another ended frame still waited (see
-"Requests that meet") also share one end-of-frame record, in inspect mode only. Its first and last frame
-are the first and last inspect frame among them, both counts are 0, bit 2 is set when one of them was
-closed by a flush or by idle, and the merged flag is set when it covers more than one inspect frame. It
-merges into the newest entry like any other end-of-frame record when no entry is free.
+The skipped inspect frames of "Requests that meet" share one end-of-frame record. Its first and last frame
+are the first and last of them, both counts are 0, bit 2 is set when one of them was closed by a flush or by
+idle, and the merged flag is set when it covers more than one of them. Like any end-of-frame record, it
+merges into the newest entry when no entry is free.
 
 A record stays on ``m_axis_def_tdata`` with ``m_axis_def_tvalid`` high until a clock with
 ``m_axis_def_tready`` high. While ``m_axis_def_tready`` stays high and the FIFO is empty, a window record has
@@ -1183,17 +1182,19 @@ Requests that meet
        window of the previous frame, whose end-of-frame record comes first. Every window keeps the overlap
        of its own frame, also where its rows are read after the new frame's SOF.
    * - SOFs while one drain waits
-     - Every frame waits behind the drain with the set taken at its own SOF beat and its own frame number, and
-       the frames and the flushes and idles between them are acted on in the order in which they came. The
-       newest frame waits until it opens. A frame that the next SOF ends while it waits has no window. The
-       first such frame, when no other ended frame waits, opens in its turn under its own set, and the
-       newest opens once it has drained. Each inspect frame that opens gives its own end-of-frame record,
-       in frame order, an ended one with both counts 0. A frame that the next SOF ends while another ended
-       frame still waits never opens, so its set never becomes active: it neither starts nor abandons a
-       learn, and no template access is served in its time. The inspect frames among these share one
-       end-of-frame record, written after the record of the frame before them and before any window record
-       of the newest frame (see "Order, FIFO and latency"). A flush or idle closes the frame of the last SOF
-       before it.
+     - The frames wait in order, each with the set taken at its own SOF beat and its own frame number, and a
+       flush or idle closes the frame of the last SOF before it. A waiting frame that a later SOF follows
+       before it opens has no window (see the specification, "Modes and settings"). The first such frame,
+       when no other such frame waits, is held: it opens in its turn under its own set, with the newest
+       frame's threshold and contrast, which only windows use, and in inspect mode it gives its own
+       end-of-frame record with both counts 0. Each later one is skipped: it waits until the newest frame
+       opens and never opens itself, so its set never becomes active. It neither starts nor abandons a
+       learn, and no template access is served in its time. The skipped inspect frames share one
+       end-of-frame record (see "Order, FIFO and latency"). When the newest frame opens, the record of the
+       frame before it comes first and the shared record next, both ahead of the newest frame's window
+       records. Which frames are held and which are skipped depends on the clock in which the drain ends,
+       and either outcome is allowed. Every inspect frame is covered by exactly one end-of-frame record, in
+       frame order.
    * - flush or idle taken next to an SOF
      - A set taken before the ``pix_clk`` edge that samples the SOF beat comes first: the open frame is
        closed with bit 2 set, and the new frame is judged in full (or runs idle). A set taken at that edge

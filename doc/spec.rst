@@ -478,7 +478,8 @@ End-of-frame record
 ~~~~~~~~~~~~~~~~~~~
 
 An end-of-frame record has ``tlast`` high. It normally covers one frame. It covers several when it
-was merged, or when frames that never opened share it (see Output FIFO below).
+was merged (see Output FIFO below), or when it is the shared record of skipped frames (see
+"Interface", Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +520,9 @@ The output FIFO has 16 entries. The rules are these:
   counted in ``DROPS`` and in the end-of-frame record, sets the sticky status bit ``OVERFLOW`` and
   raises the overflow interrupt event.
 * The last entry is so always free for an end-of-frame record.
-* When a frame closes and no entry is free, the newest entry is necessarily an unsent end-of-frame
-  record. The new one is merged into it: the first frame is kept, the last frame is updated, the
-  counts are added (saturating), bit 2 is the OR of both, and the merged bit is set.
-* The inspect frames that never open, because the next SOF ended them while another ended frame
-  still waited (see Modes and settings), share one end-of-frame record. It follows the record of the
-  frame before them, covers the first to the last of them with both counts 0, has bit 2 set when one
-  of them was closed by a flush or by idle, and has the merged bit set when it covers more than one
-  frame.
+* When an end-of-frame record is written and no entry is free, the newest entry is necessarily an
+  unsent end-of-frame record. The new one is merged into it: the first frame is kept, the last frame
+  is updated, the counts are added (saturating), bit 2 is the OR of both, and the merged bit is set.
 
 When ``tready`` stays high the FIFO never fills, because a window gives at most one record, at most
 five windows are judged in 64 array clocks, and the FIFO drains one record a clock.
@@ -567,16 +563,15 @@ so the energies of a recipe that was just learned load only once they are writte
 energy load of the previous frame.
 
 Frames whose SOFs come while one drain waits keep their order, each with the set taken at its own
-SOF beat and its own frame number, and so do the flushes and idles taken between them. The pixel
-side keeps the newest frame, the first frame that the next SOF ended while it waited, a shared record
-of the frames ended after it, and the closes taken between them. A frame that the next SOF ends
-before it opens is shorter than three lines: post-processing can end up to 1,394 clocks after the
-SOF that follows the drained frame, and each later frame opens within one energy load (at most 760
-clocks) and four quiet clocks of the one before, 2,158 clocks in all. It so has no window. The first
-such frame, when no other ended frame waits, opens in its turn, and its active threshold and
-contrast, which only windows use, are those of the newer frame. A frame that the next SOF ends while
-another ended frame still waits never opens, and the inspect frames among these share one
-end-of-frame record (see Output FIFO).
+SOF beat and its own frame number, and so do the flushes and idles between them. A waiting frame
+that a later SOF follows before it opens has no window. The drain ends at most 1,394 clocks after
+the first waiting SOF (post-processing), and only one such frame, the held one, opens ahead of the
+newest, within one energy load (at most 760 clocks) and four quiet clocks. The newest frame so
+opens within 2,158 clocks of the first waiting SOF, and a frame that ends before it opens is shorter
+than three lines, whereas the first window is in row 7. The held frame's active threshold and
+contrast, which only windows use, are those of the newest frame. Which frames are held, which are
+skipped and how the skipped ones share an end-of-frame record is given in "Interface" (Requests
+that meet).
 
 Idle is the exception. When the taken set has mode idle, no new window is issued, speculative
 windows are cancelled, and once the array and the normalizer are empty and neither the energy
