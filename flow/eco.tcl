@@ -747,7 +747,30 @@ if {$hold_clocks} {
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
+
+# A clock net keeps the tree's dont_touch, under which the repair gives it no
+# diode, as a leaf into an SRAM's clock pin in the grade's third round showed
+# (run r20). Nets that still break the rule are freed for this repair only.
+set freed_nets {}
+set antenna_report [file join $reports ${stage_name}_antenna_held.rpt]
+if {[check_antennas -report_file $antenna_report] > 0} {
+    set channel [open $antenna_report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend freed_nets $net
+            }
+        }
+    }
+    close $channel
+    puts "eco: [llength $freed_nets] nets under dont_touch freed for the antenna repair"
+}
 set violations [route_antennas $drc_file $reports]
+foreach net $freed_nets {
+    $net setDoNotTouch 1
+}
 detailed_route -check_only -output_drc $drc_file
 set violations [count_violations $drc_file]
 
