@@ -182,3 +182,48 @@ $(addprefix two_sof_drain_,$(TWO_SOF_DRAIN_LEVELS)): two_sof_drain_%: $(SRAM_MOD
 	else \
 	    echo "$* two_sof_drain at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
 	fi
+
+# The bench of short frames whose SOFs meet within one drain (a one-beat frame,
+# runs of short frames, flushes, idle and learn among them) at every level side
+# by side, built as the sign-off builds its bench, through poppy verilate, on
+# one build thread each. The base revision leaves the window at p = 1022
+# undefined at OVERLAP 0, which the bench is told. A level passes only with
+# exit 0, a BENCH PASS line and no BENCH FAIL, within SHORT_FRAMES_SECONDS of
+# wall time; the target fails when any level fails.
+SHORT_FRAMES_DIR = $(abspath $(BUILD))/short_frames
+SHORT_FRAMES_THREADS ?= 1
+SHORT_FRAMES_SECONDS ?= 150
+SHORT_FRAMES_LEVELS = base eco metal fast
+
+.PHONY: short_frames $(addprefix short_frames_,$(SHORT_FRAMES_LEVELS))
+
+short_frames: fast_rtl $(SRAM_MODEL)
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix short_frames_,$(SHORT_FRAMES_LEVELS))
+
+short_frames_base: LEVEL_RTL = $(abspath rtl)
+short_frames_base: LEVEL_REVISION = base
+short_frames_eco: LEVEL_RTL = $(abspath $(ECO_BUILD))/rtl
+short_frames_metal: LEVEL_RTL = $(abspath $(METAL_BUILD))/rtl
+short_frames_fast: LEVEL_RTL = $(abspath $(FAST_BUILD))/rtl
+short_frames_fast: LEVEL_PERIOD_NS = 11.111
+LEVEL_REVISION ?= eco
+
+$(addprefix short_frames_,$(SHORT_FRAMES_LEVELS)): short_frames_%: $(SRAM_MODEL)
+	@rm -rf $(SHORT_FRAMES_DIR)/$* && mkdir -p $(SHORT_FRAMES_DIR)/$*
+	@cd $(SHORT_FRAMES_DIR)/$* && echo 'rtl $(LEVEL_RTL)' > build.log && $(POPPY) verilate \
+	    --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    -j $(SHORT_FRAMES_THREADS) --build-jobs $(SHORT_FRAMES_THREADS) $(addprefix -v ,$(CELL_MODELS)) \
+	    $$(ls $(LEVEL_RTL)/*.v) $(abspath $(SRAM_MODEL)) $(abspath tb/short_frames_tb.sv) \
+	    --top-module short_frames_tb -o short_frames >> build.log 2>&1 \
+	    || { tail -20 build.log; echo "$* short_frames: build FAILED, log $(SHORT_FRAMES_DIR)/$*/build.log"; exit 1; }
+	@log=$(SHORT_FRAMES_DIR)/$*/short_frames.log; start=$$(date +%s); passed=1; \
+	( cd $(SHORT_FRAMES_DIR)/$* && timeout $(SHORT_FRAMES_SECONDS) obj_dir/short_frames +period_ns=$(LEVEL_PERIOD_NS) \
+	    +revision=$(LEVEL_REVISION) ) > $$log 2>&1 || passed=0; \
+	seconds=$$(( $$(date +%s) - start )); \
+	{ grep -E '^bench: ' $$log | head -8; grep -E '^(one-beat|short frames|two short|three and more|closes and modes) ' $$log; } \
+	    | sed 's/^/    $* /'; \
+	if [ $$passed = 1 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$* short_frames at $(LEVEL_PERIOD_NS) ns: BENCH PASS in $$seconds s, log $$log"; \
+	else \
+	    echo "$* short_frames at $(LEVEL_PERIOD_NS) ns: no BENCH PASS after $$seconds s, log $$log"; exit 1; \
+	fi
