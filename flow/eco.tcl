@@ -621,11 +621,105 @@ if {$sizing_room} {
 # A round that moves pins repairs nothing: the moved nets' wires are known
 # only after it, and repaired on the old ones they left 57 pins over the slew
 # limit at sign-off (run r16). The next round repairs them on their extraction.
+# In rows that the repairs on the global routes filled, the repair's own
+# legalizer puts a gate that it sizes up wherever a row has room: in the
+# grade's second round after the short-frames mend 23 gates went 60 to 578 um
+# (an a22oi from the west edge 573 um east, onto a net of 1.2 mm), and the
+# rounds after it missed setup by 1.7 to 8.8 ns (run r20). Where the settings
+# ask for it (sizing_room), the repair runs with every placed cell locked, so
+# that it sizes and buffers only where there is room, and a driver whose pins
+# still read over the slew limit, less a twentieth, then takes the next size
+# of its family in place, with the cells near it free to give way, before a
+# second locked repair.
+proc locked_repair_design {margin} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+proc size_slow_drivers {} {
+    global block dont_use_cells detour_slew
+    set sizes {0 1 2 4 6 8 12 16}
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
+            || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set worst 0.0
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin slew_max] < 0.7 * $detour_slew} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                set load [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$load ne ""} {
+                    set worst [expr {max($worst, [get_property $load slew_max])}]
+                }
+            }
+        }
+        if {$worst <= 0.95 * $detour_slew} {
+            continue
+        }
+        set larger ""
+        foreach candidate $sizes {
+            if {$candidate <= $size} {
+                continue
+            }
+            set master [[ord::get_db] findMaster $family$candidate]
+            if {$master eq "NULL"} {
+                continue
+            }
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $family$candidate]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                set larger $master
+                break
+            }
+        }
+        if {$larger eq ""} {
+            continue
+        }
+        if {![grow_in_place $inst $larger]} {
+            $inst swapMaster $larger
+            size_blocked $inst
+        }
+        puts [format "eco: driver %s to %s, %.3f ns at its pins" [$inst getName] [$larger getName] $worst]
+        incr sized
+    }
+    puts "eco: $sized drivers sized up in place"
+    return $sized
+}
+
 if {$pins_moved == 0} {
     foreach {port value} $held_ports {
         unset_case_analysis [get_ports $port]
     }
-    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    if {$sizing_room} {
+        locked_repair_design $limit_margin
+        if {[size_slow_drivers] > 0} {
+            room_for_grown_cells
+            locked_repair_design $limit_margin
+        }
+    } else {
+        repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    }
     foreach {port value} $held_ports {
         set_case_analysis $value [get_ports $port]
     }
