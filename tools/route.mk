@@ -72,14 +72,16 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 # round whose result misses setup by more than the one before it ends the
 # rounds, and the one before it stands: on the ECO revision of run r14 a held
 # drive-0 gate's net took four more repair buffers a round from the third
-# round on, each round 1 ns slower.
+# round on, each round 1 ns slower. A round that moved pins repaired nothing
+# (flow/eco.tcl), so its result never stands for a later one: on the grade of
+# run r20 the first round's did, with 166 pins over the slew limit.
 # Arguments: input database, its parasitics' prefix, the rounds' folder
 # prefix, the stage name's prefix, the folder of the final views, and
 # settings for the script.
 ECO_ROUNDS = 8
 define eco_rounds
 	@mkdir -p $(LOG_DIR) $(5)
-	@input=$(1); parasitics=$(2); round=1; previous=""; older=""; older_slack=""; \
+	@input=$(1); parasitics=$(2); round=1; previous=""; older=""; older_slack=""; moved=""; older_moved=""; \
 	while true; do \
 	    dir=$(3)_$$round; rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s); \
 	    if ! env $(6) ECO_INPUT_DB=$$input ECO_INPUT_SPEF=$$parasitics ECO_OUTPUT_DIR=$$dir ECO_STAGE=$(4)$$round \
@@ -90,10 +92,15 @@ define eco_rounds
 	    if [ -z "$$slack" ]; then echo "$(4)$$round: no setup slack in its log"; exit 1; fi; \
 	    echo "$(4)$$round: $$(cat $$dir/changes) in $$(( $$(date +%s) - start )) s, setup $$slack ns before it, log $(LOG_DIR)/$(4)$$round.log"; \
 	    if [ -n "$$older_slack" ] && awk -v now=$$slack -v before=$$older_slack 'BEGIN { exit !(now < 0 && now < before) }'; then \
-	        echo "$(4)$$round: round $$((round - 1)) left setup worse than round $$((round - 2)), whose result stands"; \
-	        dir=$$older; break; \
+	        if [ -n "$$older_moved" ]; then \
+	            echo "$(4)$$round: round $$((round - 1)) left setup worse than round $$((round - 2)), which moved pins and repaired nothing, so the rounds go on"; \
+	        else \
+	            echo "$(4)$$round: round $$((round - 1)) left setup worse than round $$((round - 2)), whose result stands"; \
+	            dir=$$older; break; \
+	        fi; \
 	    fi; \
 	    older=$$previous; previous=$$dir; older_slack=$$( [ -n "$$older" ] && echo $$slack ); \
+	    older_moved=$$moved; moved=$$(awk '/^eco: [0-9]+ pins moved/ { if ($$2 > 0) print 1; exit }' $(LOG_DIR)/$(4)$$round.log); \
 	    if [ "$$(cat $$dir/changes)" = "changes 0" ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
 	    if ! env EXTRACT_DATABASE=$$dir/tmu.odb EXTRACT_PREFIX=$$dir/tmu $(PNR) -exit flow/extract.tcl \
 	        > $(LOG_DIR)/extract_$(4)$$round.log 2>&1; then \
