@@ -349,21 +349,22 @@ module tmu_pixel_control (
             loader_start <= 1'b0;
             close_request <= 1'b0;
 
+            // The record's fields count only with close_request, so they load
+            // in every clock, which keeps the drain off their paths. At an
+            // action bit 2 is the pending close: a close acts only with one
+            // pending, a frame only without.
+            close_first <= skip_record_q ? skip_first_q : frame_number_q;
+            close_number <= skip_record_q ? skip_last_q : frame_number_q;
+            close_merged <= skip_record_q & skip_merged_q;
+            close_flushed <= skip_record_q ? skip_flushed_q : close_pending_q;
+
             // the skipped frames' record follows the record of the frame before them
             if (skip_record_q) begin
                 close_request <= 1'b1;
-                close_first <= skip_first_q;
-                close_number <= skip_last_q;
-                close_merged <= skip_merged_q;
-                close_flushed <= skip_flushed_q;
             end
 
             if (do_close) begin
                 close_request <= frame_open_q;
-                close_first <= frame_number_q;
-                close_number <= frame_number_q;
-                close_merged <= 1'b0;
-                close_flushed <= 1'b1;
                 frame_open_q <= 1'b0;
                 if (idle_pending_q) begin
                     active_mode <= MODE_IDLE;
@@ -372,10 +373,6 @@ module tmu_pixel_control (
 
             if (do_frame) begin
                 close_request <= frame_open_q;
-                close_first <= frame_number_q;
-                close_number <= frame_number_q;
-                close_merged <= 1'b0;
-                close_flushed <= 1'b0;
                 active_mode <= open_idle ? MODE_IDLE : open_mode;
                 active_recipe <= open_recipe;
                 active_overlap <= open_overlap;
