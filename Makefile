@@ -3,11 +3,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# the base is laid out from the RTL before this change, which an ECO then makes
-# on its routed layout
-# The patch is written by: git diff b9de17d -- rtl/tmu_pixel_control.v, less
-# its diff and index lines.
-LAYOUT_PATCH ?= eco/tmu_frame_queue.patch
+# the base is laid out from the RTL before the frame-queue mends, which an ECO
+# then makes on its routed layout
+# The patch is written by: git diff b9de17d -- rtl/tmu_back.v
+# rtl/tmu_pixel_control.v rtl/tmu_reporter.v, less its diff and index lines.
+LAYOUT_PATCH ?= eco/tmu_short_frames.patch
 SIGNOFF ?= signoff
 
 RTL := $(sort $(wildcard rtl/*.v))
@@ -53,7 +53,8 @@ power_sources_check: $(BUILD)/tmu/place.odb
 # checks, equivalence of the placed netlist, the scan shift and reset
 # simulations of the placed netlist, the early sign-off, the grade's checks,
 # the extra cases, the close order bench, the bench of a close, an SOF and
-# a second close, and the bench of two SOFs within one drain at every level
+# a second close, the bench of two SOFs within one drain and the bench of
+# short frames within one drain at every level
 ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_bench metal_bench place check_floorplan check_sram_pins power_sources_check lec
 	$(MAKE) scan_shift netlist_reset NETLIST_SIM=$(abspath $(BUILD))/tmu/place.v CHAINS=$(abspath $(BUILD))/tmu/scan_chains.txt
 	$(MAKE) early
@@ -62,6 +63,7 @@ ci: cases-check eco_cases-check metal_cases-check bench coverage mutants eco_ben
 	$(MAKE) close_order
 	$(MAKE) close_sof_close
 	$(MAKE) two_sof_drain
+	$(MAKE) short_frames
 
 # the sign-off from a clean checkout: the layout to GDS, the project's own
 # checks and reports on the routed design (timing on the extracted wires in
