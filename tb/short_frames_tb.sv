@@ -10,9 +10,9 @@ module short_frames_tb;
   // an 8-row frame completes the 64 full-scale windows of row 7 and no half-scale window
   localparam int FRAME_WINDOWS = 64;
   localparam int LONGEST_STREAM = 1000;
-  localparam int MAX_FRAMES = 1024;
+  localparam int MAX_FRAMES = 2048;
   localparam int MAX_CASES = 512;
-  localparam int MAX_WRITES = 256;
+  localparam int MAX_WRITES = 512;
   localparam int MAX_PRINTED = 80;
   localparam int AHB_TIMEOUT = 2000;
   localparam int START_CLOCKS = 40;
@@ -25,6 +25,14 @@ module short_frames_tb;
   // pair reaches the normalizer 6 clocks ahead of the record (8 on the grade)
   localparam int DRAIN_BEFORE = 8;
   localparam int DRAIN_AFTER = 8;
+  // in the held-load drain J's SOF comes this many clocks before A's energy load ends, and at least
+  // JOIN_LEAD clocks ahead of A's end-of-frame record, which leaves when S1 opens
+  localparam int JOIN_AHEAD = 100;
+  localparam int JOIN_LEAD = 50;
+  // L's SOF is swept over these clocks, counted from two energy loads after A's SOF
+  localparam int JOIN_FIRST = -8;
+  localparam int JOIN_LAST = 16;
+  localparam int MAX_SWEEPS = 8;
 
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
   localparam logic [15:0] ADDR_THRESHOLD = 16'h0008;
@@ -53,13 +61,15 @@ module short_frames_tb;
   localparam int GROUP_THREE = 2;
   localparam int GROUP_LONGER = 3;
   localparam int GROUP_CLOSES = 4;
-  localparam int GROUPS = 5;
+  localparam int GROUP_JOIN = 5;
+  localparam int GROUPS = 6;
 
   // what the run of short frames waits behind
   localparam int DRAIN_WINDOWS = 0;
   localparam int DRAIN_LEARN = 1;
   localparam int DRAIN_LOAD = 2;
   localparam int DRAIN_NONE = 3;
+  localparam int DRAIN_HELD = 4;
 
   // place of a frame in its case
   localparam int ROLE_PRE = 0;
@@ -69,11 +79,15 @@ module short_frames_tb;
   // run options
   real period_ns = 13.333;
   bit edge_undefined = 1'b0;
+  int load_clocks = 657;
 
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
+    // The 90 MHz grade runs at 11.111 ns, and its energy load takes 757 clocks.
+    if (period_ns < 12.0)
+      load_clocks = 757;
     // At OVERLAP 0 the base revision leaves the window at p = 1022 undefined.
     if ($value$plusargs("revision=%s", text))
       edge_undefined = text == "base";
@@ -343,6 +357,8 @@ module short_frames_tb;
       wait_ready(ahb_haddr, "setting write", error);
       if (i > 0 && error)
         fail($sformatf("%s write got ERROR", write_names(kinds.substr(i - 1, i - 1))));
+      if (writes == MAX_WRITES)
+        $fatal(1, "more than %0d setting writes", MAX_WRITES);
       write_kind[writes] = kinds[i];
       write_frame[writes] = frame;
       write_address[writes] = pix_cycle;
@@ -368,6 +384,8 @@ module short_frames_tb;
   string frame_writes [0:MAX_FRAMES-1];
   int frame_delay [0:MAX_FRAMES-1];
   int frame_case [0:MAX_FRAMES-1];
+  // earliest SOF edge counted from the SOF of the case's first frame, 0 for none
+  int frame_at [0:MAX_FRAMES-1];
   int frames = 0;
 
   longint sof_edge [0:MAX_FRAMES-1];
@@ -385,6 +403,7 @@ module short_frames_tb;
   int case_run_count [0:MAX_CASES-1];
   int case_long [0:MAX_CASES-1];
   logic [31:0] case_status [0:MAX_CASES-1];
+  int case_sweep [0:MAX_CASES-1];
   int cases = 0;
 
   function automatic void begin_case(int group, int drain, string name);
@@ -396,18 +415,22 @@ module short_frames_tb;
     case_run_count[cases] = 0;
     case_long[cases] = -1;
     case_status[cases] = 32'h0;
+    case_sweep[cases] = -1;
     cases++;
   endfunction
 
   function automatic void add_frame(int role, int lines, int beats, int gap, string kinds, int delay);
     int c;
     c = cases - 1;
+    if (frames == MAX_FRAMES)
+      $fatal(1, "more than %0d frames", MAX_FRAMES);
     frame_lines[frames] = lines;
     frame_beats[frames] = beats;
     frame_gap[frames] = gap;
     frame_writes[frames] = kinds;
     frame_delay[frames] = delay;
     frame_case[frames] = c;
+    frame_at[frames] = 0;
     if (role == ROLE_RUN) begin
       if (case_run_first[c] < 0)
         case_run_first[c] = frames;
@@ -456,6 +479,35 @@ module short_frames_tb;
     add_frame(ROLE_PRE, LEARN_ROWS, 0, 0, "I", 3 * LINE_BEATS);
   endfunction
 
+  // sweeps of L's SOF in the held-load drain
+  string sweep_name [0:MAX_SWEEPS-1];
+  int sweeps = 0;
+
+  // A inspect of 8 beats that opens at once, S1 inspect held behind A's energy load, then short
+  // frames in the modes of skipped, J inspect with join_writes, and L, whose SOF comes offset
+  // clocks after two energy loads from A's SOF. S1's load is the drain that J and L wait behind.
+  function automatic void join_case(int sweep, string skipped, string join_writes, int offset);
+    string kinds;
+    begin_case(GROUP_JOIN, DRAIN_HELD, $sformatf("%s, L's SOF at %s%0d", sweep_name[sweep], offset < 0 ? "-" : "+",
+                                                 offset < 0 ? -offset : offset));
+    case_sweep[cases - 1] = sweep;
+    add_frame(ROLE_PRE, 0, 8, QUIET_CLOCKS, "", 1);
+    kinds = {skipped, "I"};
+    for (int i = 0; i < kinds.len(); i++)
+      short_frame(3, kinds.substr(i, i));
+    short_frame(3, join_writes);
+    frame_at[frames - 1] = load_clocks - JOIN_AHEAD;
+    long_frame();
+    frame_at[frames - 1] = 2 * load_clocks + offset;
+  endfunction
+
+  function automatic void join_sweep(string name, string skipped, string join_writes);
+    sweep_name[sweeps] = name;
+    for (int offset = JOIN_FIRST; offset <= JOIN_LAST; offset++)
+      join_case(sweeps, skipped, join_writes, offset);
+    sweeps++;
+  endfunction
+
   // pixel driver
   logic [31:0] noise = 32'h1234_5679;
 
@@ -491,8 +543,14 @@ module short_frames_tb;
   endtask
 
   function automatic bit sof_ready(int frame);
+    longint first_sof;
     if (frame >= frames)
       return 1'b1;
+    if (frame_at[frame] > 0) begin
+      first_sof = sof_edge[case_first[frame_case[frame]]];
+      if (first_sof == 0 || pix_cycle + 1 < first_sof + frame_at[frame])
+        return 1'b0;
+    end
     return allowed[frame] != 0 && pix_cycle + 1 >= allowed[frame];
   endfunction
 
@@ -814,12 +872,22 @@ module short_frames_tb;
   longint group_least_margin [0:GROUPS-1];
   longint group_most_margin [0:GROUPS-1];
 
+  // per sweep: L's SOF counted back from S1's end-of-frame record, and whether J was skipped or opened
+  int sweep_cases [0:MAX_SWEEPS-1];
+  int sweep_skipped [0:MAX_SWEEPS-1];
+  int sweep_opened [0:MAX_SWEEPS-1];
+  longint sweep_least [0:MAX_SWEEPS-1];
+  longint sweep_most [0:MAX_SWEEPS-1];
+  longint sweep_least_skipped [0:MAX_SWEEPS-1];
+  longint sweep_most_opened [0:MAX_SWEEPS-1];
+
   function automatic string group_name(int group);
     case (group)
       GROUP_ONE_BEAT: return "one-beat frame behind a drain";
       GROUP_QUIET: return "short frames after a quiet time";
       GROUP_THREE: return "two short frames in one drain";
       GROUP_LONGER: return "three and more short frames in one drain";
+      GROUP_JOIN: return "short frames skipped next to the newest frame's opening";
       default: return "closes and modes in a run";
     endcase
   endfunction
@@ -829,6 +897,7 @@ module short_frames_tb;
       DRAIN_WINDOWS: return "windows drain";
       DRAIN_LEARN: return "learn drain";
       DRAIN_LOAD: return "energy-load drain";
+      DRAIN_HELD: return "held-load drain";
       default: return "no drain";
     endcase
   endfunction
@@ -850,6 +919,7 @@ module short_frames_tb;
     string verdict;
     string timing;
     string outcome;
+    int held_record;
     errors_before = errors;
     merged_before = merged_seen;
     group = case_group[c];
@@ -961,6 +1031,27 @@ module short_frames_tb;
         timing = $sformatf("long SOF +%0d after A's end, STATUS %08h after it", sof_edge[long_frame_index] -
                            last_edge[previous], case_status[c]);
       end
+      DRAIN_HELD: begin
+        int join_frame;
+        longint opening;
+        join_frame = long_frame_index - 1;
+        if (sof_edge[previous] - last_edge[previous - 1] <= QUIET_CLOCKS)
+          fail($sformatf("%s: A's SOF came %0d clocks after the frame before it", name,
+                         sof_edge[previous] - last_edge[previous - 1]));
+
+        // S1 must still wait at J's SOF, so that S2 is skipped
+        opening = next_record > 0 ? got_cycle[next_record - 1] : 0;
+        drain_margin = opening - sof_edge[join_frame];
+        if (drain_margin < JOIN_LEAD)
+          fail($sformatf("%s: J's SOF at edge %0d comes less than %0d clocks before A's end-of-frame record at edge %0d",
+                         name, sof_edge[join_frame], JOIN_LEAD, opening));
+        held_record = next_record;
+        run_records(run, m, m + 1, values);
+        lengths.push_back(values.size());
+        timing = $sformatf("J's SOF +%0d, L's SOF +%0d after A's SOF, J's SOF %0d before A's record",
+                           sof_edge[join_frame] - sof_edge[previous], sof_edge[long_frame_index] - sof_edge[previous],
+                           drain_margin);
+      end
       default: begin
         drain_margin = sof_edge[run] - last_window_cycle[previous];
         if (last_window_cycle[previous] == 0 || drain_margin < 100)
@@ -972,6 +1063,34 @@ module short_frames_tb;
       end
     endcase
     matched = take_alternatives(name, run, m, values, lengths);
+
+    // S1's record leaves when S1's energy load ends, and J's follows at once only when J was skipped
+    if (case_drain[c] == DRAIN_HELD && matched >= 0 && lengths[0] == 2) begin
+      int sweep;
+      longint margin;
+      bit opened;
+      sweep = case_sweep[c];
+      margin = got_cycle[held_record] - sof_edge[long_frame_index];
+      opened = got_cycle[held_record + 1] - got_cycle[held_record] > load_clocks / 2;
+      if (opened)
+        timing = {timing, $sformatf(", L's SOF %0d before S1's record, J opened", margin)};
+      else
+        timing = {timing, $sformatf(", L's SOF %0d before S1's record, J skipped", margin)};
+      sweep_cases[sweep]++;
+      if (sweep_cases[sweep] == 1 || margin < sweep_least[sweep])
+        sweep_least[sweep] = margin;
+      if (sweep_cases[sweep] == 1 || margin > sweep_most[sweep])
+        sweep_most[sweep] = margin;
+      if (opened) begin
+        sweep_opened[sweep]++;
+        if (sweep_opened[sweep] == 1 || margin > sweep_most_opened[sweep])
+          sweep_most_opened[sweep] = margin;
+      end else begin
+        sweep_skipped[sweep]++;
+        if (sweep_skipped[sweep] == 1 || margin < sweep_least_skipped[sweep])
+          sweep_least_skipped[sweep] = margin;
+      end
+    end
 
     // the long frame after the run
     take_frame(name, long_frame_index, expected_windows(long_frame_index), frame_closed[long_frame_index]);
@@ -1189,6 +1308,16 @@ module short_frames_tb;
     short_frame(3, "I");
     short_frame(3);
     long_frame("F", ROWS * LINE_BEATS + 2);
+
+    // J joins skipped learn or idle frames as S1's energy load ends
+    join_sweep("learn then J", "L", "");
+    join_sweep("idle then J", "D", "");
+    join_sweep("learn and idle then J", "LD", "");
+    join_sweep("learn then J flushed", "L", "F");
+
+    // no SOF follows the last L, so a flush closes it
+    frame_writes[frames - 1] = "F";
+    frame_delay[frames - 1] = ROWS * LINE_BEATS + 2;
   endfunction
 
   // main sequence
@@ -1213,6 +1342,15 @@ module short_frames_tb;
       group_held[g] = 0;
       group_least_margin[g] = 0;
       group_most_margin[g] = 0;
+    end
+    for (int w = 0; w < MAX_SWEEPS; w++) begin
+      sweep_cases[w] = 0;
+      sweep_skipped[w] = 0;
+      sweep_opened[w] = 0;
+      sweep_least[w] = 0;
+      sweep_most[w] = 0;
+      sweep_least_skipped[w] = 0;
+      sweep_most_opened[w] = 0;
     end
 
     // both resets, longer than the minimum of 8 fabric cycles
@@ -1274,7 +1412,41 @@ module short_frames_tb;
       if (group_either[g] > 0)
         text = {text, $sformatf(", %0d cases where either outcome is allowed, %0d of them with S2 held", group_either[g],
                                 group_held[g])};
+      if (g == GROUP_JOIN && sweeps > 0) begin
+        longint least;
+        longint most;
+        int skipped;
+        least = sweep_least[0];
+        most = sweep_most[0];
+        skipped = 0;
+        for (int w = 0; w < sweeps; w++) begin
+          if (sweep_least[w] < least)
+            least = sweep_least[w];
+          if (sweep_most[w] > most)
+            most = sweep_most[w];
+          skipped += sweep_skipped[w];
+        end
+        text = {text, $sformatf(", L's SOF %0d to %0d clocks before S1's record, J skipped in %0d cases", least, most,
+                                skipped)};
+      end
       $display("%s", text);
+    end
+
+    // each sweep must see J skipped and opened with L's SOF one clock apart, so that one of
+    // its cases has J join the skipped frames in the clock before the newest frame opens
+    for (int w = 0; w < sweeps; w++) begin
+      $display("%s, %s: %0d cases, L's SOF %0d to %0d clocks before S1's record, J skipped in %0d (down to %0d), opened in %0d (from %0d)",
+               group_name(GROUP_JOIN), sweep_name[w], sweep_cases[w], sweep_least[w], sweep_most[w], sweep_skipped[w],
+               sweep_least_skipped[w], sweep_opened[w], sweep_most_opened[w]);
+      if (sweep_skipped[w] == 0)
+        fail($sformatf("sweep %s: J was never skipped, so no case puts its join in the clock before the newest frame opens",
+                       sweep_name[w]));
+      else if (sweep_opened[w] == 0)
+        fail($sformatf("sweep %s: J was never opened, so no case puts its join in the clock before the newest frame opens",
+                       sweep_name[w]));
+      else if (sweep_least_skipped[w] != sweep_most_opened[w] + 1)
+        fail($sformatf("sweep %s: J skipped with L's SOF down to %0d and opened from %0d clocks before S1's record, not one clock apart",
+                       sweep_name[w], sweep_least_skipped[w], sweep_most_opened[w]));
     end
     $display("%0d frames, %0d records, %0d pix_clk cycles, %0d errors", frames, got_data.size(), pix_cycle, errors);
     finish_bench();
