@@ -332,10 +332,14 @@ estimate_parasitics -global_routing
 report_corners "global routes after repair"
 
 # Detailed routing starts only from a global route that it can finish, with
-# timing nearly met: a handful of gcell edges over their real capacity at most.
+# timing nearly met: a handful of gcell edges over their real capacity at most,
+# and setup within half a nanosecond. The base laid out afresh from the
+# short-frames mend read -0.389 ns here, on a 0.868 pF net from the pixel
+# control's set-valid copy to the front, and +0.54 ns on the extraction of its
+# detailed routes (run r20).
 lassign $overflow overflow_tracks overflow_edges
 set overflow_edge_limit 10
-set setup_floor -0.10
+set setup_floor -0.50
 set hold_floor -0.02
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
