@@ -42,8 +42,11 @@ set scan_pins [scan_sinks $scan_net 0]
 foreach iterm $scan_pins {
     $iterm disconnect
 }
+# A repair buffer on the port's net can be of the port buffers' master, which
+# placement holds as dont_touch (the grade of run r20).
 foreach inst $scan_old_buffers {
     set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
