@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 BUILD ?= build
-# the base is laid out from the RTL before the frame-queue mends, which an ECO
-# then makes on its routed layout
-# The patch is written by: git diff b9de17d -- rtl/tmu_back.v
-# rtl/tmu_pixel_control.v rtl/tmu_reporter.v, less its diff and index lines.
-LAYOUT_PATCH ?= eco/tmu_short_frames.patch
+# The base is laid out from its RTL as it stands. LAYOUT_PATCH=FILE lays it
+# out from the RTL with FILE taken back and makes that change as an ECO on the
+# routed layout (tools/mend_layout.mk): eco/tmu_short_frames.patch, written by
+# git diff b9de17d -- rtl/tmu_back.v rtl/tmu_pixel_control.v
+# rtl/tmu_reporter.v less its diff and index lines, did so for the mends after
+# run r17 (run r20).
+LAYOUT_PATCH ?=
 SIGNOFF ?= signoff
 
 RTL := $(sort $(wildcard rtl/*.v))

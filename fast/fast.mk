@@ -1,5 +1,12 @@
 # 90 MHz grade (level tmu_fast): the metal revision's RTL with the grade's
 # changed modules over it, laid out by the base's flow in a folder of its own
+# The grade is laid out from its RTL as it stands (LAYOUT_PATCH empty). With
+# LAYOUT_PATCH=eco/tmu_short_frames_fast.patch it is laid out from run r19's
+# RTL and the short-frames mend is made as an ECO on that layout (run r20). The
+# patch is written by: git diff 7037684 -- rtl/tmu_pixel_control.v
+# rtl/tmu_back.v fast/rtl/tmu_reporter.v, less its diff and index lines, with
+# fast/rtl/ named rtl/ as in the grade's RTL folder.
+FAST_LAYOUT_PATCH ?=
 
 FAST_BUILD := $(BUILD)/fast
 FAST_CHANGES := $(sort $(wildcard fast/rtl/*.v))
@@ -11,7 +18,7 @@ FAST_FLOW = $(MAKE) --no-print-directory TMU_BUILD=$(FAST_BUILD) RTL="$(FAST_RTL
     FLOW_SCRIPTS="flow/settings.tcl flow/stage.tcl flow/layer_rc.tcl flow/fast_settings.tcl flow/reset_tree.tcl flow/scan_enable_tree.tcl flow/signal_tree.tcl flow/base_pins.txt" \
     SOUTH_ROW_CUT_GLOBAL=492 SOUTH_ROW_CUT_FINAL=481 \
     NETLIST_RESET_PIX_PERIOD_NS=11.111 NETLIST_RESET_STOPPED_CLOCKS=1 \
-    SPARE_ISLANDS=placement PIN_MOVE_FILE=flow/base_pins.txt LAYOUT_PATCH=
+    SPARE_ISLANDS=placement PIN_MOVE_FILE=flow/base_pins.txt LAYOUT_PATCH=$(FAST_LAYOUT_PATCH)
 
 .PHONY: fast_pins_check fast_ci fast_stage fast_rtl fast_bench fast_coverage fast_mutants fast_place fast_layout fast_checks fast_signoff
 

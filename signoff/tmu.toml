@@ -7,7 +7,7 @@ design = "design.json"
 layout = "build/tmu/final/tmu.def"
 
 [files]
-synth = "build/tmu/mend/synth/tmu.v"
+synth = "build/tmu/synth/tmu.v"
 def = "$layout"
 gds = "build/tmu/final/tmu.gds"
 
