@@ -198,7 +198,7 @@
      reg         settings_valid_q;
      reg         access_valid_q;
  
-@@ -168,6 +229,78 @@ module tmu_pixel_control (
+@@ -168,6 +229,99 @@ module tmu_pixel_control (
          end
      end
  
@@ -236,8 +236,16 @@
 +
 +    // the shared record of the skipped frames: the first and last inspect
 +    // frame, whether there are several, and whether a flush or idle closed one
++    // A frame that joins them is taken in the next clock, which keeps the
++    // drain's condition off these registers' paths. It is always taken before
++    // the record is sent, which follows an action and so never a join in the
++    // same clock, and the request counts a join still to be taken.
 +    wire        newest_inspect = (newest_mode_q == MODE_INSPECT);
-+    wire        skip_add = move_skip & newest_inspect;
++    reg         join_q;
++    reg         join_first_q;
++    reg         join_inspect_q;
++    reg         join_flushed_q;
++    reg  [7:0]  join_frame_q;
 +    reg         skip_inspect_q;
 +    reg         skip_merged_q;
 +    reg         skip_flushed_q;
@@ -245,8 +253,16 @@
 +    reg  [7:0]  skip_last_q;
 +    reg         skip_record_q;
 +
++    wire        join_start = join_q & join_first_q;
++    wire        join_add = join_q & ~join_first_q & join_inspect_q;
++
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
++            join_q <= 1'b0;
++            join_first_q <= 1'b0;
++            join_inspect_q <= 1'b0;
++            join_flushed_q <= 1'b0;
++            join_frame_q <= 8'd0;
 +            skip_inspect_q <= 1'b0;
 +            skip_merged_q <= 1'b0;
 +            skip_flushed_q <= 1'b0;
@@ -254,22 +270,27 @@
 +            skip_last_q <= 8'd0;
 +            skip_record_q <= 1'b0;
 +        end else begin
-+            skip_record_q <= open_newest & skip_valid_q & skip_inspect_q;
-+            if (move_skip & ~skip_left) begin
-+                skip_inspect_q <= newest_inspect;
++            join_q <= move_skip;
++            join_first_q <= ~skip_left;
++            join_inspect_q <= newest_inspect;
++            join_flushed_q <= close_last_q;
++            join_frame_q <= newest_frame_q;
++            skip_record_q <= open_newest & skip_valid_q & (skip_inspect_q | (join_q & join_inspect_q));
++            if (join_start) begin
++                skip_inspect_q <= join_inspect_q;
 +                skip_merged_q <= 1'b0;
-+                skip_flushed_q <= newest_inspect & close_last_q;
-+                skip_first_q <= newest_frame_q;
-+            end else if (skip_add) begin
++                skip_flushed_q <= join_inspect_q & join_flushed_q;
++                skip_first_q <= join_frame_q;
++            end else if (join_add) begin
 +                skip_inspect_q <= 1'b1;
 +                skip_merged_q <= skip_inspect_q;
-+                skip_flushed_q <= skip_flushed_q | close_last_q;
++                skip_flushed_q <= skip_flushed_q | join_flushed_q;
 +                if (~skip_inspect_q) begin
-+                    skip_first_q <= newest_frame_q;
++                    skip_first_q <= join_frame_q;
 +                end
 +            end
-+            if (skip_add) begin
-+                skip_last_q <= newest_frame_q;
++            if (join_q & join_inspect_q) begin
++                skip_last_q <= join_frame_q;
 +            end
 +        end
 +    end
@@ -277,7 +298,7 @@
      // After a pixel reset no frame starts before the resent set is taken. The
      // pixel-side access keeps a copy of its own, so that each flop stands beside
      // its readers: the pixel input in the west and the access in the south-east.
-@@ -185,7 +318,13 @@ module tmu_pixel_control (
+@@ -185,7 +339,13 @@ module tmu_pixel_control (
      assign set_taken = access_valid_q;
      assign frame_overlap = sof_beat ? taken_overlap : next_overlap_q;
  
@@ -292,7 +313,7 @@
  
      // active set, frames and end-of-frame requests
      always @(posedge clk or negedge rst_n) begin
-@@ -199,7 +338,9 @@ module tmu_pixel_control (
+@@ -199,7 +359,9 @@ module tmu_pixel_control (
              frame_start <= 1'b0;
              loader_start <= 1'b0;
              close_request <= 1'b0;
@@ -302,7 +323,7 @@
              close_flushed <= 1'b0;
              frame_open_q <= 1'b0;
              frame_number_q <= 8'd0;
-@@ -208,10 +349,22 @@ module tmu_pixel_control (
+@@ -208,10 +370,22 @@ module tmu_pixel_control (
              loader_start <= 1'b0;
              close_request <= 1'b0;
  
@@ -327,7 +348,7 @@
                  frame_open_q <= 1'b0;
                  if (idle_pending_q) begin
                      active_mode <= MODE_IDLE;
-@@ -220,23 +373,24 @@ module tmu_pixel_control (
+@@ -220,23 +394,24 @@ module tmu_pixel_control (
  
              if (do_frame) begin
                  close_request <= frame_open_q;

@@ -1,0 +1,433 @@
+--- a/rtl/tmu_reporter.v
++++ b/rtl/tmu_reporter.v
+@@ -9,7 +9,9 @@ module tmu_reporter (
+ 
+     // end of frame from pixel control
+     input  wire        close_request,
++    input  wire [7:0]  close_first,
+     input  wire [7:0]  close_number,
++    input  wire        close_merged,
+     input  wire        close_flushed,
+ 
+     // defect stream
+@@ -48,7 +50,9 @@ module tmu_reporter (
+     reg  [15:0] frame_written_q;
+     reg  [15:0] frame_dropped_q;
+     reg         close_pending_q;
++    reg  [7:0]  close_first_q;
+     reg  [7:0]  close_number_q;
++    reg         close_merged_q;
+     reg         close_flushed_q;
+ 
+     // the last end-of-frame record written, which is the newest entry
+@@ -63,13 +67,15 @@ module tmu_reporter (
+     wire        record_space = (occupancy <= 5'd14);
+     wire        record_write = record_valid & record_space;
+     wire        close_now = (close_request | close_pending_q) & ~record_valid;
++    wire [7:0]  close_first_now = close_request ? close_first : close_first_q;
+     wire [7:0]  close_number_now = close_request ? close_number : close_number_q;
++    wire        close_merged_now = close_request ? close_merged : close_merged_q;
+     wire        close_flushed_now = close_request ? close_flushed : close_flushed_q;
+     wire        close_merge = close_now & (occupancy == 5'd16);
+     wire        close_write = close_now & ~close_merge;
+     wire        append = record_write | close_write;
+ 
+-    wire [63:0] end_record = {close_number_now, frame_written_q, frame_dropped_q, 9'd0, close_number_now, 4'd0, close_flushed_now, 1'b0, 1'b1};
++    wire [63:0] end_record = {close_first_now, frame_written_q, frame_dropped_q, 9'd0, close_number_now, 4'd0, close_flushed_now, close_merged_now, 1'b1};
+ 
+     // merging into the newest entry, which is then an unsent end record
+     wire [16:0] merge_written = {1'b0, eof_written_q} + {1'b0, frame_written_q};
+@@ -224,7 +230,9 @@ module tmu_reporter (
+             frame_written_q <= 16'd0;
+             frame_dropped_q <= 16'd0;
+             close_pending_q <= 1'b0;
++            close_first_q <= 8'd0;
+             close_number_q <= 8'd0;
++            close_merged_q <= 1'b0;
+             close_flushed_q <= 1'b0;
+             eof_first_q <= 8'd0;
+             eof_written_q <= 16'd0;
+@@ -240,7 +248,7 @@ module tmu_reporter (
+                 eof_dropped_q <= merge_dropped_saturated;
+                 eof_flushed_q <= merge_flushed;
+             end else if (close_write) begin
+-                eof_first_q <= close_number_now;
++                eof_first_q <= close_first_now;
+                 eof_written_q <= frame_written_q;
+                 eof_dropped_q <= frame_dropped_q;
+                 eof_flushed_q <= close_flushed_now;
+@@ -258,7 +266,9 @@ module tmu_reporter (
+                 end
+                 if (close_request) begin
+                     close_pending_q <= 1'b1;
++                    close_first_q <= close_first;
+                     close_number_q <= close_number;
++                    close_merged_q <= close_merged;
+                     close_flushed_q <= close_flushed;
+                 end
+             end
+--- a/rtl/tmu_back.v
++++ b/rtl/tmu_back.v
+@@ -107,7 +107,9 @@ module tmu_back #(
+ 
+     wire        loader_start;
+     wire        close_request;
++    wire [7:0]  close_first;
+     wire [7:0]  close_number;
++    wire        close_merged;
+     wire        close_flushed;
+     wire        record_written;
+     wire        record_dropped;
+@@ -185,7 +187,9 @@ module tmu_back #(
+         .record_valid      (record_valid),
+         .record_data       (record_data),
+         .close_request     (close_request),
++        .close_first       (close_first),
+         .close_number      (close_number),
++        .close_merged      (close_merged),
+         .close_flushed     (close_flushed),
+         .m_axis_def_tdata  (m_axis_def_tdata),
+         .m_axis_def_tvalid (m_axis_def_tvalid),
+@@ -232,7 +236,9 @@ module tmu_back #(
+         .loader_start     (loader_start),
+         .loader_busy      (loader_busy),
+         .close_request    (close_request),
++        .close_first      (close_first),
+         .close_number     (close_number),
++        .close_merged     (close_merged),
+         .close_flushed    (close_flushed),
+         .array_empty      (array_empty)
+     );
+--- a/rtl/tmu_pixel_control.v
++++ b/rtl/tmu_pixel_control.v
+@@ -41,7 +41,9 @@ module tmu_pixel_control (
+     output reg         loader_start,
+     input  wire        loader_busy,
+     output reg         close_request,
++    output reg  [7:0]  close_first,
+     output reg  [7:0]  close_number,
++    output reg         close_merged,
+     output reg         close_flushed,
+     output reg         array_empty
+ );
+@@ -66,18 +68,19 @@ module tmu_pixel_control (
+     reg  [2:0] quiet_count_q;
+     wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
+ 
+-    // events waiting for the drain, in the order they came: a close of the
+-    // open frame, the first SOF, a close of its frame, the second SOF and a
+-    // close of the second SOF's frame
+-    // With whole lines two SOFs are at least 1,024 clocks apart. Learn
+-    // post-processing (1,321 clocks, after windows that end up to 73 clocks
+-    // after the SOF) can hold a first SOF until a second one comes, and each
+-    // later frame opens within an energy load (at most 760 clocks) and four
+-    // quiet clocks of the one before, less than a line, so no more than two
+-    // SOFs wait at once. A third SOF while two wait takes the place of the
+-    // second.
++    // frames and closes waiting for the drain, in the order they came: a close
++    // of the open frame, the held frame and its close, the skipped frames, and
++    // the newest frame and its close
++    // A waiting frame that a later SOF ends moves to the held place when no
++    // other ended frame waits, and joins the skipped frames otherwise. Such a
++    // frame ends within 2,158 clocks of its SOF (post-processing up to 1,394
++    // clocks after the next SOF, then one energy load and four quiet clocks),
++    // which is less than three lines, so it has no window. The held frame opens
++    // in its turn. The skipped ones never open, and the inspect frames among
++    // them share one end-of-frame record, sent when the newest frame opens.
+     reg  sof_pending_q;
+-    reg  sof_second_q;
++    reg  held_valid_q;
++    reg  skip_valid_q;
+     reg  close_pending_q;
+     reg  idle_pending_q;
+     reg  close_after_q;
+@@ -93,17 +96,19 @@ module tmu_pixel_control (
+     wire close_event = cmd_flush | idle_request;
+     wire do_close = drained & close_pending_q;
+     wire do_frame = drained & sof_pending_q & ~close_pending_q;
++    wire open_newest = do_frame & ~held_valid_q;
+     wire action = do_close | do_frame;
+ 
+     // the queue after this clock's action, then with this clock's SOF, which
+     // comes ahead of a close in the same clock, as in the front
+-    wire first_left = do_frame ? sof_second_q : sof_pending_q;
+-    wire second_left = ~do_frame & sof_second_q;
+-    wire first_now = first_left | sof;
+-    wire second_now = second_left | (sof & first_left);
+-    wire close_here = close_frame & ~first_now;
+-    wire close_after_first = close_frame & first_now & ~second_now;
+-    wire close_after_second = close_frame & second_now;
++    wire held_left = held_valid_q & ~do_frame;
++    wire skip_left = skip_valid_q & ~open_newest;
++    wire newest_left = sof_pending_q & ~open_newest;
++    wire move_held = sof & newest_left & ~held_left & ~skip_left;
++    wire move_skip = sof & newest_left & (held_left | skip_left);
++    wire newest_now = newest_left | sof;
++    wire close_here = close_frame & ~newest_now;
++    wire close_newest = close_frame & newest_now;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -122,7 +127,8 @@ module tmu_pixel_control (
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             sof_pending_q <= 1'b0;
+-            sof_second_q <= 1'b0;
++            held_valid_q <= 1'b0;
++            skip_valid_q <= 1'b0;
+             close_pending_q <= 1'b0;
+             idle_pending_q <= 1'b0;
+             close_after_q <= 1'b0;
+@@ -139,30 +145,40 @@ module tmu_pixel_control (
+                 taken_idle_q <= taken_idle;
+             end
+ 
+-            sof_pending_q <= first_now;
+-            sof_second_q <= second_now;
++            sof_pending_q <= newest_now;
++            held_valid_q <= held_left | move_held;
++            skip_valid_q <= skip_left | move_skip;
+ 
+-            // the closes move up one place when the first SOF's frame opens
++            // the close of the frame that opens moves to the open frame
+             if (do_close) begin
+                 close_pending_q <= close_here;
+                 idle_pending_q <= close_here & close_idle_q;
+-            end else if (do_frame) begin
+-                close_pending_q <= close_after_q | close_here;
+-                idle_pending_q <= idle_after_q | (close_here & close_idle_q);
++            end else if (do_frame & held_valid_q) begin
++                close_pending_q <= close_after_q;
++                idle_pending_q <= idle_after_q;
++            end else if (open_newest) begin
++                close_pending_q <= close_last_q | close_here;
++                idle_pending_q <= idle_last_q | (close_here & close_idle_q);
+             end else begin
+                 close_pending_q <= close_pending_q | close_here;
+                 idle_pending_q <= idle_pending_q | (close_here & close_idle_q);
+             end
+-            if (do_frame) begin
+-                close_after_q <= close_last_q | close_after_first;
+-                idle_after_q <= idle_last_q | (close_after_first & close_idle_q);
+-                close_last_q <= close_after_second;
+-                idle_last_q <= close_after_second & close_idle_q;
++
++            // the newest frame's close goes with it to the held place
++            if (move_held) begin
++                close_after_q <= close_last_q;
++                idle_after_q <= idle_last_q;
++            end else if (do_frame & held_valid_q) begin
++                close_after_q <= 1'b0;
++                idle_after_q <= 1'b0;
++            end
++
++            if (sof | open_newest) begin
++                close_last_q <= close_newest;
++                idle_last_q <= close_newest & close_idle_q;
+             end else begin
+-                close_after_q <= close_after_q | close_after_first;
+-                idle_after_q <= idle_after_q | (close_after_first & close_idle_q);
+-                close_last_q <= close_last_q | close_after_second;
+-                idle_last_q <= idle_last_q | (close_after_second & close_idle_q);
++                close_last_q <= close_last_q | close_newest;
++                idle_last_q <= idle_last_q | (close_newest & close_idle_q);
+             end
+         end
+     end
+@@ -170,17 +186,23 @@ module tmu_pixel_control (
+     // the set taken at the SOF beat is the frame's own
+     // A set taken during the drain waits for the next frame, so every pixel of
+     // a frame is judged with one overlap and the registers never name a set
+-    // that a frame only partly used. The newest SOF's set is in next_*; at the
+-    // beat of a second SOF the first one's mode, recipe, overlap, arm and frame
+-    // number move to held_*. A frame that waits behind a second SOF has less
+-    // than two lines and so no window: the threshold and contrast, which only
+-    // judge windows, are the newest set's.
++    // that a frame only partly used. The set of the last SOF beat is in next_*,
++    // and the newest waiting frame's mode, recipe, overlap, arm and number are
++    // copied to newest_* with its registered SOF, so that the queue moves in
++    // one clock. A frame that opens while a later SOF waits has no window, so
++    // the active threshold and contrast, which only judge windows, are taken
++    // from next_*.
+     reg  [1:0]  next_mode_q;
+     reg  [2:0]  next_recipe_q;
+     reg         next_overlap_q;
+     reg  [7:0]  next_threshold_q;
+     reg  [27:0] next_contrast_q;
+     reg  [13:0] next_arm_q;
++    reg  [1:0]  newest_mode_q;
++    reg  [2:0]  newest_recipe_q;
++    reg         newest_overlap_q;
++    reg  [13:0] newest_arm_q;
++    reg  [7:0]  newest_frame_q;
+     reg  [1:0]  held_mode_q;
+     reg  [2:0]  held_recipe_q;
+     reg         held_overlap_q;
+@@ -207,6 +229,22 @@ module tmu_pixel_control (
+         end
+     end
+ 
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            newest_mode_q <= MODE_IDLE;
++            newest_recipe_q <= 3'd0;
++            newest_overlap_q <= 1'b1;
++            newest_arm_q <= 14'd0;
++            newest_frame_q <= 8'd0;
++        end else if (sof) begin
++            newest_mode_q <= next_mode_q;
++            newest_recipe_q <= next_recipe_q;
++            newest_overlap_q <= next_overlap_q;
++            newest_arm_q <= next_arm_q;
++            newest_frame_q <= frame;
++        end
++    end
++
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             held_mode_q <= MODE_IDLE;
+@@ -214,12 +252,73 @@ module tmu_pixel_control (
+             held_overlap_q <= 1'b1;
+             held_arm_q <= 14'd0;
+             held_frame_q <= 8'd0;
+-        end else if (sof_beat & sof_pending_q & ~do_frame & ~sof_second_q) begin
+-            held_mode_q <= next_mode_q;
+-            held_recipe_q <= next_recipe_q;
+-            held_overlap_q <= next_overlap_q;
+-            held_arm_q <= next_arm_q;
+-            held_frame_q <= frame;
++        end else if (move_held) begin
++            held_mode_q <= newest_mode_q;
++            held_recipe_q <= newest_recipe_q;
++            held_overlap_q <= newest_overlap_q;
++            held_arm_q <= newest_arm_q;
++            held_frame_q <= newest_frame_q;
++        end
++    end
++
++    // the shared record of the skipped frames: the first and last inspect
++    // frame, whether there are several, and whether a flush or idle closed one
++    // A frame that joins them is taken in the next clock, which keeps the
++    // drain's condition off these registers' paths. It is always taken before
++    // the record is sent, which follows an action and so never a join in the
++    // same clock, and the request counts a join still to be taken.
++    wire        newest_inspect = (newest_mode_q == MODE_INSPECT);
++    reg         join_q;
++    reg         join_first_q;
++    reg         join_inspect_q;
++    reg         join_flushed_q;
++    reg  [7:0]  join_frame_q;
++    reg         skip_inspect_q;
++    reg         skip_merged_q;
++    reg         skip_flushed_q;
++    reg  [7:0]  skip_first_q;
++    reg  [7:0]  skip_last_q;
++    reg         skip_record_q;
++
++    wire        join_start = join_q & join_first_q;
++    wire        join_add = join_q & ~join_first_q & join_inspect_q;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            join_q <= 1'b0;
++            join_first_q <= 1'b0;
++            join_inspect_q <= 1'b0;
++            join_flushed_q <= 1'b0;
++            join_frame_q <= 8'd0;
++            skip_inspect_q <= 1'b0;
++            skip_merged_q <= 1'b0;
++            skip_flushed_q <= 1'b0;
++            skip_first_q <= 8'd0;
++            skip_last_q <= 8'd0;
++            skip_record_q <= 1'b0;
++        end else begin
++            join_q <= move_skip;
++            join_first_q <= ~skip_left;
++            join_inspect_q <= newest_inspect;
++            join_flushed_q <= close_last_q;
++            join_frame_q <= newest_frame_q;
++            skip_record_q <= open_newest & skip_valid_q & (skip_inspect_q | (join_q & join_inspect_q));
++            if (join_start) begin
++                skip_inspect_q <= join_inspect_q;
++                skip_merged_q <= 1'b0;
++                skip_flushed_q <= join_inspect_q & join_flushed_q;
++                skip_first_q <= join_frame_q;
++            end else if (join_add) begin
++                skip_inspect_q <= 1'b1;
++                skip_merged_q <= skip_inspect_q;
++                skip_flushed_q <= skip_flushed_q | join_flushed_q;
++                if (~skip_inspect_q) begin
++                    skip_first_q <= join_frame_q;
++                end
++            end
++            if (join_q & join_inspect_q) begin
++                skip_last_q <= join_frame_q;
++            end
+         end
+     end
+ 
+@@ -240,14 +339,12 @@ module tmu_pixel_control (
+     assign set_taken = access_valid_q;
+     assign frame_overlap = sof_beat ? taken_overlap : next_overlap_q;
+ 
+-    // the frame that opens: the held one while a second SOF waits behind it
+-    // (from the clock of that SOF on), else the newest
+-    wire        use_held = sof_second_q | (sof & sof_pending_q);
+-    wire [1:0]  open_mode = use_held ? held_mode_q : next_mode_q;
+-    wire [2:0]  open_recipe = use_held ? held_recipe_q : next_recipe_q;
+-    wire        open_overlap = use_held ? held_overlap_q : next_overlap_q;
+-    wire [13:0] open_arm = use_held ? held_arm_q : next_arm_q;
+-    wire [7:0]  open_frame = use_held ? held_frame_q : frame;
++    // the frame that opens: the held one while there is one, else the newest
++    wire [1:0]  open_mode = held_valid_q ? held_mode_q : newest_mode_q;
++    wire [2:0]  open_recipe = held_valid_q ? held_recipe_q : newest_recipe_q;
++    wire        open_overlap = held_valid_q ? held_overlap_q : newest_overlap_q;
++    wire [13:0] open_arm = held_valid_q ? held_arm_q : newest_arm_q;
++    wire [7:0]  open_frame = held_valid_q ? held_frame_q : newest_frame_q;
+     wire        open_idle = (open_mode != MODE_INSPECT) & (open_mode != MODE_LEARN);
+ 
+     // active set, frames and end-of-frame requests
+@@ -262,7 +359,9 @@ module tmu_pixel_control (
+             frame_start <= 1'b0;
+             loader_start <= 1'b0;
+             close_request <= 1'b0;
++            close_first <= 8'd0;
+             close_number <= 8'd0;
++            close_merged <= 1'b0;
+             close_flushed <= 1'b0;
+             frame_open_q <= 1'b0;
+             frame_number_q <= 8'd0;
+@@ -271,10 +370,22 @@ module tmu_pixel_control (
+             loader_start <= 1'b0;
+             close_request <= 1'b0;
+ 
++            // The record's fields count only with close_request, so they load
++            // in every clock, which keeps the drain off their paths. At an
++            // action bit 2 is the pending close: a close acts only with one
++            // pending, a frame only without.
++            close_first <= skip_record_q ? skip_first_q : frame_number_q;
++            close_number <= skip_record_q ? skip_last_q : frame_number_q;
++            close_merged <= skip_record_q & skip_merged_q;
++            close_flushed <= skip_record_q ? skip_flushed_q : close_pending_q;
++
++            // the skipped frames' record follows the record of the frame before them
++            if (skip_record_q) begin
++                close_request <= 1'b1;
++            end
++
+             if (do_close) begin
+                 close_request <= frame_open_q;
+-                close_number <= frame_number_q;
+-                close_flushed <= 1'b1;
+                 frame_open_q <= 1'b0;
+                 if (idle_pending_q) begin
+                     active_mode <= MODE_IDLE;
+@@ -283,8 +394,6 @@ module tmu_pixel_control (
+ 
+             if (do_frame) begin
+                 close_request <= frame_open_q;
+-                close_number <= frame_number_q;
+-                close_flushed <= 1'b0;
+                 active_mode <= open_idle ? MODE_IDLE : open_mode;
+                 active_recipe <= open_recipe;
+                 active_overlap <= open_overlap;
