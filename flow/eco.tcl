@@ -292,6 +292,16 @@ set detour_slew 0.5
 set detour_first_round 3
 set round 1
 regexp {([0-9]+)$} $stage_name match round
+# The rounds of the base's ECO of the short-frames mend take the grade's sizing
+# room from their second round on (ECO_SIZING_ROOM). There the repair had put
+# 168 new and rewired cells 20 to 216 um from their places and missed setup by
+# 0.85 ns, while their first round, which sizes the new cells up from the
+# netlist's drives, ended at -3.16 ns with every cell locked (run r20).
+set locked_repair 0
+if {[info exists ::env(ECO_SIZING_ROOM)] && $round >= 2} {
+    set sizing_room $::env(ECO_SIZING_ROOM)
+    set locked_repair $::env(ECO_SIZING_ROOM)
+}
 proc route_points {net} {
     set points {}
     set decoder [odb::dbWireDecoder]
@@ -435,7 +445,7 @@ if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
 # cells in the way went up to 144 um (run r17), against 170 to 340 um for the
 # grown cells themselves and the gates that they pushed before.
 set grown_cells {}
-proc grow_in_place {inst larger} {
+proc grow_in_place {inst larger {into_room 0}} {
     global block grown_cells
     set master [$inst getMaster]
     set extra [expr {[$larger getWidth] - [$master getWidth]}]
@@ -456,7 +466,7 @@ proc grow_in_place {inst larger} {
         }
         set blocked 0
         foreach other [$block getInsts] {
-            if {$other eq $inst || [$other getPlacementStatus] in {PLACED NONE UNPLACED}} {
+            if {$other eq $inst || (!$into_room && [$other getPlacementStatus] in {PLACED NONE UNPLACED})} {
                 continue
             }
             set box [$other getBBox]
@@ -625,12 +635,16 @@ if {$sizing_room} {
 # legalizer puts a gate that it sizes up wherever a row has room: in the
 # grade's second round after the short-frames mend 23 gates went 60 to 578 um
 # (an a22oi from the west edge 573 um east, onto a net of 1.2 mm), and the
-# rounds after it missed setup by 1.7 to 8.8 ns (run r20). Where the settings
-# ask for it (sizing_room), the repair runs with every placed cell locked, so
-# that it sizes and buffers only where there is room, and a driver whose pins
-# still read over the slew limit, less a twentieth, then takes the next size
-# of its family in place, with the cells near it free to give way, before a
-# second locked repair.
+# rounds after it missed setup by 1.7 to 8.8 ns (run r20). In the rounds of
+# an ECO that asks for it (ECO_SIZING_ROOM, from the second round), the repair
+# runs with every placed cell locked, so that it sizes and buffers only where
+# there is room, and a driver whose pins still read over the slew limit, less
+# a twentieth, then takes the next size of its family on the nearest free
+# sites within sizing_room_reach of its place, before a second locked repair.
+# Cells in its way do not move: in a third round that let them give way, the
+# rows by the reporter were 96% full and cells went up to 321 um. A layout's
+# own rounds repair as before: on the grade laid out afresh they did not
+# settle either way (run r20).
 proc locked_repair_design {margin} {
     global block
     set locked {}
@@ -645,10 +659,91 @@ proc locked_repair_design {margin} {
         $inst setPlacementStatus PLACED
     }
 }
+# the free stretches of each row, for a sized driver that moves a few sites
+proc row_occupancy {} {
+    global block row_cells row_origin row_orient
+    array unset row_cells
+    array unset row_origin
+    array unset row_orient
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_origin([$box yMin]) [list [$box xMin] [$box xMax]]
+        set row_orient([$box yMin]) [$row getOrient]
+        set row_cells([$box yMin]) {}
+    }
+    set row_ys [lsort -integer [array names row_cells]]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[info exists row_cells([$box yMin])] && ![[$inst getMaster] isBlock]} {
+            lappend row_cells([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+            continue
+        }
+        foreach y $row_ys {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                lappend row_cells($y) [list [$box xMin] [$box xMax] $inst]
+            }
+        }
+    }
+}
+proc grow_nearby {inst larger reach} {
+    global row_cells row_origin row_orient
+    set site [to_dbu $::site_width]
+    set height [[$inst getMaster] getHeight]
+    set width [$larger getWidth]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach rows {0 1 -1 2 -2 3 -3} {
+        set row_y [expr {$y + $rows * $height}]
+        if {![info exists row_cells($row_y)]} {
+            continue
+        }
+        lassign $row_origin($row_y) row_x1 row_x2
+        set taken [lsort -integer -index 0 [lmap cell $row_cells($row_y) {
+            if {[lindex $cell 2] eq $inst} { continue }
+            if {[lindex $cell 1] < $x - $reach - $width || [lindex $cell 0] > $x + $reach + $width} { continue }
+            set cell
+        }]]
+        set start [expr {max($row_x1, $x - $reach - $width)}]
+        foreach cell [concat $taken [list [list [expr {min($row_x2, $x + $reach + 2 * $width)}] 0 ""]]] {
+            set gap_end [lindex $cell 0]
+            set place [expr {$row_x1 + (($start - $row_x1 + $site - 1) / $site) * $site}]
+            set want [expr {$row_x1 + ((max($place, min($x, $gap_end - $width)) - $row_x1) / $site) * $site}]
+            if {$want >= $place && $want + $width <= $gap_end} {
+                set distance [expr {abs($want - $x) + abs($row_y - $y)}]
+                if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+                    set best [list $distance $want $row_y]
+                }
+            }
+            set start [expr {max($start, [lindex $cell 1])}]
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    lassign $best distance new_x new_y
+    foreach row_y [array names row_cells] {
+        set row_cells($row_y) [lmap cell $row_cells($row_y) {
+            if {[lindex $cell 2] eq $inst} { continue }
+            set cell
+        }]
+    }
+    $inst swapMaster $larger
+    $inst setLocation $new_x $new_y
+    $inst setOrient $row_orient($new_y)
+    lappend row_cells($new_y) [list $new_x [expr {$new_x + $width}] $inst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set ::moved_pin_nets [[$iterm getNet] getName] 1
+        }
+    }
+    return 1
+}
 proc size_slow_drivers {} {
     global block dont_use_cells detour_slew
     set sizes {0 1 2 4 6 8 12 16}
     set sized 0
+    set left 0
+    row_occupancy
     foreach inst [$block getInsts] {
         if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
             || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
@@ -696,14 +791,14 @@ proc size_slow_drivers {} {
         if {$larger eq ""} {
             continue
         }
-        if {![grow_in_place $inst $larger]} {
-            $inst swapMaster $larger
-            size_blocked $inst
+        if {![grow_nearby $inst $larger [to_dbu $::sizing_room_reach]]} {
+            incr left
+            continue
         }
         puts [format "eco: driver %s to %s, %.3f ns at its pins" [$inst getName] [$larger getName] $worst]
         incr sized
     }
-    puts "eco: $sized drivers sized up in place"
+    puts "eco: $sized drivers sized up in place, $left without room left to the repair"
     return $sized
 }
 
@@ -711,7 +806,7 @@ if {$pins_moved == 0} {
     foreach {port value} $held_ports {
         unset_case_analysis [get_ports $port]
     }
-    if {$sizing_room} {
+    if {$locked_repair} {
         locked_repair_design $limit_margin
         if {[size_slow_drivers] > 0} {
             room_for_grown_cells
