@@ -39,7 +39,7 @@ $(MEND_PATCH_DIR)/tmu_slow.spef: $(MEND_PATCH_DIR)/tmu.odb $(call stamp,mend_pat
 # revision's rounds
 $(FINAL_DIR)/tmu.odb: $(MEND_PATCH_DIR)/tmu.odb $(MEND_PATCH_DIR)/tmu_slow.spef \
     $(call stamp,mend_rounds,flow/eco.tcl flow/hold_clock_wires.tcl flow/extract.tcl $(FLOW_SCRIPTS) $(SDC_SOURCES),$(PNR) --version)
-	$(call eco_rounds,$(MEND_PATCH_DIR)/tmu.odb,$(MEND_PATCH_DIR)/tmu,$(MEND_DIR)/round,mend,$(FINAL_DIR),ECO_HOLD_LIST=$(MEND_PATCH_DIR)/held.txt ECO_HOLD_CLOCK_WIRES=1 ECO_REPORTS=$(MEND_DIR)/reports ECO_LIMIT_MARGIN=18)
+	$(call eco_rounds,$(MEND_PATCH_DIR)/tmu.odb,$(MEND_PATCH_DIR)/tmu,$(MEND_DIR)/round,mend,$(FINAL_DIR),ECO_HOLD_LIST=$(MEND_PATCH_DIR)/held.txt ECO_HOLD_CLOCK_WIRES=1 ECO_REPORTS=$(MEND_DIR)/reports ECO_LIMIT_MARGIN=18 ECO_SIZING_ROOM=1)
 else
 FINAL_CHAINS = $(BUILD_DIR)/scan_chains_spares.txt
 FINAL_LEC_SOURCES =
