@@ -19,7 +19,10 @@ set manufacturing_grid 0.005
 # floorplan
 set target_utilization 0.46
 # empty: the outline follows the cell area; a width and height fix it
-set fixed_die_size {}
+# The outline is release 1.3's, where the chip takes the block and its pins
+# (flow/base_pins.txt): the short-frames mend's cells would have grown it by a
+# row (run r20).
+set fixed_die_size {2921.28 1460.64}
 set aspect_ratio 2.0
 set core_margin 5.44
 set macro_halo 10.0
