@@ -219,3 +219,17 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 48,060 synthesized, 73,675 placed (base); 51,385 synthesized (grade)
      - 45.5% at the floorplan
      - r19_frame_queue_eco.rst
+   * - r20
+     - 342f1a7
+     - the short-frames mend in the RTL with its bench; no layout finished: the base laid out afresh
+       at release 1.3's outline stops at global routing, its ECO on run r17's base missed setup by
+       0.14 to 0.85 ns, the grade stops at global routing and its ECO on run r19's grade missed setup
+       by 0.26 ns; the ECO and metal revisions were not made; no sign-off passes
+     - +0.070 base, global routes after repair
+     - 0.00
+     - -0.126 base, global routes
+     - 44 tracks on 27 gcell edges (base)
+     - not routed
+     - 48,815 synthesized (base); 51,573 synthesized (grade)
+     - 46.2% at the floorplan
+     - r20_short_frames.rst
