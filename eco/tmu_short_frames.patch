@@ -42,9 +42,21 @@
      output reg         close_flushed,
      output reg         array_empty
  );
-@@ -66,11 +68,25 @@ module tmu_pixel_control (
+@@ -62,15 +64,36 @@ module tmu_pixel_control (
+     // template access, which opens as soon as the mode is idle, so no mode
+     // change may happen while either of them is busy. The loader is busy
+     // within two clocks of a frame start, well inside the four quiet clocks.
++    // The condition is registered, and the queue acts in the clock after it,
++    // so that its wide fan-out starts from a flop beside it. Nothing can make
++    // the array busy again in that clock: the drain waits only for a closed
++    // frame, whose windows are all judged once the streams are empty, the next
++    // frame's first window is in row 7, and the loader and post-processing
++    // start only from this unit's own frame start or from windows.
+     wire       quiet = ~in_flight & ~array_busy & ~pair_valid & ~normalizer_busy;
      reg  [2:0] quiet_count_q;
-     wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
+-    wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
++    reg        drained;
++    wire       drained_now = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
  
 -    // events waiting for the drain, in the order they came
 +    // frames and closes waiting for the drain, in the order they came: a close
@@ -70,7 +82,7 @@
      reg  close_idle_q;
      reg  taken_idle_q;
      reg  frame_open_q;
-@@ -78,10 +94,22 @@ module tmu_pixel_control (
+@@ -78,16 +101,30 @@ module tmu_pixel_control (
  
      wire idle_request = taken_update & taken_idle & (~taken_idle_q | ~active_idle);
      wire close_event = cmd_flush | idle_request;
@@ -95,7 +107,15 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              quiet_count_q <= 3'd0;
-@@ -99,9 +127,14 @@ module tmu_pixel_control (
++            drained <= 1'b0;
+             array_empty <= 1'b1;
+         end else begin
+             array_empty <= quiet;
++            drained <= drained_now & ~action;
+             if (~quiet | action) begin
+                 quiet_count_q <= 3'd0;
+             end else if (quiet_count_q != 3'd4) begin
+@@ -99,9 +136,14 @@ module tmu_pixel_control (
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              sof_pending_q <= 1'b0;
@@ -111,7 +131,7 @@
              close_idle_q <= 1'b0;
              taken_idle_q <= 1'b1;
              close_frame <= 1'b0;
-@@ -112,27 +145,40 @@ module tmu_pixel_control (
+@@ -112,27 +154,40 @@ module tmu_pixel_control (
                  taken_idle_q <= taken_idle;
              end
  
@@ -168,7 +188,7 @@
              end
          end
      end
-@@ -140,13 +186,28 @@ module tmu_pixel_control (
+@@ -140,13 +195,28 @@ module tmu_pixel_control (
      // the set taken at the SOF beat is the frame's own
      // A set taken during the drain waits for the next frame, so every pixel of
      // a frame is judged with one overlap and the registers never name a set
@@ -198,7 +218,7 @@
      reg         settings_valid_q;
      reg         access_valid_q;
  
-@@ -168,6 +229,99 @@ module tmu_pixel_control (
+@@ -168,6 +238,99 @@ module tmu_pixel_control (
          end
      end
  
@@ -298,7 +318,7 @@
      // After a pixel reset no frame starts before the resent set is taken. The
      // pixel-side access keeps a copy of its own, so that each flop stands beside
      // its readers: the pixel input in the west and the access in the south-east.
-@@ -185,7 +339,13 @@ module tmu_pixel_control (
+@@ -185,7 +348,13 @@ module tmu_pixel_control (
      assign set_taken = access_valid_q;
      assign frame_overlap = sof_beat ? taken_overlap : next_overlap_q;
  
@@ -313,7 +333,7 @@
  
      // active set, frames and end-of-frame requests
      always @(posedge clk or negedge rst_n) begin
-@@ -199,7 +359,9 @@ module tmu_pixel_control (
+@@ -199,7 +368,9 @@ module tmu_pixel_control (
              frame_start <= 1'b0;
              loader_start <= 1'b0;
              close_request <= 1'b0;
@@ -323,7 +343,7 @@
              close_flushed <= 1'b0;
              frame_open_q <= 1'b0;
              frame_number_q <= 8'd0;
-@@ -208,10 +370,22 @@ module tmu_pixel_control (
+@@ -208,10 +379,22 @@ module tmu_pixel_control (
              loader_start <= 1'b0;
              close_request <= 1'b0;
  
@@ -348,7 +368,7 @@
                  frame_open_q <= 1'b0;
                  if (idle_pending_q) begin
                      active_mode <= MODE_IDLE;
-@@ -220,23 +394,24 @@ module tmu_pixel_control (
+@@ -220,23 +403,24 @@ module tmu_pixel_control (
  
              if (do_frame) begin
                  close_request <= frame_open_q;

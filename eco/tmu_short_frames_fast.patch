@@ -110,10 +110,20 @@
      output reg         close_flushed,
      output reg         array_empty
  );
-@@ -66,18 +68,19 @@ module tmu_pixel_control (
+@@ -62,22 +64,30 @@ module tmu_pixel_control (
+     // template access, which opens as soon as the mode is idle, so no mode
+     // change may happen while either of them is busy. The loader is busy
+     // within two clocks of a frame start, well inside the four quiet clocks.
++    // The condition is registered, and the queue acts in the clock after it,
++    // so that its wide fan-out starts from a flop beside it. Nothing can make
++    // the array busy again in that clock: the drain waits only for a closed
++    // frame, whose windows are all judged once the streams are empty, the next
++    // frame's first window is in row 7, and the loader and post-processing
++    // start only from this unit's own frame start or from windows.
+     wire       quiet = ~in_flight & ~array_busy & ~pair_valid & ~normalizer_busy;
      reg  [2:0] quiet_count_q;
-     wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
- 
+-    wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
+-
 -    // events waiting for the drain, in the order they came: a close of the
 -    // open frame, the first SOF, a close of its frame, the second SOF and a
 -    // close of the second SOF's frame
@@ -124,6 +134,9 @@
 -    // quiet clocks of the one before, less than a line, so no more than two
 -    // SOFs wait at once. A third SOF while two wait takes the place of the
 -    // second.
++    reg        drained;
++    wire       drained_now = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
++
 +    // frames and closes waiting for the drain, in the order they came: a close
 +    // of the open frame, the held frame and its close, the skipped frames, and
 +    // the newest frame and its close
@@ -141,7 +154,7 @@
      reg  close_pending_q;
      reg  idle_pending_q;
      reg  close_after_q;
-@@ -93,17 +96,19 @@ module tmu_pixel_control (
+@@ -93,24 +103,28 @@ module tmu_pixel_control (
      wire close_event = cmd_flush | idle_request;
      wire do_close = drained & close_pending_q;
      wire do_frame = drained & sof_pending_q & ~close_pending_q;
@@ -168,7 +181,16 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -122,7 +127,8 @@ module tmu_pixel_control (
+             quiet_count_q <= 3'd0;
++            drained <= 1'b0;
+             array_empty <= 1'b1;
+         end else begin
+             array_empty <= quiet;
++            drained <= drained_now & ~action;
+             if (~quiet | action) begin
+                 quiet_count_q <= 3'd0;
+             end else if (quiet_count_q != 3'd4) begin
+@@ -122,7 +136,8 @@ module tmu_pixel_control (
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              sof_pending_q <= 1'b0;
@@ -178,7 +200,7 @@
              close_pending_q <= 1'b0;
              idle_pending_q <= 1'b0;
              close_after_q <= 1'b0;
-@@ -139,30 +145,40 @@ module tmu_pixel_control (
+@@ -139,30 +154,40 @@ module tmu_pixel_control (
                  taken_idle_q <= taken_idle;
              end
  
@@ -234,7 +256,7 @@
              end
          end
      end
-@@ -170,17 +186,23 @@ module tmu_pixel_control (
+@@ -170,17 +195,23 @@ module tmu_pixel_control (
      // the set taken at the SOF beat is the frame's own
      // A set taken during the drain waits for the next frame, so every pixel of
      // a frame is judged with one overlap and the registers never name a set
@@ -263,7 +285,7 @@
      reg  [1:0]  held_mode_q;
      reg  [2:0]  held_recipe_q;
      reg         held_overlap_q;
-@@ -207,6 +229,22 @@ module tmu_pixel_control (
+@@ -207,6 +238,22 @@ module tmu_pixel_control (
          end
      end
  
@@ -286,7 +308,7 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              held_mode_q <= MODE_IDLE;
-@@ -214,12 +252,73 @@ module tmu_pixel_control (
+@@ -214,12 +261,73 @@ module tmu_pixel_control (
              held_overlap_q <= 1'b1;
              held_arm_q <= 14'd0;
              held_frame_q <= 8'd0;
@@ -366,7 +388,7 @@
          end
      end
  
-@@ -240,14 +339,12 @@ module tmu_pixel_control (
+@@ -240,14 +348,12 @@ module tmu_pixel_control (
      assign set_taken = access_valid_q;
      assign frame_overlap = sof_beat ? taken_overlap : next_overlap_q;
  
@@ -387,7 +409,7 @@
      wire        open_idle = (open_mode != MODE_INSPECT) & (open_mode != MODE_LEARN);
  
      // active set, frames and end-of-frame requests
-@@ -262,7 +359,9 @@ module tmu_pixel_control (
+@@ -262,7 +368,9 @@ module tmu_pixel_control (
              frame_start <= 1'b0;
              loader_start <= 1'b0;
              close_request <= 1'b0;
@@ -397,7 +419,7 @@
              close_flushed <= 1'b0;
              frame_open_q <= 1'b0;
              frame_number_q <= 8'd0;
-@@ -271,10 +370,22 @@ module tmu_pixel_control (
+@@ -271,10 +379,22 @@ module tmu_pixel_control (
              loader_start <= 1'b0;
              close_request <= 1'b0;
  
@@ -422,7 +444,7 @@
                  frame_open_q <= 1'b0;
                  if (idle_pending_q) begin
                      active_mode <= MODE_IDLE;
-@@ -283,8 +394,6 @@ module tmu_pixel_control (
+@@ -283,8 +403,6 @@ module tmu_pixel_control (
  
              if (do_frame) begin
                  close_request <= frame_open_q;

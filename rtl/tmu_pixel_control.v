@@ -64,9 +64,16 @@ module tmu_pixel_control (
     // template access, which opens as soon as the mode is idle, so no mode
     // change may happen while either of them is busy. The loader is busy
     // within two clocks of a frame start, well inside the four quiet clocks.
+    // The condition is registered, and the queue acts in the clock after it,
+    // so that its wide fan-out starts from a flop beside it. Nothing can make
+    // the array busy again in that clock: the drain waits only for a closed
+    // frame, whose windows are all judged once the streams are empty, the next
+    // frame's first window is in row 7, and the loader and post-processing
+    // start only from this unit's own frame start or from windows.
     wire       quiet = ~in_flight & ~array_busy & ~pair_valid & ~normalizer_busy;
     reg  [2:0] quiet_count_q;
-    wire       drained = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
+    reg        drained;
+    wire       drained_now = quiet & ~learn_post_busy & ~loader_busy & (quiet_count_q == 3'd4);
 
     // frames and closes waiting for the drain, in the order they came: a close
     // of the open frame, the held frame and its close, the skipped frames, and
@@ -113,9 +120,11 @@ module tmu_pixel_control (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quiet_count_q <= 3'd0;
+            drained <= 1'b0;
             array_empty <= 1'b1;
         end else begin
             array_empty <= quiet;
+            drained <= drained_now & ~action;
             if (~quiet | action) begin
                 quiet_count_q <= 3'd0;
             end else if (quiet_count_q != 3'd4) begin
