@@ -564,10 +564,11 @@ energy load of the previous frame.
 
 Frames whose SOFs come while one drain waits keep their order, each with the set taken at its own
 SOF beat and its own frame number, and so do the flushes and idles between them. A waiting frame
-that a later SOF follows before it opens has no window. The drain ends at most 1,394 clocks after
-the first waiting SOF (post-processing), and only one such frame, the held one, opens ahead of the
-newest, within one energy load (at most 760 clocks) and four quiet clocks. The newest frame so
-opens within 2,158 clocks of the first waiting SOF, and a frame that ends before it opens is shorter
+that a later SOF follows before it opens has no window. Post-processing ends at most 1,394 clocks
+after the first waiting SOF, and the queue acts five clocks after a drain ends (four quiet ones and
+the one in which it acts). Only one such frame, the held one, opens ahead of the newest, and its
+energy load takes at most 760 clocks. The newest frame so opens within 2,164 clocks of the first
+waiting SOF, and a frame that ends before it opens is shorter
 than three lines, whereas the first window is in row 7. The held frame's active threshold and
 contrast, which only windows use, are those of the newest frame. Which frames are held, which are
 skipped and how the skipped ones share an end-of-frame record is given in "Interface" (Requests

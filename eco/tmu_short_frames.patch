@@ -64,10 +64,10 @@
 +    // the newest frame and its close
 +    // A waiting frame that a later SOF ends moves to the held place when no
 +    // other ended frame waits, and joins the skipped frames otherwise. Such a
-+    // frame ends within 2,158 clocks of its SOF (post-processing up to 1,394
-+    // clocks after the next SOF, then one energy load and four quiet clocks),
-+    // which is less than three lines, so it has no window. The held frame opens
-+    // in its turn. The skipped ones never open, and the inspect frames among
++    // frame ends within 2,164 clocks of its SOF (post-processing up to 1,394
++    // clocks after the next SOF, one energy load, and five clocks after each
++    // drain), which is less than three lines, so it has no window. The held
++    // frame opens in its turn. The skipped ones never open, and the inspect frames among
 +    // them share one end-of-frame record, sent when the newest frame opens.
      reg  sof_pending_q;
 +    reg  held_valid_q;

@@ -15,7 +15,7 @@ The queue now moves in one clock. The newest waiting frame's mode, recipe, overl
 are copied from the beat's set with its registered SOF (``newest_*``). A waiting frame that a later
 SOF ends moves to the held place when no other ended frame waits, and otherwise joins the skipped
 frames. The held frame opens in its turn, as before. Skipped frames never open: they end within
-2,158 clocks of their SOF and so have no window, and the inspect frames among them share one
+2,164 clocks of their SOF and so have no window, and the inspect frames among them share one
 end-of-frame record (first and last frame, counts 0, bit 2, merged bit), sent in the clock after the
 record of the frame before them. Both reporters take the record's first frame and merged bit from
 the pixel control. The interface ("Requests that meet", "Order, FIFO and latency") and the
