@@ -109,7 +109,9 @@ set global_route_setup_margin 0.0
 set global_route_with_slacks 0
 # an antenna and repair round that leaves the routes worse is taken back (1),
 # or stands (0)
-set global_route_undo_worse_rounds 0
+# On the base laid out afresh from the short-frames mend the second round took
+# the gcell edges over capacity from 10 to 13, over the limit (run r20).
+set global_route_undo_worse_rounds 1
 # passes of the route with slacks in which nets on failing paths that went far
 # round are held near their span and routed again, 0 for none
 set global_route_detour_passes 0
