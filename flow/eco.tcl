@@ -419,11 +419,20 @@ puts "eco: $detours repeaters on detours"
 # From the third round a twentieth of the slew and load limits is kept in
 # hand: the sign-off's extraction read 0.504 ns at a pin that the flow's read
 # at 0.498 ns, and with the margin from the first round the rounds did not
-# settle (run r12). The rounds after the spare islands keep it from their
+# settle (run r12). The rounds after the spare islands keep a margin from their
 # first: they start from a settled layout, and when their second round found
 # nothing to change, five scan-enable pins by the islands read 0.52 to
 # 0.53 ns at the sign-off (run r17).
-set limit_margin [expr {$round >= 3 || [string match spare_eco* $stage_name] ? 5 : 0}]
+set limit_margin [expr {$round >= 3 ? 5 : 0}]
+# The rounds after the islands end the base's layout, and keep the margin that
+# covers the sign-off's extraction: on the base of the short-frames mend it
+# read two pins of a buf_2 net at 0.539 ns that the flow's own extraction
+# held under the limit, and net capacitance came out up to 1.227 times the
+# flow's on the longest 0.1% of nets above 0.02 pF, which a margin of 19%
+# covers (make extraction_ratio, run r20).
+if {[string match spare_eco* $stage_name]} {
+    set limit_margin 19
+}
 # On the ECO revision the margin is set for every round (ECO_LIMIT_MARGIN):
 # its new nets run through the crowded lower west channel, where the
 # sign-off's extraction read 0.0670 pF on a new net that the flow's read at
