@@ -68,7 +68,8 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 
 # Timing and limit repair on the extracted wires, the changed nets routed
 # again, in rounds, each on the extraction of the round before, until a round
-# changes nothing or eight have run. The final views are the last round's. A
+# changes nothing or twelve have run (the base's rounds after the islands, at
+# a margin of 19%, settled in the twelfth in run r20). The final views are the last round's. A
 # round whose result misses setup by more than the one before it ends the
 # rounds, and the one before it stands: on the ECO revision of run r14 a held
 # drive-0 gate's net took four more repair buffers a round from the third
@@ -78,7 +79,7 @@ $(FINAL_DIR)/tmu_slow.spef: $(FINAL_DIR)/tmu.odb $(call stamp,extract_final,flow
 # Arguments: input database, its parasitics' prefix, the rounds' folder
 # prefix, the stage name's prefix, the folder of the final views, and
 # settings for the script.
-ECO_ROUNDS = 8
+ECO_ROUNDS = 12
 define eco_rounds
 	@mkdir -p $(LOG_DIR) $(5)
 	@input=$(1); parasitics=$(2); round=1; previous=""; older=""; older_slack=""; moved=""; older_moved=""; \
