@@ -135,8 +135,83 @@ proc new_cell {master name} {
 
 # base functions, every copy of each found before the change
 read_base_database
+
+# A function that a base built again carries on no net of its own is made by
+# one new gate from the two terms of its description's top OR, where both have
+# copies: word1[31] on the base laid out afresh from the short-frames mend,
+# whose synthesis folded it into its loads (run r20).
+set made_functions [dict create]
+set new_cells {}
+proc signature_copies {value} {
+    if {![info exists ::b_by_signature]} {
+        foreach net [array names ::b_driver] {
+            if {[[[ord::get_db_block] findNet $net] getSigType] eq "SIGNAL"} {
+                lappend ::b_by_signature([net_value b $net]) $net
+            }
+        }
+    }
+    set copies {}
+    foreach polarity {pos neg} signature [list $value [expr {~$value & $::mask}]] {
+        if {[info exists ::b_by_signature($signature)]} {
+            foreach net [lsort $::b_by_signature($signature)] {
+                lappend copies [list $net $polarity]
+            }
+        }
+    }
+    return $copies
+}
+proc term_input {id} {
+    set copies [signature_copies [description_value $id]]
+    if {[llength $copies] == 0} {
+        fail "no base net carries the term $id"
+    }
+    set nearest [lsort -integer -index 0 [lmap copy $copies {list $::b_depth([lindex $copy 0]) $copy}]]
+    return [lindex $nearest 0 1]
+}
+proc made_function {name} {
+    if {[dict exists $::made_functions $name]} {
+        return [dict get $::made_functions $name]
+    }
+    if {[llength [signature_copies [function_value $name]]] > 0} {
+        return ""
+    }
+    set expression [dict get $::function_gates [dict get $::functions $name]]
+    if {![regexp {^\(([sn][0-9]+)\|([sn][0-9]+)\)$} $expression -> first second]} {
+        fail "no base net carries the function $name, and its description is no OR of two terms"
+    }
+    lassign [term_input $first] first_net first_polarity
+    lassign [term_input $second] second_net second_polarity
+    set index [dict size $::made_functions]
+    if {$first_polarity eq "neg" && $second_polarity eq "neg"} {
+        set inst [new_cell nand2_1 eco_function_$index]
+        [$inst findITerm A] connect [base_net $first_net]
+        [$inst findITerm B] connect [base_net $second_net]
+        set output Y
+    } elseif {$first_polarity eq "pos" && $second_polarity eq "pos"} {
+        set inst [new_cell or2_1 eco_function_$index]
+        [$inst findITerm A] connect [base_net $first_net]
+        [$inst findITerm B] connect [base_net $second_net]
+        set output X
+    } else {
+        if {$first_polarity eq "neg"} {
+            lassign [list $second_net $first_net] first_net second_net
+        }
+        set inst [new_cell or2b_1 eco_function_$index]
+        [$inst findITerm A] connect [base_net $first_net]
+        [$inst findITerm B_N] connect [base_net $second_net]
+        set output X
+    }
+    set net [new_net eco_function_net_$index]
+    [$inst findITerm $output] connect $net
+    dict set ::made_functions $name $net
+    puts "eco_direct: $name made by [[$inst getMaster] getName] from $first_net and $second_net"
+    return $net
+}
 proc copies {name polarity} {
     set nets {}
+    if {[made_function $name] ne ""} {
+        return $nets
+    }
     foreach copy [function_copies $name] {
         if {[lindex $copy 1] eq $polarity} {
             lappend nets [lindex $copy 0]
@@ -189,7 +264,9 @@ foreach {name master pins} $column_gates {
 }
 set row_roots [dict create]
 foreach {row word edge} $edge_rows {
-    function_copies word1\[$word\]
+    if {[made_function word1\[$word\]] eq ""} {
+        function_copies word1\[$word\]
+    }
     dict set row_roots $row [roots row\[$row\]]
 }
 
@@ -325,9 +402,12 @@ foreach {row word edge} $edge_rows {
     }
 }
 
-# cells and connections before the change
+# cells and connections before the change, the gates of made functions aside
 set before_cells [dict create]
 foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0} {
+        continue
+    }
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 proc net_pins {net} {
@@ -341,7 +421,6 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
-set new_cells {}
 
 # A base input first takes the copy of its function nearest the sources,
 # until the new gates have places. A polarity that the base lacks comes from
@@ -350,6 +429,10 @@ set function_inputs {}
 set inverters [dict create]
 proc connect_function {inst pin name polarity} {
     set iterm [$inst findITerm $pin]
+    if {[set made [made_function $name]] ne "" && $polarity eq "pos"} {
+        $iterm connect $made
+        return
+    }
     set nets [copies $name $polarity]
     if {[llength $nets] == 0} {
         set key [list $name $polarity]
