@@ -220,16 +220,16 @@ placement stage up to r05, and that of the global-route stage from r06 on.
      - 45.5% at the floorplan
      - r19_frame_queue_eco.rst
    * - r20
-     - 342f1a7
-     - the short-frames mend in the RTL with its bench; no layout finished: the base laid out afresh
-       at release 1.3's outline stops at global routing, its ECO on run r17's base missed setup by
-       0.14 to 0.85 ns, the grade stops at global routing and its ECO on run r19's grade missed setup
-       by 0.26 ns; the ECO and metal revisions were not made; no sign-off passes
-     - +0.070 base, global routes after repair
+     - c84f11f
+     - the short-frames mend in the RTL with its bench; the base laid out afresh at release 1.3's
+       outline, the ECO and metal revisions made again on it, SIGNOFF PASS with ``--record`` on the
+       base, the ECO revision (208 cells) and the metal revision; the grade stops at global routing laid out afresh and fails the sign-off as an
+       ECO on run r19's grade
+     - +1.098 base (sign-off)
      - 0.00
-     - -0.126 base, global routes
-     - 44 tracks on 27 gcell edges (base)
-     - not routed
-     - 48,815 synthesized (base); 51,573 synthesized (grade)
+     - +0.091 base (sign-off, ff)
+     - 15 tracks on 10 gcell edges (base)
+     - clean
+     - 48,479 synthesized, 73,427 placed (base); 51,573 synthesized (grade)
      - 46.2% at the floorplan
      - r20_short_frames.rst
