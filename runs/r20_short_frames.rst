@@ -181,6 +181,11 @@ Not done or not checked
 
 * The grade is not laid out and signed off on this RTL; its last signed-off layout is run r19's
   (commit e3cf4cb), so ``make signoff`` fails on it.
-* ``make signoff`` was not run from a clean checkout, and no clean clone rebuilt the final DEFs.
+* ``make signoff`` was not run as one command. A fresh clone of commit 3e52943 with an empty build
+  folder rebuilt the base, ECO and metal DEFs byte for byte, with every own check passing, and the
+  sign-off command's runs there, against ``runs/signoff.csv``, gave SIGNOFF PASS on the base, the
+  ECO revision and the metal revision, the record check included. The grade's steps were not run
+  there. The clone's first ECO sign-off was killed
+  (exit 137) while four runs shared the machine, and was run again alone.
 * The new bench runs outside the sign-off's bench, so its coverage and mutant runs do not use it.
 * No gate-level simulation of the new bench was run.
